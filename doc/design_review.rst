@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by working concrete cases through it, and was fixed as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - With flops on every macro input, an op writes on the edge at which the op two slots later reads. A block-ack on
+       agreement 5 then loses its write, or the next one slides over the same slots and releases handles 100 to 109
+       twice.
+     - serious
+     - A write register after W2, so writes land five edges after the read, on odd edges. W1 bypasses from the W2
+       result register and from the write register.
+     - ``model/window_pipeline.m``, ``+test=same_agreement``
+   * - DR-2
+     - A second block-ack two cycles into a 32-cycle walk finds slots 120 to 163 busy and discards their
+       acknowledgements, so delivered MPDUs are retried or expire.
+     - serious
+     - Acknowledgements of busy slots go to the owning walk's late-acknowledge vector. Its lane-result op completes
+       them and queues a release-only walk.
+     - ``model/window_pipeline.m``, ``+test=same_agreement``
+   * - DR-3
+     - Retry-pending slot 5 is offered, and round robin offers it again before its retry-taken op lands. One handle
+       takes two credits.
+     - serious
+     - A retry-in-flight bit per agreement, set by a retry offer and cleared by its retry-taken op.
+     - ``model/messages.m``, ``+test=limits``
+   * - DR-4
+     - Slots 64 to 95, offered for the next PPDU, are charged a failure by the block-ack for 0 to 63. Slot 7 is
+       charged again by every block-ack before its retry leaves.
+     - serious
+     - A failure is charged only to a covered, unacknowledged, sent slot below the highest acknowledged sequence
+       number that is not retry-pending. Other sent slots get a lifetime check.
+     - ``model/baqm_ref.py``, ``+test=bitmaps``
+   * - DR-5
+     - Slot 40 is offered and, before the builder has read it, dropped past its lifetime. The buffer manager reuses
+       the buffer while the builder reads it.
+     - serious
+     - An in-flight FIFO popped in order by ``agg_credit``. In-flight slots are left out of failure and lifetime
+       checks, and an acknowledgement of one is released when its credit returns.
+     - ``model/messages.m``, ``+test=limits``
+   * - DR-6
+     - A background lifetime walk with no op and no bitmap row releases 39 handles of a silent station that were
+       already released.
+     - serious
+     - A lifetime op of lowest priority reads the bitmaps and gives a lifetime-only descriptor that counts as busy.
+     - ``model/window_pipeline.m``, ``+test=limits``
+   * - DR-7
+     - Tear-down while slots are offered or walks are queued releases handles still at the builder, or twice. A set-up
+       of the same index lets enqueues overwrite records that the flush has not read.
+     - serious
+     - Tear-down clears the CAM entry and stops offers, waits for the walks and credits, then flushes. The index takes
+       no set-up until the flush walk has finished.
+     - ``model/messages.m``, ``+test=teardown``
+   * - DR-8
+     - Credits returned while the core is in reset are lost, and later ones pair with the wrong offers. With 8 credits
+       the counter ends at 14 or 6.
+     - serious
+     - The counter resets to zero. A new output ``agg_flush`` is high in core reset, and after it falls the builder
+       grants its full count again.
+     - ``model/messages.m``, ``+test=core_reset``
+   * - DR-9
+     - At S = 286 um an arm is 143 um wide and a row of eight banks 133.8 um, which leaves 9.2 um for eight pin edges.
+     - serious
+     - Both bank groups reach into the corner square, with a channel of at least 12 um in front of every pin edge.
+     - floorplan stage and its placed layout picture in ``runs/``, ``flow/check_floorplan.py``
+   * - DR-10
+     - M2, M4 and M8 all run horizontally, so 3 of about 18 VDD rails reach an M8 strap and most macro supply pins
+       stay unconnected.
+     - serious
+     - Vertical M5 straps collect the rails and cross the macros' M4 pins. M8 and M9 join M5 by via stacks.
+     - power grid stage with ``check_power_grid``, ``signoff run --early``, sign-off grid check
+   * - DR-11
+     - A row of banks draws about 2.1 W/mm2 against a 1.35 W/mm2 average, which gives 3.4 to 3.7 percent of drop
+       over the rows.
+     - serious
+     - Denser M8 and M9 straps over the bank rows, sized for under 2.5 percent. The drop over each row is reported
+       from the IR maps.
+     - sign-off ir check, own report of the drop over the bank rows (not yet run)
+   * - DR-12
+     - With ``rel_ready`` behind a port flop the release register loads only every second cycle, and a full window
+       takes 64 cycles.
+     - serious
+     - ``rel_ready`` drives only the load enables of the release output register and its skid entry.
+     - ``+test=workload`` (``bench_window_cycles``), ``+test=backpressure``, sign-off timing of ``rel_ready``
+   * - DR-13
+     - The flops alone come to about 11,900, so the first synthesis will be nearer 7,500 um2 than 6,000, and S about
+       291 um.
+     - minor
+     - The plan holds 7,500 um2 until the first synthesis.
+     - first synthesis report
+   * - DR-14
+     - The split of the crossbar by arm holds only at 8 lanes. At 4 or 12 a walk's words alternate between the arms.
+     - minor
+     - None at 8 lanes. Another count needs a cross-arm word path with its own register stage, as the plan states.
+     - first synthesis, and placement if ``LANES`` moves
+   * - DR-15
+     - The ASAP7 technology LEF carries no capacitance, so raising it there changes nothing.
+     - minor
+     - The ECO raises M1 to M7 capacitance in the extraction rules and in the flow's wire model.
+     - ECO configuration and its sign-off run
+
+The last column names the model, bench run or flow run that covers each finding, and the run table records their
+results. The own report of the drop over each bank row (DR-11) has not been run yet. The channel rule of DR-9 is
+derived in the plan, where a channel of 12 um is shared by the two pin edges that face it.

@@ -1,0 +1,321 @@
+Interface specification
+=======================
+
+The block ``baqm`` keeps the transmit block-ack agreements of one radio. It takes new MPDUs from the buffer manager,
+assigns their sequence numbers, offers them to the aggregation builder against credits, applies the compressed
+block-acks of the receive MAC to each agreement's window, and releases every handle back to the buffer manager exactly
+once: when it is acknowledged, when it passes its lifetime or retry limit, when its enqueue is refused, or when its
+agreement is torn down. This document gives what is seen at the ports and registers, fully enough to verify the block
+from. The register layout is in the ring register map document.
+
+Terms
+-----
+
+- *Agreement*: one station (11 bits) and TID (4 bits) pair, held at an index from 0 to 63.
+- *Sequence number* (SN): 12 bits, all arithmetic modulo 4096. "a below b" for two numbers of one window means that a
+  comes first counting from the window start.
+- *Window start* (``ws``), *next transmit* (``ntx``), *next sequence* (``nseq``): per agreement. MPDUs from ``ws`` to
+  ``ntx`` have been offered at least once (the *sent range*); MPDUs from ``ntx`` to ``nseq`` wait for their first offer.
+- *Held*: an MPDU is held from its enqueue until its release. An agreement holds at most 256 MPDUs.
+- *In flight*: an offer whose credit has not yet returned.
+- *Time*: the 10-bit ``time_base`` input, in units that the SoC chooses. The *age* of an MPDU is
+  ``(time_base - enqueue time) mod 1024``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - function
+   * - ``clk_core``
+     - core clock, 800 MHz; every port but the ring and scan is synchronous to it
+   * - ``clk_ring``
+     - register ring clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - core reset, active low; assertion is asynchronous, release is synchronized to ``clk_core`` (three flops)
+   * - ``rst_ring_n``
+     - ring reset, active low; assertion is asynchronous, release is synchronized to ``clk_ring`` (three flops)
+
+Each domain can be reset alone.
+
+While the core is in reset, and for three ``clk_core`` cycles after ``rst_core_n`` rises, ``ba_ready``, ``enq_ready``,
+``rel_valid`` and ``agg_valid`` are low and ``agg_flush`` is high. They change at once when ``rst_core_n`` falls, without
+a clock edge. ``agg_credit`` is ignored while ``agg_flush`` is high. A core reset clears every agreement, pointer, credit
+and counter of the core domain: the MPDUs held at that moment are lost and are never released, and the aggregation
+builder drops the offers of this block that it still holds. The ring keeps running and answers an access to a core
+register with status 1 (core in reset).
+
+While the ring is in reset, and for three ``clk_ring`` cycles after ``rst_ring_n`` rises, ``ring_out_valid`` is low and
+frames on ``ring_in_*`` are dropped. Traffic on the core ports continues. A command that was crossing to the core when
+the ring reset came is either executed whole or dropped whole; no register is half written. Its response is lost.
+
+After either reset ends, the first transfer may be offered in the first cycle: valid may be high at once, and the
+transfer completes when ready is high.
+
+Block-ack ingest
+----------------
+
+Valid/ready stream from the receive MAC, registered at the port. A beat is taken on a rising edge of ``clk_core`` with
+``ba_valid`` and ``ba_ready`` high. A block-ack is one header beat followed by one to eight bitmap beats. ``ba_last`` is
+high on the last bitmap beat and low on every other beat.
+
+.. list-table:: Header beat (``ba_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 10:0
+     - station
+   * - 14:11
+     - TID
+   * - 26:15
+     - starting sequence number (SSN)
+   * - 28:27
+     - bitmap size: 0 = 64 bits (one beat), 1 = 256 (two beats), 2 = 512 (four beats), 3 = 1024 (eight beats)
+   * - 127:29
+     - reserved, ignored
+
+Bit ``i`` of the bitmap is bit ``i mod 128`` of bitmap beat ``i / 128`` and acknowledges SN ``(SSN + i) mod 4096``.
+A 64-bit bitmap uses bits 63:0 of its one beat. A bitmap *covers* the SNs from SSN to SSN + size - 1.
+
+A block-ack is discarded whole, and counted in ``BA_ERRORS``, when ``ba_last`` is high on its header beat or on any beat
+before the one that its size code makes last, or low on that beat. After a missing ``ba_last`` the block discards
+beats up to and including the next beat with ``ba_last`` high. A block-ack whose station and TID match no active
+agreement is discarded and counted in ``BA_MISSES``. Every other block-ack is counted in ``BA_ACCEPTED`` and applied to
+its agreement as below.
+
+Applying a block-ack
+~~~~~~~~~~~~~~~~~~~~
+
+Only bits whose SN lies within the 256 SNs from the agreement's window start are used; the rest are ignored. Each held
+MPDU in the sent range that is not yet acknowledged is then treated by the first rule that matches:
+
+1. In flight and acknowledged: released with reason *acknowledged* when its credit returns.
+2. Acknowledged: released with reason *acknowledged*.
+3. Covered, not acknowledged, not retry-pending, not in flight, and below the highest SN that this block-ack
+   acknowledges: a *failure*. If its age is past the lifetime it is released with reason *lifetime*. Otherwise, if its
+   retry count has reached the retry limit, it is released with reason *retry limit* and that count. Otherwise its
+   retry count rises by one and it becomes *retry-pending*. A retry limit of 0 therefore drops an MPDU at its first
+   failure, and the count never exceeds 15.
+4. Not in flight: a *lifetime check*. If its age is past the lifetime it is released with reason *lifetime*.
+5. Otherwise nothing happens.
+
+"Past the lifetime" means age greater than the agreement's lifetime, so a lifetime of 1023 never expires. A failure
+is charged once per block-ack, never to an MPDU that is retry-pending or in flight, and never to an MPDU above the
+highest acknowledged SN (it was sent after the PPDU that the block-ack answers). A block-ack with no bit set
+acknowledges nothing and charges no failure.
+
+The window start then moves forward past every MPDU that has been released, up to ``ntx``. An MPDU released while
+lower SNs are still held does not move it.
+
+The updated window start, and with it the room for new offers, reaches the selector within 12 ``clk_core`` cycles of
+the last bitmap beat, when nothing else contends. The first offer that the moved window allows then leaves within
+16 cycles of that beat, provided a credit is free. A block-ack for the same agreement may follow two cycles after the
+previous one (header and one bitmap beat) and is applied to the result of the earlier one. An acknowledgement that
+meets an MPDU whose check from an earlier block-ack is still in progress is not lost: the MPDU is released once, with
+reason *acknowledged* if the earlier check did not release it first.
+
+Enqueue
+-------
+
+Valid/ready stream from the buffer manager, registered at the port, at most one beat a cycle.
+
+.. list-table:: Enqueue beat (``enq_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 10:0
+     - station
+   * - 14:11
+     - TID
+   * - 32:15
+     - buffer handle
+   * - 63:33
+     - reserved, ignored
+
+An enqueue for an active agreement that holds fewer than 256 MPDUs is accepted: the MPDU gets SN ``nseq``, its retry
+count is 0, its enqueue time is ``time_base`` as sampled between the cycle of the beat and four cycles later, and
+``nseq`` advances by one. Enqueues of one agreement get consecutive SNs in the order of their beats. Room counts from
+the agreement's reclaim pointer, which is the window start as of the last finished check of that agreement, so a slot is
+reused only after its record has been read. An enqueue whose station and TID match no active agreement, or whose
+agreement is full, is *refused*: its handle is released with reason *refused*, agreement field 0 and retry count 0, and
+it is counted in ``ENQ_REFUSED_MISS`` or ``ENQ_REFUSED_FULL``. Accepted enqueues are counted in ``ENQ_ACCEPTED``.
+
+``enq_ready`` is low in reset and may fall whenever the record store or the release path is busy.
+
+Credit link
+-----------
+
+.. list-table:: Offer (``agg_data``, valid in the cycle that ``agg_valid`` is high)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - agreement index
+   * - 17:6
+     - SN
+   * - 35:18
+     - buffer handle
+   * - 39:36
+     - retry count (failures charged so far; 0 on the first transmission)
+   * - 40
+     - retry flag (1 when the MPDU is offered again after a failure)
+   * - 63:41
+     - zero
+
+``agg_valid`` is high for one cycle per offer. There is no ready: each offer uses one credit, and no offer is made
+without one. ``agg_credit`` is a one-cycle pulse. The credit counter is zero after reset. After ``agg_flush`` falls, the
+builder grants its credits as a burst of pulses on consecutive cycles, at most 16. The block makes no offer before the
+first cycle without a pulse that follows the burst. From then on each pulse returns one credit, for the oldest offer in
+flight, once the builder has read that offer's buffer, so credits return in offer order. A pulse with no offer in
+flight after the burst, or a seventeenth pulse of a burst, is ignored and counted in ``CREDIT_ERRORS``. A pulse and an
+offer in the same cycle are both counted.
+
+``agg_flush`` is high while the core is in reset (see Clocks and resets). On it the builder drops the offers of this block
+that it holds and returns no credit for them, and after it falls it grants its credits again.
+
+Selection
+~~~~~~~~~
+
+An agreement is eligible when it is active and either has a retry-pending MPDU and no retry offer in flight, or has an
+MPDU waiting for its first offer (``ntx`` below ``nseq``) that lies within the window size of the window start. Retries
+go first within an agreement: the retry offered is the retry-pending MPDU with the lowest SN. Agreements are served
+round robin. A retry offer clears the MPDU's retry-pending state; the next retry offer of the same agreement waits until
+that has taken effect, so one MPDU is never offered twice at once. New MPDUs of an agreement are offered in SN order,
+each once. A new MPDU that is already past its lifetime when its turn comes is not offered: ``ntx`` moves past it, and
+the next check of the agreement releases it with reason *lifetime*. Offers are counted in ``OFFERS`` and retry offers in
+``RETRY_OFFERS``. The block makes at most one offer a cycle.
+
+Release
+-------
+
+Valid/ready stream to the buffer manager. ``rel_data`` holds eight 32-bit slots; slot ``k`` is bits ``32k+31:32k``.
+
+.. list-table:: Release slot
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 17:0
+     - buffer handle
+   * - 21:18
+     - retry count
+   * - 27:22
+     - agreement index (0 for a refused enqueue)
+   * - 30:28
+     - reason: 1 acknowledged, 2 lifetime, 3 retry limit, 4 refused, 5 flushed
+   * - 31
+     - slot valid
+
+A beat has at least one valid slot, and an invalid slot is all zero. ``rel_valid`` and ``rel_data`` hold until the beat
+is taken. The handles released by one check leave in ascending SN order, slot 0 first within a beat. The order between
+checks, agreements, refusals and late releases is free. ``rel_ready`` may stay low for any time: the checks stall, no
+handle is lost, and ``enq_ready`` may fall. Releases are counted by reason in ``REL_ACKED``, ``REL_LIFETIME``,
+``REL_RETRY_LIMIT`` and ``REL_FLUSHED``.
+
+With ``LANES`` = 8 the block releases up to eight handles a cycle, so a fully acknowledged window of 256 MPDUs
+leaves in 32 cycles once its check starts, and back-to-back block-acks over several agreements take at most 32.5 cycles
+per full window on average while ``rel_ready`` stays high.
+
+Register ring
+-------------
+
+A frame is a cycle with ``ring_in_valid`` high; ``ring_in_data`` carries it. The node registers every frame and passes it
+on one ``clk_ring`` cycle later on ``ring_out_*``.
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - write data (request) or read data (response)
+   * - 47:32
+     - byte address of a 32-bit register
+   * - 53:48
+     - tag, returned unchanged in the response
+   * - 55:54
+     - status in a response: 0 done, 1 core in reset, 2 no such register, 3 busy; 0 in a request
+   * - 61:56
+     - hop count
+   * - 62
+     - write (1) or read (0)
+   * - 63
+     - response (1) or request (0)
+
+A request with a hop count of zero is taken by this node: its slot leaves empty (``ring_out_valid`` low). A request with
+a larger hop count leaves with the hop count less one. A response leaves unchanged. The node answers a taken request in
+the first empty slot once the access is done, with the request's write, address and tag and the response bit set. A
+request taken while an earlier one is still being answered is answered at once in its own slot with status 3 (busy).
+Registers of the ring domain answer within four cycles. Registers of the core domain cross to ``clk_core`` and back by a
+four-phase handshake and answer within 20 ``clk_ring`` cycles. Read data of a write response, and of a response with a
+nonzero status, is zero.
+
+Agreement commands
+~~~~~~~~~~~~~~~~~~
+
+Commands are written through the ``CMD_*`` registers of the ring register map. The outcome of each command is read back
+from ``CMD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - accepted when
+     - effect
+   * - set-up
+     - the index is idle, the station and TID are in no other active agreement, the window size is 1 to
+       256
+     - the agreement becomes active with ``ws``, ``ntx``, ``nseq`` and the reclaim pointer at the given SSN, no MPDU held
+   * - set parameters
+     - the index is active, the window size is 1 to 256
+     - window size, retry limit and lifetime apply to every check and offer that follows
+   * - tear-down
+     - the index is active
+     - the agreement stops matching block-acks and enqueues at once, and no further offer of it is made. Once its checks
+       have finished and all its credits have returned, every MPDU it still holds is released with reason *flushed*,
+       and the index becomes idle.
+
+A refused command changes nothing and leaves its reason in ``CMD``. A set-up of an index whose tear-down has not
+finished is refused.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two block-acks for one agreement, two or more cycles apart
+     - applied in arrival order, the second to the result of the first
+   * - a block-ack acknowledging an MPDU whose earlier check is still running
+     - released once: by the earlier check if that drops it, otherwise with reason *acknowledged* after it
+   * - a block-ack acknowledging an MPDU in flight
+     - released with reason *acknowledged* when its credit returns, never before
+   * - a block-ack and an enqueue for one agreement
+     - independent: a block-ack acts only on the sent range
+   * - a block-ack or enqueue and a tear-down of its agreement
+     - the order is free: every handle is released once, with reason acknowledged or flushed for an MPDU, and an enqueue
+       is accepted and later flushed, or refused
+   * - set parameters and traffic of the same agreement
+     - each check and offer uses either the old or the new parameters whole
+   * - a retry offer and a block-ack for the same MPDU
+     - the MPDU is in flight from the offer, so rule 1 applies
+   * - an enqueue and a check writing the same record word, or several units using one record bank
+     - all take effect; their order is free and not visible at the ports
+   * - an offer and a credit pulse in the same cycle
+     - both counted
+   * - a ring command and a core reset
+     - the command is refused with status 1, or done before the reset; a set-up done before the reset is lost with it
+
+Scan
+----
+
+``scan_mode`` high bypasses the reset synchronizers, and ``scan_en`` high shifts the eight chains from ``scan_in[c]`` to
+``scan_out[c]``. Chain 7 holds the ``clk_ring`` flops and chains 0 to 6 the ``clk_core`` flops. In functional use both
+are tied low, and ``scan_out`` carries no meaning.

@@ -1,0 +1,395 @@
+Plan
+====
+
+``baqm`` is the transmit block-ack and retry queue manager of one radio. It keeps 64 block-ack agreements, each with a
+window of up to 256 outstanding MPDUs, and one 32-bit transmit record for every MPDU it holds. MPDUs come in from the
+buffer manager, are offered to the aggregation builder against credits, and go back to the buffer manager once a
+block-ack acknowledges them or once they pass their lifetime or retry limit. We build it as one flat level on ASAP7 at
+800 MHz, with about 60,000 cells and 20 SRAM macros. A partition boundary would only add budgets and a second abstract
+to the paths that cross the L, so we keep it flat.
+
+The number of record lanes is the parameter ``LANES`` (8 planned, 4 and 12 legal). Each lane retires one record per
+cycle, so at 8 lanes a full window of 256 MPDUs takes 32 cycles.
+
+Units
+-----
+
+=============================================  ===========================================================================
+module                                         job
+=============================================  ===========================================================================
+``baqm_ingest``, ``baqm_agreement_cam``        skid register, header decode, 64-entry flop CAM on station and TID (a second
+                                               search port serves enqueue), funnel shift of each bitmap beat into a 256-bit
+                                               vector in slot order
+``baqm_window``                                op arbiter, the four window macros, two-cycle update with bypass, walk descriptors
+``baqm_walk``, ``baqm_lane``                   walk sequencing and ``LANES`` lanes, release, retry and drop decisions
+``baqm_record_store``                          sixteen record banks, bank arbitration, word locks, enqueue write merge, read crossbar
+``baqm_release``                               eight slots a beat, skid buffer on ``rel_*``
+``baqm_selector``                              eligibility, round robin with retries first, credit counter, in-flight FIFO, offer register
+``baqm_enqueue``                               lookup, sequence number, capacity check, record write
+``baqm_pointer_table``                         window start, next transmit, next sequence and reclaim pointer per agreement, in flops
+``baqm_ring_node``, ``baqm_regs``              ring node and register file on ``clk_ring``, commands to the core over a handshake
+wrappers                                       ``baqm_sram_*``, ``baqm_clock_gate``, ``baqm_sync`` and ``baqm_reset_sync``, the
+                                               only modules that instantiate kit cells or macros
+=============================================  ===========================================================================
+
+Memories
+--------
+
+Every macro is single port. The sizes are those of the kit's LEF files.
+
+==============  =====================  =====  ============  ===========================================================
+memory          macro                  count  size (um)     contents
+==============  =====================  =====  ============  ===========================================================
+record banks    ``fakeram_256x128``    16     16.72 x 84.0  four records a word
+bitmaps         ``fakeram7_64x256``    2      33.25 x 46.8  one row per agreement, one bit per slot (completed, retry-pending)
+window state    ``fakeram7_64x28``     2      14.63 x 6.0   window start word, parameter word (window size, retry limit, lifetime)
+==============  =====================  =====  ============  ===========================================================
+
+A record is a handle (18 bits), an enqueue time (10 bits) and a retry count (4 bits). The slot of sequence number n is
+n mod 256, so a window never moves in memory. Slot s of agreement a lives in bank s[5:2], at address {a, s[7:6]}, in
+field s[1:0]. Two consecutive words of one agreement therefore lie in an even and an odd bank, and the even banks
+(``u_record_store.g_bank[b]`` with b even) feed lanes 0 to 3 while the odd banks feed lanes 4 to 7.
+
+The bitmap of outstanding MPDUs is stored inverted, as completed slots of the sent range (window
+start to next transmit). A sent slot is outstanding while its completed bit is clear, so offering a new MPDU needs no
+bitmap write. The window unit clears the completed bits that the window start passes, which leaves a slot clean when
+the sequence space comes round to it again. No word is read as valid before it is written after reset, because setting
+up an agreement writes both of its state words and clears both of its bitmap rows.
+
+Pipeline
+--------
+
+Ingest registers the header, searches the CAM in the next cycle and then reads the agreement's window start from the
+pointer table. Each bitmap beat is rotated by the starting sequence number mod 256 and merged into a 256-bit vector in
+slot order. Only bits whose sequence number falls within the 256 numbers from that window start are kept. The last
+beat hands the vector, the agreement and the window start it used to the window unit.
+
+The window unit runs one op every two cycles. Op kinds in order of priority are lane result, late release, block-ack,
+retry taken, configuration (set-up, tear-down, flush and parameters from the ring) and lifetime. Macro reads are taken
+on even edges and writes on odd edges.
+
+=====  ===================================================================================================
+stage  work
+=====  ===================================================================================================
+WA     macro addresses from flops for both bitmaps and both state words, read taken at edge e (even)
+W0     macro data registered at e + 1
+W1     bypass, masks and classification of every slot, registered at e + 2
+W2     first-outstanding search from the window start, slide, write data into the W2 result register at e + 3,
+       pointer table and selector update, walk descriptor
+WR     write register loaded at e + 4, which drives the macro write inputs, so the write is taken at e + 5 (odd)
+=====  ===================================================================================================
+
+W1 and W2 are the two cycles from registered SRAM data to write-back and bypass. An op two cycles behind one on the
+same agreement takes the W2 result register in its W1. An op four cycles behind takes the write register, because its
+read at e + 4 came before the write at e + 5. An op six cycles behind reads the written row.
+
+Walk descriptors queue two deep ahead of the lanes. A walk reads ``LANES``/4 consecutive words a cycle from the even
+word at or below the window start. A lane releases acknowledged MPDUs, drops those past lifetime or retry limit, and
+for a failure within its limits raises the retry count and writes the word back. One lane-result op at the end of the
+walk sets the completed bits of dropped slots and the retry-pending bits of retried slots, completes the
+late-acknowledged slots that the walk did not drop (queuing them for a release-only walk), and slides the window.
+When no walk is queued the walk unit requests a lifetime op for the next agreement in turn, so a silent station still
+ages out.
+
+The selector keeps per agreement the first retry-pending slot, the pointers and a retry-in-flight bit. Every offer
+enters the in-flight FIFO (agreement and slot, as deep as the credit count, at most 16), and ``agg_credit`` pops it in
+order.
+
+From the last bitmap beat to the updated window at the selector we count three cycles of ingest, one of arbitration,
+four through WA to W2 and one into the pointer table. That is 9 cycles against the specification's 12.
+
+Hazards
+-------
+
+================================================  =====================================================================
+case                                              resolution
+================================================  =====================================================================
+a macro read and write on one edge                reads on even edges, writes on odd edges through the write register
+ops on one agreement two and four cycles apart    W1 bypass from the W2 result register and from the write register
+ingest used a window start that an op then moves  the vector carries the start it used, and W1 clears the slots between
+                                                  that start and the current one
+enqueue reuses a slot not yet read by a walk      capacity counts from the reclaim pointer (the window start as of the last
+                                                  finished walk), and a full agreement refuses the MPDU
+a block-ack meets slots still in the lanes        walks give W1 a busy mask, and acknowledgements of busy slots go to the
+                                                  owning walk's late-acknowledge vector
+a covered slot sent after the answered PPDU       only slots below the highest acknowledged sequence number are charged a
+                                                  failure
+a retry-pending slot covered again                not charged again
+two retry offers of one MPDU                      the retry-in-flight bit allows one retry offer per agreement until its
+                                                  retry-taken op lands
+a drop or release of an MPDU still offered        in-flight slots are left out of failure and lifetime checks, and an
+                                                  acknowledgement of one is released by a late-release op when its credit returns
+two read-modify-writes of one record word         the record store locks a word from its read to its write
+an offer of a record still in the merge buffer    next sequence moves only after the record write is done
+a retry offer of an MPDU the lanes may drop       retry-pending is set only by a lane result, after the check
+tear-down with MPDUs outstanding                  the CAM entry is cleared and offers stop, and the flush op runs once the
+                                                  walks have finished and the credits have returned. The index takes no
+                                                  set-up until the flush walk has finished
+enqueue with no agreement                         released at once with reason refused, and counted
+core reset alone with credits outstanding         the counter resets to zero, and ``agg_flush`` makes the builder drop its
+                                                  pending offers and grant again
+================================================  =====================================================================
+
+Decided by the models
+---------------------
+
+The findings of the message model and the window pipeline model are recorded here once they have run.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk_core`` (1250 ps) clocks everything but the ring node and the register file, which run on ``clk_ring``
+(10000 ps). The two clocks are asynchronous. In the ``shift`` mode both run at 10000 ps.
+
+Each reset is synchronized in its own domain by ``baqm_reset_sync``, with asynchronous assertion and release after
+three flops. The logic behind it uses the synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The valid and ready outputs of a domain are gated by its synchronizer output, so they fall as soon
+as the reset is asserted and no port accepts a transfer while the logic behind it is in reset. ``agg_credit`` is
+ignored and ``agg_flush`` is high over the same time. ``scan_mode`` bypasses both synchronizers.
+
+A core reset alone clears the CAM, the pointers, the credit counter and the counters. The ring keeps running and
+answers an access to a core register with status 1. A ring reset alone leaves traffic running.
+
+====================================  ===============  ===============================================================
+crossing                              direction        scheme
+====================================  ===============  ===============================================================
+``rst_core_n``, ``rst_ring_n``        pin to domain    ``baqm_reset_sync``
+command (address, data, write)        ring to core     four-phase handshake, request through ``baqm_sync``, data held until acknowledge
+response (read data, status)          core to ring     acknowledge through ``baqm_sync``, data held until the request falls
+core in reset                         core to ring     ``baqm_sync``, read as ``RING_STATUS`` bit 0 and as status 1
+====================================  ===============  ===============================================================
+
+The data of the handshake are stable for at least two receiving cycles before the synchronized request or acknowledge
+arrives. Their paths carry the specification's 1.25 ns maximum delay, which keeps skew well inside that.
+
+Two cases need care at the crossing:
+
+- The ring side's command register has no reset. A ring reset then drops only the request, and the core executes the
+  whole command or none of it.
+- The core side takes a request only after it has seen the request low since its own reset. A request that is already
+  high when the core leaves reset is acknowledged with status 1 and not executed, because a core reset shorter than
+  the ring's synchronizer delay would otherwise let a command run after the reset.
+
+The clock tree is built from the south edge. Clock gates (``ICGx*`` behind ``baqm_clock_gate``, test enable on
+``scan_en``) cover every register group of 16 bits or more with one enable. The macros hang on the register tree, so
+that their clock arrives with the flops around the W0 and WR registers.
+
+Scan
+----
+
+Flops are mapped to plain D flops in synthesis and swapped to ``SDFH`` cells by an OpenDB script after floorplan. They
+are stitched by location after global placement into eight chains. Chain 7 holds the ``clk_ring`` flops and chains 0
+to 6 share the rest evenly, so no chain changes clock. No chain ends on the first stage of a synchronizer. The
+``SDFH`` cells have only an inverted output, so the data invert at every stage of a chain.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding square has side S, and the MAC engine holds the north-east quarter. We take the
+origin at the south-west corner. The L is drawn as a polygon die and core.
+
+S follows from the starting utilization of 52 percent over the L. The cell area is an estimate until the first
+synthesis.
+
+=================================  ==================================
+macros, 16 x 1,404.48 um2          22,471.68 um2
+macros, 2 x 1,556.10 um2           3,112.20 um2
+macros, 2 x 87.78 um2              175.56 um2
+cells (estimate)                   7,500 um2
+total placed area                  33,259.44 um2
+L area at 52 percent               63,960 um2
+S = sqrt(63,960 / 0.75)            292.0 um
+S, rounded to two rows (0.54 um)   291.6 um
+L area (0.75 x 291.6\ :sup:`2`)    63,772.92 um2
+utilization                        52.2 percent
+=================================  ==================================
+
+At 291.6 um the notch is 145.8 um square and every edge lies on the row grid (0.27 um) and the site grid (0.054 um).
+Taps add about 165 um2 (one ``TAPCELL_ASAP7_75t_R`` every 25 um of the 140,800 um of rows), which the sign-off count
+of utilization includes. The cells fill only about 20 percent of the area beside the macros, so wiring at the macro
+pins sets the channels, not cell area.
+
+Bank channels
+~~~~~~~~~~~~~
+
+Every macro has all its signal pins on its west edge (in R0), on M4. For a bank that is a long edge, with 267 pins
+along 84 um. Banks stand R0 or MY only, and two banks whose pin edges face each other share one channel.
+
+- A shared channel carries along its length about 280 wires: the word selected from its two banks (128), the arm's
+  registered write bus (128), and the addresses and enables of both banks.
+- M3, M5 and M7 give 64 vertical tracks per um. We count 40, 70 and 80 percent of them as free of cell pins and power
+  straps, which leaves 38 tracks per um, so the wires need 7.3 um.
+- The platform's 2 um macro halo on each side brings that to 11.3 um, and we take 12 um.
+- The cells that belong in the channel fit in it. The crossbar and bank interface (the record store's 12,000 cells,
+  about 1,500 um2, so about 190 um2 a channel) and the hold buffers on the macro inputs (about 5 per input, 276 inputs a
+  channel, about 120 um2) need 7.1 um at 52 percent over 84 um.
+
+Traffic that runs further than a channel goes over the banks on M5 to M7, which the bank LEF leaves free.
+
+A pair of banks facing each other across a channel is 2 x 16.72 + 12 = 45.44 um wide. Four banks in a row are two such
+pairs standing back to back, 90.88 um, and eight banks in a row are 181.76 um.
+
+Arm widths
+~~~~~~~~~~
+
+Each arm is S/2 = 145.8 um wide. A row of eight banks needs 181.76 um, so it does not fit in an arm alone. Widening the
+arms to 181.76 um would make S 363.5 um and the utilization 33.6 percent. Both bank groups therefore reach into the
+corner square, which otherwise holds only the window unit.
+
+============================  ================================  ================================================================
+region                        box (um)                          contents
+============================  ================================  ================================================================
+even banks, two rows of four  x 0 to 90.88, y 123.6 to 291.6    flush with the west and north edges, 22.2 um into the corner
+                                                                square. Lanes 0 to 3 and their half of the crossbar in the two
+                                                                channels
+selector strip                x 90.88 to 145.8, y 145.8 to      selector and in-flight FIFO beside the vertical notch edge,
+                              291.6                             pointer tables toward the corner
+odd banks, one row of eight   x 109.84 to 291.6, y 0 to 84      flush with the south and east edges, 36.0 um into the corner
+                                                                square. Lanes 4 to 7 and their half of the crossbar in the
+                                                                four channels
+odd lane band                 x 109.84 to 291.6, y 84 to 99     lanes 4 to 7 and the rest of their crossbar
+window unit                   x 100.8 to 203.25, y 99 to 145.8  the two bitmap macros either side of the inner corner, pins
+                                                                facing the window logic between them (x 134.05 to 170.0),
+                                                                and the two state macros beside them
+ingest band                   x 203.25 to 291.6, y 99 to 145.8  ingest and CAM below the horizontal notch edge where ``ba_*`` enter
+even lane band                x 0 to 100.8, y 99 to 123.6       lanes 0 to 3 and the rest of their crossbar
+west edge                     x 0 to 40, y 20 to 99             enqueue and release
+south edge                    x 0 to 109.84, y 0 to 20          ring node and registers, time base registers, reset
+                                                                synchronizers, scan ports
+============================  ================================  ================================================================
+
+Every bus that crosses from one arm to the other gets a register stage at the arm boundary. Lanes 4 to 7 send their
+release slots west through such a stage. The split of the crossbar by arm holds at 8 lanes. At 4 or 12 lanes a walk's
+words alternate between the arms, and a cross-arm word path with its own register stage is then needed.
+
+Power grid
+----------
+
+The cells' M1 and M2 rails run horizontally. Thin vertical M5 straps (0.12 um at 2.16 um per rail, as the kit's grid)
+collect them and cross the macros' horizontal M4 supply pins. Horizontal M8 and vertical M9 straps, 1.6 um wide, carry
+the current and join M5 by via stacks at their crossings. The stacks use the cut pitches from the sign-off tool's
+ASAP7 notes (0.078 um between M6 and M7, 0.114 um between M8 and M9). The M8 and M9 straps stand 20 um apart per rail,
+and 10 um apart over the two bank groups.
+
+We take the block as fed from the SoC's bumps on M9, 50 um apart per rail and interleaved, given to sign-off as
+``power.sources`` with points on every strap under a 16 um bump. The block is one level, so the whole 3 percent is its
+own, counted from those points.
+
+=========================  =====  ===========  =========
+source                     count  each (mW)    total (mW)
+=========================  =====  ===========  =========
+``fakeram_256x128``        16     3.0          48.0
+``fakeram7_64x256``        2      2.0          4.0
+``fakeram7_64x28``         2      0.5          1.0
+logic (estimate)                               30
+total                                          83
+=========================  =====  ===========  =========
+
+Currents are taken at 0.63 V, which is 11 percent above the current at 0.7 V for the same power. Drops are quoted
+against the ir check's typical supply of 0.7 V, where 3 percent is 21 mV and our sizing target of 2.5 percent is
+17.5 mV.
+
+- The whole block draws 83 mW over 63,773 um2, which is 1.30 W/mm2, or 132 mA per rail and 2.07 uA/um2 at 0.63 V.
+- A bank draws 3.0 mW over 1,404 um2, which is 2.14 W/mm2, or 3.39 uA/um2.
+- Each bump feeds about 2,500 um2, which is 5.2 mA on average and 8.5 mA over a bank group (about 25 bumps a rail).
+- Near a bump over the banks the current splits over about two straps and two directions, about 2.1 mA a strap or
+  1.3 mA per um of width. The ASAP7 technology LEF gives no current limit, so this is a record only.
+
+For the mesh we take a disc of the bump's area (R = 50/sqrt(pi) = 28.2 um) fed over radius a, with uniform load J and
+sheet resistance Rs. The drop is Rs J / 2 x (R\ :sup:`2` ln(R/a) - (R\ :sup:`2` - a\ :sup:`2`)/2). M8 and M9 have
+0.4 ohm a square in sign-off, so a mesh of 1.6 um straps at pitch p acts as 0.4 p / 1.6 ohm a square (5.0 at 20 um, 2.5 at
+10 um). The local drop adds the M5 straps between M8 straps (3.86 ohm/um, i L\ :sup:`2` / 8) and a via stack of about
+7 ohm (the flow's via resistances, four cuts a level).
+
+=============================  ==========  ================  ==================  ================
+region and mesh pitch          local (mV)  spread, a = 8 um  one point, a = 0.8  worst, of 0.7 V
+=============================  ==========  ================  ==================  ================
+logic area, 20 um              1.5         3.3 mV            12.6 mV             2.0 percent
+bank group, 20 um (not used)   2.4         5.4 mV            20.7 mV             3.3 percent
+bank group, 10 um              0.9         2.7 mV            10.3 mV             1.6 percent
+=============================  ==========  ================  ==================  ================
+
+With the general mesh a bank group fed by one point a bump would exceed the limit, which is why the straps are denser
+there. The sign-off tool's ASAP7 notes report 2.7 percent for one point a bump at 1.6 W/mm2, which scales to
+2.2 percent at our average, in line with the logic area row. The ir check decides, and we report the drop over each bank group from its maps.
+
+Timing plan
+-----------
+
+Port budgets count from the mean clock arrival at the port registers. The drivers are ``BUFx2_ASAP7_75t_L`` and the
+loads 5 fF.
+
+================================  ==========  ==========  ===================================
+ports                             clock       budget      left inside after setup uncertainty
+================================  ==========  ==========  ===================================
+``ba_*``, ``agg_*``               clk_core    450 ps      760 ps
+``enq_*``, ``rel_*``              clk_core    650 ps      560 ps
+``time_base``                     clk_core    600 ps in   610 ps
+``ring_*``                        clk_ring    4.5 ns      5.2 ns
+``scan_*`` (shift)                both        5.0 ns      4.7 ns
+================================  ==========  ==========  ===================================
+
+Inputs and outputs are registered at the port with one flop between the pin and any logic. ``rel_ready`` is the
+exception. It drives only the load enables of the release output register and its skid entry (514 flops), because a
+ready seen one cycle late would halve the release rate. After setup and OCV about 500 ps remain for that fan-out.
+
+The macros have only a typical view, so they carry a 10 percent derate, and their 218 ps clock-to-output becomes
+240 ps. Macro inputs come from flops (the record write data from one registered bus per arm), and macro outputs reach
+a flop in the same cycle through at most the crossbar's selection. Flops and the clock tree are LVT, SLVT goes where
+paths need it (at most 35 percent of cells), and RVT where leakage recovery allows.
+
+=============================================  ======================================================================
+long path                                      stage
+=============================================  ======================================================================
+first-outstanding search over 256 bits         W2 alone, from the vector that W1 registers
+W1 bypass select                               W1, ahead of the masks, from macro data, W2 result register or write register
+CAM search, 64 entries of 15 bits, two ports   its own ingest cycle, between the header register and the match register
+bank to lane through the crossbar              macro output (240 ps), a 2:1 select in the channel and a 4:1 select
+                                               along the group, at most 180 um of wire
+cross-arm buses                                a register stage at the arm boundary, so no cycle carries more than about
+                                               150 um of wire and its logic. They are the release slots of lanes 4 to 7,
+                                               the odd write bus, walk descriptors, and the window unit to ingest and
+                                               selector
+=============================================  ======================================================================
+
+Placed timing at the slow corner, with scan, clock gates, OCV and uncertainty, must be within 5 percent of the period
+(62.5 ps) before routing is tried. Hold uses 8 ps of uncertainty and is checked at the fast corner too.
+
+Sizes and margins
+-----------------
+
+======================================  ====================  =====================================
+item                                    value                 margin or source
+======================================  ====================  =====================================
+S and notch                             291.6 um, 145.8 um    52.2 percent at the cell estimate
+shared bank channel                     12 um                 7.3 um of wires, 2 x 2 um halo
+even bank group                         90.88 x 168 um        54.9 um left for the selector
+odd bank row                            181.76 x 84 um        61.8 um left above it in the south arm
+M8 and M9 pitch per rail                20 um, 10 over banks  worst estimate 2.0 against 3 percent
+update to selector                      9 cycles              3 cycles inside the 12 allowed
+full window at 8 lanes                  32 cycles             32.5 allowed on average
+macro clock-to-output, derated          240 ps                10 percent on 218 ps
+``rel_ready`` fan-out                   about 500 ps          560 ps left by the 650 ps budget
+======================================  ====================  =====================================
+
+First synthesis
+---------------
+
+Until the first synthesis we hold the following estimate. S is fixed from its area and enters the limits as a die
+area goal at RTL freeze. Each group of four lanes moves the count by about 3,500 cells.
+
+==============================================  ====================
+unit                                            cells (estimate)
+==============================================  ====================
+CAM with two search ports                       4,000
+ingest                                          4,500
+window unit with bypass and write registers     15,000
+walk queue, late-acknowledge vectors, lanes     7,000
+record store with crossbar                      12,000
+pointer tables                                  6,000
+selector with in-flight FIFO                    6,500
+enqueue, release, ring and registers            5,000
+total, 8 lanes, before repair                   60,000 (7,500 um2)
+==============================================  ====================
+
+The flops that the units need already come to about 11,900, which is why we hold 7,500 um2 rather than 6,000.
