@@ -1,0 +1,312 @@
+// BLOCK-ACK DRIVER
+typedef struct {
+  logic [127:0] data;
+  bit last;
+  int gap;                           // idle cycles before the beat
+} beat_t;
+
+beat_t ba_q[$];
+bit ba_taken = 0;
+bit ba_present = 0;
+
+always @(negedge clk_core) begin
+  if (ba_taken) begin
+    void'(ba_q.pop_front());
+    ba_taken = 0;
+  end
+  ba_present = 0;
+  if (ba_q.size() > 0) begin
+    if (ba_q[0].gap > 0)
+      ba_q[0].gap--;
+    else
+      ba_present = 1;
+  end
+  ba_valid = ba_present;
+  if (ba_present) begin
+    ba_data = ba_q[0].data;
+    ba_last = ba_q[0].last;
+  end else begin
+    ba_data = {$urandom, $urandom, $urandom, $urandom};
+    ba_last = $urandom_range(1, 0);
+  end
+end
+
+// ENQUEUE DRIVER
+typedef struct {
+  int station;
+  int tid;
+  int handle;
+  int agreement;                     // -1 when no agreement is meant
+  int gap;
+} enq_t;
+
+enq_t enq_q[$];
+bit enq_taken = 0;
+bit enq_pause = 0;
+bit enq_presenting = 0;
+longint enq_last_cycle = 0;
+longint enq_wait_since = 0;
+
+always @(negedge clk_core) begin
+  if (enq_taken) begin
+    void'(enq_q.pop_front());
+    enq_taken = 0;
+    enq_presenting = 0;
+  end
+  if (!enq_presenting && enq_q.size() > 0 && !enq_pause) begin
+    if (enq_q[0].gap > 0)
+      enq_q[0].gap--;
+    else if (enq_q[0].agreement >= 0 && a_state[enq_q[0].agreement] == 1 && !a_race[enq_q[0].agreement]
+             && room_state(enq_q[0].agreement, 0) == 2) begin
+      // room is undecided until the agreement's check finishes, so the beat waits
+      if (cycle - enq_wait_since > 20000) begin
+        fail($sformatf("enqueue for agreement %0d waited 20000 cycles for room", enq_q[0].agreement));
+        enq_wait_since = cycle;
+      end
+    end else
+      enq_presenting = 1;
+  end
+  if (!enq_presenting)
+    enq_wait_since = cycle;
+  enq_valid = enq_presenting;
+  enq_data = {$urandom, $urandom};
+  if (enq_presenting)
+    enq_data = (enq_data & ~64'h1_FFFF_FFFF) | 64'(enq_q[0].station) | (64'(enq_q[0].tid) << 11)
+               | (64'(enq_q[0].handle) << 15);
+end
+
+// CREDIT DRIVER
+bit credit_hold = 0;                 // return no credits
+bit credit_freeze = 1;               // hold credits whose outcome depends on a block-ack's timing
+int credit_grant = 16;               // pulses of the burst after agg_flush falls
+int credit_grant_delay = 0;          // idle cycles before the burst
+bit credit_stray = 0;                // one pulse with nothing in flight
+bit flush_pulses = 0;                // random pulses while agg_flush is high
+bit need_burst = 1;
+int burst_left = 0;
+int burst_wait = 0;
+
+always @(negedge clk_core) begin
+  agg_credit = 0;
+  if (agg_flush) begin
+    need_burst = 1;
+    burst_left = credit_grant;
+    burst_wait = credit_grant_delay;
+    if (flush_pulses)
+      agg_credit = $urandom_range(1, 0);
+  end else if (need_burst) begin
+    if (burst_wait > 0)
+      burst_wait--;
+    else begin
+      agg_credit = 1;
+      burst_left--;
+      if (burst_left <= 0)
+        need_burst = 0;
+    end
+  end else if (credit_stray) begin
+    if (flight_q.size() == 0) begin
+      agg_credit = 1;
+      credit_stray = 0;
+    end
+  end else if (!credit_hold && flight_q.size() > 0 && cycle >= flight_q[0].ready_cycle
+               && !(credit_freeze && credit_sensitive(flight_q[0].agreement, flight_q[0].slot)))
+    agg_credit = 1;
+end
+
+// RELEASE READY DRIVER
+int rel_mode = 0;                    // 0 high, 1 random, 2 low, 3 long random stretches
+int rel_percent = 50;
+int rel_stretch = 0;
+
+always @(negedge clk_core) begin
+  case (rel_mode)
+    0: rel_ready = 1;
+    1: rel_ready = $urandom_range(99, 0) < rel_percent;
+    2: rel_ready = 0;
+    default: begin
+      if (rel_stretch == 0) begin
+        rel_ready = !rel_ready;
+        rel_stretch = rel_ready ? $urandom_range(200, 10) : $urandom_range(400, 1);
+      end else
+        rel_stretch--;
+    end
+  endcase
+end
+
+// CORE PORT MONITOR
+bit core_window = 1;                 // core in reset, or within three cycles of its release
+int core_rise_edges = 0;
+bit rel_hold = 0;
+logic [255:0] rel_hold_data;
+int rel_low_run = 0;
+longint last_progress = 0;
+logic [9:0] time_history [8];
+
+// block-ack parser
+bit ba_expect_header = 1;
+bit ba_discard = 0;
+int ba_beats_needed = 0;
+int ba_beats_got = 0;
+logic [127:0] ba_header;
+logic [1023:0] ba_bitmap;
+longint ba_last_cycle [AGREEMENTS];
+longint ba_log[$];                   // cycle of every applied block-ack
+bit track_windows = 0;
+
+function automatic void complete_ba(logic [127:0] header, logic [1023:0] bitmap, int now);
+  int station = header[10:0];
+  int tid = header[14:11];
+  int ssn = header[26:15];
+  int code = header[28:27];
+  int bits = code == 0 ? 64 : 128 << code;
+  int a = find_agreement(station, tid);
+  int id;
+  if (a < 0) begin
+    expect_count[BA_MISSES]++;
+    return;
+  end
+  if (a_race[a])
+    race_ba++;
+  else
+    expect_count[BA_ACCEPTED]++;
+  ba_last_cycle[a] = cycle;
+  ba_log.push_back(cycle);
+  id = apply_ba(a, ssn, bits, bitmap, a_race[a], now);
+  if (track_windows)
+    window_check_id.push_back(id);
+endfunction
+
+function automatic void take_ba_beat(logic [127:0] data, bit last, int now);
+  if (ba_discard) begin
+    if (last)
+      ba_discard = 0;
+    return;
+  end
+  if (ba_expect_header) begin
+    if (last) begin
+      expect_count[BA_ERRORS]++;
+      return;
+    end
+    ba_header = data;
+    ba_expect_header = 0;
+    ba_beats_got = 0;
+    ba_bitmap = '0;
+    ba_beats_needed = 1 << data[28:27];
+    return;
+  end
+  ba_bitmap[ba_beats_got * 128 +: 128] = data;
+  ba_beats_got++;
+  if (ba_beats_got < ba_beats_needed) begin
+    if (last) begin
+      expect_count[BA_ERRORS]++;
+      ba_expect_header = 1;
+    end
+    return;
+  end
+  ba_expect_header = 1;
+  if (!last) begin
+    expect_count[BA_ERRORS]++;
+    ba_discard = 1;
+    return;
+  end
+  complete_ba(ba_header, ba_bitmap, now);
+endfunction
+
+function automatic void take_release_beat(logic [255:0] data, int now);
+  bit any = 0;
+  for (int k = 0; k < 8; k++) begin
+    logic [31:0] slot = data[32 * k +: 32];
+    if (slot[31])
+      any = 1;
+    else if (slot != 0)
+      fail($sformatf("invalid release slot %0d not zero: %h", k, slot));
+  end
+  if (!any)
+    fail("release beat without a valid slot");
+  for (int k = 0; k < 8; k++)
+    if (data[32 * k + 31])
+      take_release(data[32 * k +: 32], now);
+endfunction
+
+always @(posedge clk_core) begin
+  automatic int now = time_base;
+  cycle++;
+  if (!rst_core_n) begin
+    core_window = 1;
+    core_rise_edges = 0;
+  end else if (core_rise_edges < 3) begin
+    core_window = 1;
+    core_rise_edges++;
+  end else
+    core_window = 0;
+
+  if (core_window) begin
+    if (ba_ready || enq_ready || rel_valid || agg_valid || !agg_flush)
+      fail($sformatf("core port active in reset: ba_ready %b enq_ready %b rel_valid %b agg_valid %b agg_flush %b",
+                     ba_ready, enq_ready, rel_valid, agg_valid, agg_flush));
+    rel_hold = 0;
+  end else begin
+    if (agg_flush)
+      fail("agg_flush high out of reset");
+
+    // credits before offers of the same cycle
+    if (agg_credit)
+      take_credit();
+    else if (burst_state == 1)
+      burst_state = 2;
+    if (agg_valid)
+      take_offer(agg_data, now, time_history[7]);
+
+    if (ba_valid && ba_ready) begin
+      take_ba_beat(ba_data, ba_last, now);
+      ba_taken = 1;
+    end
+
+    if (enq_valid && enq_ready) begin
+      take_enqueue(enq_data[10:0], enq_data[14:11], enq_data[32:15], now);
+      if (enq_q.size() > 0 && enq_q[0].agreement >= 0)
+        a_queued[enq_q[0].agreement]--;
+      enq_taken = 1;
+      enq_last_cycle = cycle;
+    end
+
+    if (rel_hold && (!rel_valid || rel_data != rel_hold_data))
+      fail("release beat changed before it was taken");
+    rel_hold = rel_valid && !rel_ready;
+    rel_hold_data = rel_data;
+    if (rel_valid && rel_ready)
+      take_release_beat(rel_data, now);
+    if (rel_valid && !rel_ready)
+      rel_low_run++;
+    else
+      rel_low_run = 0;
+    if (rel_low_run >= 8)
+      last_long_stall = cycle;
+    settle_checks();
+
+    // nothing moves although releases are due or credits are out
+    if (agg_valid || (rel_valid && rel_ready) || agg_credit || rel_mode == 2 || credit_hold)
+      last_progress = cycle;
+    if (cycle - last_progress > 4000 && (flight_q.size() > 0 || first_unsettled < checks.size())) begin
+      fail($sformatf("no progress for 4000 cycles: %0d in flight (first agreement %0d SN %0d, held back %0b), check %0d of %0d open with %0d releases due",
+                     flight_q.size(), flight_q.size() > 0 ? flight_q[0].agreement : -1,
+                     flight_q.size() > 0 ? m_sn[flight_q[0].agreement][flight_q[0].slot] : -1,
+                     credit_hold || (flight_q.size() > 0 && credit_sensitive(flight_q[0].agreement, flight_q[0].slot)),
+                     first_unsettled, checks.size(),
+                     first_unsettled < checks.size() ? checks[first_unsettled].outstanding : 0));
+      last_progress = cycle;
+    end
+  end
+
+  for (int i = 7; i > 0; i--)
+    time_history[i] = time_history[i - 1];
+  time_history[0] = time_base;
+end
+
+// outputs fall at once when the core reset is asserted
+always @(negedge rst_core_n) begin
+  #(core_period_ns * 0.05);
+  if (!rst_core_n && (ba_ready || enq_ready || rel_valid || agg_valid || !agg_flush))
+    fail($sformatf("core outputs did not change at once with the reset: ba_ready %b enq_ready %b rel_valid %b agg_valid %b agg_flush %b",
+                   ba_ready, enq_ready, rel_valid, agg_valid, agg_flush));
+end

@@ -1,0 +1,1430 @@
+// SCENARIO SETTINGS
+longint watchdog_cycles = 100000;
+bit traffic_on = 0;
+bit traffic_running = 0;
+int traffic_mode [AGREEMENTS];       // 0 none, 1 random acknowledgements, 2 acknowledgements of everything sent
+int traffic_gap_max = 60;
+int traffic_ack_percent = 70;
+
+// SCENARIOS
+// Static tasks of a class are compiled once each instead of inlined at every call.
+class scenario;
+
+  // TEST SIDE OF THE RING SERVER
+  static task automatic ring_call(inout ring_op_t op);
+    ring_issued++;
+    op.id = ring_issued;
+    ring_ops.push_back(op);
+    while (ring_completed < op.id)
+      @(negedge clk_core);
+    op = ring_results[op.id];
+    ring_results.delete(op.id);
+  endtask
+
+  static task automatic reg_access(bit write, int address, logic [31:0] data, int expected, bit compare,
+                            output int status, output logic [31:0] value);
+    ring_op_t op = new_op(K_ACCESS);
+    op.write = write;
+    op.address = address;
+    op.data = data;
+    op.expected = expected;
+    op.compare = compare;
+    ring_call(op);
+    status = op.status;
+    value = op.value;
+  endtask
+
+  static task automatic reg_read(int address, output logic [31:0] value);
+    int status;
+    reg_access(0, address, 0, ST_DONE, 0, status, value);
+  endtask
+
+  static task automatic reg_write(int address, logic [31:0] value);
+    int status;
+    logic [31:0] unused;
+    reg_access(1, address, value, ST_DONE, 0, status, unused);
+  endtask
+
+  static task automatic reg_expect(int address, logic [31:0] expected);
+    int status;
+    logic [31:0] unused;
+    reg_access(0, address, expected, ST_DONE, 1, status, unused);
+  endtask
+
+  static task automatic reg_status(bit write, int address, logic [31:0] data, int expected);
+    int status;
+    logic [31:0] unused;
+    reg_access(write, address, data, expected, 0, status, unused);
+  endtask
+
+  static task automatic set_registers(int station, int tid, int window, int limit, int life, int ssn);
+    ring_op_t op = new_op(K_REGISTERS);
+    op.station = station;
+    op.tid = tid;
+    op.window = window;
+    op.limit = limit;
+    op.life = life;
+    op.ssn = ssn;
+    ring_call(op);
+  endtask
+
+  static task automatic agr_setup(int index, int station, int tid, int window, int limit, int life, int ssn,
+                           int expected = 0);
+    ring_op_t op = new_op(K_SETUP, index);
+    op.station = station;
+    op.tid = tid;
+    op.window = window;
+    op.limit = limit;
+    op.life = life;
+    op.ssn = ssn;
+    op.expected = expected;
+    ring_call(op);
+  endtask
+
+  static task automatic agr_params(int index, int window, int limit, int life, int expected = 0);
+    ring_op_t op = new_op(K_PARAMS, index);
+    op.window = window;
+    op.limit = limit;
+    op.life = life;
+    op.expected = expected;
+    ring_call(op);
+    if (op.status == 0)
+      fork
+        begin
+          repeat (32) @(negedge clk_core);
+          a_window_wide[index] = a_window[index];
+        end
+      join_none
+  endtask
+
+  static task automatic agr_teardown(int index, int expected = 0);
+    ring_op_t op = new_op(K_TEARDOWN, index);
+    op.expected = expected;
+    ring_call(op);
+  endtask
+
+  static task automatic agr_wait_idle(int index);
+    ring_op_t op = new_op(K_IDLE, index);
+    ring_call(op);
+  endtask
+
+  static task automatic agr_read(int index, output logic [31:0] window, output logic [31:0] queue_word);
+    ring_op_t op = new_op(K_AGR_READ, index);
+    ring_call(op);
+    window = op.value;
+    queue_word = op.value2;
+  endtask
+
+  static task automatic agr_compare(int index);
+    ring_op_t op = new_op(K_AGR_COMPARE, index);
+    ring_call(op);
+  endtask
+
+  static task automatic counters_compare();
+    ring_op_t op = new_op(K_COUNTERS);
+    ring_call(op);
+  endtask
+
+  static task automatic credits_compare();
+    ring_op_t op = new_op(K_CREDITS);
+    ring_call(op);
+  endtask
+
+  // TRAFFIC HELPERS
+  static task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  static function automatic int new_handle();
+    int handle = next_handle;
+    next_handle++;
+    if (next_handle >= HANDLES)
+      next_handle = 1;
+    return handle;
+  endfunction
+
+  static function automatic void enqueue(int a, int count, int gap = 0);
+    for (int i = 0; i < count; i++) begin
+      enq_t e;
+      e.station = a_station[a];
+      e.tid = a_tid[a];
+      e.handle = new_handle();
+      e.agreement = a;
+      e.gap = i == 0 ? gap : 0;
+      enq_q.push_back(e);
+      a_queued[a]++;
+    end
+  endfunction
+
+  static function automatic void enqueue_miss(int station, int tid, int count);
+    for (int i = 0; i < count; i++) begin
+      enq_t e;
+      e.station = station;
+      e.tid = tid;
+      e.handle = new_handle();
+      e.agreement = -1;
+      e.gap = 0;
+      enq_q.push_back(e);
+    end
+  endfunction
+
+  // beats of one block-ack; error 1 puts ba_last on the header, 2 on an early beat, 3 leaves it off the last beat
+  static function automatic void send_ba(int station, int tid, int ssn, int code, logic [1023:0] bitmap, int gap = 0, int error = 0,
+                         int early = 0);
+    beat_t b;
+    int beats = 1 << code;
+    b.data = {$urandom, $urandom, $urandom, $urandom};
+    b.data[28:0] = {2'(code), 12'(ssn), 4'(tid), 11'(station)};
+    b.last = error == 1;
+    b.gap = gap;
+    ba_q.push_back(b);
+    if (error == 1)
+      return;
+    for (int k = 0; k < beats; k++) begin
+      b.data = bitmap[128 * k +: 128];
+      if (code == 0)
+        b.data[127:64] = {$urandom, $urandom};
+      b.gap = 0;
+      b.last = (k == beats - 1 && error != 3) || (error == 2 && k == early);
+      ba_q.push_back(b);
+      if (error == 2 && k == early)
+        return;
+    end
+    if (error == 3)
+      for (int k = 0; k < 2; k++) begin
+        b.data = {$urandom, $urandom, $urandom, $urandom};
+        b.last = k == 1;
+        ba_q.push_back(b);
+      end
+  endfunction
+
+  static function automatic int code_bits(int code);
+    return code == 0 ? 64 : 128 << code;
+  endfunction
+
+  // acknowledgements of sent MPDUs, and of SNs already passed, with the given chance
+  static function automatic logic [1023:0] sent_bitmap(int a, int ssn, int code, int percent, int from = 0, int to = 4096);
+    logic [1023:0] bitmap = '0;
+    int sent = sn_offset(a_ntx[a], a_ws[a]);
+    for (int i = 0; i < code_bits(code); i++) begin
+      int sn = (ssn + i) & 4095;
+      int o = sn_offset(sn, a_ws[a]);
+      bit candidate = o < sent || (sn_offset(a_ws[a], sn) > 0 && sn_offset(a_ws[a], sn) <= 256);
+      if (candidate && o >= from && o < to && $urandom_range(99, 0) < percent)
+        bitmap[i] = 1;
+    end
+    return bitmap;
+  endfunction
+
+  static function automatic void ack(int a, int ssn, int code, logic [1023:0] bitmap, int gap = 0);
+    send_ba(a_station[a], a_tid[a], ssn & 4095, code, bitmap, gap);
+  endfunction
+
+  static task automatic wait_drivers();
+    longint start = cycle;
+    while (ba_q.size() > 0 || enq_q.size() > 0) begin
+      @(negedge clk_core);
+      if (cycle - start > 50000) begin
+        fail("drivers do not empty");
+        return;
+      end
+    end
+  endtask
+
+  // no port activity, every check finished, every credit back
+  static task automatic wait_quiet(int quiet = 40, int limit = 40000);
+    longint start = cycle;
+    longint last_activity = cycle;
+    forever begin
+      @(negedge clk_core);
+      if (ba_q.size() > 0 || enq_q.size() > 0 || agg_valid || rel_valid || !all_settled()
+          || (flight_q.size() > 0 && !credit_hold))
+        last_activity = cycle;
+      if (cycle - last_activity >= quiet)
+        return;
+      if (cycle - start > limit) begin
+        fail($sformatf("no quiet state within %0d cycles (%0d in flight, %0d checks open)", limit, flight_q.size(),
+                       checks.size() - first_unsettled));
+        return;
+      end
+    end
+  endtask
+
+  static task automatic wait_settled();
+    longint start = cycle;
+    while (!all_settled() || ba_q.size() > 0) begin
+      @(negedge clk_core);
+      if (cycle - start > 40000) begin
+        fail("checks do not finish");
+        return;
+      end
+    end
+  endtask
+
+  static task automatic wait_sent(int first, int count);
+    longint start = cycle;
+    forever begin
+      bit done = 1;
+      for (int a = first; a < first + count; a++)
+        if (a_queued[a] != 0 || a_ntx[a] != a_nseq[a] || a_flight[a] != 0)
+          done = 0;
+      if (done)
+        return;
+      @(negedge clk_core);
+      if (cycle - start > 60000) begin
+        fail("MPDUs not offered");
+        return;
+      end
+    end
+  endtask
+
+  static task automatic wait_flight(int count);
+    longint start = cycle;
+    while (flight_q.size() < count) begin
+      @(negedge clk_core);
+      if (cycle - start > 20000) begin
+        fail($sformatf("credits not used: %0d in flight", flight_q.size()));
+        return;
+      end
+    end
+  endtask
+
+  // the time base moves only when no enqueue is being timed and no check is running
+  static task automatic set_time(int value);
+    enq_pause = 1;
+    while (enq_presenting || cycle - enq_last_cycle < 6)
+      @(negedge clk_core);
+    wait_settled();
+    time_base = 10'(value);
+    wait_cycles(2);
+    enq_pause = 0;
+  endtask
+
+  // checks with no acknowledgement until the agreement holds nothing; the selector skips expired MPDUs one at a
+  // time, and a skipped one leaves with the next check only
+  static task automatic check_until_empty(int a);
+    for (int k = 0; k < 4 && a_held[a] != 0; k++) begin
+      ack(a, a_ws[a], 0, '0);
+      wait_quiet();
+    end
+  endtask
+
+  // enqueue up to count MPDUs that are certain to be accepted
+  static function automatic void top_up(int a, int count);
+    int room = 256 - sn_offset(a_nseq[a], a_reclaim[a]) - a_queued[a];
+    if (count > room)
+      count = room;
+    if (count > 0)
+      enqueue(a, count);
+  endfunction
+
+  // RANDOM TRAFFIC
+
+  static task automatic traffic();
+    traffic_running = 1;
+    while (traffic_on) begin
+      int candidates[$];
+      for (int a = 0; a < AGREEMENTS; a++)
+        if (traffic_mode[a] != 0 && a_state[a] == 1 && !a_race[a])
+          candidates.push_back(a);
+      if (candidates.size() > 0) begin
+        int a = candidates[$urandom_range(candidates.size() - 1, 0)];
+        int sent = sn_offset(a_ntx[a], a_ws[a]);
+        if (traffic_mode[a] == 1 && ($urandom_range(99, 0) < 55 || sent == 0)) begin
+          int count = $urandom_range(12, 1);
+          if (room_state(a, a_queued[a] + count) == 0)
+            enqueue(a, count);
+        end else if (traffic_mode[a] == 2) begin
+          if (sent != 0)
+            ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+        end
+        else begin
+          int code = $urandom_range(1, 0);
+          int ssn = a_ws[a] + $urandom_range(sent / 2 + 8, 0) - 8;
+          ack(a, ssn, code, sent_bitmap(a, ssn, code, traffic_ack_percent));
+        end
+      end
+      wait_cycles($urandom_range(traffic_gap_max, 4));
+    end
+    traffic_running = 0;
+  endtask
+
+  static task automatic traffic_start();
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+  endtask
+
+  static task automatic traffic_stop();
+    traffic_on = 0;
+    while (traffic_running)
+      @(negedge clk_core);
+    wait_drivers();
+  endtask
+
+  // acknowledgements only, and no enqueue left for the agreement
+  static task automatic calm(int a);
+    longint start = cycle;
+    traffic_mode[a] = 2;
+    while (a_queued[a] != 0) begin
+      @(negedge clk_core);
+      if (cycle - start > 20000) begin
+        fail($sformatf("enqueues for agreement %0d not taken", a));
+        return;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  // START AND FINISH
+  static task automatic bench_start(int grant = 16, bit hold_core = 0);
+    credit_grant = grant;
+    repeat (4) @(negedge clk_ring);
+    #0.5 rst_ring_n = 1;
+    repeat (4) @(negedge clk_ring);
+    if (hold_core)
+      return;
+    core_release();
+  endtask
+
+  static task automatic core_release();
+    longint start;
+    @(negedge clk_core);
+    #(core_period_ns * 0.1) rst_core_n = 1;
+    start = cycle;
+    while (burst_state != 2) begin
+      @(negedge clk_core);
+      if (cycle - start > 200) begin
+        fail("no credit burst after the core reset");
+        return;
+      end
+    end
+  endtask
+
+  static function automatic void flush_drivers();
+    ba_q.delete();
+    enq_q.delete();
+    ba_taken = 0;
+    enq_taken = 0;
+    enq_presenting = 0;
+    for (int a = 0; a < AGREEMENTS; a++)
+      a_queued[a] = 0;
+  endfunction
+
+  static task automatic core_reset_assert();
+    @(negedge clk_core);
+    #(core_period_ns * 0.3);
+    rst_core_n = 0;
+    model_core_reset();
+    shadow_station = 0;
+    shadow_params = 0;
+    shadow_ssn = 0;
+    ba_expect_header = 1;
+    ba_discard = 0;
+    flush_drivers();
+  endtask
+
+  static task automatic bench_finish();
+    longint start;
+    int held = 0;
+    traffic_stop();
+    rel_mode = 0;
+    credit_hold = 0;
+    for (int a = 0; a < AGREEMENTS; a++)
+      if (a_state[a] == 1)
+        agr_teardown(a);
+    for (int a = 0; a < AGREEMENTS; a++)
+      if (a_state[a] == 2)
+        agr_wait_idle(a);
+    start = cycle;
+    forever begin
+      held = 0;
+      for (int h = 1; h < HANDLES; h++)
+        if (h_state[h] == H_HELD || h_state[h] == H_REFUSED || h_state[h] == H_RACING)
+          held++;
+      if (held == 0 || cycle - start > 2000)
+        break;
+      wait_cycles(100);
+    end
+    if (held != 0)
+      fail($sformatf("%0d handles never released", held));
+    wait_quiet(20);
+    counters_compare();
+    $display("%0d offers, %0d releases, %0d block-acks applied, %0d ring frames passed on, longest ring answer %0d cycles",
+             offers_seen, releases_seen, checks.size(), ring_forwarded, ring_max_latency);
+    if (retry_overlap != 0)
+      $display("note: %0d retry offers left while a retry of the same agreement was in flight", retry_overlap);
+    if (retry_wait != 0)
+      $display("note: a retry-pending MPDU let new MPDUs of its agreement pass for up to %0d cycles", retry_wait);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // 1. WORKLOAD: back-to-back full-window block-acks
+  static task automatic test_workload();
+    int group = 12;
+    int rounds = 3;
+    longint total = 0;
+    int intervals = 0;
+    real from_ns = 0;
+    real to_ns = 0;
+    watchdog_cycles = 150000;
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    credit_freeze = 0;
+    check_order = 1;
+    bench_start();
+    for (int a = 0; a < 2 * group; a++)
+      agr_setup(a, 100 + a, a & 15, 256, 7, 1023, $urandom_range(4095, 0));
+    for (int k = 0; k < 256; k++)
+      for (int a = 0; a < group; a++)
+        enqueue(a, 1);
+    wait_sent(0, group);
+    wait_quiet();
+
+    for (int r = 1; r <= rounds; r++) begin
+      int burst = (r % 2 == 1) ? 0 : group;
+      int other = group - burst;
+      longint done[$];
+      longint start = cycle;
+      if (r < rounds)
+        for (int k = 0; k < 256; k++)
+          for (int i = 0; i < group; i++)
+            enqueue(other + i, 1);
+      if (r == 1)
+        from_ns = $realtime;
+      window_check_id.delete();
+      track_windows = 1;
+      for (int i = 0; i < group; i++) begin
+        logic [1023:0] bitmap = '0;
+        bitmap[255:0] = '1;
+        ack(burst + i, a_ws[burst + i], 1, bitmap);
+      end
+      forever begin
+        bit complete = window_check_id.size() == group;
+        if (complete)
+          foreach (window_check_id[i])
+            if (checks[window_check_id[i]].released != 256)
+              complete = 0;
+        if (complete)
+          break;
+        @(negedge clk_core);
+        if (cycle - start > 20000) begin
+          fail("full windows not released");
+          break;
+        end
+      end
+      track_windows = 0;
+      foreach (window_check_id[i])
+        done.push_back(checks[window_check_id[i]].last_release);
+      done.sort();
+      if (done.size() == group) begin
+        total += done[group - 1] - done[0];
+        intervals += group - 1;
+      end
+      to_ns = $realtime;
+      if (r < rounds) begin
+        wait_sent(other, group);
+        wait_quiet();
+      end
+    end
+    $display("workload: %0d windows of 256 in %0d bursts of %0d agreements, enqueues and offers running alongside",
+             rounds * group, rounds, group);
+    if (intervals > 0)
+      $display("FIGURE window_cycles %0.2f", real'(total) / intervals);
+    $display("FIGURE power_from_ns %0.1f", from_ns);
+    $display("FIGURE power_to_ns %0.1f", to_ns);
+  endtask
+
+  // 2. BITMAP SIZES, START POSITIONS AND SEQUENCE WRAP
+  static task automatic test_bitmaps();
+    int start_sn [4] = '{4000, 4090, 3584, 4095};
+    int seen [4][4];
+    watchdog_cycles = 150000;
+    credit_delay_min = 1;
+    credit_delay_max = 8;
+    bench_start();
+    for (int a = 0; a < 4; a++)
+      agr_setup(a, 200 + a, 3, 256, 14, 1023, start_sn[a]);
+    for (int i = 0; i < 64; i++) begin
+      int a = i % 4;
+      int code = (i / 4) % 4;
+      int bits = code_bits(code);
+      int position = (i / 16 + i) % 4;
+      int sent;
+      int ssn;
+      int density = i % 8 == 7 ? 0 : $urandom_range(100, 20);
+      logic [1023:0] bitmap = '0;
+      top_up(a, $urandom_range(120, 30));
+      wait_quiet();
+      sent = sn_offset(a_ntx[a], a_ws[a]);
+      case (position)
+        0: ssn = a_ws[a] - $urandom_range(bits + 16, 1);
+        1: ssn = a_ws[a] + $urandom_range(sent > 0 ? sent - 1 : 0, 0);
+        2: ssn = a_ws[a] + 256 + $urandom_range(1500, 0);
+        default: ssn = a_ntx[a] + $urandom_range(255 - sent, 0);
+      endcase
+      for (int b = 0; b < bits; b++)
+        bitmap[b] = $urandom_range(99, 0) < density;
+      ack(a, ssn, code, bitmap);
+      seen[code][position]++;
+    end
+    wait_quiet();
+    for (int code = 0; code < 4; code++)
+      $display("bitmaps: %0d bits: %0d before, %0d inside, %0d beyond the window, %0d beyond next transmit",
+               code_bits(code), seen[code][0], seen[code][1], seen[code][2], seen[code][3]);
+  endtask
+
+  // 3. BLOCK-ACKS FOR ONE AGREEMENT CLOSE TOGETHER
+  static task automatic test_same_agreement();
+    int two = 0;
+    int four = 0;
+    int runs = 0;
+    int overlaps = 0;
+    int drops = 0;
+    int walks = 0;
+    watchdog_cycles = 150000;
+    bench_start();
+    for (int a = 0; a < 4; a++)
+      agr_setup(a, 300 + a, 5, 256, 1, 1023, $urandom_range(4095, 0));
+    for (int i = 0; i < 16; i++) begin
+      int a = i % 4;
+      int ws;
+      top_up(a, 256);
+      wait_quiet();
+      ws = a_ws[a];
+      case (i % 4)
+        0: begin
+          // three block-acks, the second two cycles and the third four cycles after the one before
+          int first = ba_log.size();
+          ack(a, ws, 0, sent_bitmap(a, ws, 0, 50));
+          ack(a, ws + 32, 0, sent_bitmap(a, ws + 32, 0, 50));
+          ack(a, ws + 16, 0, sent_bitmap(a, ws + 16, 0, 60), 2);
+          wait_drivers();
+          wait_cycles(2);
+          if (ba_log.size() == first + 3) begin
+            if (ba_log[first + 1] - ba_log[first] == 2)
+              two++;
+            if (ba_log[first + 2] - ba_log[first + 1] == 4)
+              four++;
+          end
+          runs++;
+        end
+        1: begin
+          // the second block-ack arrives while the first one's walk runs
+          ack(a, ws, 1, sent_bitmap(a, ws, 1, 50, 200, 256));
+          ack(a, ws, 1, sent_bitmap(a, ws, 1, 60, 0, 200), $urandom_range(16, 4));
+          overlaps++;
+        end
+        3: begin
+          // failures charged while a check with no acknowledgement walks the same MPDUs
+          logic [1023:0] bitmap = '0;
+          bitmap[63] = 1;
+          ack(a, ws, 1, '0);
+          ack(a, ws, 0, bitmap, $urandom_range(2, 0));
+          walks++;
+        end
+        default: begin
+          // the first block-ack drops at the retry limit what the second acknowledges
+          logic [1023:0] bitmap;
+          ack(a, ws, 1, sent_bitmap(a, ws, 1, 100, 64, 128));
+          wait_quiet();
+          bitmap = '0;
+          for (int b = 100; b < 128; b++)
+            bitmap[b] = 1;
+          ack(a, ws, 1, bitmap);
+          ack(a, ws, 0, sent_bitmap(a, ws, 0, 100, 0, 64));
+          drops++;
+        end
+      endcase
+      wait_quiet();
+    end
+    $display("same agreement: %0d runs of three block-acks (%0d at 2 cycles, %0d at 4), %0d during a walk, %0d after a drop, %0d failures during a lifetime walk",
+             runs, two, four, overlaps, drops, walks);
+    if (two == 0 || four == 0)
+      fail("block-acks for one agreement could not follow 2 and 4 cycles apart");
+  endtask
+
+  // 4. LIFETIME AND RETRY LIMITS
+  static task automatic test_retries();
+    logic [1023:0] bitmap;
+    int silent_before;
+    int aged = 0;
+    watchdog_cycles = 150000;
+    credit_delay_min = 1;
+    credit_delay_max = 6;
+    bench_start();
+
+    // lifetime of sent MPDUs, with and without a failure
+    agr_setup(10, 410, 1, 256, 5, 100, 50);
+    enqueue(10, 40);
+    wait_quiet();
+    set_time(60);
+    bitmap = '0;
+    for (int b = 0; b < 10; b++)
+      bitmap[b] = 1;
+    bitmap[19] = 1;
+    ack(10, 50, 0, bitmap);
+    wait_quiet();
+    set_time(130);
+    enqueue(10, 10);
+    wait_quiet();
+    ack(10, a_ws[10], 0, '0);
+    wait_quiet();
+    for (int s = 0; s < SLOTS; s++)
+      if (m_held[10][s] && sn_offset(m_sn[10][s], 50) < 40)
+        fail($sformatf("agreement 10 SN %0d still held past its lifetime", m_sn[10][s]));
+    $display("retries: lifetime of sent MPDUs checked (agreement 10)");
+
+    // a new MPDU past its lifetime is never offered
+    agr_setup(12, 412, 1, 256, 3, 1023, 700);
+    agr_setup(11, 411, 1, 256, 3, 50, 1000);
+    credit_hold = 1;
+    enqueue(12, 40);
+    wait_flight(credits_granted);
+    set_time(200);
+    enqueue(11, 8);
+    wait_drivers();
+    set_time(300);
+    enqueue(11, 4);
+    wait_drivers();
+    credit_hold = 0;
+    wait_quiet();
+    bitmap = '0;
+    for (int b = 8; b < 12; b++)
+      bitmap[b] = 1;
+    ack(11, 1000, 0, bitmap);
+    wait_quiet();
+    check_until_empty(11);
+    if (a_held[11] != 0)
+      fail($sformatf("agreement 11 holds %0d MPDUs after its expired MPDUs were checked", a_held[11]));
+    $display("retries: expired MPDUs skipped by the selector and released (agreement 11)");
+
+    // retry limit 2, then 0
+    agr_setup(13, 413, 2, 256, 2, 1023, 4090);
+    agr_setup(14, 414, 2, 256, 0, 1023, 4093);
+    enqueue(13, 8);
+    enqueue(14, 4);
+    wait_quiet();
+    for (int round = 0; round < 3; round++) begin
+      bitmap = '0;
+      bitmap[7] = 1;
+      ack(13, 4090, 0, bitmap);
+      if (round == 0) begin
+        bitmap = '0;
+        bitmap[3] = 1;
+        ack(14, 4093, 0, bitmap);
+      end
+      wait_quiet();
+    end
+    if (a_held[13] != 0 || a_held[14] != 0)
+      fail("MPDUs past the retry limit still held");
+    $display("retries: retry limits 2 and 0 reached (agreements 13 and 14)");
+
+    // offers ahead of the block-ack, and repeated block-acks before a retry
+    agr_setup(15, 415, 3, 256, 3, 1023, 0);
+    enqueue(15, 64);
+    wait_quiet();
+    credit_hold = 1;
+    enqueue(15, 32);
+    wait_flight(credits_granted);
+    bitmap = '0;
+    for (int b = 0; b < 64; b++)
+      bitmap[b] = b < 32 || b >= 40;
+    ack(15, 0, 1, bitmap);
+    wait_cycles(100);
+    for (int k = 0; k < 3; k++) begin
+      bitmap = '0;
+      for (int b = 8; b < 32; b++)
+        bitmap[b] = 1;
+      ack(15, 32, 1, bitmap);
+      wait_cycles($urandom_range(40, 2));
+    end
+    bitmap = '0;
+    for (int b = 32; b < 39; b++)
+      bitmap[b] = 1;
+    ack(15, 32, 1, bitmap);
+    wait_cycles(100);
+    for (int s = 32; s < 40; s++)
+      if (m_retries[15][s] != 1)
+        fail($sformatf("agreement 15 SN %0d charged %0d failures before its retry", s, m_retries[15][s]));
+    credit_hold = 0;
+    wait_quiet();
+    ack(15, a_ws[15], 1, sent_bitmap(15, a_ws[15], 1, 100));
+    wait_quiet();
+    $display("retries: offers ahead of the block-ack and repeated block-acks charged once (agreement 15)");
+
+    // a full window of 8 acknowledged in flight stays until its credits return
+    agr_setup(18, 418, 5, 8, 3, 1023, 500);
+    credit_hold = 1;
+    enqueue(18, 16);
+    for (int k = 0; k < 2000 && a_flight[18] < 8; k++)
+      @(negedge clk_core);
+    wait_cycles(20);
+    bitmap = '0;
+    for (int b = 0; b < 8; b++)
+      bitmap[b] = 1;
+    ack(18, 500, 0, bitmap);
+    wait_cycles(300);
+    credit_hold = 0;
+    wait_quiet();
+
+    // the window start held by its own retry in flight
+    top_up(18, 8);
+    wait_quiet();
+    credit_hold = 1;
+    bitmap = '0;
+    for (int b = 1; b < 8; b++)
+      bitmap[b] = 1;
+    ack(18, 508, 0, bitmap);
+    for (int k = 0; k < 2000 && a_retry_flight[18] == 0; k++)
+      @(negedge clk_core);
+    if (a_retry_flight[18] == 0)
+      fail("agreement 18 SN 508 not retried");
+    wait_cycles(200);
+    credit_hold = 0;
+    wait_quiet();
+    ack(18, a_ws[18], 0, sent_bitmap(18, a_ws[18], 0, 100));
+    wait_quiet();
+    $display("retries: window of 8 held while its MPDUs are acknowledged in flight, and while its first is retried (agreement 18)");
+
+    // several retries of one agreement
+    agr_setup(16, 416, 3, 256, 5, 1023, 2000);
+    enqueue(16, 40);
+    wait_quiet();
+    bitmap = '0;
+    bitmap[39] = 1;
+    ack(16, 2000, 0, bitmap);
+    wait_quiet();
+    ack(16, 2000, 0, sent_bitmap(16, 2000, 0, 100));
+    wait_quiet();
+    $display("retries: 39 retries of one agreement offered in SN order, once each (agreement 16)");
+
+    // a silent station ages out
+    agr_setup(17, 417, 4, 256, 3, 200, 3000);
+    enqueue(17, 40);
+    wait_quiet();
+    bitmap = '0;
+    for (int b = 0; b < 20; b++)
+      bitmap[b] = 1;
+    ack(17, 3000, 0, bitmap);
+    wait_quiet();
+    set_time(time_base + 300);
+    silent_before = a_held[17];
+    wait_cycles(3000);
+    aged = silent_before - a_held[17];
+    check_until_empty(17);
+    if (a_held[17] != 0)
+      fail($sformatf("silent agreement 17 still holds %0d expired MPDUs after a check", a_held[17]));
+    $display("retries: silent station, %0d of %0d expired MPDUs released with no block-ack, the rest by the next",
+             aged, silent_before);
+  endtask
+
+  // 5. AGREEMENT SET-UP AND TEAR-DOWN UNDER TRAFFIC
+  static task automatic test_agreements();
+    logic [31:0] window;
+    logic [31:0] queue_word;
+    watchdog_cycles = 200000;
+    bench_start();
+    for (int a = 0; a < 6; a++) begin
+      agr_setup(a, 500 + a, a, a == 5 ? 64 : 256, 3, 1023, $urandom_range(4095, 0));
+      traffic_mode[a] = 1;
+    end
+    rel_mode = 1;
+    rel_percent = 80;
+    traffic_start();
+    wait_cycles(1500);
+
+    agr_setup(6, 506, 6, 128, 3, 1023, $urandom_range(4095, 0));
+    traffic_mode[6] = 1;
+    agr_setup(7, 507, 7, 256, 3, 1023, $urandom_range(4095, 0));
+    traffic_mode[7] = 1;
+    wait_cycles(1000);
+    $display("agreements: 2 set up under traffic");
+
+    // tear-down with offers in flight
+    calm(2);
+    enqueue(2, 20);
+    while (a_flight[2] == 0)
+      @(negedge clk_core);
+    credit_hold = 1;
+    wait_flight(credits_granted);
+    agr_teardown(2);
+    agr_read(2, window, queue_word);
+    if (window[25:24] != 2)
+      fail($sformatf("agreement 2 in state %0d while credits of its offers are held", window[25:24]));
+    agr_setup(2, 520, 2, 256, 3, 1023, 0, 1);
+    agr_setup(8, 502, 2, 256, 3, 1023, 100, 0);
+    traffic_mode[8] = 1;
+    credit_hold = 0;
+    agr_wait_idle(2);
+    traffic_mode[2] = 0;
+    agr_setup(2, 520, 2, 256, 3, 1023, $urandom_range(4095, 0));
+    traffic_mode[2] = 1;
+    $display("agreements: tear-down with offers in flight, index refused until idle, station reused at once");
+
+    // tear-down with checks queued behind a held release port
+    calm(3);
+    rel_mode = 2;
+    ack(3, a_ws[3], 1, sent_bitmap(3, a_ws[3], 1, 100));
+    wait_cycles(300);
+    agr_teardown(3);
+    wait_cycles(200);
+    rel_mode = 1;
+    agr_wait_idle(3);
+    traffic_mode[3] = 0;
+    $display("agreements: tear-down with checks queued behind the release port");
+
+    // enqueues and block-acks meeting the tear-down; no credit is free, so nothing racing is offered
+    calm(4);
+    credit_hold = 1;
+    wait_flight(credits_granted);
+    enqueue(4, 30, 1);
+    ack(4, a_ws[4], 1, sent_bitmap(4, a_ws[4], 1, 100), 40);
+    agr_teardown(4);
+    credit_hold = 0;
+    agr_wait_idle(4);
+    traffic_mode[4] = 0;
+    agr_setup(4, 530, 4, 256, 3, 1023, $urandom_range(4095, 0));
+    traffic_mode[4] = 1;
+    $display("agreements: enqueues and block-acks meeting a tear-down");
+
+    // window size changed under traffic
+    agr_params(5, 8, 3, 1023);
+    wait_cycles(800);
+    agr_params(5, 200, 3, 1023);
+    wait_cycles(800);
+    traffic_stop();
+    $display("agreements: window size of agreement 5 changed under traffic");
+  endtask
+
+  // 6. MISSES, REFUSALS AND MISPLACED BA_LAST
+  static task automatic test_refusals();
+    logic [1023:0] bitmap;
+    watchdog_cycles = 100000;
+    bench_start();
+    agr_setup(20, 600, 1, 256, 3, 1023, 100);
+    enqueue_miss(999, 9, 5);
+    send_ba(999, 9, 0, 1, {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+    wait_quiet();
+    $display("refusals: enqueue and block-ack with no agreement");
+
+    enqueue(20, 256);
+    wait_quiet();
+    enqueue(20, 3);
+    wait_quiet();
+    ack(20, 100, 0, sent_bitmap(20, 100, 0, 100, 0, 32));
+    wait_quiet();
+    enqueue(20, 32);
+    wait_quiet();
+    if (a_held[20] != 256)
+      fail($sformatf("agreement 20 holds %0d, expected 256", a_held[20]));
+    $display("refusals: full agreement of 256 refused, and accepted again after its check");
+
+    bitmap = '1;
+    send_ba(600, 1, a_ws[20], 1, bitmap, 0, 1);
+    send_ba(600, 1, a_ws[20], 2, bitmap, 0, 2, 1);
+    send_ba(600, 1, a_ws[20], 3, bitmap, 0, 2, 5);
+    send_ba(600, 1, a_ws[20], 1, bitmap, 0, 3);
+    send_ba(600, 1, a_ws[20], 0, bitmap, 0, 3);
+    send_ba(600, 1, a_ws[20], 3, bitmap, 0, 3);
+    ack(20, a_ws[20], 0, sent_bitmap(20, a_ws[20], 0, 100, 0, 16));
+    wait_quiet();
+    $display("refusals: six block-acks with a misplaced ba_last discarded, the next one applied");
+
+    agr_teardown(20);
+    agr_wait_idle(20);
+    send_ba(600, 1, 0, 0, '1);
+    enqueue_miss(600, 1, 2);
+    wait_quiet();
+    $display("refusals: block-ack and enqueue for a torn-down agreement");
+  endtask
+
+  // 7. RELEASE BACK-PRESSURE AND CREDITS
+  static task automatic test_backpressure();
+    logic [1023:0] bitmap;
+    int enq_low = 0;
+    int ba_low = 0;
+    watchdog_cycles = 150000;
+    bench_start(17);
+    credits_compare();
+    credit_stray = 1;
+    wait_cycles(10);
+    $display("backpressure: 17-pulse burst and a stray pulse counted");
+
+    for (int a = 0; a < 3; a++)
+      agr_setup(a, 700 + a, 1, 256, 3, 1023, $urandom_range(4095, 0));
+    agr_setup(3, 703, 1, 256, 3, 150, 4000);
+    for (int a = 0; a < 3; a++)
+      enqueue(a, 200);
+    wait_quiet();
+
+    rel_mode = 2;
+    for (int a = 0; a < 3; a++)
+      ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+    for (int a = 0; a < 3; a++)
+      enqueue(a, 40);
+    for (int k = 0; k < 3000; k++) begin
+      @(negedge clk_core);
+      if (!enq_ready && enq_valid)
+        enq_low++;
+      if (!ba_ready)
+        ba_low++;
+      if (k == 1500)
+        for (int a = 0; a < 3; a++)
+          ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 60));
+    end
+    rel_mode = 0;
+    wait_quiet();
+    $display("backpressure: release port held for 3000 cycles (enq_ready low %0d cycles, ba_ready low %0d)", enq_low,
+             ba_low);
+
+    rel_mode = 3;
+    for (int a = 0; a < 3; a++)
+      traffic_mode[a] = 1;
+    traffic_start();
+    wait_cycles(5000);
+    traffic_stop();
+    for (int a = 0; a < 3; a++)
+      traffic_mode[a] = 0;
+    rel_mode = 0;
+    wait_quiet();
+    $display("backpressure: long random stretches of rel_ready under traffic");
+
+    // acknowledged and expired MPDUs stay until their credits return
+    credit_hold = 1;
+    enqueue(3, 40);
+    wait_flight(credits_granted);
+    wait_drivers();
+    credits_compare();
+    bitmap = '0;
+    for (int b = 0; b < 8; b++)
+      bitmap[b] = 1;
+    ack(3, 4000, 0, bitmap);
+    set_time(time_base + 200);
+    ack(3, 4000, 0, '0);
+    wait_cycles(500);
+    credit_hold = 0;
+    wait_quiet();
+    check_until_empty(3);
+    if (a_held[3] != 0)
+      fail($sformatf("agreement 3 holds %0d MPDUs after its credits returned", a_held[3]));
+    $display("backpressure: acknowledged and expired MPDUs in flight released only after their credits");
+
+    // acknowledged again while the credits of an acknowledged flight return
+    begin
+      int ws;
+      credit_hold = 1;
+      enqueue(0, 16);
+      wait_flight(credits_granted);
+      wait_drivers();
+      ws = a_ws[0];
+      bitmap = sent_bitmap(0, ws, 0, 100);
+      ack(0, ws, 0, bitmap);
+      wait_cycles(60);
+      rel_mode = 2;
+      credit_hold = 0;
+      wait_cycles(40);
+      for (int k = 0; k < 3; k++) begin
+        ack(0, ws, 0, bitmap);
+        wait_cycles(20);
+      end
+      wait_cycles(100);
+      rel_mode = 0;
+      wait_quiet();
+    end
+    $display("backpressure: acknowledgements repeated while late releases leave");
+  endtask
+
+  // 8. REGISTER RING
+  static task automatic test_ring();
+    int ro [5] = '{R_ID, R_RING_STATUS, R_AGR_WINDOW, R_AGR_QUEUE, R_CREDITS};
+    int unlisted [10] = '{'h00C, 'h0FC, 'h001, 'h006, 'h102, 'h154, 'h1FC, 'h200, 'h8000, 'hFFFC};
+    int tag;
+    int tag2;
+    int status;
+    logic [31:0] value;
+    watchdog_cycles = 200000;
+    bench_start(16, 1);
+
+    // core held in reset
+    reg_expect(R_ID, 32'h4241_0001);
+    reg_expect(R_SCRATCH, 0);
+    reg_expect(R_RING_STATUS, 1);
+    reg_status(0, R_CMD_STATION, 0, ST_RESET);
+    reg_status(1, R_CMD_PARAMS, 5, ST_RESET);
+    reg_status(0, R_COUNTERS + 4 * REL_FLUSHED, 0, ST_RESET);
+    core_release();
+    for (int i = 0; i < 10; i++) begin
+      reg_read(R_RING_STATUS, value);
+      if (value == 0)
+        break;
+    end
+    if (value != 0)
+      fail($sformatf("RING_STATUS reads %h with the core running", value));
+    $display("ring: core registers answer status 1 while the core is in reset");
+
+    // reset values
+    reg_expect(R_CMD_STATION, 0);
+    reg_expect(R_CMD_PARAMS, 0);
+    reg_expect(R_CMD_SSN, 0);
+    reg_expect(R_CMD, 0);
+    reg_expect(R_AGR_SELECT, 0);
+    reg_expect(R_AGR_WINDOW, 0);
+    reg_expect(R_AGR_QUEUE, 0);
+    credits_compare();
+    for (int c = 0; c < COUNTERS; c++)
+      reg_expect(R_COUNTERS + 4 * c, 0);
+
+    // read and write masks
+    reg_write(R_SCRATCH, 32'hFFFF_FFFF);
+    reg_expect(R_SCRATCH, 32'hFFFF_FFFF);
+    reg_write(R_SCRATCH, 32'h1234_5678);
+    reg_expect(R_SCRATCH, 32'h1234_5678);
+    reg_write(R_CMD_STATION, 32'hFFFF_FFFF);
+    reg_expect(R_CMD_STATION, 32'h0000_7FFF);
+    reg_write(R_CMD_PARAMS, 32'hFFFF_FFFF);
+    reg_expect(R_CMD_PARAMS, 32'h007F_FFFF);
+    reg_write(R_CMD_SSN, 32'hFFFF_FFFF);
+    reg_expect(R_CMD_SSN, 32'h0000_0FFF);
+    reg_write(R_AGR_SELECT, 32'hFFFF_FFFF);
+    reg_expect(R_AGR_SELECT, 32'h0000_003F);
+    reg_write(R_CMD_STATION, 0);
+    reg_write(R_CMD_PARAMS, 0);
+    reg_write(R_CMD_SSN, 0);
+    shadow_station = 0;
+    shadow_params = 0;
+    shadow_ssn = 0;
+    reg_write(R_CMD, 5 << 8);
+    reg_write(R_AGR_SELECT, 5);
+    reg_expect(R_AGR_WINDOW, 0);
+
+    // read-only and unlisted addresses
+    foreach (ro[i]) begin
+      reg_read(ro[i], value);
+      reg_status(1, ro[i], ~value, ST_NO_REGISTER);
+      reg_expect(ro[i], value);
+    end
+    for (int c = 0; c < COUNTERS; c++)
+      reg_status(1, R_COUNTERS + 4 * c, 32'hFFFF_FFFF, ST_NO_REGISTER);
+    foreach (unlisted[i]) begin
+      reg_status(0, unlisted[i], 0, ST_NO_REGISTER);
+      reg_status(1, unlisted[i], 32'hFFFF_FFFF, ST_NO_REGISTER);
+    end
+    $display("ring: reset values, masks, %0d read-only and %0d unlisted addresses", 5 + COUNTERS, 10);
+
+    // command results
+    agr_setup(5, 700, 1, 256, 3, 1023, 77, 0);
+    agr_setup(5, 701, 1, 256, 3, 1023, 77, 1);
+    agr_setup(6, 700, 1, 256, 3, 1023, 77, 2);
+    agr_setup(6, 702, 1, 0, 3, 1023, 77, 3);
+    agr_setup(6, 702, 1, 257, 3, 1023, 77, 3);
+    agr_params(6, 100, 3, 1023, 4);
+    agr_params(5, 0, 3, 1023, 3);
+    agr_params(5, 300, 3, 1023, 3);
+    agr_params(5, 256, 4, 1000, 0);
+    agr_teardown(7, 4);
+    $display("ring: command results 0 to 4");
+
+    // a request while another is answered
+    tag = ring_send(0, R_CMD_SSN, 0, 0, 0);
+    tag2 = ring_send(1, R_CMD, (9 << 8) | 1, 0, 0);
+    ring_wait(tag2, status, value);
+    if (status != ST_BUSY)
+      fail($sformatf("second request answered with status %0d, expected 3", status));
+    ring_wait(tag, status, value);
+    reg_write(R_AGR_SELECT, 9);
+    reg_read(R_AGR_WINDOW, value);
+    if (value[25:24] != 0)
+      fail("command refused as busy was executed");
+    $display("ring: busy answer in the request's own slot, command not executed");
+
+    // frames for other nodes and responses pass through
+    for (int i = 0; i < 40; i++) begin
+      ring_tx_t f;
+      f.valid = 1;
+      f.gap = $urandom_range(2, 0);
+      f.data = {$urandom, $urandom};
+      f.data[55:54] = f.data[63] ? f.data[55:54] : 2'd0;
+      if (!f.data[63] && f.data[61:56] == 0)
+        f.data[61:56] = 1;
+      ring_q.push_back(f);
+    end
+    while (ring_q.size() > 0)
+      @(negedge clk_ring);
+    repeat (4) @(negedge clk_ring);
+
+    // the answer waits for the first empty slot
+    tag = ring_send(0, R_COUNTERS, 0, 0, 0);
+    for (int i = 0; i < 40; i++) begin
+      ring_tx_t f;
+      f.valid = 1;
+      f.gap = 0;
+      f.data = ring_frame($urandom_range(1, 0), 0, $urandom_range(63, 1), 0, $urandom_range(63, 0), 'h444, $urandom);
+      ring_q.push_back(f);
+    end
+    ring_wait(tag, status, value);
+    if (ring_answer_cycle[tag] - ring_take_cycle[tag] != 42)
+      fail($sformatf("answer %0d cycles after its request, expected in the first empty slot at 42",
+                     ring_answer_cycle[tag] - ring_take_cycle[tag]));
+    $display("ring: hop counts, pass-through of requests and responses, answer in the first empty slot");
+
+    // window, queue_word, credits and counters after traffic
+    enqueue(5, 30);
+    wait_quiet();
+    ack(5, 77, 0, sent_bitmap(5, 77, 0, 100, 0, 10));
+    wait_quiet();
+    agr_compare(5);
+    credits_compare();
+    counters_compare();
+    $display("ring: AGR_WINDOW, AGR_QUEUE, CREDITS and counters read back");
+  endtask
+
+  // 9. CORE RESET ALONE IN MID-TRAFFIC
+  static task automatic test_core_reset();
+    int lost = 0;
+    logic [31:0] window;
+    logic [31:0] queue_word;
+    logic [1023:0] bitmap;
+    watchdog_cycles = 150000;
+    bench_start();
+    for (int a = 0; a < 4; a++) begin
+      agr_setup(a, 800 + a, 2, 256, 3, 1023, $urandom_range(4095, 0));
+      traffic_mode[a] = 1;
+    end
+    rel_mode = 1;
+    rel_percent = 40;
+    traffic_start();
+    wait_cycles(2000);
+    credit_hold = 1;
+    wait_cycles(100);
+    traffic_on = 0;
+    while (traffic_running)
+      @(negedge clk_core);
+
+    for (int h = 1; h < HANDLES; h++)
+      if (h_state[h] == H_HELD)
+        lost++;
+    core_reset_assert();
+    credit_hold = 0;
+    flush_pulses = 1;
+    credit_grant = 12;
+    enqueue_miss(800, 2, 1);
+    bitmap = '1;
+    send_ba(801, 2, 0, 0, bitmap);
+    reg_status(0, R_COUNTERS + 4 * BA_ACCEPTED, 0, ST_RESET);
+    reg_expect(R_RING_STATUS, 1);
+    wait_cycles(20);
+    flush_pulses = 0;
+    core_release();
+    wait_drivers();
+    wait_quiet();
+    credits_compare();
+    counters_compare();
+    for (int a = 0; a < 4; a++) begin
+      agr_read(a, window, queue_word);
+      if (window[25:24] != 0)
+        fail($sformatf("agreement %0d in state %0d after a core reset", a, window[25:24]));
+    end
+    $display("core reset: %0d held MPDUs lost, outputs quiet at once, credits granted again, first beats taken", lost);
+
+    for (int a = 0; a < 4; a++) begin
+      agr_setup(a, 810 + a, 2, 256, 3, 1023, $urandom_range(4095, 0));
+      traffic_mode[a] = 1;
+    end
+    rel_mode = 0;
+    traffic_start();
+    wait_cycles(2000);
+    traffic_stop();
+    $display("core reset: traffic after the reset");
+  endtask
+
+  // 10. RING RESET ALONE IN MID-TRAFFIC
+  static task automatic test_ring_reset();
+    int tag;
+    int status;
+    logic [31:0] value;
+    logic [31:0] window;
+    logic [31:0] queue_word;
+    ring_tx_t f;
+    watchdog_cycles = 150000;
+    bench_start();
+    for (int a = 0; a < 3; a++) begin
+      agr_setup(a, 900 + a, 3, 256, 3, 1023, $urandom_range(4095, 0));
+      traffic_mode[a] = 1;
+    end
+    rel_mode = 1;
+    rel_percent = 70;
+    traffic_start();
+    reg_write(R_SCRATCH, 32'hA5A5_0001);
+
+    // a register write crossing to the core when the ring reset comes
+    tag = ring_send(1, R_CMD_STATION, 32'h0000_1234, 0, 0);
+    repeat (2) @(negedge clk_ring);
+    #1 rst_ring_n = 0;
+    for (int i = 0; i < 6; i++) begin
+      f.valid = 1;
+      f.gap = 0;
+      f.data = ring_frame(0, 1, 0, 0, 40 + i, R_SCRATCH, 32'hBAD0 + i);
+      ring_q.push_back(f);
+    end
+    repeat (8) @(negedge clk_ring);
+    #1;
+    for (int i = 0; i < 3; i++) begin
+      f.valid = 1;
+      f.gap = 0;
+      f.data = ring_frame(0, 1, 0, 0, 50 + i, R_SCRATCH, 32'hE1 + i);
+      ring_q.push_back(f);
+    end
+    @(negedge clk_ring);
+    #0.5 rst_ring_n = 1;
+    repeat (12) @(negedge clk_ring);
+    reg_expect(R_SCRATCH, 0);
+    reg_read(R_CMD_STATION, value);
+    if (value != shadow_station && value != 32'h0000_1234)
+      fail($sformatf("CMD_STATION half written across a ring reset: %h", value));
+    shadow_station = value;
+    $display("ring reset: frames dropped in reset and three cycles after, crossing write whole (%h)", value);
+
+    // a set-up crossing when the ring reset comes, then a frame in the first cycle after the reset ends
+    set_registers(909, 9, 256, 3, 1023, 321);
+    tag = ring_send(1, R_CMD, (9 << 8) | 1, 0, 0);
+    repeat (3) @(negedge clk_ring);
+    #1 rst_ring_n = 0;
+    repeat (5) @(negedge clk_ring);
+    #1;
+    tag = ring_send(1, R_SCRATCH, 32'h0000_005A, 0, 3);
+    @(negedge clk_ring);
+    #0.5 rst_ring_n = 1;
+    ring_wait(tag, status, value);
+    if (status != ST_DONE)
+      fail($sformatf("frame in the first cycle after the ring reset answered with status %0d", status));
+    reg_expect(R_SCRATCH, 32'h0000_005A);
+    agr_read(9, window, queue_word);
+    if (window[25:24] == 1)
+      model_setup(9, 909, 9, 256, 3, 1023, 321);
+    else if (window[25:24] != 0)
+      fail($sformatf("agreement 9 in state %0d after a set-up met a ring reset", window[25:24]));
+    $display("ring reset: set-up across the reset %s, first-cycle frame taken", window[25:24] == 1 ? "done" : "dropped");
+    wait_cycles(1000);
+    traffic_stop();
+  endtask
+
+  // 11. WINDOW UPDATE TO THE SELECTOR
+  static task automatic test_update();
+    int worst = 0;
+    int best = 1000;
+    string latencies = "";
+    watchdog_cycles = 100000;
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    credit_freeze = 0;
+    bench_start();
+    for (int a = 0; a < 4; a++)
+      agr_setup(a, 1000 + a, 7, 64, 3, 1023, a == 0 ? 4070 : $urandom_range(4095, 0));
+    for (int i = 0; i < 12; i++) begin
+      int a = i % 4;
+      int target;
+      int moved = $urandom_range(64, 1);
+      longint last_beat;
+      longint start;
+      logic [1023:0] bitmap = '0;
+      top_up(a, 64 + 16 - sn_offset(a_nseq[a], a_ws[a]));
+      wait_quiet();
+      if (sn_offset(a_ntx[a], a_ws[a]) != 64 || a_ntx[a] == a_nseq[a]) begin
+        fail($sformatf("agreement %0d window not full before the update test", a));
+        continue;
+      end
+      target = a_ntx[a];
+      for (int b = 0; b < moved; b++)
+        bitmap[b] = 1;
+      watch_agreement = a;
+      watch_sn = target;
+      watch_cycle = 0;
+      ack(a, a_ws[a], 0, bitmap);
+      start = cycle;
+      while (ba_q.size() > 0)
+        @(negedge clk_core);
+      @(negedge clk_core);
+      last_beat = ba_last_cycle[a];
+      while (watch_cycle == 0) begin
+        @(negedge clk_core);
+        if (cycle - start > 500) begin
+          fail($sformatf("agreement %0d offered nothing after its window moved", a));
+          break;
+        end
+      end
+      watch_agreement = -1;
+      if (watch_cycle != 0) begin
+        int latency = int'(watch_cycle - last_beat);
+        latencies = {latencies, $sformatf(" %0d", latency)};
+        if (latency > worst)
+          worst = latency;
+        if (latency < best)
+          best = latency;
+      end
+      wait_quiet();
+    end
+    $display("update: 12 window moves, first allowed offer %0d to %0d cycles after the last bitmap beat:%s", best, worst,
+             latencies);
+    $display("FIGURE update_cycles %0d", worst);
+    if (worst > 16)
+      fail($sformatf("window update took %0d cycles to reach an offer, beyond the specification's 16", worst));
+  endtask
+
+  // 12. RANDOM MIX
+  static task automatic test_random();
+    int windows [5] = '{8, 32, 64, 128, 256};
+    int count = 8;
+    watchdog_cycles = 250000;
+    credit_delay_min = $urandom_range(3, 1);
+    credit_delay_max = credit_delay_min + $urandom_range(20, 0);
+    bench_start($urandom_range(16, 4));
+    for (int a = 0; a < count; a++) begin
+      agr_setup(a, 1100 + a, a & 15, windows[$urandom_range(4, 0)], $urandom_range(6, 0),
+                $urandom_range(1, 0) ? 1023 : $urandom_range(200, 60), $urandom_range(4095, 0));
+      traffic_mode[a] = 1;
+    end
+    rel_mode = 1;
+    rel_percent = 75;
+    traffic_gap_max = 30;
+    traffic_start();
+    for (int phase = 0; phase < 10; phase++) begin
+      int a = $urandom_range(count - 1, 0);
+      wait_cycles($urandom_range(1500, 600));
+      case ($urandom_range(4, 0))
+        0: begin
+          traffic_stop();
+          set_time(time_base + $urandom_range(60, 10));
+          traffic_start();
+        end
+        1: begin
+          calm(a);
+          agr_teardown(a);
+          agr_wait_idle(a);
+          agr_setup(a, 1200 + phase, a & 15, windows[$urandom_range(4, 0)], $urandom_range(6, 0), 1023,
+                    $urandom_range(4095, 0));
+          traffic_mode[a] = 1;
+        end
+        2: agr_params(a, windows[$urandom_range(4, 0)], a_limit[a], a_life[a]);
+        3: begin
+          credit_hold = 1;
+          wait_cycles($urandom_range(400, 50));
+          credit_hold = 0;
+        end
+        default: begin
+          rel_mode = 2;
+          wait_cycles($urandom_range(600, 50));
+          rel_mode = 1;
+        end
+      endcase
+    end
+    traffic_stop();
+    $display("random: 10 phases over %0d agreements", count);
+  endtask
+
+endclass
