@@ -1,0 +1,939 @@
+// Window unit: op arbiter, bitmap and state macros, and the two-cycle window update with bypass.
+module baqm_window (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              op_valid,
+  output logic              op_ready,
+  input  logic [5:0]        op_agreement,
+  input  logic [11:0]       op_start,
+  input  logic [255:0]      op_ack,
+  input  logic [255:0]      op_charge,
+
+  input  logic              complete_valid,
+  output logic              complete_ready,
+  input  logic [5:0]        complete_agreement,
+  input  logic [7:0]        complete_slot,
+  input  logic [3:0]        complete_entry,
+  output logic              complete_done,
+
+  input  logic              rt_valid,
+  output logic              rt_ready,
+  input  logic [5:0]        rt_agreement,
+  input  logic [7:0]        rt_slot,
+  input  logic [15:0]       fifo_live,
+  input  logic [15:0][5:0]  fifo_agreement,
+  input  logic [15:0][7:0]  fifo_slot,
+  input  logic [15:0]       fifo_flag,
+  output logic              retry_write,
+  output logic [5:0]        retry_index,
+  output logic              retry_valid,
+  output logic [11:0]       retry_sn,
+  output logic              retry_release,
+  output logic [63:0]       op_block,
+
+  input  logic              cfg_valid,
+  output logic              cfg_ready,
+  input  logic [1:0]        cfg_kind,
+  input  logic [5:0]        cfg_index,
+  input  logic [11:0]       cfg_ssn,
+  input  logic [8:0]        cfg_window_size,
+  input  logic [3:0]        cfg_retry_limit,
+  input  logic [9:0]        cfg_lifetime,
+  output logic              cfg_done,
+
+  input  logic              ctx_available,
+  input  logic [1:0]        ctx_free_index,
+  output logic              reserve,
+  output logic [5:0]        reserve_agreement,
+  input  logic [63:0]       agr_busy,
+  input  logic              walks_idle,
+  input  logic              lr_valid,
+  output logic              lr_ready,
+  input  logic [1:0]        lr_ctx,
+  input  logic [5:0]        lr_agreement,
+  output logic [1:0]        result_ctx,
+  input  logic [511:0]      result_outcome,
+  input  logic              result_flush,
+  output logic [5:0]        start_query,
+  input  logic              start_found,
+  input  logic [11:0]       start_value,
+  output logic              codes_valid,
+  output logic [1:0]        codes_ctx,
+  output logic [511:0]      codes,
+  output logic              create_valid,
+  output logic [1:0]        create_ctx,
+  output logic              create_empty,
+  output logic [11:0]       create_start_sn,
+  output logic [7:0]        create_start,
+  output logic [7:0]        create_last,
+  output logic [3:0]        create_limit,
+  output logic [9:0]        create_lifetime,
+  output logic              create_flush,
+  output logic [15:0]       create_flight,
+  output logic [15:0]       create_flight_flag,
+  output logic [15:0][7:0]  create_flight_slot,
+  output logic              free_valid,
+  output logic [1:0]        free_ctx,
+
+  output logic              snap_valid,
+  output logic [5:0]        snap_index,
+  input  logic [11:0]       snap_ntx,
+  input  logic [11:0]       snap_nseq,
+  input  logic [1:0]        snap_state,
+  output logic              upd_valid,
+  output logic [5:0]        upd_index,
+  output logic [11:0]       upd_ws,
+  output logic [11:0]       upd_reclaim,
+  output logic              upd_setup,
+  output logic              setup_ahead,
+  output logic              upd_param,
+  output logic [8:0]        upd_window_size,
+  output logic [9:0]        upd_lifetime,
+  output logic              upd_state_en,
+  output logic [1:0]        upd_state,
+  input  logic [63:0]       sent_any,
+  input  logic              expired_valid,
+  input  logic [5:0]        expired_agreement
+);
+
+  localparam logic [2:0] KIND_RESULT = 3'd1;
+  localparam logic [2:0] KIND_BLOCK_ACK = 3'd2;
+  localparam logic [2:0] KIND_RETRY_TAKEN = 3'd3;
+  localparam logic [2:0] KIND_CONFIG = 3'd4;
+  localparam logic [2:0] KIND_LIFETIME = 3'd5;
+  localparam logic [2:0] KIND_LATE = 3'd6;
+
+  localparam logic [1:0] CONFIG_SETUP = 2'd0;
+  localparam logic [1:0] CONFIG_PARAMS = 2'd1;
+  localparam logic [1:0] CONFIG_FLUSH = 2'd2;
+
+  localparam logic [1:0] STATE_IDLE = 2'd0;
+  localparam logic [1:0] STATE_ACTIVE = 2'd1;
+
+  localparam logic [1:0] CODE_RELEASE = 2'd1;
+  localparam logic [1:0] CODE_FAILURE = 2'd2;
+  localparam logic [1:0] CODE_LIFETIME = 2'd3;
+
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [1:0] config_kind;
+    logic [5:0] agreement;
+    logic [1:0] ctx;
+    logic [7:0] slot;
+    logic [3:0] entry;
+  } header_t;
+
+  // Lowest set bit of four, sixteen and 64, as trees of four.
+  function automatic logic [1:0] lowest_4(input logic [3:0] bits);
+    lowest_4[1] = ~bits[0] & ~bits[1];
+    lowest_4[0] = ~bits[0] & (bits[1] | ~bits[2]);
+  endfunction
+
+  function automatic logic [3:0] lowest_16(input logic [15:0] bits);
+    logic [3:0] group_any;
+    logic [1:0] group_low [4];
+    logic [1:0] group;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |bits[4 * g +: 4];
+      group_low[g] = lowest_4(bits[4 * g +: 4]);
+    end
+    group = lowest_4(group_any);
+    lowest_16 = {group, group_low[group]};
+  endfunction
+
+  function automatic logic [5:0] lowest_64(input logic [63:0] bits);
+    logic [3:0] group_any;
+    logic [3:0] group_low [4];
+    logic [1:0] group;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |bits[16 * g +: 16];
+      group_low[g] = lowest_16(bits[16 * g +: 16]);
+    end
+    group = lowest_4(group_any);
+    lowest_64 = {group, group_low[group]};
+  endfunction
+
+  // Two codes per slot packed as one 512-bit vector.
+  function automatic logic [511:0] spread(input logic [255:0] bits, input logic [1:0] code);
+    for (int s = 0; s < 256; s++) begin
+      spread[2 * s +: 2] = bits[s] ? code : 2'd0;
+    end
+  endfunction
+
+  // PHASE
+  // Ops start every second cycle. Macro reads are taken on the edges that end stage A and writes on the edges
+  // between, from the write register, so a single-port macro never sees both on one edge. With no op between A and
+  // WR an op may start in either cycle, and the phase follows it, so that a lone block-ack never waits.
+  logic phase;
+  logic grant_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase | grant_valid;
+    end
+  end
+
+  // STAGE HEADERS
+  logic [5:0] stage_valid;
+  header_t    stage_header [6];
+  header_t    grant_header;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 6'd0;
+    end else begin
+      stage_valid <= {stage_valid[4:0], grant_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_header[0] <= grant_header;
+    for (int k = 1; k < 6; k++) begin
+      stage_header[k] <= stage_header[k - 1];
+    end
+  end
+
+  // ARBITER
+  // Priority is lane result, late release, block-ack, retry taken, configuration, lifetime. A configuration
+  // command that has waited four turns goes first, because its result is due within sixteen cycles.
+  logic       arbitrate;
+  logic       ba_request;
+  logic       config_request;
+  logic       life_request;
+  logic       grant_result;
+  logic       grant_late;
+  logic       grant_block_ack;
+  logic       grant_retry;
+  logic       grant_config;
+  logic       grant_life;
+  logic [2:0] config_wait;
+  logic       config_urgent;
+  logic       life_pending;
+  logic [5:0] life_agreement;
+  logic [5:0] life_pointer;
+  logic [4:0] life_timer;
+  logic       life_in_flight;
+
+  assign arbitrate = ~phase | (stage_valid[4:0] == 5'd0);
+  assign ba_request = op_valid & ~agr_busy[op_agreement] & ctx_available
+                    & ~(stage_valid[1] & (stage_header[1].kind == KIND_BLOCK_ACK));
+  assign config_request = cfg_valid & ((cfg_kind != CONFIG_FLUSH) | (ctx_available & ~agr_busy[cfg_index]));
+  assign life_request = life_pending & ctx_available & ~agr_busy[life_agreement];
+  assign config_urgent = config_wait == 3'd4;
+
+  always_comb begin
+    grant_result = 1'b0;
+    grant_late = 1'b0;
+    grant_block_ack = 1'b0;
+    grant_retry = 1'b0;
+    grant_config = 1'b0;
+    grant_life = 1'b0;
+    if (arbitrate) begin
+      if (config_urgent & config_request) begin
+        grant_config = 1'b1;
+      end else if (lr_valid) begin
+        grant_result = 1'b1;
+      end else if (complete_valid) begin
+        grant_late = 1'b1;
+      end else if (ba_request) begin
+        grant_block_ack = 1'b1;
+      end else if (rt_valid) begin
+        grant_retry = 1'b1;
+      end else if (config_request) begin
+        grant_config = 1'b1;
+      end else if (life_request) begin
+        grant_life = 1'b1;
+      end
+    end
+  end
+
+  assign grant_valid = grant_result | grant_late | grant_block_ack | grant_retry | grant_config | grant_life;
+  assign lr_ready = grant_result;
+  assign complete_ready = grant_late;
+  assign rt_ready = grant_retry;
+  assign cfg_ready = grant_config;
+  assign reserve = grant_block_ack | grant_life | (grant_config & (cfg_kind == CONFIG_FLUSH));
+
+  always_comb begin
+    grant_header.kind = KIND_LIFETIME;
+    grant_header.config_kind = cfg_kind;
+    grant_header.agreement = life_agreement;
+    grant_header.ctx = ctx_free_index;
+    grant_header.slot = rt_slot;
+    grant_header.entry = complete_entry;
+    if (grant_result) begin
+      grant_header.kind = KIND_RESULT;
+      grant_header.agreement = lr_agreement;
+      grant_header.ctx = lr_ctx;
+    end else if (grant_late) begin
+      grant_header.kind = KIND_LATE;
+      grant_header.agreement = complete_agreement;
+      grant_header.slot = complete_slot;
+    end else if (grant_block_ack) begin
+      grant_header.kind = KIND_BLOCK_ACK;
+      grant_header.agreement = op_agreement;
+    end else if (grant_retry) begin
+      grant_header.kind = KIND_RETRY_TAKEN;
+      grant_header.agreement = rt_agreement;
+    end else if (grant_config) begin
+      grant_header.kind = KIND_CONFIG;
+      grant_header.agreement = cfg_index;
+    end
+  end
+
+  assign reserve_agreement = grant_header.agreement;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_wait <= 3'd0;
+    end else if (arbitrate) begin
+      if (~cfg_valid | grant_config) begin
+        config_wait <= 3'd0;
+      end else if (~config_urgent) begin
+        config_wait <= config_wait + 3'd1;
+      end
+    end
+  end
+
+  // LIFETIME OPS
+  // With no walk waiting, agreements that have sent MPDUs but had no block-ack in the last 1024 cycles are aged
+  // in turn, once each in that time, so that a lifetime walk seldom holds up a block-ack. An agreement whose new
+  // MPDU the selector skipped as expired is checked at once, so that the MPDU leaves without waiting for a turn.
+  logic [63:0] life_candidates;
+  logic [63:0] quiet;
+  logic [9:0]  quiet_epoch;
+  logic [63:0] expired_pending;
+  logic [63:0] expired_ready;
+  logic        expired_any;
+  logic [5:0]  expired_pick;
+  logic [5:0]  turn_agreement;
+
+  // An agreement with a block-ack waiting at ingest is not aged, so that the block-ack does not queue behind it.
+  logic [63:0] waiting_block_ack;
+
+  always_comb begin
+    waiting_block_ack = 64'd0;
+    waiting_block_ack[op_agreement] = op_valid;
+  end
+
+  assign life_candidates = sent_any & ~agr_busy & quiet & ~waiting_block_ack;
+  assign expired_ready = expired_pending & ~agr_busy;
+  assign expired_any = |expired_ready;
+
+  always_comb begin
+    logic [63:0] after;
+    for (int a = 0; a < 64; a++) begin
+      after[a] = life_candidates[a] & (6'(a) > life_pointer);
+    end
+    turn_agreement = (|after) ? lowest_64(after) : lowest_64(life_candidates);
+    expired_pick = lowest_64(expired_ready);
+  end
+
+  assign life_agreement = expired_any ? expired_pick : turn_agreement;
+  assign life_pending = expired_any | ((life_timer == 5'd0) & walks_idle & ~life_in_flight & (|life_candidates));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expired_pending <= 64'd0;
+    end else begin
+      for (int a = 0; a < 64; a++) begin
+        if (expired_valid & (expired_agreement == 6'(a))) begin
+          expired_pending[a] <= 1'b1;
+        end else if (grant_life & (life_agreement == 6'(a))) begin
+          expired_pending[a] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet <= 64'd0;
+      quiet_epoch <= 10'd0;
+    end else begin
+      quiet_epoch <= quiet_epoch + 10'd1;
+      for (int a = 0; a < 64; a++) begin
+        if ((grant_block_ack & (op_agreement == 6'(a))) | (grant_life & (life_agreement == 6'(a)))) begin
+          quiet[a] <= 1'b0;
+        end else if (quiet_epoch == 10'd0) begin
+          quiet[a] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      life_pointer <= 6'd0;
+      life_timer <= 5'd31;
+      life_in_flight <= 1'b0;
+    end else begin
+      if (grant_life) begin
+        if (~expired_any) begin
+          life_pointer <= life_agreement;
+        end
+        life_timer <= 5'd15;
+        life_in_flight <= 1'b1;
+      end else begin
+        if (life_timer != 5'd0) begin
+          life_timer <= life_timer - 5'd1;
+        end
+        if (stage_valid[3] & (stage_header[3].kind == KIND_LIFETIME)) begin
+          life_in_flight <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // MACRO PORTS
+  logic [255:0] completed_rdata;
+  logic [255:0] retry_rdata;
+  logic [27:0]  start_rdata;
+  logic [27:0]  param_rdata;
+  logic         macro_ce;
+  logic         macro_we;
+  logic [5:0]   macro_addr;
+  logic [255:0] write_completed;
+  logic [255:0] write_retry;
+  logic [27:0]  write_start;
+  logic [27:0]  write_param;
+  logic [5:0]   write_agreement;
+
+  assign macro_ce = phase ? stage_valid[0] : stage_valid[5];
+  assign macro_we = ~phase & stage_valid[5];
+  assign macro_addr = phase ? stage_header[0].agreement : write_agreement;
+
+  baqm_sram_64x256 u_completed (
+    .clk   (clk),
+    .ce    (macro_ce),
+    .we    (macro_we),
+    .addr  (macro_addr),
+    .wdata (write_completed),
+    .rdata (completed_rdata)
+  );
+
+  baqm_sram_64x256 u_retry (
+    .clk   (clk),
+    .ce    (macro_ce),
+    .we    (macro_we),
+    .addr  (macro_addr),
+    .wdata (write_retry),
+    .rdata (retry_rdata)
+  );
+
+  baqm_sram_64x28 u_start (
+    .clk   (clk),
+    .ce    (macro_ce),
+    .we    (macro_we),
+    .addr  (macro_addr),
+    .wdata (write_start),
+    .rdata (start_rdata)
+  );
+
+  baqm_sram_64x28 u_param (
+    .clk   (clk),
+    .ce    (macro_ce),
+    .we    (macro_we),
+    .addr  (macro_addr),
+    .wdata (write_param),
+    .rdata (param_rdata)
+  );
+
+  // W0: MACRO DATA AND SNAPSHOTS
+  // The offers in flight and next transmit are sampled on the same edge, so an offer made later is outside both.
+  header_t      h0;
+  logic [255:0] w0_completed;
+  logic [255:0] w0_retry;
+  logic [27:0]  w0_start;
+  logic [27:0]  w0_param;
+  logic [11:0]  w0_ntx;
+  logic [11:0]  w0_nseq;
+  logic [1:0]   w0_state;
+  logic [15:0]  w0_match;
+  logic [15:0]  w0_flagged;
+  logic         w0_hit_result;
+  logic         w0_hit_write;
+  logic [15:0]  match;
+  logic         w0_clock;
+
+  assign h0 = stage_header[1];
+  assign snap_valid = stage_valid[1];
+  assign snap_index = h0.agreement;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      match[e] = fifo_live[e] & (fifo_agreement[e] == h0.agreement) & ~((h0.kind == KIND_LATE) & (h0.entry == 4'(e)));
+    end
+  end
+
+  baqm_clock_gate u_w0_gate (
+    .clk       (clk),
+    .enable    (stage_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (w0_clock)
+  );
+
+  always_ff @(posedge w0_clock) begin
+    w0_completed <= completed_rdata;
+    w0_retry <= retry_rdata;
+    w0_start <= start_rdata;
+    w0_param <= param_rdata;
+    w0_ntx <= snap_ntx;
+    w0_nseq <= snap_nseq;
+    w0_state <= snap_state;
+    w0_match <= match;
+    w0_flagged <= match & fifo_flag;
+    w0_hit_result <= stage_valid[3] & (stage_header[3].agreement == h0.agreement);
+    w0_hit_write <= stage_valid[5] & (stage_header[5].agreement == h0.agreement);
+  end
+
+  // W1: BYPASS AND CLASSIFICATION
+  header_t      h1;
+  logic [255:0] result_completed;
+  logic [255:0] result_retry;
+  logic [11:0]  result_start;
+  logic [27:0]  result_param;
+  logic [255:0] current_completed;
+  logic [255:0] current_retry;
+  logic [11:0]  current_ws;
+  logic [27:0]  current_param;
+  logic [11:0]  range_end;
+  logic [11:0]  sent_distance;
+  logic [11:0]  start_distance;
+  logic [255:0] sent_range;
+  logic [255:0] stale_range;
+  logic         active_1;
+
+  assign h1 = stage_header[2];
+  assign result_ctx = h1.ctx;
+
+  // An op two cycles ahead is still in the W2 result register, and one four cycles ahead in the write register.
+  always_comb begin
+    if (w0_hit_result) begin
+      current_completed = result_completed;
+      current_retry = result_retry;
+      current_ws = result_start;
+      current_param = result_param;
+    end else if (w0_hit_write) begin
+      current_completed = write_completed;
+      current_retry = write_retry;
+      current_ws = write_start[11:0];
+      current_param = write_param;
+    end else begin
+      current_completed = w0_completed;
+      current_retry = w0_retry;
+      current_ws = w0_start[11:0];
+      current_param = w0_param;
+    end
+  end
+
+  // A flush covers every held MPDU, so its range runs to next sequence instead of next transmit.
+  assign range_end = ((h1.kind == KIND_CONFIG) & (h1.config_kind == CONFIG_FLUSH)) ? w0_nseq : w0_ntx;
+  assign sent_distance = range_end - current_ws;
+  assign start_distance = current_ws - op_start;
+  // A block-ack accepted before a tear-down is still applied; the flush waits for its walk.
+  assign active_1 = w0_state != STATE_IDLE;
+
+  baqm_slot_range u_sent_range (
+    .low  (current_ws[7:0]),
+    .high (range_end[7:0]),
+    .full (|sent_distance[11:8]),
+    .mask (sent_range)
+  );
+
+  // Ingest applied the bitmap from the window start it read; slots that the start has passed since then belong to
+  // later sequence numbers that the bitmap did not cover.
+  baqm_slot_range u_stale_range (
+    .low  (op_start[7:0]),
+    .high (current_ws[7:0]),
+    .full (|start_distance[11:8]),
+    .mask (stale_range)
+  );
+
+  logic [255:0] in_completed;
+  logic [255:0] in_retry;
+  logic [255:0] outstanding;
+  logic [255:0] acked;
+  logic [255:0] charged;
+  logic [255:0] release_slots;
+  logic [255:0] failure_slots;
+  logic [255:0] lifetime_slots;
+  logic [255:0] dropped;
+  logic [255:0] retried;
+  logic [255:0] next_completed;
+  logic [255:0] next_retry;
+  logic [511:0] next_codes;
+  logic [255:0] blocking;
+  logic         any_code;
+  logic [255:0] cleared_retry;
+  logic [11:0]  next_start;
+  logic [27:0]  next_param;
+  logic         creates;
+  logic         flush_walk;
+  logic [27:0]  config_param;
+
+  // The MPDUs in flight were sampled in W0. An acknowledgement of one completes its slot only when its credit
+  // returns, so the window start waits for it.
+  logic [255:0] in_flight;
+
+  always_comb begin
+    in_flight = 256'd0;
+    for (int e = 0; e < 16; e++) begin
+      if (w0_match[e]) begin
+        in_flight[fifo_slot[e]] = 1'b1;
+      end
+    end
+  end
+
+  assign in_completed = current_completed & sent_range;
+  assign in_retry = current_retry & sent_range;
+  assign outstanding = sent_range & ~in_completed;
+  assign acked = op_ack & ~stale_range & outstanding;
+  assign charged = op_charge & ~stale_range & outstanding & ~acked & ~in_retry;
+  assign config_param = {5'd0, cfg_lifetime, cfg_retry_limit, cfg_window_size};
+
+  always_comb begin
+    for (int s = 0; s < 256; s++) begin
+      dropped[s] = result_outcome[2 * s +: 2] == 2'd2;
+      retried[s] = result_outcome[2 * s +: 2] == 2'd3;
+    end
+  end
+
+  always_comb begin
+    release_slots = 256'd0;
+    failure_slots = 256'd0;
+    lifetime_slots = 256'd0;
+    next_completed = in_completed;
+    next_retry = in_retry;
+    next_codes = 512'd0;
+    next_start = current_ws;
+    next_param = current_param;
+    creates = 1'b0;
+    flush_walk = 1'b0;
+    case (h1.kind)
+      KIND_RESULT: begin
+        next_completed = in_completed | (dropped & sent_range);
+        next_retry = (in_retry | (retried & sent_range)) & ~dropped;
+      end
+      KIND_BLOCK_ACK: begin
+        creates = 1'b1;
+        if (active_1) begin
+          release_slots = acked;
+          failure_slots = charged;
+          lifetime_slots = outstanding & ~acked & ~charged;
+          next_completed = in_completed | (acked & ~in_flight);
+        end
+      end
+      KIND_LATE: begin
+        next_completed[h1.slot] = 1'b1;
+      end
+      KIND_RETRY_TAKEN: begin
+        next_retry[h1.slot] = 1'b0;
+      end
+      KIND_CONFIG: begin
+        if (h1.config_kind == CONFIG_SETUP) begin
+          next_completed = 256'd0;
+          next_retry = 256'd0;
+          next_start = cfg_ssn;
+          next_param = config_param;
+        end else if (h1.config_kind == CONFIG_PARAMS) begin
+          next_param = config_param;
+        end else begin
+          creates = 1'b1;
+          flush_walk = 1'b1;
+          release_slots = outstanding;
+        end
+      end
+      default: begin
+        creates = 1'b1;
+        if (active_1) begin
+          lifetime_slots = outstanding & ~in_retry;
+        end
+      end
+    endcase
+    next_codes = spread(release_slots, CODE_RELEASE) | spread(failure_slots, CODE_FAILURE)
+               | spread(lifetime_slots, CODE_LIFETIME);
+  end
+
+  assign blocking = sent_range & ~next_completed;
+
+  // Every outstanding slot of a block-ack or flush gets a code, and of a lifetime op every one not retry-pending,
+  // so the empty walk is found without reducing the codes themselves.
+  always_comb begin
+    case (h1.kind)
+      KIND_BLOCK_ACK: any_code = active_1 & (|outstanding);
+      KIND_LIFETIME: any_code = active_1 & (|(outstanding & ~in_retry));
+      KIND_CONFIG: any_code = (h1.config_kind == CONFIG_FLUSH) & (|outstanding);
+      default: any_code = 1'b0;
+    endcase
+  end
+  assign cleared_retry = next_retry & ~next_completed;
+
+  assign op_ready = stage_valid[2] & (h1.kind == KIND_BLOCK_ACK);
+
+  // The descriptor goes straight into the reserved walk context at the end of W1.
+  assign codes_valid = stage_valid[2] & creates;
+  assign codes_ctx = h1.ctx;
+  assign codes = next_codes;
+
+  // W1 TO W2 REGISTER
+  header_t      h2;
+  logic [255:0] w1_completed;
+  logic [255:0] w1_retry;
+  logic         w1_any_code;
+  logic [7:0]   w1_last;
+  logic [255:0] w1_blocking;
+  logic [11:0]  w1_ws;
+  logic [3:0]   w1_ws_next_high;
+  logic [11:0]  w1_ntx;
+  logic [11:0]  w1_start;
+  logic [27:0]  w1_param;
+  logic [1:0]   w1_state;
+  logic         w1_creates;
+  logic         w1_flush_walk;
+  logic         w1_result_flush;
+  logic [15:0]  w1_match;
+  logic [15:0]  w1_flagged;
+  logic         w1_clock;
+
+  baqm_clock_gate u_w1_gate (
+    .clk       (clk),
+    .enable    (stage_valid[2]),
+    .scan_en   (scan_en),
+    .gated_clk (w1_clock)
+  );
+
+  always_ff @(posedge w1_clock) begin
+    w1_completed <= next_completed;
+    w1_retry <= cleared_retry;
+    w1_any_code <= any_code;
+    w1_last <= range_end[7:0] - 8'd1;
+    w1_blocking <= blocking;
+    w1_ws <= current_ws;
+    w1_ws_next_high <= current_ws[11:8] + 4'd1;
+    w1_ntx <= w0_ntx;
+    w1_start <= next_start;
+    w1_param <= next_param;
+    w1_state <= w0_state;
+    w1_creates <= creates;
+    w1_flush_walk <= flush_walk;
+    w1_result_flush <= result_flush;
+    w1_match <= w0_match;
+    w1_flagged <= w0_flagged;
+  end
+
+  // W2: SLIDE
+  // The window start moves to the first sent slot still outstanding, or to next transmit when there is none.
+  logic         slide_found;
+  logic         slide_wrapped;
+  logic [7:0]   slide_slot;
+  logic [11:0]  slide_ws;
+  logic         empty;
+
+  assign h2 = stage_header[3];
+
+  baqm_first_set u_slide (
+    .vector  (w1_blocking),
+    .start   (w1_ws[7:0]),
+    .found   (slide_found),
+    .wrapped (slide_wrapped),
+    .index   (slide_slot)
+  );
+
+  // A walk runs to the last slot of the range its op classified; codes never lie beyond it.
+  assign empty = ~w1_any_code;
+
+  always_comb begin
+    if ((h2.kind == KIND_CONFIG) & (h2.config_kind == CONFIG_SETUP)) begin
+      slide_ws = w1_start;
+    end else if (slide_found) begin
+      slide_ws = {slide_wrapped ? w1_ws_next_high : w1_ws[11:8], slide_slot};
+    end else begin
+      slide_ws = w1_ntx;
+    end
+  end
+
+  assign create_valid = stage_valid[3] & w1_creates;
+  assign create_ctx = h2.ctx;
+  assign create_empty = empty;
+  assign create_start_sn = w1_ws;
+  assign create_start = w1_ws[7:0];
+  assign create_last = w1_last;
+  assign create_limit = w1_param[12:9];
+  assign create_lifetime = w1_param[22:13];
+  assign create_flush = w1_flush_walk;
+
+  // The walk keeps the slots that were in flight when the op read the FIFO; their entries cannot be reused before
+  // the walk ends, so the slots are read here.
+  assign create_flight = w1_match;
+  assign create_flight_flag = w1_flagged;
+  assign create_flight_slot = fifo_slot;
+  assign free_valid = stage_valid[3] & (h2.kind == KIND_RESULT);
+  assign free_ctx = h2.ctx;
+
+  // W2 RESULT REGISTER
+  header_t      h3;
+  logic [11:0]  result_ntx;
+  logic [1:0]   result_state;
+  logic         result_clock;
+
+  baqm_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (stage_valid[3]),
+    .scan_en   (scan_en),
+    .gated_clk (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result_completed <= w1_completed;
+    result_retry <= w1_retry;
+    result_start <= slide_ws;
+    result_param <= w1_param;
+    result_ntx <= ((h2.kind == KIND_CONFIG) & (h2.config_kind == CONFIG_SETUP)) ? w1_start : w1_ntx;
+    result_state <= w1_state;
+  end
+
+  // WR: MASK TO THE NEW WINDOW AND FIND THE FIRST RETRY
+  logic [11:0]  new_distance;
+  logic [255:0] new_range;
+  logic [255:0] masked_completed;
+  logic         first_retry_found;
+  logic         first_retry_wrapped;
+  logic [7:0]   first_retry_slot;
+  logic         write_clock;
+
+  assign h3 = stage_header[4];
+  assign new_distance = result_ntx - result_start;
+
+  baqm_slot_range u_new_range (
+    .low  (result_start[7:0]),
+    .high (result_ntx[7:0]),
+    .full (|new_distance[11:8]),
+    .mask (new_range)
+  );
+
+  // Retry bits lie only on outstanding slots, which the window start never passes, so neither their write nor
+  // the search for the first retry needs the mask.
+  assign masked_completed = result_completed & new_range;
+
+  baqm_first_set u_first_retry (
+    .vector  (result_retry),
+    .start   (result_start[7:0]),
+    .found   (first_retry_found),
+    .wrapped (first_retry_wrapped),
+    .index   (first_retry_slot)
+  );
+
+  baqm_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (stage_valid[4]),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_completed <= masked_completed;
+    write_retry <= result_retry;
+    write_start <= {16'd0, result_start};
+    write_param <= result_param;
+    write_agreement <= h3.agreement;
+  end
+
+  // POINTER TABLE, SELECTOR AND COMMAND UPDATES
+  // The pointer table takes the new window start straight from W2, so the selector sees it a cycle sooner.
+  logic is_setup;
+  logic w2_setup;
+  logic w2_params;
+  logic touches;
+
+  assign is_setup = (h3.kind == KIND_CONFIG) & (h3.config_kind == CONFIG_SETUP);
+  assign touches = stage_valid[4] & ((result_state != STATE_IDLE) | is_setup);
+  assign w2_setup = (h2.kind == KIND_CONFIG) & (h2.config_kind == CONFIG_SETUP);
+  assign w2_params = (h2.kind == KIND_CONFIG) & (h2.config_kind == CONFIG_PARAMS);
+
+  assign upd_valid = stage_valid[3] & ((w1_state != STATE_IDLE) | w2_setup);
+  assign upd_index = h2.agreement;
+  assign upd_ws = slide_ws;
+  assign upd_setup = w2_setup;
+  assign upd_param = w2_params;
+  assign upd_window_size = w1_param[8:0];
+  assign upd_lifetime = w1_param[22:13];
+  assign upd_state_en = (w1_flush_walk & empty) | ((h2.kind == KIND_RESULT) & w1_result_flush);
+  assign upd_state = STATE_IDLE;
+  assign cfg_done = stage_valid[3] & (w2_setup | w2_params);
+
+  // A set-up writes next transmit and next sequence in W2, so the selector makes no pick in the cycle before.
+  assign setup_ahead = stage_valid[2] & (h1.kind == KIND_CONFIG) & (h1.config_kind == CONFIG_SETUP);
+
+  // The reclaim pointer follows the start of the agreement's walk, or the window start when it has none.
+  assign start_query = h2.agreement;
+
+  always_comb begin
+    if (w1_creates & ~empty) begin
+      upd_reclaim = w1_ws;
+    end else if ((h2.kind != KIND_RESULT) & start_found) begin
+      upd_reclaim = start_value;
+    end else begin
+      upd_reclaim = slide_ws;
+    end
+  end
+
+  // The first retry reaches the selector one cycle after WR, which the retry pick block still covers.
+  logic        retry_touch;
+  logic        retry_found_q;
+  logic [11:0] retry_sn_q;
+  logic        retry_taken_q;
+  logic [5:0]  retry_agreement_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_touch <= 1'b0;
+    end else begin
+      retry_touch <= touches;
+    end
+  end
+
+  logic retry_clock;
+
+  baqm_clock_gate u_retry_gate (
+    .clk       (clk),
+    .enable    (touches),
+    .scan_en   (scan_en),
+    .gated_clk (retry_clock)
+  );
+
+  always_ff @(posedge retry_clock) begin
+    retry_found_q <= first_retry_found & (result_state == STATE_ACTIVE) & ~is_setup;
+    retry_sn_q <= {first_retry_wrapped ? result_start[11:8] + 4'd1 : result_start[11:8], first_retry_slot};
+    retry_taken_q <= h3.kind == KIND_RETRY_TAKEN;
+    retry_agreement_q <= h3.agreement;
+  end
+
+  assign retry_write = retry_touch;
+  assign retry_index = retry_agreement_q;
+  assign retry_valid = retry_found_q;
+  assign retry_sn = retry_sn_q;
+  assign retry_release = retry_taken_q;
+  assign complete_done = stage_valid[4] & (h3.kind == KIND_LATE);
+
+  // RETRY PICK BLOCK
+  // Retry offers of an agreement wait while one of its ops is between W0 and WR, so the in-flight snapshot and the
+  // first retry the selector holds always agree.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_block <= 64'd0;
+    end else begin
+      op_block <= 64'd0;
+      for (int k = 0; k < 5; k++) begin
+        if (stage_valid[k]) begin
+          op_block[stage_header[k].agreement] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
