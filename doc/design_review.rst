@@ -24,42 +24,42 @@ The plan was reviewed before any design work, by working concrete cases through 
      - A second block-ack two cycles into a 32-cycle walk finds slots 120 to 163 busy and discards their
        acknowledgements, so delivered MPDUs are retried or expire.
      - serious
-     - Acknowledgements of busy slots go to the owning walk's late-acknowledge vector. Its lane-result op completes
-       them and queues a release-only walk.
+     - The plan's fix sent acknowledgements of busy slots to the owning walk's late-acknowledge vector. DR-16
+       replaced it: a block-ack op waits until the agreement's walk has finished, so it meets no busy slot.
      - ``model/window_pipeline.m``, ``+test=same_agreement``
    * - DR-3
      - Retry-pending slot 5 is offered, and round robin offers it again before its retry-taken op lands. One handle
        takes two credits.
      - serious
      - A retry-in-flight bit per agreement, set by a retry offer and cleared by its retry-taken op.
-     - ``model/messages.m``, ``+test=limits``
+     - ``model/messages.m``, ``+test=retries``
    * - DR-4
      - Slots 64 to 95, offered for the next PPDU, are charged a failure by the block-ack for 0 to 63. Slot 7 is
        charged again by every block-ack before its retry leaves.
      - serious
      - A failure is charged only to a covered, unacknowledged, sent slot below the highest acknowledged sequence
        number that is not retry-pending. Other sent slots get a lifetime check.
-     - ``model/baqm_ref.py``, ``+test=bitmaps``
+     - ``model/baqm_ref.py``, ``+test=retries``
    * - DR-5
      - Slot 40 is offered and, before the builder has read it, dropped past its lifetime. The buffer manager reuses
        the buffer while the builder reads it.
      - serious
      - An in-flight FIFO popped in order by ``agg_credit``. In-flight slots are left out of failure and lifetime
        checks, and an acknowledgement of one is released when its credit returns.
-     - ``model/messages.m``, ``+test=limits``
+     - ``model/messages.m``, ``+test=backpressure``
    * - DR-6
      - A background lifetime walk with no op and no bitmap row releases 39 handles of a silent station that were
        already released.
      - serious
      - A lifetime op of lowest priority reads the bitmaps and gives a lifetime-only descriptor that counts as busy.
-     - ``model/window_pipeline.m``, ``+test=limits``
+     - ``model/window_pipeline.m``, ``+test=retries``
    * - DR-7
      - Tear-down while slots are offered or walks are queued releases handles still at the builder, or twice. A set-up
        of the same index lets enqueues overwrite records that the flush has not read.
      - serious
      - Tear-down clears the CAM entry and stops offers, waits for the walks and credits, then flushes. The index takes
        no set-up until the flush walk has finished.
-     - ``model/messages.m``, ``+test=teardown``
+     - ``model/messages.m``, ``+test=agreements``
    * - DR-8
      - Credits returned while the core is in reset are lost, and later ones pair with the wrong offers. With 8 credits
        the counter ends at 14 or 6.
@@ -107,6 +107,14 @@ The plan was reviewed before any design work, by working concrete cases through 
      - minor
      - The ECO raises M1 to M7 capacitance in the extraction rules and in the flow's wire model.
      - ECO configuration and its sign-off run
+   * - DR-16
+     - Found while writing the window unit. With busy masks and late-acknowledge vectors, block-ack 1 queues a
+       lifetime check of slot 30. Block-ack 2 covers slot 30 without acknowledging it, finds it busy, and its
+       failure charge is lost, against the rule that a failure is charged once per block-ack.
+     - serious
+     - Checks of one agreement run one at a time: a block-ack, lifetime or flush op waits until the agreement's walk
+       has finished. Acknowledgements of in-flight MPDUs keep their slot outstanding until the credit returns.
+     - ``+test=same_agreement``, ``+test=random``
 
 The last column names the model, bench run or flow run that covers each finding, and the run table records their
 results. The own report of the drop over each bank row (DR-11) has not been run yet. The channel rule of DR-9 is

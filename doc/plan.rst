@@ -83,13 +83,25 @@ W1 and W2 are the two cycles from registered SRAM data to write-back and bypass.
 same agreement takes the W2 result register in its W1. An op four cycles behind takes the write register, because its
 read at e + 4 came before the write at e + 5. An op six cycles behind reads the written row.
 
-Walk descriptors queue two deep ahead of the lanes. A walk reads ``LANES``/4 consecutive words a cycle from the even
-word at or below the window start. A lane releases acknowledged MPDUs, drops those past lifetime or retry limit, and
-for a failure within its limits raises the retry count and writes the word back. One lane-result op at the end of the
-walk sets the completed bits of dropped slots and the retry-pending bits of retried slots, completes the
-late-acknowledged slots that the walk did not drop (queuing them for a release-only walk), and slides the window.
-When no walk is queued the walk unit requests a lifetime op for the next agreement in turn, so a silent station still
-ages out.
+A walk reads ``LANES``/4 consecutive words a cycle from the even word at or below the window start. There are three
+walk contexts: one draining its last words through the lanes, one running and one queued. A lane releases
+acknowledged MPDUs, drops those past lifetime or retry limit, and for a failure within its limits raises the retry
+count and writes the word back. One lane-result op at the end of the walk sets the completed bits of dropped slots and
+the retry-pending bits of retried slots, and slides the window.
+
+Checks of one agreement run one at a time. A block-ack, lifetime or flush op for an agreement waits in the arbiter
+while that agreement still has a walk, so a check never meets a slot that an earlier check has not finished with.
+This replaces the busy masks and late-acknowledge vectors of the first plan (design-review finding DR-16). Back-to-back
+block-acks for one agreement then leave a gap of about 15 cycles a window, while block-acks spread over several
+agreements keep the lanes full.
+
+An MPDU acknowledged while its offer is in flight stays outstanding, so the window start waits for it. The lane flags
+its in-flight entry, and when the credit returns a late-release op releases it and completes its slot. If the credit
+has returned before the lane reaches the slot, the lane releases it itself.
+
+Lifetime ops age, in turn, the agreements with a lifetime below 1023 that have sent MPDUs and have had no block-ack in
+the last 1024 cycles, and never one with a block-ack waiting at ingest. A new MPDU that the selector skips as expired
+brings a lifetime op for its agreement at once.
 
 The selector keeps per agreement the first retry-pending slot, the pointers and a retry-in-flight bit. Every offer
 enters the in-flight FIFO (agreement and slot, as deep as the credit count, at most 16), and ``agg_credit`` pops it in
@@ -110,8 +122,8 @@ ingest used a window start that an op then moves  the vector carries the start i
                                                   that start and the current one
 enqueue reuses a slot not yet read by a walk      capacity counts from the reclaim pointer (the window start as of the last
                                                   finished walk), and a full agreement refuses the MPDU
-a block-ack meets slots still in the lanes        walks give W1 a busy mask, and acknowledgements of busy slots go to the
-                                                  owning walk's late-acknowledge vector
+a block-ack meets slots still in the lanes        checks of one agreement run one at a time, so the op waits in the
+                                                  arbiter until the agreement's walk has finished (DR-16)
 a covered slot sent after the answered PPDU       only slots below the highest acknowledged sequence number are charged a
                                                   failure
 a retry-pending slot covered again                not charged again
