@@ -145,7 +145,26 @@ core reset alone with credits outstanding         the counter resets to zero, an
 Decided by the models
 ---------------------
 
-The findings of the message model and the window pipeline model are recorded here once they have run.
+Two Murphi models check the block's ordering and replay rules: a message model of the buffer manager, block, receive
+MAC and aggregation builder, and a cycle-by-cycle model of the window pipeline. Their sizes, run times, what they leave
+out and each counterexample are in the model-checking findings (``model/findings.rst``). The rules that the
+counterexamples decided are part of this specification:
+
+- An in-flight entry acknowledged by a block-ack keeps its credit and stays in the in-flight FIFO until its late
+  release has completed the slot.
+- The selector offers no retry of an agreement while a check of that agreement is queued or running, or while one of
+  its ops is in W1 or W2.
+- Every op that completes a slot clears its retry-pending bit, and the slide clears both bits of every slot it passes.
+- The retry-taken op carries the sequence number and clears retry-pending only while that number is in the sent range.
+- Each walk descriptor carries the window start that its own op left, and the reclaim pointer moves to it when the
+  check finishes.
+- A lane result sets completed bits only for its own drops, never for a slot that its walk released as acknowledged.
+- No offer is made before the grant burst after a core reset has ended.
+- A credit pulse in the cycle in which W1 flags its entry pops the entry with the new flag.
+- The arbiter holds block-ack and lifetime ops while the walk contexts are full.
+
+The window pipeline model was written for the first plan's busy masks and late-acknowledge vectors. Its revision to
+the rule that checks of one agreement run one at a time (DR-16) is described in the findings once it has run.
 
 Clocks, resets and crossings
 ----------------------------

@@ -1,0 +1,62 @@
+#!/bin/sh
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${MODEL_BUILD:-$root/build/model}/broken
+threads=1
+status=0
+
+expect() {
+  case $1 in
+    messages_dr3_no_retry_in_flight) echo "one MPDU offered twice at once" ;;
+    messages_dr5_in_flight_ignored) echo "handle released while an offer of it is outstanding" ;;
+    messages_dr7_flush_before_credits) echo "handle released while an offer of it is outstanding" ;;
+    messages_dr7_setup_during_flush) echo "set-up over held MPDUs" ;;
+    messages_dr8_offer_during_grants) echo "credits are conserved" ;;
+    messages_late_release_not_in_flight) echo "reclaim pointer passed a late release" ;;
+    messages_retry_of_checked_slot) echo "handle released while an offer of it is outstanding" ;;
+    messages_reclaim_at_check_end) echo "reclaim pointer passed" ;;
+    window_dr1_no_write_register) echo "macro read and write on one edge" ;;
+    window_dr1_no_w2_bypass) echo "outstanding slot with no MPDU" ;;
+    window_dr2_no_late_vector) echo "an acknowledged MPDU" ;;
+    window_dr4_charge_retry_pending) echo "failure charged twice for one transmission" ;;
+    window_dr6_lifetime_without_bitmaps) echo "outstanding slot with no MPDU" ;;
+    window_retry_offer_during_update) echo "offer of an acknowledged MPDU" ;;
+    window_credit_pulse_misses_flag) echo "lifetime check of an acknowledged MPDU" ;;
+    window_retry_of_checked_slot) echo "offer of a slot with no MPDU" ;;
+    *) echo "" ;;
+  esac
+}
+
+for patch in "$root"/tests/cases/model/*.patch; do
+  name=$(basename "$patch" .patch)
+  model=${name%%_*}
+  [ "$model" = window ] && model=window_pipeline
+  wanted=$(expect "$name")
+  rm -rf "$work/$name"
+  mkdir -p "$work/$name/model"
+  cp "$root/model/$model.m" "$work/$name/model/"
+  if ! (cd "$work/$name" && patch -s -p1 < "$patch"); then
+    echo "FAIL $name: patch does not apply"
+    status=1
+    continue
+  fi
+  cd "$work/$name"
+  rumur --threads $threads --deadlock-detection stuck --output $model.c model/$model.m > rumur.log 2>&1 &&
+    cc -std=gnu11 -O2 -mcx16 -o $model $model.c -lpthread > cc.log 2>&1
+  if [ ! -x $model ]; then
+    echo "FAIL $name: does not build"
+    status=1
+    continue
+  fi
+  timeout 600 ./$model > check.log 2>&1
+  result=$?
+  if [ $result -ne 0 ] && [ -n "$wanted" ] && grep -q "$wanted" check.log; then
+    echo "PASS $name: $(grep -m1 -E 'Assertion failed|invariant .* failed|liveness|read of undefined' check.log | sed 's/^[[:space:]]*//')"
+  else
+    echo "FAIL $name: expected \"$wanted\", exit $result"
+    grep -m1 -E 'Assertion failed|invariant|failed|error' check.log
+    status=1
+  fi
+  cd "$root"
+done
+exit $status
