@@ -235,7 +235,9 @@ module baqm_ingest (
     endcase
   end
 
-  assign cam_search = head_take & (parse_state == PARSE_HEADER) & ~head_last;
+  // The CAM searches in every cycle that a header waits at the head, so that its load enable comes from flops. Its
+  // result holds once the header has been taken, because the next beat is a bitmap.
+  assign cam_search = head_valid & (parse_state == PARSE_HEADER) & ~head_last;
   assign cam_station = head_data[10:0];
   assign cam_tid = head_data[14:11];
 

@@ -81,6 +81,28 @@ module baqm_pointer_table (
   assign ntx_bus = setup_now ? upd_ws : ntx_next;
   assign nseq_bus = setup_now ? upd_ws : nseq_advance + 12'd1;
 
+  // RECLAIM WRITE
+  // The reclaim pointer is written one cycle after the window start, from a register, because its value comes
+  // late from the window's search and the walk contexts. Enqueue room then grows a cycle later, which is safe.
+  logic        reclaim_write;
+  logic [5:0]  reclaim_index;
+  logic [11:0] reclaim_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reclaim_write <= 1'b0;
+    end else begin
+      reclaim_write <= upd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (upd_valid) begin
+      reclaim_index <= upd_index;
+      reclaim_value <= upd_reclaim;
+    end
+  end
+
   // ENTRIES
   for (genvar a = 0; a < 64; a++) begin : g_entry
     logic        upd_hit;
@@ -88,6 +110,7 @@ module baqm_pointer_table (
     logic        ntx_load;
     logic        nseq_load;
     logic        window_clock;
+    logic        reclaim_clock;
     logic        ntx_clock;
     logic        nseq_clock;
     logic        param_clock;
@@ -113,7 +136,17 @@ module baqm_pointer_table (
 
     always_ff @(posedge window_clock) begin
       ws_q <= upd_ws;
-      reclaim_q <= upd_reclaim;
+    end
+
+    baqm_clock_gate u_reclaim_gate (
+      .clk       (clk),
+      .enable    (reclaim_write & (reclaim_index == 6'(a))),
+      .scan_en   (scan_en),
+      .gated_clk (reclaim_clock)
+    );
+
+    always_ff @(posedge reclaim_clock) begin
+      reclaim_q <= reclaim_value;
     end
 
     baqm_clock_gate u_ntx_gate (

@@ -70,23 +70,30 @@ module baqm_record_store #(
   end
 
   // WALK CLAIMS
-  // A walk read holds its bank idle until the lanes take the word, so the macro output stays valid through a stall.
+  // The walk's requests are registered here (stage R) before they claim a bank, so that every bank control is
+  // decided from flops. A walk read holds its bank idle until the lanes take the word, so the macro output stays
+  // valid through a stall. Claims are worked out for both values of walk_go, which arrives late, and selected last.
+  logic               r_valid;
+  logic [W-1:0][3:0]  r_bank;
+  logic [W-1:0][7:0]  r_addr;
   logic               i_valid;
   logic [W-1:0][3:0]  i_bank;
   logic [W-1:0][7:0]  i_addr;
   logic               m_valid;
   logic [W-1:0][3:0]  m_bank;
-  logic [15:0]        claim_read;
-  logic [15:0]        claim_hold;
-  logic [15:0]        claimed;
-  logic [7:0]         claim_addr [16];
+  logic [1:0][15:0]   claim_read;
+  logic [1:0][15:0]   claim_hold;
+  logic [1:0][15:0]   claimed;
+  logic [7:0]         claim_addr [2][16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      r_valid <= 1'b0;
       i_valid <= 1'b0;
       m_valid <= 1'b0;
     end else if (walk_go) begin
-      i_valid <= q_valid;
+      r_valid <= q_valid;
+      i_valid <= r_valid;
       m_valid <= i_valid;
     end
   end
@@ -101,39 +108,43 @@ module baqm_record_store #(
   );
 
   always_ff @(posedge claim_clock) begin
-    i_bank <= q_bank;
-    i_addr <= q_addr;
+    r_bank <= q_bank;
+    r_addr <= q_addr;
+    i_bank <= r_bank;
+    i_addr <= r_addr;
     m_bank <= i_bank;
   end
 
+  // Index 1 holds the claims when the walk advances, index 0 when it stalls. At eight lanes word group j only
+  // reaches the banks of arm j.
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      claim_read[b] = 1'b0;
-      claim_hold[b] = 1'b0;
-      claim_addr[b] = 8'd0;
+      for (int g = 0; g < 2; g++) begin
+        claim_read[g][b] = 1'b0;
+        claim_hold[g][b] = 1'b0;
+        claim_addr[g][b] = 8'd0;
+      end
       for (int j = 0; j < W; j++) begin
-        if (walk_go) begin
-          if (q_valid & (q_bank[j] == 4'(b))) begin
-            claim_read[b] = 1'b1;
-            claim_addr[b] = q_addr[j];
+        if (LANES != 8 || (b % 2) == j) begin
+          if (r_valid & (r_bank[j] == 4'(b))) begin
+            claim_read[1][b] = 1'b1;
+            claim_addr[1][b] = r_addr[j];
           end
           if (i_valid & (i_bank[j] == 4'(b))) begin
-            claim_hold[b] = 1'b1;
-          end
-        end else begin
-          if (i_valid & (i_bank[j] == 4'(b))) begin
-            claim_read[b] = 1'b1;
-            claim_addr[b] = i_addr[j];
+            claim_hold[1][b] = 1'b1;
+            claim_read[0][b] = 1'b1;
+            claim_addr[0][b] = i_addr[j];
           end
           if (m_valid & (m_bank[j] == 4'(b))) begin
-            claim_hold[b] = 1'b1;
+            claim_hold[0][b] = 1'b1;
           end
         end
       end
+      for (int g = 0; g < 2; g++) begin
+        claimed[g][b] = claim_read[g][b] | claim_hold[g][b];
+      end
     end
   end
-
-  assign claimed = claim_read | claim_hold;
 
   // WALK CROSSBAR
   // At eight lanes word group j always reads from arm j, so its selection spans only that arm's eight banks.
@@ -324,13 +335,16 @@ module baqm_record_store #(
   logic [1:0][31:0]  rmw_record;
   logic [1:0]        rmw_read_go;
   logic [1:0]        rmw_write_go;
+  logic [1:0][1:0]   rmw_read_can;
+  logic [1:0][1:0]   rmw_write_can;
+  logic [1:0]        rmw_write_wait;
   logic [1:0]        rmw_start;
   logic [1:0]        rmw_start_write_back;
   logic [1:0][3:0]   rmw_start_bank;
   logic [1:0][127:0] rmw_merged;
   logic [1:0]        wdata_load;
   logic [1:0][127:0] arm_word;
-  logic [1:0][2:0]   sr_read_bank;
+  logic [1:0][2:0]   arm_select;
 
   for (genvar r = 0; r < 2; r++) begin : g_arm
     logic [7:0]   pending;
@@ -353,8 +367,15 @@ module baqm_record_store #(
     assign rmw_start[r] = (rmw_state[r] == RMW_IDLE) & ((|pending) | (enq_valid[r] & ~enq_done[r]));
     assign rmw_start_write_back[r] = |pending;
     assign rmw_start_bank[r] = (|pending) ? {pick, 1'(r)} : enq_bank[r];
-    assign rmw_read_go[r] = ((rmw_state[r] == RMW_READ_WAIT) & ~claimed[rmw_bank[r]]);
-    assign rmw_write_go[r] = ((rmw_state[r] == RMW_MERGE) | (rmw_state[r] == RMW_WRITE_WAIT)) & ~claimed[rmw_bank[r]];
+    assign rmw_write_wait[r] = (rmw_state[r] == RMW_MERGE) | (rmw_state[r] == RMW_WRITE_WAIT);
+
+    for (genvar g = 0; g < 2; g++) begin : g_case
+      assign rmw_read_can[g][r] = (rmw_state[r] == RMW_READ_WAIT) & ~claimed[g][rmw_bank[r]];
+      assign rmw_write_can[g][r] = rmw_write_wait[r] & ~claimed[g][rmw_bank[r]];
+    end
+
+    assign rmw_read_go[r] = rmw_read_can[walk_go][r];
+    assign rmw_write_go[r] = rmw_write_can[walk_go][r];
     assign wdata_load[r] = rmw_state[r] == RMW_MERGE;
 
     always_ff @(posedge clk) begin
@@ -416,7 +437,7 @@ module baqm_record_store #(
 
     // MERGE
     // The read-modify-write and the selector share one read select per arm; they never read in the same cycle.
-    assign read_word = bank_rdata[{(rmw_state[r] == RMW_MERGE) ? rmw_bank[r][3:1] : sr_read_bank[r], 1'(r)}];
+    assign read_word = bank_rdata[{arm_select[r], 1'(r)}];
     assign arm_word[r] = read_word;
 
     always_comb begin
@@ -455,70 +476,117 @@ module baqm_record_store #(
     end
   end
 
-  // SELECTOR READS
-  logic [1:0] sr_issue;
-  logic [3:0] rd_bank;
-  logic       rd_take;
-  logic [15:0] rmw_uses;
+  // SELECTOR READ QUEUE
+  // Record requests wait in a two-entry queue, so that rd_ready comes from a flop and a read is issued to its bank
+  // from registered fields. Entry 0 is the head.
+  logic [1:0]       rq_valid;
+  logic [1:0][5:0]  rq_agreement;
+  logic [1:0][7:0]  rq_slot;
+  logic [1:0][3:0]  rq_tag;
+  logic [3:0]       rq_bank;
+  logic             rd_take;
+  logic [1:0]       rd_issue;
+  logic [1:0]       sr_issue;
 
-  always_comb begin
-    rmw_uses = 16'd0;
-    for (int r = 0; r < 2; r++) begin
-      if (rmw_read_go[r] | rmw_write_go[r]) begin
-        rmw_uses[rmw_bank[r]] = 1'b1;
-      end
+  assign rd_ready = ~rq_valid[1];
+  assign rd_take = rd_valid & rd_ready;
+  assign rq_bank = rq_slot[0][5:2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_valid <= 2'd0;
+    end else if (rd_issue[walk_go]) begin
+      rq_valid[0] <= rq_valid[1] | rd_take;
+      rq_valid[1] <= 1'b0;
+    end else if (rd_take) begin
+      rq_valid[0] <= 1'b1;
+      rq_valid[1] <= rq_valid[0];
     end
   end
 
-  assign rd_bank = rd_slot[5:2];
-  assign rd_ready = ~claimed[rd_bank] & ~rmw_uses[rd_bank] & ~rmw_read_go[rd_bank[0]] & ~(~rd_bank[0] & sr_issue[1]);
-  assign rd_take = rd_valid & rd_ready;
+  always_ff @(posedge clk) begin
+    if (rd_issue[walk_go] | ~rq_valid[0]) begin
+      if (rq_valid[1]) begin
+        rq_agreement[0] <= rq_agreement[1];
+        rq_slot[0] <= rq_slot[1];
+        rq_tag[0] <= rq_tag[1];
+      end else begin
+        rq_agreement[0] <= rd_agreement;
+        rq_slot[0] <= rd_slot;
+        rq_tag[0] <= rd_tag;
+      end
+    end
+    if (rd_take) begin
+      rq_agreement[1] <= rd_agreement;
+      rq_slot[1] <= rd_slot;
+      rq_tag[1] <= rd_tag;
+    end
+  end
+
+  // The head is issued when its bank is free and its arm's read select is not taken by a read-modify-write. An
+  // even-bank read is not issued in the cycle after an odd-bank one, so that the two never return together.
+  logic [1:0][15:0] rmw_uses;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      rmw_uses[g] = 16'd0;
+      for (int r = 0; r < 2; r++) begin
+        if (rmw_read_can[g][r] | rmw_write_can[g][r]) begin
+          rmw_uses[g][rmw_bank[r]] = 1'b1;
+        end
+      end
+      rd_issue[g] = rq_valid[0] & ~claimed[g][rq_bank] & ~rmw_uses[g][rq_bank] & ~rmw_read_can[g][rq_bank[0]]
+                  & ~(~rq_bank[0] & sr_issue[1]);
+    end
+  end
 
   // BANK PORT REGISTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_ce <= 16'd0;
-      bank_we <= 16'd0;
-    end else begin
+  // A walk read goes first, then a read-modify-write, then a selector read.
+  logic [1:0][15:0] ce_next;
+  logic [1:0][15:0] we_next;
+  logic [7:0]       addr_next [2][16];
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
       for (int b = 0; b < 16; b++) begin
-        if (claim_read[b]) begin
-          bank_ce[b] <= 1'b1;
-          bank_we[b] <= 1'b0;
-        end else if (claim_hold[b]) begin
-          bank_ce[b] <= 1'b0;
-          bank_we[b] <= 1'b0;
-        end else if (rmw_write_go[b % 2] & (rmw_bank[b % 2] == 4'(b))) begin
-          bank_ce[b] <= 1'b1;
-          bank_we[b] <= 1'b1;
-        end else if (rmw_read_go[b % 2] & (rmw_bank[b % 2] == 4'(b))) begin
-          bank_ce[b] <= 1'b1;
-          bank_we[b] <= 1'b0;
-        end else if (rd_take & (rd_bank == 4'(b))) begin
-          bank_ce[b] <= 1'b1;
-          bank_we[b] <= 1'b0;
-        end else begin
-          bank_ce[b] <= 1'b0;
-          bank_we[b] <= 1'b0;
+        ce_next[g][b] = 1'b0;
+        we_next[g][b] = 1'b0;
+        addr_next[g][b] = bank_addr[b];
+        if (claim_read[g][b]) begin
+          ce_next[g][b] = 1'b1;
+          addr_next[g][b] = claim_addr[g][b];
+        end else if (claim_hold[g][b]) begin
+          ce_next[g][b] = 1'b0;
+        end else if ((rmw_write_can[g][b % 2] | rmw_read_can[g][b % 2]) & (rmw_bank[b % 2] == 4'(b))) begin
+          ce_next[g][b] = 1'b1;
+          we_next[g][b] = rmw_write_can[g][b % 2];
+          addr_next[g][b] = rmw_addr[b % 2];
+        end else if (rd_issue[g] & (rq_bank == 4'(b))) begin
+          ce_next[g][b] = 1'b1;
+          addr_next[g][b] = {rq_agreement[0], rq_slot[0][7:6]};
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_ce <= 16'd0;
+      bank_we <= 16'd0;
+    end else begin
+      bank_ce <= ce_next[walk_go];
+      bank_we <= we_next[walk_go];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 16; b++) begin
-      if (claim_read[b]) begin
-        bank_addr[b] <= claim_addr[b];
-      end else if ((rmw_write_go[b % 2] | rmw_read_go[b % 2]) & (rmw_bank[b % 2] == 4'(b))) begin
-        bank_addr[b] <= rmw_addr[b % 2];
-      end else if (rd_take & (rd_bank == 4'(b))) begin
-        bank_addr[b] <= {rd_agreement, rd_slot[7:6]};
-      end
+      bank_addr[b] <= addr_next[walk_go][b];
     end
   end
 
   // SELECTOR READ RETURN
-  // The odd banks lie in the south arm, so their records take one more register on the way west. An even-bank read
-  // is not taken in the cycle after an odd-bank one, so that the two never return together.
+  // The odd banks lie in the south arm, so their records take one more register on the way west.
   logic [1:0]       sr_read;
   logic [1:0][2:0]  sr_bank;
   logic [1:0][1:0]  sr_field;
@@ -539,8 +607,8 @@ module baqm_record_store #(
       sr_out_valid <= 2'd0;
       south_valid <= 1'b0;
     end else begin
-      sr_issue[0] <= rd_take & ~rd_bank[0];
-      sr_issue[1] <= rd_take & rd_bank[0];
+      sr_issue[0] <= rd_issue[walk_go] & ~rq_bank[0];
+      sr_issue[1] <= rd_issue[walk_go] & rq_bank[0];
       sr_read <= sr_issue;
       sr_out_valid <= sr_read;
       south_valid <= sr_out_valid[1];
@@ -549,13 +617,14 @@ module baqm_record_store #(
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
-      if (rd_take & (rd_bank[0] == 1'(r))) begin
-        sr_bank[r] <= rd_bank[3:1];
-        sr_field[r] <= rd_slot[1:0];
-        sr_tag[r] <= rd_tag;
+      if (rd_issue[walk_go] & (rq_bank[0] == 1'(r))) begin
+        sr_bank[r] <= rq_bank[3:1];
+        sr_field[r] <= rq_slot[0][1:0];
+        sr_tag[r] <= rq_tag[0];
       end
+      // The arm's read select is registered a cycle ahead, for a merge or for a selector read.
+      arm_select[r] <= (rmw_state[r] == RMW_READ) ? rmw_bank[r][3:1] : sr_bank[r];
       if (sr_issue[r]) begin
-        sr_read_bank[r] <= sr_bank[r];
         sr_read_field[r] <= sr_field[r];
         sr_read_tag[r] <= sr_tag[r];
       end

@@ -6,17 +6,36 @@ module baqm_reset_sync (
   output logic rst_n
 );
 
-  logic [2:0] stage;
+  // The stages are kit flops with an asynchronous clear, because no scan flop has one. They stay out of the scan
+  // chains. Each holds the inverse of its data, so the middle stage resets through SETN to keep the chain of
+  // inverted outputs free of gates: in reset the outputs are 1, 0, 1, and after release 0, 1, 0.
+  logic [2:0] stage_n;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage <= 3'b000;
-    end else begin
-      stage <= {stage[1:0], 1'b1};
-    end
-  end
+  DFFASRHQNx1_ASAP7_75t_R u_stage0 (
+    .CLK    (clk),
+    .D      (1'b1),
+    .RESETN (rst_in_n),
+    .SETN   (1'b1),
+    .QN     (stage_n[0])
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
+    .CLK    (clk),
+    .D      (stage_n[0]),
+    .RESETN (1'b1),
+    .SETN   (rst_in_n),
+    .QN     (stage_n[1])
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
+    .CLK    (clk),
+    .D      (stage_n[1]),
+    .RESETN (rst_in_n),
+    .SETN   (1'b1),
+    .QN     (stage_n[2])
+  );
 
   // scan bypass
-  assign rst_n = scan_mode ? rst_in_n : stage[2];
+  assign rst_n = scan_mode ? rst_in_n : ~stage_n[2];
 
 endmodule

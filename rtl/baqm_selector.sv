@@ -113,7 +113,31 @@ module baqm_selector (
 
   // RETRY TABLE
   // The window writes the first retry-pending MPDU of an agreement after every op; a retry offer then marks the
-  // agreement until its retry-taken op lands, so the same MPDU is never offered twice.
+  // agreement until its retry-taken op lands, so the same MPDU is never offered twice. The writes come from the
+  // window unit and are registered here first.
+  logic        retry_write_q;
+  logic [5:0]  retry_index_q;
+  logic        retry_valid_q;
+  logic [11:0] retry_sn_q;
+  logic        retry_release_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_write_q <= 1'b0;
+    end else begin
+      retry_write_q <= retry_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retry_write) begin
+      retry_index_q <= retry_index;
+      retry_valid_q <= retry_valid;
+      retry_sn_q <= retry_sn;
+      retry_release_q <= retry_release;
+    end
+  end
+
   logic [63:0] retry_pending;
   logic [63:0] retry_flying;
   logic [11:0] retry_table [64];
@@ -127,12 +151,12 @@ module baqm_selector (
       retry_flying <= 64'd0;
     end else begin
       for (int a = 0; a < 64; a++) begin
-        if (retry_write & (retry_index == 6'(a))) begin
-          retry_pending[a] <= retry_valid;
+        if (retry_write_q & (retry_index_q == 6'(a))) begin
+          retry_pending[a] <= retry_valid_q;
         end
         if (p1_valid & p1_retry & (p1_agreement == 6'(a))) begin
           retry_flying[a] <= 1'b1;
-        end else if (retry_write & retry_release & (retry_index == 6'(a))) begin
+        end else if (retry_write_q & retry_release_q & (retry_index_q == 6'(a))) begin
           retry_flying[a] <= 1'b0;
         end
       end
@@ -145,13 +169,13 @@ module baqm_selector (
 
     baqm_clock_gate u_retry_gate (
       .clk       (clk),
-      .enable    (retry_write & (retry_index == 6'(a))),
+      .enable    (retry_write_q & (retry_index_q == 6'(a))),
       .scan_en   (scan_en),
       .gated_clk (retry_clock)
     );
 
     always_ff @(posedge retry_clock) begin
-      retry_q <= retry_sn;
+      retry_q <= retry_sn_q;
     end
 
     assign retry_table[a] = retry_q;
@@ -195,13 +219,13 @@ module baqm_selector (
         default: begin
         end
       endcase
-      credit_count <= credit_count + 5'(credit_taken) + 5'(void_returned) - 5'(pick);
+      credit_count <= credit_count + 5'(credit_taken) + 5'(void_returned) - 5'(p1_valid);
       offers_out <= offers_out + 5'(ev_offer) - 5'((credit_state == CREDIT_RUN) & credit_taken);
       credits_owed <= credits_owed + 5'((credit_state == CREDIT_RUN) & credit_taken) - 5'(credit_apply);
     end
   end
 
-  assign credits_free = credit_count;
+  assign credits_free = credit_count - 5'(p1_valid);
   assign credits_in_flight = offers_out;
 
   // IN-FLIGHT FIFO
@@ -481,9 +505,10 @@ module baqm_selector (
 
   // Retries go first within an agreement, so a new MPDU waits while the agreement has a retry pending.
   assign eligible = ((offer_ready & ~retry_pending) | retry_ok) & ~recent;
-  // An entry that a walk still refers to is not reused until the walk ends.
-  assign pick_room = (credit_state == CREDIT_RUN) & (credit_count != 5'd0) & ((entry_count + 5'(p1_valid)) < 5'd16)
-                   & ~flight_pinned[tail + 4'(p1_valid)];
+  // An entry that a walk still refers to is not reused until the walk ends. The counter takes a pick one edge
+  // late, off the eligibility's path, so the pick of the cycle before still counts against it here.
+  assign pick_room = (credit_state == CREDIT_RUN) & (credit_count != 5'(p1_valid))
+                   & ((entry_count + 5'(p1_valid)) < 5'd16) & ~flight_pinned[tail + 4'(p1_valid)];
   assign pick = pick_room & (|eligible) & ~pick_hold;
   assign pick_agreement = first_64(eligible, rr_pointer);
 
@@ -548,9 +573,21 @@ module baqm_selector (
   assign agg_valid = offer_valid_q;
   assign agg_data = offer_data_q;
 
-  // A skipped MPDU is now in the sent range, and a lifetime check of its agreement releases it.
-  assign expired_valid = offer_void;
-  assign expired_agreement = entry_agreement[offer_pointer];
+  // A skipped MPDU is now in the sent range, and a lifetime check of its agreement releases it. The request is
+  // registered before it goes to the window unit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expired_valid <= 1'b0;
+    end else begin
+      expired_valid <= offer_void;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer_void) begin
+      expired_agreement <= entry_agreement[offer_pointer];
+    end
+  end
 
   // TEAR-DOWN QUERY
   always_comb begin

@@ -163,7 +163,6 @@ module baqm_walk #(
   logic            act_valid;
   logic [1:0]      act_ctx;
   logic [5:0]      act_agreement;
-  logic [5:0]      act_word;
   logic [2:0]      act_offset;
   logic [8:0]      act_end;
   logic [9:0]      act_base;
@@ -172,6 +171,7 @@ module baqm_walk #(
   logic            act_flush;
   logic            act_last;
   logic            act_load;
+  logic [5:0]      act_position;
   logic            q_conflict;
   logic            q_fire;
   logic [5:0]      q_word_base;
@@ -188,14 +188,15 @@ module baqm_walk #(
   logic            q_failure;
   logic [15:0]     check_banks;
 
-  // Meta stages I, M and L
+  // Meta stages R, I, M and L
+  logic            r_valid;
   logic            i_valid;
   logic [15:0]     stage_banks;
 
   // At eight lanes a walk visits each group once: the slots of the first group below the window start are the
   // window's last ones, and the beats are rotated so that handles still leave in order.
   assign act_last = ((11'(act_base) + 11'(LANES)) > 11'(act_end)) | (WRAP & (act_base == 10'd248));
-  assign q_word_base = act_word + act_base[7:2];
+  assign q_word_base = act_position;
 
   // A group waits while its banks hold the read before it, which a stall would lose, or a write-back, and a group
   // with failure checks also while its banks are in groups that may still push a write-back. Only the first groups
@@ -297,7 +298,6 @@ module baqm_walk #(
   always_ff @(posedge act_clock) begin
     act_ctx <= ready_index[ready_head];
     act_agreement <= ctx_agreement[ready_index[ready_head]];
-    act_word <= ctx_word[ready_index[ready_head]];
     act_offset <= ctx_offset[ready_index[ready_head]];
     act_end <= ctx_end[ready_index[ready_head]];
     act_limit <= ctx_limit[ready_index[ready_head]];
@@ -305,11 +305,14 @@ module baqm_walk #(
     act_flush <= ctx_flush[ready_index[ready_head]];
   end
 
+  // The first word of the next group is kept in its own register, off the bank decode's path.
   always_ff @(posedge clk) begin
     if (act_load) begin
       act_base <= 10'd0;
+      act_position <= ctx_word[ready_index[ready_head]];
     end else if (walk_go & q_fire) begin
       act_base <= act_base + 10'(LANES);
+      act_position <= act_position + 6'(W);
     end
   end
 
@@ -331,7 +334,7 @@ module baqm_walk #(
     end
   end
 
-  assign walks_idle = ~act_valid & (ready_count == 3'd0) & ~i_valid;
+  assign walks_idle = ~act_valid & (ready_count == 3'd0) & ~r_valid;
 
   // META PIPELINE
   typedef struct packed {
@@ -353,6 +356,7 @@ module baqm_walk #(
   } meta_t;
 
   meta_t q_meta;
+  meta_t r_meta;
   meta_t i_meta;
   meta_t m_meta;
   meta_t l_meta;
@@ -380,12 +384,14 @@ module baqm_walk #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      r_valid <= 1'b0;
       i_valid <= 1'b0;
       m_valid <= 1'b0;
       l_valid <= 1'b0;
       o_valid <= 1'b0;
     end else if (walk_go) begin
-      i_valid <= q_fire;
+      r_valid <= q_fire;
+      i_valid <= r_valid;
       m_valid <= i_valid;
       l_valid <= m_valid;
       o_valid <= l_valid;
@@ -400,7 +406,8 @@ module baqm_walk #(
   );
 
   always_ff @(posedge meta_clock) begin
-    i_meta <= q_meta;
+    r_meta <= q_meta;
+    i_meta <= r_meta;
     m_meta <= i_meta;
     l_meta <= m_meta;
     o_meta <= l_meta;
@@ -410,8 +417,11 @@ module baqm_walk #(
     stage_banks = 16'd0;
     check_banks = 16'd0;
     for (int j = 0; j < W; j++) begin
-      if (i_valid) begin
-        stage_banks[i_meta.word[j][3:0]] = 1'b1;
+      if (r_valid) begin
+        stage_banks[r_meta.word[j][3:0]] = 1'b1;
+      end
+      if (r_valid & r_meta.failure) begin
+        check_banks[r_meta.word[j][3:0]] = 1'b1;
       end
       if (i_valid & i_meta.failure) begin
         check_banks[i_meta.word[j][3:0]] = 1'b1;

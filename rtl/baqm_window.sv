@@ -502,8 +502,6 @@ module baqm_window (
   logic [11:0]  current_ws;
   logic [27:0]  current_param;
   logic [11:0]  range_end;
-  logic [11:0]  sent_distance;
-  logic [11:0]  start_distance;
   logic [255:0] sent_range;
   logic [255:0] stale_range;
   logic         active_1;
@@ -533,26 +531,45 @@ module baqm_window (
 
   // A flush covers every held MPDU, so its range runs to next sequence instead of next transmit.
   assign range_end = ((h1.kind == KIND_CONFIG) & (h1.config_kind == CONFIG_FLUSH)) ? w0_nseq : w0_ntx;
-  assign sent_distance = range_end - current_ws;
-  assign start_distance = current_ws - op_start;
   // A block-ack accepted before a tear-down is still applied; the flush waits for its walk.
   assign active_1 = w0_state != STATE_IDLE;
 
-  baqm_slot_range u_sent_range (
-    .low  (current_ws[7:0]),
-    .high (range_end[7:0]),
-    .full (|sent_distance[11:8]),
-    .mask (sent_range)
-  );
+  // Each of the three window starts the bypass can choose gets its own range decode, so that the select comes
+  // after the decode rather than before it.
+  logic [2:0][11:0]  start_choice;
+  logic [2:0][255:0] sent_choice;
+  logic [2:0][255:0] stale_choice;
 
-  // Ingest applied the bitmap from the window start it read; slots that the start has passed since then belong to
-  // later sequence numbers that the bitmap did not cover.
-  baqm_slot_range u_stale_range (
-    .low  (op_start[7:0]),
-    .high (current_ws[7:0]),
-    .full (|start_distance[11:8]),
-    .mask (stale_range)
-  );
+  assign start_choice[0] = result_start;
+  assign start_choice[1] = write_start[11:0];
+  assign start_choice[2] = w0_start[11:0];
+
+  for (genvar c = 0; c < 3; c++) begin : g_choice
+    logic [11:0] sent_distance;
+    logic [11:0] start_distance;
+
+    assign sent_distance = range_end - start_choice[c];
+    assign start_distance = start_choice[c] - op_start;
+
+    baqm_slot_range u_sent_range (
+      .low  (start_choice[c][7:0]),
+      .high (range_end[7:0]),
+      .full (|sent_distance[11:8]),
+      .mask (sent_choice[c])
+    );
+
+    // Ingest applied the bitmap from the window start it read; slots that the start has passed since then belong
+    // to later sequence numbers that the bitmap did not cover.
+    baqm_slot_range u_stale_range (
+      .low  (op_start[7:0]),
+      .high (start_choice[c][7:0]),
+      .full (|start_distance[11:8]),
+      .mask (stale_choice[c])
+    );
+  end
+
+  assign sent_range = w0_hit_result ? sent_choice[0] : (w0_hit_write ? sent_choice[1] : sent_choice[2]);
+  assign stale_range = w0_hit_result ? stale_choice[0] : (w0_hit_write ? stale_choice[1] : stale_choice[2]);
 
   logic [255:0] in_completed;
   logic [255:0] in_retry;
@@ -675,15 +692,12 @@ module baqm_window (
 
   assign op_ready = stage_valid[2] & (h1.kind == KIND_BLOCK_ACK);
 
-  // The descriptor goes straight into the reserved walk context at the end of W1.
-  assign codes_valid = stage_valid[2] & creates;
-  assign codes_ctx = h1.ctx;
-  assign codes = next_codes;
 
   // W1 TO W2 REGISTER
   header_t      h2;
   logic [255:0] w1_completed;
   logic [255:0] w1_retry;
+  logic [511:0] w1_codes;
   logic         w1_any_code;
   logic [7:0]   w1_last;
   logic [255:0] w1_blocking;
@@ -710,6 +724,7 @@ module baqm_window (
   always_ff @(posedge w1_clock) begin
     w1_completed <= next_completed;
     w1_retry <= cleared_retry;
+    w1_codes <= next_codes;
     w1_any_code <= any_code;
     w1_last <= range_end[7:0] - 8'd1;
     w1_blocking <= blocking;
@@ -757,6 +772,10 @@ module baqm_window (
     end
   end
 
+  // The codes are registered at the end of W1 and reach the reserved walk context with the rest of the descriptor.
+  assign codes_valid = stage_valid[3] & w1_creates;
+  assign codes_ctx = h2.ctx;
+  assign codes = w1_codes;
   assign create_valid = stage_valid[3] & w1_creates;
   assign create_ctx = h2.ctx;
   assign create_empty = empty;
@@ -882,7 +901,7 @@ module baqm_window (
     end
   end
 
-  // The first retry reaches the selector one cycle after WR, which the retry pick block still covers.
+  // The first retry reaches the selector's table two cycles after WR, which the retry pick block still covers.
   logic        retry_touch;
   logic        retry_found_q;
   logic [11:0] retry_sn_q;
@@ -921,14 +940,14 @@ module baqm_window (
   assign complete_done = stage_valid[4] & (h3.kind == KIND_LATE);
 
   // RETRY PICK BLOCK
-  // Retry offers of an agreement wait while one of its ops is between W0 and WR, so the in-flight snapshot and the
-  // first retry the selector holds always agree.
+  // Retry offers of an agreement wait while one of its ops is between W0 and the macro write, so the in-flight
+  // snapshot and the first retry the selector holds always agree.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_block <= 64'd0;
     end else begin
       op_block <= 64'd0;
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < 6; k++) begin
         if (stage_valid[k]) begin
           op_block[stage_header[k].agreement] <= 1'b1;
         end

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 SOURCES=${SOURCES:-"tb/macros/*.sv rtl/*.sv"}
 TESTS=${*:-"workload bitmaps same_agreement retries agreements refusals backpressure ring core_reset ring_reset update random"}
 
-# latch-based models of the kit's clock-gate cells that the RTL names (sign-off takes them from Liberty)
+# models of the kit cells that the RTL names: clock gates and the reset synchronizer's flop (sign-off takes them
+# from Liberty)
 mkdir -p build/tb
 : > build/tb/cells.sv
 for cell in $(grep -oh 'ICGx[0-9p]*_ASAP7_75t_[A-Z]*' rtl/*.sv | sort -u); do
@@ -17,6 +18,14 @@ module $cell (output logic GCLK, input logic ENA, input logic SE, input logic CL
 endmodule
 MODEL
 done
+cat >> build/tb/cells.sv <<'MODEL'
+module DFFASRHQNx1_ASAP7_75t_R (output logic QN, input logic CLK, input logic D, input logic RESETN, input logic SETN);
+  always_ff @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!RESETN) QN <= 1'b1;
+    else if (!SETN) QN <= 1'b0;
+    else QN <= ~D;
+endmodule
+MODEL
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --top-module baqm_tb -Itb -Mdir build/tb/obj -o baqm_tb \
