@@ -43,7 +43,6 @@ module baqm_lane (
   logic        expired;
   logic [4:0]  count_next;
   logic        over_limit;
-  logic [3:0]  count_saturated;
 
   assign handle = in_record[17:0];
   assign enqueue_time = in_record[27:18];
@@ -52,7 +51,6 @@ module baqm_lane (
   assign expired = age > lifetime;
   assign count_next = {1'b0, count} + 5'd1;
   assign over_limit = count_next > {1'b0, retry_limit};
-  assign count_saturated = count_next[4] ? 4'd15 : count_next[3:0];
 
   // DECISION
   logic       release_slot;
@@ -96,7 +94,6 @@ module baqm_lane (
         end else if (over_limit) begin
           release_slot = 1'b1;
           reason = REASON_RETRY_LIMIT;
-          slot_count = count_saturated;
           outcome = OUTCOME_DROPPED;
         end else begin
           outcome = OUTCOME_RETRIED;

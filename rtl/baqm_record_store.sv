@@ -449,7 +449,11 @@ module baqm_record_store #(
           end
         end
       end else begin
-        rmw_merged[r][32 * rmw_field[r] +: 32] = rmw_record[r];
+        for (int k = 0; k < 4; k++) begin
+          if (rmw_field[r] == 2'(k)) begin
+            rmw_merged[r][32 * k +: 32] = rmw_record[r];
+          end
+        end
       end
     end
 

@@ -333,15 +333,13 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
     end else if (covered && !m_pending[a][s] && !m_flight[a][s] && below) begin
       if (old)
         decide(a, s, LIFETIME, id);
+      else if (m_retries[a][s] >= a_limit[a])
+        decide(a, s, RETRY_LIMIT, id);
       else begin
         m_retries[a][s]++;
-        if (m_retries[a][s] > a_limit[a])
-          decide(a, s, RETRY_LIMIT, id);
-        else begin
-          m_pending[a][s] = 1;
-          m_pending_check[a][s] = id;
-          if (a == trace_agreement) trace(a, $sformatf("failure SN %0d, count %0d", sn, m_retries[a][s]));
-        end
+        m_pending[a][s] = 1;
+        m_pending_check[a][s] = id;
+        if (a == trace_agreement) trace(a, $sformatf("failure SN %0d, count %0d", sn, m_retries[a][s]));
       end
     end else if (!m_flight[a][s] && old)
       decide(a, s, LIFETIME, id);
@@ -738,7 +736,7 @@ function automatic void take_release(logic [31:0] slot, int now);
                      handle, a, m_sn[a][s], reason, m_reason[a][s], m_acked[a][s], m_pending[a][s]));
       return;
     end
-    if (count != (m_retries[a][s] & 15))
+    if (count != m_retries[a][s])
       fail($sformatf("handle %0d (agreement %0d SN %0d) released with retry count %0d, expected %0d", handle, a,
                      m_sn[a][s], count, m_retries[a][s]));
 

@@ -425,18 +425,22 @@ class scenario;
     flush_drivers();
   endtask
 
-  static task automatic bench_finish();
-    longint start;
-    int held = 0;
-    traffic_stop();
-    rel_mode = 0;
-    credit_hold = 0;
+  static task automatic teardown_all();
     for (int a = 0; a < AGREEMENTS; a++)
       if (a_state[a] == 1)
         agr_teardown(a);
     for (int a = 0; a < AGREEMENTS; a++)
       if (a_state[a] == 2)
         agr_wait_idle(a);
+  endtask
+
+  static task automatic bench_finish();
+    longint start;
+    int held = 0;
+    traffic_stop();
+    rel_mode = 0;
+    credit_hold = 0;
+    teardown_all();
     start = cycle;
     forever begin
       held = 0;
@@ -577,6 +581,31 @@ class scenario;
     for (int code = 0; code < 4; code++)
       $display("bitmaps: %0d bits: %0d before, %0d inside, %0d beyond the window, %0d beyond next transmit",
                code_bits(code), seen[code][0], seen[code][1], seen[code][2], seen[code][3]);
+
+    // Full windows acknowledged with the window start at the last SN of each group of eight, so that every slot
+    // just below the start, modulo 128, is acknowledged once in the upper half of a window.
+    agr_setup(4, 204, 3, 256, 14, 1023, 7);
+    for (int g = 0; g < 16; g++) begin
+      logic [1023:0] bitmap = '0;
+      int step = sn_offset(8 * g + 7, a_ws[4]) & 127;
+      if (step != 0) begin
+        top_up(4, step);
+        wait_quiet();
+        for (int b = 0; b < step; b++)
+          bitmap[b] = 1;
+        ack(4, a_ws[4], 1, bitmap);
+        wait_quiet();
+      end
+      top_up(4, 256);
+      wait_quiet();
+      bitmap = '0;
+      bitmap[255:0] = '1;
+      ack(4, a_ws[4], 1, bitmap);
+      wait_quiet();
+    end
+    if (a_held[4] != 0)
+      fail($sformatf("agreement 4 holds %0d MPDUs after its full windows were acknowledged", a_held[4]));
+    $display("bitmaps: 16 full windows acknowledged, window start at SN 8g + 7 modulo 128");
   endtask
 
   // 3. BLOCK-ACKS FOR ONE AGREEMENT CLOSE TOGETHER
@@ -647,6 +676,38 @@ class scenario;
              runs, two, four, overlaps, drops, walks);
     if (two == 0 || four == 0)
       fail("block-acks for one agreement could not follow 2 and 4 cycles apart");
+
+    // A block-ack 2 or 4 cycles behind an empty one acknowledges up to four SNs past next transmit, which are held
+    // but not yet sent and must be left alone. A window of 37 brings next transmit to every value modulo 16.
+    agr_setup(4, 304, 5, 37, 1, 1023, $urandom_range(4095, 0));
+    two = 0;
+    four = 0;
+    for (int n = 0; n < 32; n++) begin
+      int first = ba_log.size();
+      logic [1023:0] bitmap = '0;
+      enqueue(4, 41 - a_held[4]);
+      wait_quiet();
+      if (sn_offset(a_ntx[4], a_ws[4]) != 37 || a_held[4] != 41)
+        fail($sformatf("agreement 4 window not full with four MPDUs waiting (%0d sent, %0d held)",
+                       sn_offset(a_ntx[4], a_ws[4]), a_held[4]));
+      for (int b = 0; b < 41; b++)
+        bitmap[b] = 1;
+      ack(4, a_ws[4], 0, '0);
+      ack(4, a_ws[4], 0, bitmap, 2 * (n % 2));
+      wait_drivers();
+      wait_cycles(2);
+      if (ba_log.size() == first + 2) begin
+        if (ba_log[first + 1] - ba_log[first] == 2)
+          two++;
+        if (ba_log[first + 1] - ba_log[first] == 4)
+          four++;
+      end
+      wait_quiet();
+    end
+    $display("same agreement: 32 block-acks reaching past next transmit, %0d at 2 cycles and %0d at 4 behind the one before",
+             two, four);
+    if (two == 0 || four == 0)
+      fail("block-acks past next transmit could not follow 2 and 4 cycles apart");
   endtask
 
   // 4. LIFETIME AND RETRY LIMITS
@@ -679,6 +740,22 @@ class scenario;
       if (m_held[10][s] && sn_offset(m_sn[10][s], 50) < 40)
         fail($sformatf("agreement 10 SN %0d still held past its lifetime", m_sn[10][s]));
     $display("retries: lifetime of sent MPDUs checked (agreement 10)");
+
+    // A failure of an MPDU past its lifetime releases it with reason lifetime. The empty block-ack first keeps the
+    // agreement from a lifetime op until the failing one has arrived.
+    agr_setup(19, 419, 1, 256, 3, 100, 600);
+    enqueue(19, 8);
+    wait_quiet();
+    ack(19, 600, 0, '0);
+    wait_quiet();
+    set_time(time_base + 150);
+    bitmap = '0;
+    bitmap[7] = 1;
+    ack(19, 600, 0, bitmap);
+    wait_quiet();
+    if (a_held[19] != 0)
+      fail($sformatf("agreement 19 holds %0d MPDUs after their failures past the lifetime", a_held[19]));
+    $display("retries: failures past the lifetime released as lifetime (agreement 19)");
 
     // a new MPDU past its lifetime is never offered
     agr_setup(12, 412, 1, 256, 3, 1023, 700);
@@ -724,6 +801,20 @@ class scenario;
     if (a_held[13] != 0 || a_held[14] != 0)
       fail("MPDUs past the retry limit still held");
     $display("retries: retry limits 2 and 0 reached (agreements 13 and 14)");
+
+    // the highest retry limit, reached after fifteen retries of one MPDU
+    agr_setup(9, 409, 2, 256, 15, 1023, 100);
+    enqueue(9, 2);
+    wait_quiet();
+    for (int round = 0; round < 16; round++) begin
+      bitmap = '0;
+      bitmap[1] = 1;
+      ack(9, 100, 0, bitmap);
+      wait_quiet();
+    end
+    if (a_held[9] != 0)
+      fail("MPDU past the retry limit of 15 still held");
+    $display("retries: retry limit 15 reached (agreement 9)");
 
     // offers ahead of the block-ack, and repeated block-acks before a retry
     agr_setup(15, 415, 3, 256, 3, 1023, 0);
@@ -817,6 +908,10 @@ class scenario;
     silent_before = a_held[17];
     wait_cycles(3000);
     aged = silent_before - a_held[17];
+    // Lifetime ops age a quiet agreement once in every 1024 cycles, so 3000 cycles leave room for two turns.
+    if (aged != silent_before)
+      fail($sformatf("silent agreement 17 aged %0d of %0d expired MPDUs in 3000 cycles without a block-ack", aged,
+                     silent_before));
     check_until_empty(17);
     if (a_held[17] != 0)
       fail($sformatf("silent agreement 17 still holds %0d expired MPDUs after a check", a_held[17]));
@@ -900,6 +995,99 @@ class scenario;
     wait_cycles(800);
     traffic_stop();
     $display("agreements: window size of agreement 5 changed under traffic");
+
+    teardown_all();
+    all_indexes();
+  endtask
+
+  // EVERY AGREEMENT INDEX
+  static task automatic all_indexes();
+    logic [1023:0] bitmap;
+    for (int a = 0; a < AGREEMENTS; a++)
+      agr_setup(a, 1300 + a, a & 15, 256, 3, 500, (64 * a + 7) & 4095);
+    $display("agreements: all 64 indexes set up");
+
+    // One agreement eligible at a time, at position 1 of its group of four, so that the round-robin search must not
+    // land on a neighbour that has nothing to send. Each group comes twice, ahead of the pointer and behind it.
+    for (int q = 0; q < AGREEMENTS / 4; q++)
+      for (int k = 0; k < 2; k++) begin
+        enqueue(4 * q + 1, 1);
+        wait_sent(4 * q + 1, 1);
+      end
+    $display("agreements: offers of a lone eligible agreement at position 1 of each group of four");
+
+    // retries of every agreement wait behind held credits while the window ops of the others pass
+    for (int a = 0; a < AGREEMENTS; a++)
+      enqueue(a, 4);
+    wait_sent(0, AGREEMENTS);
+    credit_hold = 1;
+    enqueue(0, 16);
+    wait_flight(credits_granted);
+    bitmap = '0;
+    bitmap[1] = 1;
+    bitmap[3] = 1;
+    for (int a = 0; a < AGREEMENTS; a++)
+      ack(a, a_ws[a], 0, bitmap);
+    wait_settled();
+    credit_hold = 0;
+    wait_quiet();
+    for (int a = 0; a < AGREEMENTS; a++)
+      ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+    wait_quiet();
+    $display("agreements: retries of all 64 agreements held back by the credits, then offered and acknowledged");
+
+    // Every silent agreement ages out without a block-ack. Lifetime ops take the quiet agreements in turn, each once
+    // in 1024 cycles, so 3000 cycles leave room for two turns.
+    begin
+      longint start;
+      int left;
+      for (int a = 0; a < AGREEMENTS; a++)
+        enqueue(a, 2);
+      wait_sent(0, AGREEMENTS);
+      set_time(time_base + 600);
+      start = cycle;
+      do begin
+        wait_cycles(16);
+        left = 0;
+        for (int a = 0; a < AGREEMENTS; a++)
+          left += a_held[a];
+      end while (left != 0 && cycle - start < 3000);
+      if (left != 0)
+        fail($sformatf("%0d expired MPDUs of silent agreements still held after 3000 cycles", left));
+      $display("agreements: 64 silent agreements aged out in %0d cycles", cycle - start);
+    end
+
+    // A block-ack of agreement 5 waits for a walk context while the release port holds the walks of 2 to 4. The
+    // agreement is torn down meanwhile, and its flush, which has waited long enough to go first, overtakes the
+    // block-ack.
+    for (int a = 2; a < 5; a++)
+      enqueue(a, 48);
+    enqueue(5, 4);
+    wait_quiet();
+    rel_mode = 2;
+    for (int a = 2; a < 5; a++)
+      ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+    wait_cycles(100);
+    ack(5, a_ws[5], 0, sent_bitmap(5, a_ws[5], 0, 100));
+    wait_cycles(20);
+    agr_teardown(5);
+    wait_cycles(40);
+    rel_mode = 0;
+    agr_wait_idle(5);
+    wait_quiet();
+    $display("agreements: tear-down overtaking a block-ack that waited for a walk context");
+
+    // a tear-down finishes while another agreement keeps every credit
+    enqueue(62, 3);
+    wait_sent(62, 1);
+    credit_hold = 1;
+    enqueue(1, 16);
+    wait_flight(credits_granted);
+    agr_teardown(62);
+    agr_wait_idle(62);
+    credit_hold = 0;
+    wait_quiet();
+    $display("agreements: tear-down flushed while the credits of another agreement were held");
   endtask
 
   // 6. MISSES, REFUSALS AND MISPLACED BA_LAST
@@ -1241,6 +1429,33 @@ class scenario;
     wait_cycles(2000);
     traffic_stop();
     $display("core reset: traffic after the reset");
+
+    // A register write that meets a core reset is refused with status 1 or done before the reset, so the register
+    // reads its reset value afterwards. The reset comes later at each try, across the crossing of the write.
+    traffic_stop();
+    begin
+      int done [2] = '{0, 0};
+      for (int k = 10; k < 46; k++) begin
+        int tag;
+        int status;
+        logic [31:0] value;
+        tag = ring_send(1, R_CMD_SSN, 32'h0000_0ABC, 0, 0);
+        while (ring_q.size() > 0)
+          @(negedge clk_ring);
+        repeat (k) @(posedge clk_core);
+        core_reset_assert();
+        wait_cycles(60);
+        core_release();
+        ring_wait(tag, status, value);
+        if (status != ST_DONE && status != ST_RESET)
+          fail($sformatf("write meeting a core reset answered with status %0d", status));
+        else
+          done[status]++;
+        reg_expect(R_CMD_SSN, 0);
+      end
+      $display("core reset: 36 writes met a core reset, %0d done before it and %0d refused", done[ST_DONE],
+               done[ST_RESET]);
+    end
   endtask
 
   // 10. RING RESET ALONE IN MID-TRAFFIC
