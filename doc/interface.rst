@@ -107,6 +107,10 @@ is charged once per block-ack, never to an MPDU that is retry-pending or in flig
 highest acknowledged SN (it was sent after the PPDU that the block-ack answers). A block-ack with no bit set
 acknowledges nothing and charges no failure.
 
+The MPDUs of a silent station still expire. A sent MPDU that is past its lifetime and not in flight is released with
+reason *lifetime* within 3000 ``clk_core`` cycles even when no block-ack arrives, because the block gives each
+agreement that has had no block-ack for 1024 cycles the lifetime check of rule 4 in turn.
+
 The window start then moves forward past every MPDU that has been released, up to ``ntx``. An MPDU released while
 lower SNs are still held does not move it.
 
