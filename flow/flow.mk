@@ -1,0 +1,138 @@
+# SETTINGS
+FLOW_DIR ?= build/flow
+THREADS ?= 8
+DESIGN_TOP := baqm
+CORE_PERIOD_PS := 1250
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+VERILOG_PARAMS ?=
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
+
+export FLOW_DIR FLOW_HOME DESIGN_TOP CORE_PERIOD_PS THREADS RTL_FILES VERILOG_PARAMS
+
+.PHONY: synth floorplan macros pins pdn swap global_place stitch place early check-floorplan test-check-floorplan picture flow-clean FORCE
+
+# HASH STAMPS
+# A stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they differ, so a stage
+# reruns when an input's content changes and never for a newer date alone.
+define stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# KIT VIEWS
+LIB_GZ := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2[12]*.lib.gz)
+LIB_PLAIN := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SFT][SFT]_nldm_220123.lib)
+UNPACKED_LIBS := $(patsubst %.lib.gz,build/flow/lib/%.lib,$(notdir $(LIB_GZ))) $(addprefix build/flow/lib/,$(notdir $(LIB_PLAIN)))
+
+build/flow/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+
+build/flow/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SYNTHESIS
+SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_TOP).v
+
+$(FLOW_DIR)/stamps/synth: FORCE
+	$(call stamp,flow/synth.tcl flow/platform.tcl $(RTL_FILES),$(DESIGN_TOP) $(CORE_PERIOD_PS) $(VERILOG_PARAMS))
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/stamps/synth | $(UNPACKED_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -l $(FLOW_DIR)/synth/synth.log -c flow/synth.tcl
+	python3 flow/synth_report.py $(FLOW_DIR)/synth build/flow/lib > $(FLOW_DIR)/synth/report.txt
+	cat $(FLOW_DIR)/synth/report.txt
+
+synth: $(SYNTH_NETLIST)
+
+# PHYSICAL STAGES
+# Each stage reads the database of the one before and writes its own, with a short report, into its folder.
+FLOW_SDC := constraints/func.sdc
+PLACE_DENSITY := 0.55
+export FLOW_SDC PLACE_DENSITY
+
+FLOORPLAN_DB := $(FLOW_DIR)/floorplan/floorplan.odb
+MACROS_DB := $(FLOW_DIR)/macros/macros.odb
+PINS_DB := $(FLOW_DIR)/pins/pins.odb
+PDN_DB := $(FLOW_DIR)/pdn/pdn.odb
+SWAP_DB := $(FLOW_DIR)/swap/swap.odb
+GLOBAL_PLACE_DB := $(FLOW_DIR)/global_place/global_place.odb
+STITCH_DB := $(FLOW_DIR)/stitch/stitch.odb
+PLACE_DB := $(FLOW_DIR)/place/place.odb
+
+TIMING_INPUTS := flow/load.tcl flow/platform.tcl $(FLOW_SDC)
+
+# stage name, input database, scripts that it reads, settings, tool command
+define physical_stage
+$(FLOW_DIR)/stamps/$(1): $(2) FORCE
+	$$(call stamp,$(2) $(3),$(4))
+
+$(FLOW_DIR)/$(1)/$(1).odb: $(FLOW_DIR)/stamps/$(1) | $(UNPACKED_LIBS)
+	@mkdir -p $$(@D)
+	INPUT_DB=$(2) STAGE_DIR=$$(@D) $(5) > $$(@D)/log.txt 2>&1 || (tail -20 $$(@D)/log.txt; exit 1)
+	@cat $$(@D)/report.txt
+
+$(1): $(FLOW_DIR)/$(1)/$(1).odb
+endef
+
+$(eval $(call physical_stage,floorplan,$(SYNTH_NETLIST),flow/floorplan.py flow/plan.py flow/platform.tcl,,SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD_PYTHON) flow/floorplan.py))
+$(eval $(call physical_stage,macros,$(FLOORPLAN_DB),flow/macros.py flow/plan.py flow/platform.tcl,,$(OPENROAD_PYTHON) flow/macros.py))
+$(eval $(call physical_stage,pins,$(MACROS_DB),flow/pins.py flow/plan.py,,$(OPENROAD_PYTHON) flow/pins.py))
+$(eval $(call physical_stage,pdn,$(PINS_DB),flow/pdn.tcl flow/platform.tcl,,$(OPENROAD) flow/pdn.tcl))
+$(eval $(call physical_stage,swap,$(PDN_DB),flow/swap.py,,$(OPENROAD_PYTHON) flow/swap.py))
+$(eval $(call physical_stage,global_place,$(SWAP_DB),flow/global_place.tcl $(TIMING_INPUTS),$(PLACE_DENSITY),$(OPENROAD) flow/global_place.tcl))
+$(eval $(call physical_stage,stitch,$(GLOBAL_PLACE_DB),flow/stitch.py flow/plan.py,,$(OPENROAD_PYTHON) flow/stitch.py))
+$(eval $(call physical_stage,place,$(STITCH_DB),flow/place.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/place.tcl))
+
+# CHECKS
+# The floorplan check runs on the stitched placement by default, which is as far as CI takes the flow.
+CHECK_DB ?= $(STITCH_DB)
+
+check-floorplan: $(CHECK_DB) $(SYNTH_NETLIST)
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(CHECK_DB) $(FLOW_DIR)/synth/report.txt
+
+test-check-floorplan: $(STITCH_DB) $(SYNTH_NETLIST)
+	bash tests/check_floorplan_rotated.sh $(STITCH_DB) $(FLOW_DIR)/synth/report.txt
+
+# Scan shift runs the netlist of a database in Verilator, with cell models that yosys writes from the kit's Liberty.
+SCAN_DB ?= $(STITCH_DB)
+SCAN_CHAINS ?= $(FLOW_DIR)/stitch/scan_chains.csv
+SCAN_DIR ?= build/scan
+SCAN_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2[12]*.lib*)
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_DB) $(SCAN_CHAINS)
+	@mkdir -p $(SCAN_DIR)
+	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_DIR=$(SCAN_DIR) \
+		openroad -python -no_splash -exit -threads 4 flow/scan_shift.py > $(SCAN_DIR)/netlist.log 2>&1 \
+		|| (tail -20 $(SCAN_DIR)/netlist.log; exit 1)
+	grep '^chain' $(SCAN_DIR)/netlist.log
+	yosys -q -p '$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(SCAN_DIR)/cells.v'
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 \
+		--top-module scan_shift_tb -Mdir $(SCAN_DIR)/obj -o scan_shift_tb $(SCAN_DIR)/cells.v \
+		$(SCAN_DIR)/clock_gates.sv tb/macros/*.sv $(SCAN_DIR)/baqm.v tb/scan_shift_tb.sv \
+		> $(SCAN_DIR)/build.log 2>&1 || (tail -20 $(SCAN_DIR)/build.log; exit 1)
+	$(SCAN_DIR)/obj/scan_shift_tb $$(cat $(SCAN_DIR)/chains.args) > $(SCAN_DIR)/shift.log 2>&1; \
+		status=$$?; grep -v '^- ' $(SCAN_DIR)/shift.log; exit $$status
+
+early: $(PLACE_DB)
+	signoff run signoff/baqm.toml --early $(PLACE_DB) --out $(FLOW_DIR)/early -j $(THREADS)
+
+# PIN ORDER AND PICTURE
+doc/generated/mac_pin_order.csv: $(PINS_DB)
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/pins/mac_pin_order.csv $@
+
+$(FLOW_DIR)/place/place.png: $(PLACE_DB) flow/picture.py
+	echo "read_db $(PLACE_DB); write_def $(FLOW_DIR)/place/place.def" > $(FLOW_DIR)/place/write_def.tcl
+	$(OPENROAD) $(FLOW_DIR)/place/write_def.tcl > /dev/null
+	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_DIR)/place/place.def -rd image=$@
+
+picture: $(FLOW_DIR)/place/place.png
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/macros $(FLOW_DIR)/pins $(FLOW_DIR)/pdn \
+		$(FLOW_DIR)/swap $(FLOW_DIR)/global_place $(FLOW_DIR)/stitch $(FLOW_DIR)/place $(FLOW_DIR)/stamps $(FLOW_DIR)/early

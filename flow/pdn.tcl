@@ -1,0 +1,82 @@
+source flow/platform.tcl
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BANK BANDS
+# The even banks span a band of x over the west arm and the odd banks a band of y along the south edge.
+set even_x {1e9 -1e9}
+set even_y {1e9 -1e9}
+set odd_x {1e9 -1e9}
+set odd_y {1e9 -1e9}
+foreach inst [$block getInsts] {
+    if {![regexp {u_record_store\.g_bank\\?\[(\d+)\\?\]\.u_bank\.u_macro} [$inst getName] -> bank]} continue
+    set box [$inst getBBox]
+    set group [expr {$bank % 2 ? "odd" : "even"}]
+    set ${group}_x [list [expr {min([lindex [set ${group}_x] 0], [$box xMin] / double($dbu))}] \
+                        [expr {max([lindex [set ${group}_x] 1], [$box xMax] / double($dbu))}]]
+    set ${group}_y [list [expr {min([lindex [set ${group}_y] 0], [$box yMin] / double($dbu))}] \
+                        [expr {max([lindex [set ${group}_y] 1], [$box yMax] / double($dbu))}]]
+}
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+# CORE GRID
+# Cell rails on M1 and M2 are collected by thin M5 straps, which also cross the macros' M4 supply pins. M8
+# and M9 carry the current from the bumps and meet M5 in via stacks. Signals keep M1 to M7.
+set strap_width 1.6
+set strap_spacing 2.0
+set base_pitch 25.2
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $base_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $base_pitch -offset 2.0
+
+# A row of banks draws about 2.1 W/mm2 against 1.4 on average, so extra M8 and M9 straps halve the pitch over
+# the bank bands.
+foreach {layer band origin} [list M8 $odd_y $core_y M8 $even_y $core_y M9 $even_x $core_x M9 $odd_x $core_x] {
+    lassign $band low high
+    set offset [expr {2.0 + $base_pitch / 2 + $base_pitch * ceil(($low - $origin - 2.0 - $base_pitch / 2) / $base_pitch)}]
+    set count [expr {int(floor(($high - $origin - $offset - 2 * $strap_width - $strap_spacing) / $base_pitch)) + 1}]
+    add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing $strap_spacing -pitch $base_pitch \
+        -offset $offset -number_of_straps $count
+}
+
+# Cut pitches keep the stacked V6 and the V8 arrays within the kit's spacing rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram7_64x28} \
+    -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# CHECK AND WRITE
+set report [open $::env(STAGE_DIR)/report.txt w]
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(STAGE_DIR)/$net.errors
+    set count [dict create]
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            dict incr count [[$box getTechLayer] getName]
+        }
+    }
+    puts $report "$net passes check_power_grid; wires by layer: $count"
+}
+puts $report "bank bands: even x $even_x y $even_y, odd x $odd_x y $odd_y"
+close $report
+write_db $::env(STAGE_DIR)/pdn.odb
