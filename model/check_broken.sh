@@ -16,13 +16,24 @@ expect() {
     messages_retry_of_checked_slot) echo "handle released while an offer of it is outstanding" ;;
     messages_reclaim_at_check_end) echo "reclaim pointer passed" ;;
     window_dr1_no_write_register) echo "macro read and write on one edge" ;;
-    window_dr1_no_w2_bypass) echo "outstanding slot with no MPDU" ;;
-    window_dr2_no_late_vector) echo "an acknowledged MPDU" ;;
+    window_dr1_no_w2_bypass) echo "failure charge lost" ;;
     window_dr4_charge_retry_pending) echo "failure charged twice for one transmission" ;;
-    window_dr6_lifetime_without_bitmaps) echo "outstanding slot with no MPDU" ;;
+    window_dr6_lifetime_without_bitmaps) echo "release of an MPDU that is not held" ;;
+    window_dr16_no_serialization) echo "failure charge lost|failure charged twice for one transmission" ;;
+    window_ack_in_flight_completed) echo "late release outside the sent range" ;;
+    window_flag_on_leaving_entry) echo "failure charged to an acknowledged MPDU" ;;
+    window_retry_during_walk) echo "failure charge lost" ;;
     window_retry_offer_during_update) echo "offer of an acknowledged MPDU" ;;
-    window_credit_pulse_misses_flag) echo "lifetime check of an acknowledged MPDU" ;;
-    window_retry_of_checked_slot) echo "offer of a slot with no MPDU" ;;
+    window_retry_taken_after_block_ack) echo "failure charge lost" ;;
+    *) echo "" ;;
+  esac
+}
+
+# Without the serialization stall a double release is found before any charge error, so that run
+# goes on past its first errors, without traces, and must show a charge error among them.
+search() {
+  case $1 in
+    window_dr16_no_serialization) echo "--max-errors 100000 --counterexample-trace off" ;;
     *) echo "" ;;
   esac
 }
@@ -41,7 +52,7 @@ for patch in "$root"/tests/cases/model/*.patch; do
     continue
   fi
   cd "$work/$name"
-  rumur --threads $threads --deadlock-detection stuck --output $model.c model/$model.m > rumur.log 2>&1 &&
+  rumur --threads $threads --deadlock-detection stuck $(search "$name") --output $model.c model/$model.m > rumur.log 2>&1 &&
     cc -std=gnu11 -O2 -mcx16 -o $model $model.c -lpthread > cc.log 2>&1
   if [ ! -x $model ]; then
     echo "FAIL $name: does not build"
@@ -50,8 +61,8 @@ for patch in "$root"/tests/cases/model/*.patch; do
   fi
   timeout 600 ./$model > check.log 2>&1
   result=$?
-  if [ $result -ne 0 ] && [ -n "$wanted" ] && grep -q "$wanted" check.log; then
-    echo "PASS $name: $(grep -m1 -E 'Assertion failed|invariant .* failed|liveness|read of undefined' check.log | sed 's/^[[:space:]]*//')"
+  if [ $result -ne 0 ] && [ -n "$wanted" ] && grep -q -E "$wanted" check.log; then
+    echo "PASS $name: $(grep -m1 -E "$wanted" check.log | sed 's/^[[:space:]]*//')"
   else
     echo "FAIL $name: expected \"$wanted\", exit $result"
     grep -m1 -E 'Assertion failed|invariant|failed|error' check.log

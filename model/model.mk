@@ -1,6 +1,8 @@
 # MURPHI MODELS
 # The message model runs twice: with core resets for the safety properties, and without them,
 # with fewer handles, for the liveness property (a reset would trivially empty the block).
+# The window pipeline model runs at three slots with its liveness property, and at four slots
+# for the safety properties alone, because the liveness search at four slots takes about 16 minutes.
 
 MODEL_BUILD ?= build/model
 MODEL_THREADS := 4
@@ -8,7 +10,7 @@ MODEL_TIMEOUT := 300
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck
 MODEL_CC := cc -std=gnu11 -O2 -mcx16
 
-MODEL_RUNS := messages messages_live window_pipeline
+MODEL_RUNS := messages messages_live window_pipeline window_pipeline_wide
 
 .PHONY: model model-broken
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.pass)
@@ -29,6 +31,19 @@ $(MODEL_BUILD)/messages_live.m: model/messages.m
 $(MODEL_BUILD)/window_pipeline.m: model/window_pipeline.m
 	mkdir -p $(@D)
 	cp $< $@
+
+$(MODEL_BUILD)/window_pipeline_wide.m: model/window_pipeline.m
+	mkdir -p $(@D)
+	sed -e 's/^  SLOTS: 3;/  SLOTS: 4;/' -e 's/^  SEQS: 6;/  SEQS: 8;/' -e 's/^  WINDOW: 3;/  WINDOW: 4;/' \
+	    -e 's/^  ENTRIES: 3;/  ENTRIES: 4;/' -e 's/^  PATTERNS: 8;/  PATTERNS: 16;/' -e 's/^  FIRSTS: 2;/  FIRSTS: 1;/' \
+	    -e '/^liveness/,$$d' $< > $@
+	grep -q '^  SLOTS: 4;' $@
+	grep -q '^  SEQS: 8;' $@
+	grep -q '^  WINDOW: 4;' $@
+	grep -q '^  ENTRIES: 4;' $@
+	grep -q '^  PATTERNS: 16;' $@
+	grep -q '^  FIRSTS: 1;' $@
+	! grep -q '^liveness' $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<

@@ -4,58 +4,67 @@ const
   SEQS: 6;                   -- sequence numbers, 4096 in the block
   WINDOW: 3;                 -- window size parameter
   CREDITS: 2;
-  WALKS: 2;                  -- walk queue, the head is in the lanes
+  ENTRIES: 3;                -- in-flight FIFO, 16 in the block
+  WALKS: 2;                  -- walk contexts open to the agreement, 3 in the block
   PATTERNS: 8;               -- 2 to the power SLOTS
-  FIRSTS: 1;                 -- block-ack coverage starts generated, from the window start
-  CONFIGURATION_OPS: false;  -- true multiplies the states by about eight
+  FIRSTS: 2;                 -- bitmap starts generated, from the window start
 
 type
   slot_t: 0..SLOTS-1;
   seq_t: 0..SEQS-1;
   distance_t: 0..SEQS;
-  credit_t: 0..CREDITS;
+  entry_count_t: 0..ENTRIES;
   walk_count_t: 0..WALKS;
 
-  kind_t: enum { LANE_RESULT, LATE_RELEASE, BLOCK_ACK, RETRY_TAKEN, CONFIGURATION, LIFETIME_OP };
-  check_t: enum { NOTHING, RELEASE, FAILURE, LIFETIME_CHECK, KEPT, RELEASED, DROPPED, RETRIED };
+  kind_t: enum { LANE_RESULT, LATE_RELEASE, BLOCK_ACK, RETRY_TAKEN, LIFETIME_OP };
+  check_t: enum { NOTHING, RELEASE, FAILURE, LIFETIME_CHECK, KEPT, DROPPED, RETRIED };
   offer_t: enum { NO_OFFER, NEW_OFFER, RETRY_OFFER };
   lane_t: enum { LANE_STALL, LANE_FIRST, LANE_SECOND };
+  turn_t: enum { TURN_OWN, TURN_NO_CONTEXT, TURN_OTHER };
+
+  flags_t: array[slot_t] of boolean;
+  checks_t: array[slot_t] of check_t;
 
   row_t: record
     start: seq_t;
-    completed: array[slot_t] of boolean;
-    retry: array[slot_t] of boolean;
+    completed: flags_t;
+    retry: flags_t;
   end;
 
   vector_t: record
     start: seq_t;            -- window start that ingest used
-    ack: array[slot_t] of boolean;
-    covered: array[slot_t] of boolean;
-    generation: array[slot_t] of boolean;
-    highest: 0..SLOTS;       -- one past the highest acknowledged offset from start
+    ack: flags_t;
+    charge: flags_t;         -- covered, not acknowledged, below the highest acknowledged number
+    generation: flags_t;
   end;
 
   op_t: record
     valid: boolean;
     kind: kind_t;
-    slot: slot_t;            -- late release and retry taken
+    slot: slot_t;            -- late release
     seq: seq_t;              -- retry taken
     vector: vector_t;        -- block-ack
     row: row_t;              -- read data, then the row being written
-    check: array[slot_t] of check_t;
+    transmit: seq_t;         -- next transmit, sampled in W0 with the in-flight FIFO
+    flight: flags_t;         -- in flight in W0
+    flagged: flags_t;        -- flagged in W0
+    select: flags_t;         -- ghost: MPDUs that rule 3 selects, as of W0
+    read_start: seq_t;       -- window start that W1 used, start of the walk
+    check: checks_t;
   end;
 
   walk_t: record
     start: seq_t;
-    check: array[slot_t] of check_t;
-    late: array[slot_t] of boolean;
+    check: checks_t;
+    flight: flags_t;
+    flagged: flags_t;
   end;
 
-  flight_t: record
+  entry_t: record
     slot: slot_t;
-    acknowledged: boolean;
-    returned: boolean;
-    issued: boolean;         -- its late-release op is in the pipeline
+    credited: boolean;
+    flag: boolean;
+    asked: boolean;          -- its late-release op is granted and the handle released
   end;
 
 var
@@ -75,8 +84,9 @@ var
   -- POINTER TABLE AND SELECTOR
   table_start: seq_t;
   table_transmit: seq_t;
+  table_reclaim: seq_t;
   selector_retry: boolean;
-  selector_retry_slot: slot_t;
+  selector_retry_seq: seq_t;
   retry_in_flight: boolean;
 
   -- REQUESTS
@@ -84,25 +94,23 @@ var
   ingest_valid: boolean;
   retry_request: boolean;
   retry_request_seq: seq_t;
-  configuration_request: boolean;
   lifetime_request: boolean;
   lane_result_issued: boolean;
 
   -- WALKS AND IN-FLIGHT FIFO
   walks: array[0..WALKS-1] of walk_t;
   walk_count: walk_count_t;
-  flight: array[0..CREDITS-1] of flight_t;
-  flight_count: credit_t;
-  flight_before: array[0..CREDITS-1] of flight_t;
-  flight_before_count: credit_t;
+  entries: array[0..ENTRIES-1] of entry_t;
+  entry_count: entry_count_t;
 
   -- GHOST STATE
-  held: array[slot_t] of boolean;
-  at_builder: array[slot_t] of boolean;
-  transmitted: array[slot_t] of boolean;
-  chargeable: array[slot_t] of boolean;
-  acknowledged: array[slot_t] of boolean;
-  generation: array[slot_t] of boolean;
+  held: flags_t;
+  at_builder: flags_t;
+  transmitted: flags_t;
+  chargeable: flags_t;       -- transmitted since its last failure
+  acknowledged: flags_t;
+  owed: flags_t;             -- a failure selected by a block-ack that no lane has charged yet
+  generation: flags_t;
 
 -- ARITHMETIC
 function distance(origin: seq_t; target: seq_t): distance_t;
@@ -120,48 +128,47 @@ begin
   return (start + offset) % SEQS;
 end;
 
+-- position of a slot counted from the slot of a sequence number
+function offset_of(start: seq_t; slot: slot_t): slot_t;
+begin
+  return (slot + SLOTS - slot_of(start)) % SLOTS;
+end;
+
+-- the sequence number held in a slot, the last one below next transmit
+function held_seq(slot: slot_t; transmit: seq_t): seq_t;
+begin
+  return seq_at(transmit, SEQS - 1 - (slot_of(seq_at(transmit, SEQS - 1)) + SLOTS - slot) % SLOTS);
+end;
+
 -- QUERIES
--- W1 sees the in-flight FIFO as it was before the edge
-function was_in_flight(slot: slot_t): boolean;
-begin
-  for i: 0..CREDITS-1 do
-    if i < flight_before_count then
-      if flight_before[i].slot = slot then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
-function walk_owning(slot: slot_t): walk_count_t;
-begin
-  for i: 0..WALKS-1 do
-    if i < walk_count then
-      if walks[i].check[slot] != NOTHING then
-        return i;
-      endif;
-    endif;
-  endfor;
-  return WALKS;
-end;
-
 function pending(check: check_t): boolean;
 begin
   return check = RELEASE | check = FAILURE | check = LIFETIME_CHECK;
 end;
 
-function walk_done(): boolean;
+function walk_done(index: walk_count_t): boolean;
 begin
-  if walk_count = 0 then
+  if index >= walk_count then
     return false;
   endif;
   for s: slot_t do
-    if pending(walks[0].check[s]) then
+    if pending(walks[index].check[s]) then
       return false;
     endif;
   endfor;
   return true;
+end;
+
+function active_walk(): walk_count_t;
+begin
+  for i: 0..WALKS-1 do
+    if i < walk_count then
+      if !walk_done(i) then
+        return i;
+      endif;
+    endif;
+  endfor;
+  return WALKS;
 end;
 
 function makes_walk(op: op_t): boolean;
@@ -181,11 +188,60 @@ begin
   return count;
 end;
 
--- The selector makes no retry offer while an op in W1 or W2 is about to rewrite its view of
--- the agreement's retry-pending slots.
+function uncredited(): entry_count_t;
+var
+  count: entry_count_t;
+begin
+  count := 0;
+  for i: 0..ENTRIES-1 do
+    if i < entry_count then
+      if !entries[i].credited then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+function entry_live(index: entry_count_t): boolean;
+begin
+  return !entries[index].credited | entries[index].flag;
+end;
+
+function offer_outstanding(slot: slot_t): boolean;
+begin
+  for i: 0..ENTRIES-1 do
+    if i < entry_count then
+      if entries[i].slot = slot & !entries[i].credited then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Retry offers of the agreement wait while it has a walk, or an op between W0 and WR, so the
+-- selector's first retry and every check's view of the in-flight FIFO agree.
 function retry_eligible(): boolean;
 begin
-  return selector_retry & !retry_in_flight & !stage_w0.valid & !stage_w1.valid;
+  return selector_retry & !retry_in_flight & walk_count = 0 & !makes_walk(stage_wa)
+         & !stage_rd.valid & !stage_w0.valid & !stage_w1.valid & !stage_w2.valid & !stage_wr.valid;
+end;
+
+function window_idle(): boolean;
+begin
+  return !stage_wa.valid & !stage_rd.valid & !stage_w0.valid & !stage_w1.valid & !stage_w2.valid
+         & !stage_wr.valid & walk_count = 0;
+end;
+
+function first_retry_seq(row: row_t): distance_t;
+begin
+  for k: 0..SLOTS-1 do
+    if row.retry[slot_of(seq_at(row.start, k))] then
+      return seq_at(row.start, k);
+    endif;
+  endfor;
+  return SEQS;
 end;
 
 -- PROCEDURES
@@ -197,6 +253,11 @@ begin
   undefine op.seq;
   undefine op.vector;
   undefine op.row;
+  undefine op.transmit;
+  undefine op.flight;
+  undefine op.flagged;
+  undefine op.select;
+  undefine op.read_start;
   undefine op.check;
 end;
 
@@ -204,6 +265,7 @@ procedure release(slot: slot_t);
 begin
   assert held[slot] "release of an MPDU that is not held";
   assert !at_builder[slot] "release of an MPDU whose offer is outstanding";
+  assert !owed[slot] "failure charge lost";
   held[slot] := false;
   transmitted[slot] := false;
   chargeable[slot] := false;
@@ -222,51 +284,81 @@ begin
   walk_count := walk_count - 1;
 end;
 
-procedure push_walk(start: seq_t; check: array[slot_t] of check_t);
+procedure push_walk(op: op_t);
 begin
-  assert walk_count < WALKS "walk queue overflow";
-  walks[walk_count].start := start;
-  for s: slot_t do
-    walks[walk_count].check[s] := check[s];
-    walks[walk_count].late[s] := false;
-  endfor;
+  assert walk_count < WALKS "walk context overflow";
+  walks[walk_count].start := op.read_start;
+  walks[walk_count].check := op.check;
+  walks[walk_count].flight := op.flight;
+  walks[walk_count].flagged := op.flagged;
   walk_count := walk_count + 1;
 end;
 
-procedure remove_flight(slot: slot_t);
-var
-  found: boolean;
+procedure pop_entry();
 begin
-  found := false;
-  for i: 0..CREDITS-1 do
-    if i < flight_count then
-      if flight[i].slot = slot then
-        found := true;
-      endif;
-      if found then
-        if i + 1 < flight_count then
-          flight[i] := flight[i+1];
-        else
-          undefine flight[i];
-        endif;
-      endif;
+  for i: 0..ENTRIES-1 do
+    if i + 1 < entry_count then
+      entries[i] := entries[i+1];
+    else
+      undefine entries[i];
     endif;
   endfor;
-  assert found "late release of an offer not in flight";
-  flight_count := flight_count - 1;
+  entry_count := entry_count - 1;
 end;
 
--- W1: bypass, masks and classification of every slot
+-- W0: the in-flight FIFO and next transmit are sampled on one edge, after this edge's credit
+-- and before this edge's lane flags
+procedure stage_zero(var op: op_t);
+var
+  sequence: seq_t;
+  offset: distance_t;
+begin
+  op.transmit := table_transmit;
+  if op.kind = BLOCK_ACK | op.kind = LIFETIME_OP then
+    for s: slot_t do
+      op.flight[s] := false;
+      op.flagged[s] := false;
+    endfor;
+    for i: 0..ENTRIES-1 do
+      if i < entry_count then
+        if entry_live(i) then
+          op.flight[entries[i].slot] := true;
+          op.flagged[entries[i].slot] := entries[i].flag;
+        endif;
+      endif;
+    endfor;
+  endif;
+
+  -- rule 3 of the block-ack rules, by sequence number
+  if op.kind = BLOCK_ACK then
+    for s: slot_t do
+      op.select[s] := false;
+      if held[s] & !at_builder[s] & chargeable[s] & !acknowledged[s] then
+        sequence := held_seq(s, table_transmit);
+        offset := distance(op.vector.start, sequence);
+        if offset < SLOTS then
+          op.select[s] := op.vector.charge[s];
+        endif;
+      endif;
+    endfor;
+  endif;
+end;
+
+-- W1: bypass and classification of every slot
 procedure stage_one(var op: op_t);
 var
   view: row_t;
+  next: row_t;
+  range: distance_t;
   skipped: distance_t;
-  highest: distance_t;
-  seq: seq_t;
-  slot: slot_t;
+  inside: boolean;
+  stale: boolean;
+  outstanding: boolean;
   acked: boolean;
-  owner: walk_count_t;
-  walk: walk_count_t;
+  charged: boolean;
+  charges: boolean;
+  dropped: boolean;
+  retried: boolean;
 begin
   -- bypass, newest first
   view := op.row;
@@ -276,257 +368,307 @@ begin
   if stage_w2.valid then
     view := stage_w2.row;
   endif;
-  op.row := view;
+
+  range := distance(view.start, op.transmit);
+  assert range <= WINDOW "sent range wider than the window";
+  op.read_start := view.start;
+  next.start := view.start;
   for s: slot_t do
     op.check[s] := NOTHING;
+    inside := offset_of(view.start, s) < range;
+    next.completed[s] := inside & view.completed[s];
+    next.retry[s] := inside & view.retry[s];
   endfor;
 
   switch op.kind
   case BLOCK_ACK:
-    -- slots between the start that ingest used and the current one belong to older numbers
     skipped := distance(op.vector.start, view.start);
-    for k: 0..SLOTS-1 do
-      if k < skipped then
-        op.vector.ack[slot_of(seq_at(op.vector.start, k))] := false;
-        op.vector.covered[slot_of(seq_at(op.vector.start, k))] := false;
-      endif;
-    endfor;
-    if op.vector.highest > skipped then
-      highest := op.vector.highest - skipped;
-    else
-      highest := 0;
-    endif;
-
-    for k: 0..SLOTS-1 do
-      if k < distance(view.start, table_transmit) then
-        seq := seq_at(view.start, k);
-        slot := slot_of(seq);
-        acked := op.vector.ack[slot];
-        if acked then
-          assert op.vector.generation[slot] = generation[slot] "acknowledgement applied to a later MPDU";
+    for s: slot_t do
+      inside := offset_of(view.start, s) < range;
+      stale := skipped >= SLOTS | offset_of(op.vector.start, s) < skipped;
+      outstanding := inside & !view.completed[s];
+      acked := op.vector.ack[s] & !stale & outstanding;
+      charged := op.vector.charge[s] & !stale & outstanding & !acked & !view.retry[s];
+      if acked then
+        op.check[s] := RELEASE;
+        if !op.flight[s] then
+          next.completed[s] := true;
         endif;
-        owner := walk_owning(slot);
-        if !view.completed[slot] then
-          if acked & held[slot] then
-            acknowledged[slot] := true;
-          endif;
-          if was_in_flight(slot) then
-            if acked then
-              for i: 0..CREDITS-1 do
-                if i < flight_count then
-                  if flight[i].slot = slot then
-                    flight[i].acknowledged := true;
-                  endif;
-                endif;
-              endfor;
-            endif;
-          elsif owner != WALKS then
-            if acked then
-              walks[owner].late[slot] := true;
-            endif;
-          elsif acked then
-            assert held[slot] "outstanding slot with no MPDU";
-            op.check[slot] := RELEASE;
-            op.row.completed[slot] := true;
-            op.row.retry[slot] := false;
-          elsif op.vector.covered[slot] & !view.retry[slot] & k < highest then
-            assert held[slot] "outstanding slot with no MPDU";
-            assert !at_builder[slot] "failure charged to an MPDU in flight";
-            assert chargeable[slot] "failure charged twice for one transmission";
-            assert !acknowledged[slot] "failure charged to an acknowledged MPDU";
-            chargeable[slot] := false;
-            op.check[slot] := FAILURE;
-          else
-            assert held[slot] "outstanding slot with no MPDU";
-            assert !acknowledged[slot] "lifetime check of an acknowledged MPDU";
-            op.check[slot] := LIFETIME_CHECK;
-          endif;
+      elsif charged then
+        op.check[s] := FAILURE;
+      elsif outstanding then
+        op.check[s] := LIFETIME_CHECK;
+      endif;
+
+      -- the lanes charge a failure to every FAILURE slot that was not in flight in W0
+      charges := charged & !op.flight[s];
+      if charges & !op.select[s] then
+        assert held[s] "failure charged to a slot with no MPDU";
+        assert !acknowledged[s] "failure charged to an acknowledged MPDU";
+        assert chargeable[s] "failure charged twice for one transmission";
+        error "failure charged outside rule 3";
+      endif;
+      if op.select[s] & !charges then
+        error "failure charge lost";
+      endif;
+      if op.select[s] then
+        assert !owed[s] "failure owed twice";
+        owed[s] := true;
+        chargeable[s] := false;
+      endif;
+
+      if acked then
+        assert op.vector.generation[s] = generation[s] "acknowledgement applied to a later MPDU";
+        if !op.flight[s] then
+          assert held[s] "outstanding slot with no MPDU";
+        endif;
+        if held[s] then
+          acknowledged[s] := true;
         endif;
       endif;
     endfor;
 
   case LIFETIME_OP:
-    for k: 0..SLOTS-1 do
-      if k < distance(view.start, table_transmit) then
-        slot := slot_of(seq_at(view.start, k));
-        if !view.completed[slot] & !was_in_flight(slot) & walk_owning(slot) = WALKS then
-          assert held[slot] "outstanding slot with no MPDU";
-          assert !acknowledged[slot] "lifetime check of an acknowledged MPDU";
-          op.check[slot] := LIFETIME_CHECK;
-        endif;
+    for s: slot_t do
+      inside := offset_of(view.start, s) < range;
+      if inside & !view.completed[s] & !view.retry[s] then
+        op.check[s] := LIFETIME_CHECK;
       endif;
     endfor;
 
   case LANE_RESULT:
-    assert walk_done() "lane result before its walk has finished";
+    assert walk_done(0) "lane result before its walk has finished";
     for s: slot_t do
-      switch walks[0].check[s]
-      case DROPPED:
-        op.row.completed[s] := true;
-        op.row.retry[s] := false;
-      case KEPT, RETRIED:
-        if walks[0].late[s] then
-          op.row.completed[s] := true;
-          op.row.retry[s] := false;
-          op.check[s] := RELEASE;
-        elsif walks[0].check[s] = RETRIED then
-          assert !acknowledged[s] "acknowledged MPDU made retry-pending";
-          op.row.retry[s] := true;
-        endif;
-      else
-      endswitch;
+      inside := offset_of(view.start, s) < range;
+      dropped := walks[0].check[s] = DROPPED;
+      retried := walks[0].check[s] = RETRIED;
+      if inside & dropped then
+        next.completed[s] := true;
+        next.retry[s] := false;
+      endif;
+      if inside & retried then
+        assert !acknowledged[s] "acknowledged MPDU made retry-pending";
+        next.retry[s] := true;
+      endif;
     endfor;
 
   case LATE_RELEASE:
-    op.row.completed[op.slot] := true;
-    op.row.retry[op.slot] := false;
+    assert offset_of(view.start, op.slot) < range "late release outside the sent range";
+    next.completed[op.slot] := true;
 
   case RETRY_TAKEN:
-    if distance(view.start, op.seq) < distance(view.start, table_transmit) then
-      op.row.retry[slot_of(op.seq)] := false;
+    if distance(view.start, op.seq) < range then
+      next.retry[slot_of(op.seq)] := false;
     endif;
-
-  case CONFIGURATION:
   endswitch;
-end;
 
--- W2: first-outstanding search, slide, write data, table and selector update, walk descriptor
-procedure stage_two(var op: op_t);
-var
-  any: boolean;
-  slot: slot_t;
-begin
-  while op.row.start != table_transmit & op.row.completed[slot_of(op.row.start)] do
-    op.row.completed[slot_of(op.row.start)] := false;
-    op.row.retry[slot_of(op.row.start)] := false;
-    op.row.start := seq_at(op.row.start, 1);
-  endwhile;
-  table_start := op.row.start;
-
-  any := false;
   for s: slot_t do
-    if op.check[s] != NOTHING then
-      any := true;
+    if next.completed[s] then
+      next.retry[s] := false;
     endif;
   endfor;
+  op.row := next;
+  undefine op.vector;
+  undefine op.select;
+end;
+
+-- W2: first-outstanding search, slide, pointer table, walk descriptor
+procedure stage_two(var op: op_t);
+var
+  start: seq_t;
+  any: boolean;
+begin
+  start := op.row.start;
+  for k: 0..SLOTS-1 do
+    if start != op.transmit & op.row.completed[slot_of(start)] then
+      assert !op.row.retry[slot_of(start)] "window start passed a retry-pending slot";
+      start := seq_at(start, 1);
+    endif;
+  endfor;
+  op.row.start := start;
+  for s: slot_t do
+    if offset_of(start, s) >= distance(start, op.transmit) then
+      op.row.completed[s] := false;
+      op.row.retry[s] := false;
+    endif;
+  endfor;
+  table_start := start;
+
+  any := false;
+  if makes_walk(op) then
+    for s: slot_t do
+      if op.check[s] != NOTHING then
+        any := true;
+      endif;
+    endfor;
+  endif;
+
+  -- reclaim pointer from the walk's start, or the window start when the agreement has no walk
+  if any then
+    table_reclaim := op.read_start;
+  elsif op.kind != LANE_RESULT & walk_count > 0 then
+    table_reclaim := walks[0].start;
+  else
+    table_reclaim := start;
+  endif;
 
   switch op.kind
   case LANE_RESULT:
     pop_walk();
     lane_result_issued := false;
-  case LATE_RELEASE:
-    release(op.slot);
-    remove_flight(op.slot);
-  case RETRY_TAKEN:
-    retry_in_flight := false;
+  case BLOCK_ACK, LIFETIME_OP:
+    if any then
+      push_walk(op);
+    endif;
   else
   endswitch;
 
-  if any then
-    push_walk(op.row.start, op.check);
-  endif;
-
-  -- the selector gets the first retry-pending slot that no check owns
-  selector_retry := false;
-  undefine selector_retry_slot;
-  for k: 0..SLOTS-1 do
-    slot := slot_of(seq_at(op.row.start, SLOTS - 1 - k));
-    if op.row.retry[slot] & walk_owning(slot) = WALKS then
-      selector_retry := true;
-      selector_retry_slot := slot;
-    endif;
-  endfor;
-  undefine op.vector;
-  undefine op.check;
   undefine op.slot;
   undefine op.seq;
+  undefine op.transmit;
+  undefine op.flight;
+  undefine op.flagged;
+  undefine op.read_start;
+  undefine op.check;
 end;
 
 -- OP ARBITER
-procedure issue(var op: op_t);
+-- checks of one agreement run one at a time
+function serial(): boolean;
+begin
+  return walk_count = 0 & walks_in_pipeline() = 0;
+end;
+
+function context_free(turn: turn_t): boolean;
+begin
+  return walk_count + walks_in_pipeline() < WALKS & turn != TURN_NO_CONTEXT;
+end;
+
+function late_waiting(): boolean;
+begin
+  if entry_count = 0 then
+    return false;
+  endif;
+  return entries[0].credited & entries[0].flag & !entries[0].asked;
+end;
+
+-- a block-ack or lifetime op granted on this edge
+function grants_check(turn: turn_t): boolean;
+begin
+  if !odd | turn != TURN_OWN | (walk_done(0) & !lane_result_issued) | late_waiting() | retry_request then
+    return false;
+  endif;
+  return serial() & context_free(turn) & (ingest_valid | lifetime_request);
+end;
+
+-- The retry-taken op goes ahead of block-acks, so that no check reads the retry-pending bit of
+-- an MPDU whose retry offer has already been made.
+procedure issue(var op: op_t; turn: turn_t);
 begin
   clear_op(op);
-  if walk_done() & !lane_result_issued then
+  if turn = TURN_OTHER then
+    return;
+  endif;
+
+  if walk_done(0) & !lane_result_issued then
     op.valid := true;
     op.kind := LANE_RESULT;
     lane_result_issued := true;
-  else
-    for i: 0..CREDITS-1 do
-      if !op.valid & i < flight_count then
-        if flight[i].returned & flight[i].acknowledged & !flight[i].issued then
-          op.valid := true;
-          op.kind := LATE_RELEASE;
-          op.slot := flight[i].slot;
-          flight[i].issued := true;
-        endif;
-      endif;
-    endfor;
-  endif;
-
-  -- a descriptor needs a free place in the walk queue, counting those still in the pipeline
-  if !op.valid & ingest_valid & walk_count + walks_in_pipeline() < WALKS then
+  elsif late_waiting() then
+    -- the handle goes to the release port as the op is granted
     op.valid := true;
-    op.kind := BLOCK_ACK;
-    op.vector := ingest;
-    ingest_valid := false;
-    undefine ingest;
-  endif;
-  if !op.valid & retry_request then
+    op.kind := LATE_RELEASE;
+    op.slot := entries[0].slot;
+    entries[0].asked := true;
+    release(entries[0].slot);
+  elsif retry_request then
     op.valid := true;
     op.kind := RETRY_TAKEN;
     op.seq := retry_request_seq;
     retry_request := false;
     undefine retry_request_seq;
-  endif;
-  if !op.valid & configuration_request then
+  elsif ingest_valid & serial() & context_free(turn) then
     op.valid := true;
-    op.kind := CONFIGURATION;
-    configuration_request := false;
-  endif;
-  if !op.valid & lifetime_request & walk_count = 0 & walks_in_pipeline() = 0 then
+    op.kind := BLOCK_ACK;
+    op.vector := ingest;
+    ingest_valid := false;
+    undefine ingest;
+  elsif lifetime_request & !ingest_valid & serial() & context_free(turn) then
     op.valid := true;
     op.kind := LIFETIME_OP;
     lifetime_request := false;
   endif;
 end;
 
--- WALK AND LANES
-procedure lane_step(lane: lane_t);
+-- LANES
+-- A slot in flight in W0 is left alone, except that an acknowledgement of it flags its FIFO
+-- entry, or is released here once the entry has left.
+procedure lane_step(lane: lane_t; leaving: boolean);
 var
+  index: walk_count_t;
   slot: slot_t;
   found: boolean;
+  present: boolean;
+  newest: entry_count_t;
 begin
+  index := active_walk();
   found := false;
-  if walk_count = 0 then
-    return;
-  endif;
   for k: 0..SLOTS-1 do
-    if !found & pending(walks[0].check[slot_of(seq_at(walks[0].start, k))]) then
+    if !found & pending(walks[index].check[slot_of(seq_at(walks[index].start, k))]) then
       found := true;
-      slot := slot_of(seq_at(walks[0].start, k));
+      slot := slot_of(seq_at(walks[index].start, k));
     endif;
   endfor;
-  if found then
-    switch walks[0].check[slot]
-    case RELEASE:
-      release(slot);
-      walks[0].check[slot] := RELEASED;
-    case FAILURE:
-      if lane = LANE_FIRST then
-        walks[0].check[slot] := RETRIED;
+
+  if walks[index].flight[slot] then
+    if walks[index].check[slot] = RELEASE & !walks[index].flagged[slot] then
+      -- an entry leaving on this edge takes no flag
+      present := false;
+      newest := ENTRIES;
+      for i: 0..ENTRIES-1 do
+        if i < entry_count & !(leaving & i = 0) then
+          if entries[i].slot = slot then
+            present := true;
+            newest := i;
+          endif;
+        endif;
+      endfor;
+      if present then
+        entries[newest].flag := true;
+        walks[index].check[slot] := KEPT;
       else
         release(slot);
-        walks[0].check[slot] := DROPPED;
+        walks[index].check[slot] := DROPPED;
       endif;
-    case LIFETIME_CHECK:
-      if lane = LANE_FIRST then
-        walks[0].check[slot] := KEPT;
-      else
-        release(slot);
-        walks[0].check[slot] := DROPPED;
-      endif;
-    endswitch;
+    else
+      walks[index].check[slot] := KEPT;
+    endif;
+    return;
   endif;
+
+  switch walks[index].check[slot]
+  case RELEASE:
+    assert acknowledged[slot] "release of an MPDU that was not acknowledged";
+    release(slot);
+    walks[index].check[slot] := KEPT;
+  case FAILURE:
+    assert owed[slot] "failure charged twice for one transmission";
+    owed[slot] := false;
+    if lane = LANE_FIRST then
+      walks[index].check[slot] := RETRIED;
+    else
+      release(slot);
+      walks[index].check[slot] := DROPPED;
+    endif;
+  case LIFETIME_CHECK:
+    assert !acknowledged[slot] "lifetime check of an acknowledged MPDU";
+    if lane = LANE_FIRST then
+      walks[index].check[slot] := KEPT;
+    else
+      release(slot);
+      walks[index].check[slot] := DROPPED;
+    endif;
+  endswitch;
 end;
 
 -- SELECTOR AND CREDITS
@@ -535,37 +677,34 @@ begin
   assert held[slot] "offer of a slot with no MPDU";
   assert !at_builder[slot] "one MPDU offered twice at once";
   assert !acknowledged[slot] "offer of an acknowledged MPDU";
-  assert flight_count < CREDITS "offer without a credit";
+  assert uncredited() < CREDITS "offer without a credit";
   at_builder[slot] := true;
-  flight[flight_count].slot := slot;
-  flight[flight_count].acknowledged := false;
-  flight[flight_count].returned := false;
-  flight[flight_count].issued := false;
-  flight_count := flight_count + 1;
+  entries[entry_count].slot := slot;
+  entries[entry_count].credited := false;
+  entries[entry_count].flag := false;
+  entries[entry_count].asked := false;
+  entry_count := entry_count + 1;
 end;
 
 procedure credit_pulse();
 var
+  index: entry_count_t;
   slot: slot_t;
-  index: credit_t;
 begin
-  index := CREDITS;
-  for i: 0..CREDITS-1 do
-    if index = CREDITS & i < flight_count then
-      if !flight[i].returned then
+  index := ENTRIES;
+  for i: 0..ENTRIES-1 do
+    if index = ENTRIES & i < entry_count then
+      if !entries[i].credited then
         index := i;
       endif;
     endif;
   endfor;
-  assert index != CREDITS "credit pulse with no offer in flight";
-  slot := flight[index].slot;
-  flight[index].returned := true;
+  assert index != ENTRIES "credit pulse with no offer in flight";
+  slot := entries[index].slot;
+  entries[index].credited := true;
   at_builder[slot] := false;
   transmitted[slot] := true;
   chargeable[slot] := true;
-  if !flight[index].acknowledged then
-    remove_flight(slot);
-  endif;
 end;
 
 -- SYMMETRY
@@ -581,7 +720,7 @@ begin
   return (value + SLOTS - 1) % SLOTS;
 end;
 
-procedure rotate_flags(var flags: array[slot_t] of boolean);
+procedure rotate_flags(var flags: flags_t);
 var
   first: boolean;
 begin
@@ -594,7 +733,7 @@ begin
   endif;
 end;
 
-procedure rotate_checks(var checks: array[slot_t] of check_t);
+procedure rotate_checks(var checks: checks_t);
 var
   first: check_t;
 begin
@@ -607,13 +746,18 @@ begin
   endif;
 end;
 
+procedure rotate_seq(var value: seq_t);
+begin
+  if !isundefined(value) then
+    value := down(value);
+  endif;
+end;
+
 procedure rotate_row(var row: row_t);
 begin
-  if !isundefined(row.start) then
-    row.start := down(row.start);
-    rotate_flags(row.completed);
-    rotate_flags(row.retry);
-  endif;
+  rotate_seq(row.start);
+  rotate_flags(row.completed);
+  rotate_flags(row.retry);
 end;
 
 procedure rotate_op(var op: op_t);
@@ -624,15 +768,16 @@ begin
     if !isundefined(op.slot) then
       op.slot := down_slot(op.slot);
     endif;
-    if !isundefined(op.seq) then
-      op.seq := down(op.seq);
-    endif;
-    if !isundefined(op.vector.start) then
-      op.vector.start := down(op.vector.start);
-      rotate_flags(op.vector.ack);
-      rotate_flags(op.vector.covered);
-      rotate_flags(op.vector.generation);
-    endif;
+    rotate_seq(op.seq);
+    rotate_seq(op.transmit);
+    rotate_seq(op.read_start);
+    rotate_flags(op.flight);
+    rotate_flags(op.flagged);
+    rotate_flags(op.select);
+    rotate_seq(op.vector.start);
+    rotate_flags(op.vector.ack);
+    rotate_flags(op.vector.charge);
+    rotate_flags(op.vector.generation);
   endif;
 end;
 
@@ -648,28 +793,26 @@ begin
   rotate_op(stage_wx);
   table_start := down(table_start);
   table_transmit := down(table_transmit);
-  if selector_retry then
-    selector_retry_slot := down_slot(selector_retry_slot);
-  endif;
+  table_reclaim := down(table_reclaim);
+  rotate_seq(selector_retry_seq);
+  rotate_seq(retry_request_seq);
   if ingest_valid then
     ingest.start := down(ingest.start);
     rotate_flags(ingest.ack);
-    rotate_flags(ingest.covered);
+    rotate_flags(ingest.charge);
     rotate_flags(ingest.generation);
-  endif;
-  if retry_request then
-    retry_request_seq := down(retry_request_seq);
   endif;
   for i: 0..WALKS-1 do
     if i < walk_count then
       walks[i].start := down(walks[i].start);
       rotate_checks(walks[i].check);
-      rotate_flags(walks[i].late);
+      rotate_flags(walks[i].flight);
+      rotate_flags(walks[i].flagged);
     endif;
   endfor;
-  for i: 0..CREDITS-1 do
-    if i < flight_count then
-      flight[i].slot := down_slot(flight[i].slot);
+  for i: 0..ENTRIES-1 do
+    if i < entry_count then
+      entries[i].slot := down_slot(entries[i].slot);
     endif;
   endfor;
   rotate_flags(held);
@@ -677,6 +820,7 @@ begin
   rotate_flags(transmitted);
   rotate_flags(chargeable);
   rotate_flags(acknowledged);
+  rotate_flags(owed);
   rotate_flags(generation);
 end;
 
@@ -714,6 +858,7 @@ begin
     transmitted[s] := false;
     chargeable[s] := false;
     acknowledged[s] := false;
+    owed[s] := false;
     generation[s] := false;
   endfor;
   clear_op(stage_wa);
@@ -726,27 +871,26 @@ begin
   odd := true;
   table_start := 0;
   table_transmit := 0;
+  table_reclaim := 0;
   selector_retry := false;
-  undefine selector_retry_slot;
+  undefine selector_retry_seq;
   retry_in_flight := false;
   ingest_valid := false;
   undefine ingest;
   retry_request := false;
   undefine retry_request_seq;
-  configuration_request := false;
   lifetime_request := false;
   lane_result_issued := false;
   undefine walks;
   walk_count := 0;
-  undefine flight;
-  flight_count := 0;
-  undefine flight_before;
-  flight_before_count := 0;
+  undefine entries;
+  entry_count := 0;
 end;
 
 -- RECEIVE MAC
 -- A block-ack acknowledges only MPDUs whose transmission has completed, and is taken against
--- the window start in the pointer table when it arrives.
+-- the window start in the pointer table when it arrives. Its bitmap starts at one of the first
+-- sequence numbers of the window and runs past its end.
 ruleset first: 0..FIRSTS-1; bits: 0..PATTERNS-1 do
   rule "block-ack arrives"
     !ingest_valid & (bits >> (SLOTS - first)) = 0
@@ -755,32 +899,27 @@ ruleset first: 0..FIRSTS-1; bits: 0..PATTERNS-1 do
   ==>
   var
     slot: slot_t;
+    highest: distance_t;
   begin
-    ingest.start := table_start;
-    ingest.highest := 0;
-    for k: 0..SLOTS-1 do
-      slot := slot_of(seq_at(table_start, k));
-      ingest.covered[slot] := k >= first;
-      ingest.ack[slot] := false;
-      ingest.generation[slot] := false;
-    endfor;
+    highest := 0;
     for k: 0..SLOTS-1 do
       if ((bits >> k) & 1) = 1 then
-        slot := slot_of(seq_at(table_start, first + k));
-        ingest.ack[slot] := true;
+        highest := first + k + 1;
+      endif;
+    endfor;
+    ingest.start := table_start;
+    for k: 0..SLOTS-1 do
+      slot := slot_of(seq_at(table_start, k));
+      ingest.ack[slot] := (((bits << first) >> k) & 1) = 1;
+      ingest.charge[slot] := k >= first & !ingest.ack[slot] & k < highest;
+      if ingest.ack[slot] then
         ingest.generation[slot] := generation[slot];
-        ingest.highest := first + k + 1;
+      else
+        ingest.generation[slot] := false;
       endif;
     endfor;
     ingest_valid := true;
   end;
-end;
-
-rule "configuration request"
-  CONFIGURATION_OPS & !configuration_request
-==>
-begin
-  configuration_request := true;
 end;
 
 -- The walk unit turns to this agreement at a time that depends on the other 63.
@@ -792,16 +931,21 @@ begin
 end;
 
 -- CLOCK EDGE
--- A new MPDU takes a slot only after every walk that read the slot has finished, as the reclaim
--- pointer gives in the block.
-ruleset offer: offer_t; credit: boolean; lane: lane_t do
+-- On an odd edge the arbiter may give its turn to another agreement, or find the walk contexts
+-- taken by other agreements. A retry picked in the cycle that a check is granted is still in
+-- flight at the check's W0 in the block, because its credit returns at least nine cycles after
+-- the pick. A credit here may return on the next edge, so that pick is left out.
+ruleset offer: offer_t; credit: boolean; lane: lane_t; turn: turn_t do
   rule "clock edge"
-    (offer != NEW_OFFER | (flight_count < CREDITS & distance(table_start, table_transmit) < WINDOW
-                           & !retry_eligible() & !held[slot_of(table_transmit)]
-                           & walk_owning(slot_of(table_transmit)) = WALKS))
-    & (offer != RETRY_OFFER | (flight_count < CREDITS & retry_eligible()))
-    & (!credit | exists i: 0..CREDITS-1 do i < flight_count & !flight[i].returned end)
-    & (lane = LANE_STALL | (walk_count > 0 & !walk_done()))
+    (offer != NEW_OFFER | (uncredited() < CREDITS & entry_count < ENTRIES & !selector_retry
+                           & distance(table_start, table_transmit) < WINDOW
+                           & distance(table_reclaim, table_transmit) < SLOTS))
+    & (offer != RETRY_OFFER | (uncredited() < CREDITS & entry_count < ENTRIES & retry_eligible()
+                               & !grants_check(turn)))
+    & (!credit | uncredited() > 0)
+    & (lane = LANE_STALL | active_walk() != WALKS)
+    & (turn = TURN_OWN | odd)
+    & (turn != TURN_NO_CONTEXT | ingest_valid | lifetime_request)
   ==>
   var
     next_wa: op_t;
@@ -812,20 +956,50 @@ ruleset offer: offer_t; credit: boolean; lane: lane_t do
     next_wr: op_t;
     next_wx: op_t;
     wrote: boolean;
-    offer_slot: slot_t;
+    leaving: boolean;
+    offer_seq: seq_t;
   begin
     if offer = RETRY_OFFER then
-      offer_slot := selector_retry_slot;
+      offer_seq := selector_retry_seq;
     endif;
 
-    -- op arbiter, one op every two cycles, on the state before the edge
+    -- op arbiter, one op every two cycles
     clear_op(next_wa);
     if odd then
-      issue(next_wa);
+      issue(next_wa, turn);
     endif;
 
-    flight_before := flight;
-    flight_before_count := flight_count;
+    -- the FIFO head leaves once credited, or with its flag once its late-release op is in WR
+    leaving := false;
+    if entry_count > 0 then
+      if entries[0].credited then
+        if !entries[0].flag then
+          leaving := true;
+        elsif stage_w2.valid then
+          leaving := stage_w2.kind = LATE_RELEASE;
+        endif;
+      endif;
+    endif;
+
+    -- builder
+    if credit then
+      credit_pulse();
+    endif;
+
+    -- W0 register
+    next_w0 := stage_rd;
+    if stage_rd.valid then
+      stage_zero(next_w0);
+    endif;
+
+    -- lanes
+    if lane != LANE_STALL then
+      lane_step(lane, leaving);
+    endif;
+
+    if leaving then
+      pop_entry();
+    endif;
 
     -- write register, taken on odd edges
     wrote := false;
@@ -833,6 +1007,19 @@ ruleset offer: offer_t; credit: boolean; lane: lane_t do
     if stage_wr.valid then
       macro := stage_wr.row;
       wrote := true;
+    endif;
+
+    -- the selector takes the first retry with the write
+    if stage_wr.valid then
+      selector_retry := first_retry_seq(stage_wr.row) != SEQS;
+      if selector_retry then
+        selector_retry_seq := first_retry_seq(stage_wr.row);
+      else
+        undefine selector_retry_seq;
+      endif;
+      if stage_wr.kind = RETRY_TAKEN then
+        retry_in_flight := false;
+      endif;
     endif;
     next_wr := stage_w2;
 
@@ -847,16 +1034,6 @@ ruleset offer: offer_t; credit: boolean; lane: lane_t do
     if stage_w0.valid then
       stage_one(next_w1);
     endif;
-    undefine flight_before;
-    flight_before_count := 0;
-
-    -- builder; a pulse in the cycle that W1 flags its entry takes the new flag
-    if credit then
-      credit_pulse();
-    endif;
-
-    -- W0, data read one edge earlier
-    next_w0 := stage_rd;
 
     -- read, taken on even edges
     next_rd := stage_wa;
@@ -874,24 +1051,20 @@ ruleset offer: offer_t; credit: boolean; lane: lane_t do
     stage_wx := next_wx;
     odd := !odd;
 
-    -- lanes
-    if lane != LANE_STALL then
-      lane_step(lane);
-    endif;
-
     -- selector
     switch offer
     case NEW_OFFER:
+      assert !held[slot_of(table_transmit)] "new MPDU over a held one";
       held[slot_of(table_transmit)] := true;
       generation[slot_of(table_transmit)] := !generation[slot_of(table_transmit)];
       make_offer(slot_of(table_transmit));
       table_transmit := seq_at(table_transmit, 1);
     case RETRY_OFFER:
-      make_offer(offer_slot);
+      make_offer(slot_of(offer_seq));
       retry_in_flight := true;
       assert !retry_request "retry-taken request overwritten";
       retry_request := true;
-      retry_request_seq := seq_at(table_start, distance(slot_of(table_start), offer_slot) % SLOTS);
+      retry_request_seq := offer_seq;
     else
     endswitch;
 
@@ -901,7 +1074,32 @@ end;
 
 -- PROPERTIES
 invariant "pointers stay ordered"
-  distance(table_start, table_transmit) <= WINDOW;
+  distance(table_start, table_transmit) <= WINDOW
+  & distance(table_reclaim, table_start) <= distance(table_reclaim, table_transmit)
+  & distance(table_reclaim, table_transmit) <= SLOTS;
+
+invariant "held MPDUs lie between the reclaim pointer and next transmit"
+  forall s: slot_t do
+    held[s] -> offset_of(table_reclaim, s) < distance(table_reclaim, table_transmit)
+  end;
+
+invariant "offers at the builder match the in-flight FIFO"
+  forall s: slot_t do at_builder[s] = offer_outstanding(s) end;
+
+invariant "bitmaps agree with the MPDUs held"
+  window_idle() ->
+    (macro.start = table_start
+     & forall s: slot_t do
+         (offset_of(macro.start, s) < distance(macro.start, table_transmit)
+           -> (held[s] = !macro.completed[s] & (macro.retry[s] -> held[s])))
+         & (offset_of(macro.start, s) >= distance(macro.start, table_transmit)
+           -> (!held[s] & !macro.completed[s] & !macro.retry[s]))
+       end);
+
+invariant "selector holds the first retry"
+  window_idle() ->
+    (selector_retry = (first_retry_seq(macro) != SEQS)
+     & (selector_retry -> selector_retry_seq = first_retry_seq(macro)));
 
 liveness "every MPDU is released"
   forall s: slot_t do !held[s] end;
