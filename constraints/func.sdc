@@ -70,10 +70,6 @@ set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
-# A reset reaches the valid, ready and flush outputs only as it asserts, asynchronously to every receiver, and
-# its release leaves them low until the synchronizer lets go, so those port-to-port paths have no requirement.
-set_false_path -from [get_ports {rst_core_n rst_ring_n}] -to [all_outputs]
-
 # SCAN PORTS
 set_input_delay -clock clk_core 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay -clock clk_ring 0 [get_ports {scan_in[7]}]

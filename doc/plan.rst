@@ -64,8 +64,8 @@ pointer table. Each bitmap beat is rotated by the starting sequence number mod 2
 slot order. Only bits whose sequence number falls within the 256 numbers from that window start are kept. The last
 beat hands the vector, the agreement and the window start it used to the window unit.
 
-The window unit runs one op every two cycles. Op kinds in order of priority are lane result, late release, block-ack,
-retry taken, configuration (set-up, tear-down, flush and parameters from the ring) and lifetime. Macro reads are taken
+The window unit runs one op every two cycles. Op kinds in order of priority are lane result, late release, retry taken,
+block-ack, configuration (set-up, tear-down, flush and parameters from the ring) and lifetime. Macro reads are taken
 on even edges and writes on odd edges.
 
 =====  ===================================================================================================
@@ -155,16 +155,21 @@ counterexamples decided are part of this specification:
 - The selector offers no retry of an agreement while a check of that agreement is queued or running, or while one of
   its ops is in W1 or W2.
 - Every op that completes a slot clears its retry-pending bit, and the slide clears both bits of every slot it passes.
-- The retry-taken op carries the sequence number and clears retry-pending only while that number is in the sent range.
+- The retry-taken op must not clear the retry-pending bit of a later MPDU in the same slot. The message model
+  gives the op the sequence number for that. The RTL clears by slot, which the revised window pipeline model shows
+  safe once the retry-taken op goes ahead of block-acks.
 - Each walk descriptor carries the window start that its own op left, and the reclaim pointer moves to it when the
   check finishes.
 - A lane result sets completed bits only for its own drops, never for a slot that its walk released as acknowledged.
 - No offer is made before the grant burst after a core reset has ended.
 - A credit pulse in the cycle in which W1 flags its entry pops the entry with the new flag.
 - The arbiter holds block-ack and lifetime ops while the walk contexts are full.
+- A retry-taken op goes ahead of block-acks. The revised window pipeline model, which runs checks of one agreement one
+  at a time (DR-16), found that a retry-taken op waiting behind a block-ack of the same agreement let the block-ack
+  read the retry-pending bit of an MPDU whose retry had already returned, so its failure was not charged.
 
-The window pipeline model was written for the first plan's busy masks and late-acknowledge vectors. Its revision to
-the rule that checks of one agreement run one at a time (DR-16) is described in the findings once it has run.
+The message model still describes acknowledgements of busy slots with the first plan's late-acknowledge vectors; the
+findings say what that leaves out.
 
 Clocks, resets and crossings
 ----------------------------

@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, 40 ps
+setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Area is standard-cell area
+after the stage. No run has reached clock tree synthesis or routing yet, so hold, overflow and DRC are not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - record
+   * - synth-1
+     - 3e75679
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 124,763
+     - ``synth_lanes.rst``
+   * - place-1
+     - 3e75679
+     - global placement, no repair
+     - -404
+     - -223
+     - not run
+     - not run
+     - not run
+     - 130,555
+     - ``place_1.rst``
+   * - place-3
+     - 3b48978
+     - placement with repair
+     - -169
+     - -125
+     - not run
+     - not run
+     - not run
+     - 136,673
+     - ``place_3.rst``
