@@ -198,8 +198,10 @@ module baqm_window (
   end
 
   // ARBITER
-  // Priority is lane result, late release, block-ack, retry taken, configuration, lifetime. A configuration
-  // command that has waited four turns goes first, because its result is due within sixteen cycles.
+  // Priority is lane result, late release, retry taken, block-ack, configuration, lifetime. A configuration
+  // command that has waited four turns goes first, because its result is due within sixteen cycles. Retry taken
+  // goes ahead of block-acks: a block-ack granted first could read the retry-pending bit of an MPDU whose retry has
+  // already come back from the builder, and would then skip its failure charge.
   logic       arbitrate;
   logic       ba_request;
   logic       config_request;
@@ -239,10 +241,10 @@ module baqm_window (
         grant_result = 1'b1;
       end else if (complete_valid) begin
         grant_late = 1'b1;
-      end else if (ba_request) begin
-        grant_block_ack = 1'b1;
       end else if (rt_valid) begin
         grant_retry = 1'b1;
+      end else if (ba_request) begin
+        grant_block_ack = 1'b1;
       end else if (config_request) begin
         grant_config = 1'b1;
       end else if (life_request) begin
@@ -273,12 +275,12 @@ module baqm_window (
       grant_header.kind = KIND_LATE;
       grant_header.agreement = complete_agreement;
       grant_header.slot = complete_slot;
-    end else if (grant_block_ack) begin
-      grant_header.kind = KIND_BLOCK_ACK;
-      grant_header.agreement = op_agreement;
     end else if (grant_retry) begin
       grant_header.kind = KIND_RETRY_TAKEN;
       grant_header.agreement = rt_agreement;
+    end else if (grant_block_ack) begin
+      grant_header.kind = KIND_BLOCK_ACK;
+      grant_header.agreement = op_agreement;
     end else if (grant_config) begin
       grant_header.kind = KIND_CONFIG;
       grant_header.agreement = cfg_index;
