@@ -40,20 +40,24 @@ module baqm #(
 
   // RESETS
   logic core_rst_n;
+  logic core_port_rst_n;
   logic ring_rst_n;
+  logic ring_port_rst_n;
 
   baqm_reset_sync u_core_reset (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_rst_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (core_rst_n),
+    .port_rst_n (core_port_rst_n)
   );
 
   baqm_reset_sync u_ring_reset (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_ring_n),
-    .scan_mode (scan_mode),
-    .rst_n     (ring_rst_n)
+    .clk        (clk_ring),
+    .rst_in_n   (rst_ring_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (ring_rst_n),
+    .port_rst_n (ring_port_rst_n)
   );
 
   // PORT REGISTERS
@@ -164,6 +168,7 @@ module baqm #(
   baqm_ingest u_ingest (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .port_rst_n     (core_port_rst_n),
     .scan_en        (scan_en),
     .ba_valid       (ba_valid),
     .ba_ready       (ba_ready),
@@ -213,6 +218,7 @@ module baqm #(
   baqm_enqueue u_enqueue (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .port_rst_n          (core_port_rst_n),
     .scan_en             (scan_en),
     .time_now            (time_now),
     .enq_valid           (enq_valid),
@@ -267,7 +273,7 @@ module baqm #(
   logic [5:0]   tear_index;
   logic [5:0]   state_index;
   logic [1:0]   state_value;
-  logic [5:0]   sel_index;
+  logic [63:0]  sel_select;
   logic [11:0]  sel_ntx;
   logic [9:0]   sel_lifetime;
   logic         sel_advance;
@@ -310,7 +316,7 @@ module baqm #(
     .tear_index        (tear_index),
     .state_index       (state_index),
     .state_value       (state_value),
-    .sel_index         (sel_index),
+    .sel_select        (sel_select),
     .sel_ntx           (sel_ntx),
     .sel_lifetime      (sel_lifetime),
     .sel_advance       (sel_advance),
@@ -620,7 +626,7 @@ module baqm #(
     .time_now          (time_now),
     .active            (active),
     .offer_ready       (offer_ready),
-    .ptr_index         (sel_index),
+    .ptr_select        (sel_select),
     .ptr_ntx           (sel_ntx),
     .ptr_lifetime      (sel_lifetime),
     .ptr_advance       (sel_advance),
@@ -675,15 +681,16 @@ module baqm #(
     .expired_agreement (expired_agreement)
   );
 
-  // The offer outputs fall with the reset synchronizer output, without waiting for an edge.
-  assign agg_valid = offer_valid & core_rst_n;
+  // The offer outputs fall with the reset synchronizer's port copy, without waiting for an edge.
+  assign agg_valid = offer_valid & core_port_rst_n;
   assign agg_data = offer_data;
-  assign agg_flush = ~core_rst_n;
+  assign agg_flush = ~core_port_rst_n;
 
   // RELEASE
   baqm_release u_release (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .port_rst_n        (core_port_rst_n),
     .scan_en           (scan_en),
     .walk_valid        (walk_valid),
     .walk_ready        (walk_ready),
@@ -810,6 +817,7 @@ module baqm #(
   baqm_ring_node u_ring_node (
     .clk            (clk_ring),
     .rst_n          (ring_rst_n),
+    .port_rst_n     (ring_port_rst_n),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),

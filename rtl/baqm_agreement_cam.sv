@@ -37,6 +37,10 @@ module baqm_agreement_cam (
   logic [5:0]         a_index_q;
   logic               b_hit_q;
   logic [5:0]         b_index_q;
+  logic               a_hit_held;
+  logic [5:0]         a_index_held;
+  logic               b_hit_held;
+  logic [5:0]         b_index_held;
 
   // ENTRIES
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -79,22 +83,28 @@ module baqm_agreement_cam (
   end
 
   // RESULT REGISTERS
-  // A result holds until the next search of its port.
+  // A result holds until the next search of its port. The held copies keep the value between searches, so the
+  // output registers, which fan out widely, need no feedback from their own outputs. The held copies are written
+  // without an enable, because synthesis otherwise folds them into the output registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      a_hit_held <= 1'b0;
+      a_index_held <= 6'd0;
+      b_hit_held <= 1'b0;
+      b_index_held <= 6'd0;
       a_hit_q <= 1'b0;
       a_index_q <= 6'd0;
       b_hit_q <= 1'b0;
       b_index_q <= 6'd0;
     end else begin
-      if (a_search) begin
-        a_hit_q <= |a_match;
-        a_index_q <= a_encoded;
-      end
-      if (b_search) begin
-        b_hit_q <= |b_match;
-        b_index_q <= b_encoded;
-      end
+      a_hit_held <= (a_search & (|a_match)) | (~a_search & a_hit_held);
+      a_index_held <= ({6{a_search}} & a_encoded) | ({6{~a_search}} & a_index_held);
+      b_hit_held <= (b_search & (|b_match)) | (~b_search & b_hit_held);
+      b_index_held <= ({6{b_search}} & b_encoded) | ({6{~b_search}} & b_index_held);
+      a_hit_q <= a_search ? |a_match : a_hit_held;
+      a_index_q <= a_search ? a_encoded : a_index_held;
+      b_hit_q <= b_search ? |b_match : b_hit_held;
+      b_index_q <= b_search ? b_encoded : b_index_held;
     end
   end
 

@@ -2,6 +2,7 @@
 module baqm_enqueue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic [9:0]  time_now,
 
@@ -127,7 +128,7 @@ module baqm_enqueue (
     skid_time <= fresh_time;
   end
 
-  assign enq_ready = ready_q & rst_n;
+  assign enq_ready = ready_q & port_rst_n;
 
   // LOOKUP STAGE
   logic        l_valid;

@@ -2,6 +2,7 @@
 module baqm_ingest (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic         ba_valid,
@@ -107,6 +108,7 @@ module baqm_ingest (
   logic [127:0] skid_data;
   logic         skid_clock;
   logic         skid_load;
+  logic [15:0]  skid_select;                     // per-byte copies of skid_valid
   logic         head_valid;
   logic         head_last;
   logic [127:0] head_data;
@@ -115,7 +117,16 @@ module baqm_ingest (
 
   assign head_valid = port_valid | skid_valid;
   assign head_last = skid_valid ? skid_last : port_last;
-  assign head_data = skid_valid ? skid_data : port_data;
+
+  // The head select drives the rotate of all 128 bits, so each byte takes its own copy of skid_valid. Every copy
+  // feeds back its own output, which keeps synthesis from merging the copies into one flop.
+  for (genvar b = 0; b < 16; b++) begin : g_head_byte
+    always_ff @(posedge clk) begin
+      skid_select[b] <= rst_n & (skid_load | (skid_select[b] & ~head_take));
+    end
+
+    assign head_data[8*b +: 8] = skid_select[b] ? skid_data[8*b +: 8] : port_data[8*b +: 8];
+  end
 
   // The port register reloads whenever ready was high, so an unread beat in it moves to the skid entry.
   assign skid_load = ready_q & port_valid & ~skid_valid & ~head_take;
@@ -171,7 +182,7 @@ module baqm_ingest (
     skid_last <= port_last;
   end
 
-  assign ba_ready = ready_q & rst_n;
+  assign ba_ready = ready_q & port_rst_n;
 
   // PARSER
   logic [1:0]   parse_state;

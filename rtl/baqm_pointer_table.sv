@@ -40,7 +40,7 @@ module baqm_pointer_table (
   input  logic [5:0]  state_index,
   output logic [1:0]  state_value,
 
-  input  logic [5:0]  sel_index,
+  input  logic [63:0] sel_select,
   output logic [11:0] sel_ntx,
   output logic [9:0]  sel_lifetime,
   input  logic        sel_advance,
@@ -240,8 +240,16 @@ module baqm_pointer_table (
   assign snap_nseq = nseq[port_index];
   assign snap_state = state[port_index];
   assign state_value = state[state_index];
-  assign sel_ntx = ntx[sel_index];
-  assign sel_lifetime = lifetime[sel_index];
+
+  // The selector's read takes a one-hot select, which keeps its 64:1 mux free of an index fan-out.
+  always_comb begin
+    sel_ntx = 12'd0;
+    sel_lifetime = 10'd0;
+    for (int a = 0; a < 64; a++) begin
+      sel_ntx = sel_ntx | ({12{sel_select[a]}} & ntx[a]);
+      sel_lifetime = sel_lifetime | ({10{sel_select[a]}} & lifetime[a]);
+    end
+  end
 
   // Entries never set up since reset read as zero.
   logic read_clock;

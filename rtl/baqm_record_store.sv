@@ -81,6 +81,7 @@ module baqm_record_store #(
   logic [W-1:0][7:0]  i_addr;
   logic               m_valid;
   logic [W-1:0][3:0]  m_bank;
+  logic [W-1:0][15:0] m_select;                 // m_bank, one-hot per word group
   logic [1:0][15:0]   claim_read;
   logic [1:0][15:0]   claim_hold;
   logic [1:0][15:0]   claimed;
@@ -113,6 +114,15 @@ module baqm_record_store #(
     i_bank <= r_bank;
     i_addr <= r_addr;
     m_bank <= i_bank;
+    for (int j = 0; j < W; j++) begin
+      for (int b = 0; b < 16; b++) begin
+        if (LANES == 8) begin
+          m_select[j][b] <= ((b % 2) == j) & (i_bank[j][3:1] == 3'(b / 2));
+        end else begin
+          m_select[j][b] <= i_bank[j] == 4'(b);
+        end
+      end
+    end
   end
 
   // Index 1 holds the claims when the walk advances, index 0 when it stalls. At eight lanes word group j only
@@ -147,15 +157,15 @@ module baqm_record_store #(
   end
 
   // WALK CROSSBAR
-  // At eight lanes word group j always reads from arm j, so its selection spans only that arm's eight banks.
+  // At eight lanes word group j always reads from arm j, so its selection spans only that arm's eight banks. The
+  // select is one-hot, so each bank's select flop can sit by its macro instead of one index crossing the die.
   logic [W-1:0][127:0] walk_select;
 
   always_comb begin
     for (int j = 0; j < W; j++) begin
-      if (LANES == 8) begin
-        walk_select[j] = bank_rdata[{m_bank[j][3:1], 1'(j)}];
-      end else begin
-        walk_select[j] = bank_rdata[m_bank[j]];
+      walk_select[j] = 128'd0;
+      for (int b = 0; b < 16; b++) begin
+        walk_select[j] = walk_select[j] | ({128{m_select[j][b]}} & bank_rdata[b]);
       end
     end
   end

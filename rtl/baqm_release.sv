@@ -2,6 +2,7 @@
 module baqm_release (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic         walk_valid,
@@ -175,7 +176,7 @@ module baqm_release (
     skid_data <= in_data;
   end
 
-  assign rel_valid = out_valid & rst_n;
+  assign rel_valid = out_valid & port_rst_n;
   assign rel_data = out_data;
 
   // COUNTS OF TAKEN BEATS

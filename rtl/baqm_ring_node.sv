@@ -2,6 +2,7 @@
 module baqm_ring_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        ring_in_valid,
@@ -138,7 +139,7 @@ module baqm_ring_node (
     out_data <= out_next;
   end
 
-  assign ring_out_valid = out_valid & rst_n;
+  assign ring_out_valid = out_valid & port_rst_n;
   assign ring_out_data = out_data;
 
 endmodule

@@ -7,7 +7,7 @@ module baqm_selector (
 
   input  logic [63:0]      active,
   input  logic [63:0]      offer_ready,
-  output logic [5:0]       ptr_index,
+  output logic [63:0]      ptr_select,
   input  logic [11:0]      ptr_ntx,
   input  logic [9:0]       ptr_lifetime,
   output logic             ptr_advance,
@@ -143,6 +143,7 @@ module baqm_selector (
   logic [11:0] retry_table [64];
   logic        p1_valid;
   logic [5:0]  p1_agreement;
+  logic [63:0] p1_select;                        // p1_agreement, one-hot
   logic        p1_retry;
 
   always_ff @(posedge clk) begin
@@ -259,7 +260,17 @@ module baqm_selector (
   logic [9:0]        offer_age;
 
   assign push = p1_valid;
-  assign push_sn = p1_retry ? retry_table[p1_agreement] : ptr_ntx;
+  // The picked agreement reads the retry table through its one-hot copy, so no index fans out over the 64 entries.
+  logic [11:0] retry_picked;
+
+  always_comb begin
+    retry_picked = 12'd0;
+    for (int a = 0; a < 64; a++) begin
+      retry_picked = retry_picked | ({12{p1_select[a]}} & retry_table[a]);
+    end
+  end
+
+  assign push_sn = p1_retry ? retry_picked : ptr_ntx;
   // A record is requested in the cycle its MPDU is picked when no older request waits.
   logic older_unread;
   logic fresh_take;
@@ -479,7 +490,7 @@ module baqm_selector (
   always_ff @(posedge clk) begin
     if (rt_push) begin
       rt_queue_agreement[rt_head + rt_count[1:0]] <= p1_agreement;
-      rt_queue_slot[rt_head + rt_count[1:0]] <= retry_table[p1_agreement][7:0];
+      rt_queue_slot[rt_head + rt_count[1:0]] <= retry_picked[7:0];
     end
   end
 
@@ -531,7 +542,22 @@ module baqm_selector (
     end
   end
 
-  assign ptr_index = p1_agreement;
+  logic p1_select_clock;
+
+  baqm_clock_gate u_p1_select_gate (
+    .clk       (clk),
+    .enable    (pick),
+    .scan_en   (scan_en),
+    .gated_clk (p1_select_clock)
+  );
+
+  always_ff @(posedge p1_select_clock) begin
+    for (int a = 0; a < 64; a++) begin
+      p1_select[a] <= pick_agreement == 6'(a);
+    end
+  end
+
+  assign ptr_select = p1_select;
   assign ptr_advance = p1_valid & ~p1_retry;
   assign ptr_advance_index = p1_agreement;
 
