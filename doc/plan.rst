@@ -108,7 +108,23 @@ enters the in-flight FIFO (agreement and slot, as deep as the credit count, at m
 order.
 
 From the last bitmap beat to the updated window at the selector we count three cycles of ingest, one of arbitration,
-four through WA to W2 and one into the pointer table. That is 9 cycles against the specification's 12.
+four through WA to W2 and one into the pointer table. That is 9 cycles against the specification's 12. The pointer
+table takes the new window start straight from W2. The selector's pick, its record read and the offer register add
+the rest, and the testbench measures 16 cycles from the last bitmap beat to the first offer that the moved window
+allows, which is the specification's bound.
+
+Placement added register stages where latency allowed:
+
+- Walk and selector requests are registered inside the record store before they claim a bank, and selector reads
+  wait in a two-entry queue, so a walk word reaches the lanes one cycle later and a record read for an offer takes
+  one cycle more.
+- The window unit's retry-table writes are registered on arrival in the selector, so a retry offer of an agreement
+  waits one more cycle after each of its ops.
+- The reclaim pointer is written from a register one cycle after the window start, so enqueue room grows a cycle
+  later.
+- One-hot copies of the selector's pick and of the walk's bank select drive the wide multiplexers, and the ingest
+  skid select is copied per byte.
+- The valid and ready outputs are gated by their own copy of the reset synchronizer's last stage.
 
 Hazards
 -------
