@@ -781,6 +781,25 @@ class scenario;
       fail($sformatf("agreement 11 holds %0d MPDUs after its expired MPDUs were checked", a_held[11]));
     $display("retries: expired MPDUs skipped by the selector and released (agreement 11)");
 
+    // A lifetime of 300 has bit 8 set and new MPDUs aged 100 are still live, so every one of them must be offered.
+    agr_setup(20, 420, 1, 256, 3, 300, 1500);
+    credit_hold = 1;
+    enqueue(12, 24);
+    wait_flight(credits_granted);
+    enqueue(20, 12);
+    wait_drivers();
+    set_time(time_base + 100);
+    credit_hold = 0;
+    wait_quiet();
+    if (a_ntx[20] != a_nseq[20])
+      fail($sformatf("agreement 20 offered %0d of 12 new MPDUs aged 100 with a lifetime of 300",
+                     sn_offset(a_ntx[20], 1500)));
+    ack(20, 1500, 0, sent_bitmap(20, 1500, 0, 100));
+    wait_quiet();
+    if (a_held[20] != 0)
+      fail($sformatf("agreement 20 holds %0d MPDUs after they were acknowledged", a_held[20]));
+    $display("retries: new MPDUs aged 100 with a lifetime of 300 offered, not skipped (agreement 20)");
+
     // retry limit 2, then 0
     agr_setup(13, 413, 2, 256, 2, 1023, 4090);
     agr_setup(14, 414, 2, 256, 0, 1023, 4093);
