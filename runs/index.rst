@@ -48,3 +48,13 @@ after the stage. No run has reached clock tree synthesis or routing yet, so hold
      - not run
      - 136,673
      - ``place_3.rst``
+   * - place-4
+     - 2f58af8
+     - placement with repair
+     - -308
+     - -51
+     - not run
+     - not run
+     - not run
+     - 131,669
+     - ``place_4.rst``

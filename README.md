@@ -18,7 +18,7 @@ Slow corner is SS, 0.63 V, 100 C with 5% OCV derates; "run" names the record in 
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -169 ps, TNS -125 ns after placement with repair | place-3, 3b48978 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -308 ps, TNS -51 ns after placement with repair (place-3: -169 ps, -125 ns) | place-4, 2f58af8 |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, ad05091 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, ad05091 |
 | starting utilization | 52% | 51.88% (S = 333.18 um, die bounding square 83,257 um2) | place-3, 3b48978 |
@@ -72,13 +72,14 @@ Work has reached placement. What is closed and what is open:
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the full RTL at `LANES` = 8, the
   testbench with twelve runs, coverage and mutants above their bars, constraints for `func` and `shift`, the flow's
   own stages through placement with scan stitching, the scan shift simulation, the floorplan check, and CI.
-- Open: placed timing. The slow-corner WNS after placement is -169 ps against the -62 ps (5% of the period) wanted
-  before routing; the failing paths are deep logic in ingest, the record store's read queue, the CAM, the selector
-  and W1 (`runs/place_3.rst`), and a second RTL pass on them is under way.
+- Open: placed timing. After two RTL passes the slow-corner WNS after placement is -308 ps (TNS -51 ns) against the
+  -62 ps (5% of the period) wanted before routing. What stops it is logic depth, not wire: the ingest rotate amount
+  into the bitmap register and the walk's position counter (`runs/place_4.rst`), then W1, the selector and the
+  pointer table (`runs/place_3.rst`). Each needs a register stage or a precomputed decode in the RTL.
 - Open: clock trees, routing, GDS, the full `signoff run` with the IR drop of each bank row, hold at the fast corner,
   RTL freeze and the ECO. None of these has been run.
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the message model still models
   busy slots with the first plan's late-acknowledge vectors (`model/findings.rst`); the size is about 2.6 times the
   requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`).
 
-Figures in this file come from commits 3b48978 (layout) and f636f70 (function).
+Figures in this file come from commits 2f58af8 and 3b48978 (layout) and f636f70 (function); CI passed from a clean clone with an empty HOME on 2f58af8 in 32 minutes at five threads.
