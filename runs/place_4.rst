@@ -24,9 +24,7 @@ Worst paths after placement::
 The second pass cut the total negative slack from -125 ns to -51 ns, but the worst slack grew from -169 ps to
 -308 ps. The per-byte skid selects removed the skid fan-out from the ingest rotate, and the rotate amount, decoded
 from the registered starting sequence number, is now the long path into ``r_bits``. The walk's position counter
-feeds back through its bank-conflict check. Both need a register stage or a precomputed decode; neither is on the
-path that sets ``update_cycles``, since the rotate runs on every bitmap beat and the window update starts from the
-last one, which is to be confirmed in the bench.
+feeds back through its bank-conflict check. Both need a register stage or a precomputed decode.
 
 .. list-table::
    :header-rows: 1
