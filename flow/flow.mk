@@ -51,8 +51,12 @@ synth: $(SYNTH_NETLIST)
 # PHYSICAL STAGES
 # Each stage reads the database of the one before and writes its own, with a short report, into its folder.
 FLOW_SDC := constraints/func.sdc
-PLACE_DENSITY := 0.55
-export FLOW_SDC PLACE_DENSITY
+export FLOW_SDC
+
+# At 0.55 the cells spread over nearly all free rows (the least feasible density is 0.48), and repair left the
+# worst slack at -166 ps before legalization. At 0.70 they gather at their macros and ports, and it reached -45 ps.
+PLACE_DENSITY ?= 0.70
+export PLACE_DENSITY
 
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan/floorplan.odb
 MACROS_DB := $(FLOW_DIR)/macros/macros.odb

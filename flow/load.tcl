@@ -15,6 +15,11 @@ foreach lib [concat $fast_libs $macro_libs] {
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 
+# The flow leaves scan_en free, which the func mode holds low, so that repair buffers it (one load on every flop)
+# and the shift paths are timed with the functional ones. scan_mode stays low: it only bypasses the reset
+# synchronizers, and freeing it puts the reset ports on the valid outputs under the reset's 1250 ps bound.
+unset_case_analysis [get_ports scan_en]
+
 # The stock clock estimate of 51 ohm/um is for M2; clock nets run on M5 and above.
 set_wire_rc -clock -layer M5
 

@@ -11,6 +11,12 @@ repair_timing -setup -repair_tns 10 -max_utilization 70
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# Legalization moves the cells that repair sized and buffered, which cost about 60 ps of worst slack at this
+# size, so timing is repaired once more on the legal placement and the changes are legalized again.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 10 -max_utilization 70
+detailed_placement
 check_placement -verbose
 
 # REPORT

@@ -58,3 +58,23 @@ after the stage. No run has reached clock tree synthesis or routing yet, so hold
      - not run
      - 131,669
      - ``place_4.rst``
+   * - place-density
+     - f636f70
+     - placement with repair, density 0.70
+     - -33
+     - -0.4
+     - not run
+     - not run
+     - not run
+     - 135,251
+     - ``place_density.rst``
+   * - place-5
+     - 2f58af8
+     - placement with repair, density 0.70
+     - -15
+     - -0.03
+     - not run
+     - not run
+     - not run
+     - 132,427
+     - ``place_5.rst``

@@ -7,9 +7,9 @@ to each agreement's window, and releases every buffer handle back to the buffer 
 on ASAP7 at 800 MHz (`clk_core`, 1250 ps) with a 100 MHz register ring (`clk_ring`), about 131,000 cells and 20 SRAM
 macros, in an L-shaped outline around the radio's MAC engine.
 
-![placed layout](runs/place.png)
+![placed layout](runs/place_5.png)
 
-The picture is the placed design of run `place-3` (macros grey, flops blue, clock gates orange, other logic green,
+The picture is the placed design of run `place-5` (macros grey, flops blue, clock gates orange, other logic green,
 M8 and M9 straps drawn over them).
 
 ## Targets and results
@@ -18,7 +18,7 @@ Slow corner is SS, 0.63 V, 100 C with 5% OCV derates; "run" names the record in 
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -308 ps, TNS -51 ns after placement with repair (place-3: -169 ps, -125 ns) | place-4, 2f58af8 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -14.9 ps, TNS -0.03 ns after placement with two repairs at density 0.70 (place-4 at 0.55: -308 ps, -51 ns) | place-5, 2f58af8 RTL, flow of this commit |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, ad05091 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, ad05091 |
 | starting utilization | 52% | 51.88% (S = 333.18 um, die bounding square 83,257 um2) | place-3, 3b48978 |
@@ -72,10 +72,9 @@ Work has reached placement. What is closed and what is open:
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the full RTL at `LANES` = 8, the
   testbench with twelve runs, coverage and mutants above their bars, constraints for `func` and `shift`, the flow's
   own stages through placement with scan stitching, the scan shift simulation, the floorplan check, and CI.
-- Open: placed timing. After two RTL passes the slow-corner WNS after placement is -308 ps (TNS -51 ns) against the
-  -62 ps (5% of the period) wanted before routing. What stops it is logic depth, not wire: the ingest rotate amount
-  into the bitmap register and the walk's position counter (`runs/place_4.rst`), then W1, the selector and the
-  pointer table (`runs/place_3.rst`). Each needs a register stage or a precomputed decode in the RTL.
+- Closed: placed timing. The slow-corner WNS after placement is -14.9 ps (TNS -0.03 ns) against the -62 ps (5% of
+  the period) wanted before routing, at placement density 0.70 with `scan_en` left free in the flow and a second
+  repair after legalization (`runs/place_5.rst`, `runs/place_density.rst`).
 - Open: clock trees, routing, GDS, the full `signoff run` with the IR drop of each bank row, hold at the fast corner,
   RTL freeze and the ECO. None of these has been run.
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the message model still models
