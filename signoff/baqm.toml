@@ -2,9 +2,13 @@ include = "signoff/baqm.limits.toml"
 design = "design.json"
 patience = 4
 
+# A stage database can stand in for the final one while working: -D layout=build/flow/place/place.odb
+[vars]
+layout = "build/flow/final/baqm.odb"
+
 [files]
 synth = "build/flow/synth/baqm.v"
-odb = "build/flow/final/baqm.odb"
+odb = "$layout"
 gds = "build/flow/final/baqm.gds"
 
 # MODES
@@ -56,3 +60,61 @@ reason = "every handshake ends with the acknowledge low, and a ring reset outlas
 module = "baqm_reset_sync"
 text = ["assign rst_n = scan_mode ? rst_in_n : ~stage_n[2];"]
 reason = "scan_mode is held low in functional simulation; the bypass acts only in scan, which the scan shift simulation covers"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.xfer_ack", "u_regs.xfer_req"]
+reason = "request and acknowledge of the four-phase handshake between the ring and the core registers, two flops each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.u_stage2"]
+to = ["u_regs.u_core_reset_sync.first_stage"]
+reason = "the core's reset state, a level that the ring reads through two flops to answer status 1"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.u_stage*"]
+reason = "outside reset pin, asserted at any time, synchronized in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.u_stage*"]
+reason = "outside reset pin, asserted at any time, synchronized in the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_write", "u_regs.xfer_wdata", "u_regs.xfer_address"]
+to = ["u_core_regs.access_write", "u_core_regs.access_wdata", "u_core_regs.access_address"]
+reason = "command held stable by the ring side from request until acknowledge; the core captures it after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.xfer_rdata", "u_core_regs.xfer_status"]
+to = ["u_regs.answer_rdata", "u_regs.answer_status"]
+reason = "answer held stable by the core side until the request falls; the ring captures it after the acknowledge synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = [
+  "agg_data[41]", "agg_data[42]", "agg_data[43]", "agg_data[44]", "agg_data[45]", "agg_data[46]", "agg_data[47]",
+  "agg_data[48]", "agg_data[49]", "agg_data[50]", "agg_data[51]", "agg_data[52]", "agg_data[53]", "agg_data[54]",
+  "agg_data[55]", "agg_data[56]", "agg_data[57]", "agg_data[58]", "agg_data[59]", "agg_data[60]", "agg_data[61]",
+  "agg_data[62]", "agg_data[63]"
+]
+reason = "the offer's bits 63 to 41 are zero by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "enq_data[33]", "enq_data[34]", "enq_data[35]", "enq_data[36]", "enq_data[37]", "enq_data[38]", "enq_data[39]",
+  "enq_data[40]", "enq_data[41]", "enq_data[42]", "enq_data[43]", "enq_data[44]", "enq_data[45]", "enq_data[46]",
+  "enq_data[47]", "enq_data[48]", "enq_data[49]", "enq_data[50]", "enq_data[51]", "enq_data[52]", "enq_data[53]",
+  "enq_data[54]", "enq_data[55]", "enq_data[56]", "enq_data[57]", "enq_data[58]", "enq_data[59]", "enq_data[60]",
+  "enq_data[61]", "enq_data[62]", "enq_data[63]"
+]
+reason = "the enqueue beat's bits 63 to 33 are reserved and ignored by the interface specification"
