@@ -25,5 +25,19 @@ ci: function
 	$(MAKE) check-floorplan test-check-floorplan
 	signoff run signoff/baqm.toml --early $(STITCH_DB) --out build/signoff/early -j $(THREADS)
 
+# SIGN-OFF
+# Every check of the sign-off command in both modes on the routed design, then the project's own checks. Each runs
+# whatever the others gave, and the target fails if any did.
+SIGNOFF_DIR := build/signoff/full
+
+signoff: views
+	status=0; \
+	signoff run signoff/baqm.toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FLOW_DIR)/restitch/scan_chains.csv SCAN_DIR=build/scan-final || status=1; \
+	$(MAKE) xcheck NETLIST=$(SIGNOFF_DIR)/netlist.v || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) ir-rows IR_DIR=$(SIGNOFF_DIR)/ir || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/*

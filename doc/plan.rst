@@ -257,6 +257,21 @@ utilization                        52.2 percent
 =================================  ==================================
 
 At 291.6 um the notch is 145.8 um square and every edge lies on the row grid (0.27 um) and the site grid (0.054 um).
+
+The first synthesis gave 16,395 um2 of cells instead of 7,500, so the flow sizes S from the synthesized area at the
+same 52 percent. That outline is the one to hold from RTL freeze on.
+
+=================================  ==================================
+cells (synthesis of 2f58af8)       16,394.8 um2
+macros                             25,759.4 um2
+S                                  332.10 um
+bounding square (S\ :sup:`2`)      110,290.4 um2
+die area (the L)                   82,717.8 um2
+core area                          81,287.8 um2
+starting utilization               51.86 percent
+=================================  ==================================
+
+These figures come from the floorplan stage of run route-1.
 Taps add about 165 um2 (one ``TAPCELL_ASAP7_75t_R`` every 25 um of the 140,800 um of rows), which the sign-off count
 of utilization includes. The cells fill only about 20 percent of the area beside the macros, so wiring at the macro
 pins sets the channels, not cell area.
@@ -413,7 +428,7 @@ Sizes and margins
 ======================================  ====================  =====================================
 item                                    value                 margin or source
 ======================================  ====================  =====================================
-S and notch                             291.6 um, 145.8 um    52.2 percent at the cell estimate
+S and notch                             332.10 um, 166.05 um  51.86 percent after synthesis
 shared bank channel                     12 um                 7.3 um of wires, 2 x 2 um halo
 even bank group                         90.88 x 168 um        54.9 um left for the selector
 odd bank row                            181.76 x 84 um        61.8 um left above it in the south arm

@@ -10,7 +10,7 @@ OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
 
 export FLOW_DIR FLOW_HOME DESIGN_TOP CORE_PERIOD_PS THREADS RTL_FILES VERILOG_PARAMS
 
-.PHONY: synth floorplan macros pins pdn swap global_place stitch place early check-floorplan test-check-floorplan picture flow-clean FORCE
+.PHONY: synth floorplan macros pins pdn swap global_place stitch place cts restitch hold global_route detail_route final gds views early check-floorplan test-check-floorplan picture flow-clean FORCE
 
 # HASH STAMPS
 # A stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they differ, so a stage
@@ -91,6 +91,67 @@ $(eval $(call physical_stage,global_place,$(SWAP_DB),flow/global_place.tcl $(TIM
 $(eval $(call physical_stage,stitch,$(GLOBAL_PLACE_DB),flow/stitch.py flow/plan.py,,$(OPENROAD_PYTHON) flow/stitch.py))
 $(eval $(call physical_stage,place,$(STITCH_DB),flow/place.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/place.tcl))
 
+CTS_DB := $(FLOW_DIR)/cts/cts.odb
+RESTITCH_DB := $(FLOW_DIR)/restitch/restitch.odb
+HOLD_DB := $(FLOW_DIR)/hold/hold.odb
+GLOBAL_ROUTE_DB := $(FLOW_DIR)/global_route/global_route.odb
+DETAIL_ROUTE_DB := $(FLOW_DIR)/detail_route/detail_route.odb
+FINAL_DB := $(FLOW_DIR)/final/baqm.odb
+
+$(eval $(call physical_stage,cts,$(PLACE_DB),flow/cts.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/cts.tcl))
+$(eval $(call physical_stage,restitch,$(CTS_DB),flow/restitch.py $(FLOW_DIR)/stitch/scan_chains.csv,,SCAN_CHAINS=$(FLOW_DIR)/stitch/scan_chains.csv $(OPENROAD_PYTHON) flow/restitch.py))
+$(eval $(call physical_stage,hold,$(RESTITCH_DB),flow/hold.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/hold.tcl))
+$(eval $(call physical_stage,global_route,$(HOLD_DB),flow/global_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/global_route.tcl))
+$(eval $(call physical_stage,detail_route,$(GLOBAL_ROUTE_DB),flow/detail_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/detail_route.tcl))
+
+# FINAL VIEWS
+# The final stage writes the database, DEF, netlist, SDC, abstract LEF and SPEF; its database has the design's name,
+# so it has a rule of its own.
+$(FLOW_DIR)/stamps/final: $(DETAIL_ROUTE_DB) FORCE
+	$(call stamp,$(DETAIL_ROUTE_DB) flow/final.tcl $(TIMING_INPUTS),)
+
+$(FINAL_DB): $(FLOW_DIR)/stamps/final | $(UNPACKED_LIBS)
+	@mkdir -p $(@D)
+	INPUT_DB=$(DETAIL_ROUTE_DB) STAGE_DIR=$(@D) $(OPENROAD) flow/final.tcl > $(@D)/log.txt 2>&1 || (tail -20 $(@D)/log.txt; exit 1)
+	@cat $(@D)/report.txt
+
+final: $(FINAL_DB)
+
+# GDS
+# KLayout reads the DEF with the kit's LEFs and merges the cells' GDS. The SRAM macros have an abstract only, so their
+# cells stay empty in the stream.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS := $(FLOW_DIR)/final/baqm.gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
+
+$(GDS): $(FINAL_DB)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FLOW_DIR)/final/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)/final
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_DIR)/final/baqm.def -rd in_files="$(GDS_CELLS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/final/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/final/gds.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/final/gds.log; exit 1)
+	grep -c ERROR $(FLOW_DIR)/final/gds.log | grep -qx 0 || (grep ERROR $(FLOW_DIR)/final/gds.log | head; exit 1)
+
+gds: $(GDS)
+
+# LIBERTY
+# One session for each corner, from the SDC without its driving cells.
+VIEW_CORNERS := SS TT FF
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/final/baqm_$(corner).lib)
+
+$(FLOW_DIR)/final/views.sdc: $(FLOW_SDC)
+	grep -v set_driving_cell $< > $@
+
+$(FLOW_DIR)/final/baqm_%.lib: $(FINAL_DB) $(FLOW_DIR)/final/views.sdc flow/views.tcl | $(UNPACKED_LIBS)
+	INPUT_DB=$(FINAL_DB) STAGE_DIR=$(FLOW_DIR)/final VIEW_CORNER=$* VIEW_SDC=$(FLOW_DIR)/final/views.sdc \
+		SPEF=$(FLOW_DIR)/final/baqm.spef $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/final/views_$*.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/final/views_$*.log; exit 1)
+
+views: $(GDS) $(VIEW_LIBS)
+
 # CHECKS
 # The floorplan check runs on the stitched placement by default, which is as far as CI takes the flow.
 CHECK_DB ?= $(STITCH_DB)
@@ -130,12 +191,16 @@ doc/generated/mac_pin_order.csv: $(PINS_DB)
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/pins/mac_pin_order.csv $@
 
-$(FLOW_DIR)/place/place.png: $(PLACE_DB) flow/picture.py
-	echo "read_db $(PLACE_DB); write_def $(FLOW_DIR)/place/place.def" > $(FLOW_DIR)/place/write_def.tcl
-	$(OPENROAD) $(FLOW_DIR)/place/write_def.tcl > /dev/null
-	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_DIR)/place/place.def -rd image=$@
+$(FLOW_DIR)/%/picture.png: $(FLOW_DIR)/%/%.odb flow/picture.py
+	echo "read_db $<; write_def $(@D)/picture.def" > $(@D)/write_def.tcl
+	$(OPENROAD) $(@D)/write_def.tcl > /dev/null
+	klayout -zz -r flow/picture.py -rd def_file=$(@D)/picture.def -rd image=$@
 
-picture: $(FLOW_DIR)/place/place.png
+$(FLOW_DIR)/final/picture.png: $(FINAL_DB) flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_DIR)/final/baqm.def -rd image=$@
+
+PICTURE_STAGE ?= place
+picture: $(FLOW_DIR)/$(PICTURE_STAGE)/picture.png
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/macros $(FLOW_DIR)/pins $(FLOW_DIR)/pdn \

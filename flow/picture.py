@@ -31,7 +31,7 @@ layers = {name: picture.layer(index, 0) for index, (name, _, _) in enumerate(cla
 for instance in top.each_inst():
     name = instance.cell.name
     box = instance.bbox()
-    if name.upper().startswith("VIA"):
+    if name.upper().startswith("VIA") or name.startswith("FILLER"):
         continue
     for label, pattern, _ in classes:
         if re.search(pattern, name):
