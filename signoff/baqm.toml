@@ -118,3 +118,8 @@ names = [
   "enq_data[61]", "enq_data[62]", "enq_data[63]"
 ]
 reason = "the enqueue beat's bits 63 to 33 are reserved and ignored by the interface specification"
+
+# SYNTHESIS
+[[retimed]]
+registers = ["u_release.late_held_slot", "u_walk.g_rotate.first_group"]
+reason = "synthesis removes the bits of these registers that are constant (the valid and reason bits of a late release slot) or never read (the top lane of the first group, which no rotation by one to seven lanes selects)"
