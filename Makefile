@@ -8,6 +8,7 @@ export THREADS
 all: place
 
 -include flow/flow.mk
+-include flow/own.mk
 -include model/model.mk
 
 # FUNCTION

@@ -49,6 +49,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 | `make model` | both Murphi models; `make model-broken` shows each broken rule caught |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, stitching and placement, each stage saved under `build/flow` and rerun only when the content of its inputs changes |
 | `python3 model/test_baqm_ref.py` | the reference model's own tests |
+| `make xcheck` | four-state Icarus simulation: no valid, ready or flush output is X or Z in 800 core cycles after both resets with idle inputs and X on the data buses, on the RTL and, with `NETLIST=path`, on a netlist; `make test-xcheck` shows it fail on a lost reset |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
@@ -62,6 +63,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | the flow's Tcl stages and OpenDB scripts, and `flow/flow.mk` |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `checks/` | the project's own checks that sign-off does not make (`flow/own.mk`) |
 | `doc/` | plan, interface specification, ring register map, integration notes, design review |
 | `runs/` | run table, run records, layout picture |
 
