@@ -51,6 +51,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 | `python3 model/test_baqm_ref.py` | the reference model's own tests |
 | `make xcheck` | four-state Icarus simulation: no valid, ready or flush output is X or Z in 800 core cycles after both resets with idle inputs and X on the data buses, on the RTL and, with `NETLIST=path`, on a netlist; `make test-xcheck` shows it fail on a lost reset |
 | `make ir-rows` | worst static drop over the even and odd bank rows (target 2.5%) and the window macros (limit 3%) from sign-off's IR maps (`IR_DIR`) and `FINAL_DB`; `make test-ir-rows` runs it on hand-made maps |
+| `make own-checks` | SLVT share of `FINAL_DB`, starting utilization from the floorplan report, and clock latency and skew at the port registers of each port group; `make test-own-checks` shows it fail on a crowded floorplan report |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
