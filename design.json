@@ -70,9 +70,9 @@
       "+test=refusals",
       "+test=backpressure",
       "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset,ring_reset,reset_edges",
       "+test=update",
+      "+test=hazards",
       "+test=random +seed=1"
     ]
   },

@@ -84,7 +84,7 @@ module baqm_tb;
 
   // WATCHDOG
   always @(posedge clk_core)
-    if (cycle > watchdog_cycles) begin
+    if (cycle - watchdog_from > watchdog_cycles) begin
       $display("BENCH FAIL: watchdog after %0d core cycles", cycle);
       $finish;
     end
@@ -112,29 +112,49 @@ module baqm_tb;
       h_state[h] = H_FREE;
     for (int c = 0; c < COUNTERS; c++)
       expect_count[c] = 0;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 8; i++) begin
       time_history[i] = 0;
+      total_history[i] = 0;
+    end
     $display("test %s, seed %0d, core clock %0.3f ns", name, seed, core_period_ns);
 
-    // both resets fall shortly after time zero, so that their asynchronous assertion acts on any start state
+    // both resets fall shortly after time zero, before the first clock edge
     #0.1;
     rst_core_n = 0;
     rst_ring_n = 0;
-    case (name)
-      "workload": scenario::test_workload();
-      "bitmaps": scenario::test_bitmaps();
-      "same_agreement": scenario::test_same_agreement();
-      "retries": scenario::test_retries();
-      "agreements": scenario::test_agreements();
-      "refusals": scenario::test_refusals();
-      "backpressure": scenario::test_backpressure();
-      "ring": scenario::test_ring();
-      "core_reset": scenario::test_core_reset();
-      "ring_reset": scenario::test_ring_reset();
-      "update": scenario::test_update();
-      "random": scenario::test_random();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
+    // a comma-separated list runs its scenarios one after the other, each from idle agreements
+    begin
+      string names[$];
+      int from = 0;
+      for (int i = 0; i <= name.len(); i++)
+        if (i == name.len() || name[i] == ",") begin
+          names.push_back(name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[i]) begin
+        if (i > 0)
+          scenario::between();
+        watchdog_from = cycle;
+        case (names[i])
+          "workload": scenario::test_workload();
+          "bitmaps": scenario::test_bitmaps();
+          "same_agreement": scenario::test_same_agreement();
+          "retries": scenario::test_retries();
+          "agreements": scenario::test_agreements();
+          "refusals": scenario::test_refusals();
+          "backpressure": scenario::test_backpressure();
+          "ring": scenario::test_ring();
+          "core_reset": scenario::test_core_reset();
+          "ring_reset": scenario::test_ring_reset();
+          "reset_edges": scenario::test_reset_edges();
+          "update": scenario::test_update();
+          "random": scenario::test_random();
+          "hazards": scenario::test_hazards();
+          "tail_loss", "taken_retry", "busy_failure", "retry_race", "age_wrap": scenario::test_hazards(names[i]);
+          default: fail($sformatf("unknown test %s", names[i]));
+        endcase
+      end
+    end
     scenario::bench_finish();
   end
 

@@ -81,6 +81,7 @@ bit credit_freeze = 1;               // hold credits whose outcome depends on a 
 int credit_grant = 16;               // pulses of the burst after agg_flush falls
 int credit_grant_delay = 0;          // idle cycles before the burst
 bit credit_stray = 0;                // one pulse with nothing in flight
+int credit_release = 0;              // pulses to return while credits are held
 bit flush_pulses = 0;                // random pulses while agg_flush is high
 bit need_burst = 1;
 int burst_left = 0;
@@ -108,9 +109,12 @@ always @(negedge clk_core) begin
       agg_credit = 1;
       credit_stray = 0;
     end
-  end else if (!credit_hold && flight_q.size() > 0 && cycle >= flight_q[0].ready_cycle
-               && !(credit_freeze && credit_sensitive(flight_q[0].agreement, flight_q[0].slot)))
+  end else if ((!credit_hold || credit_release > 0) && flight_q.size() > 0 && cycle >= flight_q[0].ready_cycle
+               && !(credit_freeze && credit_sensitive(flight_q[0].agreement, flight_q[0].slot))) begin
     agg_credit = 1;
+    if (credit_hold)
+      credit_release--;
+  end
 end
 
 // RELEASE READY DRIVER
@@ -135,12 +139,16 @@ end
 
 // CORE PORT MONITOR
 bit core_window = 1;                 // core in reset, or within three cycles of its release
+bit core_grace = 0;                  // rst_core_n fell, outputs not yet in their reset state
+int core_grace_edges = 0;
+realtime core_edge_time = -1.0;
 int core_rise_edges = 0;
 bit rel_hold = 0;
 logic [255:0] rel_hold_data;
 int rel_low_run = 0;
 longint last_progress = 0;
 logic [9:0] time_history [8];
+longint total_history [8];
 
 // block-ack parser
 bit ba_expect_header = 1;
@@ -231,7 +239,21 @@ endfunction
 always @(posedge clk_core) begin
   automatic int now = time_base;
   cycle++;
-  if (!rst_core_n) begin
+  if (time_base != time_history[0])
+    time_moved((time_base - time_history[0]) & 1023);
+  // The block runs on for up to three cycles after rst_core_n falls, and its transfers count until the outputs
+  // show the reset.
+  if (core_grace) begin
+    core_grace_edges++;
+    if (agg_flush || core_grace_edges > 3) begin
+      if (!agg_flush)
+        fail("core outputs not in their reset state three cycles after rst_core_n fell");
+      core_grace = 0;
+      core_window = 1;
+      core_rise_edges = 0;
+      core_reset_model();
+    end
+  end else if (!rst_core_n) begin
     core_window = 1;
     core_rise_edges = 0;
   end else if (core_rise_edges < 3) begin
@@ -255,7 +277,7 @@ always @(posedge clk_core) begin
     else if (burst_state == 1)
       burst_state = 2;
     if (agg_valid)
-      take_offer(agg_data, now, time_history[7]);
+      take_offer(agg_data, now, time_history[7], total_history[7]);
 
     if (ba_valid && ba_ready) begin
       take_ba_beat(ba_data, ba_last, now);
@@ -298,15 +320,34 @@ always @(posedge clk_core) begin
     end
   end
 
-  for (int i = 7; i > 0; i--)
+  for (int i = 7; i > 0; i--) begin
     time_history[i] = time_history[i - 1];
+    total_history[i] = total_history[i - 1];
+  end
   time_history[0] = time_base;
+  total_history[0] = time_total;
 end
 
-// outputs fall at once when the core reset is asserted
+// CORE RESET EDGES
+// The outputs follow a reset only on clock edges, so a neighbour never samples a change inside its setup window.
 always @(negedge rst_core_n) begin
-  #(core_period_ns * 0.05);
-  if (!rst_core_n && (ba_ready || enq_ready || rel_valid || agg_valid || !agg_flush))
-    fail($sformatf("core outputs did not change at once with the reset: ba_ready %b enq_ready %b rel_valid %b agg_valid %b agg_flush %b",
-                   ba_ready, enq_ready, rel_valid, agg_valid, agg_flush));
+  core_grace = 1;
+  core_grace_edges = 0;
 end
+
+always @(posedge clk_core)
+  core_edge_time = $realtime;
+
+always @(ba_ready or enq_ready or rel_valid or agg_valid or agg_flush)
+  if (cycle > 0 && $realtime != core_edge_time)
+    fail($sformatf("core output changed between clock edges: ba_ready %b enq_ready %b rel_valid %b agg_valid %b agg_flush %b",
+                   ba_ready, enq_ready, rel_valid, agg_valid, agg_flush));
+
+function automatic void core_reset_model();
+  model_core_reset();
+  shadow_station = 0;
+  shadow_params = 0;
+  shadow_ssn = 0;
+  ba_expect_header = 1;
+  ba_discard = 0;
+endfunction

@@ -7,6 +7,7 @@ localparam int CHAIN = 40;           // cycles of one check after the one before
 localparam int APPLY = 24;           // cycles from a block-ack's last beat to its window update
 localparam int RETRY_SETTLE = 64;    // cycles allowed for a retry offer to take effect (no bound is specified)
 localparam int MAX_ERRORS = 8;
+localparam int AGE_WINDOW = 3000;    // cycles in which every held MPDU is checked once
 
 // release reasons
 localparam int ACKED = 1;
@@ -113,10 +114,15 @@ bit m_counted [AGREEMENTS][SLOTS];   // the release is awaited by its check
 bit m_alt_flush [AGREEMENTS][SLOTS];
 bit m_sensitive [AGREEMENTS][SLOTS];  // in flight, and charged or dropped had it not been
 int m_sensitive_check [AGREEMENTS][SLOTS];
+longint m_time_total [AGREEMENTS][SLOTS];  // unwrapped enqueue time
+longint m_enq_cycle [AGREEMENTS][SLOTS];
+int m_retry_offers [AGREEMENTS][SLOTS];
+int m_offer_count [AGREEMENTS][SLOTS];     // retry count of the last offer
 
 // HANDLE TABLE
 byte h_state [HANDLES];
 byte h_agreement [HANDLES];
+byte h_reason [HANDLES];             // reason of its release
 int h_slot [HANDLES];
 int next_handle = 1;
 
@@ -180,9 +186,41 @@ longint watch_cycle = 0;
 longint window_done_cycle[$];
 int window_check_id[$];
 
+// UNWRAPPED TIME
+longint time_total = 0;              // time base ticks since time zero
+longint step_cycle[$];
+int step_ticks[$];
+
+function automatic void time_moved(int ticks);
+  time_total += ticks;
+  step_cycle.push_back(cycle);
+  step_ticks.push_back(ticks);
+endfunction
+
+// largest advance of the time base within AGE_WINDOW cycles, over the steps since the given cycle
+function automatic int time_rate_since(longint from);
+  int worst = 0;
+  for (int k = step_cycle.size() - 1; k >= 0 && step_cycle[k] >= from; k--) begin
+    int sum = 0;
+    for (int j = k; j >= 0 && step_cycle[j] > step_cycle[k] - AGE_WINDOW && step_cycle[j] >= from; j--)
+      sum += step_ticks[j];
+    if (sum > worst)
+      worst = sum;
+  end
+  return worst;
+endfunction
+
+// Past its lifetime by the unwrapped age, while the time base moved slowly enough for every check to see it. The
+// 10-bit age may have wrapped back below the lifetime, but the MPDU stays expired.
+function automatic bit stale(int a, int s, longint total = time_total);
+  if (a_life[a] >= 1023 || total - m_time_total[a][s] <= a_life[a])
+    return 0;
+  return time_rate_since(m_enq_cycle[a][s]) <= 1022 - a_life[a];
+endfunction
+
 // MODEL HELPERS
 function automatic bit expired(int a, int s, int now);
-  return age_of(now, m_time[a][s]) > a_life[a];
+  return age_of(now, m_time[a][s]) > a_life[a] || stale(a, s);
 endfunction
 
 function automatic int find_agreement(int station, int tid);
@@ -455,6 +493,10 @@ function automatic void take_enqueue(int station, int tid, int handle, int now);
       m_sn[a][s] = a_nseq[a];
       m_handle[a][s] = handle;
       m_time[a][s] = now;
+      m_time_total[a][s] = time_total;
+      m_enq_cycle[a][s] = cycle;
+      m_retry_offers[a][s] = 0;
+      m_offer_count[a][s] = 0;
       m_retries[a][s] = 0;
       m_sent[a][s] = 0;
       m_flight[a][s] = 0;
@@ -520,7 +562,7 @@ function automatic void take_credit();
 endfunction
 
 // OFFER
-function automatic void take_offer(logic [63:0] data, int now, int earlier);
+function automatic void take_offer(logic [63:0] data, int now, int earlier, longint total_earlier);
   int a = data[5:0];
   int sn = data[17:6];
   int handle = data[35:18];
@@ -552,8 +594,10 @@ function automatic void take_offer(logic [63:0] data, int now, int earlier);
     return;
   end
 
+  m_offer_count[a][s] = count;
   if (retry) begin
     expect_count[RETRY_OFFERS]++;
+    m_retry_offers[a][s]++;
     if (m_reason[a][s] != 0 || (m_acked[a][s] && !m_pending[a][s])) begin
       int id = m_check[a][s];
       if (m_reason[a][s] != 0 && id >= 0 && !checks[id].applied) begin
@@ -611,6 +655,9 @@ function automatic void take_offer(logic [63:0] data, int now, int earlier);
     // expired already eight cycles ago, before the selector chose it
     if (age_of(earlier, m_time[a][s]) > a_life[a] && age_of(earlier, m_time[a][s]) <= age_of(now, m_time[a][s]))
       fail($sformatf("new offer of agreement %0d SN %0d past its lifetime", a, sn));
+    else if (stale(a, s, total_earlier))
+      fail($sformatf("new offer of agreement %0d SN %0d past its lifetime: aged %0d, %0d by the 10-bit time base", a,
+                     sn, time_total - m_time_total[a][s], age_of(now, m_time[a][s])));
     upper = ws_upper(a, sn, now);
     if (sn_offset(sn, upper) >= a_window_wide[a])
       fail($sformatf("new offer of agreement %0d SN %0d beyond the window (start %0d, size %0d)", a, sn, upper,
@@ -759,6 +806,7 @@ function automatic void take_release(logic [31:0] slot, int now);
     m_reason[a][s] = 0;
     a_held[a]--;
     h_state[handle] = H_RELEASED;
+    h_reason[handle] = reason;
     slide(a);
   end
 endfunction

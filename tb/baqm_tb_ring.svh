@@ -48,6 +48,9 @@ end
 
 // RING MONITOR
 bit ring_window = 1;
+bit ring_grace = 0;
+int ring_grace_edges = 0;
+realtime ring_edge_time = -1.0;
 int ring_rise_edges = 0;
 bit ring_prev_valid = 0;
 logic [63:0] ring_prev_data;
@@ -76,7 +79,12 @@ endfunction
 
 always @(posedge clk_ring) begin
   ring_cycle++;
-  if (!rst_ring_n) begin
+  if (ring_grace) begin
+    ring_grace_edges++;
+    if (ring_grace_edges > 3)
+      ring_grace = 0;
+  end
+  if (!rst_ring_n || ring_grace) begin
     ring_window = 1;
     ring_rise_edges = 0;
   end else if (ring_rise_edges < 3) begin
@@ -86,7 +94,7 @@ always @(posedge clk_ring) begin
     ring_window = 0;
 
   if (ring_window) begin
-    if (ring_out_valid)
+    if (ring_out_valid && !ring_grace)
       fail("ring_out_valid high in ring reset");
     ring_prev_valid = 0;
     node_busy = 0;
@@ -140,11 +148,18 @@ always @(posedge clk_ring) begin
   end
 end
 
+// the ring node runs on for up to three cycles after rst_ring_n falls
 always @(negedge rst_ring_n) begin
-  #0.1;
-  if (!rst_ring_n && ring_out_valid)
-    fail("ring_out_valid did not fall with the ring reset");
+  ring_grace = 1;
+  ring_grace_edges = 0;
 end
+
+always @(posedge clk_ring)
+  ring_edge_time = $realtime;
+
+always @(ring_out_valid)
+  if (ring_cycle > 0 && $realtime != ring_edge_time)
+    fail("ring_out_valid changed between clock edges");
 
 // RING ACCESS
 int ring_tag = 0;
@@ -245,7 +260,7 @@ endfunction
 task automatic server_access(bit write, int address, logic [31:0] wdata, output int status,
                              output logic [31:0] rdata);
   int tag;
-  while (ring_q.size() > 0 || node_busy || ring_window)
+  while (ring_q.size() > 0 || node_busy || ring_window || ring_grace)
     @(negedge clk_ring);
   tag = ring_send(write, address, wdata);
   ring_wait(tag, status, rdata);

@@ -1,5 +1,6 @@
 // SCENARIO SETTINGS
 longint watchdog_cycles = 100000;
+longint watchdog_from = 0;
 bit traffic_on = 0;
 bit traffic_running = 0;
 int traffic_mode [AGREEMENTS];       // 0 none, 1 random acknowledgements, 2 acknowledgements of everything sent
@@ -416,12 +417,6 @@ class scenario;
     @(negedge clk_core);
     #(core_period_ns * 0.3);
     rst_core_n = 0;
-    model_core_reset();
-    shadow_station = 0;
-    shadow_params = 0;
-    shadow_ssn = 0;
-    ba_expect_header = 1;
-    ba_discard = 0;
     flush_drivers();
   endtask
 
@@ -466,6 +461,22 @@ class scenario;
     else
       $display("BENCH FAIL: %0d errors", errors);
     $finish;
+  endtask
+
+  // from one scenario of a list to the next
+  static task automatic between();
+    traffic_stop();
+    for (int a = 0; a < AGREEMENTS; a++)
+      traffic_mode[a] = 0;
+    rel_mode = 0;
+    credit_hold = 0;
+    credit_freeze = 1;
+    check_order = 0;
+    credit_delay_min = 2;
+    credit_delay_max = 6;
+    traffic_gap_max = 60;
+    teardown_all();
+    wait_quiet();
   endtask
 
   // 1. WORKLOAD: back-to-back full-window block-acks
@@ -1659,6 +1670,364 @@ class scenario;
     end
     traffic_stop();
     $display("random: 10 phases over %0d agreements", count);
+  endtask
+
+
+  // 13. HAZARDS AT PPDU EDGES, IN WALKS AND AT THE TIME BASE WRAP
+  static task automatic test_hazards(string only = "");
+    watchdog_cycles = 400000;
+    credit_delay_min = 1;
+    credit_delay_max = 6;
+    bench_start();
+    if (only == "" || only == "tail_loss")
+      hazard(1, "tail_loss");
+    if (only == "" || only == "taken_retry")
+      hazard(4, "taken_retry");
+    if (only == "" || only == "busy_failure")
+      hazard(3, "busy_failure");
+    if (only == "" || only == "retry_race")
+      hazard(2, "retry_race");
+    if (only == "" || only == "age_wrap")
+      hazard(6, "age_wrap");
+  endtask
+
+  static task automatic hazard(int number, string name);
+    int errors_before = errors;
+    case (number)
+      1: tail_loss();
+      2: retry_race();
+      3: busy_failure();
+      4: taken_retry();
+      default: age_wrap();
+    endcase
+    credit_hold = 0;
+    rel_mode = 0;
+    teardown_all();
+    wait_quiet();
+    $display("hazards: %s %s with %0d errors", name, errors == errors_before ? "passed" : "failed", errors - errors_before);
+  endtask
+
+  // wait for a retry offer of one MPDU
+  static task automatic wait_retry(int a, int sn, int offers, int limit, output bit seen);
+    longint start = cycle;
+    while (m_retry_offers[a][sn & 255] < offers && cycle - start < limit)
+      @(negedge clk_core);
+    seen = m_retry_offers[a][sn & 255] >= offers;
+  endtask
+
+  // wait until every MPDU of an SN range has had a retry offer
+  static task automatic wait_retried(int a, int first, int count, int limit, output int retried);
+    longint start = cycle;
+    do begin
+      @(negedge clk_core);
+      retried = 0;
+      for (int k = 0; k < count; k++)
+        if (m_retry_offers[a][(first + k) & 255] > 0)
+          retried++;
+    end while (retried < count && cycle - start < limit);
+  endtask
+
+  static task automatic wait_release(int handle, int limit);
+    longint start = cycle;
+    while (h_state[handle] == H_HELD && cycle - start < limit)
+      @(negedge clk_core);
+  endtask
+
+  static task automatic wait_rel_valid(int a, int limit, output bit seen);
+    longint start = cycle;
+    seen = 0;
+    while (!seen && cycle - start < limit) begin
+      @(negedge clk_core);
+      for (int k = 0; k < 8; k++)
+        if (rel_valid && rel_data[32 * k + 31] && rel_data[32 * k + 22 +: 6] == a)
+          seen = 1;
+    end
+  endtask
+
+  static function automatic logic [1023:0] bits_from_to(int from, int to, int except = -1);
+    logic [1023:0] bitmap = '0;
+    for (int b = from; b < to; b++)
+      bitmap[b] = b != except;
+    return bitmap;
+  endfunction
+
+  // A PPDU of 0 to 9 loses its last MPDU, and a block-ack acknowledges 0 to 8: SN 9 must be retried. Then a
+  // block-ack with no bit set over a PPDU of ten, and one over a full window of 64.
+  static task automatic tail_loss();
+    int a = 40;
+    int handle;
+    bit seen;
+    int retried;
+    agr_setup(a, 1440, 0, 256, 3, 200, 0);
+    enqueue(a, 10);
+    wait_quiet();
+    handle = m_handle[a][9];
+    ack(a, 0, 0, bits_from_to(0, 9));
+    wait_retry(a, 9, 1, 600, seen);
+    if (seen) begin
+      wait_quiet();
+      ack(a, 9, 0, bits_from_to(0, 1));
+      wait_quiet();
+    end else begin
+      fail("agreement 40 SN 9, lost at the end of its PPDU, not retried within 600 cycles of the block-ack");
+      set_time(time_base + 250);
+      wait_release(handle, 3000);
+      if (h_state[handle] == H_RELEASED && h_reason[handle] == LIFETIME)
+        $display("hazards: agreement 40 SN 9 released at its lifetime without a retry");
+    end
+
+    enqueue(a, 10);
+    wait_quiet();
+    begin
+      int first = a_ws[a];
+      ack(a, first, 0, '0);
+      wait_retried(a, first, 10, 800, retried);
+      if (retried != 10)
+        fail($sformatf("agreement 40: %0d of 10 MPDUs retried after a block-ack with no bit set", retried));
+      wait_quiet();
+      ack(a, first, 0, bits_from_to(0, 10));
+      wait_quiet();
+    end
+
+    agr_setup(41, 1441, 0, 64, 3, 1023, 2000);
+    enqueue(41, 80);
+    wait_quiet();
+    ack(41, 2000, 0, '0);
+    wait_retried(41, 2000, 64, 1500, retried);
+    if (retried != 64)
+      fail($sformatf("agreement 41: %0d of a full window of 64 retried after a block-ack with no bit set", retried));
+    wait_quiet();
+    ack(41, 2000, 0, bits_from_to(0, 64));
+    wait_quiet();
+    ack(41, a_ws[41], 0, sent_bitmap(41, a_ws[41], 0, 100));
+    wait_quiet();
+    $display("hazards: lost tail of a PPDU, and block-acks with no bit set, on agreements 40 and 41");
+  endtask
+
+  // PPDU A carries 0 to 63 and PPDU B 64 to 127. A's block-ack misses 5, whose retry the builder then takes. B's
+  // block-ack, still missing 5, must not charge it again: once with a retry limit of 7, once with 1.
+  static task automatic taken_retry();
+    for (int round = 0; round < 2; round++) begin
+      int a = 42 + round;
+      int limit = round == 0 ? 7 : 1;
+      int handle;
+      bit seen;
+      agr_setup(a, 1442 + round, 0, 256, limit, 1023, 0);
+      enqueue(a, 64);
+      wait_quiet();
+      enqueue(a, 64);
+      wait_quiet();
+      handle = m_handle[a][5];
+      ack(a, 0, 0, bits_from_to(0, 64, 5));
+      wait_retry(a, 5, 1, 600, seen);
+      if (!seen) begin
+        fail($sformatf("agreement %0d SN 5 not retried after the block-ack of PPDU A", a));
+        continue;
+      end
+      for (int k = 0; k < 2000 && m_flight[a][5]; k++)
+        @(negedge clk_core);
+      ack(a, 0, 1, bits_from_to(0, 128, 5));
+      wait_quiet();
+      if (m_retry_offers[a][5] > 1)
+        fail($sformatf("agreement %0d SN 5 retried again with count %0d after the block-ack of an earlier PPDU", a,
+                       m_offer_count[a][5]));
+      if (h_state[handle] == H_RELEASED)
+        fail($sformatf("agreement %0d SN 5 released with reason %0d by the block-ack of an earlier PPDU", a,
+                       h_reason[handle]));
+      if (h_state[handle] == H_HELD) begin
+        ack(a, 5, 0, bits_from_to(0, 1));
+        wait_quiet();
+      end
+    end
+    $display("hazards: retry taken before the block-ack of an earlier PPDU, retry limits 7 and 1 (agreements 42, 43)");
+  endtask
+
+  // A block-ack misses a slot that the agreement's running walk holds: first a lifetime walk, then the walk of a
+  // block-ack, each stalled at the release port. The missed MPDU must be retried.
+  static task automatic busy_failure();
+    int a = 44;
+    int first;
+    int start_time = time_base;
+    bit seen;
+    agr_setup(a, 1444, 0, 128, 3, 150, 0);
+    enqueue(a, 10);
+    wait_quiet();
+    set_time(start_time + 100);
+    enqueue(a, 64);
+    wait_quiet();
+    rel_mode = 2;
+    set_time(start_time + 200);
+    wait_rel_valid(a, 4000, seen);
+    if (!seen)
+      fail("agreement 44: no lifetime walk within 4000 cycles");
+    ack(a, 10, 0, bits_from_to(1, 64));
+    wait_cycles(60);
+    rel_mode = 0;
+    wait_retry(a, 10, 1, 800, seen);
+    if (!seen)
+      fail("agreement 44 SN 10, missed by a block-ack during a lifetime walk, not retried");
+    wait_quiet();
+    ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+    wait_quiet();
+
+    enqueue(a, 64);
+    wait_quiet();
+    first = a_ws[a];
+    rel_mode = 2;
+    ack(a, first + 1, 0, bits_from_to(0, 63));
+    wait_rel_valid(a, 300, seen);
+    ack(a, first, 0, bits_from_to(1, 64));
+    wait_cycles(60);
+    rel_mode = 0;
+    wait_retry(a, first, 1, 800, seen);
+    if (!seen)
+      fail($sformatf("agreement 44 SN %0d, missed by a block-ack during the walk of another, not retried", first));
+    wait_quiet();
+    ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+    wait_quiet();
+    $display("hazards: failures met by a lifetime walk and by a block-ack walk of the same agreement (agreement 44)");
+  endtask
+
+  // Retry-pending SN 5 waits for a credit while a check of its agreement is queued behind a walk held at the
+  // release port. A credit then comes back. The retry must not be offered while the check can still drop it: in
+  // round 0 SN 5 is past its lifetime already, in round 1 it passes its lifetime just after the credit.
+  static task automatic retry_race();
+    int holder = 46;
+    int blocker = 47;
+    agr_setup(holder, 1446, 0, 256, 3, 1023, 0);
+    agr_setup(blocker, 1447, 0, 256, 3, 1023, 0);
+    for (int round = 0; round < 2; round++) begin
+      int a = round == 0 ? 45 : 48;
+      int offered;
+      bit seen;
+      agr_setup(a, 1445 + 3 * round, 0, 256, 3, 100, 0);
+      enqueue(blocker, 256 - a_held[blocker]);
+      enqueue(a, 7);
+      wait_quiet();
+      credit_hold = 1;
+      enqueue(holder, 16);
+      wait_flight(credits_granted);
+      ack(a, 0, 0, bits_from_to(0, 7, 5));
+      wait_settled();
+      set_time(time_base + (round == 0 ? 150 : 100));
+      rel_mode = 2;
+      ack(blocker, a_ws[blocker], 1, bits_from_to(0, 256));
+      wait_rel_valid(blocker, 300, seen);
+      ack(a, 5, 0, '0);
+      wait_cycles(40);
+      credit_release = 1;
+      wait_cycles(40);
+      offered = m_retry_offers[a][5];
+      if (round == 1)
+        time_base = time_base + 1;
+      wait_cycles(20);
+      rel_mode = 0;
+      wait_cycles(300);
+      credit_release = 0;
+      credit_hold = 0;
+      wait_quiet();
+      $display("hazards: agreement %0d SN 5 %s while a check of its agreement waited", a,
+               offered != 0 ? "offered" : "not offered");
+      ack(holder, a_ws[holder], 0, sent_bitmap(holder, a_ws[holder], 0, 100));
+      ack(blocker, a_ws[blocker], 1, sent_bitmap(blocker, a_ws[blocker], 1, 100));
+      if (a_held[a] != 0)
+        ack(a, a_ws[a], 0, sent_bitmap(a, a_ws[a], 0, 100));
+      wait_quiet();
+    end
+    $display("hazards: retry offer against a queued check of the same MPDU (agreements 45 and 48)");
+  endtask
+
+  // With a lifetime of 600, MPDUs wait unsent (agreement 49) or in flight (agreement 50) while agreement 51 holds
+  // the other credits and the time base moves on by 1100 in steps of at most 400 per 3100 cycles.
+  static task automatic age_wrap();
+    int unsent = 49;
+    int flying = 50;
+    int holder = 51;
+    int handles[$];
+    int late = 0;
+    agr_setup(unsent, 1449, 0, 256, 3, 600, 0);
+    agr_setup(flying, 1450, 0, 256, 3, 600, 0);
+    agr_setup(holder, 1451, 0, 256, 3, 1023, 0);
+    credit_hold = 1;
+    enqueue(flying, 2);
+    wait_flight(2);
+    enqueue(holder, credits_granted - 2);
+    wait_flight(credits_granted);
+    enqueue(unsent, 4);
+    wait_drivers();
+    for (int k = 0; k < 4; k++)
+      handles.push_back(m_handle[unsent][k]);
+    for (int k = 0; k < 2; k++)
+      handles.push_back(m_handle[flying][k]);
+    set_time(time_base + 400);
+    wait_cycles(AGE_WINDOW + 100);
+    set_time(time_base + 400);
+    wait_cycles(AGE_WINDOW + 100);
+    set_time(time_base + 300);
+    credit_hold = 0;
+    wait_cycles(AGE_WINDOW);
+    foreach (handles[i])
+      if (h_state[handles[i]] != H_RELEASED || h_reason[handles[i]] != LIFETIME)
+        late++;
+    if (late != 0)
+      fail($sformatf("%0d of 6 MPDUs aged 1100 with a lifetime of 600 not released as lifetime within %0d cycles",
+                     late, AGE_WINDOW));
+    $display("hazards: unsent and in-flight MPDUs past the 10-bit age wrap (agreements 49 and 50)");
+  endtask
+
+  // 14. RESETS AT ANY POINT OF THE CLOCK CYCLE
+  // Core and ring resets fall at four points of the cycle in mid-traffic. The monitors check that the outputs change
+  // on clock edges only and reach their reset state within three cycles.
+  static task automatic test_reset_edges();
+    real phases [4] = '{0.15, 0.4, 0.65, 0.9};
+    watchdog_cycles = 100000;
+    bench_start();
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 52; a < 56; a++) begin
+        agr_setup(a, 1452 + a + 8 * p, 2, 256, 3, 1023, $urandom_range(4095, 0));
+        traffic_mode[a] = 1;
+      end
+      rel_mode = 1;
+      rel_percent = 50;
+      traffic_start();
+      wait_cycles(1200);
+      credit_hold = 1;
+      wait_cycles(60);
+      traffic_on = 0;
+      while (traffic_running)
+        @(negedge clk_core);
+      @(posedge clk_core);
+      #(core_period_ns * phases[p]);
+      rst_core_n = 0;
+      flush_drivers();
+      credit_hold = 0;
+      wait_cycles(12);
+      core_release();
+      for (int a = 52; a < 56; a++)
+        traffic_mode[a] = 0;
+      rel_mode = 0;
+      wait_quiet();
+      counters_compare();
+
+      // frames for other nodes pass through when the ring reset falls
+      for (int i = 0; i < 16; i++) begin
+        ring_tx_t f;
+        f.valid = 1;
+        f.gap = 0;
+        f.data = ring_frame(0, 0, 3, 0, i, 'h444, $urandom);
+        ring_q.push_back(f);
+      end
+      repeat (6) @(posedge clk_ring);
+      #(ring_period_ns * phases[p]);
+      rst_ring_n = 0;
+      repeat (5) @(negedge clk_ring);
+      #0.5 rst_ring_n = 1;
+      while (ring_q.size() > 0)
+        @(negedge clk_ring);
+      repeat (5) @(negedge clk_ring);
+      reg_expect(R_SCRATCH, 0);
+    end
+    $display("reset edges: core and ring resets at four points of the clock cycle, in mid-traffic");
   endtask
 
 endclass

@@ -3,7 +3,7 @@ set -e
 cd "$(dirname "$0")/.."
 # design files; a netlist with its cell models may stand in for the RTL
 SOURCES=${SOURCES:-"tb/macros/*.sv rtl/*.sv"}
-TESTS=${*:-"workload bitmaps same_agreement retries agreements refusals backpressure ring core_reset ring_reset update random"}
+TESTS=${*:-"workload bitmaps same_agreement retries agreements refusals backpressure ring core_reset,ring_reset,reset_edges update hazards random"}
 
 # models of the kit cells that the RTL names: clock gates and the reset synchronizer's flop (sign-off takes them
 # from Liberty)
@@ -27,7 +27,7 @@ module DFFASRHQNx1_ASAP7_75t_R (output logic QN, input logic CLK, input logic D,
 endmodule
 MODEL
 
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+verilator --binary --timing -j ${JOBS:-4} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --top-module baqm_tb -Itb -Mdir build/tb/obj -o baqm_tb \
   build/tb/cells.sv $SOURCES tb/baqm_tb.sv > build/tb/build.log 2>&1 || { tail -40 build/tb/build.log; exit 1; }
 
