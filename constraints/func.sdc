@@ -65,8 +65,8 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
 
-# The resets assert asynchronously and are released through their own synchronizers, so a reset path is
-# bounded to one core period and has no hold check.
+# Each reset pin is asynchronous to its clock and is sampled only by the first stage of its synchronizer, so the
+# path is bounded to one core period and has no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

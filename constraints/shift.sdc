@@ -63,8 +63,8 @@ set_false_path -to [concat $core_outputs $ring_outputs]
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
 
-# The resets assert asynchronously and reach the logic directly through the scan_mode bypass, so a reset path
-# is bounded to one core period of func mode and has no hold check.
+# The resets are asynchronous to the clocks and reach the logic directly through the scan_mode bypass, so a
+# reset path is bounded to one core period of func mode and has no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

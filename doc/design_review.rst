@@ -115,6 +115,16 @@ The plan was reviewed before any design work, by working concrete cases through 
      - Checks of one agreement run one at a time: a block-ack, lifetime or flush op waits until the agreement's walk
        has finished. Acknowledgements of in-flight MPDUs keep their slot outstanding until the credit returns.
      - ``+test=same_agreement``, ``+test=random``
+   * - DR-17
+     - From a second review of the plan. A core reset alone in mid-traffic cleared the synchronizer asynchronously,
+       and its output dropped ``rel_valid``, ``ba_ready``, ``enq_ready`` and ``agg_valid`` and raised ``agg_flush``
+       with no clock edge. The buffer manager and the MAC engine, still running, can take that edge inside their
+       setup window, so a register goes metastable or the two sides disagree on a transfer: a handle freed but not
+       counted, or a block-ack beat lost on one side. Port timing never sees the edge.
+     - serious
+     - Both edges of each reset are synchronized by plain kit flops without asynchronous set or clear. The internal
+       reset, the port gates and ``agg_flush`` change only on clock edges, three cycles after the pin.
+     - ``+test=core_reset``, ``+test=ring_reset``, sign-off timing of the port outputs
 
 The last column names the model, bench run or flow run that covers each finding, and the run table records their
 results. The own report of the drop over each bank row (DR-11) has not been run yet. The channel rule of DR-9 is

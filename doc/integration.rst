@@ -13,12 +13,13 @@ port             use
 ===============  =========================================================================================
 ``clk_core``     800 MHz packet fabric clock, taken from the LPDDR5-6400 memory clock
 ``clk_ring``     100 MHz register ring clock, asynchronous to ``clk_core``
-``rst_core_n``   core reset, active low, asserted asynchronously, released inside after three ``clk_core`` edges
-``rst_ring_n``   ring reset, active low, asserted asynchronously, released inside after three ``clk_ring`` edges
+``rst_core_n``   core reset, active low, asynchronous, asserted and released inside after three ``clk_core`` edges
+``rst_ring_n``   ring reset, active low, asynchronous, asserted and released inside after three ``clk_ring`` edges
 ===============  =========================================================================================
 
-Either reset can be asserted at any time and alone. Release needs the domain's clock to run, so at power-up we hold
-both resets until both clocks are stable and then release them in either order. The block bounds the path from each
+Either reset can be asserted at any time and alone. Assertion and release both need the domain's clock to run, and
+a reset must stay low for at least two cycles of it. At power-up we hold both resets until both clocks are stable
+and then release them in either order. The block bounds the path from each
 reset pin to its synchronizer to 1.25 ns.
 
 A core reset alone has effects outside the block that the SoC must handle:
@@ -41,8 +42,8 @@ Aggregation builder
 The credit link leaves on the vertical notch edge. ``agg_valid``, ``agg_data`` and ``agg_flush`` are outputs and
 ``agg_credit`` is an input, all on ``clk_core`` with 450 ps budgets.
 
-``agg_flush`` rises with ``rst_core_n`` without a clock edge and falls on a ``clk_core`` edge three cycles after the
-reset is released. The builder should sample it through two flops. While it is high the builder drops every offer of
+``agg_flush`` rises on a ``clk_core`` edge three cycles after ``rst_core_n`` falls and falls on an edge three cycles
+after the reset is released, within the link's output budget like every other output. While it is high the builder drops every offer of
 this block that it holds and returns no credit for them, and the block ignores ``agg_credit``.
 
 After ``agg_flush`` falls the builder grants its credits as one burst of ``agg_credit`` pulses on consecutive cycles,

@@ -34,22 +34,27 @@ Clocks and resets
    * - ``clk_ring``
      - register ring clock, 100 MHz, asynchronous to ``clk_core``
    * - ``rst_core_n``
-     - core reset, active low; assertion is asynchronous, release is synchronized to ``clk_core`` (three flops)
+     - core reset, active low, asynchronous; both edges are synchronized to ``clk_core`` (three flops)
    * - ``rst_ring_n``
-     - ring reset, active low; assertion is asynchronous, release is synchronized to ``clk_ring`` (three flops)
+     - ring reset, active low, asynchronous; both edges are synchronized to ``clk_ring`` (three flops)
 
-Each domain can be reset alone.
+Each domain can be reset alone. A reset pin is sampled by its domain's clock, which must run while the pin is low, and
+the pin must stay low for at least two cycles of that clock.
 
-While the core is in reset, and for three ``clk_core`` cycles after ``rst_core_n`` rises, ``ba_ready``, ``enq_ready``,
-``rel_valid`` and ``agg_valid`` are low and ``agg_flush`` is high. They change at once when ``rst_core_n`` falls, without
-a clock edge. ``agg_credit`` is ignored while ``agg_flush`` is high. A core reset clears every agreement, pointer, credit
-and counter of the core domain: the MPDUs held at that moment are lost and are never released, and the aggregation
-builder drops the offers of this block that it still holds. The ring keeps running and answers an access to a core
-register with status 1 (core in reset).
+The core enters reset on the second rising edge of ``clk_core`` after the first edge that samples ``rst_core_n`` low,
+and leaves it on the second edge after the first one that samples it high. If the pin changes clear of an edge, that is
+the third edge after the change, so the core enters and leaves reset within three cycles of it. While the core is in reset, ``ba_ready``, ``enq_ready``,
+``rel_valid`` and ``agg_valid`` are low and ``agg_flush`` is high. These outputs change only on ``clk_core`` edges.
+Until the core enters reset, every port works as before and its transfers count. ``agg_credit`` is ignored while
+``agg_flush`` is high. A core reset clears every agreement, pointer, credit and counter of the core domain: the MPDUs
+held when the core enters reset are lost and are never released, and the aggregation builder drops the offers of this
+block that it still holds. The ring keeps running and answers an access to a core register with status 1 (core in
+reset).
 
-While the ring is in reset, and for three ``clk_ring`` cycles after ``rst_ring_n`` rises, ``ring_out_valid`` is low and
-frames on ``ring_in_*`` are dropped. Traffic on the core ports continues. A command that was crossing to the core when
-the ring reset came is either executed whole or dropped whole; no register is half written. Its response is lost.
+The ring is in reset over the same edges of ``clk_ring`` with respect to ``rst_ring_n``. While it is, ``ring_out_valid``
+is low and frames on ``ring_in_*`` are dropped. Traffic on the core ports continues. A command that was crossing to the
+core when the ring reset came is either executed whole or dropped whole; no register is half written. Its response is
+lost.
 
 After either reset ends, the first transfer may be offered in the first cycle: valid may be high at once, and the
 transfer completes when ready is high.

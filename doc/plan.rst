@@ -193,11 +193,15 @@ Clocks, resets and crossings
 ``clk_core`` (1250 ps) clocks everything but the ring node and the register file, which run on ``clk_ring``
 (10000 ps). The two clocks are asynchronous. In the ``shift`` mode both run at 10000 ps.
 
-Each reset is synchronized in its own domain by ``baqm_reset_sync``, with asynchronous assertion and release after
-three flops. The logic behind it uses the synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The valid and ready outputs of a domain are gated by its synchronizer output, so they fall as soon
-as the reset is asserted and no port accepts a transfer while the logic behind it is in reset. ``agg_credit`` is
-ignored and ``agg_flush`` is high over the same time. ``scan_mode`` bypasses both synchronizers.
+Each reset is synchronized in its own domain by ``baqm_reset_sync``, three plain kit flops (``DFFHQNx1``) without
+asynchronous set or clear, so both its assertion and its release reach the domain on the third clock edge. The logic
+behind it uses the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The valid
+and ready outputs of a domain are gated by a copy of the synchronizer's last stage, so they fall on the same edge as
+the logic enters reset, and no port accepts a transfer while the logic behind it is in reset. ``agg_credit`` is
+ignored and ``agg_flush`` is high over the same time. Every change of these outputs is launched by a clock edge and
+meets its port budget. An asynchronous assertion would reach the MAC engine and the buffer manager at any time, inside
+their setup window, where one of their registers could go metastable or two of them could disagree on whether a
+transfer took place. ``scan_mode`` bypasses both synchronizers.
 
 A core reset alone clears the CAM, the pointers, the credit counter and the counters. The ring keeps running and
 answers an access to a core register with status 1. A ring reset alone leaves traffic running.

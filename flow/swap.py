@@ -19,13 +19,15 @@ if scan_en is None:
 
 # SWAP
 # ASAP7's scan flops (SDFH, SDFL) have the pins of DFFHQN and DFFLQN plus SE and SI, so odb refuses swapMaster.
-# Each flop is rebuilt in place under its own name, with SE on scan_en and SI left for the stitching stage.
+# Each flop is rebuilt in place under its own name, with SE on scan_en and SI left for the stitching stage. The
+# reset synchronizers' stages are kit flops instantiated in the RTL and stay plain, out of the chains.
 twins = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
+synchronizer = re.compile(r"_reset\.u_stage\d$")
 swapped = collections.Counter()
 for inst in list(block.getInsts()):
     old = inst.getMaster().getName()
     found = re.fullmatch(r"(DFFHQN|DFFLQN)(x\d)_ASAP7_75t_(\w+)", old)
-    if not found:
+    if not found or synchronizer.search(inst.getName()):
         continue
     master = db.findMaster(f"{twins[found[1]]}{found[2]}_ASAP7_75t_{found[3]}")
     name = inst.getName()
@@ -46,10 +48,8 @@ design.evalTclString("global_connect")
 # WRITE
 out_dir = os.environ["STAGE_DIR"]
 design.writeDb(f"{out_dir}/swap.odb")
-# The reset synchronizers' stages are kit flops with an asynchronous clear, instantiated in the RTL, which have no
-# scan twin and stay out of the chains.
 left = [inst.getName() for inst in block.getInsts()
-        if re.match(r"DFF", inst.getMaster().getName()) and not re.search(r"_reset\.u_stage\d$", inst.getName())]
+        if re.match(r"DFF", inst.getMaster().getName()) and not synchronizer.search(inst.getName())]
 with open(f"{out_dir}/report.txt", "w") as report:
     for pair, count in sorted(swapped.items()):
         report.write(f"{count:6} {pair}\n")

@@ -681,7 +681,7 @@ module baqm #(
     .expired_agreement (expired_agreement)
   );
 
-  // The offer outputs fall with the reset synchronizer's port copy, without waiting for an edge.
+  // The offer outputs are gated by the reset synchronizer's port copy, which changes only on a clock edge.
   assign agg_valid = offer_valid & core_port_rst_n;
   assign agg_data = offer_data;
   assign agg_flush = ~core_port_rst_n;
