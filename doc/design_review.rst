@@ -125,6 +125,24 @@ The plan was reviewed before any design work, by working concrete cases through 
      - Both edges of each reset are synchronized by plain kit flops without asynchronous set or clear. The internal
        reset, the port gates and ``agg_flush`` change only on clock edges, three cycles after the pin.
      - ``+test=core_reset``, ``+test=ring_reset``, sign-off timing of the port outputs
+   * - DR-18
+     - From the same review, against the first plan's busy masks. A lifetime walk holds slots 0 to 63 busy when a
+       block-ack acknowledges 1 to 63 and misses 0. Slot 0 gets no failure check, stays outstanding and not
+       retry-pending, holds the window start, and expires without a retry.
+     - serious
+     - None needed since DR-16. The block-ack waits in the arbiter until the lifetime walk's lane result has landed,
+       then finds slot 0 outstanding and not busy, below the highest acknowledged number, and charges its failure.
+     - ``model/window_pipeline.m`` (``window_dr16_no_serialization``), ``+test=same_agreement``
+   * - DR-19
+     - From the same review. Slot 5 is retry-pending, and a queued block-ack walk gives it a lifetime check. A credit
+       returns and the selector offers the retry. The lane then finds slot 5 past its lifetime and releases the handle
+       that the builder is reading.
+     - serious
+     - None needed. A retry of an agreement is not picked while the agreement has a walk, from the cycle after its op
+       is granted to its lane result, nor while one of its ops is between WA and the macro write. A retry picked up
+       to the grant cycle is in the in-flight snapshot that the op takes in W0, and lanes leave in-flight slots alone.
+     - ``model/messages.m`` (``messages_retry_of_checked_slot``), ``model/window_pipeline.m``
+       (``window_retry_during_walk``), ``+test=retries``
 
 The last column names the model, bench run or flow run that covers each finding, and the run table records their
 results. The own report of the drop over each bank row (DR-11) has not been run yet. The channel rule of DR-9 is

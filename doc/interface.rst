@@ -315,6 +315,11 @@ Where requests meet
      - each check and offer uses either the old or the new parameters whole
    * - a retry offer and a block-ack for the same MPDU
      - the MPDU is in flight from the offer, so rule 1 applies
+   * - a retry offer and a check of the same agreement
+     - the retry is offered before the check reads the window, and the check treats it as in flight, or after the
+       check has finished; never in between, so the check never releases a retry that the builder holds
+   * - a block-ack and a lifetime check of the same agreement
+     - one is applied to the result of the other, in either order; the block-ack charges its failures either way
    * - an enqueue and a check writing the same record word, or several units using one record bank
      - all take effect; their order is free and not visible at the ports
    * - an offer and a credit pulse in the same cycle

@@ -139,7 +139,7 @@ ingest used a window start that an op then moves  the vector carries the start i
 enqueue reuses a slot not yet read by a walk      capacity counts from the reclaim pointer (the window start as of the last
                                                   finished walk), and a full agreement refuses the MPDU
 a block-ack meets slots still in the lanes        checks of one agreement run one at a time, so the op waits in the
-                                                  arbiter until the agreement's walk has finished (DR-16)
+                                                  arbiter until the agreement's walk has finished (DR-16, DR-18)
 a covered slot sent after the answered PPDU       only slots below the highest acknowledged sequence number are charged a
                                                   failure
 a retry-pending slot covered again                not charged again
@@ -149,7 +149,9 @@ a drop or release of an MPDU still offered        in-flight slots are left out o
                                                   acknowledgement of one is released by a late-release op when its credit returns
 two read-modify-writes of one record word         the record store locks a word from its read to its write
 an offer of a record still in the merge buffer    next sequence moves only after the record write is done
-a retry offer of an MPDU the lanes may drop       retry-pending is set only by a lane result, after the check
+a retry offer of an MPDU the lanes may drop       retry-pending is set only by a lane result, after the check, and no
+                                                  retry of an agreement is picked while it has a walk or an op in WA
+                                                  to WR (DR-19)
 tear-down with MPDUs outstanding                  the CAM entry is cleared and offers stop, and the flush op runs once the
                                                   walks have finished and the credits have returned. The index takes no
                                                   set-up until the flush walk has finished

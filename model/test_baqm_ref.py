@@ -265,6 +265,35 @@ def test_dr8_core_reset_with_credits_out():
     expect(block.state(7), "idle", "agreements cleared")
 
 
+def test_dr18_failure_after_lifetime_check():
+    block = started(window_size=64, credits=16)
+    enqueue(block, range(200, 264))
+    for _ in range(4):
+        offers(block, 16)
+        for _ in range(16):
+            block.credit()
+    block.lifetime_check(7, now=1)
+    block.block_ack(STATION, TID, 0, 0, bitmap_of(0, range(1, 64)), now=1)
+    expect(len(block.take_releases()), 63, "63 acknowledged")
+    retry = block.offer(1)
+    expect((retry.sn, retry.retry_count, retry.retry), (0, 1, True), "the missed MPDU is retried")
+
+
+def test_dr19_check_leaves_an_offered_retry():
+    block = started(lifetime=50)
+    enqueue(block, [300, 301], now=0)
+    offers(block, 2, now=0)
+    block.credit()
+    block.credit()
+    block.block_ack(STATION, TID, 0, 0, 0b10, now=10)
+    expect(block.offer(60).retry, True, "retry offered past the lifetime")
+    block.lifetime_check(7, now=60)
+    expect(block.take_releases(), acked([301]), "the retry is in flight and kept")
+    block.credit()
+    block.lifetime_check(7, now=61)
+    expect(block.take_releases(), [Release(300, 1, 7, LIFETIME)], "released once its credit returned")
+
+
 def test_check_catches_bad_input():
     try:
         bad_expectation()
