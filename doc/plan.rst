@@ -139,7 +139,7 @@ ingest used a window start that an op then moves  the vector carries the start i
 enqueue reuses a slot not yet read by a walk      capacity counts from the reclaim pointer (the window start as of the last
                                                   finished walk), and a full agreement refuses the MPDU
 a block-ack meets slots still in the lanes        checks of one agreement run one at a time, so the op waits in the
-                                                  arbiter until the agreement's walk has finished (DR-16)
+                                                  arbiter until the agreement's walk has finished (DR-16, DR-18)
 a covered slot sent after the answered PPDU       only slots below the highest acknowledged sequence number are charged a
                                                   failure
 a retry-pending slot covered again                not charged again
@@ -149,7 +149,9 @@ a drop or release of an MPDU still offered        in-flight slots are left out o
                                                   acknowledgement of one is released by a late-release op when its credit returns
 two read-modify-writes of one record word         the record store locks a word from its read to its write
 an offer of a record still in the merge buffer    next sequence moves only after the record write is done
-a retry offer of an MPDU the lanes may drop       retry-pending is set only by a lane result, after the check
+a retry offer of an MPDU the lanes may drop       retry-pending is set only by a lane result, after the check, and no
+                                                  retry of an agreement is picked while it has a walk or an op in WA
+                                                  to WR (DR-19)
 tear-down with MPDUs outstanding                  the CAM entry is cleared and offers stop, and the flush op runs once the
                                                   walks have finished and the credits have returned. The index takes no
                                                   set-up until the flush walk has finished
@@ -193,11 +195,15 @@ Clocks, resets and crossings
 ``clk_core`` (1250 ps) clocks everything but the ring node and the register file, which run on ``clk_ring``
 (10000 ps). The two clocks are asynchronous. In the ``shift`` mode both run at 10000 ps.
 
-Each reset is synchronized in its own domain by ``baqm_reset_sync``, with asynchronous assertion and release after
-three flops. The logic behind it uses the synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The valid and ready outputs of a domain are gated by its synchronizer output, so they fall as soon
-as the reset is asserted and no port accepts a transfer while the logic behind it is in reset. ``agg_credit`` is
-ignored and ``agg_flush`` is high over the same time. ``scan_mode`` bypasses both synchronizers.
+Each reset is synchronized in its own domain by ``baqm_reset_sync``, three plain kit flops (``DFFHQNx1``) without
+asynchronous set or clear, so both its assertion and its release reach the domain on the third clock edge. The logic
+behind it uses the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The valid
+and ready outputs of a domain are gated by a copy of the synchronizer's last stage, so they fall on the same edge as
+the logic enters reset, and no port accepts a transfer while the logic behind it is in reset. ``agg_credit`` is
+ignored and ``agg_flush`` is high over the same time. Every change of these outputs is launched by a clock edge and
+meets its port budget. An asynchronous assertion would reach the MAC engine and the buffer manager at any time, inside
+their setup window, where one of their registers could go metastable or two of them could disagree on whether a
+transfer took place. ``scan_mode`` bypasses both synchronizers.
 
 A core reset alone clears the CAM, the pointers, the credit counter and the counters. The ring keeps running and
 answers an access to a core register with status 1. A ring reset alone leaves traffic running.
