@@ -141,6 +141,7 @@ end
 bit core_window = 1;                 // core in reset, or within three cycles of its release
 bit core_grace = 0;                  // rst_core_n fell, outputs not yet in their reset state
 int core_grace_edges = 0;
+bit core_ran = 0;                    // out of reset once since time zero
 realtime core_edge_time = -1.0;
 int core_rise_edges = 0;
 bit rel_hold = 0;
@@ -245,7 +246,7 @@ always @(posedge clk_core) begin
   // show the reset.
   if (core_grace) begin
     core_grace_edges++;
-    if (agg_flush || core_grace_edges > 3) begin
+    if ((agg_flush && core_ran) || core_grace_edges > 3) begin
       if (!agg_flush)
         fail("core outputs not in their reset state three cycles after rst_core_n fell");
       core_grace = 0;
@@ -259,11 +260,14 @@ always @(posedge clk_core) begin
   end else if (core_rise_edges < 3) begin
     core_window = 1;
     core_rise_edges++;
-  end else
+  end else begin
     core_window = 0;
+    core_ran = 1;
+  end
 
+  // before the first reset has taken effect the outputs mean nothing
   if (core_window) begin
-    if (ba_ready || enq_ready || rel_valid || agg_valid || !agg_flush)
+    if (!core_grace && (ba_ready || enq_ready || rel_valid || agg_valid || !agg_flush))
       fail($sformatf("core port active in reset: ba_ready %b enq_ready %b rel_valid %b agg_valid %b agg_flush %b",
                      ba_ready, enq_ready, rel_valid, agg_valid, agg_flush));
     rel_hold = 0;
