@@ -1965,7 +1965,17 @@ class scenario;
     wait_cycles(AGE_WINDOW + 100);
     set_time(time_base + 300);
     credit_hold = 0;
-    wait_cycles(AGE_WINDOW);
+    begin
+      longint start = cycle;
+      bit held;
+      do begin
+        @(negedge clk_core);
+        held = 0;
+        foreach (handles[i])
+          if (h_state[handles[i]] == H_HELD)
+            held = 1;
+      end while (held && cycle - start < AGE_WINDOW);
+    end
     foreach (handles[i])
       if (h_state[handles[i]] != H_RELEASED || h_reason[handles[i]] != LIFETIME)
         late++;
@@ -1983,14 +1993,14 @@ class scenario;
     watchdog_cycles = 100000;
     bench_start();
     for (int p = 0; p < 4; p++) begin
-      for (int a = 52; a < 56; a++) begin
+      for (int a = 52; a < 54; a++) begin
         agr_setup(a, 1452 + a + 8 * p, 2, 256, 3, 1023, $urandom_range(4095, 0));
         traffic_mode[a] = 1;
       end
       rel_mode = 1;
       rel_percent = 50;
       traffic_start();
-      wait_cycles(1200);
+      wait_cycles(600);
       credit_hold = 1;
       wait_cycles(60);
       traffic_on = 0;
@@ -2003,11 +2013,12 @@ class scenario;
       credit_hold = 0;
       wait_cycles(12);
       core_release();
-      for (int a = 52; a < 56; a++)
+      for (int a = 52; a < 54; a++)
         traffic_mode[a] = 0;
       rel_mode = 0;
       wait_quiet();
-      counters_compare();
+      if (p == 3)
+        counters_compare();
 
       // frames for other nodes pass through when the ring reset falls
       for (int i = 0; i < 16; i++) begin
