@@ -143,6 +143,16 @@ The plan was reviewed before any design work, by working concrete cases through 
        to the grant cycle is in the in-flight snapshot that the op takes in W0, and lanes leave in-flight slots alone.
      - ``model/messages.m`` (``messages_retry_of_checked_slot``), ``model/window_pipeline.m``
        (``window_retry_during_walk``), ``+test=retries``
+   * - DR-20
+     - From the same review. Lifetime 600, an MPDU enqueued at tick 0, and no credit until tick 1100. No check read
+       unsent records, so at 1100 the selector computes an age of 76 and offers an expired MPDU as fresh. An offer
+       whose credit is held as long is likewise young again once its credit returns. A retry-pending MPDU of a
+       silent station, which lifetime ops skipped, wraps the same way.
+     - serious
+     - Every check also reads the unsent and in-flight records of its agreement, and writes an expired one's enqueue
+       time back to one past the lifetime. Lifetime ops cover every agreement that holds an MPDU, and retry-pending
+       slots. The specification bounds the advance of ``time_base`` between two checks.
+     - ``model/test_baqm_ref.py`` (``test_dr20_*``)
 
 The last column names the model, bench run or flow run that covers each finding, and the run table records their
 results. The own report of the drop over each bank row (DR-11) has not been run yet. The channel rule of DR-9 is

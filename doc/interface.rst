@@ -105,16 +105,12 @@ MPDU in the sent range that is not yet acknowledged is then treated by the first
    retry count rises by one and it becomes *retry-pending*. A retry limit of 0 therefore drops an MPDU at its first
    failure, and the count never exceeds 15.
 4. Not in flight: a *lifetime check*. If its age is past the lifetime it is released with reason *lifetime*.
-5. Otherwise nothing happens.
+5. Otherwise (in flight and not acknowledged) it is not released, and its age is held as below.
 
 "Past the lifetime" means age greater than the agreement's lifetime, so a lifetime of 1023 never expires. A failure
 is charged once per block-ack, never to an MPDU that is retry-pending or in flight, and never to an MPDU above the
 highest acknowledged SN (it was sent after the PPDU that the block-ack answers). A block-ack with no bit set
 acknowledges nothing and charges no failure.
-
-The MPDUs of a silent station still expire. A sent MPDU that is past its lifetime and not in flight is released with
-reason *lifetime* within 3000 ``clk_core`` cycles even when no block-ack arrives, because the block gives each
-agreement that has had no block-ack for 1024 cycles the lifetime check of rule 4 in turn.
 
 The window start then moves forward past every MPDU that has been released, up to ``ntx``. An MPDU released while
 lower SNs are still held does not move it.
@@ -125,6 +121,29 @@ the last bitmap beat, when nothing else contends. The first offer that the moved
 previous one (header and one bitmap beat) and is applied to the result of the earlier one. An acknowledgement that
 meets an MPDU whose check from an earlier block-ack is still in progress is not lost: the MPDU is released once, with
 reason *acknowledged* if the earlier check did not release it first.
+
+Lifetime checks and age
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The MPDUs of a silent station still expire. The block gives each agreement that holds an MPDU, has a lifetime below
+1023 and has had no block-ack for 1024 cycles a *lifetime check* in turn, when no other check is waiting. It applies rule 4 to every MPDU
+of the sent range that is not in flight, retry-pending ones included, and holds the age of the others as below. While
+no block-ack arrives, ``rel_ready`` stays high and no check holds an age, this reaches every such agreement at least
+once every 3000 ``clk_core`` cycles, so a sent MPDU past its lifetime and not in flight is released with reason
+*lifetime* within 3000 cycles.
+
+The age is 10 bits wide and would wrap round to young for an MPDU that waits longer than 1024 ticks. Every check
+(block-ack or lifetime check) therefore also reads the MPDUs of its agreement that it cannot release, those in flight
+and those waiting for their first offer (``ntx`` to ``nseq``). If one of them is past its lifetime, its enqueue time
+becomes ``time_base - lifetime - 1`` (mod 1024), with the ``time_base`` of the check, so that its age is one past the
+lifetime again. A new MPDU held so is skipped by the selector when its turn comes, and one in flight is released with
+reason *lifetime* by the first check after its credit returns.
+
+This holds as long as ``time_base`` advances by at most ``1022 - lifetime`` ticks between two checks of the
+agreement. Without block-acks, and with no age held, that means at most ``1022 - lifetime`` ticks in 3000 cycles. A check that
+holds ages writes those records back, which costs about five cycles per record word in each half of the record
+banks. When all 64 agreements hold 256 MPDUs whose age is held, for example while the builder returns no credits, a
+round of lifetime checks takes up to 11,000 cycles, and the limit is then ``1022 - lifetime`` ticks in 11,000 cycles.
 
 Enqueue
 -------

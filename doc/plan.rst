@@ -83,11 +83,20 @@ W1 and W2 are the two cycles from registered SRAM data to write-back and bypass.
 same agreement takes the W2 result register in its W1. An op four cycles behind takes the write register, because its
 read at e + 4 came before the write at e + 5. An op six cycles behind reads the written row.
 
-A walk reads ``LANES``/4 consecutive words a cycle from the even word at or below the window start. There are three
-walk contexts: one draining its last words through the lanes, one running and one queued. A lane releases
-acknowledged MPDUs, drops those past lifetime or retry limit, and for a failure within its limits raises the retry
-count and writes the word back. One lane-result op at the end of the walk sets the completed bits of dropped slots and
-the retry-pending bits of retried slots, and slides the window.
+A walk reads ``LANES``/4 consecutive words a cycle from the even word at or below the window start, up to the word
+of the last held slot (next sequence less one). There are three walk contexts: one draining its last words through
+the lanes, one running and one queued. A lane releases acknowledged MPDUs, drops those past lifetime or retry limit,
+and for a failure within its limits raises the retry count and writes the word back. One lane-result op at the end of
+the walk sets the completed bits of dropped slots and the retry-pending bits of retried slots, and slides the window.
+
+The enqueue time is 10 bits, so the age of an MPDU that waits unsent, or in flight, for more than 1024 ticks would
+wrap round to young (DR-20). The codes cover only the sent range, and the walk descriptor carries where the unsent
+slots begin, so that a lane can tell them by position. A lane that finds an unsent or in-flight MPDU past its
+lifetime cannot release it. It writes the enqueue time back as the time base less the lifetime less one, so that the
+age is one past the lifetime, and the selector or a later check then treats it as expired. These write-backs share
+the path of the retry counts, so a walk that may write one, because it holds unsent or in-flight slots, marks every
+group as a possible write-back for the bank conflict check. That flag is per walk and stays off the path from the
+codes to the bank conflict.
 
 Checks of one agreement run one at a time. A block-ack, lifetime or flush op for an agreement waits in the arbiter
 while that agreement still has a walk, so a check never meets a slot that an earlier check has not finished with.
@@ -99,8 +108,9 @@ An MPDU acknowledged while its offer is in flight stays outstanding, so the wind
 its in-flight entry, and when the credit returns a late-release op releases it and completes its slot. If the credit
 has returned before the lane reaches the slot, the lane releases it itself.
 
-Lifetime ops age, in turn, the agreements with a lifetime below 1023 that have sent MPDUs and have had no block-ack in
-the last 1024 cycles, and never one with a block-ack waiting at ingest. A new MPDU that the selector skips as expired
+Lifetime ops age, in turn, the agreements with a lifetime below 1023 that hold MPDUs and have had no block-ack in
+the last 1024 cycles, and never one with a block-ack waiting at ingest. They give every outstanding slot a lifetime
+code, retry-pending ones included, as the specification's rule 4 asks. A new MPDU that the selector skips as expired
 brings a lifetime op for its agreement at once.
 
 The selector keeps per agreement the first retry-pending slot, the pointers and a retry-in-flight bit. Every offer
@@ -143,6 +153,8 @@ a block-ack meets slots still in the lanes        checks of one agreement run on
 a covered slot sent after the answered PPDU       only slots below the highest acknowledged sequence number are charged a
                                                   failure
 a retry-pending slot covered again                not charged again
+an MPDU unsent or in flight for over 1024 ticks   every check reads it, and one past its lifetime gets its enqueue
+                                                  time written back to one past the lifetime (DR-20)
 two retry offers of one MPDU                      the retry-in-flight bit allows one retry offer per agreement until its
                                                   retry-taken op lands
 a drop or release of an MPDU still offered        in-flight slots are left out of failure and lifetime checks, and an

@@ -72,6 +72,11 @@ class Agreement:
     def expired(self, mpdu, now):
         return (now - mpdu.enqueue_time) % 1024 > self.lifetime
 
+    def hold_age(self, mpdu, now):
+        # An MPDU that a check cannot release keeps an age one past the lifetime, so the age cannot wrap to young.
+        if self.expired(mpdu, now):
+            mpdu.enqueue_time = (now - self.lifetime - 1) % 1024
+
     def slide(self):
         while self.window_start != self.next_transmit and self.window_start not in self.held:
             self.window_start = (self.window_start + 1) % SN_MOD
@@ -259,8 +264,11 @@ class Baqm:
             self.check(agreement, now, set(), 0, 0, None)
 
     def check(self, agreement, now, acknowledged, ssn, size, highest):
-        for mpdu in agreement.held_in_order(agreement.next_transmit):
+        for mpdu in agreement.held_in_order(agreement.next_sequence):
             if mpdu.acknowledged:
+                continue
+            if not agreement.sent(mpdu.sn):
+                agreement.hold_age(mpdu, now)
                 continue
             acked = mpdu.sn in acknowledged
             covered = distance(ssn, mpdu.sn) < size
@@ -269,6 +277,8 @@ class Baqm:
             if mpdu.in_flight:
                 if acked:
                     mpdu.acknowledged = True
+                else:
+                    agreement.hold_age(mpdu, now)
             elif acked:
                 self.release(agreement, mpdu, ACKNOWLEDGED)
             elif covered and below and not mpdu.retry_pending:

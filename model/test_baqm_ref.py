@@ -294,6 +294,34 @@ def test_dr19_check_leaves_an_offered_retry():
     expect(block.take_releases(), [Release(300, 1, 7, LIFETIME)], "released once its credit returned")
 
 
+def test_dr20_unsent_mpdu_keeps_its_age():
+    block = started(credits=1, lifetime=600)
+    expect(block.command(SET_UP, 8, 0x222, 1, 256, 3, 1023, 0), DONE, "set-up of the agreement holding the credit")
+    block.enqueue(0x222, 1, 500, 0)
+    expect(block.offer(0).index, 8, "the only credit goes to agreement 8")
+    enqueue(block, [501], now=0)
+    for now in (300, 601, 1000, 1024 + 76):
+        block.lifetime_check(7, now=now)
+    expect(block.take_releases(), [], "an unsent MPDU is not released")
+    block.credit()
+    expect(block.offer(1024 + 76), None, "past its lifetime after 1100 ticks, not offered")
+    block.lifetime_check(7, now=1024 + 77)
+    expect(block.take_releases(), [Release(501, 0, 7, LIFETIME)], "released once skipped")
+
+
+def test_dr20_in_flight_mpdu_keeps_its_age():
+    block = started(credits=1, lifetime=600)
+    enqueue(block, [502], now=0)
+    offers(block, 1, now=0)
+    for now in (601, 1000, 1024 + 76):
+        block.lifetime_check(7, now=now)
+    block.block_ack(STATION, TID, 0, 0, 0, now=1024 + 76)
+    expect(block.take_releases(), [], "nothing released while in flight")
+    block.credit()
+    block.lifetime_check(7, now=1024 + 80)
+    expect(block.take_releases(), [Release(502, 0, 7, LIFETIME)], "released for lifetime once its credit returned")
+
+
 def test_check_catches_bad_input():
     try:
         bad_expectation()

@@ -280,7 +280,7 @@ module baqm #(
   logic [5:0]   sel_advance_index;
   logic [63:0]  active;
   logic [63:0]  offer_ready;
-  logic [63:0]  sent_any;
+  logic [63:0]  held_any;
 
   baqm_pointer_table u_pointer_table (
     .clk               (clk_core),
@@ -323,7 +323,7 @@ module baqm #(
     .sel_advance_index (sel_advance_index),
     .active            (active),
     .offer_ready       (offer_ready),
-    .sent_any          (sent_any)
+    .held_any          (held_any)
   );
 
   // WINDOW UNIT
@@ -387,6 +387,7 @@ module baqm #(
   logic [11:0]       create_start_sn;
   logic [7:0]        create_start;
   logic [7:0]        create_last;
+  logic [8:0]        create_sent;
   logic [3:0]        create_limit;
   logic [9:0]        create_lifetime;
   logic              create_flush;
@@ -459,6 +460,7 @@ module baqm #(
     .create_start_sn (create_start_sn),
     .create_start    (create_start),
     .create_last     (create_last),
+    .create_sent     (create_sent),
     .create_limit    (create_limit),
     .create_lifetime (create_lifetime),
     .create_flush    (create_flush),
@@ -483,7 +485,7 @@ module baqm #(
     .upd_lifetime    (upd_lifetime),
     .upd_state_en    (upd_state_en),
     .upd_state       (upd_state),
-    .sent_any        (sent_any),
+    .held_any        (held_any),
     .expired_valid   (expired_valid),
     .expired_agreement (expired_agreement)
   );
@@ -499,6 +501,8 @@ module baqm #(
   logic [LANES/4-1:0][7:0]   wb_addr;
   logic [LANES/4-1:0][3:0]   wb_mask;
   logic [LANES/4-1:0][15:0]  wb_count;
+  logic [LANES/4-1:0][3:0]   wb_age_mask;
+  logic [2:0][9:0]           hold_time;
   logic [LANES/4-1:0][1:0]   wb_ctx;
   logic [15:0]               wb_full;
   logic [3:0]                wb_ctx_pending;
@@ -525,6 +529,7 @@ module baqm #(
     .create_start_sn   (create_start_sn),
     .create_start      (create_start),
     .create_last       (create_last),
+    .create_sent       (create_sent),
     .create_limit      (create_limit),
     .create_lifetime   (create_lifetime),
     .create_flush      (create_flush),
@@ -556,6 +561,8 @@ module baqm #(
     .wb_addr           (wb_addr),
     .wb_mask           (wb_mask),
     .wb_count          (wb_count),
+    .wb_age_mask       (wb_age_mask),
+    .hold_time         (hold_time),
     .wb_ctx            (wb_ctx),
     .wb_full           (wb_full),
     .wb_ctx_pending    (wb_ctx_pending),
@@ -591,6 +598,8 @@ module baqm #(
     .wb_addr            (wb_addr),
     .wb_mask            (wb_mask),
     .wb_count           (wb_count),
+    .wb_age_mask        (wb_age_mask),
+    .hold_time          (hold_time),
     .wb_ctx             (wb_ctx),
     .wb_full            (wb_full),
     .wb_ctx_pending     (wb_ctx_pending),

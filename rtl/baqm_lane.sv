@@ -6,6 +6,7 @@ module baqm_lane (
 
   input  logic        in_valid,
   input  logic [1:0]  in_code,
+  input  logic        in_unsent,
   input  logic [31:0] in_record,
   input  logic        in_flight,
   input  logic        in_flagged,
@@ -20,6 +21,7 @@ module baqm_lane (
   output logic [1:0]  out_outcome,
   output logic        out_retry,
   output logic [3:0]  out_count,
+  output logic        out_age,
   output logic        flag
 );
 
@@ -58,17 +60,20 @@ module baqm_lane (
   logic [3:0] slot_count;
   logic [1:0] outcome;
   logic       retry;
+  logic       reset_age;
 
   // A slot that was in flight when its check read the window is left alone, except that an acknowledgement
   // of it is flagged in its FIFO entry, or released here when that entry has already left; the lane result then
   // completes the slot, which the block-ack could not do while the MPDU was in flight. An entry flagged before the
-  // check is already on its way out.
+  // check is already on its way out. An MPDU past its lifetime that is in flight, or not yet offered, cannot be
+  // released, so its age is set back to one past the lifetime instead.
   always_comb begin
     release_slot = 1'b0;
     reason = REASON_ACKED;
     slot_count = count;
     outcome = OUTCOME_NONE;
     retry = 1'b0;
+    reset_age = 1'b0;
     flag = 1'b0;
     case (in_code)
       CODE_RELEASE: begin
@@ -86,7 +91,7 @@ module baqm_lane (
       end
       CODE_FAILURE: begin
         if (in_flight) begin
-          outcome = OUTCOME_NONE;
+          reset_age = expired;
         end else if (expired) begin
           release_slot = 1'b1;
           reason = REASON_LIFETIME;
@@ -102,7 +107,7 @@ module baqm_lane (
       end
       CODE_LIFETIME: begin
         if (in_flight) begin
-          outcome = OUTCOME_NONE;
+          reset_age = expired;
         end else if (expired) begin
           release_slot = 1'b1;
           reason = REASON_LIFETIME;
@@ -110,6 +115,7 @@ module baqm_lane (
         end
       end
       default: begin
+        reset_age = in_unsent & ~flush & expired;
       end
     endcase
   end
@@ -132,6 +138,7 @@ module baqm_lane (
     end
     out_outcome <= outcome;
     out_retry <= in_valid & retry;
+    out_age <= in_valid & reset_age;
     out_count <= count_next[3:0];
   end
 

@@ -48,7 +48,7 @@ module baqm_pointer_table (
 
   output logic [63:0] active,
   output logic [63:0] offer_ready,
-  output logic [63:0] sent_any
+  output logic [63:0] held_any
 );
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
@@ -213,16 +213,17 @@ module baqm_pointer_table (
     assign distance = ntx_q[8:0] - ws_q[8:0];
 
     // Left unregistered, so that a window update reaches the selector's pick in the next cycle. An agreement with a
-    // lifetime of 1023 never expires, so it is never offered to the lifetime ops.
+    // lifetime of 1023 never expires, so it is never offered to the lifetime ops. Unsent MPDUs count as held, so
+    // that their age is kept even while none can be offered.
     assign offer_ready[a] = (state[a] == STATE_ACTIVE) & (ntx_q[8:0] != nseq_q[8:0]) & (distance < window_size_q);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         active[a] <= 1'b0;
-        sent_any[a] <= 1'b0;
+        held_any[a] <= 1'b0;
       end else begin
         active[a] <= state[a] == STATE_ACTIVE;
-        sent_any[a] <= (state[a] == STATE_ACTIVE) & (distance != 9'd0) & (lifetime_q != 10'd1023);
+        held_any[a] <= (state[a] == STATE_ACTIVE) & (ws_q[8:0] != nseq_q[8:0]) & (lifetime_q != 10'd1023);
       end
     end
   end

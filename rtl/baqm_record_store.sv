@@ -17,6 +17,8 @@ module baqm_record_store #(
   input  logic [LANES/4-1:0][7:0]   wb_addr,
   input  logic [LANES/4-1:0][3:0]   wb_mask,
   input  logic [LANES/4-1:0][15:0]  wb_count,
+  input  logic [LANES/4-1:0][3:0]   wb_age_mask,
+  input  logic [2:0][9:0]           hold_time,
   input  logic [LANES/4-1:0][1:0]   wb_ctx,
   output logic [15:0]           wb_full,
   output logic [3:0]            wb_ctx_pending,
@@ -188,23 +190,24 @@ module baqm_record_store #(
   logic [7:0]   wb_slot_addr [16];
   logic [3:0]   wb_slot_mask [16];
   logic [15:0]  wb_slot_count [16];
+  logic [3:0]   wb_slot_age_mask [16];
   logic [1:0]   wb_slot_ctx [16];
   logic [15:0]  wb_release;
 
   for (genvar b = 0; b < 16; b++) begin : g_write_back
     logic         load;
     logic [W-1:0] hit;
-    logic [29:0]  slot_data;
-    logic [29:0]  slot_q;
+    logic [33:0]  slot_data;
+    logic [33:0]  slot_q;
     logic         slot_clock;
 
     // At eight lanes only word group b mod 2 reaches bank b.
     always_comb begin
-      slot_data = 30'd0;
+      slot_data = 34'd0;
       for (int j = 0; j < W; j++) begin
         hit[j] = (LANES != 8 || (b % 2) == j) && wb_push[j] && (wb_bank[j] == 4'(b));
         if (hit[j]) begin
-          slot_data = slot_data | {wb_ctx[j], wb_count[j], wb_mask[j], wb_addr[j]};
+          slot_data = slot_data | {wb_age_mask[j], wb_ctx[j], wb_count[j], wb_mask[j], wb_addr[j]};
         end
       end
     end
@@ -236,6 +239,7 @@ module baqm_record_store #(
     assign wb_slot_mask[b] = slot_q[11:8];
     assign wb_slot_count[b] = slot_q[27:12];
     assign wb_slot_ctx[b] = slot_q[29:28];
+    assign wb_slot_age_mask[b] = slot_q[33:30];
   end
 
   assign wb_full = wb_valid;
@@ -341,6 +345,8 @@ module baqm_record_store #(
   logic [1:0]        rmw_write_back;
   logic [1:0][3:0]   rmw_mask;
   logic [1:0][15:0]  rmw_count;
+  logic [1:0][3:0]   rmw_age_mask;
+  logic [1:0][9:0]   rmw_time;
   logic [1:0][1:0]   rmw_field;
   logic [1:0][31:0]  rmw_record;
   logic [1:0]        rmw_read_go;
@@ -430,10 +436,11 @@ module baqm_record_store #(
       .gated_clk (rmw_clock)
     );
 
-    logic [66:0] rmw_q;
+    logic [80:0] rmw_q;
 
     always_ff @(posedge rmw_clock) begin
-      rmw_q <= {enq_record[r], enq_field[r], wb_slot_count[{pick, 1'(r)}], wb_slot_mask[{pick, 1'(r)}],
+      rmw_q <= {hold_time[wb_slot_ctx[{pick, 1'(r)}]], wb_slot_age_mask[{pick, 1'(r)}],
+                enq_record[r], enq_field[r], wb_slot_count[{pick, 1'(r)}], wb_slot_mask[{pick, 1'(r)}],
                 (|pending) ? wb_slot_addr[{pick, 1'(r)}] : enq_addr[r], rmw_start_write_back[r], rmw_start_bank[r]};
     end
 
@@ -444,6 +451,8 @@ module baqm_record_store #(
     assign rmw_count[r] = rmw_q[32:17];
     assign rmw_field[r] = rmw_q[34:33];
     assign rmw_record[r] = rmw_q[66:35];
+    assign rmw_age_mask[r] = rmw_q[70:67];
+    assign rmw_time[r] = rmw_q[80:71];
 
     // MERGE
     // The read-modify-write and the selector share one read select per arm; they never read in the same cycle.
@@ -456,6 +465,9 @@ module baqm_record_store #(
         for (int k = 0; k < 4; k++) begin
           if (rmw_mask[r][k]) begin
             rmw_merged[r][32 * k + 28 +: 4] = rmw_count[r][4 * k +: 4];
+          end
+          if (rmw_age_mask[r][k]) begin
+            rmw_merged[r][32 * k + 18 +: 10] = rmw_time[r];
           end
         end
       end else begin

@@ -23,6 +23,7 @@ module baqm_walk #(
   input  logic [11:0]               create_start_sn,
   input  logic [7:0]                create_start,
   input  logic [7:0]                create_last,
+  input  logic [8:0]                create_sent,
   input  logic [3:0]                create_limit,
   input  logic [9:0]                create_lifetime,
   input  logic                      create_flush,
@@ -56,6 +57,8 @@ module baqm_walk #(
   output logic [LANES/4-1:0][7:0]   wb_addr,
   output logic [LANES/4-1:0][3:0]   wb_mask,
   output logic [LANES/4-1:0][15:0]  wb_count,
+  output logic [LANES/4-1:0][3:0]   wb_age_mask,
+  output logic [2:0][9:0]           hold_time,
   output logic [LANES/4-1:0][1:0]   wb_ctx,
   input  logic [15:0]               wb_full,
   input  logic [3:0]                wb_ctx_pending,
@@ -87,6 +90,8 @@ module baqm_walk #(
   logic [5:0]   ctx_word [CONTEXTS];
   logic [2:0]   ctx_offset [CONTEXTS];
   logic [8:0]   ctx_end [CONTEXTS];
+  logic [9:0]   ctx_unsent [CONTEXTS];
+  logic         ctx_rewrites [CONTEXTS];
   logic [3:0]   ctx_limit [CONTEXTS];
   logic [9:0]   ctx_lifetime [CONTEXTS];
   logic         ctx_flush [CONTEXTS];
@@ -165,6 +170,8 @@ module baqm_walk #(
   logic [5:0]      act_agreement;
   logic [2:0]      act_offset;
   logic [8:0]      act_end;
+  logic [9:0]      act_unsent;
+  logic            act_rewrites;
   logic [9:0]      act_base;
   logic [3:0]      act_limit;
   logic [9:0]      act_lifetime;
@@ -178,6 +185,7 @@ module baqm_walk #(
   logic [W-1:0][5:0] q_word;
   logic [LANES-1:0]       q_enable;
   logic [LANES-1:0][1:0]  q_code;
+  logic [LANES-1:0]       q_unsent;
   logic [511:0]    act_codes;
   logic [15:0]     act_flight;
   logic [15:0]     act_flight_flag;
@@ -233,8 +241,11 @@ module baqm_walk #(
       if (WRAP) begin
         q_enable[l] = ((position >= 10'(act_offset)) & (position <= 10'(act_end)))
                     | ((position < 10'(act_offset)) & ((position + 10'd256) <= 10'(act_end)));
+        q_unsent[l] = (position >= 10'(act_offset)) ? (position >= act_unsent)
+                                                    : ((position + 10'd256) >= act_unsent);
       end else begin
         q_enable[l] = (position >= 10'(act_offset)) & (position <= 10'(act_end));
+        q_unsent[l] = position >= act_unsent;
       end
       q_code[l] = act_codes[2 * slot +: 2];
       q_flight[l] = 1'b0;
@@ -267,8 +278,10 @@ module baqm_walk #(
   assign ready_pop = act_load;
   assign act_load = (ready_count != 3'd0) & (~act_valid | (walk_go & q_fire & act_last)) & (launch_wait == 2'd0);
 
+  // A group may also write back an age when its walk holds slots in flight or unsent. That is known per walk, off
+  // the path from the codes to the bank conflict.
   always_comb begin
-    q_failure = 1'b0;
+    q_failure = act_rewrites;
     for (int l = 0; l < LANES; l++) begin
       if (q_code[l] == 2'd2) begin
         q_failure = 1'b1;
@@ -300,6 +313,8 @@ module baqm_walk #(
     act_agreement <= ctx_agreement[ready_index[ready_head]];
     act_offset <= ctx_offset[ready_index[ready_head]];
     act_end <= ctx_end[ready_index[ready_head]];
+    act_unsent <= ctx_unsent[ready_index[ready_head]];
+    act_rewrites <= ctx_rewrites[ready_index[ready_head]];
     act_limit <= ctx_limit[ready_index[ready_head]];
     act_lifetime <= ctx_lifetime[ready_index[ready_head]];
     act_flush <= ctx_flush[ready_index[ready_head]];
@@ -350,6 +365,7 @@ module baqm_walk #(
     logic [W-1:0][5:0]     word;
     logic [LANES-1:0]      enable;
     logic [LANES-1:0][1:0] code;
+    logic [LANES-1:0]      unsent;
     logic [LANES-1:0]      flight;
     logic [LANES-1:0]      flagged;
     logic [LANES-1:0][3:0] entry;
@@ -378,6 +394,7 @@ module baqm_walk #(
   assign q_meta.word = q_word;
   assign q_meta.enable = q_enable;
   assign q_meta.code = q_code;
+  assign q_meta.unsent = q_unsent;
   assign q_meta.flight = q_flight;
   assign q_meta.flagged = q_flagged;
   assign q_meta.entry = q_entry;
@@ -443,6 +460,7 @@ module baqm_walk #(
   logic [LANES-1:0][1:0]  out_outcome;
   logic [LANES-1:0]       out_retry;
   logic [LANES-1:0][3:0]  out_count;
+  logic [LANES-1:0]       out_age;
   logic [LANES-1:0]       lane_flag;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -452,6 +470,7 @@ module baqm_walk #(
       .advance     (walk_go),
       .in_valid    (l_valid & l_meta.enable[l]),
       .in_code     (l_meta.code[l]),
+      .in_unsent   (l_meta.unsent[l]),
       .in_record   (walk_word[l / 4][32 * (l % 4) +: 32]),
       .in_flight   (l_meta.flight[l]),
       .in_flagged  (l_meta.flagged[l]),
@@ -465,6 +484,7 @@ module baqm_walk #(
       .out_outcome (out_outcome[l]),
       .out_retry   (out_retry[l]),
       .out_count   (out_count[l]),
+      .out_age     (out_age[l]),
       .flag        (lane_flag[l])
     );
   end
@@ -480,13 +500,23 @@ module baqm_walk #(
   end
 
   // WRITE-BACKS
+  // A record past its lifetime that a check cannot release is given the enqueue time at which its age is one past
+  // the lifetime, so that its age cannot wrap round to young. The time is taken when the record store merges the
+  // write, which is no earlier than the lane's decision, and the context's lifetime stays until its writes drain.
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      hold_time[c] = time_now - ctx_lifetime[c] - 10'd1;
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < W; j++) begin
-      wb_push[j] = o_valid & (|out_retry[4 * j +: 4]);
+      wb_push[j] = o_valid & ((|out_retry[4 * j +: 4]) | (|out_age[4 * j +: 4]));
       wb_bank[j] = o_meta.word[j][3:0];
       wb_addr[j] = {o_meta.agreement, o_meta.word[j][5:4]};
       wb_mask[j] = out_retry[4 * j +: 4];
       wb_count[j] = {out_count[4 * j + 3], out_count[4 * j + 2], out_count[4 * j + 1], out_count[4 * j]};
+      wb_age_mask[j] = out_age[4 * j +: 4];
       wb_ctx[j] = o_meta.ctx;
     end
   end
@@ -651,6 +681,7 @@ module baqm_walk #(
   logic [CONTEXTS-1:0][W-1:0][7:0] outcome_bus;
   logic [W-1:0][7:0]  lane_outcome;
   logic [8:0] create_end;
+  logic [9:0] create_unsent;
 
   always_comb begin
     for (int j = 0; j < W; j++) begin
@@ -666,6 +697,7 @@ module baqm_walk #(
   end
 
   assign create_end = {6'd0, create_start[2:0]} + {1'b0, create_last - create_start};
+  assign create_unsent = {7'd0, create_start[2:0]} + {1'b0, create_sent};
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
     logic       create_hit;
@@ -676,6 +708,8 @@ module baqm_walk #(
     logic [5:0] word_q;
     logic [2:0] offset_q;
     logic [8:0] end_q;
+    logic [9:0] unsent_q;
+    logic       rewrites_q;
     logic [3:0] limit_q;
     logic [9:0] lifetime_q;
     logic       flush_q;
@@ -737,6 +771,8 @@ module baqm_walk #(
       word_q <= {create_start[7:3], 1'b0};
       offset_q <= create_start[2:0];
       end_q <= create_end;
+      unsent_q <= create_unsent;
+      rewrites_q <= (create_unsent <= {1'b0, create_end}) | (|create_flight);
       limit_q <= create_limit;
       lifetime_q <= create_lifetime;
       flush_q <= create_flush;
@@ -749,6 +785,8 @@ module baqm_walk #(
     assign ctx_word[c] = word_q;
     assign ctx_offset[c] = offset_q;
     assign ctx_end[c] = end_q;
+    assign ctx_unsent[c] = unsent_q;
+    assign ctx_rewrites[c] = rewrites_q;
     assign ctx_limit[c] = limit_q;
     assign ctx_lifetime[c] = lifetime_q;
     assign ctx_flush[c] = flush_q;

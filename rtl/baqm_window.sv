@@ -68,6 +68,7 @@ module baqm_window (
   output logic [11:0]       create_start_sn,
   output logic [7:0]        create_start,
   output logic [7:0]        create_last,
+  output logic [8:0]        create_sent,
   output logic [3:0]        create_limit,
   output logic [9:0]        create_lifetime,
   output logic              create_flush,
@@ -93,7 +94,7 @@ module baqm_window (
   output logic [9:0]        upd_lifetime,
   output logic              upd_state_en,
   output logic [1:0]        upd_state,
-  input  logic [63:0]       sent_any,
+  input  logic [63:0]       held_any,
   input  logic              expired_valid,
   input  logic [5:0]        expired_agreement
 );
@@ -302,7 +303,7 @@ module baqm_window (
   end
 
   // LIFETIME OPS
-  // With no walk waiting, agreements that have sent MPDUs but had no block-ack in the last 1024 cycles are aged
+  // With no walk waiting, agreements that hold MPDUs but had no block-ack in the last 1024 cycles are aged
   // in turn, once each in that time, so that a lifetime walk seldom holds up a block-ack. An agreement whose new
   // MPDU the selector skipped as expired is checked at once, so that the MPDU leaves without waiting for a turn.
   logic [63:0] life_candidates;
@@ -322,7 +323,7 @@ module baqm_window (
     waiting_block_ack[op_agreement] = op_valid;
   end
 
-  assign life_candidates = sent_any & ~agr_busy & quiet & ~waiting_block_ack;
+  assign life_candidates = held_any & ~agr_busy & quiet & ~waiting_block_ack;
   assign expired_ready = expired_pending & ~agr_busy;
   assign expired_any = |expired_ready;
 
@@ -670,7 +671,7 @@ module baqm_window (
       default: begin
         creates = 1'b1;
         if (active_1) begin
-          lifetime_slots = outstanding & ~in_retry;
+          lifetime_slots = outstanding;
         end
       end
     endcase
@@ -680,12 +681,18 @@ module baqm_window (
 
   assign blocking = sent_range & ~next_completed;
 
-  // Every outstanding slot of a block-ack or flush gets a code, and of a lifetime op every one not retry-pending,
-  // so the empty walk is found without reducing the codes themselves.
+  // Every outstanding slot of a check gets a code, so the empty walk is found without reducing the codes
+  // themselves. A block-ack or lifetime walk also reads the unsent records, to keep their age; that term is
+  // registered apart, off the path through the masks.
+  logic unsent_walk;
+
+  assign unsent_walk = active_1 & ((h1.kind == KIND_BLOCK_ACK) | (h1.kind == KIND_LIFETIME))
+                     & (w0_ntx[8:0] != w0_nseq[8:0]);
+
   always_comb begin
     case (h1.kind)
       KIND_BLOCK_ACK: any_code = active_1 & (|outstanding);
-      KIND_LIFETIME: any_code = active_1 & (|(outstanding & ~in_retry));
+      KIND_LIFETIME: any_code = active_1 & (|outstanding);
       KIND_CONFIG: any_code = (h1.config_kind == CONFIG_FLUSH) & (|outstanding);
       default: any_code = 1'b0;
     endcase
@@ -701,6 +708,7 @@ module baqm_window (
   logic [255:0] w1_retry;
   logic [511:0] w1_codes;
   logic         w1_any_code;
+  logic         w1_unsent_walk;
   logic [7:0]   w1_last;
   logic [255:0] w1_blocking;
   logic [11:0]  w1_ws;
@@ -728,7 +736,8 @@ module baqm_window (
     w1_retry <= cleared_retry;
     w1_codes <= next_codes;
     w1_any_code <= any_code;
-    w1_last <= range_end[7:0] - 8'd1;
+    w1_unsent_walk <= unsent_walk;
+    w1_last <= w0_nseq[7:0] - 8'd1;
     w1_blocking <= blocking;
     w1_ws <= current_ws;
     w1_ws_next_high <= current_ws[11:8] + 4'd1;
@@ -761,8 +770,9 @@ module baqm_window (
     .index   (slide_slot)
   );
 
-  // A walk runs to the last slot of the range its op classified; codes never lie beyond it.
-  assign empty = ~w1_any_code;
+  // A walk runs to the last held slot. Codes lie only in the range its op classified, up to next transmit, except
+  // for a flush, and the lanes tell the unsent slots beyond it by position.
+  assign empty = ~w1_any_code & ~w1_unsent_walk;
 
   always_comb begin
     if ((h2.kind == KIND_CONFIG) & (h2.config_kind == CONFIG_SETUP)) begin
@@ -784,6 +794,7 @@ module baqm_window (
   assign create_start_sn = w1_ws;
   assign create_start = w1_ws[7:0];
   assign create_last = w1_last;
+  assign create_sent = w1_ntx[8:0] - w1_ws[8:0];
   assign create_limit = w1_param[12:9];
   assign create_lifetime = w1_param[22:13];
   assign create_flush = w1_flush_walk;
