@@ -7,7 +7,8 @@ localparam int CHAIN = 40;           // cycles of one check after the one before
 localparam int APPLY = 24;           // cycles from a block-ack's last beat to its window update
 localparam int RETRY_SETTLE = 64;    // cycles allowed for a retry offer to take effect (no bound is specified)
 localparam int MAX_ERRORS = 8;
-localparam int AGE_WINDOW = 3000;    // cycles in which every held MPDU is checked once
+localparam int AGE_WINDOW = 11000;   // cycles in which every agreement is checked once, with ages held
+localparam int SILENT_WINDOW = 3000; // the same with no age held
 
 // release reasons
 localparam int ACKED = 1;

@@ -1937,16 +1937,17 @@ class scenario;
     $display("hazards: retry offer against a queued check of the same MPDU (agreements 45 and 48)");
   endtask
 
-  // With a lifetime of 600, MPDUs wait unsent (agreement 49) or in flight (agreement 50) while agreement 51 holds
-  // the other credits and the time base moves on by 1100 in steps of at most 400 per 3100 cycles.
+  // With a lifetime of 300, MPDUs wait unsent (agreement 49) or in flight (agreement 50) while agreement 51 holds
+  // the other credits. The time base moves on by 700 and, a round of checks later, by 500, so that the 10-bit age
+  // reads 176. None may be offered, and all six must leave with reason lifetime once the credits come back.
   static task automatic age_wrap();
     int unsent = 49;
     int flying = 50;
     int holder = 51;
     int handles[$];
     int late = 0;
-    agr_setup(unsent, 1449, 0, 256, 3, 600, 0);
-    agr_setup(flying, 1450, 0, 256, 3, 600, 0);
+    agr_setup(unsent, 1449, 0, 256, 3, 300, 0);
+    agr_setup(flying, 1450, 0, 256, 3, 300, 0);
     agr_setup(holder, 1451, 0, 256, 3, 1023, 0);
     credit_hold = 1;
     enqueue(flying, 2);
@@ -1959,11 +1960,9 @@ class scenario;
       handles.push_back(m_handle[unsent][k]);
     for (int k = 0; k < 2; k++)
       handles.push_back(m_handle[flying][k]);
-    set_time(time_base + 400);
+    set_time(time_base + 700);
     wait_cycles(AGE_WINDOW + 100);
-    set_time(time_base + 400);
-    wait_cycles(AGE_WINDOW + 100);
-    set_time(time_base + 300);
+    set_time(time_base + 500);
     credit_hold = 0;
     begin
       longint start = cycle;
@@ -1974,14 +1973,14 @@ class scenario;
         foreach (handles[i])
           if (h_state[handles[i]] == H_HELD)
             held = 1;
-      end while (held && cycle - start < AGE_WINDOW);
+      end while (held && cycle - start < SILENT_WINDOW);
     end
     foreach (handles[i])
       if (h_state[handles[i]] != H_RELEASED || h_reason[handles[i]] != LIFETIME)
         late++;
     if (late != 0)
-      fail($sformatf("%0d of 6 MPDUs aged 1100 with a lifetime of 600 not released as lifetime within %0d cycles",
-                     late, AGE_WINDOW));
+      fail($sformatf("%0d of 6 MPDUs aged 1200 with a lifetime of 300 not released as lifetime within %0d cycles",
+                     late, SILENT_WINDOW));
     $display("hazards: unsent and in-flight MPDUs past the 10-bit age wrap (agreements 49 and 50)");
   endtask
 
