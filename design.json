@@ -16,6 +16,7 @@
     "rtl/baqm_reset_sync.sv",
     "rtl/baqm_ring_node.sv",
     "rtl/baqm_selector.sv",
+    "rtl/baqm_sent.sv",
     "rtl/baqm_slot_range.sv",
     "rtl/baqm_sram_256x128.sv",
     "rtl/baqm_sram_64x256.sv",

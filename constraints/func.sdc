@@ -34,7 +34,7 @@ set core_outside [at_mean_arrival clk_core]
 set ring_outside [at_mean_arrival clk_ring]
 
 # MAC engine: block-ack ingest and credit link
-set mac_inputs [get_ports {ba_valid ba_last ba_data[*] agg_credit}]
+set mac_inputs [get_ports {ba_valid ba_last ba_data[*] agg_credit agg_sent_valid agg_sent_data[*]}]
 set mac_outputs [get_ports {ba_ready agg_valid agg_data[*] agg_flush}]
 set_input_delay {*}$core_outside -max 450 $mac_inputs
 set_input_delay {*}$core_outside -min 0 $mac_inputs

@@ -45,7 +45,8 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
 # functional ports
-set core_inputs [get_ports {ba_valid ba_last ba_data[*] agg_credit enq_valid enq_data[*] rel_ready time_base[*]}]
+set core_inputs [get_ports {ba_valid ba_last ba_data[*] agg_credit agg_sent_valid agg_sent_data[*] enq_valid enq_data[*] rel_ready
+    time_base[*]}]
 set core_outputs [get_ports {ba_ready agg_valid agg_data[*] agg_flush enq_ready rel_valid rel_data[*]}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]

@@ -38,7 +38,8 @@ The plan was reviewed before any design work, by working concrete cases through 
        charged again by every block-ack before its retry leaves.
      - serious
      - A failure is charged only to a covered, unacknowledged, sent slot below the highest acknowledged sequence
-       number that is not retry-pending. Other sent slots get a lifetime check.
+       number that is not retry-pending. Other sent slots get a lifetime check. DR-21 replaced the highest
+       acknowledged number by the highest SN reported on the air.
      - ``model/baqm_ref.py``, ``+test=retries``
    * - DR-5
      - Slot 40 is offered and, before the builder has read it, dropped past its lifetime. The buffer manager reuses
@@ -153,6 +154,27 @@ The plan was reviewed before any design work, by working concrete cases through 
        time back to one past the lifetime. Lifetime ops cover every agreement that holds an MPDU, and retry-pending
        slots. The specification bounds the advance of ``time_base`` between two checks.
      - ``model/test_baqm_ref.py`` (``test_dr20_*``)
+   * - DR-21
+     - From the same review. An agreement sends 0 to 9 in its last PPDU and loses 9. The block-ack acknowledges 0 to
+       8, so 9 is not below the highest acknowledged number and gets only a lifetime check. No retry and no further
+       PPDU is sent, and 9 expires. A block-ack with no bit set charges nothing, so a whole lost PPDU, or a full
+       window, expires without one retry.
+     - serious
+     - The aggregation builder reports each PPDU when it goes on the air (``agg_sent_*``, highest SN and number of
+       retries per agreement). A failure is charged to a covered, unacknowledged MPDU up to the highest SN reported
+       on the air, instead of below the highest acknowledged one. The limit travels in the walk descriptor and the
+       lanes apply it by position.
+     - ``model/test_baqm_ref.py`` (``test_dr21_*``, ``test_dr4_*``)
+   * - DR-22
+     - From the same review. PPDU A carries 0 to 63 and B, built already, 64 to 127. A's block-ack misses 5, whose
+       retry the builder takes for PPDU C while B is on the air. B's block-ack still shows 5 missing, and 5 is below
+       127 and no longer retry-pending or in flight, so it is charged a second failure before its retry was sent: a
+       duplicate, or a drop after half the permitted attempts.
+     - serious
+     - A retry offer marks its slot taken, with the unused bitmap code, and the block counts retry offers not yet
+       reported. A taken retry is charged no failure. The report that brings the count to zero returns every taken
+       slot to plain outstanding.
+     - ``model/test_baqm_ref.py`` (``test_dr22_*``)
 
 The last column names the model, bench run or flow run that covers each finding, and the run table records their
 results. The own report of the drop over each bank row (DR-11) has not been run yet. The channel rule of DR-9 is

@@ -40,11 +40,11 @@ Aggregation builder
 -------------------
 
 The credit link leaves on the vertical notch edge. ``agg_valid``, ``agg_data`` and ``agg_flush`` are outputs and
-``agg_credit`` is an input, all on ``clk_core`` with 450 ps budgets.
+``agg_credit``, ``agg_sent_valid`` and ``agg_sent_data`` are inputs, all on ``clk_core`` with 450 ps budgets.
 
 ``agg_flush`` rises on a ``clk_core`` edge three cycles after ``rst_core_n`` falls and falls on an edge three cycles
-after the reset is released, within the link's output budget like every other output. While it is high the builder drops every offer of
-this block that it holds and returns no credit for them, and the block ignores ``agg_credit``.
+after the reset is released, within the link's output budget like every other output. While it is high the builder
+drops every offer of this block that it holds and returns no credit for them, and the block ignores ``agg_credit``.
 
 After ``agg_flush`` falls the builder grants its credits as one burst of ``agg_credit`` pulses on consecutive cycles,
 at most 16. The first cycle without a pulse ends the burst, and the block makes no offer before it. From then on each
@@ -61,6 +61,13 @@ cycle   ``agg_flush``  ``agg_credit``  block
 
 A gap inside the burst ends it early. A pulse with no offer in flight, or a seventeenth pulse of a burst, is ignored
 and counted in ``CREDIT_ERRORS``, so the builder must give its grant without gaps.
+
+The block charges a failure only to MPDUs that the builder has reported on the air, so the builder must give a sent
+report for every PPDU, one beat for each agreement it carries, when the PPDU starts on the air, with a free cycle
+between beats. A builder that sends MPDUs without reporting them leaves every lost MPDU to expire without a retry,
+and one that reports more retries than it was offered has the report ignored and counted in ``SENT_ERRORS``. The block
+queues eight reports. At that rate they wait only behind the window unit's records of retry offers and behind
+configuration commands, so the queue fills only if retry offers keep the window unit busy for many cycles.
 
 Buffer manager
 --------------

@@ -18,6 +18,7 @@ Terms
   ``ntx`` have been offered at least once (the *sent range*); MPDUs from ``ntx`` to ``nseq`` wait for their first offer.
 - *Held*: an MPDU is held from its enqueue until its release. An agreement holds at most 256 MPDUs.
 - *In flight*: an offer whose credit has not yet returned.
+- *On the air*: an MPDU whose PPDU the aggregation builder has reported sent (see Sent reports).
 - *Time*: the 10-bit ``time_base`` input, in units that the SoC chooses. The *age* of an MPDU is
   ``(time_base - enqueue time) mod 1024``.
 
@@ -99,18 +100,18 @@ MPDU in the sent range that is not yet acknowledged is then treated by the first
 
 1. In flight and acknowledged: released with reason *acknowledged* when its credit returns.
 2. Acknowledged: released with reason *acknowledged*.
-3. Covered, not acknowledged, not retry-pending, not in flight, and below the highest SN that this block-ack
-   acknowledges: a *failure*. If its age is past the lifetime it is released with reason *lifetime*. Otherwise, if its
-   retry count has reached the retry limit, it is released with reason *retry limit* and that count. Otherwise its
-   retry count rises by one and it becomes *retry-pending*. A retry limit of 0 therefore drops an MPDU at its first
-   failure, and the count never exceeds 15.
+3. Covered, not acknowledged, not retry-pending, not a taken retry, not in flight, and on the air (its SN not above the
+   highest SN reported sent): a *failure*. If its age is past the lifetime it is released with reason *lifetime*.
+   Otherwise, if its retry count has reached the retry limit, it is released with reason *retry limit* and that count.
+   Otherwise its retry count rises by one and it becomes *retry-pending*. A retry limit of 0 therefore drops an MPDU
+   at its first failure, and the count never exceeds 15.
 4. Not in flight: a *lifetime check*. If its age is past the lifetime it is released with reason *lifetime*.
 5. Otherwise (in flight and not acknowledged) it is not released, and its age is held as below.
 
 "Past the lifetime" means age greater than the agreement's lifetime, so a lifetime of 1023 never expires. A failure
-is charged once per block-ack, never to an MPDU that is retry-pending or in flight, and never to an MPDU above the
-highest acknowledged SN (it was sent after the PPDU that the block-ack answers). A block-ack with no bit set
-acknowledges nothing and charges no failure.
+is charged once per block-ack, never to an MPDU that is retry-pending, a taken retry or in flight, and never to an MPDU
+above the highest SN on the air (it has not been sent yet). The MPDUs lost at the end of a PPDU are therefore charged
+by its block-ack, and a block-ack with no bit set charges every covered MPDU on the air.
 
 The window start then moves forward past every MPDU that has been released, up to ``ntx``. An MPDU released while
 lower SNs are still held does not move it.
@@ -206,14 +207,62 @@ offer in the same cycle are both counted.
 ``agg_flush`` is high while the core is in reset (see Clocks and resets). On it the builder drops the offers of this block
 that it holds and returns no credit for them, and after it falls it grants its credits again.
 
+Sent reports
+~~~~~~~~~~~~
+
+.. list-table:: Sent report (``agg_sent_data``, valid in the cycle that ``agg_sent_valid`` is high)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - agreement index
+   * - 17:6
+     - highest SN of this agreement's MPDUs in the PPDU
+   * - 26:18
+     - number of retry offers (retry flag 1) of this agreement in the PPDU, 0 to 256
+   * - 31:27
+     - zero
+
+When a PPDU goes on the air, the builder gives one beat on ``agg_sent_*`` for each agreement that the PPDU carries,
+with at least one cycle between two beats. There is no ready. The MPDUs of one agreement go on the air in the order
+of their offers, and every offer whose credit has returned goes on the air exactly once, unless ``agg_flush`` rises
+first.
+
+For each active agreement the block keeps the highest SN on the air and the number of retry offers that no report has
+yet counted. Both start at set-up, as SSN less one and 0. A report raises the highest SN on the air to its own when
+that lies further into the window, and lowers the count by its number of retries. Every MPDU of the agreement from
+the window start up to the highest SN on the air counts as on the air. A highest SN that the window start has passed
+leaves no MPDU on the air.
+
+A retry offer makes its MPDU a *taken retry*, which a block-ack treats as any other outstanding MPDU except that it
+charges it no failure. The report that brings the count to zero makes every taken retry a plain outstanding MPDU
+again, so that the next block-ack charges it like the others. A retry is therefore charged only by a block-ack that
+follows the report of its PPDU. If the builder sends some of the taken retries of an agreement and keeps others, all
+of them stay exempt until the report that counts the last: a missed retry is then charged by a later block-ack, never
+lost.
+
+The block applies reports in the order they arrive, a few cycles after each, and ahead of block-acks. A block-ack
+therefore counts every report that arrives no later than its header beat. It may also count a report that arrives
+later, while it waits inside the block for its check to start. The builder reports a PPDU when it goes on the air,
+well before its block-ack can arrive, so this matters only when the next PPDU of an agreement goes on the air before
+the block-ack of the previous one has been applied. The block counts a retry offer from the moment it chooses it,
+a few cycles before it appears on ``agg_valid``, so a report that is applied in between leaves the taken retries
+exempt until the next report.
+
+Up to eight reports wait in the block. A report that finds no room, one for an agreement index that is idle, and one
+whose number of retries is larger than the agreement's count, are ignored and counted in ``SENT_ERRORS``. An agreement
+that is being torn down still takes reports. Each report holds up the block-acks behind it by two cycles, which at one
+report per agreement and PPDU is too little to measure.
+
 Selection
 ~~~~~~~~~
 
 An agreement is eligible when it is active and either has a retry-pending MPDU and no retry offer in flight, or has an
 MPDU waiting for its first offer (``ntx`` below ``nseq``) that lies within the window size of the window start. Retries
 go first within an agreement: the retry offered is the retry-pending MPDU with the lowest SN. Agreements are served
-round robin. A retry offer clears the MPDU's retry-pending state; the next retry offer of the same agreement waits until
-that has taken effect, so one MPDU is never offered twice at once. New MPDUs of an agreement are offered in SN order,
+round robin. A retry offer clears the MPDU's retry-pending state and makes it a taken retry; the next retry offer of
+the same agreement waits until that has taken effect, so one MPDU is never offered twice at once. New MPDUs of an agreement are offered in SN order,
 each once. A new MPDU that is already past its lifetime when its turn comes is not offered: ``ntx`` moves past it, and
 the next check of the agreement releases it with reason *lifetime*. Offers are counted in ``OFFERS`` and retry offers in
 ``RETRY_OFFERS``. The block makes at most one offer a cycle.
@@ -334,6 +383,12 @@ Where requests meet
      - each check and offer uses either the old or the new parameters whole
    * - a retry offer and a block-ack for the same MPDU
      - the MPDU is in flight from the offer, so rule 1 applies
+   * - a sent report and a block-ack of one agreement
+     - the block-ack counts the report if it arrives no later than the header beat; a later report may or may not
+       count, until the block-ack's check starts
+   * - a sent report and a retry offer of one agreement
+     - the retry counts as taken from a few cycles before it appears on ``agg_valid``; a report applied in between
+       leaves the agreement's taken retries exempt until its next report
    * - a retry offer and a check of the same agreement
      - the retry is offered before the check reads the window, and the check treats it as in flight, or after the
        check has finished; never in between, so the check never releases a retry that the builder holds

@@ -25,6 +25,7 @@ module                                         job
 ``baqm_record_store``                          sixteen record banks, bank arbitration, word locks, enqueue write merge, read crossbar
 ``baqm_release``                               eight slots a beat, skid buffer on ``rel_*``
 ``baqm_selector``                              eligibility, round robin with retries first, credit counter, in-flight FIFO, offer register
+``baqm_sent``                                  queue of eight sent reports, each applied by a window op
 ``baqm_enqueue``                               lookup, sequence number, capacity check, record write
 ``baqm_pointer_table``                         window start, next transmit, next sequence and reclaim pointer per agreement, in flops
 ``baqm_ring_node``, ``baqm_regs``              ring node and register file on ``clk_ring``, commands to the core over a handshake
@@ -52,7 +53,9 @@ field s[1:0]. Two consecutive words of one agreement therefore lie in an even an
 
 The bitmap of outstanding MPDUs is stored inverted, as completed slots of the sent range (window
 start to next transmit). A sent slot is outstanding while its completed bit is clear, so offering a new MPDU needs no
-bitmap write. The window unit clears the completed bits that the window start passes, which leaves a slot clean when
+bitmap write. The code with both bits set, which the first plan left unused, marks a taken retry: offered again and
+not yet reported on the air. It counts as outstanding, the window start does not pass it, and the selector's search
+for the first retry skips it. The window unit clears the completed bits that the window start passes, which leaves a slot clean when
 the sequence space comes round to it again. No word is read as valid before it is written after reset, because setting
 up an agreement writes both of its state words and clears both of its bitmap rows.
 
@@ -62,11 +65,25 @@ Pipeline
 Ingest registers the header, searches the CAM in the next cycle and then reads the agreement's window start from the
 pointer table. Each bitmap beat is rotated by the starting sequence number mod 256 and merged into a 256-bit vector in
 slot order. Only bits whose sequence number falls within the 256 numbers from that window start are kept. The last
-beat hands the vector, the agreement and the window start it used to the window unit.
+beat hands the vector, the agreement, the window start it used and the failure mask to the window unit. The failure
+mask is the part of the window that the bitmap covers, less the acknowledged slots. The covered numbers and the
+window are arcs of at most 1024 and 256 of the 4096 numbers, so they meet in one piece. Its bounds are registered a
+cycle after the header, and the cycle that loads the op has only the range decode.
 
-The window unit runs one op every two cycles. Op kinds in order of priority are lane result, late release, retry taken,
-block-ack, configuration (set-up, tear-down, flush and parameters from the ring) and lifetime. Macro reads are taken
-on even edges and writes on odd edges.
+The state words hold, beside the window start, the highest SN on the air (modulo 1024) and the number of retry
+offers not yet reported on the air (nine bits, the start word's spare bits and three of the parameter word's). The
+retry-taken op adds one to the count. A sent report waits in ``baqm_sent`` for a window op of its own, which lowers
+the count, raises the highest SN on the air when the report's lies further into the window, and returns the taken
+retries to plain outstanding when the count reaches zero. Every op pulls a highest SN that the window start has passed
+to the start less one, so it stays within 257 of the window start and ten bits compare it with a report. The walk
+descriptor carries where the slots beyond the highest SN on the air begin, and a lane treats a failure code there as
+a lifetime check, so the limit costs W1 nothing.
+
+The window unit runs one op every two cycles. Op kinds in order of priority are retry taken, sent report, lane
+result, late release, block-ack, configuration (set-up, tear-down, flush and parameters from the ring) and lifetime.
+Retry-taken ops go first because a report counts the retry that they record, and reports go next so that their
+queue drains at the rate the builder may send; both are rare next to the ops of a walk. Macro reads are taken on even
+edges and writes on odd edges.
 
 =====  ===================================================================================================
 stage  work
@@ -150,9 +167,12 @@ enqueue reuses a slot not yet read by a walk      capacity counts from the recla
                                                   finished walk), and a full agreement refuses the MPDU
 a block-ack meets slots still in the lanes        checks of one agreement run one at a time, so the op waits in the
                                                   arbiter until the agreement's walk has finished (DR-16, DR-18)
-a covered slot sent after the answered PPDU       only slots below the highest acknowledged sequence number are charged a
-                                                  failure
+a covered slot sent after the answered PPDU       only slots up to the highest SN that the builder has reported on the
+                                                  air are charged a failure (DR-21)
 a retry-pending slot covered again                not charged again
+a taken retry covered by an earlier PPDU's        not charged while the agreement has a retry offer not yet reported
+block-ack                                         on the air; the report that counts the last one returns it to
+                                                  plain outstanding (DR-22)
 an MPDU unsent or in flight for over 1024 ticks   every check reads it, and one past its lifetime gets its enqueue
                                                   time written back to one past the lifetime (DR-20)
 two retry offers of one MPDU                      the retry-in-flight bit allows one retry offer per agreement until its
@@ -185,9 +205,10 @@ counterexamples decided are part of this specification:
 - The selector offers no retry of an agreement while a check of that agreement is queued or running, or while one of
   its ops is in W1 or W2.
 - Every op that completes a slot clears its retry-pending bit, and the slide clears both bits of every slot it passes.
-- The retry-taken op must not clear the retry-pending bit of a later MPDU in the same slot. The message model
-  gives the op the sequence number for that. The RTL clears by slot, which the revised window pipeline model shows
-  safe once the retry-taken op goes ahead of block-acks.
+- The retry-taken op must not change the bits of a later MPDU in the same slot. The message model gives the op the
+  sequence number for that. The RTL works by slot, which the revised window pipeline model shows safe once the
+  retry-taken op goes ahead of block-acks. Since DR-22 the op marks the slot taken instead of clearing its
+  retry-pending bit, and only while the slot is retry-pending; the models still clear it.
 - Each walk descriptor carries the window start that its own op left, and the reclaim pointer moves to it when the
   check finishes.
 - A lane result sets completed bits only for its own drops, never for a slot that its walk released as acknowledged.
@@ -196,7 +217,11 @@ counterexamples decided are part of this specification:
 - The arbiter holds block-ack and lifetime ops while the walk contexts are full.
 - A retry-taken op goes ahead of block-acks. The revised window pipeline model, which runs checks of one agreement one
   at a time (DR-16), found that a retry-taken op waiting behind a block-ack of the same agreement let the block-ack
-  read the retry-pending bit of an MPDU whose retry had already returned, so its failure was not charged.
+  read the retry-pending bit of an MPDU whose retry had already returned, so its failure was not charged. Since
+  DR-22 the retry-taken op also goes ahead of lane results and late releases, which the models have not been rerun
+  for. A retry of an agreement is picked only while it has no walk, so a retry-taken op meets a lane result or a late
+  release of its agreement only for a retry picked in the cycle its check was granted, which that check treats as in
+  flight; either order then leaves the same bits.
 
 The message model still describes acknowledgements of busy slots with the first plan's late-acknowledge vectors; the
 findings say what that leaves out.

@@ -143,3 +143,6 @@ Each counter is 32 bits, read-only, wraps, and is cleared by a core reset.
    * - 0x150
      - ``REL_FLUSHED``
      - handles released by a tear-down
+   * - 0x154
+     - ``SENT_ERRORS``
+     - sent reports ignored: no room in the queue of eight, an idle agreement index, or more retries than are taken

@@ -47,7 +47,7 @@ order = {
     "south": ["rst_ring_n", "clk_ring", "ring_in_valid"] + bus("ring_in_data") + ["ring_out_valid"] + bus("ring_out_data")
     + ["scan_en", "scan_mode"] + bus("scan_in") + bus("scan_out") + bus("time_base") + ["rst_core_n", "clk_core"],
     "notch_x": ["ba_valid", "ba_last", "ba_ready"] + bus("ba_data"),
-    "notch_y": ["agg_valid", "agg_flush", "agg_credit"] + bus("agg_data"),
+    "notch_y": ["agg_valid", "agg_flush", "agg_credit", "agg_sent_valid"] + bus("agg_data") + bus("agg_sent_data"),
 }
 listed = [name for names in order.values() for name in names]
 missing = sorted({term.getName() for term in block.getBTerms()} - set(listed))

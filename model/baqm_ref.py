@@ -24,6 +24,7 @@ NOT_ACTIVE = 4
 COUNTERS = (
     "ENQ_ACCEPTED", "ENQ_REFUSED_MISS", "ENQ_REFUSED_FULL", "BA_ACCEPTED", "BA_MISSES", "BA_ERRORS",
     "OFFERS", "RETRY_OFFERS", "CREDIT_ERRORS", "REL_ACKED", "REL_LIFETIME", "REL_RETRY_LIMIT", "REL_FLUSHED",
+    "SENT_ERRORS",
 )
 RELEASE_COUNTER = {ACKNOWLEDGED: "REL_ACKED", LIFETIME: "REL_LIFETIME", RETRY_LIMIT: "REL_RETRY_LIMIT",
                    FLUSHED: "REL_FLUSHED"}
@@ -45,6 +46,7 @@ class Mpdu:
         self.retry_pending = False
         self.in_flight = False
         self.acknowledged = False     # acknowledged while in flight, released when its credit returns
+        self.taken = False            # retry offered and not yet known to be on the air
 
 
 class Agreement:
@@ -61,6 +63,8 @@ class Agreement:
         self.next_sequence = ssn
         self.reclaim = ssn
         self.held = {}
+        self.air_high = (ssn - 1) % SN_MOD
+        self.taken_unsent = 0
 
     def sent(self, sn):
         return distance(self.window_start, sn) < distance(self.window_start, self.next_transmit)
@@ -81,6 +85,11 @@ class Agreement:
         while self.window_start != self.next_transmit and self.window_start not in self.held:
             self.window_start = (self.window_start + 1) % SN_MOD
 
+    def on_air(self, sn):
+        # The highest SN reported on the air counts only while it lies in the window.
+        reach = distance(self.window_start, self.air_high)
+        return reach < WINDOW_SLOTS and distance(self.window_start, sn) <= reach
+
 
 class Baqm:
     def __init__(self):
@@ -91,7 +100,7 @@ class Baqm:
         self.agreements = {}
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.releases = []
-        self.in_flight = []           # (index, sn) in offer order
+        self.in_flight = []           # (index, sn, retry) in offer order
         self.credits_free = 0
         self.granting = True
         self.round_robin = 0
@@ -144,7 +153,7 @@ class Baqm:
         return "tearing down" if agreement.tearing_down else "active"
 
     def try_flush(self, agreement):
-        if any(index == agreement.index for index, _ in self.in_flight):
+        if any(entry[0] == agreement.index for entry in self.in_flight):
             return
         for mpdu in agreement.held_in_order(agreement.next_sequence):
             self.release(agreement, mpdu, FLUSHED)
@@ -198,6 +207,22 @@ class Baqm:
             agreement.next_transmit = (agreement.next_transmit + 1) % SN_MOD
         return None
 
+    def sent(self, index, high, retries):
+        agreement = self.agreements.get(index)
+        if agreement is None or retries > agreement.taken_unsent:
+            self.counters["SENT_ERRORS"] += 1
+            return
+        agreement.taken_unsent -= retries
+        # With no retry left off the air, the retries taken so far are on the air and plain outstanding again.
+        if agreement.taken_unsent == 0:
+            for mpdu in agreement.held.values():
+                if not mpdu.in_flight:
+                    mpdu.taken = False
+        reach = distance(agreement.window_start, agreement.air_high)
+        ahead = distance(agreement.window_start, high)
+        if ahead < WINDOW_SLOTS and (reach >= WINDOW_SLOTS or ahead > reach):
+            agreement.air_high = high
+
     def offer(self, now):
         if self.granting or self.credits_free == 0:
             return None
@@ -215,7 +240,10 @@ class Baqm:
                 agreement.next_transmit = (mpdu.sn + 1) % SN_MOD
             mpdu.retry_pending = False
             mpdu.in_flight = True
-            self.in_flight.append((index, mpdu.sn))
+            if retry:
+                mpdu.taken = True
+                agreement.taken_unsent += 1
+            self.in_flight.append((index, mpdu.sn, retry))
             self.credits_free -= 1
             self.counters["OFFERS"] += 1
             if retry:
@@ -227,8 +255,8 @@ class Baqm:
     def credit(self):
         if self.granting or not self.in_flight:
             self.counters["CREDIT_ERRORS"] += 1
-            return
-        index, sn = self.in_flight.pop(0)
+            return None
+        index, sn, retry = self.in_flight.pop(0)
         self.credits_free += 1
         agreement = self.agreements[index]
         mpdu = agreement.held[sn]
@@ -238,6 +266,7 @@ class Baqm:
             agreement.slide()
         if agreement.tearing_down:
             self.try_flush(agreement)
+        return index, sn, retry
 
     # BLOCK-ACK
     def block_ack(self, station, tid, ssn, size_code, bitmap, now):
@@ -248,22 +277,18 @@ class Baqm:
         self.counters["BA_ACCEPTED"] += 1
         size = BITMAP_BITS[size_code]
         acknowledged = set()
-        highest = None
         for bit in range(size):
             sn = (ssn + bit) % SN_MOD
-            if distance(agreement.window_start, sn) >= WINDOW_SLOTS or not (bitmap >> bit) & 1:
-                continue
-            acknowledged.add(sn)
-            if highest is None or distance(agreement.window_start, sn) > distance(agreement.window_start, highest):
-                highest = sn
-        self.check(agreement, now, acknowledged, ssn, size, highest)
+            if distance(agreement.window_start, sn) < WINDOW_SLOTS and (bitmap >> bit) & 1:
+                acknowledged.add(sn)
+        self.check(agreement, now, acknowledged, ssn, size)
 
     def lifetime_check(self, index, now):
         agreement = self.agreements.get(index)
         if agreement is not None and not agreement.tearing_down:
-            self.check(agreement, now, set(), 0, 0, None)
+            self.check(agreement, now, set(), 0, 0)
 
-    def check(self, agreement, now, acknowledged, ssn, size, highest):
+    def check(self, agreement, now, acknowledged, ssn, size):
         for mpdu in agreement.held_in_order(agreement.next_sequence):
             if mpdu.acknowledged:
                 continue
@@ -272,8 +297,6 @@ class Baqm:
                 continue
             acked = mpdu.sn in acknowledged
             covered = distance(ssn, mpdu.sn) < size
-            below = highest is not None and distance(agreement.window_start, mpdu.sn) < distance(
-                agreement.window_start, highest)
             if mpdu.in_flight:
                 if acked:
                     mpdu.acknowledged = True
@@ -281,7 +304,7 @@ class Baqm:
                     agreement.hold_age(mpdu, now)
             elif acked:
                 self.release(agreement, mpdu, ACKNOWLEDGED)
-            elif covered and below and not mpdu.retry_pending:
+            elif covered and agreement.on_air(mpdu.sn) and not mpdu.retry_pending and not mpdu.taken:
                 if agreement.expired(mpdu, now):
                     self.release(agreement, mpdu, LIFETIME)
                 elif mpdu.retry_count >= agreement.retry_limit:

@@ -33,6 +33,14 @@ def offers(block, count, now=0):
     return made
 
 
+def returned(block):
+    # The builder reads the offer, returns its credit and sends it alone in a PPDU.
+    entry = block.credit()
+    if entry is not None:
+        index, sn, retry = entry
+        block.sent(index, sn, 1 if retry else 0)
+
+
 def bitmap_of(ssn, sns):
     return sum(1 << ((sn - ssn) % 4096) for sn in sns)
 
@@ -48,7 +56,7 @@ def test_acknowledged_window():
     made = offers(block, 3)
     expect([offer.sn for offer in made], [0, 1, 2], "offer order")
     for _ in made:
-        block.credit()
+        returned(block)
     block.block_ack(STATION, TID, 0, 0, 0b111, now=1)
     expect(block.take_releases(), acked([100, 101, 102]), "releases")
     expect(block.agreements[7].window_start, 3, "window start")
@@ -58,7 +66,7 @@ def test_credits_limit_offers():
     block = started(credits=2)
     enqueue(block, [1, 2, 3])
     expect(len(offers(block, 3)), 2, "offers against two credits")
-    block.credit()
+    returned(block)
     expect(block.offer(0).sn, 2, "offer after a credit returns")
 
 
@@ -66,10 +74,10 @@ def test_window_size_limits_offers():
     block = started(window_size=2)
     enqueue(block, [1, 2, 3])
     expect(len(offers(block, 3)), 2, "offers inside the window")
-    block.credit()
+    returned(block)
     block.credit()
     block.block_ack(STATION, TID, 0, 0, 0b1, now=0)
-    expect(block.offer(0).sn, 2, "offer once the window moved")
+    expect(block.offer(0).sn, 2, "offer once the window moved, SN 1 read but not yet on the air")
 
 
 def test_bitmap_sizes_and_wrap():
@@ -79,7 +87,7 @@ def test_bitmap_sizes_and_wrap():
         expect(sns[:7], [4090, 4091, 4092, 4093, 4094, 4095, 0], "sequence numbers wrap")
         offers(block, 4)
         for _ in range(4):
-            block.credit()
+            returned(block)
         ssn = 4090 if bits <= 256 else (4090 - 300) % 4096
         bitmap = bitmap_of(ssn, sns[:4]) | (1 << (bits - 1))
         block.block_ack(STATION, TID, ssn, size_code, bitmap, now=0)
@@ -91,8 +99,8 @@ def test_bits_outside_window_ignored():
     block = started()
     enqueue(block, [1, 2])
     offers(block, 2)
-    block.credit()
-    block.credit()
+    returned(block)
+    returned(block)
     block.block_ack(STATION, TID, 3800, 3, 1 << 295, now=0)
     expect(block.take_releases(), [], "bit 296 SNs behind the window start")
 
@@ -120,7 +128,7 @@ def test_framing_errors():
     block = started()
     enqueue(block, [1])
     offers(block, 1)
-    block.credit()
+    returned(block)
     header = STATION | (TID << 11)
     block.ingest([(header, True)], now=0)
     block.ingest([(header | (1 << 27), False), (1, True)], now=0)
@@ -136,14 +144,14 @@ def test_retry_limit_counts():
     block = started(retry_limit=2)
     enqueue(block, [50, 51])
     offers(block, 2)
-    block.credit()
-    block.credit()
+    returned(block)
+    returned(block)
     for round_number in range(2):
         block.block_ack(STATION, TID, 0, 0, 0b10 if round_number == 0 else 0, now=0)
         block.block_ack(STATION, TID, 0, 0, 0b10, now=0)
         retry = block.offer(0)
         expect((retry.sn, retry.retry_count, retry.retry), (0, round_number + 1, True), "retry offer")
-        block.credit()
+        returned(block)
     block.block_ack(STATION, TID, 0, 0, 0b10, now=0)
     releases = block.take_releases()
     expect(releases[-1], Release(50, 2, 7, RETRY_LIMIT), "retry-limit release keeps the count")
@@ -153,8 +161,8 @@ def test_retry_limit_zero():
     block = started(retry_limit=0)
     enqueue(block, [60, 61])
     offers(block, 2)
-    block.credit()
-    block.credit()
+    returned(block)
+    returned(block)
     block.block_ack(STATION, TID, 0, 0, 0b10, now=0)
     expect(block.take_releases(), [Release(60, 0, 7, RETRY_LIMIT), Release(61, 0, 7, ACKNOWLEDGED)],
            "drop at the first failure, in SN order")
@@ -166,8 +174,8 @@ def test_dr2_acknowledgement_during_check():
     block = started()
     enqueue(block, [10, 11])
     offers(block, 2)
-    block.credit()
-    block.credit()
+    returned(block)
+    returned(block)
     block.block_ack(STATION, TID, 0, 0, 0b10, now=0)
     block.block_ack(STATION, TID, 0, 0, 0b01, now=0)
     expect(block.take_releases(), [Release(11, 0, 7, ACKNOWLEDGED), Release(10, 1, 7, ACKNOWLEDGED)],
@@ -180,25 +188,28 @@ def test_dr3_one_retry_offer_at_a_time():
     enqueue(block, [20, 21, 22])
     offers(block, 3)
     for _ in range(3):
-        block.credit()
+        returned(block)
     block.block_ack(STATION, TID, 0, 0, 0b100, now=0)
     made = offers(block, 4)
     expect([(offer.sn, offer.retry) for offer in made], [(0, True), (1, True)], "each retry offered once")
 
 
-def test_dr4_no_failure_above_highest_or_twice():
-    block = started()
-    enqueue(block, range(30, 36))
+def test_dr4_no_failure_off_the_air_or_twice():
+    block = started(credits=8)
+    enqueue(block, range(30, 38))
     offers(block, 4)
     for _ in range(4):
-        block.credit()
-    offers(block, 2)
+        returned(block)
+    offers(block, 4)
+    block.credit()
+    block.credit()
     block.block_ack(STATION, TID, 0, 0, 0b0001, now=0)
     block.block_ack(STATION, TID, 0, 0, 0b0101, now=0)
     block.block_ack(STATION, TID, 0, 0, 0b0101, now=0)
     agreement = block.agreements[7]
-    expect([agreement.held[sn].retry_count for sn in (1, 3)], [1, 0], "charged once, never above the highest")
-    expect([agreement.held[sn].retry_count for sn in (4, 5)], [0, 0], "in flight, not charged")
+    expect([agreement.held[sn].retry_count for sn in (1, 3)], [1, 1], "charged once each")
+    expect([agreement.held[sn].retry_count for sn in (4, 5)], [0, 0], "read by the builder, not on the air")
+    expect([agreement.held[sn].retry_count for sn in (6, 7)], [0, 0], "in flight, not charged")
 
 
 def test_dr5_in_flight_release_waits_for_credit():
@@ -207,11 +218,11 @@ def test_dr5_in_flight_release_waits_for_credit():
     offers(block, 2, now=49)
     block.block_ack(STATION, TID, 0, 0, 0b01, now=51)
     expect(block.take_releases(), [], "nothing released while in flight")
-    block.credit()
+    returned(block)
     expect(block.take_releases(), acked([40]), "acknowledged release on the credit")
     block.block_ack(STATION, TID, 0, 0, 0, now=52)
     expect(block.take_releases(), [], "in-flight MPDU not aged")
-    block.credit()
+    returned(block)
     block.lifetime_check(7, now=52)
     expect(block.take_releases(), [Release(41, 0, 7, LIFETIME)], "aged once its credit returned")
 
@@ -221,12 +232,12 @@ def test_dr6_silent_station():
     enqueue(block, [70, 71, 72], now=0)
     offers(block, 3, now=0)
     for _ in range(3):
-        block.credit()
+        returned(block)
     block.block_ack(STATION, TID, 0, 0, 0b010, now=5)
     block.lifetime_check(7, now=10)
     expect(block.take_releases(), acked([71]), "young MPDUs kept")
     block.lifetime_check(7, now=30)
-    expect(block.take_releases(), [Release(70, 1, 7, LIFETIME), Release(72, 0, 7, LIFETIME)],
+    expect(block.take_releases(), [Release(70, 1, 7, LIFETIME), Release(72, 1, 7, LIFETIME)],
            "each aged MPDU released once")
     block.lifetime_check(7, now=40)
     expect(block.take_releases(), [], "nothing released twice")
@@ -271,7 +282,7 @@ def test_dr18_failure_after_lifetime_check():
     for _ in range(4):
         offers(block, 16)
         for _ in range(16):
-            block.credit()
+            returned(block)
     block.lifetime_check(7, now=1)
     block.block_ack(STATION, TID, 0, 0, bitmap_of(0, range(1, 64)), now=1)
     expect(len(block.take_releases()), 63, "63 acknowledged")
@@ -283,13 +294,13 @@ def test_dr19_check_leaves_an_offered_retry():
     block = started(lifetime=50)
     enqueue(block, [300, 301], now=0)
     offers(block, 2, now=0)
-    block.credit()
-    block.credit()
+    returned(block)
+    returned(block)
     block.block_ack(STATION, TID, 0, 0, 0b10, now=10)
     expect(block.offer(60).retry, True, "retry offered past the lifetime")
     block.lifetime_check(7, now=60)
     expect(block.take_releases(), acked([301]), "the retry is in flight and kept")
-    block.credit()
+    returned(block)
     block.lifetime_check(7, now=61)
     expect(block.take_releases(), [Release(300, 1, 7, LIFETIME)], "released once its credit returned")
 
@@ -303,7 +314,7 @@ def test_dr20_unsent_mpdu_keeps_its_age():
     for now in (300, 601, 1000, 1024 + 76):
         block.lifetime_check(7, now=now)
     expect(block.take_releases(), [], "an unsent MPDU is not released")
-    block.credit()
+    returned(block)
     expect(block.offer(1024 + 76), None, "past its lifetime after 1100 ticks, not offered")
     block.lifetime_check(7, now=1024 + 77)
     expect(block.take_releases(), [Release(501, 0, 7, LIFETIME)], "released once skipped")
@@ -317,9 +328,81 @@ def test_dr20_in_flight_mpdu_keeps_its_age():
         block.lifetime_check(7, now=now)
     block.block_ack(STATION, TID, 0, 0, 0, now=1024 + 76)
     expect(block.take_releases(), [], "nothing released while in flight")
-    block.credit()
+    returned(block)
     block.lifetime_check(7, now=1024 + 80)
     expect(block.take_releases(), [Release(502, 0, 7, LIFETIME)], "released for lifetime once its credit returned")
+
+
+def test_dr21_lost_tail_of_a_ppdu_retried():
+    block = started(credits=16)
+    enqueue(block, range(400, 410))
+    offers(block, 10)
+    for _ in range(10):
+        block.credit()
+    block.sent(7, 9, 0)
+    block.block_ack(STATION, TID, 0, 0, bitmap_of(0, range(9)), now=0)
+    expect(len(block.take_releases()), 9, "0 to 8 acknowledged")
+    retry = block.offer(0)
+    expect((retry.sn, retry.retry), (9, True), "the lost last MPDU is retried at once")
+
+
+def test_dr21_lost_ppdu_retried():
+    block = started(credits=16)
+    enqueue(block, range(410, 414))
+    offers(block, 4)
+    for _ in range(4):
+        block.credit()
+    block.sent(7, 3, 0)
+    block.block_ack(STATION, TID, 0, 0, 0, now=0)
+    expect([offer.sn for offer in offers(block, 4)], [0, 1, 2, 3], "every MPDU of a lost PPDU retried")
+    expect(block.counters["RETRY_OFFERS"], 4, "all four as retries")
+
+
+def test_dr22_taken_retry_not_charged_by_an_earlier_ppdu():
+    block = started(credits=16)
+    enqueue(block, range(420, 436))
+    offers(block, 8)
+    for _ in range(8):
+        block.credit()
+    block.sent(7, 7, 0)
+    offers(block, 8)
+    for _ in range(8):
+        block.credit()
+    block.sent(7, 15, 0)
+    block.block_ack(STATION, TID, 0, 0, bitmap_of(0, [0, 1, 2, 3, 4, 6, 7]), now=0)
+    retry = block.offer(0)
+    expect((retry.sn, retry.retry_count), (5, 1), "5 retried after the first block-ack")
+    block.credit()
+    block.block_ack(STATION, TID, 0, 1, bitmap_of(0, [n for n in range(16) if n != 5]), now=0)
+    expect(block.agreements[7].held[5].retry_count, 1, "the taken retry is not charged by the second block-ack")
+    block.sent(7, 5, 1)
+    block.block_ack(STATION, TID, 0, 1, 0, now=0)
+    expect(block.agreements[7].held[5].retry_count, 2, "charged once it is known on the air and missed again")
+
+
+def test_dr22_report_returns_retries_before_a_later_offer():
+    block = started(credits=16)
+    enqueue(block, range(440, 444))
+    offers(block, 4)
+    for _ in range(4):
+        block.credit()
+    block.sent(7, 3, 0)
+    block.block_ack(STATION, TID, 0, 0, 0b1100, now=0)
+    expect(block.offer(0).sn, 0, "retry of 0")
+    block.credit()
+    block.sent(7, 0, 1)
+    expect(block.offer(0).sn, 1, "retry of 1, offered after the report that counted the retry of 0")
+    block.credit()
+    block.block_ack(STATION, TID, 0, 0, 0, now=0)
+    agreement = block.agreements[7]
+    expect([agreement.held[sn].retry_count for sn in (0, 1)], [2, 1], "0 charged again, 1 still taken")
+
+
+def test_sent_report_errors():
+    block = started()
+    block.sent(9, 0, 0)
+    block.sent(7, 0, 1)
+    expect(block.counters["SENT_ERRORS"], 2, "report for an idle agreement and one with an untaken retry")
 
 
 def test_check_catches_bad_input():

@@ -16,6 +16,8 @@ module baqm #(
   output logic [63:0]  agg_data,
   output logic         agg_flush,
   input  logic         agg_credit,
+  input  logic         agg_sent_valid,
+  input  logic [31:0]  agg_sent_data,
 
   input  logic         enq_valid,
   output logic         enq_ready,
@@ -141,6 +143,7 @@ module baqm #(
   logic         ev_offer;
   logic         ev_retry_offer;
   logic         ev_credit_error;
+  logic         ev_sent_error;
   logic [3:0]   count_acked;
   logic [3:0]   count_lifetime;
   logic [3:0]   count_retry_limit;
@@ -326,6 +329,33 @@ module baqm #(
     .held_any          (held_any)
   );
 
+  // SENT REPORTS
+  logic       sent_valid;
+  logic       sent_ready;
+  logic [5:0] sent_index;
+  logic       sent_done;
+  logic [9:0] done_high;
+  logic [8:0] done_retries;
+  logic       ev_sent_overflow;
+  logic       ev_sent_rejected;
+
+  baqm_sent u_sent (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .agg_sent_valid (agg_sent_valid),
+    .agg_sent_data  (agg_sent_data),
+    .sent_valid     (sent_valid),
+    .sent_ready     (sent_ready),
+    .sent_index     (sent_index),
+    .sent_done      (sent_done),
+    .done_high      (done_high),
+    .done_retries   (done_retries),
+    .ev_overflow    (ev_sent_overflow)
+  );
+
+  assign ev_sent_error = ev_sent_overflow | ev_sent_rejected;
+
   // WINDOW UNIT
   logic              complete_valid;
   logic              complete_ready;
@@ -388,6 +418,7 @@ module baqm #(
   logic [7:0]        create_start;
   logic [7:0]        create_last;
   logic [8:0]        create_sent;
+  logic [8:0]        create_air;
   logic [3:0]        create_limit;
   logic [9:0]        create_lifetime;
   logic              create_flush;
@@ -406,6 +437,13 @@ module baqm #(
     .op_start        (op_start),
     .op_ack          (op_ack),
     .op_charge       (op_charge),
+    .sent_valid      (sent_valid),
+    .sent_ready      (sent_ready),
+    .sent_index      (sent_index),
+    .sent_done       (sent_done),
+    .done_high       (done_high),
+    .done_retries    (done_retries),
+    .ev_sent_error   (ev_sent_rejected),
     .complete_valid  (complete_valid),
     .complete_ready  (complete_ready),
     .complete_agreement (complete_agreement),
@@ -461,6 +499,7 @@ module baqm #(
     .create_start    (create_start),
     .create_last     (create_last),
     .create_sent     (create_sent),
+    .create_air      (create_air),
     .create_limit    (create_limit),
     .create_lifetime (create_lifetime),
     .create_flush    (create_flush),
@@ -530,6 +569,7 @@ module baqm #(
     .create_start      (create_start),
     .create_last       (create_last),
     .create_sent       (create_sent),
+    .create_air        (create_air),
     .create_limit      (create_limit),
     .create_lifetime   (create_lifetime),
     .create_flush      (create_flush),
@@ -817,6 +857,7 @@ module baqm #(
     .ev_offer            (ev_offer),
     .ev_retry_offer      (ev_retry_offer),
     .ev_credit_error     (ev_credit_error),
+    .ev_sent_error       (ev_sent_error),
     .count_acked         (count_acked),
     .count_lifetime      (count_lifetime),
     .count_retry_limit   (count_retry_limit),

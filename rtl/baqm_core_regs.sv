@@ -40,6 +40,7 @@ module baqm_core_regs (
   input  logic        ev_offer,
   input  logic        ev_retry_offer,
   input  logic        ev_credit_error,
+  input  logic        ev_sent_error,
   input  logic [3:0]  count_acked,
   input  logic [3:0]  count_lifetime,
   input  logic [3:0]  count_retry_limit,
@@ -51,7 +52,7 @@ module baqm_core_regs (
   localparam logic [1:0] STATUS_NO_REGISTER = 2'd2;
   localparam logic [1:0] STATUS_BUSY = 2'd3;
 
-  localparam int COUNTERS = 13;
+  localparam int COUNTERS = 14;
 
   // register numbers, (address - 0x100) / 4
   localparam logic [5:0] REG_CMD_STATION = 6'd0;
@@ -128,7 +129,7 @@ module baqm_core_regs (
   logic       writing;
 
   assign register_number = access_address[7:2];
-  assign listed = (access_address[15:8] == 8'h01) & (access_address[1:0] == 2'd0) & (register_number <= 6'd20);
+  assign listed = (access_address[15:8] == 8'h01) & (access_address[1:0] == 2'd0) & (register_number <= 6'd21);
   assign writing = access_step & listed & access_write;
 
   // COMMAND REGISTERS
@@ -253,6 +254,7 @@ module baqm_core_regs (
       increment_q[10] <= count_lifetime;
       increment_q[11] <= count_retry_limit;
       increment_q[12] <= count_flushed;
+      increment_q[13] <= 4'(ev_sent_error);
     end
   end
 

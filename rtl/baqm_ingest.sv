@@ -52,48 +52,12 @@ module baqm_ingest (
     end
   endfunction
 
-  // Bit s is set when s is at or above the 8-bit value.
-  function automatic logic [255:0] at_or_above_8(input logic [7:0] value);
-    logic [15:0] high_above;
-    logic [15:0] high_equal;
-    logic [15:0] low_at_or_above;
-    for (int h = 0; h < 16; h++) begin
-      high_above[h] = 4'(h) > value[7:4];
-      high_equal[h] = 4'(h) == value[7:4];
-      low_at_or_above[h] = 4'(h) >= value[3:0];
-    end
-    for (int s = 0; s < 256; s++) begin
-      at_or_above_8[s] = high_above[s / 16] | (high_equal[s / 16] & low_at_or_above[s % 16]);
-    end
-  endfunction
-
   // Bit s is set when the 128 slots from the start, modulo 256, hold s.
   function automatic logic [255:0] half_from(input logic [7:0] start);
     logic [127:0] low_below;
     low_below = below_7(start[6:0]);
     for (int s = 0; s < 256; s++) begin
       half_from[s] = ~((s >= 128) ^ start[7] ^ low_below[s % 128]);
-    end
-  endfunction
-
-  // Bit s is set when any bit above s is set. A log-step scan runs inside groups of 16 and across the groups.
-  function automatic logic [255:0] any_above(input logic [255:0] vector);
-    logic [15:0] group_any;
-    logic [15:0] group_above;
-    logic [15:0] inner;
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |vector[16*g +: 16];
-    end
-    group_above = group_any >> 1;
-    for (int step = 1; step < 16; step = step * 2) begin
-      group_above = group_above | (group_above >> step);
-    end
-    for (int g = 0; g < 16; g++) begin
-      inner = vector[16*g +: 16] >> 1;
-      for (int step = 1; step < 16; step = step * 2) begin
-        inner = inner | (inner >> step);
-      end
-      any_above[16*g +: 16] = inner | {16{group_above[g]}};
     end
   endfunction
 
@@ -321,6 +285,7 @@ module baqm_ingest (
   logic         a_error;
   logic [5:0]   a_index;
   logic [11:0]  a_start;
+  logic [10:0]  a_size;
   logic [11:0]  a_ssn;
   logic [255:0] a_ack;
   logic         a_clock;
@@ -388,6 +353,7 @@ module baqm_ingest (
     a_hit <= cam_hit;
     a_index <= cam_index;
     a_start <= ws_value;
+    a_size <= parse_short ? 11'd64 : {{1'b0, final_beat} + 4'd1, 7'd0};
     a_ssn <= r_base;
   end
 
@@ -407,24 +373,45 @@ module baqm_ingest (
   end
 
   // CHARGE MASK
-  // Slots charged lie from the first covered slot up to the highest acknowledged one, both counted from the window start.
+  // Slots charged are the unacknowledged ones that the bitmap covers, counted from the window start. The covered SNs
+  // and the window are arcs of at most 1024 and 256 of the 4096 numbers, so they meet in one piece. Its bounds are
+  // registered a cycle after the header, always before the last bitmap beat, so only the range decode is left for
+  // the cycle that loads the op.
   logic [11:0]  ssn_offset;
-  logic [255:0] start_at_or_above;
-  logic [255:0] ssn_at_or_above;
-  logic [255:0] before_ssn;
-  logic [255:0] covered_from;
-  logic [255:0] wrapped_ack;
-  logic [255:0] below_highest;
+  logic [12:0]  cover_end;
+  logic         ssn_inside;
+  logic [12:0]  cover_last;
+  logic [8:0]   first;
+  logic [8:0]   last;
+  logic [7:0]   charge_low;
+  logic [7:0]   charge_high;
+  logic         charge_full;
+  logic         charge_any;
+  logic [255:0] charge_range;
   logic [255:0] charge;
 
   assign ssn_offset = a_ssn - a_start;
-  assign start_at_or_above = at_or_above_8(a_start[7:0]);
-  assign ssn_at_or_above = at_or_above_8(a_ssn[7:0]);
-  assign before_ssn = (a_start[7:0] <= a_ssn[7:0]) ? (start_at_or_above & ~ssn_at_or_above) : (start_at_or_above | ~ssn_at_or_above);
-  assign covered_from = (ssn_offset < 12'd256) ? ~before_ssn : {256{1'b1}};
-  assign wrapped_ack = a_ack & ~start_at_or_above;
-  assign below_highest = (start_at_or_above & (any_above(a_ack) | {256{|wrapped_ack}})) | (~start_at_or_above & any_above(wrapped_ack));
-  assign charge = below_highest & covered_from & ~a_ack;
+  assign cover_end = {1'b0, ssn_offset} + {2'd0, a_size};
+  assign ssn_inside = ssn_offset < 12'd256;
+  assign cover_last = ssn_inside ? cover_end : {1'b0, cover_end[11:0]};
+  assign first = ssn_inside ? ssn_offset[8:0] : 9'd0;
+  assign last = (cover_last > 13'd256) ? 9'd256 : cover_last[8:0];
+
+  always_ff @(posedge clk) begin
+    charge_low <= a_start[7:0] + first[7:0];
+    charge_high <= a_start[7:0] + last[7:0];
+    charge_full <= (first == 9'd0) & (last == 9'd256);
+    charge_any <= (ssn_inside | cover_end[12]) & (last > first);
+  end
+
+  baqm_slot_range u_charge_range (
+    .low  (charge_low),
+    .high (charge_high),
+    .full (charge_full),
+    .mask (charge_range)
+  );
+
+  assign charge = charge_range & {256{charge_any}} & ~a_ack;
 
   // OP REGISTER
   logic op_clock;

@@ -7,6 +7,7 @@ module baqm_lane (
   input  logic        in_valid,
   input  logic [1:0]  in_code,
   input  logic        in_unsent,
+  input  logic        in_off_air,
   input  logic [31:0] in_record,
   input  logic        in_flight,
   input  logic        in_flagged,
@@ -66,7 +67,8 @@ module baqm_lane (
   // of it is flagged in its FIFO entry, or released here when that entry has already left; the lane result then
   // completes the slot, which the block-ack could not do while the MPDU was in flight. An entry flagged before the
   // check is already on its way out. An MPDU past its lifetime that is in flight, or not yet offered, cannot be
-  // released, so its age is set back to one past the lifetime instead.
+  // released, so its age is set back to one past the lifetime instead. A failure code for a slot beyond the highest
+  // SN on the air is only a lifetime check, because that MPDU has not been sent.
   always_comb begin
     release_slot = 1'b0;
     reason = REASON_ACKED;
@@ -96,6 +98,8 @@ module baqm_lane (
           release_slot = 1'b1;
           reason = REASON_LIFETIME;
           outcome = OUTCOME_DROPPED;
+        end else if (in_off_air) begin
+          outcome = OUTCOME_NONE;
         end else if (over_limit) begin
           release_slot = 1'b1;
           reason = REASON_RETRY_LIMIT;

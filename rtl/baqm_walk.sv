@@ -24,6 +24,7 @@ module baqm_walk #(
   input  logic [7:0]                create_start,
   input  logic [7:0]                create_last,
   input  logic [8:0]                create_sent,
+  input  logic [8:0]                create_air,
   input  logic [3:0]                create_limit,
   input  logic [9:0]                create_lifetime,
   input  logic                      create_flush,
@@ -91,6 +92,7 @@ module baqm_walk #(
   logic [2:0]   ctx_offset [CONTEXTS];
   logic [8:0]   ctx_end [CONTEXTS];
   logic [9:0]   ctx_unsent [CONTEXTS];
+  logic [9:0]   ctx_air [CONTEXTS];
   logic         ctx_rewrites [CONTEXTS];
   logic [3:0]   ctx_limit [CONTEXTS];
   logic [9:0]   ctx_lifetime [CONTEXTS];
@@ -171,6 +173,7 @@ module baqm_walk #(
   logic [2:0]      act_offset;
   logic [8:0]      act_end;
   logic [9:0]      act_unsent;
+  logic [9:0]      act_air;
   logic            act_rewrites;
   logic [9:0]      act_base;
   logic [3:0]      act_limit;
@@ -186,6 +189,7 @@ module baqm_walk #(
   logic [LANES-1:0]       q_enable;
   logic [LANES-1:0][1:0]  q_code;
   logic [LANES-1:0]       q_unsent;
+  logic [LANES-1:0]       q_off_air;
   logic [511:0]    act_codes;
   logic [15:0]     act_flight;
   logic [15:0]     act_flight_flag;
@@ -243,9 +247,11 @@ module baqm_walk #(
                     | ((position < 10'(act_offset)) & ((position + 10'd256) <= 10'(act_end)));
         q_unsent[l] = (position >= 10'(act_offset)) ? (position >= act_unsent)
                                                     : ((position + 10'd256) >= act_unsent);
+        q_off_air[l] = (position >= 10'(act_offset)) ? (position >= act_air) : ((position + 10'd256) >= act_air);
       end else begin
         q_enable[l] = (position >= 10'(act_offset)) & (position <= 10'(act_end));
         q_unsent[l] = position >= act_unsent;
+        q_off_air[l] = position >= act_air;
       end
       q_code[l] = act_codes[2 * slot +: 2];
       q_flight[l] = 1'b0;
@@ -314,6 +320,7 @@ module baqm_walk #(
     act_offset <= ctx_offset[ready_index[ready_head]];
     act_end <= ctx_end[ready_index[ready_head]];
     act_unsent <= ctx_unsent[ready_index[ready_head]];
+    act_air <= ctx_air[ready_index[ready_head]];
     act_rewrites <= ctx_rewrites[ready_index[ready_head]];
     act_limit <= ctx_limit[ready_index[ready_head]];
     act_lifetime <= ctx_lifetime[ready_index[ready_head]];
@@ -366,6 +373,7 @@ module baqm_walk #(
     logic [LANES-1:0]      enable;
     logic [LANES-1:0][1:0] code;
     logic [LANES-1:0]      unsent;
+    logic [LANES-1:0]      off_air;
     logic [LANES-1:0]      flight;
     logic [LANES-1:0]      flagged;
     logic [LANES-1:0][3:0] entry;
@@ -395,6 +403,7 @@ module baqm_walk #(
   assign q_meta.enable = q_enable;
   assign q_meta.code = q_code;
   assign q_meta.unsent = q_unsent;
+  assign q_meta.off_air = q_off_air;
   assign q_meta.flight = q_flight;
   assign q_meta.flagged = q_flagged;
   assign q_meta.entry = q_entry;
@@ -471,6 +480,7 @@ module baqm_walk #(
       .in_valid    (l_valid & l_meta.enable[l]),
       .in_code     (l_meta.code[l]),
       .in_unsent   (l_meta.unsent[l]),
+      .in_off_air  (l_meta.off_air[l]),
       .in_record   (walk_word[l / 4][32 * (l % 4) +: 32]),
       .in_flight   (l_meta.flight[l]),
       .in_flagged  (l_meta.flagged[l]),
@@ -709,6 +719,7 @@ module baqm_walk #(
     logic [2:0] offset_q;
     logic [8:0] end_q;
     logic [9:0] unsent_q;
+    logic [9:0] air_q;
     logic       rewrites_q;
     logic [3:0] limit_q;
     logic [9:0] lifetime_q;
@@ -772,6 +783,7 @@ module baqm_walk #(
       offset_q <= create_start[2:0];
       end_q <= create_end;
       unsent_q <= create_unsent;
+      air_q <= {7'd0, create_start[2:0]} + {1'b0, create_air};
       rewrites_q <= (create_unsent <= {1'b0, create_end}) | (|create_flight);
       limit_q <= create_limit;
       lifetime_q <= create_lifetime;
@@ -786,6 +798,7 @@ module baqm_walk #(
     assign ctx_offset[c] = offset_q;
     assign ctx_end[c] = end_q;
     assign ctx_unsent[c] = unsent_q;
+    assign ctx_air[c] = air_q;
     assign ctx_rewrites[c] = rewrites_q;
     assign ctx_limit[c] = limit_q;
     assign ctx_lifetime[c] = lifetime_q;

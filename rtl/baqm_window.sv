@@ -11,6 +11,14 @@ module baqm_window (
   input  logic [255:0]      op_ack,
   input  logic [255:0]      op_charge,
 
+  input  logic              sent_valid,
+  output logic              sent_ready,
+  input  logic [5:0]        sent_index,
+  output logic              sent_done,
+  input  logic [9:0]        done_high,
+  input  logic [8:0]        done_retries,
+  output logic              ev_sent_error,
+
   input  logic              complete_valid,
   output logic              complete_ready,
   input  logic [5:0]        complete_agreement,
@@ -69,6 +77,7 @@ module baqm_window (
   output logic [7:0]        create_start,
   output logic [7:0]        create_last,
   output logic [8:0]        create_sent,
+  output logic [8:0]        create_air,
   output logic [3:0]        create_limit,
   output logic [9:0]        create_lifetime,
   output logic              create_flush,
@@ -105,6 +114,7 @@ module baqm_window (
   localparam logic [2:0] KIND_CONFIG = 3'd4;
   localparam logic [2:0] KIND_LIFETIME = 3'd5;
   localparam logic [2:0] KIND_LATE = 3'd6;
+  localparam logic [2:0] KIND_SENT = 3'd7;
 
   localparam logic [1:0] CONFIG_SETUP = 2'd0;
   localparam logic [1:0] CONFIG_PARAMS = 2'd1;
@@ -199,10 +209,12 @@ module baqm_window (
   end
 
   // ARBITER
-  // Priority is lane result, late release, retry taken, block-ack, configuration, lifetime. A configuration
-  // command that has waited four turns goes first, because its result is due within sixteen cycles. Retry taken
-  // goes ahead of block-acks: a block-ack granted first could read the retry-pending bit of an MPDU whose retry has
-  // already come back from the builder, and would then skip its failure charge.
+  // Priority is retry taken, sent report, lane result, late release, block-ack, configuration, lifetime. A
+  // configuration command that has waited four turns goes first, because its result is due within sixteen cycles.
+  // Retry taken goes ahead of block-acks: a block-ack granted first could read the retry-pending bit of an MPDU whose
+  // retry has already come back from the builder, and would then skip its failure charge. It also goes ahead of sent
+  // reports, which count the retry that it records, and the reports go ahead of everything else that can wait, so
+  // that their queue drains at the rate the builder may send.
   logic       arbitrate;
   logic       ba_request;
   logic       config_request;
@@ -211,6 +223,7 @@ module baqm_window (
   logic       grant_late;
   logic       grant_block_ack;
   logic       grant_retry;
+  logic       grant_sent;
   logic       grant_config;
   logic       grant_life;
   logic [2:0] config_wait;
@@ -233,17 +246,20 @@ module baqm_window (
     grant_late = 1'b0;
     grant_block_ack = 1'b0;
     grant_retry = 1'b0;
+    grant_sent = 1'b0;
     grant_config = 1'b0;
     grant_life = 1'b0;
     if (arbitrate) begin
       if (config_urgent & config_request) begin
         grant_config = 1'b1;
+      end else if (rt_valid) begin
+        grant_retry = 1'b1;
+      end else if (sent_valid) begin
+        grant_sent = 1'b1;
       end else if (lr_valid) begin
         grant_result = 1'b1;
       end else if (complete_valid) begin
         grant_late = 1'b1;
-      end else if (rt_valid) begin
-        grant_retry = 1'b1;
       end else if (ba_request) begin
         grant_block_ack = 1'b1;
       end else if (config_request) begin
@@ -254,10 +270,12 @@ module baqm_window (
     end
   end
 
-  assign grant_valid = grant_result | grant_late | grant_block_ack | grant_retry | grant_config | grant_life;
+  assign grant_valid = grant_result | grant_late | grant_block_ack | grant_retry | grant_sent | grant_config
+                     | grant_life;
   assign lr_ready = grant_result;
   assign complete_ready = grant_late;
   assign rt_ready = grant_retry;
+  assign sent_ready = grant_sent;
   assign cfg_ready = grant_config;
   assign reserve = grant_block_ack | grant_life | (grant_config & (cfg_kind == CONFIG_FLUSH));
 
@@ -279,6 +297,9 @@ module baqm_window (
     end else if (grant_retry) begin
       grant_header.kind = KIND_RETRY_TAKEN;
       grant_header.agreement = rt_agreement;
+    end else if (grant_sent) begin
+      grant_header.kind = KIND_SENT;
+      grant_header.agreement = sent_index;
     end else if (grant_block_ack) begin
       grant_header.kind = KIND_BLOCK_ACK;
       grant_header.agreement = op_agreement;
@@ -500,10 +521,12 @@ module baqm_window (
   logic [255:0] result_retry;
   logic [11:0]  result_start;
   logic [27:0]  result_param;
+  logic [18:0]  result_extra;
   logic [255:0] current_completed;
   logic [255:0] current_retry;
   logic [11:0]  current_ws;
   logic [27:0]  current_param;
+  logic [18:0]  current_extra;
   logic [11:0]  range_end;
   logic [255:0] sent_range;
   logic [255:0] stale_range;
@@ -519,16 +542,19 @@ module baqm_window (
       current_retry = result_retry;
       current_ws = result_start;
       current_param = result_param;
+      current_extra = result_extra;
     end else if (w0_hit_write) begin
       current_completed = write_completed;
       current_retry = write_retry;
       current_ws = write_start[11:0];
       current_param = write_param;
+      current_extra = {write_param[25:23], write_start[27:12]};
     end else begin
       current_completed = w0_completed;
       current_retry = w0_retry;
       current_ws = w0_start[11:0];
       current_param = w0_param;
+      current_extra = {w0_param[25:23], w0_start[27:12]};
     end
   end
 
@@ -576,6 +602,7 @@ module baqm_window (
 
   logic [255:0] in_completed;
   logic [255:0] in_retry;
+  logic [255:0] acked_now;
   logic [255:0] outstanding;
   logic [255:0] acked;
   logic [255:0] charged;
@@ -589,7 +616,6 @@ module baqm_window (
   logic [511:0] next_codes;
   logic [255:0] blocking;
   logic         any_code;
-  logic [255:0] cleared_retry;
   logic [11:0]  next_start;
   logic [27:0]  next_param;
   logic         creates;
@@ -609,11 +635,67 @@ module baqm_window (
     end
   end
 
+  // A slot with both bits set holds a retry that the builder has taken and not yet reported on the air. It is
+  // outstanding, but a block-ack charges it no failure. The sent report that leaves no such retry for the agreement
+  // returns every taken slot to plain outstanding, on the way into the W2 result register.
   assign in_completed = current_completed & sent_range;
   assign in_retry = current_retry & sent_range;
-  assign outstanding = sent_range & ~in_completed;
+  assign outstanding = sent_range & ~(in_completed & ~in_retry);
   assign acked = op_ack & ~stale_range & outstanding;
+  assign acked_now = acked & ~in_flight;
   assign charged = op_charge & ~stale_range & outstanding & ~acked & ~in_retry;
+
+  // SENT STATE
+  // Beside the window start the state words hold the highest SN on the air, modulo 1024, and the number of retry
+  // offers not yet reported on the air. Every op pulls a highest SN that the window start has passed up to the start
+  // less one, so that it stays within 257 of the start and ten bits compare it with a report.
+  logic [9:0]  current_air;
+  logic [8:0]  current_count;
+  logic [9:0]  air_reach;
+  logic [9:0]  air_pulled;
+  logic        sent_op;
+  logic        sent_ok;
+  logic        sent_ahead;
+  logic [8:0]  count_left;
+  logic        all_on_air;
+  logic [9:0]  next_air;
+  logic [8:0]  next_count;
+
+  assign current_air = current_extra[9:0];
+  assign current_count = current_extra[18:10];
+  assign air_reach = current_air + 10'd1 - current_ws[9:0];
+  assign air_pulled = (air_reach > 10'd256) ? current_ws[9:0] - 10'd1 : current_air;
+  assign sent_op = h1.kind == KIND_SENT;
+  assign sent_ok = active_1 & (done_retries <= current_count);
+  assign sent_ahead = (done_high - air_pulled - 10'd1) < 10'd512;
+  assign count_left = current_count - done_retries;
+  assign all_on_air = sent_op & sent_ok & (count_left == 9'd0);
+
+  always_comb begin
+    next_air = air_pulled;
+    next_count = current_count;
+    if ((h1.kind == KIND_CONFIG) & (h1.config_kind == CONFIG_SETUP)) begin
+      next_air = cfg_ssn[9:0] - 10'd1;
+      next_count = 9'd0;
+    end else if (h1.kind == KIND_RETRY_TAKEN) begin
+      next_count = current_count + 9'd1;
+    end else if (sent_op & sent_ok) begin
+      next_count = count_left;
+      if (sent_ahead) begin
+        next_air = done_high;
+      end
+    end
+  end
+
+  assign sent_done = stage_valid[2] & sent_op;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_sent_error <= 1'b0;
+    end else begin
+      ev_sent_error <= sent_done & ~sent_ok;
+    end
+  end
   assign config_param = {5'd0, cfg_lifetime, cfg_retry_limit, cfg_window_size};
 
   always_comb begin
@@ -645,14 +727,18 @@ module baqm_window (
           release_slots = acked;
           failure_slots = charged;
           lifetime_slots = outstanding & ~acked & ~charged;
-          next_completed = in_completed | (acked & ~in_flight);
+          next_completed = in_completed | acked_now;
+          next_retry = in_retry & ~acked_now;
         end
       end
       KIND_LATE: begin
         next_completed[h1.slot] = 1'b1;
+        next_retry[h1.slot] = 1'b0;
       end
       KIND_RETRY_TAKEN: begin
-        next_retry[h1.slot] = 1'b0;
+        next_completed[h1.slot] = 1'b1;
+      end
+      KIND_SENT: begin
       end
       KIND_CONFIG: begin
         if (h1.config_kind == CONFIG_SETUP) begin
@@ -668,18 +754,37 @@ module baqm_window (
           release_slots = outstanding;
         end
       end
-      default: begin
+      KIND_LIFETIME: begin
         creates = 1'b1;
         if (active_1) begin
           lifetime_slots = outstanding;
         end
+      end
+      default: begin
       end
     endcase
     next_codes = spread(release_slots, CODE_RELEASE) | spread(failure_slots, CODE_FAILURE)
                | spread(lifetime_slots, CODE_LIFETIME);
   end
 
-  assign blocking = sent_range & ~next_completed;
+  // A slot blocks the slide until it is released. Taking a retry or returning it to plain outstanding does not
+  // release it, so those writes stay off this path.
+  logic [255:0] in_done;
+  logic [255:0] released_now;
+
+  assign in_done = in_completed & ~in_retry;
+
+  always_comb begin
+    released_now = 256'd0;
+    case (h1.kind)
+      KIND_RESULT: released_now = dropped & sent_range;
+      KIND_BLOCK_ACK: released_now = active_1 ? acked_now : 256'd0;
+      KIND_LATE: released_now[h1.slot] = 1'b1;
+      default: released_now = 256'd0;
+    endcase
+  end
+
+  assign blocking = sent_range & ~in_done & ~released_now;
 
   // Every outstanding slot of a check gets a code, so the empty walk is found without reducing the codes
   // themselves. A block-ack or lifetime walk also reads the unsent records, to keep their age; that term is
@@ -697,7 +802,6 @@ module baqm_window (
       default: any_code = 1'b0;
     endcase
   end
-  assign cleared_retry = next_retry & ~next_completed;
 
   assign op_ready = stage_valid[2] & (h1.kind == KIND_BLOCK_ACK);
 
@@ -716,6 +820,8 @@ module baqm_window (
   logic [11:0]  w1_ntx;
   logic [11:0]  w1_start;
   logic [27:0]  w1_param;
+  logic [18:0]  w1_extra;
+  logic         w1_all_on_air;
   logic [1:0]   w1_state;
   logic         w1_creates;
   logic         w1_flush_walk;
@@ -733,7 +839,7 @@ module baqm_window (
 
   always_ff @(posedge w1_clock) begin
     w1_completed <= next_completed;
-    w1_retry <= cleared_retry;
+    w1_retry <= next_retry;
     w1_codes <= next_codes;
     w1_any_code <= any_code;
     w1_unsent_walk <= unsent_walk;
@@ -744,6 +850,8 @@ module baqm_window (
     w1_ntx <= w0_ntx;
     w1_start <= next_start;
     w1_param <= next_param;
+    w1_extra <= {next_count, next_air};
+    w1_all_on_air <= all_on_air;
     w1_state <= w0_state;
     w1_creates <= creates;
     w1_flush_walk <= flush_walk;
@@ -795,6 +903,13 @@ module baqm_window (
   assign create_start = w1_ws[7:0];
   assign create_last = w1_last;
   assign create_sent = w1_ntx[8:0] - w1_ws[8:0];
+
+  // Slots from the window start up to the highest SN on the air may be charged a failure; the lanes tell the others
+  // by position.
+  logic [9:0] air_count;
+
+  assign air_count = w1_extra[9:0] + 10'd1 - w1_ws[9:0];
+  assign create_air = (air_count > 10'd256) ? 9'd0 : air_count[8:0];
   assign create_limit = w1_param[12:9];
   assign create_lifetime = w1_param[22:13];
   assign create_flush = w1_flush_walk;
@@ -820,11 +935,13 @@ module baqm_window (
     .gated_clk (result_clock)
   );
 
+  // A taken slot becomes plain outstanding here rather than in W1, which keeps the count off the path of the masks.
   always_ff @(posedge result_clock) begin
-    result_completed <= w1_completed;
-    result_retry <= w1_retry;
+    result_completed <= w1_completed & ~({256{w1_all_on_air}} & w1_retry);
+    result_retry <= w1_retry & ~({256{w1_all_on_air}} & w1_completed);
     result_start <= slide_ws;
     result_param <= w1_param;
+    result_extra <= w1_extra;
     result_ntx <= ((h2.kind == KIND_CONFIG) & (h2.config_kind == CONFIG_SETUP)) ? w1_start : w1_ntx;
     result_state <= w1_state;
   end
@@ -833,6 +950,7 @@ module baqm_window (
   logic [11:0]  new_distance;
   logic [255:0] new_range;
   logic [255:0] masked_completed;
+  logic [255:0] pending_retry;
   logic         first_retry_found;
   logic         first_retry_wrapped;
   logic [7:0]   first_retry_slot;
@@ -849,11 +967,12 @@ module baqm_window (
   );
 
   // Retry bits lie only on outstanding slots, which the window start never passes, so neither their write nor
-  // the search for the first retry needs the mask.
+  // the search for the first retry needs the mask. A taken retry is not offered again.
   assign masked_completed = result_completed & new_range;
+  assign pending_retry = result_retry & ~result_completed;
 
   baqm_first_set u_first_retry (
-    .vector  (result_retry),
+    .vector  (pending_retry),
     .start   (result_start[7:0]),
     .found   (first_retry_found),
     .wrapped (first_retry_wrapped),
@@ -870,8 +989,8 @@ module baqm_window (
   always_ff @(posedge write_clock) begin
     write_completed <= masked_completed;
     write_retry <= result_retry;
-    write_start <= {16'd0, result_start};
-    write_param <= result_param;
+    write_start <= {result_extra[15:0], result_start};
+    write_param <= {2'd0, result_extra[18:16], result_param[22:0]};
     write_agreement <= h3.agreement;
   end
 

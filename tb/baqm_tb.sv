@@ -19,6 +19,8 @@ module baqm_tb;
   logic [63:0] agg_data;
   logic agg_flush;
   logic agg_credit = 0;
+  logic agg_sent_valid = 0;
+  logic [31:0] agg_sent_data = '0;
   logic enq_valid = 0;
   logic [63:0] enq_data = '0;
   logic enq_ready;
@@ -48,6 +50,8 @@ module baqm_tb;
     .agg_data(agg_data),
     .agg_flush(agg_flush),
     .agg_credit(agg_credit),
+    .agg_sent_valid(agg_sent_valid),
+    .agg_sent_data(agg_sent_data),
     .enq_valid(enq_valid),
     .enq_data(enq_data),
     .enq_ready(enq_ready),

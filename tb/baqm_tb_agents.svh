@@ -86,6 +86,44 @@ bit need_burst = 1;
 int burst_left = 0;
 int burst_wait = 0;
 
+// SENT REPORTS
+// The builder puts the MPDUs of an agreement that it has read into one PPDU, which it sends once it holds no more
+// offers of that agreement or after 64 cycles, and reports at most every second cycle.
+bit sent_pending [AGREEMENTS];
+int sent_high [AGREEMENTS];
+int sent_retries [AGREEMENTS];
+longint sent_since [AGREEMENTS];
+bit sent_gap = 0;
+
+function automatic void builder_read(int a, int sn, bit retry);
+  if (!sent_pending[a] || sn_offset(sn, a_ws[a]) > sn_offset(sent_high[a], a_ws[a]))
+    sent_high[a] = sn;
+  if (!sent_pending[a])
+    sent_since[a] = cycle;
+  sent_pending[a] = 1;
+  sent_retries[a] += retry;
+endfunction
+
+always @(negedge clk_core) begin
+  agg_sent_valid = 0;
+  if (agg_flush) begin
+    for (int a = 0; a < AGREEMENTS; a++) begin
+      sent_pending[a] = 0;
+      sent_retries[a] = 0;
+    end
+  end else if (sent_gap)
+    sent_gap = 0;
+  else
+    for (int a = 0; a < AGREEMENTS; a++)
+      if (!agg_sent_valid && sent_pending[a] && (a_flight[a] == 0 || cycle - sent_since[a] >= 64)) begin
+        agg_sent_valid = 1;
+        agg_sent_data = {5'd0, 9'(sent_retries[a]), 12'(sent_high[a]), 6'(a)};
+        sent_pending[a] = 0;
+        sent_retries[a] = 0;
+        sent_gap = 1;
+      end
+end
+
 always @(negedge clk_core) begin
   agg_credit = 0;
   if (agg_flush) begin
@@ -109,8 +147,10 @@ always @(negedge clk_core) begin
       credit_stray = 0;
     end
   end else if (!credit_hold && flight_q.size() > 0 && cycle >= flight_q[0].ready_cycle
-               && !(credit_freeze && credit_sensitive(flight_q[0].agreement, flight_q[0].slot)))
+               && !(credit_freeze && credit_sensitive(flight_q[0].agreement, flight_q[0].slot))) begin
     agg_credit = 1;
+    builder_read(flight_q[0].agreement, m_sn[flight_q[0].agreement][flight_q[0].slot], flight_q[0].retry);
+  end
 end
 
 // RELEASE READY DRIVER

@@ -18,7 +18,7 @@ module scan_shift_tb;
     .rst_core_n(1'b1), .rst_ring_n(1'b1),
     .scan_en(1'b1), .scan_mode(1'b1), .scan_in, .scan_out,
     .ba_valid(1'b0), .ba_last(1'b0), .ba_data('0), .ba_ready(),
-    .agg_valid(), .agg_data(), .agg_flush(), .agg_credit(1'b0),
+    .agg_valid(), .agg_data(), .agg_flush(), .agg_credit(1'b0), .agg_sent_valid(1'b0), .agg_sent_data('0),
     .enq_valid(1'b0), .enq_data('0), .enq_ready(),
     .rel_valid(), .rel_data(), .rel_ready(1'b0),
     .time_base('0),
