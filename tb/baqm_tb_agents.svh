@@ -2,6 +2,7 @@
 typedef struct {
   logic [127:0] data;
   bit last;
+  bit header;
   int gap;                           // idle cycles before the beat
 } beat_t;
 
@@ -87,44 +88,6 @@ bit need_burst = 1;
 int burst_left = 0;
 int burst_wait = 0;
 
-// SENT REPORTS
-// The builder puts the MPDUs of an agreement that it has read into one PPDU, which it sends once it holds no more
-// offers of that agreement or after 64 cycles, and reports at most every second cycle.
-bit sent_pending [AGREEMENTS];
-int sent_high [AGREEMENTS];
-int sent_retries [AGREEMENTS];
-longint sent_since [AGREEMENTS];
-bit sent_gap = 0;
-
-function automatic void builder_read(int a, int sn, bit retry);
-  if (!sent_pending[a] || sn_offset(sn, a_ws[a]) > sn_offset(sent_high[a], a_ws[a]))
-    sent_high[a] = sn;
-  if (!sent_pending[a])
-    sent_since[a] = cycle;
-  sent_pending[a] = 1;
-  sent_retries[a] += retry;
-endfunction
-
-always @(negedge clk_core) begin
-  agg_sent_valid = 0;
-  if (agg_flush) begin
-    for (int a = 0; a < AGREEMENTS; a++) begin
-      sent_pending[a] = 0;
-      sent_retries[a] = 0;
-    end
-  end else if (sent_gap)
-    sent_gap = 0;
-  else
-    for (int a = 0; a < AGREEMENTS; a++)
-      if (!agg_sent_valid && sent_pending[a] && (a_flight[a] == 0 || cycle - sent_since[a] >= 64)) begin
-        agg_sent_valid = 1;
-        agg_sent_data = {5'd0, 9'(sent_retries[a]), 12'(sent_high[a]), 6'(a)};
-        sent_pending[a] = 0;
-        sent_retries[a] = 0;
-        sent_gap = 1;
-      end
-end
-
 always @(negedge clk_core) begin
   agg_credit = 0;
   if (agg_flush) begin
@@ -152,7 +115,121 @@ always @(negedge clk_core) begin
     agg_credit = 1;
     if (credit_hold)
       credit_release--;
-    builder_read(flight_q[0].agreement, m_sn[flight_q[0].agreement][flight_q[0].slot], flight_q[0].retry);
+  end
+end
+
+// SENT REPORT DRIVER
+// The builder puts every offer whose credit has returned on the air, in offer order, and reports each PPDU with one
+// beat per agreement, one beat in two cycles at most.
+typedef struct {
+  int agreement;
+  int sn;
+  bit retry;
+  longint cycle;
+} built_t;
+built_t built_q[$];                  // credit returned, not yet on the air
+logic [31:0] sent_q[$];              // report beats to send
+bit sent_any [$];                    // send the beat even for an agreement that is not active
+int sent_delay = 6;                  // cycles that the oldest built offer waits for its PPDU
+bit sent_gap = 0;
+
+// A test takes over the PPDUs by raising sent_manual and hands them back by lowering it. It is a counter because a
+// build with Verilator 5.046 dropped the first of two plain writes of a bit from one task.
+int sent_manual = 0;
+
+function automatic void build(int a, int s, bit retry);
+  built_t b;
+  b.agreement = a;
+  b.sn = m_sn[a][s];
+  b.retry = retry;
+  b.cycle = cycle;
+  built_q.push_back(b);
+endfunction
+
+function automatic void sent_beat(logic [31:0] data, bit any = 0);
+  sent_q.push_back(data);
+  sent_any.push_back(any);
+endfunction
+
+// one PPDU of every built offer, or of the first count built offers of one agreement
+function automatic void ppdu_send(int only = -1, int count = 256);
+  int high [AGREEMENTS];
+  int retries [AGREEMENTS];
+  bit carried [AGREEMENTS];
+  built_t rest[$];
+  for (int a = 0; a < AGREEMENTS; a++) begin
+    carried[a] = 0;
+    retries[a] = 0;
+  end
+  foreach (built_q[i]) begin
+    int a = built_q[i].agreement;
+    if (only >= 0 && (a != only || count == 0)) begin
+      rest.push_back(built_q[i]);
+      continue;
+    end
+    count--;
+    if (!carried[a] || sn_offset(built_q[i].sn, a_ws[a]) > sn_offset(high[a], a_ws[a]))
+      high[a] = built_q[i].sn;
+    carried[a] = 1;
+    if (built_q[i].retry)
+      retries[a]++;
+  end
+  built_q = rest;
+  for (int a = 0; a < AGREEMENTS; a++)
+    if (carried[a])
+      sent_beat(32'(a) | (32'(high[a]) << 6) | (32'(retries[a]) << 18));
+endfunction
+
+function automatic bit check_unapplied(int a);
+  for (int i = first_unapplied; i < checks.size(); i++)
+    if (checks[i].agreement == a && checks[i].epoch == a_epoch[a])
+      return 1;
+  return 0;
+endfunction
+
+// The timing of a report against a block-ack or a retry offer of its agreement is partly free, so a report waits
+// where the outcome would depend on it: while a block-ack of the agreement is between its header beat and its check,
+// and, when it counts the last taken retry, while a retry of the agreement may be chosen, since the block counts
+// that retry a few cycles before its offer.
+function automatic bit sent_wait(logic [31:0] data);
+  int a = data[5:0];
+  bit pending = 0;
+  if (!ba_expect_header || check_unapplied(a))
+    return 1;
+  if (a_taken[a] == 0 || data[26:18] != a_taken[a])
+    return 0;
+  if (agreement_unsettled(a))
+    return 1;
+  for (int s = 0; s < SLOTS; s++)
+    if (m_held[a][s] && m_pending[a][s] && !m_flight[a][s])
+      pending = 1;
+  return pending && !(credit_hold && credit_release == 0 && flight_q.size() >= credits_granted);
+endfunction
+
+always @(negedge clk_core) begin
+  agg_sent_valid = 0;
+  agg_sent_data = $urandom;
+  if (agg_flush) begin
+    built_q.delete();
+    sent_q.delete();
+    sent_any.delete();
+    sent_gap = 0;
+  end else if (sent_gap)
+    sent_gap = 0;
+  else begin
+    if (sent_manual == 0 && sent_q.size() == 0 && built_q.size() > 0 && cycle - built_q[0].cycle >= sent_delay)
+      ppdu_send();
+    // a report for an agreement that is going idle would be counted as an error, or not, depending on its timing
+    while (sent_q.size() > 0 && !sent_any[0] && a_state[sent_q[0][5:0]] != 1) begin
+      void'(sent_q.pop_front());
+      void'(sent_any.pop_front());
+    end
+    if (sent_q.size() > 0 && !sent_wait(sent_q[0])) begin
+      agg_sent_valid = 1;
+      agg_sent_data = sent_q.pop_front();
+      void'(sent_any.pop_front());
+      sent_gap = 1;
+    end
   end
 end
 
@@ -321,6 +398,9 @@ always @(posedge clk_core) begin
       burst_state = 2;
     if (agg_valid)
       take_offer(agg_data, now, time_history[7], total_history[7]);
+
+    if (agg_sent_valid)
+      take_sent(agg_sent_data);
 
     if (ba_valid && ba_ready) begin
       take_ba_beat(ba_data, ba_last, now);

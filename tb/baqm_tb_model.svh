@@ -31,7 +31,8 @@ localparam int REL_ACKED = 9;
 localparam int REL_LIFETIME = 10;
 localparam int REL_RETRY_LIMIT = 11;
 localparam int REL_FLUSHED = 12;
-localparam int COUNTERS = 13;
+localparam int SENT_ERRORS = 13;
+localparam int COUNTERS = 14;
 
 // handle states
 localparam int H_FREE = 0;
@@ -95,6 +96,8 @@ int a_flight [AGREEMENTS];           // offers in flight
 int a_retry_flight [AGREEMENTS];     // retry offers in flight
 longint a_retry_time [AGREEMENTS];   // last retry offer
 int a_queued [AGREEMENTS];           // enqueue beats waiting in the driver
+int a_air [AGREEMENTS];              // highest SN on the air
+int a_taken [AGREEMENTS];            // retry offers not yet reported on the air
 
 // MPDU MODEL, by agreement and slot
 bit m_held [AGREEMENTS][SLOTS];
@@ -119,6 +122,7 @@ longint m_time_total [AGREEMENTS][SLOTS];  // unwrapped enqueue time
 longint m_enq_cycle [AGREEMENTS][SLOTS];
 int m_retry_offers [AGREEMENTS][SLOTS];
 int m_offer_count [AGREEMENTS][SLOTS];     // retry count of the last offer
+bit m_taken [AGREEMENTS][SLOTS];     // retry offered, not yet reported on the air
 
 // HANDLE TABLE
 byte h_state [HANDLES];
@@ -243,10 +247,12 @@ function automatic void clear_agreement(int a);
     m_alt_flush[a][s] = 0;
     m_sensitive[a][s] = 0;
     m_counted[a][s] = 0;
+    m_taken[a][s] = 0;
   end
   a_held[a] = 0;
   a_flight[a] = 0;
   a_retry_flight[a] = 0;
+  a_taken[a] = 0;
 endfunction
 
 function automatic void model_setup(int a, int station, int tid, int window, int limit, int life, int ssn);
@@ -267,6 +273,7 @@ function automatic void model_setup(int a, int station, int tid, int window, int
   a_nseq[a] = ssn;
   a_reclaim[a] = ssn;
   a_retry_time[a] = 0;
+  a_air[a] = (ssn - 1) & 4095;
 endfunction
 
 // the window start moves past released MPDUs and past decided releases
@@ -310,11 +317,16 @@ function automatic bit agreement_unsettled(int a);
   return 0;
 endfunction
 
+// on the air: from the window start up to the highest SN on the air, which the window start may have passed
+function automatic bit aired(int a, int s);
+  int top = sn_offset(a_air[a], a_ws[a]);
+  return top < 256 && sn_offset(m_sn[a][s], a_ws[a]) <= top;
+endfunction
+
 // APPLY A BLOCK-ACK
 function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap, bit race, int now);
   check_t c;
   int id = checks.size();
-  int highest = -1;
   c.agreement = a;
   c.epoch = a_epoch[a];
   c.last_beat = cycle;
@@ -330,19 +342,12 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
   checks.push_back(c);
   if (a == trace_agreement) trace(a, $sformatf("block-ack %0d SSN %0d bits %0d, window %0d to %0d", id, ssn, bits, a_ws[a], a_ntx[a]));
 
-  for (int i = 0; i < bits; i++)
-    if (bitmap[i]) begin
-      int o = sn_offset(ssn + i, a_ws[a]);
-      if (o < 256 && o > highest)
-        highest = o;
-    end
-
   for (int s = 0; s < SLOTS; s++) begin
     int sn;
     int o;
     bit covered;
     bit acknowledged;
-    bit below;
+    bit sent;
     bit old;
     if (!(m_held[a][s] && m_sent[a][s] && !m_acked[a][s] && m_reason[a][s] == 0))
       continue;
@@ -350,13 +355,12 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
     o = sn_offset(sn, ssn);
     covered = o < bits;
     acknowledged = covered && bitmap[o];
-    below = sn_offset(sn, a_ws[a]) < highest;
+    sent = aired(a, s) && !m_taken[a][s];
     old = expired(a, s, now);
     if (race)
       m_alt_flush[a][s] = 1;
-    // in flight, or retry-pending and so about to be, while the block-ack may not yet have taken effect
-    if (!acknowledged && ((m_flight[a][s] && ((covered && !m_pending[a][s] && below) || old))
-                          || (m_pending[a][s] && covered && below))) begin
+    // in flight while the block-ack may not yet have taken effect, and dropped had it not been
+    if (!acknowledged && m_flight[a][s] && old) begin
       m_sensitive[a][s] = 1;
       m_sensitive_check[a][s] = id;
     end
@@ -369,7 +373,7 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
       m_acked[a][s] = 1;
       m_ack_expired[a][s] = old;
       decide(a, s, ACKED, id);
-    end else if (covered && !m_pending[a][s] && !m_flight[a][s] && below) begin
+    end else if (covered && !m_pending[a][s] && !m_flight[a][s] && sent) begin
       if (old)
         decide(a, s, LIFETIME, id);
       else if (m_retries[a][s] >= a_limit[a])
@@ -552,6 +556,7 @@ function automatic void take_credit();
     m_flight[a][s] = 0;
     m_sensitive[a][s] = 0;
     a_flight[a]--;
+    build(a, s, f.retry);
     if (f.retry)
       a_retry_flight[a]--;
     if (m_late[a][s]) begin
@@ -633,6 +638,8 @@ function automatic void take_offer(logic [63:0] data, int now, int earlier, long
     if (a_retry_flight[a] > 0)
       retry_overlap++;
     m_pending[a][s] = 0;
+    m_taken[a][s] = 1;
+    a_taken[a]++;
     a_retry_flight[a]++;
     a_retry_time[a] = cycle;
   end else begin
@@ -685,6 +692,26 @@ function automatic void take_offer(logic [63:0] data, int now, int earlier, long
   f.retry = retry;
   f.ready_cycle = cycle + credit_delay();
   flight_q.push_back(f);
+endfunction
+
+// SENT REPORT
+function automatic void take_sent(logic [31:0] data);
+  int a = data[5:0];
+  int high = data[17:6];
+  int retries = data[26:18];
+  if (a == trace_agreement) trace(a, $sformatf("sent up to SN %0d with %0d retries, %0d taken", high, retries, a_taken[a]));
+  if (a_state[a] == 0 || retries > a_taken[a]) begin
+    expect_count[SENT_ERRORS]++;
+    return;
+  end
+  if (sn_offset(high, a_ws[a]) < 256
+      && (sn_offset(a_air[a], a_ws[a]) >= 256 || sn_offset(high, a_ws[a]) > sn_offset(a_air[a], a_ws[a])))
+    a_air[a] = high;
+  a_taken[a] -= retries;
+  // every retry counted: the taken ones are plain outstanding MPDUs again
+  if (a_taken[a] == 0)
+    for (int s = 0; s < SLOTS; s++)
+      m_taken[a][s] = 0;
 endfunction
 
 // RELEASE SLOT
@@ -804,6 +831,7 @@ function automatic void take_release(logic [31:0] slot, int now);
 
     m_held[a][s] = 0;
     m_pending[a][s] = 0;
+    m_taken[a][s] = 0;
     m_reason[a][s] = 0;
     a_held[a]--;
     h_state[handle] = H_RELEASED;

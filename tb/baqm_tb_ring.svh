@@ -431,7 +431,7 @@ endfunction
 function automatic void counters_check(logic [31:0] value [COUNTERS]);
   string names [COUNTERS] = '{"ENQ_ACCEPTED", "ENQ_REFUSED_MISS", "ENQ_REFUSED_FULL", "BA_ACCEPTED", "BA_MISSES",
                               "BA_ERRORS", "OFFERS", "RETRY_OFFERS", "CREDIT_ERRORS", "REL_ACKED", "REL_LIFETIME",
-                              "REL_RETRY_LIMIT", "REL_FLUSHED"};
+                              "REL_RETRY_LIMIT", "REL_FLUSHED", "SENT_ERRORS"};
   for (int c = 0; c < COUNTERS; c++) begin
     longint expected = expect_count[c] & 32'hFFFF_FFFF;
     if (c == BA_ACCEPTED || c == BA_MISSES) begin

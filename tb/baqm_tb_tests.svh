@@ -177,8 +177,10 @@ class scenario;
     b.data = {$urandom, $urandom, $urandom, $urandom};
     b.data[28:0] = {2'(code), 12'(ssn), 4'(tid), 11'(station)};
     b.last = error == 1;
+    b.header = 1;
     b.gap = gap;
     ba_q.push_back(b);
+    b.header = 0;
     if (error == 1)
       return;
     for (int k = 0; k < beats; k++) begin
@@ -239,7 +241,7 @@ class scenario;
     forever begin
       @(negedge clk_core);
       if (ba_q.size() > 0 || enq_q.size() > 0 || agg_valid || rel_valid || !all_settled()
-          || (flight_q.size() > 0 && !credit_hold))
+          || (flight_q.size() > 0 && !credit_hold) || (sent_manual == 0 && built_q.size() > 0) || sent_q.size() > 0)
         last_activity = cycle;
       if (cycle - last_activity >= quiet)
         return;
@@ -1261,7 +1263,7 @@ class scenario;
   // 8. REGISTER RING
   static task automatic test_ring();
     int ro [5] = '{R_ID, R_RING_STATUS, R_AGR_WINDOW, R_AGR_QUEUE, R_CREDITS};
-    int unlisted [10] = '{'h00C, 'h0FC, 'h001, 'h006, 'h102, 'h154, 'h1FC, 'h200, 'h8000, 'hFFFC};
+    int unlisted [10] = '{'h00C, 'h0FC, 'h001, 'h006, 'h102, 'h158, 'h1FC, 'h200, 'h8000, 'hFFFC};
     int tag;
     int tag2;
     int status;
@@ -1585,12 +1587,14 @@ class scenario;
         continue;
       end
       target = a_ntx[a];
-      for (int b = 0; b < moved; b++)
+      // The bitmap ends at the last SN it acknowledges, so that it charges no failure to the rest of the window,
+      // whose retries would go first. Its bits below the window start are ignored.
+      for (int b = 64 - moved; b < 64; b++)
         bitmap[b] = 1;
       watch_agreement = a;
       watch_sn = target;
       watch_cycle = 0;
-      ack(a, a_ws[a], 0, bitmap);
+      ack(a, a_ws[a] + moved - 64, 0, bitmap);
       start = cycle;
       while (ba_q.size() > 0)
         @(negedge clk_core);
@@ -1804,42 +1808,86 @@ class scenario;
     $display("hazards: lost tail of a PPDU, and block-acks with no bit set, on agreements 40 and 41");
   endtask
 
-  // PPDU A carries 0 to 63 and PPDU B 64 to 127. A's block-ack misses 5, whose retry the builder then takes. B's
-  // block-ack, still missing 5, must not charge it again: once with a retry limit of 7, once with 1.
+  // PPDU A carries 0 to 63 and PPDU B 64 to 127, each reported on the air before its block-ack. A's block-ack misses
+  // 5 and 9, whose retries the builder then takes. B's block-ack, still missing them, must not charge them again,
+  // nor may a later one after the report of only the first retry. Once both are reported, the next block-ack charges
+  // them. The second round, with a retry limit of 1, misses 5 alone.
   static task automatic taken_retry();
+    sent_manual++;
     for (int round = 0; round < 2; round++) begin
       int a = 42 + round;
-      int limit = round == 0 ? 7 : 1;
+      int lost [$];
       int handle;
+      logic [1023:0] missed;
       bit seen;
-      agr_setup(a, 1442 + round, 0, 256, limit, 1023, 0);
+      lost.push_back(5);
+      if (round == 0)
+        lost.push_back(9);
+      missed = bits_from_to(0, 128);
+      agr_setup(a, 1442 + round, 0, 256, round == 0 ? 7 : 1, 1023, 0);
       enqueue(a, 64);
       wait_quiet();
+      ppdu_send(a);
       enqueue(a, 64);
       wait_quiet();
+      ppdu_send(a);
+      wait_cycles(8);
+      foreach (lost[i])
+        missed[lost[i]] = 0;
       handle = m_handle[a][5];
-      ack(a, 0, 0, bits_from_to(0, 64, 5));
-      wait_retry(a, 5, 1, 600, seen);
-      if (!seen) begin
-        fail($sformatf("agreement %0d SN 5 not retried after the block-ack of PPDU A", a));
-        continue;
+      ack(a, 0, 0, missed);
+      foreach (lost[i]) begin
+        wait_retry(a, lost[i], 1, 600, seen);
+        if (!seen)
+          fail($sformatf("agreement %0d SN %0d not retried after the block-ack of PPDU A", a, lost[i]));
       end
-      for (int k = 0; k < 2000 && m_flight[a][5]; k++)
-        @(negedge clk_core);
-      ack(a, 0, 1, bits_from_to(0, 128, 5));
       wait_quiet();
-      if (m_retry_offers[a][5] > 1)
-        fail($sformatf("agreement %0d SN 5 retried again with count %0d after the block-ack of an earlier PPDU", a,
-                       m_offer_count[a][5]));
-      if (h_state[handle] == H_RELEASED)
-        fail($sformatf("agreement %0d SN 5 released with reason %0d by the block-ack of an earlier PPDU", a,
-                       h_reason[handle]));
-      if (h_state[handle] == H_HELD) begin
-        ack(a, 5, 0, bits_from_to(0, 1));
+
+      // both retries taken and built, none reported
+      ack(a, 0, 1, missed);
+      wait_quiet();
+      if (round == 0) begin
+        ppdu_send(a, 1);
+        wait_cycles(8);
+        ack(a, 0, 1, missed);
         wait_quiet();
       end
+      foreach (lost[i])
+        if (m_retry_offers[a][lost[i]] > 1)
+          fail($sformatf("agreement %0d SN %0d retried again with count %0d before its retry was reported sent", a,
+                         lost[i], m_offer_count[a][lost[i]]));
+      if (h_state[handle] == H_RELEASED)
+        fail($sformatf("agreement %0d SN 5 released with reason %0d before its retry was reported sent", a,
+                       h_reason[handle]));
+
+      // every retry reported: charged by the next block-ack
+      ppdu_send(a);
+      wait_cycles(8);
+      ack(a, 0, 1, missed);
+      if (round == 0) begin
+        foreach (lost[i]) begin
+          wait_retry(a, lost[i], 2, 600, seen);
+          if (!seen)
+            fail($sformatf("agreement %0d SN %0d not retried again once its first retry was reported sent", a,
+                           lost[i]));
+        end
+        wait_quiet();
+        ppdu_send(a);
+        wait_cycles(8);
+        ack(a, 0, 0, bits_from_to(0, 64));
+      end
+      wait_quiet();
+      if (round == 1 && (h_state[handle] != H_RELEASED || h_reason[handle] != RETRY_LIMIT))
+        fail($sformatf("agreement %0d SN 5 not released at its retry limit of 1 once its retry was reported sent", a));
     end
-    $display("hazards: retry taken before the block-ack of an earlier PPDU, retry limits 7 and 1 (agreements 42, 43)");
+    sent_manual--;
+
+    // reports the block ignores and counts: an idle agreement, and more retries than are taken
+    sent_beat(32'd60 | (32'd7 << 6), 1);
+    sent_beat(32'd42 | (32'd130 << 6) | (32'd1 << 18), 1);
+    wait_quiet();
+    counters_compare();
+    $display("hazards: retries taken before the block-ack of an earlier PPDU, retry limits 7 and 1 (agreements 42, 43)");
   endtask
 
   // A block-ack misses a slot that the agreement's running walk holds: first a lifetime walk, then the walk of a
