@@ -154,7 +154,8 @@ module baqm_tb;
           "update": scenario::test_update();
           "random": scenario::test_random();
           "hazards": scenario::test_hazards();
-          "tail_loss", "taken_retry", "busy_failure", "retry_race", "age_wrap": scenario::test_hazards(names[i]);
+          "tail_loss", "taken_retry", "busy_failure", "retry_race", "age_wrap", "report_window":
+            scenario::test_hazards(names[i]);
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
       end

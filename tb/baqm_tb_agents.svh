@@ -123,13 +123,14 @@ end
 // beat per agreement, one beat in two cycles at most.
 typedef struct {
   int agreement;
+  int epoch;
   int sn;
   bit retry;
   longint cycle;
 } built_t;
 built_t built_q[$];                  // credit returned, not yet on the air
 logic [31:0] sent_q[$];              // report beats to send
-bit sent_any [$];                    // send the beat even for an agreement that is not active
+int sent_epoch [$];                  // epoch of the beat's agreement, -1 to send it whatever the agreement's state
 int sent_delay = 6;                  // cycles that the oldest built offer waits for its PPDU
 bit sent_gap = 0;
 
@@ -140,15 +141,16 @@ int sent_manual = 0;
 function automatic void build(int a, int s, bit retry);
   built_t b;
   b.agreement = a;
+  b.epoch = a_epoch[a];
   b.sn = m_sn[a][s];
   b.retry = retry;
   b.cycle = cycle;
   built_q.push_back(b);
 endfunction
 
-function automatic void sent_beat(logic [31:0] data, bit any = 0);
+function automatic void sent_beat(logic [31:0] data, int epoch = -1);
   sent_q.push_back(data);
-  sent_any.push_back(any);
+  sent_epoch.push_back(epoch);
 endfunction
 
 // one PPDU of every built offer, or of the first count built offers of one agreement
@@ -163,6 +165,8 @@ function automatic void ppdu_send(int only = -1, int count = 256);
   end
   foreach (built_q[i]) begin
     int a = built_q[i].agreement;
+    if (built_q[i].epoch != a_epoch[a])
+      continue;
     if (only >= 0 && (a != only || count == 0)) begin
       rest.push_back(built_q[i]);
       continue;
@@ -177,7 +181,7 @@ function automatic void ppdu_send(int only = -1, int count = 256);
   built_q = rest;
   for (int a = 0; a < AGREEMENTS; a++)
     if (carried[a])
-      sent_beat(32'(a) | (32'(high[a]) << 6) | (32'(retries[a]) << 18));
+      sent_beat(32'(a) | (32'(high[a]) << 6) | (32'(retries[a]) << 18), a_epoch[a]);
 endfunction
 
 function automatic bit check_unapplied(int a);
@@ -212,22 +216,25 @@ always @(negedge clk_core) begin
   if (agg_flush) begin
     built_q.delete();
     sent_q.delete();
-    sent_any.delete();
+    sent_epoch.delete();
     sent_gap = 0;
   end else if (sent_gap)
     sent_gap = 0;
   else begin
     if (sent_manual == 0 && sent_q.size() == 0 && built_q.size() > 0 && cycle - built_q[0].cycle >= sent_delay)
       ppdu_send();
-    // a report for an agreement that is going idle would be counted as an error, or not, depending on its timing
-    while (sent_q.size() > 0 && !sent_any[0] && a_state[sent_q[0][5:0]] != 1) begin
+    // A report for an agreement that is going idle would be counted as an error or not, depending on its timing.
+    // One for an earlier agreement of the same index would be applied to the new one, which the specification leaves
+    // open when its SN lies outside the window.
+    while (sent_q.size() > 0 && sent_epoch[0] >= 0
+           && (a_state[sent_q[0][5:0]] != 1 || sent_epoch[0] != a_epoch[sent_q[0][5:0]])) begin
       void'(sent_q.pop_front());
-      void'(sent_any.pop_front());
+      void'(sent_epoch.pop_front());
     end
     if (sent_q.size() > 0 && !sent_wait(sent_q[0])) begin
       agg_sent_valid = 1;
       agg_sent_data = sent_q.pop_front();
-      void'(sent_any.pop_front());
+      void'(sent_epoch.pop_front());
       sent_gap = 1;
     end
   end

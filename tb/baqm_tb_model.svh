@@ -127,7 +127,7 @@ bit m_taken [AGREEMENTS][SLOTS];     // retry offered, not yet reported on the a
 // HANDLE TABLE
 byte h_state [HANDLES];
 byte h_agreement [HANDLES];
-byte h_reason [HANDLES];             // reason of its release
+byte h_reason [HANDLES];             // reason of its last release, 0 for none
 int h_slot [HANDLES];
 int next_handle = 1;
 
@@ -513,6 +513,7 @@ function automatic void take_enqueue(int station, int tid, int handle, int now);
       m_sensitive[a][s] = 0;
       m_counted[a][s] = 0;
       h_state[handle] = H_HELD;
+      h_reason[handle] = 0;
       h_agreement[handle] = a;
       h_slot[handle] = s;
       if (a == trace_agreement)
@@ -721,6 +722,7 @@ function automatic void take_release(logic [31:0] slot, int now);
   int agreement = slot[27:22];
   int reason = slot[30:28];
   releases_seen++;
+  h_reason[handle] = reason;
   case (reason)
     ACKED: expect_count[REL_ACKED]++;
     LIFETIME: expect_count[REL_LIFETIME]++;
@@ -835,7 +837,6 @@ function automatic void take_release(logic [31:0] slot, int now);
     m_reason[a][s] = 0;
     a_held[a]--;
     h_state[handle] = H_RELEASED;
-    h_reason[handle] = reason;
     slide(a);
   end
 endfunction

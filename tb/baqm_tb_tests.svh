@@ -1693,6 +1693,8 @@ class scenario;
       hazard(2, "retry_race");
     if (only == "" || only == "age_wrap")
       hazard(6, "age_wrap");
+    if (only == "" || only == "report_window")
+      hazard(7, "report_window");
   endtask
 
   static task automatic hazard(int number, string name);
@@ -1702,7 +1704,8 @@ class scenario;
       2: retry_race();
       3: busy_failure();
       4: taken_retry();
-      default: age_wrap();
+      6: age_wrap();
+      default: report_window();
     endcase
     credit_hold = 0;
     rel_mode = 0;
@@ -1733,7 +1736,7 @@ class scenario;
 
   static task automatic wait_release(int handle, int limit);
     longint start = cycle;
-    while (h_state[handle] == H_HELD && cycle - start < limit)
+    while (h_reason[handle] == 0 && cycle - start < limit)
       @(negedge clk_core);
   endtask
 
@@ -1776,7 +1779,7 @@ class scenario;
       fail("agreement 40 SN 9, lost at the end of its PPDU, not retried within 600 cycles of the block-ack");
       set_time(time_base + 250);
       wait_release(handle, 3000);
-      if (h_state[handle] == H_RELEASED && h_reason[handle] == LIFETIME)
+      if (h_reason[handle] == LIFETIME)
         $display("hazards: agreement 40 SN 9 released at its lifetime without a retry");
     end
 
@@ -1805,7 +1808,38 @@ class scenario;
     wait_quiet();
     ack(41, a_ws[41], 0, sent_bitmap(41, a_ws[41], 0, 100));
     wait_quiet();
-    $display("hazards: lost tail of a PPDU, and block-acks with no bit set, on agreements 40 and 41");
+
+    // Offers built into a PPDU that is not yet reported are not on the air, so a block-ack with no bit set charges
+    // only the reported ones. A retry limit of 0 drops each MPDU that it charges.
+    agr_setup(39, 1439, 0, 256, 0, 1023, 100);
+    sent_manual++;
+    for (int round = 0; round < 3; round++) begin
+      int first = a_ws[39];
+      int reported = 5 + 3 * round;
+      int dropped = 0;
+      enqueue(39, reported);
+      wait_quiet();
+      ppdu_send(39);
+      enqueue(39, 10);
+      wait_quiet();
+      ack(39, first, 0, '0);
+      wait_quiet();
+      for (int k = 0; k < reported + 10; k++) begin
+        int s = (first + k) & 255;
+        if (!m_held[39][s] || m_sn[39][s] != ((first + k) & 4095))
+          dropped++;
+      end
+      if (dropped != reported)
+        fail($sformatf("agreement 39: a block-ack with no bit set dropped %0d MPDUs, of which %0d on the air", dropped,
+                       reported));
+      ppdu_send(39);
+      wait_cycles(8);
+      ack(39, a_ws[39], 0, bits_from_to(0, 64));
+      wait_quiet();
+    end
+
+    sent_manual--;
+    $display("hazards: lost tail of a PPDU, block-acks with no bit set, and offers not yet on the air (agreements 39 to 41)");
   endtask
 
   // PPDU A carries 0 to 63 and PPDU B 64 to 127, each reported on the air before its block-ack. A's block-ack misses
@@ -1856,7 +1890,7 @@ class scenario;
         if (m_retry_offers[a][lost[i]] > 1)
           fail($sformatf("agreement %0d SN %0d retried again with count %0d before its retry was reported sent", a,
                          lost[i], m_offer_count[a][lost[i]]));
-      if (h_state[handle] == H_RELEASED)
+      if (h_reason[handle] != 0)
         fail($sformatf("agreement %0d SN 5 released with reason %0d before its retry was reported sent", a,
                        h_reason[handle]));
 
@@ -1877,14 +1911,14 @@ class scenario;
         ack(a, 0, 0, bits_from_to(0, 64));
       end
       wait_quiet();
-      if (round == 1 && (h_state[handle] != H_RELEASED || h_reason[handle] != RETRY_LIMIT))
+      if (round == 1 && h_reason[handle] != RETRY_LIMIT)
         fail($sformatf("agreement %0d SN 5 not released at its retry limit of 1 once its retry was reported sent", a));
     end
     sent_manual--;
 
     // reports the block ignores and counts: an idle agreement, and more retries than are taken
-    sent_beat(32'd60 | (32'd7 << 6), 1);
-    sent_beat(32'd42 | (32'd130 << 6) | (32'd1 << 18), 1);
+    sent_beat(32'd60 | (32'd7 << 6));
+    sent_beat(32'd42 | (32'd130 << 6) | (32'd1 << 18));
     wait_quiet();
     counters_compare();
     $display("hazards: retries taken before the block-ack of an earlier PPDU, retry limits 7 and 1 (agreements 42, 43)");
@@ -1985,6 +2019,28 @@ class scenario;
     $display("hazards: retry offer against a queued check of the same MPDU (agreements 45 and 48)");
   endtask
 
+  // A report whose SN lies 1024 beyond the window start raises nothing, so the block-ack with no bit set that
+  // follows charges none of the MPDUs whose PPDU is not yet reported. Such a report comes from a PPDU of an earlier
+  // agreement of the same index.
+  static task automatic report_window();
+    int a = 38;
+    int handle;
+    agr_setup(a, 1438, 0, 256, 0, 1023, 500);
+    sent_manual++;
+    enqueue(a, 1);
+    wait_quiet();
+    handle = m_handle[a][500 & 255];
+    sent_beat(32'(a) | (32'((500 + 1024) & 4095) << 6));
+    wait_cycles(8);
+    ack(a, 500, 0, '0);
+    wait_quiet();
+    if (h_reason[handle] != 0)
+      fail($sformatf("agreement %0d SN 500 charged after a report of SN 1524, outside its window", a));
+    ppdu_send(a);
+    sent_manual--;
+    $display("hazards: report of an SN outside the window (agreement 38)");
+  endtask
+
   // With a lifetime of 300, MPDUs wait unsent (agreement 49) or in flight (agreement 50) while agreement 51 holds
   // the other credits. The time base moves on by 700 and, a round of checks later, by 500, so that the 10-bit age
   // reads 176. None may be offered, and all six must leave with reason lifetime once the credits come back.
@@ -2019,12 +2075,12 @@ class scenario;
         @(negedge clk_core);
         held = 0;
         foreach (handles[i])
-          if (h_state[handles[i]] == H_HELD)
+          if (h_reason[handles[i]] == 0)
             held = 1;
       end while (held && cycle - start < SILENT_WINDOW);
     end
     foreach (handles[i])
-      if (h_state[handles[i]] != H_RELEASED || h_reason[handles[i]] != LIFETIME)
+      if (h_reason[handles[i]] != LIFETIME)
         late++;
     if (late != 0)
       fail($sformatf("%0d of 6 MPDUs aged 1200 with a lifetime of 300 not released as lifetime within %0d cycles",
