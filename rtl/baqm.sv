@@ -334,7 +334,7 @@ module baqm #(
   logic       sent_ready;
   logic [5:0] sent_index;
   logic       sent_done;
-  logic [9:0] done_high;
+  logic [11:0] done_high;
   logic [8:0] done_retries;
   logic       ev_sent_overflow;
   logic       ev_sent_rejected;

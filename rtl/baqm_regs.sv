@@ -62,7 +62,7 @@ module baqm_regs (
   assign ring_id = access_address == 16'h0000;
   assign ring_scratch = access_address == 16'h0004;
   assign ring_status = access_address == 16'h0008;
-  assign core_register = (access_address[15:8] == 8'h01) & (access_address[1:0] == 2'd0) & (access_address[7:2] <= 6'd20);
+  assign core_register = (access_address[15:8] == 8'h01) & (access_address[1:0] == 2'd0) & (access_address[7:2] <= 6'd21);
 
   // SCRATCH
   logic [31:0] scratch;

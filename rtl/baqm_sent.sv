@@ -11,7 +11,7 @@ module baqm_sent (
   input  logic        sent_ready,
   output logic [5:0]  sent_index,
   input  logic        sent_done,
-  output logic [9:0]  done_high,
+  output logic [11:0] done_high,
   output logic [8:0]  done_retries,
   output logic        ev_overflow
 );
@@ -20,7 +20,7 @@ module baqm_sent (
 
   // PORT REGISTER
   logic        report_valid;
-  logic [24:0] report;
+  logic [26:0] report;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -32,14 +32,14 @@ module baqm_sent (
 
   always_ff @(posedge clk) begin
     if (agg_sent_valid) begin
-      report <= {agg_sent_data[26:18], agg_sent_data[15:6], agg_sent_data[5:0]};
+      report <= {agg_sent_data[26:18], agg_sent_data[17:6], agg_sent_data[5:0]};
     end
   end
 
   // QUEUE
   // A report is granted a window op from the grant pointer and read in that op's W1 from the done pointer, so a
   // granted report stays in its entry until it has been applied.
-  logic [24:0] entry [DEPTH];
+  logic [26:0] entry [DEPTH];
   logic [2:0]  write_pointer;
   logic [2:0]  grant_pointer;
   logic [2:0]  done_pointer;
@@ -75,7 +75,7 @@ module baqm_sent (
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic        entry_clock;
-    logic [24:0] entry_q;
+    logic [26:0] entry_q;
 
     baqm_clock_gate u_gate (
       .clk       (clk),
@@ -93,7 +93,7 @@ module baqm_sent (
 
   assign sent_valid = waiting != 4'd0;
   assign sent_index = entry[grant_pointer][5:0];
-  assign done_high = entry[done_pointer][15:6];
-  assign done_retries = entry[done_pointer][24:16];
+  assign done_high = entry[done_pointer][17:6];
+  assign done_retries = entry[done_pointer][26:18];
 
 endmodule

@@ -15,7 +15,7 @@ module baqm_window (
   output logic              sent_ready,
   input  logic [5:0]        sent_index,
   output logic              sent_done,
-  input  logic [9:0]        done_high,
+  input  logic [11:0]       done_high,
   input  logic [8:0]        done_retries,
   output logic              ev_sent_error,
 
@@ -656,6 +656,8 @@ module baqm_window (
   logic        sent_op;
   logic        sent_ok;
   logic        sent_ahead;
+  logic [11:0] report_distance;
+  logic [8:0]  air_distance;
   logic [8:0]  count_left;
   logic        all_on_air;
   logic [9:0]  next_air;
@@ -667,7 +669,11 @@ module baqm_window (
   assign air_pulled = (air_reach > 10'd256) ? current_ws[9:0] - 10'd1 : current_air;
   assign sent_op = h1.kind == KIND_SENT;
   assign sent_ok = active_1 & (done_retries <= current_count);
-  assign sent_ahead = (done_high - air_pulled - 10'd1) < 10'd512;
+  // A report raises the highest SN on the air only from inside the 256 SNs from the window start, and only further
+  // into them. The distance takes all twelve bits, so a report 1024 beyond the window does not alias into it.
+  assign report_distance = done_high - current_ws;
+  assign air_distance = (air_reach > 10'd256) ? 9'd0 : air_reach[8:0];
+  assign sent_ahead = (report_distance < 12'd256) & ({1'b0, report_distance[7:0]} + 9'd1 > air_distance);
   assign count_left = current_count - done_retries;
   assign all_on_air = sent_op & sent_ok & (count_left == 9'd0);
 
@@ -682,7 +688,7 @@ module baqm_window (
     end else if (sent_op & sent_ok) begin
       next_count = count_left;
       if (sent_ahead) begin
-        next_air = done_high;
+        next_air = done_high[9:0];
       end
     end
   end
