@@ -163,8 +163,10 @@ The plan was reviewed before any design work, by working concrete cases through 
      - The aggregation builder reports each PPDU when it goes on the air (``agg_sent_*``, highest SN and number of
        retries per agreement). A failure is charged to a covered, unacknowledged MPDU up to the highest SN reported
        on the air, instead of below the highest acknowledged one. The limit travels in the walk descriptor and the
-       lanes apply it by position.
-     - ``model/test_baqm_ref.py`` (``test_dr21_*``, ``test_dr4_*``)
+       lanes apply it by position. A report waits in one entry per agreement, into which a later report of the same
+       agreement merges, because a queue of eight overflowed during a burst of 64 reports while retry-taken ops held
+       the window unit, and a lost report leaves MPDUs uncharged.
+     - ``model/test_baqm_ref.py`` (``test_dr21_*``, ``test_dr4_*``), ``+test=agreements``
    * - DR-22
      - From the same review. PPDU A carries 0 to 63 and B, built already, 64 to 127. A's block-ack misses 5, whose
        retry the builder takes for PPDU C while B is on the air. B's block-ack still shows 5 missing, and 5 is below

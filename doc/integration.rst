@@ -66,8 +66,8 @@ The block charges a failure only to MPDUs that the builder has reported on the a
 report for every PPDU, one beat for each agreement it carries, when the PPDU starts on the air, with a free cycle
 between beats. A builder that sends MPDUs without reporting them leaves every lost MPDU to expire without a retry,
 and one that reports more retries than it was offered has the report ignored and counted in ``SENT_ERRORS``. The block
-queues eight reports. At that rate they wait only behind the window unit's records of retry offers and behind
-configuration commands, so the queue fills only if retry offers keep the window unit busy for many cycles.
+holds one waiting report per agreement and merges a later report of the same agreement into it, so a burst of reports
+is never lost, even while records of retry offers keep the window unit busy.
 
 Buffer manager
 --------------

@@ -242,18 +242,25 @@ follows the report of its PPDU. If the builder sends some of the taken retries o
 of them stay exempt until the report that counts the last: a missed retry is then charged by a later block-ack, never
 lost.
 
-The block applies reports in the order they arrive, a few cycles after each, and ahead of block-acks. A block-ack
-therefore counts every report that arrives no later than its header beat. It may also count a report that arrives
-later, while it waits inside the block for its check to start. The builder reports a PPDU when it goes on the air,
-well before its block-ack can arrive, so this matters only when the next PPDU of an agreement goes on the air before
-the block-ack of the previous one has been applied. The block counts a retry offer from the moment it chooses it,
-a few cycles before it appears on ``agg_valid``, so a report that is applied in between leaves the taken retries
-exempt until the next report.
+The block applies each report a few cycles after it arrives, ahead of block-acks. A block-ack therefore counts every
+report that arrives no later than its header beat. It may also count a report that arrives later, while it waits inside
+the block for its check to start. The builder reports a PPDU when it goes on the air, well before its block-ack can
+arrive, so this matters only when the next PPDU of an agreement goes on the air before the block-ack of the previous one
+has been applied. The block counts a retry offer from the moment it chooses it, a few cycles before it appears on
+``agg_valid``, so a report that is applied in between leaves the taken retries exempt until the next report.
 
-Up to eight reports wait in the block. A report that finds no room, one for an agreement index that is idle, and one
-whose number of retries is larger than the agreement's count, are ignored and counted in ``SENT_ERRORS``. An agreement
-that is being torn down still takes reports. Each report holds up the block-acks behind it by two cycles, which at one
-report per agreement and PPDU is too little to measure.
+A report waits in the block until the window unit applies it, which takes longer while the block records retry
+offers. The block keeps one waiting report per agreement, so every report is applied and none is lost. A report that
+arrives while an earlier one of its agreement still waits is merged into it. Their numbers of retries add (a sum
+above 511 is held at 511), and the merged highest SN is the new report's if that lies less than 2048 SNs after the
+earlier one's, modulo 4096, and the earlier one's otherwise. The merged report is then applied as one report. Once
+the block has begun to apply a waiting report, a new report of the same agreement waits on its own and is applied
+after it.
+
+A report is ignored and counted in ``SENT_ERRORS`` when its agreement index is idle, or when its number of retries is
+larger than the agreement's count, both as found when the report is applied. Merged reports are ignored together and
+counted once. An agreement that is being torn down still takes reports. Each report holds up the block-acks behind it
+by two cycles, which at one report per agreement and PPDU is too little to measure.
 
 Selection
 ~~~~~~~~~
@@ -386,6 +393,8 @@ Where requests meet
    * - a sent report and a block-ack of one agreement
      - the block-ack counts the report if it arrives no later than the header beat; a later report may or may not
        count, until the block-ack's check starts
+   * - two sent reports of one agreement
+     - merged while both wait and applied as one, otherwise applied in arrival order
    * - a sent report and a retry offer of one agreement
      - the retry counts as taken from a few cycles before it appears on ``agg_valid``; a report applied in between
        leaves the agreement's taken retries exempt until its next report

@@ -25,7 +25,7 @@ module                                         job
 ``baqm_record_store``                          sixteen record banks, bank arbitration, word locks, enqueue write merge, read crossbar
 ``baqm_release``                               eight slots a beat, skid buffer on ``rel_*``
 ``baqm_selector``                              eligibility, round robin with retries first, credit counter, in-flight FIFO, offer register
-``baqm_sent``                                  queue of eight sent reports, each applied by a window op
+``baqm_sent``                                  waiting sent report per agreement, merged with later ones, applied by a window op
 ``baqm_enqueue``                               lookup, sequence number, capacity check, record write
 ``baqm_pointer_table``                         window start, next transmit, next sequence and reclaim pointer per agreement, in flops
 ``baqm_ring_node``, ``baqm_regs``              ring node and register file on ``clk_ring``, commands to the core over a handshake
@@ -70,20 +70,29 @@ mask is the part of the window that the bitmap covers, less the acknowledged slo
 window are arcs of at most 1024 and 256 of the 4096 numbers, so they meet in one piece. Its bounds are registered a
 cycle after the header, and the cycle that loads the op has only the range decode.
 
-The state words hold, beside the window start, the highest SN on the air (modulo 1024) and the number of retry
-offers not yet reported on the air (nine bits, the start word's spare bits and three of the parameter word's). The
-retry-taken op adds one to the count. A sent report waits in ``baqm_sent`` for a window op of its own, which lowers
-the count, raises the highest SN on the air when the report's lies further into the window, and returns the taken
-retries to plain outstanding when the count reaches zero. Every op pulls a highest SN that the window start has passed
-to the start less one, so it stays within 257 of the window start and ten bits compare it with a report. The walk
-descriptor carries where the slots beyond the highest SN on the air begin, and a lane treats a failure code there as
-a lifetime check, so the limit costs W1 nothing.
+The state words hold, beside the window start, the highest SN on the air (modulo 1024) and the number of retry offers
+not yet reported on the air (nine bits, the start word's spare bits and three of the parameter word's). The retry-taken
+op adds one to the count. A sent report waits in ``baqm_sent`` for a window op of its own, which lowers the count,
+raises the highest SN on the air when the report's lies further into the window, and returns the taken retries to plain
+outstanding when the count reaches zero. Every op pulls a highest SN that the window start has passed to the start less
+one, so it stays within 257 of the window start and ten bits compare it with a report. The walk descriptor carries where
+the slots beyond the highest SN on the air begin, and a lane treats a failure code there as a lifetime check, so the
+limit costs W1 nothing.
 
-The window unit runs one op every two cycles. Op kinds in order of priority are retry taken, sent report, lane
-result, late release, block-ack, configuration (set-up, tear-down, flush and parameters from the ring) and lifetime.
-Retry-taken ops go first because a report counts the retry that they record, and reports go next so that their
-queue drains at the rate the builder may send; both are rare next to the ops of a walk. Macro reads are taken on even
-edges and writes on odd edges.
+``baqm_sent`` holds one entry per agreement (pending bit, highest SN and retries, 21 bits), and a report for an
+agreement whose entry is pending merges into it: the retries add, saturating at 511, and the highest SN is the later of
+the two modulo 4096. A queue in arrival order would fill during a burst of 64 reports, one for each agreement of a PPDU,
+while retry-taken ops hold the arbiter, and a lost report leaves MPDUs uncharged and taken retries exempt for good. The
+arbiter takes a pending entry round robin from a registered pick. The grant copies the entry into a register, which
+follows the op to W1, and clears its pending bit, so a report arriving after the grant starts a fresh entry and none is
+applied twice. The table costs about 1,400 flops, and a synthesis of ``baqm_sent`` alone gives about 7,800 cells
+against 900 for the queue.
+
+The window unit runs one op every two cycles. Op kinds in order of priority are retry taken, sent report, lane result,
+late release, block-ack, configuration (set-up, tear-down, flush and parameters from the ring) and lifetime. Retry-taken
+ops go first because a report counts the retry that they record, and reports go next so that a block-ack is applied
+after every report that came before it; both are rare next to the ops of a walk. Macro reads are taken on even edges and
+writes on odd edges.
 
 =====  ===================================================================================================
 stage  work

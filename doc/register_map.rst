@@ -145,4 +145,4 @@ Each counter is 32 bits, read-only, wraps, and is cleared by a core reset.
      - handles released by a tear-down
    * - 0x154
      - ``SENT_ERRORS``
-     - sent reports ignored: no room in the queue of eight, an idle agreement index, or more retries than are taken
+     - sent reports ignored: an idle agreement index, or more retries than are taken (merged reports count once)

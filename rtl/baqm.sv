@@ -330,14 +330,11 @@ module baqm #(
   );
 
   // SENT REPORTS
-  logic       sent_valid;
-  logic       sent_ready;
-  logic [5:0] sent_index;
-  logic       sent_done;
+  logic        sent_valid;
+  logic        sent_ready;
+  logic [5:0]  sent_index;
   logic [11:0] done_high;
-  logic [8:0] done_retries;
-  logic       ev_sent_overflow;
-  logic       ev_sent_rejected;
+  logic [8:0]  done_retries;
 
   baqm_sent u_sent (
     .clk            (clk_core),
@@ -348,13 +345,9 @@ module baqm #(
     .sent_valid     (sent_valid),
     .sent_ready     (sent_ready),
     .sent_index     (sent_index),
-    .sent_done      (sent_done),
     .done_high      (done_high),
-    .done_retries   (done_retries),
-    .ev_overflow    (ev_sent_overflow)
+    .done_retries   (done_retries)
   );
-
-  assign ev_sent_error = ev_sent_overflow | ev_sent_rejected;
 
   // WINDOW UNIT
   logic              complete_valid;
@@ -440,10 +433,9 @@ module baqm #(
     .sent_valid      (sent_valid),
     .sent_ready      (sent_ready),
     .sent_index      (sent_index),
-    .sent_done       (sent_done),
     .done_high       (done_high),
     .done_retries    (done_retries),
-    .ev_sent_error   (ev_sent_rejected),
+    .ev_sent_error   (ev_sent_error),
     .complete_valid  (complete_valid),
     .complete_ready  (complete_ready),
     .complete_agreement (complete_agreement),

@@ -14,7 +14,6 @@ module baqm_window (
   input  logic              sent_valid,
   output logic              sent_ready,
   input  logic [5:0]        sent_index,
-  output logic              sent_done,
   input  logic [11:0]       done_high,
   input  logic [8:0]        done_retries,
   output logic              ev_sent_error,
@@ -213,8 +212,8 @@ module baqm_window (
   // configuration command that has waited four turns goes first, because its result is due within sixteen cycles.
   // Retry taken goes ahead of block-acks: a block-ack granted first could read the retry-pending bit of an MPDU whose
   // retry has already come back from the builder, and would then skip its failure charge. It also goes ahead of sent
-  // reports, which count the retry that it records, and the reports go ahead of everything else that can wait, so
-  // that their queue drains at the rate the builder may send.
+  // reports, which count the retry that it records. Reports go ahead of everything else that can wait, so that a
+  // block-ack is applied after every report that came before it.
   logic       arbitrate;
   logic       ba_request;
   logic       config_request;
@@ -654,6 +653,7 @@ module baqm_window (
   logic [9:0]  air_reach;
   logic [9:0]  air_pulled;
   logic        sent_op;
+  logic        sent_done;
   logic        sent_ok;
   logic        sent_ahead;
   logic [11:0] report_distance;
