@@ -223,11 +223,11 @@ always @(negedge clk_core) begin
   else begin
     if (sent_manual == 0 && sent_q.size() == 0 && built_q.size() > 0 && cycle - built_q[0].cycle >= sent_delay)
       ppdu_send();
-    // A report for an agreement that is going idle would be counted as an error or not, depending on its timing.
-    // One for an earlier agreement of the same index would be applied to the new one, which the specification leaves
-    // open when its SN lies outside the window.
+    // A report for an agreement that is going idle would be counted as an error or not, depending on its timing, so
+    // none is sent once its tear-down is written. One for an earlier agreement of the same index would be applied to
+    // the new one, which the specification leaves open when its SN lies outside the window.
     while (sent_q.size() > 0 && sent_epoch[0] >= 0
-           && (a_state[sent_q[0][5:0]] != 1 || sent_epoch[0] != a_epoch[sent_q[0][5:0]])) begin
+           && (a_state[sent_q[0][5:0]] != 1 || a_race[sent_q[0][5:0]] || sent_epoch[0] != a_epoch[sent_q[0][5:0]])) begin
       void'(sent_q.pop_front());
       void'(sent_epoch.pop_front());
     end
