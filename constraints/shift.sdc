@@ -45,7 +45,8 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
 # functional ports
-set core_inputs [get_ports {ba_valid ba_last ba_data[*] agg_credit enq_valid enq_data[*] rel_ready time_base[*]}]
+set core_inputs [get_ports {ba_valid ba_last ba_data[*] agg_credit agg_sent_valid agg_sent_data[*] enq_valid enq_data[*] rel_ready
+    time_base[*]}]
 set core_outputs [get_ports {ba_ready agg_valid agg_data[*] agg_flush enq_ready rel_valid rel_data[*]}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
@@ -63,8 +64,8 @@ set_false_path -to [concat $core_outputs $ring_outputs]
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
 
-# The resets assert asynchronously and reach the logic directly through the scan_mode bypass, so a reset path
-# is bounded to one core period of func mode and has no hold check.
+# The resets are asynchronous to the clocks and reach the logic directly through the scan_mode bypass, so a
+# reset path is bounded to one core period of func mode and has no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

@@ -18,6 +18,7 @@ Terms
   ``ntx`` have been offered at least once (the *sent range*); MPDUs from ``ntx`` to ``nseq`` wait for their first offer.
 - *Held*: an MPDU is held from its enqueue until its release. An agreement holds at most 256 MPDUs.
 - *In flight*: an offer whose credit has not yet returned.
+- *On the air*: an MPDU whose PPDU the aggregation builder has reported sent (see Sent reports).
 - *Time*: the 10-bit ``time_base`` input, in units that the SoC chooses. The *age* of an MPDU is
   ``(time_base - enqueue time) mod 1024``.
 
@@ -34,22 +35,27 @@ Clocks and resets
    * - ``clk_ring``
      - register ring clock, 100 MHz, asynchronous to ``clk_core``
    * - ``rst_core_n``
-     - core reset, active low; assertion is asynchronous, release is synchronized to ``clk_core`` (three flops)
+     - core reset, active low, asynchronous; both edges are synchronized to ``clk_core`` (three flops)
    * - ``rst_ring_n``
-     - ring reset, active low; assertion is asynchronous, release is synchronized to ``clk_ring`` (three flops)
+     - ring reset, active low, asynchronous; both edges are synchronized to ``clk_ring`` (three flops)
 
-Each domain can be reset alone.
+Each domain can be reset alone. A reset pin is sampled by its domain's clock, which must run while the pin is low, and
+the pin must stay low for at least two cycles of that clock.
 
-While the core is in reset, and for three ``clk_core`` cycles after ``rst_core_n`` rises, ``ba_ready``, ``enq_ready``,
-``rel_valid`` and ``agg_valid`` are low and ``agg_flush`` is high. They change at once when ``rst_core_n`` falls, without
-a clock edge. ``agg_credit`` is ignored while ``agg_flush`` is high. A core reset clears every agreement, pointer, credit
-and counter of the core domain: the MPDUs held at that moment are lost and are never released, and the aggregation
-builder drops the offers of this block that it still holds. The ring keeps running and answers an access to a core
-register with status 1 (core in reset).
+The core enters reset on the second rising edge of ``clk_core`` after the first edge that samples ``rst_core_n`` low,
+and leaves it on the second edge after the first one that samples it high. If the pin changes clear of an edge, that is
+the third edge after the change, so the core enters and leaves reset within three cycles of it. While the core is in reset, ``ba_ready``, ``enq_ready``,
+``rel_valid`` and ``agg_valid`` are low and ``agg_flush`` is high. These outputs change only on ``clk_core`` edges.
+Until the core enters reset, every port works as before and its transfers count. ``agg_credit`` is ignored while
+``agg_flush`` is high. A core reset clears every agreement, pointer, credit and counter of the core domain: the MPDUs
+held when the core enters reset are lost and are never released, and the aggregation builder drops the offers of this
+block that it still holds. The ring keeps running and answers an access to a core register with status 1 (core in
+reset).
 
-While the ring is in reset, and for three ``clk_ring`` cycles after ``rst_ring_n`` rises, ``ring_out_valid`` is low and
-frames on ``ring_in_*`` are dropped. Traffic on the core ports continues. A command that was crossing to the core when
-the ring reset came is either executed whole or dropped whole; no register is half written. Its response is lost.
+The ring is in reset over the same edges of ``clk_ring`` with respect to ``rst_ring_n``. While it is, ``ring_out_valid``
+is low and frames on ``ring_in_*`` are dropped. Traffic on the core ports continues. A command that was crossing to the
+core when the ring reset came is either executed whole or dropped whole; no register is half written. Its response is
+lost.
 
 After either reset ends, the first transfer may be offered in the first cycle: valid may be high at once, and the
 transfer completes when ready is high.
@@ -94,22 +100,18 @@ MPDU in the sent range that is not yet acknowledged is then treated by the first
 
 1. In flight and acknowledged: released with reason *acknowledged* when its credit returns.
 2. Acknowledged: released with reason *acknowledged*.
-3. Covered, not acknowledged, not retry-pending, not in flight, and below the highest SN that this block-ack
-   acknowledges: a *failure*. If its age is past the lifetime it is released with reason *lifetime*. Otherwise, if its
-   retry count has reached the retry limit, it is released with reason *retry limit* and that count. Otherwise its
-   retry count rises by one and it becomes *retry-pending*. A retry limit of 0 therefore drops an MPDU at its first
-   failure, and the count never exceeds 15.
+3. Covered, not acknowledged, not retry-pending, not a taken retry, not in flight, and on the air (its SN not above the
+   highest SN reported sent): a *failure*. If its age is past the lifetime it is released with reason *lifetime*.
+   Otherwise, if its retry count has reached the retry limit, it is released with reason *retry limit* and that count.
+   Otherwise its retry count rises by one and it becomes *retry-pending*. A retry limit of 0 therefore drops an MPDU
+   at its first failure, and the count never exceeds 15.
 4. Not in flight: a *lifetime check*. If its age is past the lifetime it is released with reason *lifetime*.
-5. Otherwise nothing happens.
+5. Otherwise (in flight and not acknowledged) it is not released, and its age is held as below.
 
 "Past the lifetime" means age greater than the agreement's lifetime, so a lifetime of 1023 never expires. A failure
-is charged once per block-ack, never to an MPDU that is retry-pending or in flight, and never to an MPDU above the
-highest acknowledged SN (it was sent after the PPDU that the block-ack answers). A block-ack with no bit set
-acknowledges nothing and charges no failure.
-
-The MPDUs of a silent station still expire. A sent MPDU that is past its lifetime and not in flight is released with
-reason *lifetime* within 3000 ``clk_core`` cycles even when no block-ack arrives, because the block gives each
-agreement that has had no block-ack for 1024 cycles the lifetime check of rule 4 in turn.
+is charged once per block-ack, never to an MPDU that is retry-pending, a taken retry or in flight, and never to an MPDU
+above the highest SN on the air (it has not been sent yet). The MPDUs lost at the end of a PPDU are therefore charged
+by its block-ack, and a block-ack with no bit set charges every covered MPDU on the air.
 
 The window start then moves forward past every MPDU that has been released, up to ``ntx``. An MPDU released while
 lower SNs are still held does not move it.
@@ -120,6 +122,29 @@ the last bitmap beat, when nothing else contends. The first offer that the moved
 previous one (header and one bitmap beat) and is applied to the result of the earlier one. An acknowledgement that
 meets an MPDU whose check from an earlier block-ack is still in progress is not lost: the MPDU is released once, with
 reason *acknowledged* if the earlier check did not release it first.
+
+Lifetime checks and age
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The MPDUs of a silent station still expire. The block gives each agreement that holds an MPDU, has a lifetime below
+1023 and has had no block-ack for 1024 cycles a *lifetime check* in turn, when no other check is waiting. It applies rule 4 to every MPDU
+of the sent range that is not in flight, retry-pending ones included, and holds the age of the others as below. While
+no block-ack arrives, ``rel_ready`` stays high and no check holds an age, this reaches every such agreement at least
+once every 3000 ``clk_core`` cycles, so a sent MPDU past its lifetime and not in flight is released with reason
+*lifetime* within 3000 cycles.
+
+The age is 10 bits wide and would wrap round to young for an MPDU that waits longer than 1024 ticks. Every check
+(block-ack or lifetime check) therefore also reads the MPDUs of its agreement that it cannot release, those in flight
+and those waiting for their first offer (``ntx`` to ``nseq``). If one of them is past its lifetime, its enqueue time
+becomes ``time_base - lifetime - 1`` (mod 1024), with the ``time_base`` of the check, so that its age is one past the
+lifetime again. A new MPDU held so is skipped by the selector when its turn comes, and one in flight is released with
+reason *lifetime* by the first check after its credit returns.
+
+This holds as long as ``time_base`` advances by at most ``1022 - lifetime`` ticks between two checks of the
+agreement. Without block-acks, and with no age held, that means at most ``1022 - lifetime`` ticks in 3000 cycles. A check that
+holds ages writes those records back, which costs about five cycles per record word in each half of the record
+banks. When all 64 agreements hold 256 MPDUs whose age is held, for example while the builder returns no credits, a
+round of lifetime checks takes up to 11,000 cycles, and the limit is then ``1022 - lifetime`` ticks in 11,000 cycles.
 
 Enqueue
 -------
@@ -182,14 +207,69 @@ offer in the same cycle are both counted.
 ``agg_flush`` is high while the core is in reset (see Clocks and resets). On it the builder drops the offers of this block
 that it holds and returns no credit for them, and after it falls it grants its credits again.
 
+Sent reports
+~~~~~~~~~~~~
+
+.. list-table:: Sent report (``agg_sent_data``, valid in the cycle that ``agg_sent_valid`` is high)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - agreement index
+   * - 17:6
+     - highest SN of this agreement's MPDUs in the PPDU
+   * - 26:18
+     - number of retry offers (retry flag 1) of this agreement in the PPDU, 0 to 256
+   * - 31:27
+     - zero
+
+When a PPDU goes on the air, the builder gives one beat on ``agg_sent_*`` for each agreement that the PPDU carries,
+with at least one cycle between two beats. There is no ready. The MPDUs of one agreement go on the air in the order
+of their offers, and every offer whose credit has returned goes on the air exactly once, unless ``agg_flush`` rises
+first.
+
+For each active agreement the block keeps the highest SN on the air and the number of retry offers that no report has
+yet counted. Both start at set-up, as SSN less one and 0. A report raises the highest SN on the air to its own when
+that lies further into the window, and lowers the count by its number of retries. Every MPDU of the agreement from
+the window start up to the highest SN on the air counts as on the air. A highest SN that the window start has passed
+leaves no MPDU on the air.
+
+A retry offer makes its MPDU a *taken retry*, which a block-ack treats as any other outstanding MPDU except that it
+charges it no failure. The report that brings the count to zero makes every taken retry a plain outstanding MPDU
+again, so that the next block-ack charges it like the others. A retry is therefore charged only by a block-ack that
+follows the report of its PPDU. If the builder sends some of the taken retries of an agreement and keeps others, all
+of them stay exempt until the report that counts the last: a missed retry is then charged by a later block-ack, never
+lost.
+
+The block applies each report a few cycles after it arrives, ahead of block-acks. A block-ack therefore counts every
+report that arrives no later than its header beat. It may also count a report that arrives later, while it waits inside
+the block for its check to start. The builder reports a PPDU when it goes on the air, well before its block-ack can
+arrive, so this matters only when the next PPDU of an agreement goes on the air before the block-ack of the previous one
+has been applied. The block counts a retry offer from the moment it chooses it, a few cycles before it appears on
+``agg_valid``, so a report that is applied in between leaves the taken retries exempt until the next report.
+
+A report waits in the block until the window unit applies it, which takes longer while the block records retry
+offers. The block keeps one waiting report per agreement, so every report is applied and none is lost. A report that
+arrives while an earlier one of its agreement still waits is merged into it. Their numbers of retries add (a sum
+above 511 is held at 511), and the merged highest SN is the new report's if that lies less than 2048 SNs after the
+earlier one's, modulo 4096, and the earlier one's otherwise. The merged report is then applied as one report. Once
+the block has begun to apply a waiting report, a new report of the same agreement waits on its own and is applied
+after it.
+
+A report is ignored and counted in ``SENT_ERRORS`` when its agreement index is idle, or when its number of retries is
+larger than the agreement's count, both as found when the report is applied. Merged reports are ignored together and
+counted once. An agreement that is being torn down still takes reports. Each report holds up the block-acks behind it
+by two cycles, which at one report per agreement and PPDU is too little to measure.
+
 Selection
 ~~~~~~~~~
 
 An agreement is eligible when it is active and either has a retry-pending MPDU and no retry offer in flight, or has an
 MPDU waiting for its first offer (``ntx`` below ``nseq``) that lies within the window size of the window start. Retries
 go first within an agreement: the retry offered is the retry-pending MPDU with the lowest SN. Agreements are served
-round robin. A retry offer clears the MPDU's retry-pending state; the next retry offer of the same agreement waits until
-that has taken effect, so one MPDU is never offered twice at once. New MPDUs of an agreement are offered in SN order,
+round robin. A retry offer clears the MPDU's retry-pending state and makes it a taken retry; the next retry offer of
+the same agreement waits until that has taken effect, so one MPDU is never offered twice at once. New MPDUs of an agreement are offered in SN order,
 each once. A new MPDU that is already past its lifetime when its turn comes is not offered: ``ntx`` moves past it, and
 the next check of the agreement releases it with reason *lifetime*. Offers are counted in ``OFFERS`` and retry offers in
 ``RETRY_OFFERS``. The block makes at most one offer a cycle.
@@ -310,6 +390,19 @@ Where requests meet
      - each check and offer uses either the old or the new parameters whole
    * - a retry offer and a block-ack for the same MPDU
      - the MPDU is in flight from the offer, so rule 1 applies
+   * - a sent report and a block-ack of one agreement
+     - the block-ack counts the report if it arrives no later than the header beat; a later report may or may not
+       count, until the block-ack's check starts
+   * - two sent reports of one agreement
+     - merged while both wait and applied as one, otherwise applied in arrival order
+   * - a sent report and a retry offer of one agreement
+     - the retry counts as taken from a few cycles before it appears on ``agg_valid``; a report applied in between
+       leaves the agreement's taken retries exempt until its next report
+   * - a retry offer and a check of the same agreement
+     - the retry is offered before the check reads the window, and the check treats it as in flight, or after the
+       check has finished; never in between, so the check never releases a retry that the builder holds
+   * - a block-ack and a lifetime check of the same agreement
+     - one is applied to the result of the other, in either order; the block-ack charges its failures either way
    * - an enqueue and a check writing the same record word, or several units using one record bank
      - all take effect; their order is free and not visible at the ports
    * - an offer and a credit pulse in the same cycle

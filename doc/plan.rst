@@ -25,6 +25,7 @@ module                                         job
 ``baqm_record_store``                          sixteen record banks, bank arbitration, word locks, enqueue write merge, read crossbar
 ``baqm_release``                               eight slots a beat, skid buffer on ``rel_*``
 ``baqm_selector``                              eligibility, round robin with retries first, credit counter, in-flight FIFO, offer register
+``baqm_sent``                                  waiting sent report per agreement, merged with later ones, applied by a window op
 ``baqm_enqueue``                               lookup, sequence number, capacity check, record write
 ``baqm_pointer_table``                         window start, next transmit, next sequence and reclaim pointer per agreement, in flops
 ``baqm_ring_node``, ``baqm_regs``              ring node and register file on ``clk_ring``, commands to the core over a handshake
@@ -52,7 +53,9 @@ field s[1:0]. Two consecutive words of one agreement therefore lie in an even an
 
 The bitmap of outstanding MPDUs is stored inverted, as completed slots of the sent range (window
 start to next transmit). A sent slot is outstanding while its completed bit is clear, so offering a new MPDU needs no
-bitmap write. The window unit clears the completed bits that the window start passes, which leaves a slot clean when
+bitmap write. The code with both bits set, which the first plan left unused, marks a taken retry: offered again and
+not yet reported on the air. It counts as outstanding, the window start does not pass it, and the selector's search
+for the first retry skips it. The window unit clears the completed bits that the window start passes, which leaves a slot clean when
 the sequence space comes round to it again. No word is read as valid before it is written after reset, because setting
 up an agreement writes both of its state words and clears both of its bitmap rows.
 
@@ -62,11 +65,34 @@ Pipeline
 Ingest registers the header, searches the CAM in the next cycle and then reads the agreement's window start from the
 pointer table. Each bitmap beat is rotated by the starting sequence number mod 256 and merged into a 256-bit vector in
 slot order. Only bits whose sequence number falls within the 256 numbers from that window start are kept. The last
-beat hands the vector, the agreement and the window start it used to the window unit.
+beat hands the vector, the agreement, the window start it used and the failure mask to the window unit. The failure
+mask is the part of the window that the bitmap covers, less the acknowledged slots. The covered numbers and the
+window are arcs of at most 1024 and 256 of the 4096 numbers, so they meet in one piece. Its bounds are registered a
+cycle after the header, and the cycle that loads the op has only the range decode.
 
-The window unit runs one op every two cycles. Op kinds in order of priority are lane result, late release, retry taken,
-block-ack, configuration (set-up, tear-down, flush and parameters from the ring) and lifetime. Macro reads are taken
-on even edges and writes on odd edges.
+The state words hold, beside the window start, the highest SN on the air (modulo 1024) and the number of retry offers
+not yet reported on the air (nine bits, the start word's spare bits and three of the parameter word's). The retry-taken
+op adds one to the count. A sent report waits in ``baqm_sent`` for a window op of its own, which lowers the count,
+raises the highest SN on the air when the report's lies further into the window, and returns the taken retries to plain
+outstanding when the count reaches zero. Every op pulls a highest SN that the window start has passed to the start less
+one, so it stays within 257 of the window start and ten bits compare it with a report. The walk descriptor carries where
+the slots beyond the highest SN on the air begin, and a lane treats a failure code there as a lifetime check, so the
+limit costs W1 nothing.
+
+``baqm_sent`` holds one entry per agreement (pending bit, highest SN and retries, 21 bits), and a report for an
+agreement whose entry is pending merges into it: the retries add, saturating at 511, and the highest SN is the later of
+the two modulo 4096. A queue in arrival order would fill during a burst of 64 reports, one for each agreement of a PPDU,
+while retry-taken ops hold the arbiter, and a lost report leaves MPDUs uncharged and taken retries exempt for good. The
+arbiter takes a pending entry round robin from a registered pick. The grant copies the entry into a register, which
+follows the op to W1, and clears its pending bit, so a report arriving after the grant starts a fresh entry and none is
+applied twice. The table costs about 1,400 flops, and a synthesis of ``baqm_sent`` alone gives about 7,800 cells
+against 900 for the queue.
+
+The window unit runs one op every two cycles. Op kinds in order of priority are retry taken, sent report, lane result,
+late release, block-ack, configuration (set-up, tear-down, flush and parameters from the ring) and lifetime. Retry-taken
+ops go first because a report counts the retry that they record, and reports go next so that a block-ack is applied
+after every report that came before it; both are rare next to the ops of a walk. Macro reads are taken on even edges and
+writes on odd edges.
 
 =====  ===================================================================================================
 stage  work
@@ -83,11 +109,20 @@ W1 and W2 are the two cycles from registered SRAM data to write-back and bypass.
 same agreement takes the W2 result register in its W1. An op four cycles behind takes the write register, because its
 read at e + 4 came before the write at e + 5. An op six cycles behind reads the written row.
 
-A walk reads ``LANES``/4 consecutive words a cycle from the even word at or below the window start. There are three
-walk contexts: one draining its last words through the lanes, one running and one queued. A lane releases
-acknowledged MPDUs, drops those past lifetime or retry limit, and for a failure within its limits raises the retry
-count and writes the word back. One lane-result op at the end of the walk sets the completed bits of dropped slots and
-the retry-pending bits of retried slots, and slides the window.
+A walk reads ``LANES``/4 consecutive words a cycle from the even word at or below the window start, up to the word
+of the last held slot (next sequence less one). There are three walk contexts: one draining its last words through
+the lanes, one running and one queued. A lane releases acknowledged MPDUs, drops those past lifetime or retry limit,
+and for a failure within its limits raises the retry count and writes the word back. One lane-result op at the end of
+the walk sets the completed bits of dropped slots and the retry-pending bits of retried slots, and slides the window.
+
+The enqueue time is 10 bits, so the age of an MPDU that waits unsent, or in flight, for more than 1024 ticks would
+wrap round to young (DR-20). The codes cover only the sent range, and the walk descriptor carries where the unsent
+slots begin, so that a lane can tell them by position. A lane that finds an unsent or in-flight MPDU past its
+lifetime cannot release it. It writes the enqueue time back as the time base less the lifetime less one, so that the
+age is one past the lifetime, and the selector or a later check then treats it as expired. These write-backs share
+the path of the retry counts, so a walk that may write one, because it holds unsent or in-flight slots, marks every
+group as a possible write-back for the bank conflict check. That flag is per walk and stays off the path from the
+codes to the bank conflict.
 
 Checks of one agreement run one at a time. A block-ack, lifetime or flush op for an agreement waits in the arbiter
 while that agreement still has a walk, so a check never meets a slot that an earlier check has not finished with.
@@ -99,8 +134,9 @@ An MPDU acknowledged while its offer is in flight stays outstanding, so the wind
 its in-flight entry, and when the credit returns a late-release op releases it and completes its slot. If the credit
 has returned before the lane reaches the slot, the lane releases it itself.
 
-Lifetime ops age, in turn, the agreements with a lifetime below 1023 that have sent MPDUs and have had no block-ack in
-the last 1024 cycles, and never one with a block-ack waiting at ingest. A new MPDU that the selector skips as expired
+Lifetime ops age, in turn, the agreements with a lifetime below 1023 that hold MPDUs and have had no block-ack in
+the last 1024 cycles, and never one with a block-ack waiting at ingest. They give every outstanding slot a lifetime
+code, retry-pending ones included, as the specification's rule 4 asks. A new MPDU that the selector skips as expired
 brings a lifetime op for its agreement at once.
 
 The selector keeps per agreement the first retry-pending slot, the pointers and a retry-in-flight bit. Every offer
@@ -139,17 +175,24 @@ ingest used a window start that an op then moves  the vector carries the start i
 enqueue reuses a slot not yet read by a walk      capacity counts from the reclaim pointer (the window start as of the last
                                                   finished walk), and a full agreement refuses the MPDU
 a block-ack meets slots still in the lanes        checks of one agreement run one at a time, so the op waits in the
-                                                  arbiter until the agreement's walk has finished (DR-16)
-a covered slot sent after the answered PPDU       only slots below the highest acknowledged sequence number are charged a
-                                                  failure
+                                                  arbiter until the agreement's walk has finished (DR-16, DR-18)
+a covered slot sent after the answered PPDU       only slots up to the highest SN that the builder has reported on the
+                                                  air are charged a failure (DR-21)
 a retry-pending slot covered again                not charged again
+a taken retry covered by an earlier PPDU's        not charged while the agreement has a retry offer not yet reported
+block-ack                                         on the air; the report that counts the last one returns it to
+                                                  plain outstanding (DR-22)
+an MPDU unsent or in flight for over 1024 ticks   every check reads it, and one past its lifetime gets its enqueue
+                                                  time written back to one past the lifetime (DR-20)
 two retry offers of one MPDU                      the retry-in-flight bit allows one retry offer per agreement until its
                                                   retry-taken op lands
 a drop or release of an MPDU still offered        in-flight slots are left out of failure and lifetime checks, and an
                                                   acknowledgement of one is released by a late-release op when its credit returns
 two read-modify-writes of one record word         the record store locks a word from its read to its write
 an offer of a record still in the merge buffer    next sequence moves only after the record write is done
-a retry offer of an MPDU the lanes may drop       retry-pending is set only by a lane result, after the check
+a retry offer of an MPDU the lanes may drop       retry-pending is set only by a lane result, after the check, and no
+                                                  retry of an agreement is picked while it has a walk or an op in WA
+                                                  to WR (DR-19)
 tear-down with MPDUs outstanding                  the CAM entry is cleared and offers stop, and the flush op runs once the
                                                   walks have finished and the credits have returned. The index takes no
                                                   set-up until the flush walk has finished
@@ -171,9 +214,10 @@ counterexamples decided are part of this specification:
 - The selector offers no retry of an agreement while a check of that agreement is queued or running, or while one of
   its ops is in W1 or W2.
 - Every op that completes a slot clears its retry-pending bit, and the slide clears both bits of every slot it passes.
-- The retry-taken op must not clear the retry-pending bit of a later MPDU in the same slot. The message model
-  gives the op the sequence number for that. The RTL clears by slot, which the revised window pipeline model shows
-  safe once the retry-taken op goes ahead of block-acks.
+- The retry-taken op must not change the bits of a later MPDU in the same slot. The message model gives the op the
+  sequence number for that. The RTL works by slot, which the revised window pipeline model shows safe once the
+  retry-taken op goes ahead of block-acks. Since DR-22 the op marks the slot taken instead of clearing its
+  retry-pending bit, and only while the slot is retry-pending; the models still clear it.
 - Each walk descriptor carries the window start that its own op left, and the reclaim pointer moves to it when the
   check finishes.
 - A lane result sets completed bits only for its own drops, never for a slot that its walk released as acknowledged.
@@ -182,7 +226,11 @@ counterexamples decided are part of this specification:
 - The arbiter holds block-ack and lifetime ops while the walk contexts are full.
 - A retry-taken op goes ahead of block-acks. The revised window pipeline model, which runs checks of one agreement one
   at a time (DR-16), found that a retry-taken op waiting behind a block-ack of the same agreement let the block-ack
-  read the retry-pending bit of an MPDU whose retry had already returned, so its failure was not charged.
+  read the retry-pending bit of an MPDU whose retry had already returned, so its failure was not charged. Since
+  DR-22 the retry-taken op also goes ahead of lane results and late releases, which the models have not been rerun
+  for. A retry of an agreement is picked only while it has no walk, so a retry-taken op meets a lane result or a late
+  release of its agreement only for a retry picked in the cycle its check was granted, which that check treats as in
+  flight; either order then leaves the same bits.
 
 The message model still describes acknowledgements of busy slots with the first plan's late-acknowledge vectors; the
 findings say what that leaves out.
@@ -193,11 +241,15 @@ Clocks, resets and crossings
 ``clk_core`` (1250 ps) clocks everything but the ring node and the register file, which run on ``clk_ring``
 (10000 ps). The two clocks are asynchronous. In the ``shift`` mode both run at 10000 ps.
 
-Each reset is synchronized in its own domain by ``baqm_reset_sync``, with asynchronous assertion and release after
-three flops. The logic behind it uses the synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The valid and ready outputs of a domain are gated by its synchronizer output, so they fall as soon
-as the reset is asserted and no port accepts a transfer while the logic behind it is in reset. ``agg_credit`` is
-ignored and ``agg_flush`` is high over the same time. ``scan_mode`` bypasses both synchronizers.
+Each reset is synchronized in its own domain by ``baqm_reset_sync``, three plain kit flops (``DFFHQNx1``) without
+asynchronous set or clear, so both its assertion and its release reach the domain on the third clock edge. The logic
+behind it uses the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The valid
+and ready outputs of a domain are gated by a copy of the synchronizer's last stage, so they fall on the same edge as
+the logic enters reset, and no port accepts a transfer while the logic behind it is in reset. ``agg_credit`` is
+ignored and ``agg_flush`` is high over the same time. Every change of these outputs is launched by a clock edge and
+meets its port budget. An asynchronous assertion would reach the MAC engine and the buffer manager at any time, inside
+their setup window, where one of their registers could go metastable or two of them could disagree on whether a
+transfer took place. ``scan_mode`` bypasses both synchronizers.
 
 A core reset alone clears the CAM, the pointers, the credit counter and the counters. The ring keeps running and
 answers an access to a core register with status 1. A ring reset alone leaves traffic running.

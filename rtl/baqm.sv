@@ -16,6 +16,8 @@ module baqm #(
   output logic [63:0]  agg_data,
   output logic         agg_flush,
   input  logic         agg_credit,
+  input  logic         agg_sent_valid,
+  input  logic [31:0]  agg_sent_data,
 
   input  logic         enq_valid,
   output logic         enq_ready,
@@ -141,6 +143,7 @@ module baqm #(
   logic         ev_offer;
   logic         ev_retry_offer;
   logic         ev_credit_error;
+  logic         ev_sent_error;
   logic [3:0]   count_acked;
   logic [3:0]   count_lifetime;
   logic [3:0]   count_retry_limit;
@@ -280,7 +283,7 @@ module baqm #(
   logic [5:0]   sel_advance_index;
   logic [63:0]  active;
   logic [63:0]  offer_ready;
-  logic [63:0]  sent_any;
+  logic [63:0]  held_any;
 
   baqm_pointer_table u_pointer_table (
     .clk               (clk_core),
@@ -323,7 +326,27 @@ module baqm #(
     .sel_advance_index (sel_advance_index),
     .active            (active),
     .offer_ready       (offer_ready),
-    .sent_any          (sent_any)
+    .held_any          (held_any)
+  );
+
+  // SENT REPORTS
+  logic        sent_valid;
+  logic        sent_ready;
+  logic [5:0]  sent_index;
+  logic [11:0] done_high;
+  logic [8:0]  done_retries;
+
+  baqm_sent u_sent (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .agg_sent_valid (agg_sent_valid),
+    .agg_sent_data  (agg_sent_data),
+    .sent_valid     (sent_valid),
+    .sent_ready     (sent_ready),
+    .sent_index     (sent_index),
+    .done_high      (done_high),
+    .done_retries   (done_retries)
   );
 
   // WINDOW UNIT
@@ -387,6 +410,8 @@ module baqm #(
   logic [11:0]       create_start_sn;
   logic [7:0]        create_start;
   logic [7:0]        create_last;
+  logic [8:0]        create_sent;
+  logic [8:0]        create_air;
   logic [3:0]        create_limit;
   logic [9:0]        create_lifetime;
   logic              create_flush;
@@ -405,6 +430,12 @@ module baqm #(
     .op_start        (op_start),
     .op_ack          (op_ack),
     .op_charge       (op_charge),
+    .sent_valid      (sent_valid),
+    .sent_ready      (sent_ready),
+    .sent_index      (sent_index),
+    .done_high       (done_high),
+    .done_retries    (done_retries),
+    .ev_sent_error   (ev_sent_error),
     .complete_valid  (complete_valid),
     .complete_ready  (complete_ready),
     .complete_agreement (complete_agreement),
@@ -459,6 +490,8 @@ module baqm #(
     .create_start_sn (create_start_sn),
     .create_start    (create_start),
     .create_last     (create_last),
+    .create_sent     (create_sent),
+    .create_air      (create_air),
     .create_limit    (create_limit),
     .create_lifetime (create_lifetime),
     .create_flush    (create_flush),
@@ -483,7 +516,7 @@ module baqm #(
     .upd_lifetime    (upd_lifetime),
     .upd_state_en    (upd_state_en),
     .upd_state       (upd_state),
-    .sent_any        (sent_any),
+    .held_any        (held_any),
     .expired_valid   (expired_valid),
     .expired_agreement (expired_agreement)
   );
@@ -499,6 +532,8 @@ module baqm #(
   logic [LANES/4-1:0][7:0]   wb_addr;
   logic [LANES/4-1:0][3:0]   wb_mask;
   logic [LANES/4-1:0][15:0]  wb_count;
+  logic [LANES/4-1:0][3:0]   wb_age_mask;
+  logic [2:0][9:0]           hold_time;
   logic [LANES/4-1:0][1:0]   wb_ctx;
   logic [15:0]               wb_full;
   logic [3:0]                wb_ctx_pending;
@@ -525,6 +560,8 @@ module baqm #(
     .create_start_sn   (create_start_sn),
     .create_start      (create_start),
     .create_last       (create_last),
+    .create_sent       (create_sent),
+    .create_air        (create_air),
     .create_limit      (create_limit),
     .create_lifetime   (create_lifetime),
     .create_flush      (create_flush),
@@ -556,6 +593,8 @@ module baqm #(
     .wb_addr           (wb_addr),
     .wb_mask           (wb_mask),
     .wb_count          (wb_count),
+    .wb_age_mask       (wb_age_mask),
+    .hold_time         (hold_time),
     .wb_ctx            (wb_ctx),
     .wb_full           (wb_full),
     .wb_ctx_pending    (wb_ctx_pending),
@@ -591,6 +630,8 @@ module baqm #(
     .wb_addr            (wb_addr),
     .wb_mask            (wb_mask),
     .wb_count           (wb_count),
+    .wb_age_mask        (wb_age_mask),
+    .hold_time          (hold_time),
     .wb_ctx             (wb_ctx),
     .wb_full            (wb_full),
     .wb_ctx_pending     (wb_ctx_pending),
@@ -681,7 +722,7 @@ module baqm #(
     .expired_agreement (expired_agreement)
   );
 
-  // The offer outputs fall with the reset synchronizer's port copy, without waiting for an edge.
+  // The offer outputs are gated by the reset synchronizer's port copy, which changes only on a clock edge.
   assign agg_valid = offer_valid & core_port_rst_n;
   assign agg_data = offer_data;
   assign agg_flush = ~core_port_rst_n;
@@ -808,6 +849,7 @@ module baqm #(
     .ev_offer            (ev_offer),
     .ev_retry_offer      (ev_retry_offer),
     .ev_credit_error     (ev_credit_error),
+    .ev_sent_error       (ev_sent_error),
     .count_acked         (count_acked),
     .count_lifetime      (count_lifetime),
     .count_retry_limit   (count_retry_limit),

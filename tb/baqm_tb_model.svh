@@ -7,6 +7,8 @@ localparam int CHAIN = 40;           // cycles of one check after the one before
 localparam int APPLY = 24;           // cycles from a block-ack's last beat to its window update
 localparam int RETRY_SETTLE = 64;    // cycles allowed for a retry offer to take effect (no bound is specified)
 localparam int MAX_ERRORS = 8;
+localparam int AGE_WINDOW = 11000;   // cycles in which every agreement is checked once, with ages held
+localparam int SILENT_WINDOW = 3000; // the same with no age held
 
 // release reasons
 localparam int ACKED = 1;
@@ -29,7 +31,8 @@ localparam int REL_ACKED = 9;
 localparam int REL_LIFETIME = 10;
 localparam int REL_RETRY_LIMIT = 11;
 localparam int REL_FLUSHED = 12;
-localparam int COUNTERS = 13;
+localparam int SENT_ERRORS = 13;
+localparam int COUNTERS = 14;
 
 // handle states
 localparam int H_FREE = 0;
@@ -93,6 +96,8 @@ int a_flight [AGREEMENTS];           // offers in flight
 int a_retry_flight [AGREEMENTS];     // retry offers in flight
 longint a_retry_time [AGREEMENTS];   // last retry offer
 int a_queued [AGREEMENTS];           // enqueue beats waiting in the driver
+int a_air [AGREEMENTS];              // highest SN on the air
+int a_taken [AGREEMENTS];            // retry offers not yet reported on the air
 
 // MPDU MODEL, by agreement and slot
 bit m_held [AGREEMENTS][SLOTS];
@@ -113,10 +118,16 @@ bit m_counted [AGREEMENTS][SLOTS];   // the release is awaited by its check
 bit m_alt_flush [AGREEMENTS][SLOTS];
 bit m_sensitive [AGREEMENTS][SLOTS];  // in flight, and charged or dropped had it not been
 int m_sensitive_check [AGREEMENTS][SLOTS];
+longint m_time_total [AGREEMENTS][SLOTS];  // unwrapped enqueue time
+longint m_enq_cycle [AGREEMENTS][SLOTS];
+int m_retry_offers [AGREEMENTS][SLOTS];
+int m_offer_count [AGREEMENTS][SLOTS];     // retry count of the last offer
+bit m_taken [AGREEMENTS][SLOTS];     // retry offered, not yet reported on the air
 
 // HANDLE TABLE
 byte h_state [HANDLES];
 byte h_agreement [HANDLES];
+byte h_reason [HANDLES];             // reason of its last release, 0 for none
 int h_slot [HANDLES];
 int next_handle = 1;
 
@@ -180,9 +191,41 @@ longint watch_cycle = 0;
 longint window_done_cycle[$];
 int window_check_id[$];
 
+// UNWRAPPED TIME
+longint time_total = 0;              // time base ticks since time zero
+longint step_cycle[$];
+int step_ticks[$];
+
+function automatic void time_moved(int ticks);
+  time_total += ticks;
+  step_cycle.push_back(cycle);
+  step_ticks.push_back(ticks);
+endfunction
+
+// largest advance of the time base within AGE_WINDOW cycles, over the steps since the given cycle
+function automatic int time_rate_since(longint from);
+  int worst = 0;
+  for (int k = step_cycle.size() - 1; k >= 0 && step_cycle[k] >= from; k--) begin
+    int sum = 0;
+    for (int j = k; j >= 0 && step_cycle[j] > step_cycle[k] - AGE_WINDOW && step_cycle[j] >= from; j--)
+      sum += step_ticks[j];
+    if (sum > worst)
+      worst = sum;
+  end
+  return worst;
+endfunction
+
+// Past its lifetime by the unwrapped age, while the time base moved slowly enough for every check to see it. The
+// 10-bit age may have wrapped back below the lifetime, but the MPDU stays expired.
+function automatic bit stale(int a, int s, longint total = time_total);
+  if (a_life[a] >= 1023 || total - m_time_total[a][s] <= a_life[a])
+    return 0;
+  return time_rate_since(m_enq_cycle[a][s]) <= 1022 - a_life[a];
+endfunction
+
 // MODEL HELPERS
 function automatic bit expired(int a, int s, int now);
-  return age_of(now, m_time[a][s]) > a_life[a];
+  return age_of(now, m_time[a][s]) > a_life[a] || stale(a, s);
 endfunction
 
 function automatic int find_agreement(int station, int tid);
@@ -204,10 +247,12 @@ function automatic void clear_agreement(int a);
     m_alt_flush[a][s] = 0;
     m_sensitive[a][s] = 0;
     m_counted[a][s] = 0;
+    m_taken[a][s] = 0;
   end
   a_held[a] = 0;
   a_flight[a] = 0;
   a_retry_flight[a] = 0;
+  a_taken[a] = 0;
 endfunction
 
 function automatic void model_setup(int a, int station, int tid, int window, int limit, int life, int ssn);
@@ -228,6 +273,7 @@ function automatic void model_setup(int a, int station, int tid, int window, int
   a_nseq[a] = ssn;
   a_reclaim[a] = ssn;
   a_retry_time[a] = 0;
+  a_air[a] = (ssn - 1) & 4095;
 endfunction
 
 // the window start moves past released MPDUs and past decided releases
@@ -271,11 +317,16 @@ function automatic bit agreement_unsettled(int a);
   return 0;
 endfunction
 
+// on the air: from the window start up to the highest SN on the air, which the window start may have passed
+function automatic bit aired(int a, int s);
+  int top = sn_offset(a_air[a], a_ws[a]);
+  return top < 256 && sn_offset(m_sn[a][s], a_ws[a]) <= top;
+endfunction
+
 // APPLY A BLOCK-ACK
 function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap, bit race, int now);
   check_t c;
   int id = checks.size();
-  int highest = -1;
   c.agreement = a;
   c.epoch = a_epoch[a];
   c.last_beat = cycle;
@@ -291,19 +342,12 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
   checks.push_back(c);
   if (a == trace_agreement) trace(a, $sformatf("block-ack %0d SSN %0d bits %0d, window %0d to %0d", id, ssn, bits, a_ws[a], a_ntx[a]));
 
-  for (int i = 0; i < bits; i++)
-    if (bitmap[i]) begin
-      int o = sn_offset(ssn + i, a_ws[a]);
-      if (o < 256 && o > highest)
-        highest = o;
-    end
-
   for (int s = 0; s < SLOTS; s++) begin
     int sn;
     int o;
     bit covered;
     bit acknowledged;
-    bit below;
+    bit sent;
     bit old;
     if (!(m_held[a][s] && m_sent[a][s] && !m_acked[a][s] && m_reason[a][s] == 0))
       continue;
@@ -311,13 +355,12 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
     o = sn_offset(sn, ssn);
     covered = o < bits;
     acknowledged = covered && bitmap[o];
-    below = sn_offset(sn, a_ws[a]) < highest;
+    sent = aired(a, s) && !m_taken[a][s];
     old = expired(a, s, now);
     if (race)
       m_alt_flush[a][s] = 1;
-    // in flight, or retry-pending and so about to be, while the block-ack may not yet have taken effect
-    if (!acknowledged && ((m_flight[a][s] && ((covered && !m_pending[a][s] && below) || old))
-                          || (m_pending[a][s] && covered && below))) begin
+    // in flight while the block-ack may not yet have taken effect, and dropped had it not been
+    if (!acknowledged && m_flight[a][s] && old) begin
       m_sensitive[a][s] = 1;
       m_sensitive_check[a][s] = id;
     end
@@ -330,7 +373,7 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
       m_acked[a][s] = 1;
       m_ack_expired[a][s] = old;
       decide(a, s, ACKED, id);
-    end else if (covered && !m_pending[a][s] && !m_flight[a][s] && below) begin
+    end else if (covered && !m_pending[a][s] && !m_flight[a][s] && sent) begin
       if (old)
         decide(a, s, LIFETIME, id);
       else if (m_retries[a][s] >= a_limit[a])
@@ -455,6 +498,10 @@ function automatic void take_enqueue(int station, int tid, int handle, int now);
       m_sn[a][s] = a_nseq[a];
       m_handle[a][s] = handle;
       m_time[a][s] = now;
+      m_time_total[a][s] = time_total;
+      m_enq_cycle[a][s] = cycle;
+      m_retry_offers[a][s] = 0;
+      m_offer_count[a][s] = 0;
       m_retries[a][s] = 0;
       m_sent[a][s] = 0;
       m_flight[a][s] = 0;
@@ -466,6 +513,7 @@ function automatic void take_enqueue(int station, int tid, int handle, int now);
       m_sensitive[a][s] = 0;
       m_counted[a][s] = 0;
       h_state[handle] = H_HELD;
+      h_reason[handle] = 0;
       h_agreement[handle] = a;
       h_slot[handle] = s;
       if (a == trace_agreement)
@@ -509,6 +557,7 @@ function automatic void take_credit();
     m_flight[a][s] = 0;
     m_sensitive[a][s] = 0;
     a_flight[a]--;
+    build(a, s, f.retry);
     if (f.retry)
       a_retry_flight[a]--;
     if (m_late[a][s]) begin
@@ -520,7 +569,7 @@ function automatic void take_credit();
 endfunction
 
 // OFFER
-function automatic void take_offer(logic [63:0] data, int now, int earlier);
+function automatic void take_offer(logic [63:0] data, int now, int earlier, longint total_earlier);
   int a = data[5:0];
   int sn = data[17:6];
   int handle = data[35:18];
@@ -552,8 +601,10 @@ function automatic void take_offer(logic [63:0] data, int now, int earlier);
     return;
   end
 
+  m_offer_count[a][s] = count;
   if (retry) begin
     expect_count[RETRY_OFFERS]++;
+    m_retry_offers[a][s]++;
     if (m_reason[a][s] != 0 || (m_acked[a][s] && !m_pending[a][s])) begin
       int id = m_check[a][s];
       if (m_reason[a][s] != 0 && id >= 0 && !checks[id].applied) begin
@@ -588,6 +639,8 @@ function automatic void take_offer(logic [63:0] data, int now, int earlier);
     if (a_retry_flight[a] > 0)
       retry_overlap++;
     m_pending[a][s] = 0;
+    m_taken[a][s] = 1;
+    a_taken[a]++;
     a_retry_flight[a]++;
     a_retry_time[a] = cycle;
   end else begin
@@ -611,6 +664,9 @@ function automatic void take_offer(logic [63:0] data, int now, int earlier);
     // expired already eight cycles ago, before the selector chose it
     if (age_of(earlier, m_time[a][s]) > a_life[a] && age_of(earlier, m_time[a][s]) <= age_of(now, m_time[a][s]))
       fail($sformatf("new offer of agreement %0d SN %0d past its lifetime", a, sn));
+    else if (stale(a, s, total_earlier))
+      fail($sformatf("new offer of agreement %0d SN %0d past its lifetime: aged %0d, %0d by the 10-bit time base", a,
+                     sn, time_total - m_time_total[a][s], age_of(now, m_time[a][s])));
     upper = ws_upper(a, sn, now);
     if (sn_offset(sn, upper) >= a_window_wide[a])
       fail($sformatf("new offer of agreement %0d SN %0d beyond the window (start %0d, size %0d)", a, sn, upper,
@@ -639,6 +695,26 @@ function automatic void take_offer(logic [63:0] data, int now, int earlier);
   flight_q.push_back(f);
 endfunction
 
+// SENT REPORT
+function automatic void take_sent(logic [31:0] data);
+  int a = data[5:0];
+  int high = data[17:6];
+  int retries = data[26:18];
+  if (a == trace_agreement) trace(a, $sformatf("sent up to SN %0d with %0d retries, %0d taken", high, retries, a_taken[a]));
+  if (a_state[a] == 0 || retries > a_taken[a]) begin
+    expect_count[SENT_ERRORS]++;
+    return;
+  end
+  if (sn_offset(high, a_ws[a]) < 256
+      && (sn_offset(a_air[a], a_ws[a]) >= 256 || sn_offset(high, a_ws[a]) > sn_offset(a_air[a], a_ws[a])))
+    a_air[a] = high;
+  a_taken[a] -= retries;
+  // every retry counted: the taken ones are plain outstanding MPDUs again
+  if (a_taken[a] == 0)
+    for (int s = 0; s < SLOTS; s++)
+      m_taken[a][s] = 0;
+endfunction
+
 // RELEASE SLOT
 function automatic void take_release(logic [31:0] slot, int now);
   int handle = slot[17:0];
@@ -646,6 +722,7 @@ function automatic void take_release(logic [31:0] slot, int now);
   int agreement = slot[27:22];
   int reason = slot[30:28];
   releases_seen++;
+  h_reason[handle] = reason;
   case (reason)
     ACKED: expect_count[REL_ACKED]++;
     LIFETIME: expect_count[REL_LIFETIME]++;
@@ -756,6 +833,7 @@ function automatic void take_release(logic [31:0] slot, int now);
 
     m_held[a][s] = 0;
     m_pending[a][s] = 0;
+    m_taken[a][s] = 0;
     m_reason[a][s] = 0;
     a_held[a]--;
     h_state[handle] = H_RELEASED;

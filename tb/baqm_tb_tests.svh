@@ -1,5 +1,6 @@
 // SCENARIO SETTINGS
 longint watchdog_cycles = 100000;
+longint watchdog_from = 0;
 bit traffic_on = 0;
 bit traffic_running = 0;
 int traffic_mode [AGREEMENTS];       // 0 none, 1 random acknowledgements, 2 acknowledgements of everything sent
@@ -176,8 +177,10 @@ class scenario;
     b.data = {$urandom, $urandom, $urandom, $urandom};
     b.data[28:0] = {2'(code), 12'(ssn), 4'(tid), 11'(station)};
     b.last = error == 1;
+    b.header = 1;
     b.gap = gap;
     ba_q.push_back(b);
+    b.header = 0;
     if (error == 1)
       return;
     for (int k = 0; k < beats; k++) begin
@@ -238,7 +241,7 @@ class scenario;
     forever begin
       @(negedge clk_core);
       if (ba_q.size() > 0 || enq_q.size() > 0 || agg_valid || rel_valid || !all_settled()
-          || (flight_q.size() > 0 && !credit_hold))
+          || (flight_q.size() > 0 && !credit_hold) || (sent_manual == 0 && built_q.size() > 0) || sent_q.size() > 0)
         last_activity = cycle;
       if (cycle - last_activity >= quiet)
         return;
@@ -416,12 +419,6 @@ class scenario;
     @(negedge clk_core);
     #(core_period_ns * 0.3);
     rst_core_n = 0;
-    model_core_reset();
-    shadow_station = 0;
-    shadow_params = 0;
-    shadow_ssn = 0;
-    ba_expect_header = 1;
-    ba_discard = 0;
     flush_drivers();
   endtask
 
@@ -466,6 +463,22 @@ class scenario;
     else
       $display("BENCH FAIL: %0d errors", errors);
     $finish;
+  endtask
+
+  // from one scenario of a list to the next
+  static task automatic between();
+    traffic_stop();
+    for (int a = 0; a < AGREEMENTS; a++)
+      traffic_mode[a] = 0;
+    rel_mode = 0;
+    credit_hold = 0;
+    credit_freeze = 1;
+    check_order = 0;
+    credit_delay_min = 2;
+    credit_delay_max = 6;
+    traffic_gap_max = 60;
+    teardown_all();
+    wait_quiet();
   endtask
 
   // 1. WORKLOAD: back-to-back full-window block-acks
@@ -1250,7 +1263,7 @@ class scenario;
   // 8. REGISTER RING
   static task automatic test_ring();
     int ro [5] = '{R_ID, R_RING_STATUS, R_AGR_WINDOW, R_AGR_QUEUE, R_CREDITS};
-    int unlisted [10] = '{'h00C, 'h0FC, 'h001, 'h006, 'h102, 'h154, 'h1FC, 'h200, 'h8000, 'hFFFC};
+    int unlisted [10] = '{'h00C, 'h0FC, 'h001, 'h006, 'h102, 'h158, 'h1FC, 'h200, 'h8000, 'hFFFC};
     int tag;
     int tag2;
     int status;
@@ -1574,12 +1587,14 @@ class scenario;
         continue;
       end
       target = a_ntx[a];
-      for (int b = 0; b < moved; b++)
+      // The bitmap ends at the last SN it acknowledges, so that it charges no failure to the rest of the window,
+      // whose retries would go first. Its bits below the window start are ignored.
+      for (int b = 64 - moved; b < 64; b++)
         bitmap[b] = 1;
       watch_agreement = a;
       watch_sn = target;
       watch_cycle = 0;
-      ack(a, a_ws[a], 0, bitmap);
+      ack(a, a_ws[a] + moved - 64, 0, bitmap);
       start = cycle;
       while (ba_q.size() > 0)
         @(negedge clk_core);
@@ -1659,6 +1674,474 @@ class scenario;
     end
     traffic_stop();
     $display("random: 10 phases over %0d agreements", count);
+  endtask
+
+
+  // 13. HAZARDS AT PPDU EDGES, IN WALKS AND AT THE TIME BASE WRAP
+  static task automatic test_hazards(string only = "");
+    watchdog_cycles = 400000;
+    credit_delay_min = 1;
+    credit_delay_max = 6;
+    bench_start();
+    if (only == "" || only == "tail_loss")
+      hazard(1, "tail_loss");
+    if (only == "" || only == "taken_retry")
+      hazard(4, "taken_retry");
+    if (only == "" || only == "busy_failure")
+      hazard(3, "busy_failure");
+    if (only == "" || only == "retry_race")
+      hazard(2, "retry_race");
+    if (only == "" || only == "age_wrap")
+      hazard(6, "age_wrap");
+    if (only == "" || only == "report_window")
+      hazard(7, "report_window");
+  endtask
+
+  static task automatic hazard(int number, string name);
+    int errors_before = errors;
+    case (number)
+      1: tail_loss();
+      2: retry_race();
+      3: busy_failure();
+      4: taken_retry();
+      6: age_wrap();
+      default: report_window();
+    endcase
+    credit_hold = 0;
+    rel_mode = 0;
+    teardown_all();
+    wait_quiet();
+    $display("hazards: %s %s with %0d errors", name, errors == errors_before ? "passed" : "failed", errors - errors_before);
+  endtask
+
+  // wait for a retry offer of one MPDU
+  static task automatic wait_retry(int a, int sn, int offers, int limit, output bit seen);
+    longint start = cycle;
+    while (m_retry_offers[a][sn & 255] < offers && cycle - start < limit)
+      @(negedge clk_core);
+    seen = m_retry_offers[a][sn & 255] >= offers;
+  endtask
+
+  // wait until every MPDU of an SN range has had a retry offer
+  static task automatic wait_retried(int a, int first, int count, int limit, output int retried);
+    longint start = cycle;
+    do begin
+      @(negedge clk_core);
+      retried = 0;
+      for (int k = 0; k < count; k++)
+        if (m_retry_offers[a][(first + k) & 255] > 0)
+          retried++;
+    end while (retried < count && cycle - start < limit);
+  endtask
+
+  static task automatic wait_release(int handle, int limit);
+    longint start = cycle;
+    while (h_reason[handle] == 0 && cycle - start < limit)
+      @(negedge clk_core);
+  endtask
+
+  static task automatic wait_rel_valid(int a, int limit, output bit seen);
+    longint start = cycle;
+    seen = 0;
+    while (!seen && cycle - start < limit) begin
+      @(negedge clk_core);
+      for (int k = 0; k < 8; k++)
+        if (rel_valid && rel_data[32 * k + 31] && rel_data[32 * k + 22 +: 6] == a)
+          seen = 1;
+    end
+  endtask
+
+  static function automatic logic [1023:0] bits_from_to(int from, int to, int except = -1);
+    logic [1023:0] bitmap = '0;
+    for (int b = from; b < to; b++)
+      bitmap[b] = b != except;
+    return bitmap;
+  endfunction
+
+  // A PPDU of 0 to 9 loses its last MPDU, and a block-ack acknowledges 0 to 8: SN 9 must be retried. Then a
+  // block-ack with no bit set over a PPDU of ten, and one over a full window of 64.
+  static task automatic tail_loss();
+    int a = 40;
+    int handle;
+    bit seen;
+    int retried;
+    agr_setup(a, 1440, 0, 256, 3, 200, 0);
+    enqueue(a, 10);
+    wait_quiet();
+    handle = m_handle[a][9];
+    ack(a, 0, 0, bits_from_to(0, 9));
+    wait_retry(a, 9, 1, 600, seen);
+    if (seen) begin
+      wait_quiet();
+      ack(a, 9, 0, bits_from_to(0, 1));
+      wait_quiet();
+    end else begin
+      fail("agreement 40 SN 9, lost at the end of its PPDU, not retried within 600 cycles of the block-ack");
+      set_time(time_base + 250);
+      wait_release(handle, 3000);
+      if (h_reason[handle] == LIFETIME)
+        $display("hazards: agreement 40 SN 9 released at its lifetime without a retry");
+    end
+
+    enqueue(a, 10);
+    wait_quiet();
+    begin
+      int first = a_ws[a];
+      ack(a, first, 0, '0);
+      wait_retried(a, first, 10, 800, retried);
+      if (retried != 10)
+        fail($sformatf("agreement 40: %0d of 10 MPDUs retried after a block-ack with no bit set", retried));
+      wait_quiet();
+      ack(a, first, 0, bits_from_to(0, 10));
+      wait_quiet();
+    end
+
+    agr_setup(41, 1441, 0, 64, 3, 1023, 2000);
+    enqueue(41, 80);
+    wait_quiet();
+    ack(41, 2000, 0, '0);
+    wait_retried(41, 2000, 64, 1500, retried);
+    if (retried != 64)
+      fail($sformatf("agreement 41: %0d of a full window of 64 retried after a block-ack with no bit set", retried));
+    wait_quiet();
+    ack(41, 2000, 0, bits_from_to(0, 64));
+    wait_quiet();
+    ack(41, a_ws[41], 0, sent_bitmap(41, a_ws[41], 0, 100));
+    wait_quiet();
+
+    // Offers built into a PPDU that is not yet reported are not on the air, so a block-ack with no bit set charges
+    // only the reported ones. A retry limit of 0 drops each MPDU that it charges.
+    agr_setup(39, 1439, 0, 256, 0, 1023, 100);
+    sent_manual++;
+    for (int round = 0; round < 3; round++) begin
+      int first = a_ws[39];
+      int reported = 5 + 3 * round;
+      int dropped = 0;
+      enqueue(39, reported);
+      wait_quiet();
+      ppdu_send(39);
+      enqueue(39, 10);
+      wait_quiet();
+      ack(39, first, 0, '0);
+      wait_quiet();
+      for (int k = 0; k < reported + 10; k++) begin
+        int s = (first + k) & 255;
+        if (!m_held[39][s] || m_sn[39][s] != ((first + k) & 4095))
+          dropped++;
+      end
+      if (dropped != reported)
+        fail($sformatf("agreement 39: a block-ack with no bit set dropped %0d MPDUs, of which %0d on the air", dropped,
+                       reported));
+      ppdu_send(39);
+      wait_cycles(8);
+      ack(39, a_ws[39], 0, bits_from_to(0, 64));
+      wait_quiet();
+    end
+
+    sent_manual--;
+    $display("hazards: lost tail of a PPDU, block-acks with no bit set, and offers not yet on the air (agreements 39 to 41)");
+  endtask
+
+  // PPDU A carries 0 to 63 and PPDU B 64 to 127, each reported on the air before its block-ack. A's block-ack misses
+  // 5 and 9, whose retries the builder then takes. B's block-ack, still missing them, must not charge them again,
+  // nor may a later one after the report of only the first retry. Once both are reported, the next block-ack charges
+  // them. The second round, with a retry limit of 1, misses 5 alone.
+  static task automatic taken_retry();
+    sent_manual++;
+    for (int round = 0; round < 2; round++) begin
+      int a = 42 + round;
+      int lost [$];
+      int handle;
+      logic [1023:0] missed;
+      bit seen;
+      lost.push_back(5);
+      if (round == 0)
+        lost.push_back(9);
+      missed = bits_from_to(0, 128);
+      agr_setup(a, 1442 + round, 0, 256, round == 0 ? 7 : 1, 1023, 0);
+      enqueue(a, 64);
+      wait_quiet();
+      ppdu_send(a);
+      enqueue(a, 64);
+      wait_quiet();
+      ppdu_send(a);
+      wait_cycles(8);
+      foreach (lost[i])
+        missed[lost[i]] = 0;
+      handle = m_handle[a][5];
+      ack(a, 0, 0, missed);
+      foreach (lost[i]) begin
+        wait_retry(a, lost[i], 1, 600, seen);
+        if (!seen)
+          fail($sformatf("agreement %0d SN %0d not retried after the block-ack of PPDU A", a, lost[i]));
+      end
+      wait_quiet();
+
+      // both retries taken and built, none reported
+      ack(a, 0, 1, missed);
+      wait_quiet();
+      if (round == 0) begin
+        ppdu_send(a, 1);
+        wait_cycles(8);
+        ack(a, 0, 1, missed);
+        wait_quiet();
+      end
+      foreach (lost[i])
+        if (m_retry_offers[a][lost[i]] > 1)
+          fail($sformatf("agreement %0d SN %0d retried again with count %0d before its retry was reported sent", a,
+                         lost[i], m_offer_count[a][lost[i]]));
+      if (h_reason[handle] != 0)
+        fail($sformatf("agreement %0d SN 5 released with reason %0d before its retry was reported sent", a,
+                       h_reason[handle]));
+
+      // every retry reported: charged by the next block-ack
+      ppdu_send(a);
+      wait_cycles(8);
+      ack(a, 0, 1, missed);
+      if (round == 0) begin
+        foreach (lost[i]) begin
+          wait_retry(a, lost[i], 2, 600, seen);
+          if (!seen)
+            fail($sformatf("agreement %0d SN %0d not retried again once its first retry was reported sent", a,
+                           lost[i]));
+        end
+        wait_quiet();
+        ppdu_send(a);
+        wait_cycles(8);
+        ack(a, 0, 0, bits_from_to(0, 64));
+      end
+      wait_quiet();
+      if (round == 1 && h_reason[handle] != RETRY_LIMIT)
+        fail($sformatf("agreement %0d SN 5 not released at its retry limit of 1 once its retry was reported sent", a));
+    end
+    sent_manual--;
+
+    // reports the block ignores and counts: an idle agreement, and more retries than are taken
+    sent_beat(32'd60 | (32'd7 << 6));
+    sent_beat(32'd42 | (32'd130 << 6) | (32'd1 << 18));
+    wait_quiet();
+    counters_compare();
+    $display("hazards: retries taken before the block-ack of an earlier PPDU, retry limits 7 and 1 (agreements 42, 43)");
+  endtask
+
+  // A block-ack misses a slot that the agreement's running walk holds: first a lifetime walk, then the walk of a
+  // block-ack, each stalled at the release port. The missed MPDU must be retried.
+  static task automatic busy_failure();
+    int a = 44;
+    int first;
+    int start_time = time_base;
+    bit seen;
+    agr_setup(a, 1444, 0, 128, 3, 150, 0);
+    enqueue(a, 10);
+    wait_quiet();
+    set_time(start_time + 100);
+    enqueue(a, 64);
+    wait_quiet();
+    rel_mode = 2;
+    set_time(start_time + 200);
+    wait_rel_valid(a, 4000, seen);
+    if (!seen)
+      fail("agreement 44: no lifetime walk within 4000 cycles");
+    ack(a, 10, 0, bits_from_to(1, 64));
+    wait_cycles(60);
+    rel_mode = 0;
+    wait_retry(a, 10, 1, 800, seen);
+    if (!seen)
+      fail("agreement 44 SN 10, missed by a block-ack during a lifetime walk, not retried");
+    wait_quiet();
+    ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+    wait_quiet();
+
+    enqueue(a, 64);
+    wait_quiet();
+    first = a_ws[a];
+    rel_mode = 2;
+    ack(a, first + 1, 0, bits_from_to(0, 63));
+    wait_rel_valid(a, 300, seen);
+    ack(a, first, 0, bits_from_to(1, 64));
+    wait_cycles(60);
+    rel_mode = 0;
+    wait_retry(a, first, 1, 800, seen);
+    if (!seen)
+      fail($sformatf("agreement 44 SN %0d, missed by a block-ack during the walk of another, not retried", first));
+    wait_quiet();
+    ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+    wait_quiet();
+    $display("hazards: failures met by a lifetime walk and by a block-ack walk of the same agreement (agreement 44)");
+  endtask
+
+  // Retry-pending SN 5 waits for a credit while a check of its agreement is queued behind a walk held at the
+  // release port. A credit then comes back. The retry must not be offered while the check can still drop it: in
+  // round 0 SN 5 is past its lifetime already, in round 1 it passes its lifetime just after the credit.
+  static task automatic retry_race();
+    int holder = 46;
+    int blocker = 47;
+    agr_setup(holder, 1446, 0, 256, 3, 1023, 0);
+    agr_setup(blocker, 1447, 0, 256, 3, 1023, 0);
+    for (int round = 0; round < 2; round++) begin
+      int a = round == 0 ? 45 : 48;
+      int offered;
+      bit seen;
+      agr_setup(a, 1445 + 3 * round, 0, 256, 3, 100, 0);
+      enqueue(blocker, 256 - a_held[blocker]);
+      enqueue(a, 7);
+      wait_quiet();
+      credit_hold = 1;
+      enqueue(holder, 16);
+      wait_flight(credits_granted);
+      ack(a, 0, 0, bits_from_to(0, 7, 5));
+      wait_settled();
+      set_time(time_base + (round == 0 ? 150 : 100));
+      rel_mode = 2;
+      ack(blocker, a_ws[blocker], 1, bits_from_to(0, 256));
+      wait_rel_valid(blocker, 300, seen);
+      ack(a, 5, 0, '0);
+      wait_cycles(40);
+      credit_release = 1;
+      wait_cycles(40);
+      offered = m_retry_offers[a][5];
+      if (round == 1)
+        time_base = time_base + 1;
+      wait_cycles(20);
+      rel_mode = 0;
+      wait_cycles(300);
+      credit_release = 0;
+      credit_hold = 0;
+      wait_quiet();
+      $display("hazards: agreement %0d SN 5 %s while a check of its agreement waited", a,
+               offered != 0 ? "offered" : "not offered");
+      ack(holder, a_ws[holder], 0, sent_bitmap(holder, a_ws[holder], 0, 100));
+      ack(blocker, a_ws[blocker], 1, sent_bitmap(blocker, a_ws[blocker], 1, 100));
+      if (a_held[a] != 0)
+        ack(a, a_ws[a], 0, sent_bitmap(a, a_ws[a], 0, 100));
+      wait_quiet();
+    end
+    $display("hazards: retry offer against a queued check of the same MPDU (agreements 45 and 48)");
+  endtask
+
+  // A report whose SN lies 1024 beyond the window start raises nothing, so the block-ack with no bit set that
+  // follows charges none of the MPDUs whose PPDU is not yet reported. Such a report comes from a PPDU of an earlier
+  // agreement of the same index.
+  static task automatic report_window();
+    int a = 38;
+    int handle;
+    agr_setup(a, 1438, 0, 256, 0, 1023, 500);
+    sent_manual++;
+    enqueue(a, 1);
+    wait_quiet();
+    handle = m_handle[a][500 & 255];
+    sent_beat(32'(a) | (32'((500 + 1024) & 4095) << 6));
+    wait_cycles(8);
+    ack(a, 500, 0, '0);
+    wait_quiet();
+    if (h_reason[handle] != 0)
+      fail($sformatf("agreement %0d SN 500 charged after a report of SN 1524, outside its window", a));
+    ppdu_send(a);
+    sent_manual--;
+    $display("hazards: report of an SN outside the window (agreement 38)");
+  endtask
+
+  // With a lifetime of 300, MPDUs wait unsent (agreement 49) or in flight (agreement 50) while agreement 51 holds
+  // the other credits. The time base moves on by 700 and, a round of checks later, by 500, so that the 10-bit age
+  // reads 176. None may be offered, and all six must leave with reason lifetime once the credits come back.
+  static task automatic age_wrap();
+    int unsent = 49;
+    int flying = 50;
+    int holder = 51;
+    int handles[$];
+    int late = 0;
+    agr_setup(unsent, 1449, 0, 256, 3, 300, 0);
+    agr_setup(flying, 1450, 0, 256, 3, 300, 0);
+    agr_setup(holder, 1451, 0, 256, 3, 1023, 0);
+    credit_hold = 1;
+    enqueue(flying, 2);
+    wait_flight(2);
+    enqueue(holder, credits_granted - 2);
+    wait_flight(credits_granted);
+    enqueue(unsent, 4);
+    wait_drivers();
+    for (int k = 0; k < 4; k++)
+      handles.push_back(m_handle[unsent][k]);
+    for (int k = 0; k < 2; k++)
+      handles.push_back(m_handle[flying][k]);
+    set_time(time_base + 700);
+    wait_cycles(AGE_WINDOW + 100);
+    set_time(time_base + 500);
+    credit_hold = 0;
+    begin
+      longint start = cycle;
+      bit held;
+      do begin
+        @(negedge clk_core);
+        held = 0;
+        foreach (handles[i])
+          if (h_reason[handles[i]] == 0)
+            held = 1;
+      end while (held && cycle - start < SILENT_WINDOW);
+    end
+    foreach (handles[i])
+      if (h_reason[handles[i]] != LIFETIME)
+        late++;
+    if (late != 0)
+      fail($sformatf("%0d of 6 MPDUs aged 1200 with a lifetime of 300 not released as lifetime within %0d cycles",
+                     late, SILENT_WINDOW));
+    $display("hazards: unsent and in-flight MPDUs past the 10-bit age wrap (agreements 49 and 50)");
+  endtask
+
+  // 14. RESETS AT ANY POINT OF THE CLOCK CYCLE
+  // Core and ring resets fall at four points of the cycle in mid-traffic. The monitors check that the outputs change
+  // on clock edges only and reach their reset state within three cycles.
+  static task automatic test_reset_edges();
+    real phases [4] = '{0.15, 0.4, 0.65, 0.9};
+    watchdog_cycles = 100000;
+    bench_start();
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 52; a < 54; a++) begin
+        agr_setup(a, 1452 + a + 8 * p, 2, 256, 3, 1023, $urandom_range(4095, 0));
+        traffic_mode[a] = 1;
+      end
+      rel_mode = 1;
+      rel_percent = 50;
+      traffic_start();
+      wait_cycles(600);
+      credit_hold = 1;
+      wait_cycles(60);
+      traffic_on = 0;
+      while (traffic_running)
+        @(negedge clk_core);
+      @(posedge clk_core);
+      #(core_period_ns * phases[p]);
+      rst_core_n = 0;
+      flush_drivers();
+      credit_hold = 0;
+      wait_cycles(12);
+      core_release();
+      for (int a = 52; a < 54; a++)
+        traffic_mode[a] = 0;
+      rel_mode = 0;
+      wait_quiet();
+      if (p == 3)
+        counters_compare();
+
+      // frames for other nodes pass through when the ring reset falls
+      for (int i = 0; i < 16; i++) begin
+        ring_tx_t f;
+        f.valid = 1;
+        f.gap = 0;
+        f.data = ring_frame(0, 0, 3, 0, i, 'h444, $urandom);
+        ring_q.push_back(f);
+      end
+      repeat (6) @(posedge clk_ring);
+      #(ring_period_ns * phases[p]);
+      rst_ring_n = 0;
+      repeat (5) @(negedge clk_ring);
+      #0.5 rst_ring_n = 1;
+      while (ring_q.size() > 0)
+        @(negedge clk_ring);
+      repeat (5) @(negedge clk_ring);
+      reg_expect(R_SCRATCH, 0);
+    end
+    $display("reset edges: core and ring resets at four points of the clock cycle, in mid-traffic");
   endtask
 
 endclass
