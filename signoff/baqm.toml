@@ -119,6 +119,11 @@ names = [
 ]
 reason = "the enqueue beat's bits 63 to 33 are reserved and ignored by the interface specification"
 
+[[allow]]
+what = "unread_input"
+names = ["agg_sent_data[27]", "agg_sent_data[28]", "agg_sent_data[29]", "agg_sent_data[30]", "agg_sent_data[31]"]
+reason = "the sent report's bits 31 to 27 are zero by the interface specification and not read"
+
 # SYNTHESIS
 [[retimed]]
 registers = ["u_release.late_held_slot", "u_walk.g_rotate.first_group"]
