@@ -22,6 +22,7 @@ function:
 # The flow runs through global placement and scan stitching; the early sign-off and the floorplan check judge that
 # database.
 ci: function
+	$(MAKE) xcheck test-xcheck
 	$(MAKE) stitch
 	$(MAKE) check-floorplan test-check-floorplan
 	signoff run signoff/baqm.toml --early $(STITCH_DB) --out build/signoff/early -j $(THREADS)
