@@ -311,19 +311,22 @@ utilization                        52.2 percent
 At 291.6 um the notch is 145.8 um square and every edge lies on the row grid (0.27 um) and the site grid (0.054 um).
 
 The first synthesis gave 16,395 um2 of cells instead of 7,500, so the flow sizes S from the synthesized area at the
-same 52 percent. That outline is the one to hold from RTL freeze on.
+same 52 percent. With the sent-report table and the age hold of the design review (DR-17 to DR-22) the cells grew to
+17,751 um2, and S with them.
 
-=================================  ==================================
-cells (synthesis of 2f58af8)       16,394.8 um2
-macros                             25,759.4 um2
-S                                  332.10 um
-bounding square (S\ :sup:`2`)      110,290.4 um2
-die area (the L)                   82,717.8 um2
-core area                          81,287.8 um2
-starting utilization               51.86 percent
-=================================  ==================================
+=================================  ===================  ===================
+figure                             RTL of 2f58af8       RTL of f2fb72b
+=================================  ===================  ===================
+cells after synthesis              16,394.8 um2         17,750.7 um2
+macros                             25,759.4 um2         25,759.4 um2
+S                                  332.10 um            336.96 um
+bounding square (S\ :sup:`2`)      110,290.4 um2        113,542.0 um2
+die area (the L)                   82,717.8 um2         85,156.5 um2
+core area                          81,287.8 um2         83,705.5 um2
+starting utilization               51.86 percent        51.98 percent
+=================================  ===================  ===================
 
-These figures come from the floorplan stage of run route-1.
+The figures come from the floorplan stages of runs route-1 and place-6.
 Taps add about 165 um2 (one ``TAPCELL_ASAP7_75t_R`` every 25 um of the 140,800 um of rows), which the sign-off count
 of utilization includes. The cells fill only about 20 percent of the area beside the macros, so wiring at the macro
 pins sets the channels, not cell area.
@@ -480,7 +483,7 @@ Sizes and margins
 ======================================  ====================  =====================================
 item                                    value                 margin or source
 ======================================  ====================  =====================================
-S and notch                             332.10 um, 166.05 um  51.86 percent after synthesis
+S and notch                             336.96 um, 168.48 um  51.98 percent after synthesis
 shared bank channel                     12 um                 7.3 um of wires, 2 x 2 um halo
 even bank group                         90.88 x 168 um        54.9 um left for the selector
 odd bank row                            181.76 x 84 um        61.8 um left above it in the south arm

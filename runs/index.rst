@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, 40 ps
 setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Area is standard-cell area
-after the stage. No run has reached clock tree synthesis or routing yet, so hold, overflow and DRC are not measured.
+after the stage. From route-1 on, clocks are propagated through the built tree and hold is at the fast corner (FF)
+with 8 ps uncertainty. No run has reached detailed routing yet, so DRC is not measured.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +79,13 @@ after the stage. No run has reached clock tree synthesis or routing yet, so hold
      - not run
      - 132,427
      - ``place_5.rst``
+   * - route-1
+     - 2f58af8
+     - clock trees, scan reorder, hold repair; global routing stopped
+     - -172
+     - -63
+     - +5.0 ps
+     - not converged
+     - not run
+     - about 151,000
+     - ``route_1.rst``
