@@ -38,11 +38,8 @@ if [ -z "$netlist" ]; then
     models=$work/rtl_cells.sv
     clock_gates "${sources[@]}" > "$models"
     cat >> "$models" <<'MODEL'
-module DFFASRHQNx1_ASAP7_75t_R (output logic QN, input logic CLK, input logic D, input logic RESETN, input logic SETN);
-  always_ff @(posedge CLK or negedge RESETN or negedge SETN)
-    if (!RESETN) QN <= 1'b1;
-    else if (!SETN) QN <= 1'b0;
-    else QN <= ~D;
+module DFFHQNx1_ASAP7_75t_R (output logic QN, input logic CLK, input logic D);
+  always_ff @(posedge CLK) QN <= ~D;
 endmodule
 MODEL
     boxes=$(grep -oh '^module [A-Za-z0-9_]*' "$models" tb/macros/*.sv | sed 's/^module /--blackboxed-module /' | tr '\n' ' ')

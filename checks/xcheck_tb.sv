@@ -17,6 +17,8 @@ module xcheck_tb;
   logic [63:0]  agg_data;
   logic         agg_flush;
   logic         agg_credit = 1'b0;
+  logic         agg_sent_valid = 1'b0;
+  logic [31:0]  agg_sent_data = 'x;
   logic         enq_valid = 1'b0;
   logic         enq_ready;
   logic [63:0]  enq_data = 'x;
