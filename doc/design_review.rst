@@ -125,7 +125,7 @@ The plan was reviewed before any design work, by working concrete cases through 
      - serious
      - Both edges of each reset are synchronized by plain kit flops without asynchronous set or clear. The internal
        reset, the port gates and ``agg_flush`` change only on clock edges, three cycles after the pin.
-     - ``+test=core_reset``, ``+test=ring_reset``, sign-off timing of the port outputs
+     - ``+test=core_reset,ring_reset,reset_edges``, sign-off timing of the port outputs
    * - DR-18
      - From the same review, against the first plan's busy masks. A lifetime walk holds slots 0 to 63 busy when a
        block-ack acknowledges 1 to 63 and misses 0. Slot 0 gets no failure check, stays outstanding and not
@@ -133,7 +133,8 @@ The plan was reviewed before any design work, by working concrete cases through 
      - serious
      - None needed since DR-16. The block-ack waits in the arbiter until the lifetime walk's lane result has landed,
        then finds slot 0 outstanding and not busy, below the highest acknowledged number, and charges its failure.
-     - ``model/window_pipeline.m`` (``window_dr16_no_serialization``), ``+test=same_agreement``
+     - ``model/window_pipeline.m`` (``window_dr16_no_serialization``), ``+test=same_agreement``,
+       ``+test=hazards`` (``busy_failure``)
    * - DR-19
      - From the same review. Slot 5 is retry-pending, and a queued block-ack walk gives it a lifetime check. A credit
        returns and the selector offers the retry. The lane then finds slot 5 past its lifetime and releases the handle
@@ -143,7 +144,7 @@ The plan was reviewed before any design work, by working concrete cases through 
        is granted to its lane result, nor while one of its ops is between WA and the macro write. A retry picked up
        to the grant cycle is in the in-flight snapshot that the op takes in W0, and lanes leave in-flight slots alone.
      - ``model/messages.m`` (``messages_retry_of_checked_slot``), ``model/window_pipeline.m``
-       (``window_retry_during_walk``), ``+test=retries``
+       (``window_retry_during_walk``), ``+test=retries``, ``+test=hazards`` (``retry_race``)
    * - DR-20
      - From the same review. Lifetime 600, an MPDU enqueued at tick 0, and no credit until tick 1100. No check read
        unsent records, so at 1100 the selector computes an age of 76 and offers an expired MPDU as fresh. An offer
@@ -153,7 +154,7 @@ The plan was reviewed before any design work, by working concrete cases through 
      - Every check also reads the unsent and in-flight records of its agreement, and writes an expired one's enqueue
        time back to one past the lifetime. Lifetime ops cover every agreement that holds an MPDU, and retry-pending
        slots. The specification bounds the advance of ``time_base`` between two checks.
-     - ``model/test_baqm_ref.py`` (``test_dr20_*``)
+     - ``model/test_baqm_ref.py`` (``test_dr20_*``), ``+test=hazards`` (``age_wrap``)
    * - DR-21
      - From the same review. An agreement sends 0 to 9 in its last PPDU and loses 9. The block-ack acknowledges 0 to
        8, so 9 is not below the highest acknowledged number and gets only a lifetime check. No retry and no further
@@ -166,7 +167,8 @@ The plan was reviewed before any design work, by working concrete cases through 
        lanes apply it by position. A report waits in one entry per agreement, into which a later report of the same
        agreement merges, because a queue of eight overflowed during a burst of 64 reports while retry-taken ops held
        the window unit, and a lost report leaves MPDUs uncharged.
-     - ``model/test_baqm_ref.py`` (``test_dr21_*``, ``test_dr4_*``), ``+test=agreements``
+     - ``model/test_baqm_ref.py`` (``test_dr21_*``, ``test_dr4_*``), ``+test=hazards`` (``tail_loss``,
+       ``report_window``), ``+test=agreements``
    * - DR-22
      - From the same review. PPDU A carries 0 to 63 and B, built already, 64 to 127. A's block-ack misses 5, whose
        retry the builder takes for PPDU C while B is on the air. B's block-ack still shows 5 missing, and 5 is below
@@ -176,7 +178,7 @@ The plan was reviewed before any design work, by working concrete cases through 
      - A retry offer marks its slot taken, with the unused bitmap code, and the block counts retry offers not yet
        reported. A taken retry is charged no failure. The report that brings the count to zero returns every taken
        slot to plain outstanding.
-     - ``model/test_baqm_ref.py`` (``test_dr22_*``)
+     - ``model/test_baqm_ref.py`` (``test_dr22_*``), ``+test=hazards`` (``taken_retry``)
 
 The last column names the model, bench run or flow run that covers each finding, and the run table records their
 results. The own report of the drop over each bank row (DR-11) has not been run yet. The channel rule of DR-9 is
