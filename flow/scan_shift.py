@@ -12,7 +12,6 @@ design = Design(tech)
 design.readDb(os.environ["SCAN_DB"])
 block = design.getBlock()
 out_dir = os.environ["SCAN_DIR"]
-scan_en = block.findBTerm("scan_en").getNet()
 
 # CHAIN TABLE
 chains = collections.defaultdict(list)
@@ -37,6 +36,18 @@ def driver(net):
     return None
 
 
+# Repair buffers scan_en, so a gate's enable is scan_en when its net leads back to the port through buffers.
+def from_scan_en(net):
+    while net is not None:
+        found = driver(net)
+        if isinstance(found, odb.dbBTerm):
+            return found.getName() == "scan_en"
+        if found is None or not re.match(r"(BUF|HB)", found.getInst().getMaster().getName()):
+            return False
+        net = next((term.getNet() for term in found.getInst().getITerms() if term.isInputSignal()), None)
+    return False
+
+
 def source(net):
     inversions = 0
     while net is not None:
@@ -51,9 +62,8 @@ def source(net):
         elif re.match(r"(INV|CKINV)", cell) and len(others) == 1:
             inversions += 1
             net = others[0]
-        elif re.match(r"AND2", cell) and scan_en in others and len(others) == 2:
-            others.remove(scan_en)
-            net = others[0]
+        elif re.match(r"AND2", cell) and len(others) == 2 and any(from_scan_en(other) for other in others):
+            net = next(other for other in others if not from_scan_en(other))
         else:
             return found, inversions + (found.getMTerm().getName() == "QN")
     return None, inversions
