@@ -33,7 +33,7 @@ findings DR-17 to DR-22 and has been synthesized and floorplanned, and passed th
 | coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off coverage, f2fb72b |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, f2fb72b |
 | control outputs known after reset | no X or Z | passes on the RTL (`make xcheck`); netlist not run | f2fb72b |
-| scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,037 to 3,038 and 273 flops, reordered by clock leaf after the tree; shift simulation last run on place-3's chains | route-1, 2f58af8 RTL |
+| scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,037 to 3,038 and 273 flops, reordered by clock leaf after the tree; the shift simulation passes every chain of the hold-repaired database | route-1, 2f58af8 RTL |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS | place-5 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | not run (needs the routed design) | |
 | routing, DRC, LVS, GDS, ECO | | not run: global routing did not converge and was stopped | route-1 |
