@@ -69,6 +69,11 @@ most scan paths stay inside one leaf.
      - -188.8
      - -169.2
 
+Hold repair then inserted 15,028 buffers (2.3 percent of the area) and ended at +5.0 ps after legalization. Setup,
+which waits for global routing's parasitics, stood at WNS -171.8 ps and TNS -63.4 ns with placement parasitics, the
+worst path again the walk's position counter (``u_walk.act_position[5]`` to ``u_walk.r_meta[32]``). In the first
+attempt, a setup repair right after the tree took 25 minutes to go from -160.6 ps to -39.0 ps.
+
 The scan shift simulation (``make scan-shift`` on the hold stage's database with the reordered chain table) shifts
 every bit of all eight chains through with the right polarity::
 
@@ -78,11 +83,6 @@ every bit of all eight chains through with the right polarity::
 
 Its trace first counted each chain's last link as off the table, because repair had buffered ``scan_en`` and the
 trace knew the output gates' enable only as the port's own net; it now follows the enable back through buffers.
-
-Hold repair then inserted 15,028 buffers (2.3 percent of the area) and ended at +5.0 ps after legalization. Setup,
-which waits for global routing's parasitics, stood at WNS -171.8 ps and TNS -63.4 ns with placement parasitics, the
-worst path again the walk's position counter (``u_walk.act_position[5]`` to ``u_walk.r_meta[32]``). In the first
-attempt, a setup repair right after the tree took 25 minutes to go from -160.6 ps to -39.0 ps.
 
 Global routing
 --------------
