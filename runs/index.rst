@@ -4,7 +4,11 @@ Runs
 One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, 40 ps
 setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Area is standard-cell area
 after the stage. From route-1 on, clocks are propagated through the built tree and hold is at the fast corner (FF)
-with 8 ps uncertainty. No run has reached detailed routing yet, so DRC is not measured.
+with 8 ps uncertainty. No run has reached detailed routing yet, so DRC is not measured. Run place-6 put the RTL of
+the design-review fixes (DR-17 to DR-22) through synthesis (17,751 um2, SLVT 14.2 percent) and the floorplan (S =
+336.96 um, 51.98 percent); its placement was stopped at the end of the session in its first repair, which started
+from -662 ps on the window's W1 codes (``u_window.w1_codes[491]``), against -510 ps on the walk's position counter for
+the earlier RTL in place-5.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +93,13 @@ with 8 ps uncertainty. No run has reached detailed routing yet, so DRC is not me
      - not run
      - about 151,000
      - ``route_1.rst``
+   * - place-6
+     - f2fb72b
+     - synthesis, floorplan, global placement; placement stopped in its first repair
+     - -662 before repair
+     -
+     - not run
+     - not run
+     - not run
+     - 136,403 after synthesis
+     - this table

@@ -99,8 +99,9 @@ Work has reached hold repair after the clock trees. What is closed and what is o
   congestion map has not been read. Detailed routing, the final views, GDS, the full `make signoff`, the IR drop of
   each bank row and routed hold are therefore not run, and the sign-off `rtl` check, which failed on 32 release
   registers whose constant bits synthesis removed, has not been rerun since they were listed as retimed.
-- Open: RTL freeze is not declared. The merged RTL (f2fb72b) has not been placed and routed yet, and the walk's
-  position counter is again the worst setup path after the tree.
+- Open: RTL freeze is not declared. The merged RTL (f2fb72b) has not been placed and routed yet. Its placement
+  repair started from -662 ps on the window's W1 codes, against -510 ps for the earlier RTL (`runs/index.rst`,
+  place-6), and on the earlier RTL the walk's position counter is again the worst setup path after the tree.
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the Murphi models have neither
   sent reports nor the age hold and were not rerun (`model/findings.rst`); the size is about 2.7 times the
   requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy loads
