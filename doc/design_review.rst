@@ -85,7 +85,7 @@ The plan was reviewed before any design work, by working concrete cases through 
      - serious
      - Denser M8 and M9 straps over the bank rows, sized for under 2.5 percent. The drop over each row is reported
        from the IR maps.
-     - sign-off ir check, own report of the drop over the bank rows (not yet run)
+     - sign-off ir check, own report of the drop over the bank rows (``make ir-rows``, not yet run on a routed design)
    * - DR-12
      - With ``rel_ready`` behind a port flop the release register loads only every second cycle, and a full window
        takes 64 cycles.

@@ -84,6 +84,17 @@ every bit of all eight chains through with the right polarity::
 Its trace first counted each chain's last link as off the table, because repair had buffered ``scan_en`` and the
 trace knew the output gates' enable only as the port's own net; it now follows the enable back through buffers.
 
+The own check of clock arrival at the port registers (``make own-checks`` on the hold stage's database, placement
+parasitics, slow corner) finds the spread about each port group's mean that sign-off's ``clocks`` check will judge::
+
+    clk_core  ba_   132 regs  min 638.3  mean 652.6  max 704.0  skew 65.7 ps
+    clk_core  agg_   44       642.0      657.0      819.2       177.2
+    clk_core  enq_   36       640.4      654.1      818.5       178.1
+    clk_core  rel_  275       639.6      648.0      704.0        64.4
+    clk_ring  ring_ 124       215.3      228.2      241.3        26.0
+
+The ``enq_`` outlier is ``u_enqueue.ready_q``, 165 ps after its group's mean; the ``agg_`` one was not traced.
+
 Global routing
 --------------
 
