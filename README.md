@@ -108,4 +108,5 @@ Work has reached hold repair after the clock trees. What is closed and what is o
   because it finds no layout for its dummy cell (CTS-0118).
 
 Figures in this file come from commits 2f58af8 (layout runs place-5 and route-1, with the flow of commit fd637fe)
-and f2fb72b (function, synthesis and floorplan).
+and f2fb72b (function, synthesis and floorplan). `.ci/run` passed from a clean clone with an empty HOME on 45d461e in
+56 minutes at eight threads, beside other runs.
