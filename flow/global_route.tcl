@@ -2,25 +2,34 @@ set ::clock_tree_built 1
 source flow/load.tcl
 
 # GLOBAL ROUTE
-# A quarter of each layer's tracks is kept back, as the kit's own setting does, for the detailed router's vias
-# and pin access.
-set_global_routing_layer_adjustment M2-M7 0.25
+# Tracks are kept back for the detailed router's vias and pin access where cell pins are: a quarter on M2, a fifth
+# on M3 and less above, where no cell pin lies. With a quarter kept back on every layer, the route-1 database left
+# 41,292 gcell overflows after the first passes (18,880 on M6, 10,671 on M4), and the overflow iterations took 2.5
+# minutes each without converging. With these settings the same database left 11,529, most of them in the
+# 20 um channel between the window's bitmap macros, which the floorplan has since widened.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.10
 pin_access
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# Slew, capacitance and hold are repaired on the global routes, since the detailed routes follow them closely.
+# Setup was repaired after the tree, on placement parasitics. A pass of setup repair here takes 20 to 25 minutes at
+# this size and is left out; what is left of setup shows in the routed database's figures.
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 10 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_DIR)/congestion_after_repair.rpt
 check_placement -verbose
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so this finds nothing to repair; it stays in the flow so that
+# rules added to the kit are repaired before detailed routing.
+repair_antennas -iterations 3 -ratio_margin 20
 
 # REPORT
 estimate_parasitics -global_routing

@@ -1,12 +1,16 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 
-# HOLD REPAIR AFTER THE TREE
+# SETUP AND HOLD REPAIR AFTER THE TREE
 # The port budgets follow the tree, so the SDC is read with propagated clocks before repair.
 estimate_parasitics -placement
 
-# Setup waits for global routing's parasitics. Hold is repaired here, so that the router has the hold buffers to
-# route. The misses are the macros' 50 ps hold on their inputs and short paths between branches of the tree.
+# Setup is repaired first on the tree's real latencies (in run route-1 the worst slack fell from -171.8 ps before
+# the tree to this stage), on the worst twentieth of the failing endpoints, which sets the worst slack in a fraction
+# of the time of all of them. Hold is repaired here too, so that the router has the hold buffers to route. The misses
+# are short paths between branches of the tree and the macros' 50 ps hold on their inputs, less the lead that the
+# tree stage gives the macros' clocks.
+repair_timing -setup -repair_tns 5 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75
 detailed_placement
 check_placement -verbose
