@@ -76,12 +76,15 @@ proc gated_mean {block} {
 }
 lassign [gated_mean $block] gated_count gated_mean_before
 
-# Each macro is fed from the tree net that is estimated to clock it 65 ps ahead of the mean gated flop. The new
-# buffer joins a net at the net's pin nearest the macro's clock pin, so the estimate adds to that pin's arrival the
-# new buffer (26 ps) and its wire, 0.5 ps/um plus 0.0035 ps/um2 of Manhattan distance, fitted to macros fed 7 to
-# 150 um from a clock-gate net on the route-1 database. A macro far from every pin of the nearest clock-gate nets
-# (up to 150 um for the north-west banks) takes an earlier net, which reaches it sooner.
+# Each macro is fed from the tree net that is estimated to clock it 65 ps ahead of the mean gated flop. Its clock
+# runs from the net's pin nearest the macro's clock pin through a chain of tree buffers at most 30 um apart: a single
+# buffer 40 to 215 um away left 100 to 526 ps of slew at the macro (route-1 placement), and sign-off allows 60 ps at
+# the typical corner. The estimates, fitted on the same database: one buffer beside the macro, fed over a feed net's
+# wire of d um, adds 26 + 0.5 d + 0.0035 d^2 ps to the arrival at the feed's pin (macros 7 to 90 um from a
+# clock-gate net); a chain of n buffers over d um adds 8 + n (10 + 0.37 d / n) ps (chains of 2 to 7 over 27 to
+# 181 um arrived 20 ps a stage).
 set macro_lead_ps 65.0
+set stage_um 30.0
 set target [expr {$gated_mean_before - $macro_lead_ps}]
 set sink_pins [dict create]
 dict for {root nets} $tree_nets {
@@ -92,10 +95,18 @@ dict for {root nets} $tree_nets {
             set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
             if {$pin eq ""} continue
             lassign [$term getAvgXY] found x y
-            lappend pins [list $x $y [get_property $pin arrival_min_rise] $term]
+            lappend pins [list $x $y [get_property $pin arrival_min_rise]]
         }
         dict set sink_pins $root $name $pins
     }
+}
+
+proc chain_estimate {arrival distance stage_um} {
+    set stages [expr {max(1, int(ceil($distance / $stage_um)))}]
+    if {$stages == 1} {
+        return [expr {$arrival + 26.0 + 0.5 * $distance + 0.0035 * $distance ** 2}]
+    }
+    return [expr {$arrival + 8.0 + $stages * (10.0 + 0.37 * $distance / $stages)}]
 }
 
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -111,9 +122,9 @@ foreach pair $macro_clocks {
     set best_error 1e18
     dict for {name pins} [dict get $sink_pins [$root getName]] {
         foreach entry $pins {
-            lassign $entry x y arrival sink
+            lassign $entry x y arrival
             set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-            set estimate [expr {$arrival + 26.0 + 0.5 * $distance + 0.0035 * $distance ** 2}]
+            set estimate [chain_estimate $arrival $distance $stage_um]
             if {abs($estimate - $target) < $best_error} {
                 set best $name
                 set best_error [expr {abs($estimate - $target)}]
@@ -124,28 +135,46 @@ foreach pair $macro_clocks {
             }
         }
     }
+
+    # The chain: buffer k of n stands at k/n of the way from the feed's pin to the macro's clock pin, along the
+    # horizontal leg first; a chain of one stands beside the macro's pin, in the channel that its pin edge faces.
+    # Detailed placement legalizes them.
+    set stages [expr {max(1, int(ceil($best_distance / $stage_um)))}]
+    set box [$inst getBBox]
+    set end_x [expr {int($pin_x + (abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -3 * $dbu : $dbu))}]
+    set end_y [expr {int($pin_y)}]
+    set dx [expr {$end_x - $best_x}]
+    set dy [expr {$end_y - $best_y}]
+    set total [expr {abs($dx) + abs($dy)}]
     set feed [$block findNet $best]
-    set name "clkbuf_macro_[llength $joined]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $term connect $net
-    # Beside the macro's clock pin, in the channel that its pin edge faces, when the feed's pin is near; beside the
-    # feed's pin when that is further than 40 um, so that the new buffer, not the feed net, drives the long wire.
-    # Detailed placement legalizes it.
-    if {$best_distance > 40} {
-        set x $best_x
-        set y $best_y
-    } else {
-        set box [$inst getBBox]
-        set x [expr {int($pin_x + (abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -3 * $dbu : $dbu))}]
-        set y [expr {int($pin_y)}]
+    set driven $feed
+    set index [llength $joined]
+    for {set k 0} {$k < $stages} {incr k} {
+        if {$stages == 1} {
+            set x $end_x
+            set y $end_y
+        } else {
+            set along [expr {double($total) * $k / $stages}]
+            if {$along <= abs($dx)} {
+                set x [expr {int($best_x + ($dx < 0 ? -$along : $along))}]
+                set y $best_y
+            } else {
+                set x $end_x
+                set y [expr {int($best_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx)))}]
+            }
+        }
+        set name "clkbuf_macro_${index}_$k"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $driven
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set driven $net
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend joined [list $inst $feed $best_distance $best_estimate]
+    $term connect $driven
+    lappend joined [list $inst $feed $best_distance $best_estimate $stages]
 }
 
 # WRITE
@@ -157,13 +186,15 @@ lassign [gated_mean $block] gated_count gated_mean
 set report [open $::env(STAGE_DIR)/report.txt w]
 puts $report [format "clk_core flops outside the ungated register tree: %d, mean earliest (fast corner) clock arrival %.1f ps" \
     $gated_count $gated_mean]
-puts $report "macro clock pins, each on a buffer of its own, with the earliest arrival in ps (estimated and found)"
-puts $report "and the lead on that mean:"
+puts $report "macro clock pins, each on a chain of its own, with the earliest arrival in ps (estimated and found),"
+puts $report "the lead on that mean and the slow corner's slew at the pin:"
 foreach entry $joined {
-    lassign $entry inst feed distance estimate
-    set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_min_rise]
-    puts $report [format "%-44s fed from %-40s %5.1f um away  estimate %6.1f  arrival %6.1f  lead %5.1f" \
-        [$inst getName] [$feed getName] $distance $estimate $arrival [expr {$gated_mean - $arrival}]]
+    lassign $entry inst feed distance estimate stages
+    set pin [get_pins "[$inst getName]/clk"]
+    set arrival [get_property $pin arrival_min_rise]
+    puts $report [format "%-44s fed from %-36s %5.1f um, %d stages  estimate %6.1f  arrival %6.1f  lead %5.1f  slew %5.1f" \
+        [$inst getName] [$feed getName] $distance $stages $estimate $arrival [expr {$gated_mean - $arrival}] \
+        [get_property $pin slew_max_rise]]
 }
 close $report
 write_db $::env(STAGE_DIR)/cts.odb
