@@ -76,7 +76,8 @@ module baqm_sent (
 
   // TABLE
   // A report merges into its agreement's pending entry. An entry granted in the same cycle has been taken by its op,
-  // so the report starts a fresh one.
+  // so the report starts a fresh one. Each entry is a register of its own behind its own clock gate; the arrays
+  // below only name their outputs, so no reader takes the table for a memory written on 64 clocks.
   logic [11:0] entry_high [64];
   logic [8:0]  entry_retries [64];
   logic        merge;
@@ -113,7 +114,9 @@ module baqm_sent (
   end
 
   for (genvar a = 0; a < 64; a++) begin : g_entry
-    logic entry_clock;
+    logic        entry_clock;
+    logic [11:0] high_q;
+    logic [8:0]  retries_q;
 
     baqm_clock_gate u_gate (
       .clk       (clk),
@@ -123,9 +126,12 @@ module baqm_sent (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_high[a] <= new_high;
-      entry_retries[a] <= new_retries;
+      high_q <= new_high;
+      retries_q <= new_retries;
     end
+
+    assign entry_high[a] = high_q;
+    assign entry_retries[a] = retries_q;
   end
 
   // GRANTED REPORT
