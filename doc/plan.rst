@@ -380,6 +380,12 @@ south edge                    x 0 to 109.84, y 0 to 20          ring node and re
                                                                 synchronizers, scan ports
 ============================  ================================  ================================================================
 
+The flow departs from this table in one place. Route-2's global routing overflowed over the retry bitmap, where M6 is
+the only horizontal layer left above a macro and the wiring between the window unit and ingest crossed it (run
+route-2). The retry bitmap therefore stands flush with the east edge of the south arm, pins facing west into the
+ingest band, and the window unit has the room east of the completed bitmap to itself. The bitmap's paths had 682 ps
+(inputs) and 826 ps (outputs) of setup slack at the slow corner in run route-1, which pays for the longer wires.
+
 Every bus that crosses from one arm to the other gets a register stage at the arm boundary. Lanes 4 to 7 send their
 release slots west through such a stage. The split of the crossbar by arm holds at 8 lanes. At 4 or 12 lanes a walk's
 words alternate between the arms, and a cross-arm word path with its own register stage is then needed.

@@ -191,10 +191,14 @@ doc/generated/mac_pin_order.csv: $(PINS_DB)
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/pins/mac_pin_order.csv $@
 
-$(FLOW_DIR)/%/picture.png: $(FLOW_DIR)/%/%.odb flow/picture.py
-	echo "read_db $<; write_def $(@D)/picture.def" > $(@D)/write_def.tcl
-	$(OPENROAD) $(@D)/write_def.tcl > /dev/null
-	klayout -zz -r flow/picture.py -rd def_file=$(@D)/picture.def -rd image=$@
+# A pattern rule replaces only the first % of a prerequisite, so each stage gets a rule of its own.
+define stage_picture
+$(FLOW_DIR)/$(1)/picture.png: $(FLOW_DIR)/$(1)/$(1).odb flow/picture.py
+	echo "read_db $$<; write_def $$(@D)/picture.def" > $$(@D)/write_def.tcl
+	$(OPENROAD) $$(@D)/write_def.tcl > /dev/null
+	klayout -zz -r flow/picture.py -rd def_file=$$(@D)/picture.def -rd image=$$@
+endef
+$(foreach stage,global_place place cts hold global_route detail_route,$(eval $(call stage_picture,$(stage))))
 
 $(FLOW_DIR)/final/picture.png: $(FINAL_DB) flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_DIR)/final/baqm.def -rd image=$@

@@ -112,13 +112,17 @@ odd_left = columns[0][0]
 odd_top = odd_y + bank_height
 
 # WINDOW MACROS
-# The two bitmap macros face each other across the window unit at the notch's inner corner, so the
-# classification and search logic lies between them, next to ingest in the south arm and the selector in the
-# west arm. The two state-word macros sit above the completed bitmap in the west arm, pins facing the selector.
+# The completed bitmap stands west of the window unit at the notch's inner corner, pins facing east into it. The
+# retry bitmap stands flush with the east edge of the south arm, pins facing west. A macro leaves M6 as the only
+# horizontal layer over it, and with the retry bitmap east of the window unit, facing it across a 36 um channel, the
+# east-west wiring between the window unit and ingest crossed it on M6: global routing of run route-2 left up to
+# 3,233 overflows a 20 um square over it. Its paths have room for the longer wires (826 ps of setup slack at its
+# outputs and 682 ps at its inputs at the slow corner in route-1). The two state-word macros sit above the
+# completed bitmap in the west arm, pins facing the selector.
 bitmap_width, bitmap_height = size(window["completed"])
 bitmap_y = snap_y(notch_y - plan.MACRO_HALO_Y - bitmap_height, False)
 place(window["completed"], snap_x(half - plan.WINDOW_CHANNEL / 2 - bitmap_width, False), bitmap_y, "MY")
-place(window["retry"], snap_x(half + plan.WINDOW_CHANNEL / 2, True), bitmap_y, "R0")
+place(window["retry"], snap_x(core_right - bitmap_width, False), bitmap_y, "R0")
 word_width, word_height = size(window["start"])
 word_x = snap_x(notch_x - plan.BANK_CHANNEL - word_width, False)
 word_y = snap_y(bitmap_y + bitmap_height + plan.MACRO_GAP, True)

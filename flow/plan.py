@@ -6,7 +6,7 @@ ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 
 BANK_CHANNEL = 12.96        # logic channel in front of every bank pin edge
-WINDOW_CHANNEL = 36.0       # between the two bitmap macros, which face each other
+WINDOW_CHANNEL = 36.0       # twice the room from the corner square's middle to the completed bitmap's pin edge
 MACRO_HALO_X = 2.16         # rows cut beside a macro
 MACRO_HALO_Y = 1.08         # rows cut above and below a macro
 MACRO_GAP = 2.16            # between macros that do not face each other

@@ -4,11 +4,13 @@ Runs
 One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, 40 ps
 setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Area is standard-cell area
 after the stage. From route-1 on, clocks are propagated through the built tree and hold is at the fast corner (FF)
-with 8 ps uncertainty. No run has reached detailed routing yet, so DRC is not measured. Run place-6 put the RTL of
-the design-review fixes (DR-17 to DR-22) through synthesis (17,751 um2, SLVT 14.2 percent) and the floorplan (S =
-336.96 um, 51.98 percent); its placement was stopped at the end of the session in its first repair, which started
-from -662 ps on the window's W1 codes (``u_window.w1_codes[491]``), against -510 ps on the walk's position counter for
-the earlier RTL in place-5.
+with 8 ps uncertainty. No run has reached detailed routing yet, so DRC is not measured. Overflow is the global
+router's count of gcell overflows. Run place-6 put the RTL of the design-review fixes (DR-17 to DR-22) through
+synthesis (17,751 um2, SLVT 14.2 percent) and the floorplan (S = 336.96 um, 51.98 percent); its placement was
+stopped at the end of the session in its second repair. The first repair had started from -662 ps on the window's W1
+codes (``u_window.w1_codes[491]``), against -510 ps on the walk's position counter for the earlier RTL in place-5,
+and ended at -23.4 ps. Run route-2 placed the same RTL again with a wider window channel (WNS -3.6 ps) and took it
+through the clock trees and hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -95,11 +97,22 @@ the earlier RTL in place-5.
      - ``route_1.rst``
    * - place-6
      - f2fb72b
-     - synthesis, floorplan, global placement; placement stopped in its first repair
-     - -662 before repair
-     -
+     - synthesis, floorplan, global placement; placement stopped in its second repair
+     - -20.4 (first repair from -662.3)
+     - -22.8
      - not run
      - not run
      - not run
      - 136,403 after synthesis
      - this table
+   * - route-2
+     - f2fb72b
+     - placement, clock trees with macros clocked ahead, scan reorder, setup and hold repair; global routing
+       stopped in its overflow iterations
+     - -47.0 (placement -3.6)
+     - -1.86
+     - +10.0 ps, 6,802 buffers
+     - 19,573 after the first passes
+     - not run
+     - about 153,300
+     - ``route_2.rst``

@@ -7,36 +7,41 @@ to each agreement's window, and releases every buffer handle back to the buffer 
 on ASAP7 at 800 MHz (`clk_core`, 1250 ps) with a 100 MHz register ring (`clk_ring`), about 136,000 cells and 20 SRAM
 macros, in an L-shaped outline around the radio's MAC engine.
 
-![placed layout](runs/place_5.png)
+![placed layout](runs/route_2.png)
 
-The picture is the placed design of run `place-5` (macros grey, flops blue, clock gates orange, other logic green,
-M8 and M9 straps drawn over them).
+The picture is run route-2's database after the clock trees and hold repair (macros grey, flops blue, clock gates
+orange, other logic green, M8 and M9 straps drawn over them), made by `make build/flow/hold/picture.png`. The retry
+bitmap still stands east of the window unit there, right of the completed bitmap; the committed floorplan moves it
+to the east edge of the south arm.
 
 ## Targets and results
 
 Slow corner is SS, 0.63 V, 100 C with 5% OCV derates; "run" names the record in `runs/` and the commit it ran on.
-The layout runs so far are on the RTL of commit 2f58af8; the RTL of commit f2fb72b adds the fixes of design-review
-findings DR-17 to DR-22 and has been synthesized and floorplanned, and passed the function checks.
+Layout figures come from run route-2 on the RTL of commit f2fb72b (the fixes of design-review findings DR-17 to
+DR-22) with the flow of commit 39a0e22. The frozen RTL (commit 0ccfc7b) differs from it only in how the sent-report
+table's registers are written; sign-off's `rtl` check proved it equal to route-2's clock-tree netlist.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -14.9 ps, TNS -0.03 ns after placement; -171.8 ps, -63.4 ns after clock trees and hold repair, before the setup repair that waits for global routing | place-5 and route-1, 2f58af8 RTL |
-| hold at the fast corner | 8 ps uncertainty | +5.0 ps after 15,028 hold buffers, placement parasitics; not yet routed | route-1, 2f58af8 RTL |
-| ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, ad05091 |
-| uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, ad05091 |
-| crossings and structure | every crossing and asynchronous input listed with its scheme | sign-off `crossings` and `structure` pass on the stitched database | stitch of route-1, 2f58af8 RTL |
-| starting utilization | 52% | 51.98% (S = 336.96 um, bounding square 113,542 um2, L-shaped die 85,156.5 um2) | place-6 floorplan, f2fb72b RTL |
-| SLVT share of cells | at most 35% | 14.2% after synthesis; 13.8% after placement of the earlier RTL | place-6, f2fb72b RTL; place-5 |
-| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,403 cells, 17,751 um2 (sign-off `size` passed at 125,940 on the earlier RTL) | place-6, f2fb72b RTL |
-| full-window throughput (`bench_window_cycles`) | at most 32.5 cycles | 32.21 | sign-off bench, f2fb72b |
-| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | sign-off bench, f2fb72b |
-| coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off coverage, f2fb72b |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, f2fb72b |
-| control outputs known after reset | no X or Z | passes on the RTL (`make xcheck`); netlist not run | f2fb72b |
-| scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,037 to 3,038 and 273 flops, reordered by clock leaf after the tree; the shift simulation passes every chain of the hold-repaired database | route-1, 2f58af8 RTL |
-| power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS | place-5 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -3.6 ps after placement; -47.0 ps, TNS -1.86 ns after the tree and one setup repair (placement parasitics), on the walk's position counter into its clock gate's enable | route-2, f2fb72b RTL |
+| hold at the fast corner | 8 ps uncertainty | +10.0 ps after 6,802 hold buffers, placement parasitics; not yet routed | route-2, f2fb72b RTL |
+| ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, 25abf1f |
+| uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, 25abf1f |
+| clock arrival at the port registers | sign-off `clocks`: near the mean | own check: every port register within 42 ps of the mean of all port registers (658.8 ps, slow corner, placement parasitics) | route-2 tree, f2fb72b RTL |
+| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on the clock-tree database | route-2 tree, f2fb72b RTL |
+| netlist against the RTL | sign-off `rtl` | passes on the clock-tree database against the frozen RTL (49 of 73,872 points rest on random cycles) | route-2 tree, 0ccfc7b RTL |
+| starting utilization | 52% | 51.98% (S = 336.96 um, bounding square 113,542 um2, L-shaped die 85,156.5 um2) | route-2 floorplan, f2fb72b RTL |
+| SLVT share of cells | at most 35% | 13.8% after the tree (20,233 of 146,397 standard cells) | route-2 tree, f2fb72b RTL |
+| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,403 cells, 17,751 um2; sign-off `size` passes | route-2, f2fb72b RTL |
+| full-window throughput (`bench_window_cycles`) | at most 32.5 cycles | 32.21 | sign-off bench, 0ccfc7b |
+| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | sign-off bench, 0ccfc7b |
+| coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off coverage, 0ccfc7b |
+| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (two survive, and the inverted address bit at the parameter macro is set aside as equivalent), 95% of 20 in control (one survives) | sign-off mutants, 0ccfc7b |
+| control outputs known after reset | no X or Z | passes on the RTL (`make xcheck`); netlist not run | CI trial, 25abf1f |
+| scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation passed every chain of route-1's hold database, not yet run on route-2 | route-2, f2fb72b RTL |
+| power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS | route-2 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | not run (needs the routed design) | |
-| routing, DRC, LVS, GDS, ECO | | not run: global routing did not converge and was stopped | route-1 |
+| routing, DRC, LVS, GDS, ECO | | not run: global routing of route-2 was still in its overflow iterations (19,573 overflows after the first passes, most over the retry bitmap macro) | route-2 |
 
 ## Tools
 
@@ -53,7 +58,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 | `make bench` | the twelve testbench runs with Verilator (`tb/run.sh`) |
 | `make model` | both Murphi models; `make model-broken` shows each broken rule caught |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, stitching and placement, each stage saved under `build/flow` and rerun only when the content of its inputs changes |
-| `make hold` | after placement: clock trees with a buffer beside each macro's clock pin (`cts`), scan chains reordered by clock leaf (`restitch`) and hold repair (`hold`) |
+| `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), and setup then hold repair (`hold`) |
 | `make views` | then global routing with repair, detailed routing and fill, the final database, DEF, netlist, SDC, abstract LEF and SPEF, the GDS, and Liberty for SS, TT and FF in one session each |
 | `make signoff` | `make views`, then `signoff run signoff/baqm.toml` with every check in both modes, the scan shift simulation of the final chains, `xcheck` on the final netlist, `own-checks` and `ir-rows` |
 | `python3 model/test_baqm_ref.py` | the reference model's own tests |
@@ -79,34 +84,36 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 
 ## Status
 
-Work has reached hold repair after the clock trees. What is closed and what is open:
+Work has reached global routing on the merged RTL. RTL freeze is declared at commit 0ccfc7b: from there on an RTL
+change needs a reason from a report, a review or a failing test. What is closed and what is open:
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the full RTL at `LANES` = 8, the
   testbench with twelve runs, coverage and mutants above their bars, constraints for `func` and `shift`, the flow's
   own stages through placement with scan stitching, the floorplan check, and CI.
-- Closed: the six cases of the second plan review, as design-review findings DR-17 to DR-22. Both edges of each reset
-  are now synchronized, so the port gates and `agg_flush` change only on clock edges. Checks hold the age of unsent
-  and in-flight MPDUs one past the lifetime, so a 10-bit age never wraps. A new input from the aggregation builder,
-  the sent report (`agg_sent_valid`, `agg_sent_data`), tells which MPDUs are on the air, so a lost tail or a lost
-  PPDU is retried and a taken retry is not charged by an earlier PPDU's block-ack. Reports wait in one entry per
-  agreement, so none is lost. The cases of busy slots and of a retry offered under a check needed no change. The
-  testbench's `hazards` and reset runs show each case, and four of them failed on the RTL before the change.
-- Closed: placed timing of the earlier RTL, -14.9 ps against the -62 ps wanted before routing (`runs/place_5.rst`).
-- Written and run through hold repair: the stages after placement (`runs/route_1.rst`). The macros' clock pins get
-  buffers of their own beside the pins, since joining them to a register leaf left one bank 195 ps late. Reordering
-  the scan chains by clock leaf halved the endpoints that miss hold, and hold repair closed them at +5.0 ps.
-- Open: routing. Global routing ran its overflow iterations at about 2.5 minutes each and was stopped at 14 of 50; the
-  congestion map has not been read. Detailed routing, the final views, GDS, the full `make signoff`, the IR drop of
-  each bank row and routed hold are therefore not run, and the sign-off `rtl` check, which failed on 32 release
-  registers whose constant bits synthesis removed, has not been rerun since they were listed as retimed.
-- Open: RTL freeze is not declared. The merged RTL (f2fb72b) has not been placed and routed yet. Its placement
-  repair started from -662 ps on the window's W1 codes, against -510 ps for the earlier RTL (`runs/index.rst`,
-  place-6), and on the earlier RTL the walk's position counter is again the worst setup path after the tree.
+- Closed: the six cases of the second plan review, as design-review findings DR-17 to DR-22 (sent reports from the
+  aggregation builder, synchronized reset edges, the age hold, taken retries).
+- Closed: the last RTL change, which sign-off's `rtl` check called for. It read the sent-report table as a memory
+  written on 64 gated clocks, which its memory mapper refused; each entry is now a register of its own in its
+  generate block (commit 0ccfc7b). The check then passed against route-2's clock-tree netlist.
+- Closed: placed timing of the merged RTL, WNS -3.6 ps against the -62 ps wanted before routing (`runs/route_2.rst`).
+- Run through hold repair (`runs/route_2.rst`): the macros' clocks now come through buffer chains from the tree
+  level that clocks them 69 to 117 ps ahead of the mean gated flop, since their inputs come from gated flops and had
+  hundreds of ps of setup slack. Hold repair needed 6,802 buffers (15,028 in route-1), and the clock spread at the
+  port registers is within 42 ps of their mean. Setup after the tree is -47.0 ps on the walk's position counter
+  into the enable of its clock gate, which is clocked a tree level before the flops.
+- Open: routing. Route-2's global routing ran its overflow iterations at about two minutes each from 19,573
+  overflows, most over the retry bitmap macro, where M6 is the only horizontal layer. The retry bitmap now stands
+  at the east edge of the south arm (`flow/macros.py`); that floorplan has been judged only by global routing of its
+  global placement (`runs/route_2.rst`). Detailed routing, the final views, GDS, the full `make signoff`, the IR
+  drop of each bank row and routed hold are therefore not run.
+- Open: the stages after synthesis have not run on the frozen RTL through make; route-2's stages after the hold
+  stage ran by their own commands on the database of the earlier RTL, and the next full run starts from synthesis.
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the Murphi models have neither
   sent reports nor the age hold and were not rerun (`model/findings.rst`); the size is about 2.7 times the
   requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy loads
-  because it finds no layout for its dummy cell (CTS-0118).
+  because it finds no layout for its dummy cell (CTS-0118); the setup repair after the tree took 55 minutes on one
+  thread; the macros' clock chains are placed by a fitted estimate, not by timing.
 
-Figures in this file come from commits 2f58af8 (layout runs place-5 and route-1, with the flow of commit fd637fe)
-and f2fb72b (function, synthesis and floorplan). `.ci/run` passed from a clean clone with an empty HOME on 45d461e in
-56 minutes at eight threads, beside other runs.
+Figures in this file come from run route-2 (RTL of f2fb72b, flow of 39a0e22) and from sign-off's function checks on
+0ccfc7b. `.ci/run` passed from a clean clone with an empty HOME on 25abf1f in 51 minutes at eight threads, beside
+other runs.
