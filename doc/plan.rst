@@ -314,19 +314,20 @@ The first synthesis gave 16,395 um2 of cells instead of 7,500, so the flow sizes
 same 52 percent. With the sent-report table and the age hold of the design review (DR-17 to DR-22) the cells grew to
 17,751 um2, and S with them.
 
-=================================  ===================  ===================
-figure                             RTL of 2f58af8       RTL of f2fb72b
-=================================  ===================  ===================
-cells after synthesis              16,394.8 um2         17,750.7 um2
-macros                             25,759.4 um2         25,759.4 um2
-S                                  332.10 um            336.96 um
-bounding square (S\ :sup:`2`)      110,290.4 um2        113,542.0 um2
-die area (the L)                   82,717.8 um2         85,156.5 um2
-core area                          81,287.8 um2         83,705.5 um2
-starting utilization               51.86 percent        51.98 percent
-=================================  ===================  ===================
+=================================  ===================  ===================  ===================
+figure                             RTL of 2f58af8       RTL of f2fb72b       RTL of 0ccfc7b
+=================================  ===================  ===================  ===================
+cells after synthesis              16,394.8 um2         17,750.7 um2         17,786.7 um2
+macros                             25,759.4 um2         25,759.4 um2         25,759.4 um2
+S                                  332.10 um            336.96 um            337.50 um
+bounding square (S\ :sup:`2`)      110,290.4 um2        113,542.0 um2        113,906.3 um2
+die area (the L)                   82,717.8 um2         85,156.5 um2         85,429.7 um2
+core area                          81,287.8 um2         83,705.5 um2         83,976.4 um2
+starting utilization               51.86 percent        51.98 percent        51.86 percent
+=================================  ===================  ===================  ===================
 
-The figures come from the floorplan stages of runs route-1 and place-6.
+The figures come from the floorplan stages of runs route-1, place-6 and route-3. The frozen RTL (0ccfc7b) writes the
+sent-report table's entries as registers of their own, which synthesis maps to 469 more cells (36 um2).
 Taps add about 165 um2 (one ``TAPCELL_ASAP7_75t_R`` every 25 um of the 140,800 um of rows), which the sign-off count
 of utilization includes. The cells fill only about 20 percent of the area beside the macros, so wiring at the macro
 pins sets the channels, not cell area.

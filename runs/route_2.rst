@@ -170,3 +170,37 @@ on the changed one:
 What overflow is left lies over the odd banks (x 160 to 260 um, y 0 to 60 um) and at the notch's inner corner. The
 worst slack at global placement, ideal clocks and no repair, went from -814.6 to -879.0 ps. The floorplan check
 passes on the changed floorplan's stitched database.
+
+Scan shift
+----------
+
+``make scan-shift`` with ``SCAN_DB`` and ``SCAN_CHAINS`` set to route-2's hold database and its reordered chain
+table::
+
+    chain 0: 3303 flops, 3304 inversions, 0 links differ from the chain table
+    chain 0: length 3303, polarity true, 0 of 3335 bits wrong, 0 links off the table, PASS
+    chain 7: length 273, polarity true, 0 of 6365 bits wrong, 0 links off the table, PASS
+    SCAN SHIFT PASS
+
+Four-state check on the netlist
+-------------------------------
+
+``make xcheck NETLIST=...`` on the netlist that the scan shift simulation wrote from route-2's hold database, the
+first run of the check on a netlist::
+
+    XCHECK PASS rtl: 6 control outputs known in all 800 core cycles after both resets
+    rel_valid unknown in 787 of 800 cycles, first 13 cycles after both resets
+    XCHECK FAIL netlist build/scan-route2/baqm.v: 1 of 6 control outputs unknown in 800 core cycles after both resets
+
+A dump of the same simulation, traced back through the netlist's cells: ``rel_valid`` comes from
+``u_release.out_valid``, whose next state depends on ``u_walk.x_valid``, ``u_walk.o_valid``, ``u_walk.l_valid`` and
+``u_walk.g_rotate.tail_pending``, all flops with a reset that are unknown by cycle 13. Of the flops with a reset,
+2,251 become unknown after the resets; the first (at the first core edge after the check starts) include
+``u_window.stage_valid[0]``, ``u_window.config_wait[0]``, ``u_walk.ctx_state[6]``, ``u_core_regs.command_result`` and
+``u_agreement_ctrl.flush_pointer[0]``. The cone of ``u_window.stage_valid[0]`` at that edge holds the unknown
+``u_agreement_ctrl.index`` bits, a register loaded from a command's index without a reset. The RTL run with the
+same inputs stays known, and sign-off's ``rtl`` and ``equiv`` checks prove the netlist's next-state functions equal
+to the RTL's. Whether the gate models' pessimism (an unknown that a mux in the RTL masks, spread through logic that
+synthesis rebuilt) explains it, or a real dependence on that register after reset, is not decided; sign-off's
+``gatesim`` check, which runs the bench on the netlist from random two-state starts, was started on the same
+database.

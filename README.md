@@ -30,15 +30,15 @@ table's registers are written; sign-off's `rtl` check proved it equal to route-2
 | clock arrival at the port registers | sign-off `clocks`: near the mean | own check: every port register within 42 ps of the mean of all port registers (658.8 ps, slow corner, placement parasitics) | route-2 tree, f2fb72b RTL |
 | crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on the clock-tree database | route-2 tree, f2fb72b RTL |
 | netlist against the RTL | sign-off `rtl` | passes on the clock-tree database against the frozen RTL (49 of 73,872 points rest on random cycles) | route-2 tree, 0ccfc7b RTL |
-| starting utilization | 52% | 51.98% (S = 336.96 um, bounding square 113,542 um2, L-shaped die 85,156.5 um2) | route-2 floorplan, f2fb72b RTL |
+| starting utilization | 52% | 51.86% (S = 337.50 um, bounding square 113,906 um2, L-shaped die 85,429.7 um2); 51.98% at S = 336.96 um for route-2 | route-3 floorplan, 0ccfc7b RTL |
 | SLVT share of cells | at most 35% | 13.8% after the tree (20,233 of 146,397 standard cells) | route-2 tree, f2fb72b RTL |
-| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,403 cells, 17,751 um2; sign-off `size` passes | route-2, f2fb72b RTL |
+| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,872 cells, 17,787 um2 (route-3); sign-off `size` passed on route-2's 136,403 | route-3 synthesis, 0ccfc7b RTL |
 | full-window throughput (`bench_window_cycles`) | at most 32.5 cycles | 32.21 | sign-off bench, 0ccfc7b |
 | window update to first allowed offer | 16 cycles (12 to the selector) | 16 | sign-off bench, 0ccfc7b |
 | coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off coverage, 0ccfc7b |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (two survive, and the inverted address bit at the parameter macro is set aside as equivalent), 95% of 20 in control (one survives) | sign-off mutants, 0ccfc7b |
-| control outputs known after reset | no X or Z | passes on the RTL (`make xcheck`); netlist not run | CI trial, 25abf1f |
-| scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation passed every chain of route-1's hold database, not yet run on route-2 | route-2, f2fb72b RTL |
+| control outputs known after reset | no X or Z | passes on the RTL (`make xcheck`); **fails** on route-2's hold netlist: `rel_valid` unknown from the 13th cycle after both resets on (listed miss, `runs/route_2.rst`) | CI trial, 25abf1f; route-2 |
+| scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift` on the hold database) passes every chain, 0 bits wrong | route-2, f2fb72b RTL |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS | route-2 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | not run (needs the routed design) | |
 | routing, DRC, LVS, GDS, ECO | | not run: global routing of route-2 was still in its overflow iterations (19,573 overflows after the first passes, most over the retry bitmap macro) | route-2 |
@@ -108,6 +108,11 @@ change needs a reason from a report, a review or a failing test. What is closed 
   drop of each bank row and routed hold are therefore not run.
 - Open: the stages after synthesis have not run on the frozen RTL through make; route-2's stages after the hold
   stage ran by their own commands on the database of the earlier RTL, and the next full run starts from synthesis.
+- Listed miss: the four-state check on a netlist (`make xcheck NETLIST=...`) fails on route-2's hold database, where
+  `rel_valid` is unknown from the 13th core cycle after both resets, while the RTL run stays known. The unknown
+  starts at the first core edge after reset in the window's `stage_valid[0]` and the agreement control's
+  `index` register (loaded from a command, no reset) is in its cone. Whether this is the pessimism of gate models
+  towards an unknown that the RTL's muxes mask, or a real dependence, is not decided yet (`runs/route_2.rst`).
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the Murphi models have neither
   sent reports nor the age hold and were not rerun (`model/findings.rst`); the size is about 2.7 times the
   requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy loads
