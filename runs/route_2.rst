@@ -202,5 +202,9 @@ A dump of the same simulation, traced back through the netlist's cells: ``rel_va
 same inputs stays known, and sign-off's ``rtl`` and ``equiv`` checks prove the netlist's next-state functions equal
 to the RTL's. Whether the gate models' pessimism (an unknown that a mux in the RTL masks, spread through logic that
 synthesis rebuilt) explains it, or a real dependence on that register after reset, is not decided; sign-off's
-``gatesim`` check, which runs the bench on the netlist from random two-state starts, was started on the same
-database.
+``gatesim`` check, which runs the bench on the netlist from random two-state starts, passed on the same database::
+
+    PASS  gatesim      24 of 24 items passed, 775 s
+
+So every bench run behaves on the netlist as on the RTL from random register states, which points to the gate
+models' pessimism. The check stays a listed miss until the cause is shown.

@@ -37,7 +37,7 @@ table's registers are written; sign-off's `rtl` check proved it equal to route-2
 | window update to first allowed offer | 16 cycles (12 to the selector) | 16 | sign-off bench, 0ccfc7b |
 | coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off coverage, 0ccfc7b |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (two survive, and the inverted address bit at the parameter macro is set aside as equivalent), 95% of 20 in control (one survives) | sign-off mutants, 0ccfc7b |
-| control outputs known after reset | no X or Z | passes on the RTL (`make xcheck`); **fails** on route-2's hold netlist: `rel_valid` unknown from the 13th cycle after both resets on (listed miss, `runs/route_2.rst`) | CI trial, 25abf1f; route-2 |
+| control outputs known after reset | no X or Z | passes on the RTL (`make xcheck`); **fails** on route-2's hold netlist: `rel_valid` unknown from the 13th cycle after both resets on (listed miss, `runs/route_2.rst`); sign-off `gatesim` passes on that netlist | CI trial, 25abf1f; route-2 |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift` on the hold database) passes every chain, 0 bits wrong | route-2, f2fb72b RTL |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS | route-2 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | not run (needs the routed design) | |
@@ -111,8 +111,10 @@ change needs a reason from a report, a review or a failing test. What is closed 
 - Listed miss: the four-state check on a netlist (`make xcheck NETLIST=...`) fails on route-2's hold database, where
   `rel_valid` is unknown from the 13th core cycle after both resets, while the RTL run stays known. The unknown
   starts at the first core edge after reset in the window's `stage_valid[0]` and the agreement control's
-  `index` register (loaded from a command, no reset) is in its cone. Whether this is the pessimism of gate models
-  towards an unknown that the RTL's muxes mask, or a real dependence, is not decided yet (`runs/route_2.rst`).
+  `index` register (loaded from a command, no reset) is in its cone. Sign-off's `gatesim` check passes on the same
+  database (24 of 24 items: every bench run on the netlist from random two-state starts and from all ones), which
+  points to the gate models' pessimism towards an unknown that the RTL's muxes mask; the cause is not shown yet, and
+  the check stays a miss until it is (`runs/route_2.rst`).
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the Murphi models have neither
   sent reports nor the age hold and were not rerun (`model/findings.rst`); the size is about 2.7 times the
   requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy loads
