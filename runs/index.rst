@@ -116,3 +116,14 @@ through the clock trees and hold repair.
      - not run
      - about 153,300
      - ``route_2.rst``
+   * - route-3
+     - 0ccfc7b
+     - the frozen RTL through make with the floorplan of 33e3bda: synthesis, floorplan, placement; the clock trees
+       were started at the end of the session
+     - -15.5 (first repair from -557.6 on ``u_sent.g_entry[32].retries_q[7]``)
+     - -0.15
+     - not run
+     - not run
+     - not run
+     - 142,463
+     - this table

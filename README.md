@@ -25,8 +25,8 @@ table's registers are written; sign-off's `rtl` check proved it equal to route-2
 |---|---|---|---|
 | core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -3.6 ps after placement; -47.0 ps, TNS -1.86 ns after the tree and one setup repair (placement parasitics), on the walk's position counter into its clock gate's enable | route-2, f2fb72b RTL |
 | hold at the fast corner | 8 ps uncertainty | +10.0 ps after 6,802 hold buffers, placement parasitics; not yet routed | route-2, f2fb72b RTL |
-| ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, 25abf1f |
-| uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, 25abf1f |
+| ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, 33e3bda |
+| uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, 33e3bda |
 | clock arrival at the port registers | sign-off `clocks`: near the mean | own check: every port register within 42 ps of the mean of all port registers (658.8 ps, slow corner, placement parasitics) | route-2 tree, f2fb72b RTL |
 | crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on the clock-tree database | route-2 tree, f2fb72b RTL |
 | netlist against the RTL | sign-off `rtl` | passes on the clock-tree database against the frozen RTL (49 of 73,872 points rest on random cycles) | route-2 tree, 0ccfc7b RTL |
@@ -37,7 +37,7 @@ table's registers are written; sign-off's `rtl` check proved it equal to route-2
 | window update to first allowed offer | 16 cycles (12 to the selector) | 16 | sign-off bench, 0ccfc7b |
 | coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off coverage, 0ccfc7b |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (two survive, and the inverted address bit at the parameter macro is set aside as equivalent), 95% of 20 in control (one survives) | sign-off mutants, 0ccfc7b |
-| control outputs known after reset | no X or Z | passes on the RTL (`make xcheck`); **fails** on route-2's hold netlist: `rel_valid` unknown from the 13th cycle after both resets on (listed miss, `runs/route_2.rst`); sign-off `gatesim` passes on that netlist | CI trial, 25abf1f; route-2 |
+| control outputs known after reset | no X or Z | passes on the RTL (`make xcheck`); **fails** on route-2's hold netlist: `rel_valid` unknown from the 13th cycle after both resets on (listed miss, `runs/route_2.rst`); sign-off `gatesim` passes on that netlist | CI trial, 33e3bda; route-2 |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift` on the hold database) passes every chain, 0 bits wrong | route-2, f2fb72b RTL |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS | route-2 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | not run (needs the routed design) | |
@@ -106,8 +106,10 @@ change needs a reason from a report, a review or a failing test. What is closed 
   at the east edge of the south arm (`flow/macros.py`); that floorplan has been judged only by global routing of its
   global placement (`runs/route_2.rst`). Detailed routing, the final views, GDS, the full `make signoff`, the IR
   drop of each bank row and routed hold are therefore not run.
-- Open: the stages after synthesis have not run on the frozen RTL through make; route-2's stages after the hold
-  stage ran by their own commands on the database of the earlier RTL, and the next full run starts from synthesis.
+- Open: route-2's stages after the hold stage ran by their own commands, since the RTL change made make's stamps
+  ask for a new synthesis. Run route-3 takes the frozen RTL through make with the moved retry bitmap: synthesis
+  (136,872 cells), floorplan (S = 337.50 um) and placement (WNS -15.5 ps, TNS -0.15 ns, 142,463 cells, SLVT 14.9%)
+  are done; its clock trees were started at the end of the session and were not read (`runs/index.rst`).
 - Listed miss: the four-state check on a netlist (`make xcheck NETLIST=...`) fails on route-2's hold database, where
   `rel_valid` is unknown from the 13th core cycle after both resets, while the RTL run stays known. The unknown
   starts at the first core edge after reset in the window's `stage_valid[0]` and the agreement control's
@@ -122,5 +124,5 @@ change needs a reason from a report, a review or a failing test. What is closed 
   thread; the macros' clock chains are placed by a fitted estimate, not by timing.
 
 Figures in this file come from run route-2 (RTL of f2fb72b, flow of 39a0e22) and from sign-off's function checks on
-0ccfc7b. `.ci/run` passed from a clean clone with an empty HOME on 25abf1f in 51 minutes at eight threads, beside
-other runs.
+0ccfc7b. `.ci/run` passed from a clean clone with an empty HOME on 33e3bda in 56 minutes at eight threads, beside
+other runs; the later commits change only the README and run records.
