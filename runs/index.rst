@@ -118,8 +118,8 @@ through the clock trees and hold repair.
      - ``route_2.rst``
    * - route-3
      - 0ccfc7b
-     - the frozen RTL through make with the floorplan of 33e3bda: synthesis, floorplan, placement; the clock trees
-       were started at the end of the session
+     - the frozen RTL through make with the floorplan of 33e3bda: synthesis, floorplan, placement, clock trees and
+       scan reorder; a global-routing probe left 1,989 overflows
      - -15.5 (first repair from -557.6 on ``u_sent.g_entry[32].retries_q[7]``)
      - -0.15
      - not run

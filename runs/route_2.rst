@@ -208,3 +208,18 @@ synthesis rebuilt) explains it, or a real dependence on that register after rese
 
 So every bench run behaves on the netlist as on the RTL from random register states, which points to the gate
 models' pessimism. The check stays a listed miss until the cause is shown.
+
+Check on route-3
+----------------
+
+Route-3 (the frozen RTL through make, with the retry bitmap at the east edge) was placed and its tree built by the
+end of the session. The same two-iteration global-routing probe on its database after the tree and scan reorder,
+before hold repair, left 1,989 overflows (M6 1,936, M4 39, M2 14), against 19,573 on route-2's hold database. What
+is left lies over the odd banks (x 180 to 260 um, y 0 to 60 um, up to 183 a 20 um square) and in the even banks'
+channels.
+
+Its tree clocks the macros 57 to 117 ps ahead of the mean gated flop with 27 to 66 ps of slew at the slow corner.
+The own clock check on its tree database finds the port registers wider apart than route-2's: 591.4 to 723.5 ps
+about a mean of 639.6 ps (``agg_`` up to +84 ps, ``rel_`` down to -48 ps), beyond the 62.5 ps that 5 percent of the
+period allows. The tree builder's placement of the port registers' leaves is not controlled by the flow, so this
+needs a step of its own after the tree.

@@ -109,7 +109,9 @@ change needs a reason from a report, a review or a failing test. What is closed 
 - Open: route-2's stages after the hold stage ran by their own commands, since the RTL change made make's stamps
   ask for a new synthesis. Run route-3 takes the frozen RTL through make with the moved retry bitmap: synthesis
   (136,872 cells), floorplan (S = 337.50 um) and placement (WNS -15.5 ps, TNS -0.15 ns, 142,463 cells, SLVT 14.9%)
-  are done; its clock trees were started at the end of the session and were not read (`runs/index.rst`).
+  are done, and so are its clock trees and scan reorder. A two-iteration global route of that database leaves
+  1,989 overflows, against 19,573 for route-2. Its port registers' clocks spread 48 ps below to 84 ps above their
+  mean, against 42 ps for route-2, which sign-off's `clocks` check will not accept (`runs/route_2.rst`).
 - Listed miss: the four-state check on a netlist (`make xcheck NETLIST=...`) fails on route-2's hold database, where
   `rel_valid` is unknown from the 13th core cycle after both resets, while the RTL run stays known. The unknown
   starts at the first core edge after reset in the window's `stage_valid[0]` and the agreement control's
