@@ -103,8 +103,8 @@ change needs a reason from a report, a review or a failing test. What is closed 
   into the enable of its clock gate, which is clocked a tree level before the flops.
 - Open: routing. Route-2's global routing ran its overflow iterations at about two minutes each from 19,573
   overflows, most over the retry bitmap macro, where M6 is the only horizontal layer. The retry bitmap now stands
-  at the east edge of the south arm (`flow/macros.py`); that floorplan has been judged only by global routing of its
-  global placement (`runs/route_2.rst`). Detailed routing, the final views, GDS, the full `make signoff`, the IR
+  at the east edge of the south arm (`flow/macros.py`); that floorplan has been judged by two-iteration global
+  routes of its global placement and of route-3's tree database (`runs/route_2.rst`), not yet routed. Detailed routing, the final views, GDS, the full `make signoff`, the IR
   drop of each bank row and routed hold are therefore not run.
 - Open: route-2's stages after the hold stage ran by their own commands, since the RTL change made make's stamps
   ask for a new synthesis. Run route-3 takes the frozen RTL through make with the moved retry bitmap: synthesis
@@ -125,6 +125,6 @@ change needs a reason from a report, a review or a failing test. What is closed 
   because it finds no layout for its dummy cell (CTS-0118); the setup repair after the tree took 55 minutes on one
   thread; the macros' clock chains are placed by a fitted estimate, not by timing.
 
-Figures in this file come from run route-2 (RTL of f2fb72b, flow of 39a0e22) and from sign-off's function checks on
-0ccfc7b. `.ci/run` passed from a clean clone with an empty HOME on 33e3bda in 56 minutes at eight threads, beside
+Figures in this file come from runs route-2 (RTL of f2fb72b, flow of 39a0e22) and route-3 (RTL of 0ccfc7b, flow of
+33e3bda), and from sign-off's function checks on 0ccfc7b. `.ci/run` passed from a clean clone with an empty HOME on 33e3bda in 56 minutes at eight threads, beside
 other runs; the later commits change only the README and run records.
