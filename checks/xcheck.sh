@@ -67,10 +67,29 @@ fi
 # BUILD AND RUN
 iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb "${design[@]}" tb/macros/*.sv checks/xcheck_tb.sv \
     > "$work/build.log" 2>&1 || { grep -m 10 -i error "$work/build.log"; fail "$label: Icarus could not build it"; }
-vvp -n "$work/xcheck.vvp" +cycles="${XCHECK_CYCLES:-800}" > "$work/run.log" 2>&1
-verdict=$(grep -m 1 '^XCHECK \(PASS\|FAIL\)' "$work/run.log")
-[ -n "$verdict" ] || { tail -5 "$work/run.log"; fail "$label: the simulation ended without a verdict"; }
-grep -v '^XCHECK\|^VCD\|\$finish' "$work/run.log"
-result=${verdict#XCHECK }
-echo "XCHECK ${result%% *} $label: ${result#* }"
-[[ $result == PASS* ]]
+
+# One run for each value of the ring's request before the ring reset, and both must pass (see xcheck_tb.sv)
+rm -f "$work"/run_*.log
+for request in 0 1; do
+    vvp -n "$work/xcheck.vvp" +cycles="${XCHECK_CYCLES:-800}" +ring_request=$request > "$work/run_$request.log" 2>&1 &
+done
+wait
+
+failed=()
+message=
+for request in 0 1; do
+    log=$work/run_$request.log
+    verdict=$(grep -m 1 '^XCHECK \(PASS\|FAIL\)' "$log")
+    [ -n "$verdict" ] || { tail -5 "$log"; fail "$label: the run with ring request $request ended without a verdict"; }
+    result=${verdict#XCHECK }
+    if [[ $result != PASS* ]]; then
+        grep -v '^XCHECK\|^VCD\|\$finish' "$log"
+        failed+=("$request")
+        message=${message:-${result#* }}
+    fi
+done
+if [ "${#failed[@]}" -gt 0 ]; then
+    echo "XCHECK FAIL $label: $message, ring request ${failed[*]}"
+    exit 1
+fi
+echo "XCHECK PASS $label: ${result#* }, ring request 0 and 1"

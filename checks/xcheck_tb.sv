@@ -70,6 +70,22 @@ module xcheck_tb;
     end
   end
 
+  // RING REQUEST BEFORE THE RING RESET
+  // Until its reset reaches it, the ring side runs from its power-up state. The core sees that request directly and
+  // through armed, which holds its inverse, so capture is 0 in silicon but X here, and the unknown command spreads
+  // through the agreement control. With +ring_request the request is held at that value from the third ring edge,
+  // where the ring enters reset, to the fourth, where its flop clears. A flop keeps one value between two edges of its
+  // clock, so the runs with 0 and with 1 cover every power-up state. Before the third edge the request stays X.
+  initial begin
+    int request;
+    if ($value$plusargs("ring_request=%d", request)) begin
+      repeat (3) @(posedge clk_ring);
+      force dut.\u_core_regs.u_request_sync.d = request[0];
+      @(posedge clk_ring);
+      release dut.\u_core_regs.u_request_sync.d ;
+    end
+  end
+
   // RESETS AND RUN
   initial begin
     int failed;
