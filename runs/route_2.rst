@@ -207,7 +207,29 @@ synthesis rebuilt) explains it, or a real dependence on that register after rese
     PASS  gatesim      24 of 24 items passed, 775 s
 
 So every bench run behaves on the netlist as on the RTL from random register states, which points to the gate
-models' pessimism. The check stays a listed miss until the cause is shown.
+models' pessimism.
+
+The cause was found later by comparing the run with two runs in which the ring's request was held at 0 and at 1. The
+first net that is unknown in the plain run and known with the same value in both held runs is
+``u_core_regs.capture``, an ``AND3x1_ASAP7_75t_R`` of ``armed``, the core's reset and the synchronized request. The
+ring's request flop is unknown until the ring reset reaches it, at the fourth ring edge of the check, while the core
+leaves reset before that. ``armed`` holds the inverse of the request that the core saw, so ``capture`` is 0 for
+either value of the request, but a four-state simulation cannot see the correlation. Python copies of the Liberty
+functions agreed with the simulation on all 387,288 cell outputs up to 52.9 ns, and no cell gave an unknown where
+every value of its unknown inputs gave the same output, so the cell models are exact. The RTL run passes because its
+binary ``step`` register stays within idle and look, while synthesis recoded it into five one-hot flops that all go
+unknown.
+
+The check now runs twice, with the request net ``u_core_regs.u_request_sync.d`` held at 0 and at 1 from the ring
+edge where the ring enters reset to the edge where the request flop clears; a flop keeps one value between two edges
+of its clock. Both runs must pass::
+
+    XCHECK PASS rtl: 6 control outputs known in all 800 core cycles after both resets, ring request 0 and 1
+    XCHECK PASS netlist build/scan-route2/baqm.v: 6 control outputs known in all 800 core cycles after both resets, ring request 0 and 1
+
+``make test-xcheck`` still fails on its lost reset. The check now depends on that net's name, and a netlist that
+loses it fails to build. It relies on the power-up rule of the integration notes (both resets held until both clocks
+run); a core released more than a ring edge before the ring's reset reaches the ring side is not simulated.
 
 Check on route-3
 ----------------
