@@ -31,10 +31,11 @@ ci: function
 # Every check of the sign-off command in both modes on the routed design, then the project's own checks. Each runs
 # whatever the others gave, and the target fails if any did.
 SIGNOFF_DIR := build/signoff/full
+SIGNOFF_ARGS ?=
 
 signoff: views
 	status=0; \
-	signoff run signoff/baqm.toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/baqm.toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FLOW_DIR)/restitch/scan_chains.csv SCAN_DIR=build/scan-final || status=1; \
 	$(MAKE) xcheck NETLIST=$(SIGNOFF_DIR)/netlist.v || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -10,7 +10,7 @@ OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
 
 export FLOW_DIR FLOW_HOME DESIGN_TOP CORE_PERIOD_PS THREADS RTL_FILES VERILOG_PARAMS
 
-.PHONY: synth floorplan macros pins pdn swap global_place stitch place cts restitch hold global_route detail_route final gds views early check-floorplan test-check-floorplan picture flow-clean FORCE
+.PHONY: synth floorplan macros pins pdn swap global_place stitch place cts restitch hold global_route detail_route eco final gds views early check-floorplan test-check-floorplan picture flow-clean FORCE
 
 # HASH STAMPS
 # A stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they differ, so a stage
@@ -96,6 +96,7 @@ RESTITCH_DB := $(FLOW_DIR)/restitch/restitch.odb
 HOLD_DB := $(FLOW_DIR)/hold/hold.odb
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/global_route/global_route.odb
 DETAIL_ROUTE_DB := $(FLOW_DIR)/detail_route/detail_route.odb
+ECO_DB := $(FLOW_DIR)/eco/eco.odb
 FINAL_DB := $(FLOW_DIR)/final/baqm.odb
 
 $(eval $(call physical_stage,cts,$(PLACE_DB),flow/cts.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/cts.tcl))
@@ -104,15 +105,18 @@ $(eval $(call physical_stage,hold,$(RESTITCH_DB),flow/hold.tcl $(TIMING_INPUTS),
 $(eval $(call physical_stage,global_route,$(HOLD_DB),flow/global_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/global_route.tcl))
 $(eval $(call physical_stage,detail_route,$(GLOBAL_ROUTE_DB),flow/detail_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/detail_route.tcl))
 
+# The ECO stage repairs the last setup and hold misses on extracted parasitics and reroutes the nets it touched.
+$(eval $(call physical_stage,eco,$(DETAIL_ROUTE_DB),flow/eco.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/eco.tcl))
+
 # FINAL VIEWS
 # The final stage writes the database, DEF, netlist, SDC, abstract LEF and SPEF; its database has the design's name,
 # so it has a rule of its own.
-$(FLOW_DIR)/stamps/final: $(DETAIL_ROUTE_DB) FORCE
-	$(call stamp,$(DETAIL_ROUTE_DB) flow/final.tcl $(TIMING_INPUTS),)
+$(FLOW_DIR)/stamps/final: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) flow/final.tcl $(TIMING_INPUTS),)
 
 $(FINAL_DB): $(FLOW_DIR)/stamps/final | $(UNPACKED_LIBS)
 	@mkdir -p $(@D)
-	INPUT_DB=$(DETAIL_ROUTE_DB) STAGE_DIR=$(@D) $(OPENROAD) flow/final.tcl > $(@D)/log.txt 2>&1 || (tail -20 $(@D)/log.txt; exit 1)
+	INPUT_DB=$(ECO_DB) STAGE_DIR=$(@D) $(OPENROAD) flow/final.tcl > $(@D)/log.txt 2>&1 || (tail -20 $(@D)/log.txt; exit 1)
 	@cat $(@D)/report.txt
 
 final: $(FINAL_DB)
@@ -198,7 +202,7 @@ $(FLOW_DIR)/$(1)/picture.png: $(FLOW_DIR)/$(1)/$(1).odb flow/picture.py
 	$(OPENROAD) $$(@D)/write_def.tcl > /dev/null
 	klayout -zz -r flow/picture.py -rd def_file=$$(@D)/picture.def -rd image=$$@
 endef
-$(foreach stage,global_place place cts hold global_route detail_route,$(eval $(call stage_picture,$(stage))))
+$(foreach stage,global_place place cts hold global_route detail_route eco,$(eval $(call stage_picture,$(stage))))
 
 $(FLOW_DIR)/final/picture.png: $(FINAL_DB) flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_DIR)/final/baqm.def -rd image=$@

@@ -1,0 +1,106 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+set block [ord::get_db_block]
+
+# PARASITICS
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/before.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(STAGE_DIR)/before.spef
+}
+set report $::env(STAGE_DIR)/report.txt
+set handle [open $report w]
+puts $handle "BEFORE"
+close $handle
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+
+# SNAPSHOT
+# A net is rerouted when its pins, or a cell on it, changed or moved.
+proc net_keys {block} {
+    set keys [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            lappend pins "[$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        foreach term [$net getBTerms] {
+            lappend pins [$term getName]
+        }
+        dict set keys [$net getName] [lsort $pins]
+    }
+    return $keys
+}
+set before [net_keys $block]
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+    }
+}
+
+# REPAIR
+# Setup first, on the worst fifth of the failing endpoints, then hold with the margin of the hold stage. Cells that
+# the repair does not touch are locked, so that legalization moves only new and resized cells.
+remove_fillers
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.10
+global_route -start_incremental
+repair_timing -setup -repair_tns 20 -max_utilization 80
+repair_timing -hold -hold_margin 10 -max_utilization 80
+foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+set after [net_keys $block]
+set rerouted 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64 -verbose 1
+
+# FILL
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# REPORT
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/after.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(STAGE_DIR)/after.spef
+}
+set violations [regexp -all {violation type} [read [open $::env(STAGE_DIR)/drc.rpt]]]
+set handle [open $report a]
+puts $handle "AFTER\nrerouted nets $rerouted\nrouter violations $violations"
+close $handle
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    -group_path_count 5 > $::env(STAGE_DIR)/worst_paths.txt
+report_checks -path_delay min -format full_clock_expanded -digits 1 -group_path_count 5 \
+    > $::env(STAGE_DIR)/worst_hold.txt
+write_db $::env(STAGE_DIR)/eco.odb
