@@ -10,7 +10,7 @@ OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
 
 export FLOW_DIR FLOW_HOME DESIGN_TOP CORE_PERIOD_PS THREADS RTL_FILES VERILOG_PARAMS
 
-.PHONY: synth floorplan macros pins pdn swap global_place stitch place cts restitch hold global_route detail_route eco final gds views early check-floorplan test-check-floorplan picture flow-clean FORCE
+.PHONY: synth floorplan macros pins pdn swap global_place stitch place cts restitch balance hold global_route detail_route eco final gds views early check-floorplan test-check-floorplan picture flow-clean FORCE
 
 # HASH STAMPS
 # A stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they differ, so a stage
@@ -93,6 +93,7 @@ $(eval $(call physical_stage,place,$(STITCH_DB),flow/place.tcl $(TIMING_INPUTS),
 
 CTS_DB := $(FLOW_DIR)/cts/cts.odb
 RESTITCH_DB := $(FLOW_DIR)/restitch/restitch.odb
+BALANCE_DB := $(FLOW_DIR)/balance/balance.odb
 HOLD_DB := $(FLOW_DIR)/hold/hold.odb
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/global_route/global_route.odb
 DETAIL_ROUTE_DB := $(FLOW_DIR)/detail_route/detail_route.odb
@@ -101,7 +102,8 @@ FINAL_DB := $(FLOW_DIR)/final/baqm.odb
 
 $(eval $(call physical_stage,cts,$(PLACE_DB),flow/cts.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/cts.tcl))
 $(eval $(call physical_stage,restitch,$(CTS_DB),flow/restitch.py $(FLOW_DIR)/stitch/scan_chains.csv,,SCAN_CHAINS=$(FLOW_DIR)/stitch/scan_chains.csv $(OPENROAD_PYTHON) flow/restitch.py))
-$(eval $(call physical_stage,hold,$(RESTITCH_DB),flow/hold.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/hold.tcl))
+$(eval $(call physical_stage,balance,$(RESTITCH_DB),flow/balance.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/balance.tcl))
+$(eval $(call physical_stage,hold,$(BALANCE_DB),flow/hold.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/hold.tcl))
 $(eval $(call physical_stage,global_route,$(HOLD_DB),flow/global_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/global_route.tcl))
 $(eval $(call physical_stage,detail_route,$(GLOBAL_ROUTE_DB),flow/detail_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/detail_route.tcl))
 
