@@ -1,0 +1,81 @@
+route-3: the frozen RTL through make, with the retry bitmap at the east edge
+============================================================================
+
+The RTL of commit 0ccfc7b (RTL freeze) ran through make on eight threads: synthesis, floorplan and placement with the
+flow of commit 33e3bda, the clock trees and scan reorder the same, hold repair with the flow of commit a7957b7, and
+global routing with the overflow iterations capped at eight (commit below). The balance stage of commit 8f8c65c
+was written during this run and is not in it.
+
+Hold stage
+----------
+
+Setup repair started from the tree's real latencies on 100 of 2,007 failing endpoints (5 percent) and stopped at
+its iteration limit; hold repair then added 7,171 buffers::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -125.839 |   -53624.3 |   -84779.2 |   2007 | u_walk.r_meta\[36\]$_DFF_P_/D
+    2000+ |      24 |     596 |      214 |     19 |   101 |    +0.1% |  -38.206 |   -46548.3 |   -24528.0 |   1295 | u_sent.g_entry\[8\].high_q\[9\]$_DFF_P_/D
+        0 |       0 |       0 |            0 |    +0.0% | -129.102 | -49523.207 | u_ingest.skid_select[13]$_DFF_P_/SI
+    final |       0 |    7171 |            0 |    +1.1% |  10.001 |   0.000 | u_pointer_table.g_entry[12].reclaim_q[7]$_DFF_P_/SI
+
+After legalization the stage reports WNS -32.0 ps, TNS -11.87 ns and hold +7.5 ps (placement parasitics). It took
+1 h 54 min, most of it in the setup repair.
+
+The worst setup paths run from the agreement control's flush pointer into the sent-report table, for example
+``u_agreement_ctrl.flush_pointer[3]`` to ``u_sent.g_entry[59].retries_q[3]``. The logic takes 1.11 ns, and the clocks
+cost 120 ps of it: the launching flop sits on the ungated register tree at 605.7 ps, behind 14 delay buffers that the
+tree builder added to that branch, and the capturing flop behind its entry's clock gate at 485.7 ps. The clock
+arrivals of route-3's hold database, slow corner, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - ungated flops (``clk_core_regs``)
+     - 1,891
+     - 577
+     - 606
+     - 664
+   * - flops behind clock gates
+     - 21,229
+     - 514
+     - 588
+     - 653
+   * - clock gates
+     - 828
+     - 351
+     - 514
+     - 557
+
+The builder balances the clock gates' pins as sinks and each gate's subtree on its own, so the gated branches end
+140 ps apart. This spread, not the logic, sets the remaining setup misses, and the next run needs a step after the
+tree that evens out the gated branches.
+
+Global route
+------------
+
+Route-3's first global route with the default 50 overflow iterations was still in iteration 15 after 31 minutes, at
+about two minutes an iteration, and was stopped. A probe of the hold database with six iterations (without the
+stage's pin access step) left 397 overflows, 330 of them on M6::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1518423        590031           38.86%             2 /  0 / 18
+    M4             1766186        661402           37.45%             2 /  0 / 46
+    M6             2025507        480651           23.73%             3 /  0 / 330
+    Total         11549068       3354746           29.05%             9 /  0 / 397
+
+Binned by 20 um squares, they lie at x 180 to 220 um, from y 0 up to 160 um, along the odd banks' column. The flow
+now caps the iterations at eight and leaves the rest to the detailed router. The stage's own route left 848
+overflows (M6 787)::
+
+    M2             1518423        591206           38.94%             2 /  0 / 18
+    M4             1766186        662374           37.50%             2 /  0 / 39
+    M5             2057835        555002           26.97%             1 /  0 /  4
+    M6             2025507        482353           23.81%             5 /  0 / 787
+    Total         11549068       3363007           29.12%            10 /  0 / 848
+
+Repair on the global routes found 64 slew and 3 capacitance violations (125 buffers) and 833 hold endpoints
+(worst -24.5 ps).

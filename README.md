@@ -7,12 +7,12 @@ to each agreement's window, and releases every buffer handle back to the buffer 
 on ASAP7 at 800 MHz (`clk_core`, 1250 ps) with a 100 MHz register ring (`clk_ring`), about 136,000 cells and 20 SRAM
 macros, in an L-shaped outline around the radio's MAC engine.
 
-![placed layout](runs/route_2.png)
+![placed layout](runs/route_3.png)
 
-The picture is run route-2's database after the clock trees and hold repair (macros grey, flops blue, clock gates
-orange, other logic green, M8 and M9 straps drawn over them), made by `make build/flow/hold/picture.png`. The retry
-bitmap still stands east of the window unit there, right of the completed bitmap; the committed floorplan moves it
-to the east edge of the south arm.
+The picture is run route-3's database after the clock trees and hold repair (macros grey, flops blue, clock gates
+orange, other logic green, M8 and M9 straps drawn over them), drawn by `flow/picture.py` as the flow's picture rule
+does for the hold stage. The retry bitmap stands at the east edge of the south arm, and the even and odd record banks
+fill the west arm and the south edge.
 
 ## Targets and results
 
