@@ -12,7 +12,11 @@ set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.10
 pin_access
-global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
+
+# The overflow iterations take about two minutes each at this size and remove little after the first few. Route-3's
+# hold database kept 397 gcell overflows after six (330 on M6), and its run with the default 50 was still in
+# iteration 15 after half an hour, so the rest is left to the detailed router.
+global_route -congestion_iterations 8 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
 
 # REPAIR ON ROUTED PARASITICS
 # Slew, capacitance and hold are repaired on the global routes, since the detailed routes follow them closely.
