@@ -31,11 +31,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(S
 check_placement -verbose
 
 # ANTENNAS
-# The kit's technology LEF states no antenna rules, so this finds nothing to repair; it stays in the flow so that
-# rules added to the kit are repaired before detailed routing.
-repair_antennas -iterations 3 -ratio_margin 20
+# The kit's technology LEF states no antenna rules and has no diode cell of class ANTENNACELL. repair_antennas then
+# stops with GRT-0246 and leaves no global routes behind (EST-0005 at the report), so it is not run here. The
+# detailed routing stage checks the routed wires with check_antennas.
 
 # REPORT
+# The routed database is kept before the report, so that a failing report can be looked into without routing again.
+write_db $::env(STAGE_DIR)/before_report.odb
 estimate_parasitics -global_routing
 set report $::env(STAGE_DIR)/report.txt
 report_wns -digits 1 > $report
