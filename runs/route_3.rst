@@ -2,8 +2,9 @@ route-3: the frozen RTL through make, with the retry bitmap at the east edge
 ============================================================================
 
 The RTL of commit 0ccfc7b (RTL freeze) ran through make on eight threads: synthesis, floorplan and placement with the
-flow of commit 33e3bda, the clock trees and scan reorder the same, hold repair with the flow of commit a7957b7, and
-global routing with the overflow iterations capped at eight (commit below). The balance stage of commit 8f8c65c
+flow of commit 33e3bda, the clock trees and scan reorder the same, hold repair with the flow of commit effa02d, and
+global routing with the overflow iterations capped at eight and no antenna repair (commits 5b2a8a6 and
+6b5cf5e). The balance stage of commit 8f8c65c
 was written during this run and is not in it.
 
 Hold stage

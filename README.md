@@ -17,31 +17,32 @@ fill the west arm and the south edge.
 ## Targets and results
 
 Slow corner is SS, 0.63 V, 100 C with 5% OCV derates; "run" names the record in `runs/` and the commit it ran on.
-Layout figures come from run route-2 on the RTL of commit f2fb72b (the fixes of design-review findings DR-17 to
-DR-22) with the flow of commit 39a0e22. The frozen RTL (commit 0ccfc7b) differs from it only in how the sent-report
-table's registers are written; sign-off's `rtl` check proved it equal to route-2's clock-tree netlist.
+Layout figures come from run route-3, the frozen RTL of commit 0ccfc7b through make (`runs/route_3.rst`), and where
+route-3 has not measured them yet from run route-2 on the RTL of commit f2fb72b (the fixes of design-review findings
+DR-17 to DR-22). The two RTL differ only in how the sent-report table's registers are written; sign-off's `rtl`
+check proved the frozen RTL equal to route-2's clock-tree netlist.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -3.6 ps after placement; -47.0 ps, TNS -1.86 ns after the tree and one setup repair (placement parasitics), on the walk's position counter into its clock gate's enable | route-2, f2fb72b RTL |
-| hold at the fast corner | 8 ps uncertainty | +10.0 ps after 6,802 hold buffers, placement parasitics; not yet routed | route-2, f2fb72b RTL |
-| ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, 33e3bda |
-| uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, 33e3bda |
-| clock arrival at the port registers | sign-off `clocks`: near the mean | own check: every port register within 42 ps of the mean of all port registers (658.8 ps, slow corner, placement parasitics) | route-2 tree, f2fb72b RTL |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -15.5 ps after placement; -32.0 ps, TNS -11.87 ns after the tree and one setup repair (placement parasitics), on paths from the ungated register tree into gated flops clocked 120 ps earlier | route-3, 0ccfc7b RTL |
+| hold at the fast corner | 8 ps uncertainty | +7.5 ps after 7,171 hold buffers, placement parasitics; not yet routed | route-3, 0ccfc7b RTL |
+| ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, a4a6950 |
+| uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, a4a6950 |
+| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean | route-3's tree: 48 ps below to 84 ps above the mean of all port registers (639.6 ps, slow corner, placement parasitics), a miss; the balance stage brings the same database to -25/+23 ps, but route-3 ran without it | route-3 tree, 0ccfc7b RTL; balance probe, 8f8c65c |
 | crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on the clock-tree database | route-2 tree, f2fb72b RTL |
 | netlist against the RTL | sign-off `rtl` | passes on the clock-tree database against the frozen RTL (49 of 73,872 points rest on random cycles) | route-2 tree, 0ccfc7b RTL |
 | starting utilization | 52% | 51.86% (S = 337.50 um, bounding square 113,906 um2, L-shaped die 85,429.7 um2); 51.98% at S = 336.96 um for route-2 | route-3 floorplan, 0ccfc7b RTL |
-| SLVT share of cells | at most 35% | 13.8% after the tree (20,233 of 146,397 standard cells) | route-2 tree, f2fb72b RTL |
+| SLVT share of cells | at most 35% | 14.5% after the tree (21,261 of 146,623 standard cells) | route-3 tree, 0ccfc7b RTL |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,872 cells, 17,787 um2 (route-3); sign-off `size` passed on route-2's 136,403 | route-3 synthesis, 0ccfc7b RTL |
 | full-window throughput (`bench_window_cycles`) | at most 32.5 cycles | 32.21 | sign-off bench, 0ccfc7b |
 | window update to first allowed offer | 16 cycles (12 to the selector) | 16 | sign-off bench, 0ccfc7b |
 | coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off coverage, 0ccfc7b |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (two survive, and the inverted address bit at the parameter macro is set aside as equivalent), 95% of 20 in control (one survives) | sign-off mutants, 0ccfc7b |
-| control outputs known after reset | no X or Z | passes on the RTL (`make xcheck`); **fails** on route-2's hold netlist: `rel_valid` unknown from the 13th cycle after both resets on (listed miss, `runs/route_2.rst`); sign-off `gatesim` passes on that netlist | CI trial, 33e3bda; route-2 |
+| control outputs known after reset | no X or Z | passes on the RTL and on route-2's hold netlist (`make xcheck`), once for each power-up value of the ring's request (`runs/route_2.rst`) | CI trial, a4a6950; route-2 |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift` on the hold database) passes every chain, 0 bits wrong | route-2, f2fb72b RTL |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS | route-2 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | not run (needs the routed design) | |
-| routing, DRC, LVS, GDS, ECO | | not run: global routing of route-2 was still in its overflow iterations (19,573 overflows after the first passes, most over the retry bitmap macro) | route-2 |
+| routing, DRC, LVS, GDS, ECO | | global routing of route-3: 848 gcell overflows after eight overflow iterations (787 on M6, along the odd banks' column); detailed routing, GDS and the ECO stage not run | route-3, 5b2a8a6 flow |
 
 ## Tools
 
@@ -58,8 +59,8 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 | `make bench` | the twelve testbench runs with Verilator (`tb/run.sh`) |
 | `make model` | both Murphi models; `make model-broken` shows each broken rule caught |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, stitching and placement, each stage saved under `build/flow` and rerun only when the content of its inputs changes |
-| `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), and setup then hold repair (`hold`) |
-| `make views` | then global routing with repair, detailed routing and fill, the final database, DEF, netlist, SDC, abstract LEF and SPEF, the GDS, and Liberty for SS, TT and FF in one session each |
+| `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), the port registers' clocks brought to their mean (`balance`), and setup then hold repair (`hold`) |
+| `make views` | then global routing with repair, detailed routing and fill, setup and hold repair on extracted parasitics with the touched nets rerouted (`eco`), the final database, DEF, netlist, SDC, abstract LEF and SPEF, the GDS, and Liberty for SS, TT and FF in one session each |
 | `make signoff` | `make views`, then `signoff run signoff/baqm.toml` with every check in both modes, the scan shift simulation of the final chains, `xcheck` on the final netlist, `own-checks` and `ir-rows` |
 | `python3 model/test_baqm_ref.py` | the reference model's own tests |
 | `make xcheck` | four-state Icarus simulation: no valid, ready or flush output is X or Z in 800 core cycles after both resets with idle inputs and X on the data buses, on the RTL and, with `NETLIST=path`, on a netlist; `make test-xcheck` shows it fail on a lost reset |
@@ -84,7 +85,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 
 ## Status
 
-Work has reached global routing on the merged RTL. RTL freeze is declared at commit 0ccfc7b: from there on an RTL
+Work has reached global routing on the frozen RTL. RTL freeze is declared at commit 0ccfc7b: from there on an RTL
 change needs a reason from a report, a review or a failing test. What is closed and what is open:
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the full RTL at `LANES` = 8, the
@@ -95,36 +96,35 @@ change needs a reason from a report, a review or a failing test. What is closed 
 - Closed: the last RTL change, which sign-off's `rtl` check called for. It read the sent-report table as a memory
   written on 64 gated clocks, which its memory mapper refused; each entry is now a register of its own in its
   generate block (commit 0ccfc7b). The check then passed against route-2's clock-tree netlist.
-- Closed: placed timing of the merged RTL, WNS -3.6 ps against the -62 ps wanted before routing (`runs/route_2.rst`).
-- Run through hold repair (`runs/route_2.rst`): the macros' clocks now come through buffer chains from the tree
-  level that clocks them 69 to 117 ps ahead of the mean gated flop, since their inputs come from gated flops and had
-  hundreds of ps of setup slack. Hold repair needed 6,802 buffers (15,028 in route-1), and the clock spread at the
-  port registers is within 42 ps of their mean. Setup after the tree is -47.0 ps on the walk's position counter
-  into the enable of its clock gate, which is clocked a tree level before the flops.
-- Open: routing. Route-2's global routing ran its overflow iterations at about two minutes each from 19,573
-  overflows, most over the retry bitmap macro, where M6 is the only horizontal layer. The retry bitmap now stands
-  at the east edge of the south arm (`flow/macros.py`); that floorplan has been judged by two-iteration global
-  routes of its global placement and of route-3's tree database (`runs/route_2.rst`), not yet routed. Detailed routing, the final views, GDS, the full `make signoff`, the IR
-  drop of each bank row and routed hold are therefore not run.
-- Open: route-2's stages after the hold stage ran by their own commands, since the RTL change made make's stamps
-  ask for a new synthesis. Run route-3 takes the frozen RTL through make with the moved retry bitmap: synthesis
-  (136,872 cells), floorplan (S = 337.50 um) and placement (WNS -15.5 ps, TNS -0.15 ns, 142,463 cells, SLVT 14.9%)
-  are done, and so are its clock trees and scan reorder. A two-iteration global route of that database leaves
-  1,989 overflows, against 19,573 for route-2. Its port registers' clocks spread 48 ps below to 84 ps above their
-  mean, against 42 ps for route-2, which sign-off's `clocks` check will not accept (`runs/route_2.rst`).
-- Listed miss: the four-state check on a netlist (`make xcheck NETLIST=...`) fails on route-2's hold database, where
-  `rel_valid` is unknown from the 13th core cycle after both resets, while the RTL run stays known. The unknown
-  starts at the first core edge after reset in the window's `stage_valid[0]` and the agreement control's
-  `index` register (loaded from a command, no reset) is in its cone. Sign-off's `gatesim` check passes on the same
-  database (24 of 24 items: every bench run on the netlist from random two-state starts and from all ones), which
-  points to the gate models' pessimism towards an unknown that the RTL's muxes mask; the cause is not shown yet, and
-  the check stays a miss until it is (`runs/route_2.rst`).
+- Closed: the four-state check on a netlist. Route-2's hold netlist showed `rel_valid` unknown from the 13th core
+  cycle after both resets. The cause is the ring's request flop, unknown until the ring reset reaches it, meeting its
+  own inverse (the core's `armed` flop) in `u_core_regs.capture`, which is 0 in silicon for either value. The check
+  now runs once for each power-up value of that request and passes on the RTL and on that netlist
+  (`runs/route_2.rst`).
+- Closed: placed timing of the frozen RTL, WNS -15.5 ps against the -62 ps wanted before routing (route-3).
+- Run through hold repair and global routing (route-3, `runs/route_3.rst`). After the tree and one setup repair the
+  worst slack is -32.0 ps and TNS -11.87 ns, with hold at +7.5 ps after 7,171 hold buffers. The misses come from the
+  clock tree: the flops behind the 828 clock gates arrive between 514 and 653 ps and the ungated registers at 577 to
+  664 ps, so paths from the ungated tree into early gated branches lose up to 120 ps. Global routing with eight
+  overflow iterations left 848 overflows, most on M6 along the odd banks' column.
+- Open: detailed routing, the ECO stage, the final views, GDS, the full `make signoff`, the IR drop of each bank
+  row and routed hold have not run. Route-3's global-routing stage first stopped in its antenna repair, which the
+  kit cannot serve (no diode cell), and was run again without it.
+- Open: the clock spread at the port registers. Route-3's tree puts them 48 ps below to 84 ps above their mean,
+  beyond the 62.5 ps that sign-off's `clocks` check allows. The balance stage (commit 8f8c65c, `flow/balance.tcl`)
+  brings the same database to -25/+23 ps by delaying three port gates, speeding up the offer gate and moving 71
+  registers to other leaves; it runs in the flow from the next run on. It misses the aim of 30 ps by 4.8 ps at the
+  fast corner with the kit's stock clock wire estimate, and the routed parasitics will decide.
+- Open: the spread of the gated branches, which the next run needs a step for after the tree, and the worst setup
+  path of route-2 into the walk's clock-gate enable.
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the Murphi models have neither
   sent reports nor the age hold and were not rerun (`model/findings.rst`); the size is about 2.7 times the
   requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy loads
-  because it finds no layout for its dummy cell (CTS-0118); the setup repair after the tree took 55 minutes on one
-  thread; the macros' clock chains are placed by a fitted estimate, not by timing.
+  because it finds no layout for its dummy cell (CTS-0118); the setup repair after the tree took 1 h 40 min on
+  route-3; the macros' clock chains are placed by a fitted estimate, not by timing; the four-state check depends
+  on the net name `u_core_regs.u_request_sync.d` (a netlist without it fails to build) and on the power-up rule of
+  the integration notes (both resets held until both clocks run).
 
-Figures in this file come from runs route-2 (RTL of f2fb72b, flow of 39a0e22) and route-3 (RTL of 0ccfc7b, flow of
-33e3bda), and from sign-off's function checks on 0ccfc7b. `.ci/run` passed from a clean clone with an empty HOME on 33e3bda in 56 minutes at eight threads, beside
-other runs; the later commits change only the README and run records.
+Figures in this file come from runs route-2 (RTL of f2fb72b, flow of 39a0e22) and route-3 (RTL of 0ccfc7b, flow
+through hold of effa02d and global routing of 6b5cf5e), and from sign-off's function checks on 0ccfc7b. `.ci/run`
+passed from a clean clone with an empty HOME on a4a6950 in 54 minutes at eight threads, beside other runs.
