@@ -5,11 +5,15 @@ set block [ord::get_db_block]
 # PARASITICS
 # The kit has one set of extraction rules, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/before.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_DIR)/before.spef
+proc extract {name} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(STAGE_DIR)/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(STAGE_DIR)/$name.spef
+    }
 }
+extract before
 set report $::env(STAGE_DIR)/report.txt
 set handle [open $report w]
 puts $handle "BEFORE"
@@ -85,11 +89,7 @@ global_connect
 check_placement -verbose
 
 # REPORT
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/after.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_DIR)/after.spef
-}
+extract after
 set violations [regexp -all {violation type} [read [open $::env(STAGE_DIR)/drc.rpt]]]
 set handle [open $report a]
 puts $handle "AFTER\nrerouted nets $rerouted\nrouter violations $violations"
