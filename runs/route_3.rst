@@ -55,6 +55,47 @@ The builder balances the clock gates' pins as sinks and each gate's subtree on i
 140 ps apart. This spread, not the logic, sets the remaining setup misses, and the next run needs a step after the
 tree that evens out the gated branches.
 
+Probe: evening out the gated branches
+-------------------------------------
+
+A probe script on route-3's reordered database (before hold repair) aimed every clk_core flop at the median arrival
+(593.4 ps, slow corner). It removed one of the delay buffers above the ungated register tree, swapped 377 clock
+gates whose flops were late to SLVT, and put BUFx2 stages (about 21 ps each) ahead of early gates and leaf buffers,
+687 in all. Placement parasitics, no repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - before
+     - after
+   * - band that holds 90% of the flops, slow / fast (ps)
+     - 87.3 / 45.8
+     - 34.0 / 26.1
+   * - gated flops, slow, min / mean / max (ps)
+     - 514 / 588 / 653
+     - 560 / 597 / 647
+   * - ungated flops, slow, min / mean / max (ps)
+     - 577 / 606 / 664
+     - 579 / 594 / 642
+   * - setup WNS / TNS / failing endpoints
+     - -125.8 ps / -84.8 ns / 2,007
+     - -108.3 ps / -73.0 ns / 1,897
+   * - hold WNS / TNS / failing endpoints
+     - -129.1 ps / -49.5 ns / 3,281
+     - -94.6 ps / -53.9 ns / 3,162
+   * - port registers about their mean, slow (ps)
+     - -29.8 / +74.3
+     - -15.5 / +27.3
+
+An earlier version of the script (without the delay-buffer removal), followed by the hold stage as it stands, ended
+at -42.6 ps, TNS -14.8 ns and 1,166 failing endpoints with 7,779 hold buffers, against route-3's -31.5 ps, -11.2 ns,
+986 and 7,171 measured the same way. Setup repair covers only a twentieth of the failing endpoints, so that
+comparison is noisy, and the final version was not repaired. The script is therefore not in the flow and not in the
+repository. What it shows is that the tree can be evened out with a few hundred buffers at the cost of 4.4 ns of
+hold TNS, and that the repair after it must cover more endpoints to show the gain. The tree builder's
+``-balance_levels`` is obsolete in this OpenROAD (CTS-0132) and gave the same arrivals.
+
 Global route
 ------------
 
