@@ -116,7 +116,8 @@ change needs a reason from a report, a review or a failing test. What is closed 
   registers to other leaves; it runs in the flow from the next run on. It misses the aim of 30 ps by 4.8 ps at the
   fast corner with the kit's stock clock wire estimate, and the routed parasitics will decide.
 - Open: the spread of the gated branches, which the next run needs a step for after the tree, and the worst setup
-  path of route-2 into the walk's clock-gate enable.
+  path of route-2 into the walk's clock-gate enable. A probe evened out the branches (90% of the flops within 34 ps
+  instead of 87) with 687 buffers, but its repaired result was not better yet (`runs/route_3.rst`).
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the Murphi models have neither
   sent reports nor the age hold and were not rerun (`model/findings.rst`); the size is about 2.7 times the
   requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy loads
@@ -127,4 +128,5 @@ change needs a reason from a report, a review or a failing test. What is closed 
 
 Figures in this file come from runs route-2 (RTL of f2fb72b, flow of 39a0e22) and route-3 (RTL of 0ccfc7b, flow
 through hold of effa02d and global routing of 6b5cf5e), and from sign-off's function checks on 0ccfc7b. `.ci/run`
-passed from a clean clone with an empty HOME on a4a6950 in 54 minutes at eight threads, beside other runs.
+passed from a clean clone with an empty HOME on 6b5cf5e in 51 minutes at eight threads, beside other runs; the later
+commits change the ECO stage, which CI does not run, and the documents.
