@@ -49,14 +49,16 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup first, on the worst fifth of the failing endpoints, then hold with the margin of the hold stage. Cells that
-# the repair does not touch are locked, so that legalization moves only new and resized cells.
+# Slew and capacitance first: route-3's worst setup path at global routing (-178.7 ps) ran through a net with 437 ps
+# of slew at its load, after the global-routing stage's own repair. Then setup on the worst fifth of the failing endpoints, and hold with the margin of the
+# hold stage. Cells that the repair does not touch are locked, so that legalization moves only new and resized cells.
 remove_fillers
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.10
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 20 -max_utilization 80
 repair_timing -hold -hold_margin 10 -max_utilization 80
 foreach inst $placed {
