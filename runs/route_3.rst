@@ -120,4 +120,52 @@ overflows (M6 787)::
     Total         11549068       3363007           29.12%            10 /  0 / 848
 
 Repair on the global routes found 64 slew and 3 capacitance violations (125 buffers) and 833 hold endpoints
-(worst -24.5 ps).
+(worst -24.5 ps), which took 481 hold buffers. The stage then stopped in ``repair_antennas``::
+
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The kit has no antenna rules and no diode cell, so the stage no longer runs antenna repair (commit 6b5cf5e), and
+it was run again from the hold database with the same result up to that point. Its report, on global-routing
+parasitics::
+
+    wns max -178.7
+    tns max -36567.5
+    worst slack min 6.7
+
+The worst path, ``u_walk.act_ctx[1]`` to ``u_walk.act_position[5]``, loses 209 ps in one BUFx12f (``_127741_``)
+whose input slew is 437 ps against the limit of 320. That is the worst of 21 slew violations left after the
+incremental route. The ECO stage now repairs slew and capacitance before setup. Setup at global routing is
+therefore dominated by a few nets, on top of the skew above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - hold buffers
+     - overflow
+   * - placement
+     - -15.5
+     - -0.15
+     -
+     -
+     -
+   * - hold (tree, placement parasitics)
+     - -32.0
+     - -11.87
+     - +7.5
+     - 7,171
+     -
+   * - global route (global-routing parasitics)
+     - -178.7
+     - -36.57
+     - +6.7
+     - 7,652
+     - 848
+
+Not run: detailed routing, the ECO stage, the final views, GDS, sign-off and the own checks on the routed design.
+The database is in the build cache (``build/flow/global_route``). Since the balance stage now comes before hold
+repair, make will rerun from that stage.

@@ -24,8 +24,8 @@ check proved the frozen RTL equal to route-2's clock-tree netlist.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -15.5 ps after placement; -32.0 ps, TNS -11.87 ns after the tree and one setup repair (placement parasitics), on paths from the ungated register tree into gated flops clocked 120 ps earlier | route-3, 0ccfc7b RTL |
-| hold at the fast corner | 8 ps uncertainty | +7.5 ps after 7,171 hold buffers, placement parasitics; not yet routed | route-3, 0ccfc7b RTL |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -15.5 ps after placement; -32.0 ps, TNS -11.87 ns after the tree and one setup repair (placement parasitics), on paths from the ungated register tree into gated flops clocked 120 ps earlier; -178.7 ps, TNS -36.57 ns at global routing, through a net left at 437 ps of slew | route-3, 0ccfc7b RTL |
+| hold at the fast corner | 8 ps uncertainty | +6.7 ps at global routing after 7,652 hold buffers; not yet routed in detail | route-3, 0ccfc7b RTL |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, a4a6950 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, a4a6950 |
 | clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean | route-3's tree: 48 ps below to 84 ps above the mean of all port registers (639.6 ps, slow corner, placement parasitics), a miss; the balance stage brings the same database to -25/+23 ps, but route-3 ran without it | route-3 tree, 0ccfc7b RTL; balance probe, 8f8c65c |
@@ -106,7 +106,9 @@ change needs a reason from a report, a review or a failing test. What is closed 
   worst slack is -32.0 ps and TNS -11.87 ns, with hold at +7.5 ps after 7,171 hold buffers. The misses come from the
   clock tree: the flops behind the 828 clock gates arrive between 514 and 653 ps and the ungated registers at 577 to
   664 ps, so paths from the ungated tree into early gated branches lose up to 120 ps. Global routing with eight
-  overflow iterations left 848 overflows, most on M6 along the odd banks' column.
+  overflow iterations left 848 overflows, most on M6 along the odd banks' column. On its parasitics the worst slack
+  is -178.7 ps (TNS -36.57 ns, hold +6.7 ps), through one of 21 nets with slew over the limit (437 ps against
+  320), which the ECO stage now repairs first.
 - Open: detailed routing, the ECO stage, the final views, GDS, the full `make signoff`, the IR drop of each bank
   row and routed hold have not run. Route-3's global-routing stage first stopped in its antenna repair, which the
   kit cannot serve (no diode cell), and was run again without it.
