@@ -15,12 +15,16 @@ proc extract {name} {
 }
 extract before
 set report $::env(STAGE_DIR)/report.txt
-set handle [open $report w]
-puts $handle "BEFORE"
-close $handle
-report_wns -digits 1 >> $report
-report_tns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
+close [open $report w]
+proc slack_summary {report lines} {
+    set handle [open $report a]
+    puts $handle [join $lines \n]
+    close $handle
+    report_wns -digits 1 >> $report
+    report_tns -digits 1 >> $report
+    report_worst_slack -min -digits 1 >> $report
+}
+slack_summary $report BEFORE
 
 # SNAPSHOT
 # A net is rerouted when its pins, or a cell on it, changed or moved.
@@ -93,12 +97,7 @@ check_placement -verbose
 # REPORT
 extract after
 set violations [regexp -all {violation type} [read [open $::env(STAGE_DIR)/drc.rpt]]]
-set handle [open $report a]
-puts $handle "AFTER\nrerouted nets $rerouted\nrouter violations $violations"
-close $handle
-report_wns -digits 1 >> $report
-report_tns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
+slack_summary $report [list AFTER "rerouted nets $rerouted" "router violations $violations"]
 report_design_area >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
