@@ -123,8 +123,8 @@ change needs a reason from a report, a review or a failing test. What is closed 
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the Murphi models have neither
   sent reports nor the age hold and were not rerun (`model/findings.rst`); the size is about 2.7 times the
   requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy loads
-  because it finds no layout for its dummy cell (CTS-0118); the setup repair after the tree took 1 h 40 min on
-  route-3; the macros' clock chains are placed by a fitted estimate, not by timing; the four-state check depends
+  because it finds no layout for its dummy cell (CTS-0118); route-3's hold stage took 1 h 54 min, most of it in
+  setup repair of a twentieth of the failing endpoints; the macros' clock chains are placed by a fitted estimate, not by timing; the four-state check depends
   on the net name `u_core_regs.u_request_sync.d` (a netlist without it fails to build) and on the power-up rule of
   the integration notes (both resets held until both clocks run).
 
