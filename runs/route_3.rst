@@ -5,7 +5,9 @@ The RTL of commit 0ccfc7b (RTL freeze) ran through make on eight threads: synthe
 flow of commit 33e3bda, the clock trees and scan reorder the same, hold repair with the flow of commit effa02d, and
 global routing with the overflow iterations capped at eight and no antenna repair (commits 5b2a8a6 and
 6b5cf5e). The balance stage of commit 8f8c65c
-was written during this run and is not in it.
+was written during this run and is not in it. Run by ``make balance`` at eight threads on route-3's reordered
+database, it gave the same figures as its probe at four threads (port registers -25/+23 ps about their mean at the
+slow corner with the stock clock estimate) in about eight minutes.
 
 Hold stage
 ----------
