@@ -2,8 +2,9 @@ set ::clock_tree_built 1
 source flow/load.tcl
 
 # DETAILED ROUTE
+# The layers are the signal range that flow/load.tcl sets (M2 to M7); the router's own layer options are gone.
 detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -output_maze $::env(STAGE_DIR)/maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(STAGE_DIR)/antennas.rpt
 
 # FILL
