@@ -129,3 +129,13 @@ through the clock trees and hold repair.
      - not run
      - 142,463 after placement
      - ``route_3.rst``
+   * - route-4
+     - 0ccfc7b
+     - route-3's reordered trees with the balance stage (8f8c65c), hold repair, global routing (6b5cf5e)
+     - -254.2 at global routing; -31.9 after the tree
+     - -42.86 at global routing; -11.65 after the tree
+     - +7.0 ps, 7,760 buffers
+     - 823 after eight iterations
+     - not run
+     - 142,463 after placement (route-3's)
+     - ``route_4.rst``

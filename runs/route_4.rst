@@ -1,0 +1,81 @@
+route-4: route-3's trees with the balance stage, through global routing
+=======================================================================
+
+Route-4 takes route-3's reordered clock-tree database (the frozen RTL of commit 0ccfc7b) through the stages that
+make now runs after it: the balance stage (commit 8f8c65c, the database that ``make balance`` wrote in route-3's
+record), then hold repair and global routing with the flow of commit 6b5cf5e. Each stage ran the command that
+flow.mk gives it, at eight threads, into a folder of its own in the build cache, beside route-3's detailed routing at
+ten threads. It was started as the next run that make would make; it decides whether the balance stage changes the
+timing that the repair stages reach.
+
+Hold stage
+----------
+
+Setup repair started from the same worst slack as route-3 (-125.8 ps on ``u_walk.r_meta[36]``, 2,014 failing
+endpoints against 2,007) and stopped at the same 2,000-iteration limit::
+
+    2000* |      22 |     587 |      214 |     19 |   100 |    +0.1% |  -38.206 |   -46433.8 |   -24511.4 |   2014 |
+    final |      22 |     905 |      214 |     19 |   100 |    +0.1% |  -31.428 |   -45998.1 |   -10974.5 |    970 |
+
+Hold repair then inserted 7,351 buffers (route-3: 7,171). The stage report after legalization::
+
+    wns max -31.9
+    tns max -11648.6
+    worst slack min 7.5
+
+Route-3 gave -32.0 ps, -11.87 ns and +7.5 ps. The balance stage moves only the port registers' clocks, and the
+worst paths run between inner registers, so the repair reaches the same place. The stage took 2 h 35 min beside
+the detailed router (route-3's took 1 h 54 min alone).
+
+Global route
+------------
+
+Eight overflow iterations left 823 overflows (route-3: 848), again nearly all on M6::
+
+    M2             1518422        592184           39.00%             2 /  0 / 14
+    M4             1766186        661680           37.46%             2 /  0 / 33
+    M6             2025507        482307           23.81%             6 /  0 / 775
+    Total         11549067       3364308           29.13%            11 /  0 / 823
+
+Repair on the global routes found 71 slew and 5 capacitance violations (141 buffers in 76 nets) and 866 hold
+endpoints, which took 409 hold buffers (7,760 in all). On global-routing parasitics::
+
+    wns max -254.2
+    tns max -42856.2
+    worst slack min 7.0
+
+The worst path is route-3's, ``u_walk.act_ctx[1]`` to ``u_walk.act_position[5]``, now 75 ps worse. Of its 1,363 ps
+from clock to data, an estimated 250 ps go to three long nets, read as the stage delays beyond the 30 to 50 ps that
+the same cells take elsewhere on the path: into ``_127741_`` (129 ps for a BUFx12f with 9.4 fF of load, after
+``wire3103`` drives 40.9 fF), into ``wire13703`` (96 ps) and into ``_128696_`` (154 ps, arriving with a 104 ps
+slew). The walk's context register drives logic spread across the die. The capture clock of the ungated
+register tree passes 14 delay buffers at its root (arrival 569 ps) while the launch behind the walk's clock gate
+arrives at 660 ps, so this path also loses 90 ps of skew, the other way round from the paths of route-3's hold
+stage. 15 slew violations are left after the incremental route, the worst 434 ps at a scan input against 320.
+The stage took 1 h 18 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - hold buffers
+     - overflow
+   * - hold (tree, placement parasitics)
+     - -31.9
+     - -11.65
+     - +7.5
+     - 7,351
+     -
+   * - global route (global-routing parasitics)
+     - -254.2
+     - -42.86
+     - +7.0
+     - 7,760
+     - 823
+
+Not run: detailed routing and all that follows. The databases are in the build cache (``build/flowB``); they are
+the ones that make would build next in ``build/flow``. Setup at global routing is set by a few long nets of the
+walk unit and by the root delay chain of the ungated register tree, which the balance stage does not touch.
