@@ -48,7 +48,12 @@ The worst path is route-3's, ``u_walk.act_ctx[1]`` to ``u_walk.act_position[5]``
 from clock to data, an estimated 250 ps go to three long nets, read as the stage delays beyond the 30 to 50 ps that
 the same cells take elsewhere on the path: into ``_127741_`` (129 ps for a BUFx12f with 9.4 fF of load, after
 ``wire3103`` drives 40.9 fF), into ``wire13703`` (96 ps) and into ``_128696_`` (154 ps, arriving with a 104 ps
-slew). The walk's context register drives logic spread across the die. The capture clock of the ungated
+slew). The path crosses the south arm three times. The context register sits at x 110 um; the first long net takes
+it east to logic at x 260 to 280 um, the second back west to x 113 um, and two wire buffers carry the result east
+again to ``act_position[5]`` at x 256 um, about 420 um of wire in all. The walk's 5,615 named cells spread from
+x 13 to 266 um (5th to 95th percentile) along the arm, which is 337.5 um wide. (Positions read from the
+database by a probe script in the build cache; the cells of the logic at x 260 to 280 um were not traced to
+their unit.) The capture clock of the ungated
 register tree passes 14 delay buffers at its root (arrival 569 ps) while the launch behind the walk's clock gate
 arrives at 660 ps, so this path also loses 90 ps of skew, the other way round from the paths of route-3's hold
 stage. 15 slew violations are left after the incremental route, the worst 434 ps at a scan input against 320.
