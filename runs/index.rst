@@ -4,8 +4,9 @@ Runs
 One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, 40 ps
 setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Area is standard-cell area
 after the stage. From route-1 on, clocks are propagated through the built tree and hold is at the fast corner (FF)
-with 8 ps uncertainty. No run has reached detailed routing yet, so DRC is not measured. Route-3's slack and TNS
-are given at global routing and after the tree. Overflow is the global
+with 8 ps uncertainty. No run has finished detailed routing yet, so DRC is not measured; the DRC column gives the
+router's own violation count where it ran. Route-3's and route-4's slack and TNS are given at global routing and
+after the tree. Overflow is the global
 router's count of gcell overflows. Run place-6 put the RTL of the design-review fixes (DR-17 to DR-22) through
 synthesis (17,751 um2, SLVT 14.2 percent) and the floorplan (S = 336.96 um, 51.98 percent); its placement was
 stopped at the end of the session in its second repair. The first repair had started from -662 ps on the window's W1
@@ -120,13 +121,14 @@ through the clock trees and hold repair.
    * - route-3
      - 0ccfc7b
      - the frozen RTL through make with the floorplan of 33e3bda: synthesis, floorplan, placement, clock trees,
-       scan reorder, setup and hold repair, global routing with eight overflow iterations
+       scan reorder, setup and hold repair, global routing with eight overflow iterations, detailed routing
+       stopped in its 17th iteration
      - -178.7 at global routing; -32.0 after the tree (placement -15.5, first repair from -557.6 on
        ``u_sent.g_entry[32].retries_q[7]``)
      - -36.57 at global routing; -11.87 after the tree (placement -0.15)
      - +6.7 ps, 7,652 buffers
      - 848 after eight iterations
-     - not run
+     - router: 44 after iterations 15 and 16
      - 142,463 after placement
      - ``route_3.rst``
    * - route-4

@@ -168,6 +168,51 @@ therefore dominated by a few nets, on top of the skew above.
      - 7,652
      - 848
 
-Not run: detailed routing, the ECO stage, the final views, GDS, sign-off and the own checks on the routed design.
-The database is in the build cache (``build/flow/global_route``). Since the balance stage now comes before hold
-repair, make will rerun from that stage.
+Detailed route
+--------------
+
+The detailed router ran on the global-routing database with the flow of commit 26755da at ten threads, beside
+route-4's hold and global-routing stages. Its first start stopped at once, since this OpenROAD no longer takes the
+router's own layer options::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The stage (and the ECO stage) now take the layers from ``set_routing_layers`` in ``flow/load.tcl``. Pin access
+found an access point for every pin (``#stdCellPinNoAp = 0``, ``#macroNoAp = 0``) in 12 minutes. The iterations
+(elapsed time, peak memory 25.6 GB)::
+
+    iteration    violations   elapsed
+    0            84,856       50 min
+    1            26,766       50 min
+    2            25,255       34 min
+    3             4,243       20 min
+    4             1,775        9 min
+    5 to 8          252       17 min for the four
+    9 to 12          80       32 min for the four
+    13               69       14 min
+    14               47       14 min
+    15               44       11 min
+    16               44       10 min
+
+From the 12th iteration on, the router's CPU time is about its elapsed time: one worker, on one region, sets the
+pace. Iterations 15 and 16 each left 44 violations with the same breakdown by layer and type and the same wire
+length (1,975,127 um)::
+
+    Viol/Layer          M2     M3     M4     M6
+    EOL                  0      1      1      0
+    Metal Spacing        0     12      1      5
+    Short               11      2      2      1
+    eolKeepOut           0      3      5      0
+
+At that pace the 64 iterations that the stage allowed would have taken about eight more hours. The run was
+stopped during its 17th iteration, before the session's end, so it wrote no database and no violation report, and
+where the 44 lie is not known. The stage now stops after iteration 20, writes what is left to its report, and writes
+every fourth iteration's violations while it runs (commit 66fe531); the ECO stage's router stops after 20 as well.
+The M6 violations may lie in the odd banks' column, where global routing left 787 of its overflows on M6; that is
+not shown.
+
+Not run: the ECO stage, the final views, GDS, sign-off and the own checks on the routed design. Sign-off's function
+and logic checks ran on the global-routing database (``-D layout=``, 1.6d): ``size``, ``structure``, ``equiv``,
+``rtl`` and ``crossings`` passed in 40 minutes at two jobs, and ``gatesim`` passed 24 of 24 items in 44 minutes at
+one. The hold and global-routing databases are kept in the build cache under ``build/route3``; make now continues
+from route-4's, which the balance stage leads to.

@@ -24,13 +24,14 @@ check proved the frozen RTL equal to route-2's clock-tree netlist.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -15.5 ps after placement; -32.0 ps, TNS -11.87 ns after the tree and one setup repair (placement parasitics), on paths from the ungated register tree into gated flops clocked 120 ps earlier; -178.7 ps, TNS -36.57 ns at global routing, through a net left at 437 ps of slew | route-3, 0ccfc7b RTL |
-| hold at the fast corner | 8 ps uncertainty | +6.7 ps at global routing after 7,652 hold buffers; not yet routed in detail | route-3, 0ccfc7b RTL |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -15.5 ps after placement; -32.0 ps, TNS -11.87 ns after the tree and one setup repair (placement parasitics), on paths from the ungated register tree into gated flops clocked 120 ps earlier; -178.7 ps, TNS -36.57 ns at global routing, through a net left at 437 ps of slew; with the balance stage -31.9 ps after the tree and -254.2 ps (TNS -42.86 ns) at global routing, through three long nets of the walk unit | route-3 and route-4, 0ccfc7b RTL |
+| hold at the fast corner | 8 ps uncertainty | +6.7 ps at global routing after 7,652 hold buffers (route-4: +7.0 ps, 7,760); not yet routed in detail | route-3 and route-4, 0ccfc7b RTL |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, a4a6950 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, a4a6950 |
 | clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean | route-3's tree: 48 ps below to 84 ps above the mean of all port registers (639.6 ps, slow corner, placement parasitics), a miss; the balance stage brings the same database to -25/+23 ps, but route-3 ran without it | route-3 tree, 0ccfc7b RTL; balance probe, 8f8c65c |
-| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on the clock-tree database | route-2 tree, f2fb72b RTL |
-| netlist against the RTL | sign-off `rtl` | passes on the clock-tree database against the frozen RTL (49 of 73,872 points rest on random cycles) | route-2 tree, 0ccfc7b RTL |
+| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on the global-routing database | route-3 global route, 0ccfc7b RTL |
+| netlist against the RTL | sign-off `rtl` | passes on the global-routing database against the frozen RTL; on route-2's clock-tree database 49 of 73,872 points rested on random cycles | route-3 global route, 0ccfc7b RTL |
+| gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on the global-routing netlist | route-3 global route, 0ccfc7b RTL |
 | starting utilization | 52% | 51.86% (S = 337.50 um, bounding square 113,906 um2, L-shaped die 85,429.7 um2); 51.98% at S = 336.96 um for route-2 | route-3 floorplan, 0ccfc7b RTL |
 | SLVT share of cells | at most 35% | 14.5% after the tree (21,261 of 146,623 standard cells) | route-3 tree, 0ccfc7b RTL |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,872 cells, 17,787 um2 (route-3); sign-off `size` passed on route-2's 136,403 | route-3 synthesis, 0ccfc7b RTL |
@@ -42,7 +43,7 @@ check proved the frozen RTL equal to route-2's clock-tree netlist.
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift` on the hold database) passes every chain, 0 bits wrong | route-2, f2fb72b RTL |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS | route-2 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | not run (needs the routed design) | |
-| routing, DRC, LVS, GDS, ECO | | global routing of route-3: 848 gcell overflows after eight overflow iterations (787 on M6, along the odd banks' column); detailed routing, GDS and the ECO stage not run | route-3, 5b2a8a6 flow |
+| routing, DRC, LVS, GDS, ECO | | global routing: 848 gcell overflows after eight overflow iterations (787 on M6, along the odd banks' column), 823 for route-4; detailed routing held at 44 router violations after 16 iterations and was stopped; GDS and the ECO stage not run | route-3, 26755da flow; route-4 |
 
 ## Tools
 
@@ -85,7 +86,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 
 ## Status
 
-Work has reached global routing on the frozen RTL. RTL freeze is declared at commit 0ccfc7b: from there on an RTL
+Work has reached detailed routing on the frozen RTL, which has not finished. RTL freeze is declared at commit 0ccfc7b: from there on an RTL
 change needs a reason from a report, a review or a failing test. What is closed and what is open:
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the full RTL at `LANES` = 8, the
@@ -109,9 +110,19 @@ change needs a reason from a report, a review or a failing test. What is closed 
   overflow iterations left 848 overflows, most on M6 along the odd banks' column. On its parasitics the worst slack
   is -178.7 ps (TNS -36.57 ns, hold +6.7 ps), through one of 21 nets with slew over the limit (437 ps against
   320), which the ECO stage now repairs first.
-- Open: detailed routing, the ECO stage, the final views, GDS, the full `make signoff`, the IR drop of each bank
-  row and routed hold have not run. Route-3's global-routing stage first stopped in its antenna repair, which the
-  kit cannot serve (no diode cell), and was run again without it.
+- Run through hold repair and global routing with the balance stage (route-4, `runs/route_4.rst`): -31.9 ps and
+  TNS -11.65 ns after the tree, hold +7.5 ps, 823 overflows, and -254.2 ps (TNS -42.86 ns) at global routing. The
+  balance stage leaves the inner paths as they were. The worst path at global routing, from the walk's context
+  register to its position counter, crosses the south arm three times (about 420 um of wire), and its capture clock
+  passes the 14 delay buffers at the root of the ungated register tree.
+- Open: detailed routing has not finished. Route-3's router brought 84,856 violations down to 44 in 16 iterations
+  (4 h 30 min at ten threads), then held at 44 for ten minutes an iteration on one thread, and was stopped before
+  the session's end without a database. The stage now stops after iteration 20 and reports the violations left
+  and, every fourth iteration, where they lie (commit 66fe531).
+- Open: the ECO stage, the final views, GDS, the full `make signoff`, the IR drop of each bank row and routed hold
+  have not run. Sign-off's function and logic checks (`size`, `structure`, `equiv`, `rtl`, `crossings`, `gatesim`)
+  passed on route-3's global-routing netlist. Route-3's global-routing stage first stopped in its antenna repair,
+  which the kit cannot serve (no diode cell), and was run again without it.
 - Open: the clock spread at the port registers. Route-3's tree puts them 48 ps below to 84 ps above their mean,
   beyond the 62.5 ps that sign-off's `clocks` check allows. The balance stage (commit 8f8c65c, `flow/balance.tcl`)
   brings the same database to -25/+23 ps by delaying three port gates, speeding up the offer gate and moving 71
@@ -128,7 +139,9 @@ change needs a reason from a report, a review or a failing test. What is closed 
   on the net name `u_core_regs.u_request_sync.d` (a netlist without it fails to build) and on the power-up rule of
   the integration notes (both resets held until both clocks run).
 
-Figures in this file come from runs route-2 (RTL of f2fb72b, flow of 39a0e22) and route-3 (RTL of 0ccfc7b, flow
-through hold of effa02d and global routing of 6b5cf5e), and from sign-off's function checks on 0ccfc7b. `.ci/run`
-passed from a clean clone with an empty HOME on 6b5cf5e in 51 minutes at eight threads, beside other runs; the later
-commits change the ECO stage, which CI does not run, and the documents.
+Figures in this file come from runs route-2 (RTL of f2fb72b, flow of 39a0e22), route-3 (RTL of 0ccfc7b, flow
+through hold of effa02d, global routing of 6b5cf5e and detailed routing of 26755da) and route-4 (route-3's trees
+with the balance stage of 8f8c65c, hold and global routing of 6b5cf5e), from sign-off's function checks on 0ccfc7b,
+and from sign-off 1.6d's logic checks and `gatesim` on route-3's global-routing database. `.ci/run` passed from a
+clean clone with an empty HOME on 6b5cf5e in 51 minutes at eight threads, beside other runs; the later commits
+change the routing and ECO stages, which CI does not run, and the documents.
