@@ -37,6 +37,15 @@ Eight overflow iterations left 823 overflows (route-3: 848), again nearly all on
     M6             2025507        482307           23.81%             6 /  0 / 775
     Total         11549067       3364308           29.13%            11 /  0 / 823
 
+The overflow lies under the M8 straps. A probe script (in the build cache) read the 48 M8 strap bands from the
+database and the overflowed gcells from the stage's congestion report: of 763 units of overflow in the report, 641
+lie in gcells under an M8 strap, and so do all 478 at capacity 0. The M8 bands cover 77 um of the die's 337.5 um.
+Each M8 strap meets every M5 strap (pitch 5.4 um) in a via stack through M6 and M7, so the M6 tracks under an M8
+strap are cut every 5.4 um. Over the macros, which block M1 to M4, M6 is the only horizontal signal layer, and the
+power grid doubles the M8 straps over the bank bands. Which fix serves best (narrower or fewer via stacks, or M8
+straps placed by the banks' current) has not been tried; each changes the power grid and so reruns the whole flow
+from the grid stage.
+
 Repair on the global routes found 71 slew and 5 capacitance violations (141 buffers in 76 nets) and 866 hold
 endpoints, which took 409 hold buffers (7,760 in all). On global-routing parasitics::
 
