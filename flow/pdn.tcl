@@ -51,10 +51,14 @@ foreach {layer band origin} [list M8 $odd_y $core_y M8 $even_y $core_y M9 $even_
         -offset $offset -number_of_straps $count
 }
 
-# Cut pitches keep the stacked V6 and the V8 arrays within the kit's spacing rules.
+# Cut pitches keep the stacked V6 and the V8 arrays within the kit's spacing rules. Each M5 strap meets each M8
+# strap in a via stack through M6 and M7; filling the whole 1.6 um of the M8 strap, the stacks cut every M6 track
+# under it every 5.4 um, and M6 is the only horizontal signal layer over the macros. On route-4's hold database,
+# global routing with this grid left 782 overflows (M6 733, nearly all under M8 straps); with the stacks held to
+# two rows of cuts it left 32 (M6 18).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
