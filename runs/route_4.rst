@@ -42,9 +42,21 @@ database and the overflowed gcells from the stage's congestion report: of 763 un
 lie in gcells under an M8 strap, and so do all 478 at capacity 0. The M8 bands cover 77 um of the die's 337.5 um.
 Each M8 strap meets every M5 strap (pitch 5.4 um) in a via stack through M6 and M7, so the M6 tracks under an M8
 strap are cut every 5.4 um. Over the macros, which block M1 to M4, M6 is the only horizontal signal layer, and the
-power grid doubles the M8 straps over the bank bands. Which fix serves best (narrower or fewer via stacks, or M8
-straps placed by the banks' current) has not been tried; each changes the power grid and so reruns the whole flow
-from the grid stage.
+power grid doubles the M8 straps over the bank bands.
+
+A second probe rebuilt the grid on route-4's hold database (the supply wires removed and the grid stage's commands
+run again) and ran the stage's global route on it, without pin access or repair, at four threads. With the grid as
+it was, 782 overflows were left (M2 17, M4 28, M5 4, M6 733). With the M5 to M8 connection held to two rows of
+cuts (``add_pdn_connect ... -max_rows 2``), 32 were left (M2 4, M4 10, M6 18)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M6             2069396        497454           24.04%             1 /  0 / 18
+    Total         11596926       3338669           28.79%             3 /  0 / 32
+
+M6 gained 43,889 units of resource (2.2 percent), and the wire length fell from 2,260,302 to 2,248,447 um.
+``check_power_grid`` found both nets connected. The grid stage now holds the stacks to two rows (commit 6dd58d3).
+Fewer cuts in each stack raise the grid's resistance between M5 and M8; the drop has not been measured, and
+sign-off's ``ir`` check and the bank-row report will show it. The change reruns the flow from the grid stage.
 
 Repair on the global routes found 71 slew and 5 capacitance violations (141 buffers in 76 nets) and 866 hold
 endpoints, which took 409 hold buffers (7,760 in all). On global-routing parasitics::

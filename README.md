@@ -115,6 +115,10 @@ change needs a reason from a report, a review or a failing test. What is closed 
   balance stage leaves the inner paths as they were. The worst path at global routing, from the walk's context
   register to its position counter, crosses the south arm three times (about 420 um of wire), and its capture clock
   passes the 14 delay buffers at the root of the ungated register tree.
+- Changed for the next run: the power grid's M5 to M8 via stacks are held to two rows of cuts (commit 6dd58d3).
+  Route-4's global-routing overflow lay under the M8 straps, where the full stacks cut every M6 track every 5.4 um;
+  a probe on route-4's hold database left 32 overflows with the change against 782 without (`runs/route_4.rst`).
+  Its effect on the static drop is not measured yet.
 - Open: detailed routing has not finished. Route-3's router brought 84,856 violations down to 44 in 16 iterations
   (4 h 30 min at ten threads), then held at 44 for ten minutes an iteration on one thread, and was stopped before
   the session's end without a database. The stage now stops after iteration 20 and reports the violations left
