@@ -214,5 +214,5 @@ not shown.
 Not run: the ECO stage, the final views, GDS, sign-off and the own checks on the routed design. Sign-off's function
 and logic checks ran on the global-routing database (``-D layout=``, 1.6d): ``size``, ``structure``, ``equiv``,
 ``rtl`` and ``crossings`` passed in 40 minutes at two jobs, and ``gatesim`` passed 24 of 24 items in 44 minutes at
-one. The hold and global-routing databases are kept in the build cache under ``build/route3``; make now continues
-from route-4's, which the balance stage leads to.
+one. The hold and global-routing databases are kept in the build cache under ``build/route3``. Since the power
+grid changed after this run (commit 6dd58d3, ``route_4.rst``), make reruns from the grid stage.

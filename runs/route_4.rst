@@ -102,6 +102,6 @@ The stage took 1 h 18 min.
      - 7,760
      - 823
 
-Not run: detailed routing and all that follows. The databases are in the build cache (``build/flowB``); they are
-the ones that make would build next in ``build/flow``. Setup at global routing is set by a few long nets of the
+Not run: detailed routing and all that follows. The databases are in the build cache; the grid change of commit
+6dd58d3 makes them out of date. Setup at global routing is set by a few long nets of the
 walk unit and by the root delay chain of the ungated register tree, which the balance stage does not touch.
