@@ -86,7 +86,7 @@ dict for {name pins} $after {
     incr rerouted
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 40 -verbose 1
 
 # FILL
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
