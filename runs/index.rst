@@ -122,13 +122,13 @@ through the clock trees and hold repair.
      - 0ccfc7b
      - the frozen RTL through make with the floorplan of 33e3bda: synthesis, floorplan, placement, clock trees,
        scan reorder, setup and hold repair, global routing with eight overflow iterations, detailed routing
-       stopped in its 17th iteration
+       stopped in iteration 43
      - -178.7 at global routing; -32.0 after the tree (placement -15.5, first repair from -557.6 on
        ``u_sent.g_entry[32].retries_q[7]``)
      - -36.57 at global routing; -11.87 after the tree (placement -0.15)
      - +6.7 ps, 7,652 buffers
      - 848 after eight iterations
-     - router: 44 after iterations 15 and 16
+     - router: 2 (M2 shorts) from iteration 35 on
      - 142,463 after placement
      - ``route_3.rst``
    * - route-4

@@ -193,23 +193,33 @@ found an access point for every pin (``#stdCellPinNoAp = 0``, ``#macroNoAp = 0``
     14               47       14 min
     15               44       11 min
     16               44       10 min
+    17               44       10 min
+    18 to 21          25        6 min for the four
+    22               10       13 min ("stubborn tiles", 89 min of CPU)
+    23 to 27          10       10 min for the five
+    28 and 29                 skipped by the router
+    30 and 31         10        4 min for the two
+    32                 5        5 min ("stubborn tiles")
+    33 and 34          5        2 min for the two
+    35                 2        3 min ("stubborn tiles"; both are M2 shorts)
+    36 to 42           2        7 min for the seven
 
-From the 12th iteration on, the router's CPU time is about its elapsed time: one worker, on one region, sets the
-pace. Iterations 15 and 16 each left 44 violations with the same breakdown by layer and type and the same wire
-length (1,975,127 um)::
+From iteration 12 to 16, the router's CPU time is about its elapsed time: one worker, on one region, sets the
+pace. Iterations 15 to 17 each left 44 violations with the same breakdown by layer and type; the 10 left
+after iteration 22 were::
 
     Viol/Layer          M2     M3     M4     M6
-    EOL                  0      1      1      0
-    Metal Spacing        0     12      1      5
-    Short               11      2      2      1
-    eolKeepOut           0      3      5      0
+    EOL                  1      0      0      0
+    Metal Spacing        0      1      0      1
+    Short                1      2      1      0
+    eolKeepOut           3      0      0      0
 
-At that pace the 64 iterations that the stage allowed would have taken about eight more hours. The run was
-stopped during its 17th iteration, before the session's end, so it wrote no database and no violation report, and
-where the 44 lie is not known. The stage now stops after iteration 20, writes what is left to its report, and writes
-every fourth iteration's violations while it runs (commit 66fe531); the ECO stage's router stops after 20 as well.
-The M6 violations may lie in the odd banks' column, where global routing left 787 of its overflows on M6; that is
-not shown.
+The stage allowed 64 iterations. The run was stopped in iteration 43 to end the session, so it wrote no database
+and no violation report, and where the last two shorts on M2 lie is not known. The stage now stops after its 40th
+iteration, writes what is left to its report, and writes every fourth iteration's violations while it runs (commits
+66fe531 to ff36ad3); the ECO stage's router stops after 40 as well. Most of the time went to the first three iterations
+(2 h 14 min), while the global route's 848 overflows were being resolved; ``route_4.rst`` finds their cause in the
+power grid.
 
 Not run: the ECO stage, the final views, GDS, sign-off and the own checks on the routed design. Sign-off's function
 and logic checks ran on the global-routing database (``-D layout=``, 1.6d): ``size``, ``structure``, ``equiv``,

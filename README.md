@@ -43,7 +43,7 @@ check proved the frozen RTL equal to route-2's clock-tree netlist.
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift` on the hold database) passes every chain, 0 bits wrong | route-2, f2fb72b RTL |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS | route-2 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | not run (needs the routed design) | |
-| routing, DRC, LVS, GDS, ECO | | global routing: 848 gcell overflows after eight overflow iterations (787 on M6, along the odd banks' column), 823 for route-4; detailed routing held at 44 router violations after 16 iterations and was stopped; GDS and the ECO stage not run | route-3, 26755da flow; route-4 |
+| routing, DRC, LVS, GDS, ECO | | global routing: 848 gcell overflows after eight overflow iterations (787 on M6, along the odd banks' column), 823 for route-4; detailed routing reached 2 router violations (M2 shorts) in 36 iterations and was stopped in its 44th; GDS and the ECO stage not run | route-3, 26755da flow; route-4 |
 
 ## Tools
 
@@ -120,9 +120,11 @@ change needs a reason from a report, a review or a failing test. What is closed 
   a probe on route-4's hold database left 32 overflows with the change against 782 without (`runs/route_4.rst`).
   Its effect on the static drop is not measured yet.
 - Open: detailed routing has not finished. Route-3's router brought 84,856 violations down to 44 in 16 iterations
-  (4 h 30 min at ten threads), then held at 44 for ten minutes an iteration on one thread, and was stopped before
-  the session's end without a database. The stage now stops after iteration 20 and reports the violations left
-  and, every fourth iteration, where they lie (commit 66fe531).
+  (4 h 30 min at ten threads), held there for three iterations of ten minutes each on one thread, and reached 10 in
+  its 23rd, 5 in its 33rd and 2 (M2 shorts) in its 36th. It was stopped in its 44th iteration, at the session's
+  end, without a database. The stage now stops after
+  its 40th iteration and reports the violations left and, every fourth iteration, where they lie (commits 66fe531
+  to ff36ad3).
 - Open: the ECO stage, the final views, GDS, the full `make signoff`, the IR drop of each bank row and routed hold
   have not run. Sign-off's function and logic checks (`size`, `structure`, `equiv`, `rtl`, `crossings`, `gatesim`)
   passed on route-3's global-routing netlist. Route-3's global-routing stage first stopped in its antenna repair,
