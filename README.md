@@ -149,5 +149,5 @@ Figures in this file come from runs route-2 (RTL of f2fb72b, flow of 39a0e22), r
 through hold of effa02d, global routing of 6b5cf5e and detailed routing of 26755da) and route-4 (route-3's trees
 with the balance stage of 8f8c65c, hold and global routing of 6b5cf5e), from sign-off's function checks on 0ccfc7b,
 and from sign-off 1.6d's logic checks and `gatesim` on route-3's global-routing database. `.ci/run` passed from a
-clean clone with an empty HOME on 6b5cf5e in 51 minutes at eight threads, beside other runs; the later commits
-change the routing and ECO stages, which CI does not run, and the documents.
+clean clone with an empty HOME on 6dd58d3 (the power grid change) in 55 minutes at eight threads, beside other runs;
+the later commits change the routing and ECO stages, which CI does not run, and the documents.
