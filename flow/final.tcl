@@ -14,7 +14,10 @@ write_abstract_lef -bloat_occupied_layers $out/baqm.lef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/baqm.spef
-read_spef $out/baqm.spef
+# The kit has one set of extraction rules; each corner reads the SPEF by name, as in the ECO stage.
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/baqm.spef
+}
 
 # REPORT
 set report $out/report.txt
