@@ -35,7 +35,7 @@ SIGNOFF_ARGS ?=
 
 signoff: views
 	status=0; \
-	signoff run signoff/baqm.toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/baqm.toml -D layout=$(FINAL_DB) -D gds=$(GDS) $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FLOW_DIR)/restitch/scan_chains.csv SCAN_DIR=build/scan-final || status=1; \
 	$(MAKE) xcheck NETLIST=$(SIGNOFF_DIR)/netlist.v || status=1; \
 	$(MAKE) own-checks || status=1; \

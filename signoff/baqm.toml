@@ -2,14 +2,16 @@ include = "signoff/baqm.limits.toml"
 design = "design.json"
 patience = 4
 
-# A stage database can stand in for the final one while working: -D layout=build/flow/place/place.odb
+# A stage database can stand in for the final one while working: -D layout=build/flow/place/place.odb. A run of the
+# flow in another folder gives both: -D layout=DIR/final/baqm.odb -D gds=DIR/final/baqm.gds
 [vars]
 layout = "build/flow/final/baqm.odb"
+gds = "build/flow/final/baqm.gds"
 
 [files]
 synth = "build/flow/synth/baqm.v"
 odb = "$layout"
-gds = "build/flow/final/baqm.gds"
+gds = "$gds"
 
 # MODES
 [[mode]]
