@@ -64,7 +64,8 @@ set_global_routing_layer_adjustment M5-M7 0.10
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 20 -max_utilization 80
-repair_timing -hold -hold_margin 10 -max_utilization 80
+source flow/repair.tcl
+repair_hold_passes 10 80
 foreach inst $placed {
     $inst setPlacementStatus LOCKED
 }

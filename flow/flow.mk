@@ -103,12 +103,12 @@ FINAL_DB := $(FLOW_DIR)/final/baqm.odb
 $(eval $(call physical_stage,cts,$(PLACE_DB),flow/cts.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/cts.tcl))
 $(eval $(call physical_stage,restitch,$(CTS_DB),flow/restitch.py $(FLOW_DIR)/stitch/scan_chains.csv,,SCAN_CHAINS=$(FLOW_DIR)/stitch/scan_chains.csv $(OPENROAD_PYTHON) flow/restitch.py))
 $(eval $(call physical_stage,balance,$(RESTITCH_DB),flow/balance.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/balance.tcl))
-$(eval $(call physical_stage,hold,$(BALANCE_DB),flow/hold.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/hold.tcl))
-$(eval $(call physical_stage,global_route,$(HOLD_DB),flow/global_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/global_route.tcl))
+$(eval $(call physical_stage,hold,$(BALANCE_DB),flow/hold.tcl flow/repair.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/hold.tcl))
+$(eval $(call physical_stage,global_route,$(HOLD_DB),flow/global_route.tcl flow/repair.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/global_route.tcl))
 $(eval $(call physical_stage,detail_route,$(GLOBAL_ROUTE_DB),flow/detail_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/detail_route.tcl))
 
 # The ECO stage repairs the last setup and hold misses on extracted parasitics and reroutes the nets it touched.
-$(eval $(call physical_stage,eco,$(DETAIL_ROUTE_DB),flow/eco.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/eco.tcl))
+$(eval $(call physical_stage,eco,$(DETAIL_ROUTE_DB),flow/eco.tcl flow/repair.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/eco.tcl))
 
 # FINAL VIEWS
 # The final stage writes the database, DEF, netlist, SDC, abstract LEF and SPEF; its database has the design's name,

@@ -24,7 +24,8 @@ global_route -congestion_iterations 8 -congestion_report_file $::env(STAGE_DIR)/
 # this size and is left out; what is left of setup shows in the routed database's figures.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -hold -hold_margin 10 -max_utilization 75
+source flow/repair.tcl
+repair_hold_passes 10 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_DIR)/congestion_after_repair.rpt

@@ -11,7 +11,8 @@ estimate_parasitics -placement
 # are short paths between branches of the tree and the macros' 50 ps hold on their inputs, less the lead that the
 # tree stage gives the macros' clocks.
 repair_timing -setup -repair_tns 5 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
+source flow/repair.tcl
+repair_hold_passes 10 75
 detailed_placement
 check_placement -verbose
 
