@@ -65,7 +65,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 20 -max_utilization 80
 source flow/repair.tcl
+source flow/mend.tcl
 repair_hold_passes 10 80
+lassign [mend_hold_endpoints BUFx2_ASAP7_75t_R 8 10 eco_hold] mended_endpoints mended_buffers
 foreach inst $placed {
     $inst setPlacementStatus LOCKED
 }
@@ -97,7 +99,8 @@ check_placement -verbose
 # REPORT
 extract after
 set violations [regexp -all {violation type} [read [open $::env(STAGE_DIR)/drc.rpt]]]
-slack_summary $report [list AFTER "rerouted nets $rerouted" "router violations $violations"]
+slack_summary $report [list AFTER "hold endpoints mended by hand $mended_endpoints, with $mended_buffers buffers" \
+    "rerouted nets $rerouted" "router violations $violations"]
 report_design_area >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \

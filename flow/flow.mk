@@ -108,7 +108,7 @@ $(eval $(call physical_stage,global_route,$(HOLD_DB),flow/global_route.tcl flow/
 $(eval $(call physical_stage,detail_route,$(GLOBAL_ROUTE_DB),flow/detail_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/detail_route.tcl))
 
 # The ECO stage repairs the last setup and hold misses on extracted parasitics and reroutes the nets it touched.
-$(eval $(call physical_stage,eco,$(DETAIL_ROUTE_DB),flow/eco.tcl flow/repair.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/eco.tcl))
+$(eval $(call physical_stage,eco,$(DETAIL_ROUTE_DB),flow/eco.tcl flow/repair.tcl flow/mend.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/eco.tcl))
 
 # FINAL VIEWS
 # The final stage writes the database, DEF, netlist, SDC, abstract LEF and SPEF; its database has the design's name,
