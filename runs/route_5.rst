@@ -20,7 +20,8 @@ pins, and ``check_power_grid`` finds no unconnected piece.
 
 Global placement took 10 minutes and placement with repair 30. Placement ended at -12.5 ps and TNS -1.03 ns
 (route-3: -15.5 ps), with 142,443 standard cells, 14.7 percent SLVT. The clock trees, the reordering and the balance
-stage took ten minutes together; the balance stage's figures at the port registers (least, mean and greatest arrival of each port group at both corners) are within 12 ps of route-4's.
+stage took ten minutes together; the balance stage's figures at the port registers (least, mean and greatest arrival of
+each port group at both corners) are within 12 ps of route-4's.
 
 Hold stage
 ----------
@@ -63,3 +64,6 @@ leaves (commit 4e90bda). The stage report::
     worst slack min -18.4
 
 The stage took 65 minutes beside the detailed router.
+
+The global-routing stage started after the hold stage and was cut off, with the run, when the machine was shut down;
+the build cache did not survive on the machine that followed.
