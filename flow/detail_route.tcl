@@ -2,12 +2,14 @@ set ::clock_tree_built 1
 source flow/load.tcl
 
 # DETAILED ROUTE
-# The layers are the signal range that flow/load.tcl sets (M2 to M7); the router's own layer options are gone.
-# Route-3's router went from 84,856 violations to 44 in 16 iterations (4 h 30 min at ten threads, beside other runs),
-# held 44 for three iterations of ten minutes each, mostly on one thread, and reached 10 in its 23rd and 5 in its
-# 33rd, both in "stubborn tiles" iterations; the iterations from the 23rd to the 35th took 35 minutes in all. The
-# stage therefore stops after its 40th iteration and writes what is left to its report, and every fourth iteration
-# writes its violations to a report of its own, so that where they lie can be read while it runs.
+# The router starts from the wires of the route_wires stage (its first four iterations) and works where they break
+# the rules. The layers are the signal range that flow/load.tcl sets (M2 to M7); the router's own layer options are
+# gone. Route-3's router, in one run from no wires, went from 84,856 violations to 44 in 16 iterations (4 h 30 min at
+# ten threads, beside other runs), held 44 for three iterations of ten minutes each, mostly on one thread, and
+# reached 10 in its 23rd and 5 in its 33rd, both in "stubborn tiles" iterations; the iterations from the 23rd to the
+# 35th took 35 minutes in all. The stage therefore stops after its 40th iteration and writes what is left to its
+# report, and every fourth iteration writes its violations to a report of its own, so that where they lie can be read
+# while it runs.
 detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -output_maze $::env(STAGE_DIR)/maze.log \
     -droute_end_iter 40 -drc_report_iter_step 4 -verbose 1
 check_antennas -report_file $::env(STAGE_DIR)/antennas.rpt

@@ -10,7 +10,7 @@ OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
 
 export FLOW_DIR FLOW_HOME DESIGN_TOP CORE_PERIOD_PS THREADS RTL_FILES VERILOG_PARAMS
 
-.PHONY: synth floorplan macros pins pdn swap global_place stitch place cts restitch balance hold global_route detail_route eco final gds views early check-floorplan test-check-floorplan picture flow-clean FORCE
+.PHONY: synth floorplan macros pins pdn swap global_place stitch place cts restitch balance hold global_route route_wires detail_route eco final gds views early check-floorplan test-check-floorplan picture flow-clean FORCE
 
 # HASH STAMPS
 # A stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they differ, so a stage
@@ -96,6 +96,7 @@ RESTITCH_DB := $(FLOW_DIR)/restitch/restitch.odb
 BALANCE_DB := $(FLOW_DIR)/balance/balance.odb
 HOLD_DB := $(FLOW_DIR)/hold/hold.odb
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/global_route/global_route.odb
+ROUTE_WIRES_DB := $(FLOW_DIR)/route_wires/route_wires.odb
 DETAIL_ROUTE_DB := $(FLOW_DIR)/detail_route/detail_route.odb
 ECO_DB := $(FLOW_DIR)/eco/eco.odb
 FINAL_DB := $(FLOW_DIR)/final/baqm.odb
@@ -105,7 +106,9 @@ $(eval $(call physical_stage,restitch,$(CTS_DB),flow/restitch.py $(FLOW_DIR)/sti
 $(eval $(call physical_stage,balance,$(RESTITCH_DB),flow/balance.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/balance.tcl))
 $(eval $(call physical_stage,hold,$(BALANCE_DB),flow/hold.tcl flow/repair.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/hold.tcl))
 $(eval $(call physical_stage,global_route,$(HOLD_DB),flow/global_route.tcl flow/repair.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/global_route.tcl))
-$(eval $(call physical_stage,detail_route,$(GLOBAL_ROUTE_DB),flow/detail_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/detail_route.tcl))
+# Detailed routing is two stages: the router's first iterations, which route every net, and the rest from their wires.
+$(eval $(call physical_stage,route_wires,$(GLOBAL_ROUTE_DB),flow/route_wires.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/route_wires.tcl))
+$(eval $(call physical_stage,detail_route,$(ROUTE_WIRES_DB),flow/detail_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/detail_route.tcl))
 
 # The ECO stage repairs the last setup and hold misses on extracted parasitics and reroutes the nets it touched.
 $(eval $(call physical_stage,eco,$(DETAIL_ROUTE_DB),flow/eco.tcl flow/repair.tcl flow/mend.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/eco.tcl))
