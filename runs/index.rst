@@ -141,3 +141,25 @@ through the clock trees and hold repair.
      - not run
      - 142,463 after placement (route-3's)
      - ``route_4.rst``
+   * - route-4g
+     - 0ccfc7b
+     - route-4's hold database with the power grid of 6dd58d3 rebuilt under it, global routing, detailed routing
+       cut off in iteration 2
+     - -196.7 at global routing
+     - -35.49 at global routing
+     - +4.0 ps at global routing
+     - 23 after eight iterations
+     - router: 82,125 after iteration 0, 24,344 after iteration 1
+     - 142,463 after placement (route-3's)
+     - ``route_4g.rst``
+   * - route-5
+     - 0ccfc7b
+     - make from the grid stage of 6dd58d3 through hold repair, the hold stage run again with the repair in passes
+       (27d513d); global routing cut off
+     - -48.6 after the tree (placement -12.5)
+     - -21.30 after the tree (placement -1.03)
+     - -18.4 ps, one scan input left
+     - not run
+     - not run
+     - 142,443 after placement
+     - ``route_5.rst``
