@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 
 # DETAILED ROUTE
-# The router starts from the wires of the route_wires stage (its first four iterations) and works where they break
+# The router starts from the wires of the route_wires stage (its first two iterations) and works where they break
 # the rules. The layers are the signal range that flow/load.tcl sets (M2 to M7); the router's own layer options are
 # gone. Route-3's router, in one run from no wires, went from 84,856 violations to 44 in 16 iterations (4 h 30 min at
 # ten threads, beside other runs), held 44 for three iterations of ten minutes each, mostly on one thread, and

@@ -106,7 +106,8 @@ $(eval $(call physical_stage,restitch,$(CTS_DB),flow/restitch.py $(FLOW_DIR)/sti
 $(eval $(call physical_stage,balance,$(RESTITCH_DB),flow/balance.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/balance.tcl))
 $(eval $(call physical_stage,hold,$(BALANCE_DB),flow/hold.tcl flow/repair.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/hold.tcl))
 $(eval $(call physical_stage,global_route,$(HOLD_DB),flow/global_route.tcl flow/repair.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/global_route.tcl))
-# Detailed routing is two stages: the router's first iterations, which route every net, and the rest from their wires.
+# Detailed routing is two stages: the router's first two iterations, which route every net, and the rest from
+# their wires.
 $(eval $(call physical_stage,route_wires,$(GLOBAL_ROUTE_DB),flow/route_wires.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/route_wires.tcl))
 $(eval $(call physical_stage,detail_route,$(ROUTE_WIRES_DB),flow/detail_route.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/detail_route.tcl))
 
