@@ -69,6 +69,12 @@ and one that reports more retries than it was offered has the report ignored and
 holds one waiting report per agreement and merges a later report of the same agreement into it, so a burst of reports
 is never lost, even while records of retry offers keep the window unit busy.
 
+A report names only the agreement index. Tear-down waits for the agreement's credits, not for its MPDUs to go on the
+air, so the builder can still send a flushed MPDU and report it after the index is idle. The host must therefore not
+set an index up again until the builder has sent, or dropped, every offer of the old agreement and given its report.
+A late report that finds the index set up again is applied to the new agreement. It can then charge a failure to a new
+MPDU that was never sent, or lower the new agreement's count of taken retries.
+
 Buffer manager
 --------------
 

@@ -246,8 +246,10 @@ The block applies each report a few cycles after it arrives, ahead of block-acks
 report that arrives no later than its header beat. It may also count a report that arrives later, while it waits inside
 the block for its check to start. The builder reports a PPDU when it goes on the air, well before its block-ack can
 arrive, so this matters only when the next PPDU of an agreement goes on the air before the block-ack of the previous one
-has been applied. The block counts a retry offer from the moment it chooses it, a few cycles before it appears on
-``agg_valid``, so a report that is applied in between leaves the taken retries exempt until the next report.
+has been applied. The block counts a retry offer when it records the retry as taken, a few cycles after it chooses the
+retry and before the retry appears on ``agg_valid``. A report applied between the choice and the record does not count
+the new retry, and if it brings the count to zero, the agreement's earlier taken retries become plain outstanding MPDUs
+again. They have all been reported on the air, so a later block-ack charges them correctly.
 
 A report waits in the block until the window unit applies it, which takes longer while the block records retry
 offers. The block keeps one waiting report per agreement, so every report is applied and none is lost. A report that
@@ -396,8 +398,8 @@ Where requests meet
    * - two sent reports of one agreement
      - merged while both wait and applied as one, otherwise applied in arrival order
    * - a sent report and a retry offer of one agreement
-     - the retry counts as taken from a few cycles before it appears on ``agg_valid``; a report applied in between
-       leaves the agreement's taken retries exempt until its next report
+     - the retry counts as taken from its record, a few cycles after it is chosen and before it appears on
+       ``agg_valid``; a report applied before the record counts only the retries recorded before it
    * - a retry offer and a check of the same agreement
      - the retry is offered before the check reads the window, and the check treats it as in flight, or after the
        check has finished; never in between, so the check never releases a retry that the builder holds

@@ -206,8 +206,8 @@ Decided by the models
 
 Two Murphi models check the block's ordering and replay rules: a message model of the buffer manager, block, receive
 MAC and aggregation builder, and a cycle-by-cycle model of the window pipeline. Their sizes, run times, what they leave
-out and each counterexample are in the model-checking findings (``model/findings.rst``). The rules that the
-counterexamples decided are part of this specification:
+out and each counterexample are in the model-checking findings. The rules that the counterexamples decided are part
+of this specification:
 
 - An in-flight entry acknowledged by a block-ack keeps its credit and stays in the in-flight FIFO until its late
   release has completed the slot.
@@ -217,7 +217,7 @@ counterexamples decided are part of this specification:
 - The retry-taken op must not change the bits of a later MPDU in the same slot. The message model gives the op the
   sequence number for that. The RTL works by slot, which the revised window pipeline model shows safe once the
   retry-taken op goes ahead of block-acks. Since DR-22 the op marks the slot taken instead of clearing its
-  retry-pending bit, and only while the slot is retry-pending; the models still clear it.
+  retry-pending bit, and both models now do the same.
 - Each walk descriptor carries the window start that its own op left, and the reclaim pointer moves to it when the
   check finishes.
 - A lane result sets completed bits only for its own drops, never for a slot that its walk released as acknowledged.
@@ -226,11 +226,16 @@ counterexamples decided are part of this specification:
 - The arbiter holds block-ack and lifetime ops while the walk contexts are full.
 - A retry-taken op goes ahead of block-acks. The revised window pipeline model, which runs checks of one agreement one
   at a time (DR-16), found that a retry-taken op waiting behind a block-ack of the same agreement let the block-ack
-  read the retry-pending bit of an MPDU whose retry had already returned, so its failure was not charged. Since
-  DR-22 the retry-taken op also goes ahead of lane results and late releases, which the models have not been rerun
-  for. A retry of an agreement is picked only while it has no walk, so a retry-taken op meets a lane result or a late
-  release of its agreement only for a retry picked in the cycle its check was granted, which that check treats as in
-  flight; either order then leaves the same bits.
+  read the retry-pending bit of an MPDU whose retry had already returned, so its failure was not charged. Since DR-22
+  the retry-taken op also goes ahead of lane results and late releases, and sent reports come second. Both models have
+  this order. A retry of an agreement is picked only while it has no walk, so a retry-taken op meets a lane result or
+  a late release of its agreement only for a retry picked in the cycle its check was granted, which that check treats
+  as in flight; either order then leaves the same bits.
+- A retry counts as taken from its retry-taken op, not from its pick. A sent report applied in between counts only the
+  retries recorded before it (interface specification, Sent reports).
+- The host sets an agreement index up again only after the builder has sent or dropped every offer of the old
+  agreement and reported it (integration notes, Aggregation builder). A late report of the old agreement would
+  otherwise be applied to the new one.
 
 The message model still describes acknowledgements of busy slots with the first plan's late-acknowledge vectors; the
 findings say what that leaves out.

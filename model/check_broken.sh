@@ -20,11 +20,25 @@ expect() {
     window_dr4_charge_retry_pending) echo "failure charged twice for one transmission" ;;
     window_dr6_lifetime_without_bitmaps) echo "release of an MPDU that is not held" ;;
     window_dr16_no_serialization) echo "failure charge lost|failure charged twice for one transmission" ;;
-    window_ack_in_flight_completed) echo "late release outside the sent range" ;;
+    window_ack_in_flight_completed) echo "late release outside the sent range|held MPDUs lie between the reclaim pointer" ;;
     window_flag_on_leaving_entry) echo "failure charged to an acknowledged MPDU" ;;
-    window_retry_during_walk) echo "failure charge lost" ;;
+    window_retry_during_walk) echo "failure charge lost|rule 3 charges an MPDU not on the air" ;;
     window_retry_offer_during_update) echo "offer of an acknowledged MPDU" ;;
-    window_retry_taken_after_block_ack) echo "failure charge lost" ;;
+    window_retry_taken_after_block_ack) echo "failure charge lost|rule 3 charges an MPDU not on the air" ;;
+    messages_dr20_no_age_hold) echo "age wrapped round to young" ;;
+    messages_dr21_no_air_limit) echo "failure charged twice for one transmission" ;;
+    messages_dr22_taken_charged) echo "failure charged twice for one transmission" ;;
+    window_dr21_highest_acknowledged) echo "failure charge lost" ;;
+    window_dr21_no_air_limit) echo "failure charged twice for one transmission|failure charged outside rule 3" ;;
+    window_dr21_report_overwritten) echo "taken retries and their count agree|highest SN on the air agrees|failure charge lost|left uncharged" ;;
+    window_dr21_report_granted_twice) echo "sent report refused|more retries than|left uncharged" ;;
+    window_dr22_taken_charged) echo "failure charged twice for one transmission|failure charged outside rule 3" ;;
+    window_dr22_taken_kept) echo "taken retries and their count agree|failure charge lost" ;;
+    window_block_ack_before_report) echo "left uncharged" ;;
+    window_report_before_retry_taken) echo "sent report refused|more retries than were taken" ;;
+    # findings against the specification, kept so that the counterexample can be replayed
+    messages_open_report_across_setup) echo "failure charged twice for one transmission" ;;
+    window_open_count_at_pick) echo "failure charged outside rule 3" ;;
     *) echo "" ;;
   esac
 }

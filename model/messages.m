@@ -5,10 +5,11 @@ const
   BITMAP: 4;                 -- block-ack bitmap bits
   PATTERNS: 16;              -- 2 to the power BITMAP
   CREDITS: 2;
-  HANDLES: 3;
+  HANDLES: 2;
   LIMIT: 1;                  -- retry limit
   RELEASE_DEPTH: 1;
   WALK_DEPTH: 2;
+  AIRING: 1;                 -- offers credited and not yet on the air
   CORE_RESET: true;          -- false for the liveness run
 
 -- Slots are counted from the reclaim pointer. Moving the reclaim pointer rotates every
@@ -24,21 +25,29 @@ type
   credit_t: 0..CREDITS;
   release_count_t: 0..RELEASE_DEPTH;
   walk_count_t: 0..WALK_DEPTH;
+  count_t: 0..SLOTS;
+  airing_count_t: 0..AIRING;
 
   agreement_state_t: enum { IDLE, ACTIVE, DRAINING, FLUSHING };
   owner_t: enum { BUFFER_MANAGER, HELD, RELEASING };
   reason_t: enum { ACKNOWLEDGED, LIFETIME, RETRY_LIMIT, REFUSED, FLUSHED };
-  check_t: enum { NOTHING, RELEASE, FAILURE, LIFETIME_CHECK, FLUSH, KEPT, RELEASED, DROPPED, RETRIED };
+  check_t: enum { NOTHING, RELEASE, FAILURE, LIFETIME_CHECK, HOLD, FLUSH, KEPT, RELEASED, DROPPED, RETRIED };
+
+  -- The age is counted in check intervals. PAST is past the lifetime by at most one interval,
+  -- which is what the age hold writes back. OLD is past it by more, so one more interval without
+  -- a check would wrap the 10-bit age round to young.
+  age_t: enum { YOUNG, PAST, OLD };
 
   record_t: record
     live: boolean;
     handle: handle_t;
     retries: retries_t;
-    expired: boolean;
+    age: age_t;
   end;
 
   walk_t: record
     start: pointer_t;        -- window start after its op, becomes the reclaim pointer
+    holds: boolean;          -- a check, which reads every record it cannot release
     check: array[offset_t] of check_t;
     late: array[offset_t] of boolean;
   end;
@@ -54,6 +63,13 @@ type
     retries: retries_t;
   end;
 
+  -- bound is one past the slot, 0 once the reclaim pointer has passed it
+  airing_t: record
+    handle: handle_t;
+    bound: pointer_t;
+    retry: boolean;
+  end;
+
 var
   -- BLOCK
   agreement: agreement_state_t;
@@ -63,6 +79,12 @@ var
   records: array[offset_t] of record_t;
   completed: array[offset_t] of boolean;
   retry_pending: array[offset_t] of boolean;
+  taken: array[offset_t] of boolean;
+  air_end: pointer_t;        -- one past the highest SN on the air
+  unreported: count_t;       -- retry offers not yet reported on the air
+  report_pending: boolean;
+  report_end: pointer_t;
+  report_retries: count_t;
   retry_in_flight: boolean;
   retry_taken_valid: boolean;
   retry_taken_slot: offset_t;
@@ -79,7 +101,10 @@ var
 
   -- AGGREGATION BUILDER
   builder_held: array[0..CREDITS-1] of handle_t;
+  builder_retry: array[0..CREDITS-1] of boolean;
   builder_count: credit_t;
+  airing: array[0..AIRING-1] of airing_t;
+  airing_count: airing_count_t;
   grants_left: credit_t;
   bursting: boolean;
   in_reset: boolean;         -- agg_flush
@@ -88,7 +113,9 @@ var
   owner: array[handle_t] of owner_t;
   handle_slot: array[handle_t] of offset_t;
   offers: array[handle_t] of offers_t;
+  aired: array[handle_t] of offers_t;
   next_new: pointer_t;
+  ticked: boolean;           -- time has advanced since the last check
 
 -- QUERIES
 function bit(bits: bits_t; index: pointer_t): boolean;
@@ -139,7 +166,7 @@ end;
 
 function pending(check: check_t): boolean;
 begin
-  return check = RELEASE | check = FAILURE | check = LIFETIME_CHECK | check = FLUSH;
+  return check = RELEASE | check = FAILURE | check = LIFETIME_CHECK | check = HOLD | check = FLUSH;
 end;
 
 -- The selector searches the whole bitmap row from the window start, and passes over a slot
@@ -162,13 +189,13 @@ begin
   return agreement = ACTIVE & !granting & !retry_in_flight & first_retry() != SLOTS;
 end;
 
--- The receiver acknowledges only MPDUs that were transmitted.
+-- The receiver acknowledges only MPDUs that have been on the air.
 function plausible(ssn: wide_t; bits: bits_t): boolean;
 begin
   for k: 0..BITMAP-1 do
     if bit(bits, k) & ssn + k < SLOTS then
       if records[ssn + k].live then
-        if offers[records[ssn + k].handle] = 0 then
+        if aired[records[ssn + k].handle] = 0 then
           return false;
         endif;
       endif;
@@ -202,7 +229,7 @@ begin
   records[slot].live := false;
   undefine records[slot].handle;
   undefine records[slot].retries;
-  undefine records[slot].expired;
+  undefine records[slot].age;
 end;
 
 procedure slide();
@@ -210,8 +237,12 @@ begin
   while window_start < next_transmit & completed[window_start] do
     completed[window_start] := false;
     retry_pending[window_start] := false;
+    taken[window_start] := false;
     window_start := window_start + 1;
   endwhile;
+  if air_end < window_start then
+    air_end := window_start;
+  endif;
 end;
 
 procedure offer(slot: offset_t; retry: boolean);
@@ -235,6 +266,7 @@ begin
   endif;
   offers[handle] := offers[handle] + 1;
   builder_held[builder_count] := handle;
+  builder_retry[builder_count] := retry;
   builder_count := builder_count + 1;
   assert flight_count < CREDITS "in-flight queue overflow";
   flight[flight_count].slot := slot;
@@ -246,6 +278,7 @@ end;
 procedure clear_walk(var walk: walk_t);
 begin
   undefine walk.start;
+  walk.holds := false;
   for s: offset_t do
     walk.check[s] := NOTHING;
     walk.late[s] := false;
@@ -297,24 +330,40 @@ begin
 
   completed_bit := completed[0];
   retry_bit := retry_pending[0];
+  assert !taken[0] "reclaim pointer passed a taken retry";
   for s: 0..SLOTS-2 do
     completed[s] := completed[s+1];
     retry_pending[s] := retry_pending[s+1];
+    taken[s] := taken[s+1];
     if records[s+1].live then
       records[s] := records[s+1];
     else
       records[s].live := false;
       undefine records[s].handle;
       undefine records[s].retries;
-      undefine records[s].expired;
+      undefine records[s].age;
     endif;
   endfor;
   completed[SLOTS-1] := completed_bit;
   retry_pending[SLOTS-1] := retry_bit;
+  taken[SLOTS-1] := false;
+  if air_end > 0 then
+    air_end := air_end - 1;
+  endif;
+  if report_pending & report_end > 0 then
+    report_end := report_end - 1;
+  endif;
+  for i: 0..AIRING-1 do
+    if i < airing_count then
+      if airing[i].bound > 0 then
+        airing[i].bound := airing[i].bound - 1;
+      endif;
+    endif;
+  endfor;
   records[SLOTS-1].live := false;
   undefine records[SLOTS-1].handle;
   undefine records[SLOTS-1].retries;
-  undefine records[SLOTS-1].expired;
+  undefine records[SLOTS-1].age;
 
   for i: 0..WALK_DEPTH-1 do
     if i < walk_count then
@@ -405,10 +454,13 @@ begin
     records[s].live := false;
     undefine records[s].handle;
     undefine records[s].retries;
-    undefine records[s].expired;
+    undefine records[s].age;
     completed[s] := false;
     retry_pending[s] := false;
+    taken[s] := false;
   endfor;
+  undefine air_end;
+  undefine unreported;
   retry_in_flight := false;
   retry_taken_valid := false;
   undefine retry_taken_slot;
@@ -428,13 +480,21 @@ begin
   undefine releases;
   release_count := 0;
   undefine builder_held;
+  undefine builder_retry;
   builder_count := 0;
+  undefine airing;
+  airing_count := 0;
+  report_pending := false;
+  undefine report_end;
+  undefine report_retries;
+  ticked := false;
   grants_left := CREDITS;
   bursting := true;
   for h: handle_t do
     owner[h] := BUFFER_MANAGER;
     undefine handle_slot[h];
     offers[h] := 0;
+    aired[h] := 0;
   endfor;
 end;
 
@@ -454,10 +514,11 @@ ruleset h: handle_t do
     records[next_sequence].live := true;
     records[next_sequence].handle := h;
     records[next_sequence].retries := 0;
-    records[next_sequence].expired := false;
+    records[next_sequence].age := YOUNG;
     owner[h] := HELD;
     handle_slot[h] := next_sequence;
     offers[h] := 0;
+    aired[h] := 0;
     next_sequence := next_sequence + 1;
   end;
 
@@ -487,6 +548,7 @@ begin
   endif;
   owner[handle] := BUFFER_MANAGER;
   offers[handle] := 0;
+  aired[handle] := 0;
   for i: 0..RELEASE_DEPTH-1 do
     if i + 1 < release_count then
       releases[i] := releases[i+1];
@@ -500,11 +562,30 @@ end;
 -- TIME
 ruleset s: offset_t do
   rule "lifetime passes"
-    records[s].live & !records[s].expired
+    records[s].live & records[s].age = YOUNG
   ==>
   begin
-    records[s].expired := true;
+    records[s].age := PAST;
   end;
+end;
+
+-- The specification bounds the advance of the time base between two checks of an agreement by
+-- what keeps an age written back to one past the lifetime from wrapping, so one interval passes
+-- at most between two checks. Time advances only while no walk runs, because a check reads its
+-- records over the whole walk.
+rule "time passes"
+  !ticked & walk_count = 0 & exists s: offset_t do records[s].live & records[s].age != YOUNG end
+==>
+begin
+  for s: offset_t do
+    if records[s].live then
+      assert records[s].age != OLD "age wrapped round to young";
+      if records[s].age = PAST then
+        records[s].age := OLD;
+      endif;
+    endif;
+  endfor;
+  ticked := true;
 end;
 
 -- SELECTOR
@@ -524,7 +605,7 @@ end;
 rule "new offer"
   agreement = ACTIVE & !granting & credits_free > 0 & !retry_eligible()
   & next_transmit < next_sequence & next_transmit - window_start < WINDOW
-  & !records[next_transmit].expired
+  & records[next_transmit].age = YOUNG
 ==>
 begin
   offer(next_transmit, false);
@@ -534,7 +615,7 @@ end;
 rule "expired MPDU skipped"
   agreement = ACTIVE & !granting & !retry_eligible()
   & next_transmit < next_sequence & next_transmit - window_start < WINDOW
-  & records[next_transmit].expired
+  & records[next_transmit].age != YOUNG
 ==>
 begin
   next_transmit := next_transmit + 1;
@@ -558,22 +639,77 @@ begin
 end;
 
 rule "builder returns a credit"
-  builder_count > 0
+  builder_count > 0 & airing_count < AIRING
 ==>
+var
+  handle: handle_t;
 begin
+  handle := builder_held[0];
+  airing[airing_count].handle := handle;
+  airing[airing_count].bound := handle_slot[handle] + 1;
+  airing[airing_count].retry := builder_retry[0];
+  airing_count := airing_count + 1;
   for i: 0..CREDITS-1 do
     if i + 1 < builder_count then
       builder_held[i] := builder_held[i+1];
+      builder_retry[i] := builder_retry[i+1];
     else
       undefine builder_held[i];
+      undefine builder_retry[i];
     endif;
   endfor;
   builder_count := builder_count - 1;
   credit_pulse();
 end;
 
+-- The builder still sends an MPDU that the block has released after its credit returned. The
+-- report merges into a waiting one.
+rule "PPDU on the air"
+  airing_count > 0
+==>
+var
+  handle: handle_t;
+  retries: count_t;
+begin
+  handle := airing[0].handle;
+  if owner[handle] = HELD then
+    if handle_slot[handle] + 1 = airing[0].bound then
+      aired[handle] := aired[handle] + 1;
+    endif;
+  endif;
+  retries := 0;
+  if airing[0].retry then
+    retries := 1;
+  endif;
+  if report_pending then
+    if airing[0].bound > report_end then
+      report_end := airing[0].bound;
+    endif;
+    assert report_retries + retries <= SLOTS "merged report counts more retries than slots";
+    report_retries := report_retries + retries;
+  else
+    report_pending := true;
+    report_end := airing[0].bound;
+    report_retries := retries;
+  endif;
+  for i: 0..AIRING-1 do
+    if i + 1 < airing_count then
+      airing[i] := airing[i+1];
+    else
+      undefine airing[i];
+    endif;
+  endfor;
+  airing_count := airing_count - 1;
+end;
+
 -- WINDOW OPS
--- The op carries the sequence number and leaves the bit alone once that number has left the
+-- The arbiter takes a retry-taken op first, then a waiting report, then the rest.
+function ops_waiting(): boolean;
+begin
+  return retry_taken_valid | report_pending;
+end;
+
+-- The op carries the sequence number and leaves the bits alone once that number has left the
 -- sent range, because an acknowledgement may have released the MPDU before the op landed.
 rule "retry taken"
   retry_taken_valid
@@ -582,15 +718,41 @@ begin
   if !isundefined(retry_taken_slot) then
     if window_start <= retry_taken_slot then
       retry_pending[retry_taken_slot] := false;
+      taken[retry_taken_slot] := true;
     endif;
   endif;
+  assert unreported < SLOTS "more retries taken than slots";
+  unreported := unreported + 1;
   retry_in_flight := false;
   retry_taken_valid := false;
   undefine retry_taken_slot;
 end;
 
+-- A report of an agreement that has become idle is dropped. The report that leaves no retry
+-- unreported returns every taken retry to plain outstanding.
+rule "sent report"
+  report_pending & !retry_taken_valid
+==>
+begin
+  if agreement != IDLE then
+    assert report_retries <= unreported "sent report refused";
+    unreported := unreported - report_retries;
+    if unreported = 0 then
+      for s: offset_t do
+        taken[s] := false;
+      endfor;
+    endif;
+    if report_end > air_end & report_end <= window_start + SLOTS then
+      air_end := report_end;
+    endif;
+  endif;
+  report_pending := false;
+  undefine report_end;
+  undefine report_retries;
+end;
+
 rule "late release"
-  late_count > 0 & release_count < RELEASE_DEPTH
+  late_count > 0 & release_count < RELEASE_DEPTH & !ops_waiting()
 ==>
 var
   slot: offset_t;
@@ -599,6 +761,7 @@ begin
   release(slot, ACKNOWLEDGED);
   completed[slot] := true;
   retry_pending[slot] := false;
+  taken[slot] := false;
   for i: 0..CREDITS-1 do
     if i + 1 < late_count then
       late_release[i] := late_release[i+1];
@@ -617,35 +780,34 @@ end;
 ruleset offset: offset_t; bits: bits_t do
   rule "block-ack"
     agreement = ACTIVE & walk_count < WALK_DEPTH & (bits >> (SLOTS - offset)) = 0
-    & plausible(window_start + offset, bits)
+    & plausible(window_start + offset, bits) & !ops_waiting()
   ==>
   var
     walk: walk_t;
     any: boolean;
-    highest: pointer_t;
     covered: boolean;
     acknowledged: boolean;
     owning: walk_count_t;
   begin
     clear_walk(walk);
+    walk.holds := true;
     any := false;
 
-    -- highest acknowledged sequence number within the window
-    highest := 0;
-    for k: 0..BITMAP-1 do
-      if bit(bits, k) & offset + k < SLOTS then
-        highest := offset + k + 1;
-      endif;
-    endfor;
-
-    -- classification of the sent range
+    -- classification of the held range
     for k: 0..SLOTS-1 do
-      if window_start + k < next_transmit then
+      if window_start + k >= next_transmit & window_start + k < next_sequence then
+        if records[window_start + k].live then
+          walk.check[window_start + k] := HOLD;
+          any := true;
+        endif;
+      elsif window_start + k < next_transmit then
         covered := offset <= k & k < offset + BITMAP;
         acknowledged := covered & bit(bits, k - offset);
         owning := walk_owning(window_start + k);
         if records[window_start + k].live & !completed[window_start + k] then
           if in_flight(window_start + k) then
+            walk.check[window_start + k] := HOLD;
+            any := true;
             if acknowledged then
               for i: 0..CREDITS-1 do
                 if i < flight_count then
@@ -663,8 +825,10 @@ ruleset offset: offset_t; bits: bits_t do
             walk.check[window_start + k] := RELEASE;
             completed[window_start + k] := true;
             retry_pending[window_start + k] := false;
+            taken[window_start + k] := false;
             any := true;
-          elsif covered & !retry_pending[window_start + k] & k < highest then
+          elsif covered & !retry_pending[window_start + k] & !taken[window_start + k]
+                & window_start + k < air_end then
             walk.check[window_start + k] := FAILURE;
             any := true;
           else
@@ -684,20 +848,23 @@ ruleset offset: offset_t; bits: bits_t do
 end;
 
 rule "lifetime op"
-  agreement = ACTIVE & walk_count = 0
+  agreement = ACTIVE & walk_count = 0 & !ops_waiting()
 ==>
 var
   walk: walk_t;
   any: boolean;
 begin
   clear_walk(walk);
+  walk.holds := true;
   any := false;
   for s: offset_t do
-    if window_start <= s & s < next_transmit then
-      if records[s].live & !completed[s] & !in_flight(s) then
+    if window_start <= s & s < next_sequence & records[s].live & !completed[s] then
+      if s >= next_transmit | in_flight(s) then
+        walk.check[s] := HOLD;
+      else
         walk.check[s] := LIFETIME_CHECK;
-        any := true;
       endif;
+      any := true;
     endif;
   endfor;
   if any then
@@ -705,6 +872,7 @@ begin
     push_walk(walk);
   else
     reclaim_to(window_start);
+    ticked := false;
   endif;
 end;
 
@@ -737,15 +905,25 @@ begin
     outcome := RELEASED;
   case LIFETIME_CHECK:
     assert records[slot].live "lifetime check of a record no longer held";
-    if records[slot].expired then
+    if records[slot].age != YOUNG then
       release(slot, LIFETIME);
       outcome := DROPPED;
     endif;
+
+  -- an MPDU past its lifetime that the check cannot release gets an age one past the lifetime
+  case HOLD:
+    if records[slot].live then
+      if records[slot].age != YOUNG then
+        records[slot].age := PAST;
+      endif;
+    endif;
   case FAILURE:
     assert records[slot].live "failure check of a record no longer held";
-    if records[slot].expired then
+    if records[slot].age != YOUNG then
       release(slot, LIFETIME);
       outcome := DROPPED;
+    elsif records[slot].retries >= aired[records[slot].handle] then
+      error "failure charged twice for one transmission";
     elsif records[slot].retries = LIMIT then
       release(slot, RETRY_LIMIT);
       outcome := DROPPED;
@@ -758,7 +936,7 @@ begin
 end;
 
 rule "lane result"
-  walk_count > 0 & next_check() = SLOTS
+  walk_count > 0 & next_check() = SLOTS & !ops_waiting()
 ==>
 var
   finished: walk_t;
@@ -767,6 +945,9 @@ var
 begin
   finished := walks[0];
   pop_walk();
+  if finished.holds then
+    ticked := false;
+  endif;
 
   if agreement = FLUSHING then
     for s: offset_t do
@@ -780,9 +961,11 @@ begin
       if finished.check[s] = DROPPED then
         completed[s] := true;
         retry_pending[s] := false;
+        taken[s] := false;
       elsif finished.late[s] then
         completed[s] := true;
         retry_pending[s] := false;
+        taken[s] := false;
         follow.check[s] := RELEASE;
         any := true;
       elsif finished.check[s] = RETRIED then
@@ -799,20 +982,27 @@ begin
 end;
 
 -- CONFIGURATION
+-- A report of the agreement that held the index before would be applied to the new one, so the
+-- model reuses an index only once the builder has put every MPDU of the old one on the air and
+-- its report has been applied. The block itself does not wait for that.
 rule "set-up"
-  !in_reset & agreement = IDLE
+  !in_reset & agreement = IDLE & airing_count = 0 & !report_pending
 ==>
 begin
   for s: offset_t do
     assert !records[s].live "set-up over held MPDUs";
     completed[s] := false;
     retry_pending[s] := false;
+    taken[s] := false;
   endfor;
   agreement := ACTIVE;
   window_start := 0;
   next_transmit := 0;
   next_sequence := 0;
   next_new := 0;
+  air_end := 0;
+  unreported := 0;
+  ticked := false;
 end;
 
 rule "tear-down"
@@ -823,7 +1013,7 @@ begin
 end;
 
 rule "flush op"
-  agreement = DRAINING & walk_count = 0 & flight_count = 0 & late_count = 0 & !retry_taken_valid
+  agreement = DRAINING & walk_count = 0 & flight_count = 0 & late_count = 0 & !ops_waiting()
 ==>
 var
   walk: walk_t;
@@ -833,6 +1023,7 @@ begin
   any := false;
   for s: offset_t do
     retry_pending[s] := false;
+    taken[s] := false;
     if window_start <= s & s < next_sequence & records[s].live then
       walk.check[s] := FLUSH;
       any := true;

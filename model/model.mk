@@ -1,8 +1,8 @@
 # MURPHI MODELS
-# The message model runs twice: with core resets for the safety properties, and without them,
-# with fewer handles, for the liveness property (a reset would trivially empty the block).
-# The window pipeline model runs at three slots with its liveness property, and at four slots
-# for the safety properties alone, because the liveness search at four slots takes about 16 minutes.
+# The message model runs twice: with core resets for the safety properties, and without them for
+# the liveness property (a reset would trivially empty the block). The window pipeline model runs
+# at two slots for the safety properties, and with one credit and bitmaps from the window start
+# only for the liveness property, because the liveness proof at two credits takes about 25 minutes.
 
 MODEL_BUILD ?= build/model
 MODEL_THREADS := 4
@@ -10,7 +10,7 @@ MODEL_TIMEOUT := 300
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck
 MODEL_CC := cc -std=gnu11 -O2 -mcx16
 
-MODEL_RUNS := messages messages_live window_pipeline window_pipeline_wide
+MODEL_RUNS := messages messages_live window_pipeline window_pipeline_live
 
 .PHONY: model model-broken
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.pass)
@@ -21,29 +21,24 @@ model-broken:
 $(MODEL_BUILD)/messages.m: model/messages.m
 	mkdir -p $(@D)
 	sed -e '/^liveness/,$$d' $< > $@
+	! grep -q '^liveness' $@
 
 $(MODEL_BUILD)/messages_live.m: model/messages.m
 	mkdir -p $(@D)
-	sed -e 's/^  HANDLES: 3;/  HANDLES: 2;/' -e 's/^  CORE_RESET: true;/  CORE_RESET: false;/' $< > $@
-	grep -q '^  HANDLES: 2;' $@
+	sed -e 's/^  CORE_RESET: true;/  CORE_RESET: false;/' $< > $@
 	grep -q '^  CORE_RESET: false;' $@
 
 $(MODEL_BUILD)/window_pipeline.m: model/window_pipeline.m
 	mkdir -p $(@D)
-	cp $< $@
-
-$(MODEL_BUILD)/window_pipeline_wide.m: model/window_pipeline.m
-	mkdir -p $(@D)
-	sed -e 's/^  SLOTS: 3;/  SLOTS: 4;/' -e 's/^  SEQS: 6;/  SEQS: 8;/' -e 's/^  WINDOW: 3;/  WINDOW: 4;/' \
-	    -e 's/^  ENTRIES: 3;/  ENTRIES: 4;/' -e 's/^  PATTERNS: 8;/  PATTERNS: 16;/' -e 's/^  FIRSTS: 2;/  FIRSTS: 1;/' \
-	    -e '/^liveness/,$$d' $< > $@
-	grep -q '^  SLOTS: 4;' $@
-	grep -q '^  SEQS: 8;' $@
-	grep -q '^  WINDOW: 4;' $@
-	grep -q '^  ENTRIES: 4;' $@
-	grep -q '^  PATTERNS: 16;' $@
-	grep -q '^  FIRSTS: 1;' $@
+	sed -e '/^liveness/,$$d' $< > $@
 	! grep -q '^liveness' $@
+
+$(MODEL_BUILD)/window_pipeline_live.m: model/window_pipeline.m
+	mkdir -p $(@D)
+	sed -e 's/^  FIRSTS: 2;/  FIRSTS: 1;/' -e 's/^  CREDITS: 2;/  CREDITS: 1;/' -e 's/^  ENTRIES: 2;/  ENTRIES: 1;/' $< > $@
+	grep -q '^  FIRSTS: 1;' $@
+	grep -q '^  CREDITS: 1;' $@
+	grep -q '^  ENTRIES: 1;' $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<

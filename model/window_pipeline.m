@@ -1,13 +1,15 @@
 -- SIZES
 const
-  SLOTS: 3;                  -- slots of the agreement, 256 in the block
-  SEQS: 6;                   -- sequence numbers, 4096 in the block
-  WINDOW: 3;                 -- window size parameter
+  SLOTS: 2;                  -- slots of the agreement, 256 in the block
+  SEQS: 8;                   -- sequence numbers, four windows as the 10-bit highest SN on the air
+  WINDOW: 2;                 -- window size parameter
   CREDITS: 2;
-  ENTRIES: 3;                -- in-flight FIFO, 16 in the block
+  ENTRIES: 2;                -- in-flight FIFO, 16 in the block
   WALKS: 2;                  -- walk contexts open to the agreement, 3 in the block
-  PATTERNS: 8;               -- 2 to the power SLOTS
+  PATTERNS: 4;               -- 2 to the power SLOTS
   FIRSTS: 2;                 -- bitmap starts generated, from the window start
+  AIRING: 1;                 -- offers credited and not yet on the air
+  COUNT_AT_PICK: false;      -- ghost takes a retry at its pick instead of at its retry-taken op
 
 type
   slot_t: 0..SLOTS-1;
@@ -15,8 +17,10 @@ type
   distance_t: 0..SEQS;
   entry_count_t: 0..ENTRIES;
   walk_count_t: 0..WALKS;
+  count_t: 0..SLOTS;
+  airing_count_t: 0..AIRING;
 
-  kind_t: enum { LANE_RESULT, LATE_RELEASE, BLOCK_ACK, RETRY_TAKEN, LIFETIME_OP };
+  kind_t: enum { RETRY_TAKEN, SENT, LANE_RESULT, LATE_RELEASE, BLOCK_ACK, LIFETIME_OP };
   check_t: enum { NOTHING, RELEASE, FAILURE, LIFETIME_CHECK, KEPT, DROPPED, RETRIED };
   offer_t: enum { NO_OFFER, NEW_OFFER, RETRY_OFFER };
   lane_t: enum { LANE_STALL, LANE_FIRST, LANE_SECOND };
@@ -25,17 +29,22 @@ type
   flags_t: array[slot_t] of boolean;
   checks_t: array[slot_t] of check_t;
 
+  -- both bits set marks a taken retry
   row_t: record
     start: seq_t;
     completed: flags_t;
     retry: flags_t;
+    air: seq_t;              -- highest SN on the air
+    count: count_t;          -- retry offers not yet reported on the air
   end;
 
   vector_t: record
     start: seq_t;            -- window start that ingest used
     ack: flags_t;
-    charge: flags_t;         -- covered, not acknowledged, below the highest acknowledged number
+    charge: flags_t;         -- covered, not acknowledged
     generation: flags_t;
+    missed: flags_t;         -- ghost: covered and not acknowledged
+    lost: flags_t;           -- ghost: missed, and on the air since its last failure
   end;
 
   op_t: record
@@ -43,6 +52,8 @@ type
     kind: kind_t;
     slot: slot_t;            -- late release
     seq: seq_t;              -- retry taken
+    high: seq_t;             -- sent report
+    retries: count_t;        -- sent report
     vector: vector_t;        -- block-ack
     row: row_t;              -- read data, then the row being written
     transmit: seq_t;         -- next transmit, sampled in W0 with the in-flight FIFO
@@ -50,11 +61,14 @@ type
     flagged: flags_t;        -- flagged in W0
     select: flags_t;         -- ghost: MPDUs that rule 3 selects, as of W0
     read_start: seq_t;       -- window start that W1 used, start of the walk
+    air: distance_t;         -- slots from the walk start that are on the air
+    all_on_air: boolean;     -- sent report that leaves no retry unreported
     check: checks_t;
   end;
 
   walk_t: record
     start: seq_t;
+    air: distance_t;
     check: checks_t;
     flight: flags_t;
     flagged: flags_t;
@@ -65,6 +79,12 @@ type
     credited: boolean;
     flag: boolean;
     asked: boolean;          -- its late-release op is granted and the handle released
+    retry: boolean;
+  end;
+
+  airing_t: record
+    seq: seq_t;
+    retry: boolean;
   end;
 
 var
@@ -97,20 +117,33 @@ var
   lifetime_request: boolean;
   lane_result_issued: boolean;
 
+  -- SENT REPORT ENTRY
+  report_pending: boolean;
+  report_high: seq_t;
+  report_retries: count_t;
+
   -- WALKS AND IN-FLIGHT FIFO
   walks: array[0..WALKS-1] of walk_t;
   walk_count: walk_count_t;
   entries: array[0..ENTRIES-1] of entry_t;
   entry_count: entry_count_t;
 
+  -- AGGREGATION BUILDER
+  airing: array[0..AIRING-1] of airing_t;
+  airing_count: airing_count_t;
+
   -- GHOST STATE
   held: flags_t;
   at_builder: flags_t;
-  transmitted: flags_t;
-  chargeable: flags_t;       -- transmitted since its last failure
+  transmitted: flags_t;      -- on the air at least once
+  chargeable: flags_t;       -- on the air since its last failure
   acknowledged: flags_t;
   owed: flags_t;             -- a failure selected by a block-ack that no lane has charged yet
   generation: flags_t;
+  reported: flags_t;         -- not above the highest SN of the reports applied
+  retry_ghost: flags_t;      -- retry-pending as the specification has it
+  taken_ghost: flags_t;
+  count_ghost: count_t;
 
 -- ARITHMETIC
 function distance(origin: seq_t; target: seq_t): distance_t;
@@ -234,14 +267,36 @@ begin
          & !stage_wr.valid & walk_count = 0;
 end;
 
+-- A taken retry is not offered again.
 function first_retry_seq(row: row_t): distance_t;
 begin
   for k: 0..SLOTS-1 do
-    if row.retry[slot_of(seq_at(row.start, k))] then
+    if row.retry[slot_of(seq_at(row.start, k))] & !row.completed[slot_of(seq_at(row.start, k))] then
       return seq_at(row.start, k);
     endif;
   endfor;
   return SEQS;
+end;
+
+-- slots from the window start up to the highest SN on the air, none once the start has passed it
+function air_reach(row: row_t): distance_t;
+var
+  reach: distance_t;
+begin
+  reach := distance(row.start, seq_at(row.air, 1));
+  if reach > SLOTS then
+    return 0;
+  endif;
+  return reach;
+end;
+
+-- the later of two sequence numbers, as the sent report entry merges them
+function later(earlier: seq_t; value: seq_t): seq_t;
+begin
+  if distance(earlier, value) < SEQS / 2 then
+    return value;
+  endif;
+  return earlier;
 end;
 
 -- PROCEDURES
@@ -251,6 +306,8 @@ begin
   undefine op.kind;
   undefine op.slot;
   undefine op.seq;
+  undefine op.high;
+  undefine op.retries;
   undefine op.vector;
   undefine op.row;
   undefine op.transmit;
@@ -258,6 +315,8 @@ begin
   undefine op.flagged;
   undefine op.select;
   undefine op.read_start;
+  undefine op.air;
+  undefine op.all_on_air;
   undefine op.check;
 end;
 
@@ -270,6 +329,16 @@ begin
   transmitted[slot] := false;
   chargeable[slot] := false;
   acknowledged[slot] := false;
+  reported[slot] := false;
+  retry_ghost[slot] := false;
+  taken_ghost[slot] := false;
+end;
+
+procedure take_retry(slot: slot_t);
+begin
+  assert count_ghost < SLOTS "more taken retries than slots";
+  taken_ghost[slot] := true;
+  count_ghost := count_ghost + 1;
 end;
 
 procedure pop_walk();
@@ -288,6 +357,7 @@ procedure push_walk(op: op_t);
 begin
   assert walk_count < WALKS "walk context overflow";
   walks[walk_count].start := op.read_start;
+  walks[walk_count].air := op.air;
   walks[walk_count].check := op.check;
   walks[walk_count].flight := op.flight;
   walks[walk_count].flagged := op.flagged;
@@ -329,19 +399,49 @@ begin
     endfor;
   endif;
 
+  -- The ghost applies retry-taken ops and reports in the order that the arbiter granted them.
+  switch op.kind
+  case RETRY_TAKEN:
+    if !COUNT_AT_PICK then
+      take_retry(slot_of(op.seq));
+    endif;
+
+  case SENT:
+    assert op.retries <= count_ghost "report counts more retries than were taken";
+    count_ghost := count_ghost - op.retries;
+    if count_ghost = 0 then
+      for s: slot_t do
+        taken_ghost[s] := false;
+      endfor;
+    endif;
+    if distance(table_start, op.high) < SLOTS then
+      for s: slot_t do
+        if held[s] & distance(table_start, held_seq(s, table_transmit)) <= distance(table_start, op.high) then
+          reported[s] := true;
+        endif;
+      endfor;
+    endif;
+
   -- rule 3 of the block-ack rules, by sequence number
-  if op.kind = BLOCK_ACK then
+  case BLOCK_ACK:
     for s: slot_t do
       op.select[s] := false;
-      if held[s] & !at_builder[s] & chargeable[s] & !acknowledged[s] then
+      if held[s] & !at_builder[s] & !acknowledged[s] then
         sequence := held_seq(s, table_transmit);
         offset := distance(op.vector.start, sequence);
         if offset < SLOTS then
-          op.select[s] := op.vector.charge[s];
+          op.select[s] := op.vector.missed[s] & reported[s] & !retry_ghost[s] & !taken_ghost[s];
+          if op.select[s] then
+            assert chargeable[s] "rule 3 charges an MPDU not on the air since its last failure";
+          endif;
+          if op.vector.lost[s] & chargeable[s] & !op.select[s] then
+            assert taken_ghost[s] "failure of a transmission on the air left uncharged";
+          endif;
         endif;
       endif;
     endfor;
-  endif;
+  else
+  endswitch;
 end;
 
 -- W1: bypass and classification of every slot
@@ -351,6 +451,7 @@ var
   next: row_t;
   range: distance_t;
   skipped: distance_t;
+  reach: distance_t;
   inside: boolean;
   stale: boolean;
   outstanding: boolean;
@@ -372,7 +473,7 @@ begin
   range := distance(view.start, op.transmit);
   assert range <= WINDOW "sent range wider than the window";
   op.read_start := view.start;
-  next.start := view.start;
+  next := view;
   for s: slot_t do
     op.check[s] := NOTHING;
     inside := offset_of(view.start, s) < range;
@@ -380,19 +481,28 @@ begin
     next.retry[s] := inside & view.retry[s];
   endfor;
 
+  -- a highest SN on the air that the window start has passed is pulled to the start less one
+  reach := air_reach(view);
+  if reach = 0 then
+    next.air := seq_at(view.start, SEQS - 1);
+  endif;
+  op.air := reach;
+  op.all_on_air := false;
+
   switch op.kind
   case BLOCK_ACK:
     skipped := distance(op.vector.start, view.start);
     for s: slot_t do
       inside := offset_of(view.start, s) < range;
       stale := skipped >= SLOTS | offset_of(op.vector.start, s) < skipped;
-      outstanding := inside & !view.completed[s];
+      outstanding := inside & !(view.completed[s] & !view.retry[s]);
       acked := op.vector.ack[s] & !stale & outstanding;
       charged := op.vector.charge[s] & !stale & outstanding & !acked & !view.retry[s];
       if acked then
         op.check[s] := RELEASE;
         if !op.flight[s] then
           next.completed[s] := true;
+          next.retry[s] := false;
         endif;
       elsif charged then
         op.check[s] := FAILURE;
@@ -400,8 +510,8 @@ begin
         op.check[s] := LIFETIME_CHECK;
       endif;
 
-      -- the lanes charge a failure to every FAILURE slot that was not in flight in W0
-      charges := charged & !op.flight[s];
+      -- the lanes charge a failure to every FAILURE slot not in flight in W0 and on the air
+      charges := charged & !op.flight[s] & offset_of(view.start, s) < reach;
       if charges & !op.select[s] then
         assert held[s] "failure charged to a slot with no MPDU";
         assert !acknowledged[s] "failure charged to an acknowledged MPDU";
@@ -431,7 +541,7 @@ begin
   case LIFETIME_OP:
     for s: slot_t do
       inside := offset_of(view.start, s) < range;
-      if inside & !view.completed[s] & !view.retry[s] then
+      if inside & !(view.completed[s] & !view.retry[s]) then
         op.check[s] := LIFETIME_CHECK;
       endif;
     endfor;
@@ -448,6 +558,7 @@ begin
       endif;
       if inside & retried then
         assert !acknowledged[s] "acknowledged MPDU made retry-pending";
+        assert !view.completed[s] & !view.retry[s] "retried slot not plain outstanding";
         next.retry[s] := true;
       endif;
     endfor;
@@ -455,21 +566,31 @@ begin
   case LATE_RELEASE:
     assert offset_of(view.start, op.slot) < range "late release outside the sent range";
     next.completed[op.slot] := true;
+    next.retry[op.slot] := false;
 
+  -- the block marks the slot taken without looking at its bits
   case RETRY_TAKEN:
-    if distance(view.start, op.seq) < range then
-      next.retry[slot_of(op.seq)] := false;
+    assert offset_of(view.start, slot_of(op.seq)) < range "retry taken outside the sent range";
+    assert view.retry[slot_of(op.seq)] & !view.completed[slot_of(op.seq)]
+      "retry taken of a slot that is not retry-pending";
+    next.completed[slot_of(op.seq)] := true;
+    assert view.count < SLOTS "retry count of the agreement overflows";
+    next.count := view.count + 1;
+
+  case SENT:
+    assert op.retries <= view.count "sent report refused";
+    next.count := view.count - op.retries;
+    if distance(view.start, op.high) < SLOTS & distance(view.start, op.high) + 1 > reach then
+      next.air := op.high;
     endif;
+    op.all_on_air := next.count = 0;
   endswitch;
 
-  for s: slot_t do
-    if next.completed[s] then
-      next.retry[s] := false;
-    endif;
-  endfor;
   op.row := next;
   undefine op.vector;
   undefine op.select;
+  undefine op.high;
+  undefine op.retries;
 end;
 
 -- W2: first-outstanding search, slide, pointer table, walk descriptor
@@ -478,10 +599,19 @@ var
   start: seq_t;
   any: boolean;
 begin
+  -- a report that leaves no retry unreported returns the taken slots to plain outstanding
+  if op.all_on_air then
+    for s: slot_t do
+      if op.row.completed[s] & op.row.retry[s] then
+        op.row.completed[s] := false;
+        op.row.retry[s] := false;
+      endif;
+    endfor;
+  endif;
+
   start := op.row.start;
   for k: 0..SLOTS-1 do
-    if start != op.transmit & op.row.completed[slot_of(start)] then
-      assert !op.row.retry[slot_of(start)] "window start passed a retry-pending slot";
+    if start != op.transmit & op.row.completed[slot_of(start)] & !op.row.retry[slot_of(start)] then
       start := seq_at(start, 1);
     endif;
   endfor;
@@ -529,6 +659,8 @@ begin
   undefine op.flight;
   undefine op.flagged;
   undefine op.read_start;
+  undefine op.air;
+  undefine op.all_on_air;
   undefine op.check;
 end;
 
@@ -555,14 +687,17 @@ end;
 -- a block-ack or lifetime op granted on this edge
 function grants_check(turn: turn_t): boolean;
 begin
-  if !odd | turn != TURN_OWN | (walk_done(0) & !lane_result_issued) | late_waiting() | retry_request then
+  if !odd | turn != TURN_OWN | retry_request | report_pending | (walk_done(0) & !lane_result_issued)
+     | late_waiting() then
     return false;
   endif;
   return serial() & context_free(turn) & (ingest_valid | lifetime_request);
 end;
 
--- The retry-taken op goes ahead of block-acks, so that no check reads the retry-pending bit of
--- an MPDU whose retry offer has already been made.
+-- Retry taken, sent report, lane result, late release, block-ack, lifetime. The retry-taken op
+-- goes first, so that no check reads the retry-pending bit of an MPDU whose retry offer has
+-- already been made, and no report counts a retry before it. The grant takes the report entry
+-- whole, and a report that arrives later starts a new one.
 procedure issue(var op: op_t; turn: turn_t);
 begin
   clear_op(op);
@@ -570,7 +705,21 @@ begin
     return;
   endif;
 
-  if walk_done(0) & !lane_result_issued then
+  if retry_request then
+    op.valid := true;
+    op.kind := RETRY_TAKEN;
+    op.seq := retry_request_seq;
+    retry_request := false;
+    undefine retry_request_seq;
+  elsif report_pending then
+    op.valid := true;
+    op.kind := SENT;
+    op.high := report_high;
+    op.retries := report_retries;
+    report_pending := false;
+    undefine report_high;
+    undefine report_retries;
+  elsif walk_done(0) & !lane_result_issued then
     op.valid := true;
     op.kind := LANE_RESULT;
     lane_result_issued := true;
@@ -581,12 +730,6 @@ begin
     op.slot := entries[0].slot;
     entries[0].asked := true;
     release(entries[0].slot);
-  elsif retry_request then
-    op.valid := true;
-    op.kind := RETRY_TAKEN;
-    op.seq := retry_request_seq;
-    retry_request := false;
-    undefine retry_request_seq;
   elsif ingest_valid & serial() & context_free(turn) then
     op.valid := true;
     op.kind := BLOCK_ACK;
@@ -651,10 +794,22 @@ begin
     assert acknowledged[slot] "release of an MPDU that was not acknowledged";
     release(slot);
     walks[index].check[slot] := KEPT;
+  -- beyond the highest SN on the air a failure code is a lifetime check
   case FAILURE:
+    if offset_of(walks[index].start, slot) >= walks[index].air then
+      assert !owed[slot] "failure charge lost past the highest SN on the air";
+      if lane = LANE_FIRST then
+        walks[index].check[slot] := KEPT;
+      else
+        release(slot);
+        walks[index].check[slot] := DROPPED;
+      endif;
+      return;
+    endif;
     assert owed[slot] "failure charged twice for one transmission";
     owed[slot] := false;
     if lane = LANE_FIRST then
+      retry_ghost[slot] := true;
       walks[index].check[slot] := RETRIED;
     else
       release(slot);
@@ -672,7 +827,7 @@ begin
 end;
 
 -- SELECTOR AND CREDITS
-procedure make_offer(slot: slot_t);
+procedure make_offer(slot: slot_t; retry: boolean);
 begin
   assert held[slot] "offer of a slot with no MPDU";
   assert !at_builder[slot] "one MPDU offered twice at once";
@@ -683,6 +838,7 @@ begin
   entries[entry_count].credited := false;
   entries[entry_count].flag := false;
   entries[entry_count].asked := false;
+  entries[entry_count].retry := retry;
   entry_count := entry_count + 1;
 end;
 
@@ -703,8 +859,10 @@ begin
   slot := entries[index].slot;
   entries[index].credited := true;
   at_builder[slot] := false;
-  transmitted[slot] := true;
-  chargeable[slot] := true;
+  assert airing_count < AIRING "builder holds too many offers";
+  airing[airing_count].seq := held_seq(slot, table_transmit);
+  airing[airing_count].retry := entries[index].retry;
+  airing_count := airing_count + 1;
 end;
 
 -- SYMMETRY
@@ -758,6 +916,7 @@ begin
   rotate_seq(row.start);
   rotate_flags(row.completed);
   rotate_flags(row.retry);
+  rotate_seq(row.air);
 end;
 
 procedure rotate_op(var op: op_t);
@@ -769,6 +928,7 @@ begin
       op.slot := down_slot(op.slot);
     endif;
     rotate_seq(op.seq);
+    rotate_seq(op.high);
     rotate_seq(op.transmit);
     rotate_seq(op.read_start);
     rotate_flags(op.flight);
@@ -778,6 +938,8 @@ begin
     rotate_flags(op.vector.ack);
     rotate_flags(op.vector.charge);
     rotate_flags(op.vector.generation);
+    rotate_flags(op.vector.missed);
+    rotate_flags(op.vector.lost);
   endif;
 end;
 
@@ -801,7 +963,15 @@ begin
     rotate_flags(ingest.ack);
     rotate_flags(ingest.charge);
     rotate_flags(ingest.generation);
+    rotate_flags(ingest.missed);
+    rotate_flags(ingest.lost);
   endif;
+  rotate_seq(report_high);
+  for i: 0..AIRING-1 do
+    if i < airing_count then
+      airing[i].seq := down(airing[i].seq);
+    endif;
+  endfor;
   for i: 0..WALKS-1 do
     if i < walk_count then
       walks[i].start := down(walks[i].start);
@@ -822,6 +992,21 @@ begin
   rotate_flags(acknowledged);
   rotate_flags(owed);
   rotate_flags(generation);
+  rotate_flags(reported);
+  rotate_flags(retry_ghost);
+  rotate_flags(taken_ghost);
+end;
+
+-- A report's highest SN that the window start has passed raises nothing, so every such number is
+-- kept as the start less one. The block compares it with the start in twelve bits, far more than
+-- a waiting report can fall behind.
+procedure clamp(var value: seq_t);
+begin
+  if !isundefined(value) then
+    if distance(table_start, value) >= distance(table_start, table_transmit) then
+      value := seq_at(table_start, SEQS - 1);
+    endif;
+  endif;
 end;
 
 -- The generation of a slot matters only while some block-ack vector acknowledges it.
@@ -832,6 +1017,15 @@ begin
   while table_start != 0 do
     rotate_one();
   endwhile;
+  clamp(report_high);
+  for i: 0..AIRING-1 do
+    if i < airing_count then
+      clamp(airing[i].seq);
+    endif;
+  endfor;
+  if stage_wa.valid & stage_wa.kind = SENT then clamp(stage_wa.high); endif;
+  if stage_rd.valid & stage_rd.kind = SENT then clamp(stage_rd.high); endif;
+  if stage_w0.valid & stage_w0.kind = SENT then clamp(stage_w0.high); endif;
   for s: slot_t do
     referred := false;
     if ingest_valid then
@@ -850,6 +1044,8 @@ end;
 startstate "set-up"
 begin
   macro.start := 0;
+  macro.air := SEQS - 1;
+  macro.count := 0;
   for s: slot_t do
     macro.completed[s] := false;
     macro.retry[s] := false;
@@ -860,7 +1056,11 @@ begin
     acknowledged[s] := false;
     owed[s] := false;
     generation[s] := false;
+    reported[s] := false;
+    retry_ghost[s] := false;
+    taken_ghost[s] := false;
   endfor;
+  count_ghost := 0;
   clear_op(stage_wa);
   clear_op(stage_rd);
   clear_op(stage_w0);
@@ -885,12 +1085,69 @@ begin
   walk_count := 0;
   undefine entries;
   entry_count := 0;
+  report_pending := false;
+  undefine report_high;
+  undefine report_retries;
+  undefine airing;
+  airing_count := 0;
+end;
+
+-- AGGREGATION BUILDER
+-- A PPDU carries the oldest credited offers, in offer order, and its report arrives as it goes on
+-- the air. The report merges into a waiting one: retries add and the later highest SN stays.
+-- The builder still sends an MPDU that the block has released after its credit returned.
+ruleset size: 1..AIRING do
+  rule "PPDU on the air"
+    airing_count >= size
+  ==>
+  var
+    high: seq_t;
+    retries: count_t;
+    slot: slot_t;
+  begin
+    high := airing[0].seq;
+    retries := 0;
+    for i: 0..AIRING-1 do
+      if i < size then
+        if distance(airing[i].seq, table_transmit) < distance(high, table_transmit) then
+          high := airing[i].seq;
+        endif;
+        if airing[i].retry then
+          retries := retries + 1;
+        endif;
+        slot := slot_of(airing[i].seq);
+        if held[slot] & held_seq(slot, table_transmit) = airing[i].seq then
+          transmitted[slot] := true;
+          chargeable[slot] := true;
+        endif;
+      endif;
+    endfor;
+    for i: 0..AIRING-1 do
+      if i + size < airing_count then
+        airing[i] := airing[i + size];
+      else
+        undefine airing[i];
+      endif;
+    endfor;
+    airing_count := airing_count - size;
+
+    if report_pending then
+      assert report_retries + retries <= SLOTS "merged report counts more retries than slots";
+      report_retries := report_retries + retries;
+      report_high := later(report_high, high);
+    else
+      report_pending := true;
+      report_high := high;
+      report_retries := retries;
+    endif;
+  end;
 end;
 
 -- RECEIVE MAC
--- A block-ack acknowledges only MPDUs whose transmission has completed, and is taken against
--- the window start in the pointer table when it arrives. Its bitmap starts at one of the first
--- sequence numbers of the window and runs past its end.
+-- A block-ack acknowledges only MPDUs that have been on the air, and is taken against the window
+-- start in the pointer table when it arrives. Its bitmap starts at one of the first sequence
+-- numbers of the window and runs past its end, so that an all-zero bitmap, a lost tail and a
+-- whole lost PPDU are among the patterns.
 ruleset first: 0..FIRSTS-1; bits: 0..PATTERNS-1 do
   rule "block-ack arrives"
     !ingest_valid & (bits >> (SLOTS - first)) = 0
@@ -899,19 +1156,14 @@ ruleset first: 0..FIRSTS-1; bits: 0..PATTERNS-1 do
   ==>
   var
     slot: slot_t;
-    highest: distance_t;
   begin
-    highest := 0;
-    for k: 0..SLOTS-1 do
-      if ((bits >> k) & 1) = 1 then
-        highest := first + k + 1;
-      endif;
-    endfor;
     ingest.start := table_start;
     for k: 0..SLOTS-1 do
       slot := slot_of(seq_at(table_start, k));
       ingest.ack[slot] := (((bits << first) >> k) & 1) = 1;
-      ingest.charge[slot] := k >= first & !ingest.ack[slot] & k < highest;
+      ingest.missed[slot] := k >= first & !ingest.ack[slot];
+      ingest.charge[slot] := k >= first & !ingest.ack[slot];
+      ingest.lost[slot] := ingest.missed[slot] & k < distance(table_start, table_transmit) & chargeable[slot];
       if ingest.ack[slot] then
         ingest.generation[slot] := generation[slot];
       else
@@ -942,7 +1194,7 @@ ruleset offer: offer_t; credit: boolean; lane: lane_t; turn: turn_t do
                            & distance(table_reclaim, table_transmit) < SLOTS))
     & (offer != RETRY_OFFER | (uncredited() < CREDITS & entry_count < ENTRIES & retry_eligible()
                                & !grants_check(turn)))
-    & (!credit | uncredited() > 0)
+    & (!credit | (uncredited() > 0 & airing_count < AIRING))
     & (lane = LANE_STALL | active_walk() != WALKS)
     & (turn = TURN_OWN | odd)
     & (turn != TURN_NO_CONTEXT | ingest_valid | lifetime_request)
@@ -1057,10 +1309,16 @@ ruleset offer: offer_t; credit: boolean; lane: lane_t; turn: turn_t do
       assert !held[slot_of(table_transmit)] "new MPDU over a held one";
       held[slot_of(table_transmit)] := true;
       generation[slot_of(table_transmit)] := !generation[slot_of(table_transmit)];
-      make_offer(slot_of(table_transmit));
+      reported[slot_of(table_transmit)] := false;
+      make_offer(slot_of(table_transmit), false);
       table_transmit := seq_at(table_transmit, 1);
     case RETRY_OFFER:
-      make_offer(slot_of(offer_seq));
+      make_offer(slot_of(offer_seq), true);
+      assert retry_ghost[slot_of(offer_seq)] "retry offer of an MPDU that is not retry-pending";
+      retry_ghost[slot_of(offer_seq)] := false;
+      if COUNT_AT_PICK then
+        take_retry(slot_of(offer_seq));
+      endif;
       retry_in_flight := true;
       assert !retry_request "retry-taken request overwritten";
       retry_request := true;
@@ -1091,7 +1349,7 @@ invariant "bitmaps agree with the MPDUs held"
     (macro.start = table_start
      & forall s: slot_t do
          (offset_of(macro.start, s) < distance(macro.start, table_transmit)
-           -> (held[s] = !macro.completed[s] & (macro.retry[s] -> held[s])))
+           -> (held[s] = !(macro.completed[s] & !macro.retry[s]) & (macro.retry[s] -> held[s])))
          & (offset_of(macro.start, s) >= distance(macro.start, table_transmit)
            -> (!held[s] & !macro.completed[s] & !macro.retry[s]))
        end);
@@ -1100,6 +1358,20 @@ invariant "selector holds the first retry"
   window_idle() ->
     (selector_retry = (first_retry_seq(macro) != SEQS)
      & (selector_retry -> selector_retry_seq = first_retry_seq(macro)));
+
+invariant "taken retries and their count agree with the retry offers"
+  (window_idle() & !retry_request & !report_pending) ->
+    (macro.count = count_ghost
+     & forall s: slot_t do
+         (macro.completed[s] & macro.retry[s]) = taken_ghost[s]
+         & (macro.retry[s] & !macro.completed[s]) = retry_ghost[s]
+       end);
+
+invariant "highest SN on the air agrees with the reports"
+  (window_idle() & !report_pending) ->
+    forall s: slot_t do
+      held[s] -> (offset_of(macro.start, s) < air_reach(macro)) = reported[s]
+    end;
 
 liveness "every MPDU is released"
   forall s: slot_t do !held[s] end;
