@@ -5,9 +5,8 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
 setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Area is standard-cell area
 after the stage. From route-1 on, clocks are propagated through the built tree and hold is at the fast corner (FF)
 with 8 ps uncertainty. No run has finished detailed routing yet, so DRC is not measured; the DRC column gives the
-router's own violation count where it ran. Route-3's and route-4's slack and TNS are given at global routing and
-after the tree. Overflow is the global
-router's count of gcell overflows. Run place-6 put the RTL of the design-review fixes (DR-17 to DR-22) through
+router's own violation count where it ran. From route-3 on, slack and TNS are given at global routing and after
+the tree. Overflow is the global router's count of gcell overflows. Run place-6 put the RTL of the design-review fixes (DR-17 to DR-22) through
 synthesis (17,751 um2, SLVT 14.2 percent) and the floorplan (S = 336.96 um, 51.98 percent); its placement was
 stopped at the end of the session in its second repair. The first repair had started from -662 ps on the window's W1
 codes (``u_window.w1_codes[491]``), against -510 ps on the walk's position counter for the earlier RTL in place-5,
@@ -163,3 +162,14 @@ through the clock trees and hold repair.
      - not run
      - 142,443 after placement
      - ``route_5.rst``
+   * - route-6
+     - fafb2c0, 8341795
+     - make from an empty build cache: synthesis to global routing at eight threads (3 h 45 min), the router's
+       first two iterations at fourteen (``route_wires``, 68 min)
+     - -171.3 at global routing; -48.6 after the tree (placement -12.5)
+     - -57.39 at global routing; -21.30 after the tree (placement -1.03)
+     - +5.5 ps at global routing
+     - 15 after eight iterations
+     - router: 79,899 after iteration 0, 24,274 after iteration 1
+     - 142,443 after placement, 157,110 after global routing
+     - ``route_6.rst``

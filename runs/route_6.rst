@@ -36,6 +36,9 @@ Stages and times
    * - global routing with repair
      - 83
      - 15 overflows, WNS -171.3 ps, TNS -57.39 ns, hold +5.5 ps, 157,110 cells
+   * - first detailed-routing stage (``route_wires``), fourteen threads
+     - 68
+     - 24,274 router violations after iteration 1
 
 Every figure that route-5 also measured came out the same, to the last digit: placement (-12.5 ps, TNS -1,026.0 ps,
 142,443 cells), the setup repair after the tree (from -139.5 ps on 2,757 endpoints to -47.968 ps), the hold passes
@@ -74,3 +77,20 @@ endpoints. A setup repair in this stage (20 to 25 minutes a pass) would give the
 the flow.
 
 The picture ``route_6.png`` is this database, drawn by ``flow/picture.py`` with the flow's picture rule.
+
+First detailed-routing stage
+----------------------------
+
+The ``route_wires`` stage (commit 8341795) ran the router's first two iterations at fourteen threads, with nothing else
+on the machine. Pin access took 7 min 32 s. The iterations, with route-4g's at ten threads beside other runs::
+
+    iteration   route-6   minutes   route-4g   minutes
+    0           79,899    26        82,125     47
+    1           24,274    29        24,344     41
+
+Peak memory was 27.0 GB. After iteration 1 the violations lie on M2 to M4, where the cells' pins are (eolKeepOut
+6,141 on M2, 2,037 on M3 and 2,683 on M4, shorts 1,514, 1,088 and 891). The stage's report counts 22,902 entries in
+the router's violation report. The stage wrote its database, so the detailed-routing stage starts from these wires.
+
+The detailed-routing stage was started on that database at the end of the session and stopped unfinished when the
+session ended, so how the router proceeds from stored wires on this design is still to be seen.
