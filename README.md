@@ -96,13 +96,13 @@ and what is open:
 - Closed: the six cases of the second plan review, as design-review findings DR-17 to DR-22 (sent reports from the
   aggregation builder, synchronized reset edges, the age hold, taken retries).
 - Closed: both Murphi models now hold the sent reports, their merging and the highest SN on the air (DR-21), taken
-  retries (DR-22), the arbiter's order and, in the message model, the age hold (DR-20). `make model` passes and `make
-  model-broken` catches all 31 broken rules. The models found two cases that the specification stated wrongly or left
-  open. A retry counts as taken from its retry-taken op, as the RTL does, not from its pick (interface specification,
-  Sent reports, corrected). A late sent report of a torn-down agreement is applied to a new agreement set up on the
-  same index, so the integration notes now require the host to wait for the builder's reports of the old agreement.
-  The RTL was not changed. The models run at smaller sizes than before (two slots in the pipeline model) to fit their
-  five-minute limit.
+  retries (DR-22), the arbiter's order and, in the message model, the age hold (DR-20). `make model` passes and
+  `make model-broken` catches all 31 broken rules. The models found two cases that the specification stated wrongly or
+  left open. A retry counts as taken from its retry-taken op, as the RTL does, not from its pick (interface
+  specification, Sent reports, corrected). A late sent report of a torn-down agreement is applied to a new agreement set
+  up on the same index, so the integration notes now require the host to wait for the builder's reports of the old
+  agreement. The RTL was not changed. The models run at smaller sizes than before (two slots in the pipeline model) to
+  fit their five-minute limit.
 - Closed: the last RTL change, which sign-off's `rtl` check called for (commit 0ccfc7b), and the four-state check on a
   netlist (`runs/route_2.rst`).
 - Closed: placed timing of the frozen RTL, WNS -12.5 ps against the -62 ps wanted before routing (route-5 and route-6).
