@@ -170,6 +170,6 @@ through the clock trees and hold repair.
      - -57.39 at global routing; -21.30 after the tree (placement -1.03)
      - +5.5 ps at global routing
      - 15 after eight iterations
-     - router: 79,899 after iteration 0, 24,274 after iteration 1
+     - router: 79,899 after iteration 0, 24,274 after iteration 1, 23,265 after the first iteration from those wires
      - 142,443 after placement, 157,110 after global routing
      - ``route_6.rst``

@@ -92,5 +92,9 @@ Peak memory was 27.0 GB. After iteration 1 the violations lie on M2 to M4, where
 6,141 on M2, 2,037 on M3 and 2,683 on M4, shorts 1,514, 1,088 and 891). The stage's report counts 22,902 entries in
 the router's violation report. The stage wrote its database, so the detailed-routing stage starts from these wires.
 
-The detailed-routing stage was started on that database at the end of the session and stopped unfinished when the
-session ended, so how the router proceeds from stored wires on this design is still to be seen.
+The detailed-routing stage (commit 8341795) was then started on that database at fourteen threads and stopped in its
+second iteration at the end of the session, without a database. Pin access took 10 min 14 s again. The router took
+the stored wires: its first iteration ended at 23,265 violations after 11 min 31 s, where the single run of route-3
+had gone from 26,766 to 25,255 in a third iteration of 34 minutes. How quickly it converges from there is still to be
+seen. Since a stage reruns whole, the next run of the detailed-routing stage starts again from the first stage's
+wires.

@@ -122,7 +122,8 @@ and what is open:
 - Run through the first detailed-routing stage (route-6): the router's first two iterations left 24,274 violations,
   nearly all on M2 to M4 where the cells' pins are, in 68 minutes for the stage at fourteen threads (route-4g: 24,344
   after two iterations of 88 minutes at ten threads). Its database is in the build cache, and the detailed-routing stage
-  starts from it.
+  starts from it. Started at the session's end, that stage took the stored wires and reached 23,265 violations in its
+  first iteration (11.5 minutes) before it was stopped.
 - Open: the ECO stage, the final views, GDS, the full `make signoff`, the IR drop of each bank row and routed hold have
   not run. From an empty cache the flow needs 3 h 45 min to global routing, some four hours of detailed routing, and the
   ECO, final and sign-off stages after that, which is more than one working session. The stages keep their databases in
