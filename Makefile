@@ -37,7 +37,7 @@ signoff: views
 	status=0; \
 	signoff run signoff/baqm.toml -D layout=$(FINAL_DB) -D gds=$(GDS) $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FLOW_DIR)/restitch/scan_chains.csv SCAN_DIR=build/scan-final || status=1; \
-	$(MAKE) xcheck NETLIST=$(SIGNOFF_DIR)/netlist.v || status=1; \
+	$(MAKE) xcheck NETLIST=$(FLOW_DIR)/final/baqm.v || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) ir-rows IR_DIR=$(SIGNOFF_DIR)/ir || status=1; \
 	exit $$status

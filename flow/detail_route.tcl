@@ -10,8 +10,11 @@ source flow/load.tcl
 # 35th took 35 minutes in all. The stage therefore stops after its 40th iteration and writes what is left to its
 # report, and every fourth iteration writes its violations to a report of its own, so that where they lie can be read
 # while it runs.
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -output_maze $::env(STAGE_DIR)/maze.log \
-    -droute_end_iter 40 -drc_report_iter_step 4 -verbose 1
+source flow/macro_nets.tcl
+set block [ord::get_db_block]
+set macro_nets [clear_macro_net_wires $block]
+set retried [route_clearing_blocked_pins $block $::env(STAGE_DIR)/log.txt -output_drc $::env(STAGE_DIR)/drc.rpt \
+    -output_maze $::env(STAGE_DIR)/maze.log -droute_end_iter 40 -drc_report_iter_step 4 -verbose 1]
 check_antennas -report_file $::env(STAGE_DIR)/antennas.rpt
 
 # FILL
@@ -24,6 +27,7 @@ check_placement -verbose
 set report $::env(STAGE_DIR)/report.txt
 set violations [regexp -all {violation type} [read [open $::env(STAGE_DIR)/drc.rpt]]]
 set handle [open $report w]
+puts $handle "macro nets routed again $macro_nets, nets cleared after a stop $retried"
 puts $handle "router violations $violations"
 close $handle
 report_design_area >> $report
