@@ -89,7 +89,10 @@ dict for {name pins} $after {
     incr rerouted
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 40 -verbose 1
+source flow/macro_nets.tcl
+set macro_nets [clear_macro_net_wires $block]
+set retried [route_clearing_blocked_pins $block $::env(STAGE_DIR)/log.txt -output_drc $::env(STAGE_DIR)/drc.rpt \
+    -droute_end_iter 40 -verbose 1]
 
 # FILL
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
@@ -100,7 +103,8 @@ check_placement -verbose
 extract after
 set violations [regexp -all {violation type} [read [open $::env(STAGE_DIR)/drc.rpt]]]
 slack_summary $report [list AFTER "hold endpoints mended by hand $mended_endpoints, with $mended_buffers buffers" \
-    "rerouted nets $rerouted" "router violations $violations"]
+    "rerouted nets $rerouted, macro nets routed again $macro_nets, nets cleared after a stop $retried" \
+    "router violations $violations"]
 report_design_area >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
