@@ -30,14 +30,14 @@ ci: function
 # SIGN-OFF
 # Every check of the sign-off command in both modes on the routed design, then the project's own checks. Each runs
 # whatever the others gave, and the target fails if any did.
-SIGNOFF_DIR := build/signoff/full
+SIGNOFF_DIR ?= build/signoff/full
 SIGNOFF_ARGS ?=
 
 signoff: views
 	status=0; \
 	signoff run signoff/baqm.toml -D layout=$(FINAL_DB) -D gds=$(GDS) $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FLOW_DIR)/restitch/scan_chains.csv SCAN_DIR=build/scan-final || status=1; \
-	$(MAKE) xcheck NETLIST=$(FLOW_DIR)/final/baqm.v || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FLOW_DIR)/restitch/scan_chains.csv SCAN_DIR=$(SIGNOFF_DIR)/scan || status=1; \
+	$(MAKE) xcheck NETLIST=$(FINAL_DIR)/baqm.v || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) ir-rows IR_DIR=$(SIGNOFF_DIR)/ir || status=1; \
 	exit $$status

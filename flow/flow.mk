@@ -99,7 +99,11 @@ GLOBAL_ROUTE_DB := $(FLOW_DIR)/global_route/global_route.odb
 ROUTE_WIRES_DB := $(FLOW_DIR)/route_wires/route_wires.odb
 DETAIL_ROUTE_DB := $(FLOW_DIR)/detail_route/detail_route.odb
 ECO_DB := $(FLOW_DIR)/eco/eco.odb
-FINAL_DB := $(FLOW_DIR)/final/baqm.odb
+# The final views come from the ECO stage's database into build/flow/final. A run of its own can take them from another
+# stage into another folder: make views FINAL_SOURCE=build/flow/detail_route/detail_route.odb FINAL_DIR=build/flow/final_routed
+FINAL_SOURCE ?= $(ECO_DB)
+FINAL_DIR ?= $(FLOW_DIR)/final
+FINAL_DB := $(FINAL_DIR)/baqm.odb
 
 $(eval $(call physical_stage,cts,$(PLACE_DB),flow/cts.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/cts.tcl))
 $(eval $(call physical_stage,restitch,$(CTS_DB),flow/restitch.py $(FLOW_DIR)/stitch/scan_chains.csv,,SCAN_CHAINS=$(FLOW_DIR)/stitch/scan_chains.csv $(OPENROAD_PYTHON) flow/restitch.py))
@@ -117,12 +121,12 @@ $(eval $(call physical_stage,eco,$(DETAIL_ROUTE_DB),flow/eco.tcl flow/repair.tcl
 # FINAL VIEWS
 # The final stage writes the database, DEF, netlist, SDC, abstract LEF and SPEF; its database has the design's name,
 # so it has a rule of its own.
-$(FLOW_DIR)/stamps/final: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) flow/final.tcl $(TIMING_INPUTS),)
+$(FLOW_DIR)/stamps/$(notdir $(FINAL_DIR)): $(FINAL_SOURCE) FORCE
+	$(call stamp,$(FINAL_SOURCE) flow/final.tcl $(TIMING_INPUTS),)
 
-$(FINAL_DB): $(FLOW_DIR)/stamps/final | $(UNPACKED_LIBS)
+$(FINAL_DB): $(FLOW_DIR)/stamps/$(notdir $(FINAL_DIR)) | $(UNPACKED_LIBS)
 	@mkdir -p $(@D)
-	INPUT_DB=$(ECO_DB) STAGE_DIR=$(@D) $(OPENROAD) flow/final.tcl > $(@D)/log.txt 2>&1 || (tail -20 $(@D)/log.txt; exit 1)
+	INPUT_DB=$(FINAL_SOURCE) STAGE_DIR=$(@D) $(OPENROAD) flow/final.tcl > $(@D)/log.txt 2>&1 || (tail -20 $(@D)/log.txt; exit 1)
 	@cat $(@D)/report.txt
 
 final: $(FINAL_DB)
@@ -131,34 +135,34 @@ final: $(FINAL_DB)
 # KLayout reads the DEF with the kit's LEFs and merges the cells' GDS. The SRAM macros have an abstract only, so their
 # cells stay empty in the stream.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-GDS := $(FLOW_DIR)/final/baqm.gds
+GDS := $(FINAL_DIR)/baqm.gds
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
 
 $(GDS): $(FINAL_DB)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(FLOW_DIR)/final/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)/final
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_DIR)/final/baqm.def -rd in_files="$(GDS_CELLS)" \
-		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/final/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/final/gds.log 2>&1 \
-		|| (tail -20 $(FLOW_DIR)/final/gds.log; exit 1)
-	grep -c ERROR $(FLOW_DIR)/final/gds.log | grep -qx 0 || (grep ERROR $(FLOW_DIR)/final/gds.log | head; exit 1)
+		--output $(FINAL_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FINAL_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FINAL_DIR)/baqm.def -rd in_files="$(GDS_CELLS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 \
+		|| (tail -20 $(FINAL_DIR)/gds.log; exit 1)
+	grep -c ERROR $(FINAL_DIR)/gds.log | grep -qx 0 || (grep ERROR $(FINAL_DIR)/gds.log | head; exit 1)
 
 gds: $(GDS)
 
 # LIBERTY
 # One session for each corner, from the SDC without its driving cells.
 VIEW_CORNERS := SS TT FF
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/final/baqm_$(corner).lib)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/baqm_$(corner).lib)
 
-$(FLOW_DIR)/final/views.sdc: $(FLOW_SDC)
+$(FINAL_DIR)/views.sdc: $(FLOW_SDC)
 	grep -v set_driving_cell $< > $@
 
-$(FLOW_DIR)/final/baqm_%.lib: $(FINAL_DB) $(FLOW_DIR)/final/views.sdc flow/views.tcl | $(UNPACKED_LIBS)
-	INPUT_DB=$(FINAL_DB) STAGE_DIR=$(FLOW_DIR)/final VIEW_CORNER=$* VIEW_SDC=$(FLOW_DIR)/final/views.sdc \
-		SPEF=$(FLOW_DIR)/final/baqm.spef $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/final/views_$*.log 2>&1 \
-		|| (tail -20 $(FLOW_DIR)/final/views_$*.log; exit 1)
+$(FINAL_DIR)/baqm_%.lib: $(FINAL_DB) $(FINAL_DIR)/views.sdc flow/views.tcl | $(UNPACKED_LIBS)
+	INPUT_DB=$(FINAL_DB) STAGE_DIR=$(FINAL_DIR) VIEW_CORNER=$* VIEW_SDC=$(FINAL_DIR)/views.sdc \
+		SPEF=$(FINAL_DIR)/baqm.spef $(OPENROAD) flow/views.tcl > $(FINAL_DIR)/views_$*.log 2>&1 \
+		|| (tail -20 $(FINAL_DIR)/views_$*.log; exit 1)
 
 views: $(GDS) $(VIEW_LIBS)
 
@@ -210,8 +214,8 @@ $(FLOW_DIR)/$(1)/picture.png: $(FLOW_DIR)/$(1)/$(1).odb flow/picture.py
 endef
 $(foreach stage,global_place place cts hold global_route detail_route eco,$(eval $(call stage_picture,$(stage))))
 
-$(FLOW_DIR)/final/picture.png: $(FINAL_DB) flow/picture.py
-	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_DIR)/final/baqm.def -rd image=$@
+$(FINAL_DIR)/picture.png: $(FINAL_DB) flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$(FINAL_DIR)/baqm.def -rd image=$@
 
 PICTURE_STAGE ?= place
 picture: $(FLOW_DIR)/$(PICTURE_STAGE)/picture.png

@@ -1,7 +1,7 @@
 # OWN CHECKS
 # Checks that sign-off does not make. Each prints one PASS or FAIL line, and fails when it cannot run.
 FINAL_DB ?= $(FLOW_DIR)/final/baqm.odb
-FINAL_SPEF ?= $(FLOW_DIR)/final/baqm.spef
+FINAL_SPEF ?= $(FINAL_DIR)/baqm.spef
 FLOORPLAN_REPORT ?= $(FLOW_DIR)/floorplan/report.txt
 IR_DIR ?= build/signoff/full/ir
 NETLIST ?=
