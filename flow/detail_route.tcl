@@ -15,11 +15,12 @@ set block [ord::get_db_block]
 set macro_nets [clear_macro_net_wires $block]
 set retried [route_clearing_blocked_pins $block $::env(STAGE_DIR)/log.txt -output_drc $::env(STAGE_DIR)/drc.rpt \
     -output_maze $::env(STAGE_DIR)/maze.log -droute_end_iter 40 -drc_report_iter_step 4 -verbose 1]
+# The routed database is written before anything else, so that a later step that stops does not cost the routing.
+write_db $::env(STAGE_DIR)/routed.odb
 check_antennas -report_file $::env(STAGE_DIR)/antennas.rpt
 
-# FILL
-# Only plain fillers go in after routing: a decap cell's own shapes can break spacing to the wires already there.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+source flow/fill.tcl
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 

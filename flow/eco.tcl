@@ -94,8 +94,9 @@ set macro_nets [clear_macro_net_wires $block]
 set retried [route_clearing_blocked_pins $block $::env(STAGE_DIR)/log.txt -output_drc $::env(STAGE_DIR)/drc.rpt \
     -droute_end_iter 40 -verbose 1]
 
-# FILL
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+write_db $::env(STAGE_DIR)/routed.odb
+source flow/fill.tcl
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 

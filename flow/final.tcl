@@ -6,7 +6,8 @@ set out $::env(STAGE_DIR)
 global_connect
 write_db $out/baqm.odb
 write_def $out/baqm.def
-write_verilog -remove_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $out/baqm.v
+source flow/fill.tcl
+write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_L] $out/baqm.v
 write_sdc -no_timestamp $out/baqm.sdc
 write_abstract_lef -bloat_occupied_layers $out/baqm.lef
 

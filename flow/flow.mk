@@ -113,16 +113,16 @@ $(eval $(call physical_stage,global_route,$(HOLD_DB),flow/global_route.tcl flow/
 # Detailed routing is two stages: the router's first two iterations, which route every net, and the rest from
 # their wires.
 $(eval $(call physical_stage,route_wires,$(GLOBAL_ROUTE_DB),flow/route_wires.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/route_wires.tcl))
-$(eval $(call physical_stage,detail_route,$(ROUTE_WIRES_DB),flow/detail_route.tcl flow/macro_nets.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/detail_route.tcl))
+$(eval $(call physical_stage,detail_route,$(ROUTE_WIRES_DB),flow/detail_route.tcl flow/macro_nets.tcl flow/fill.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/detail_route.tcl))
 
 # The ECO stage repairs the last setup and hold misses on extracted parasitics and reroutes the nets it touched.
-$(eval $(call physical_stage,eco,$(DETAIL_ROUTE_DB),flow/eco.tcl flow/repair.tcl flow/mend.tcl flow/macro_nets.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/eco.tcl))
+$(eval $(call physical_stage,eco,$(DETAIL_ROUTE_DB),flow/eco.tcl flow/repair.tcl flow/mend.tcl flow/macro_nets.tcl flow/fill.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/eco.tcl))
 
 # FINAL VIEWS
 # The final stage writes the database, DEF, netlist, SDC, abstract LEF and SPEF; its database has the design's name,
 # so it has a rule of its own.
 $(FLOW_DIR)/stamps/$(notdir $(FINAL_DIR)): $(FINAL_SOURCE) FORCE
-	$(call stamp,$(FINAL_SOURCE) flow/final.tcl $(TIMING_INPUTS),)
+	$(call stamp,$(FINAL_SOURCE) flow/final.tcl flow/fill.tcl $(TIMING_INPUTS),)
 
 $(FINAL_DB): $(FLOW_DIR)/stamps/$(notdir $(FINAL_DIR)) | $(UNPACKED_LIBS)
 	@mkdir -p $(@D)
