@@ -52,6 +52,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SCAN INPUT HOLD
+# The func SDC drops the paths from scan_in, since scan_en is low there, so no earlier stage repaired their hold. The
+# shift mode times them from the registers' mean arrival with no hold budget: sign-off on route-7's first-stage
+# routed database found scan_in[0] to u_pointer_table.g_entry[38].window_size_q[2] (SI) at -58.0 ps at SS in shift
+# mode. From here on the ECO times the scan inputs' hold as the shift mode does, so that its hold repair covers them.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
+    scan_in[5] scan_in[6]}]
+set_input_delay {*}[at_mean_arrival clk_ring] -min 0 [get_ports {scan_in[7]}]
+
 # REPAIR
 # Slew and capacitance first: route-3's worst setup path at global routing (-178.7 ps) ran through a net with 437 ps
 # of slew at its load, after the global-routing stage's own repair. Then setup on the worst fifth of the failing endpoints, and hold with the margin of the
