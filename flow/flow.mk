@@ -157,6 +157,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/baqm_$(corner).lib)
 
 $(FINAL_DIR)/views.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
 $(FINAL_DIR)/baqm_%.lib: $(FINAL_DB) $(FINAL_DIR)/views.sdc flow/views.tcl | $(UNPACKED_LIBS)
