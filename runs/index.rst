@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, 40 ps
 setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics. Area is standard-cell area
 after the stage. From route-1 on, clocks are propagated through the built tree and hold is at the fast corner (FF)
-with 8 ps uncertainty. No run has finished detailed routing yet, so DRC is not measured; the DRC column gives the
+with 8 ps uncertainty. The DRC column gives the
 router's own violation count where it ran. From route-3 on, slack and TNS are given at global routing and after
 the tree. Overflow is the global router's count of gcell overflows. Run place-6 put the RTL of the design-review fixes (DR-17 to DR-22) through
 synthesis (17,751 um2, SLVT 14.2 percent) and the floorplan (S = 336.96 um, 51.98 percent); its placement was
@@ -173,3 +173,14 @@ through the clock trees and hold repair.
      - router: 79,899 after iteration 0, 24,274 after iteration 1, 23,265 after the first iteration from those wires
      - 142,443 after placement, 157,110 after global routing
      - ``route_6.rst``
+   * - route-7
+     - 5fb18ce, 11ea7be
+     - route-6's databases from the build cache: detailed routing to the end (1 h 13 min at fourteen threads), final
+       views, GDS, Liberty and a full sign-off run without the ECO stage
+     - -334.1 on extracted parasitics (-327.0 at the first stage's wires)
+     - -209.25 on extracted parasitics
+     - -27.0 ps (FF); -58.0 ps at SS in shift mode
+     -
+     - router: 2 (M5 spacing) after 40 iterations
+     - 157,109 standard cells and 1,067,837 fillers
+     - ``route_7.rst``

@@ -7,10 +7,12 @@ to each agreement's window, and releases every buffer handle back to the buffer 
 on ASAP7 at 800 MHz (`clk_core`, 1250 ps) with a 100 MHz register ring (`clk_ring`), about 136,000 cells and 20 SRAM
 macros, in an L-shaped outline around the radio's MAC engine.
 
-![layout after global routing](runs/route_6.png)
+![layout after detailed routing](runs/route_6.png)
 
 The picture is run route-6's database after global routing (macros grey, flops blue, clock gates orange, other logic
 green, M8 and M9 straps drawn over them), drawn by `flow/picture.py` as the flow's picture rule does for that stage.
+Route-7's routed final database draws to the same file byte for byte, since detailed routing moves no cell and the
+picture leaves out fillers and wires.
 The retry bitmap stands at the east edge of the south arm, and the even and odd record banks fill the west arm and
 the south edge.
 
@@ -24,26 +26,26 @@ RTL).
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -12.5 ps (TNS -1.03 ns) after placement; -48.6 ps (TNS -21.30 ns) after the tree and one setup repair on a twentieth of the failing endpoints, on paths from the ungated register tree into gated flops clocked 112 ps earlier; -171.3 ps (TNS -57.39 ns) at global routing, through a fan-out tree of BUFx2 stages in the window unit, before the ECO stage's repair | route-6, fafb2c0 |
-| hold at the fast corner | 8 ps uncertainty | -18.4 ps after the hold stage (one scan input, 1,153 hold buffers); +5.5 ps at global routing after 799 more buffers; not yet routed in detail | route-6, fafb2c0 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -12.5 ps (TNS -1.03 ns) after placement (route-6); -171.3 ps at global routing (route-6); after detailed routing, on extracted parasitics without the ECO stage, -334.1 ps (TNS -209.2 ns, 3,060 endpoints at the first stage's wires), through a fan-out tree of BUFx2 stages in the window unit; extracted wire capacitance is 1.20 times the flow's estimate | route-7, 11ea7be |
+| hold at the fast corner | 8 ps uncertainty | -18.4 ps after the hold stage, +5.5 ps at global routing (route-6); -27.0 ps after detailed routing on extracted parasitics without the ECO stage, and -58.0 ps at SS in shift mode from `scan_in[0]`, which no stage had repaired | route-7, 11ea7be |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, a4a6950 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, a4a6950 |
-| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean | the balance stage brings the 522 core port registers to -33.9/+19.7 ps about their mean (slow corner, M5 clock wires) and -20.4/+30.8 ps with the kit's stock clock RC; sign-off has not measured it on routed parasitics | route-6, fafb2c0 |
-| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on the hold database | route-6, fafb2c0 |
+| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean | own check on the routed database's SPEF: the 522 core port registers at -19.4/+24.1 ps about their mean of 612.9 ps (per group at most 31.9 ps of skew), the 124 ring port registers within 17.9 ps; see the sign-off line for `clocks` | route-7, 11ea7be |
+| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `structure`, `size` and `equiv` pass on the routed database; `crossings` as the sign-off line says | route-7, 11ea7be |
 | netlist against the RTL | sign-off `rtl` | passes on the hold database against the frozen RTL | route-6, fafb2c0 |
-| gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on the global-routing netlist | route-3 global route, 0ccfc7b RTL |
+| gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on the routed netlist | route-7, 11ea7be |
 | starting utilization | 52% | 51.86% (S = 337.50 um, bounding square 113,906 um2, L-shaped die 85,429.7 um2) | route-6, fafb2c0 |
-| SLVT share of cells | at most 35% | 14.7% after placement (21,003 of 142,443 standard cells) | route-6, fafb2c0 |
+| SLVT share of cells | at most 35% | 13.7% of the routed design (21,466 of 157,109 standard cells; `make own-checks`) | route-7, 11ea7be |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,872 cells, 17,786.7 um2; sign-off `size` passes | route-6, fafb2c0 |
 | full-window throughput (`bench_window_cycles`) | at most 32.5 cycles | 32.21 | sign-off bench, 0ccfc7b |
 | window update to first allowed offer | 16 cycles (12 to the selector) | 16 | sign-off bench, 0ccfc7b |
 | coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off coverage, 0ccfc7b |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (two survive, and the inverted address bit at the parameter macro is set aside as equivalent), 95% of 20 in control (one survives) | sign-off mutants, 0ccfc7b |
-| control outputs known after reset | no X or Z | passes on the RTL and on route-2's hold netlist (`make xcheck`), once for each power-up value of the ring's request (`runs/route_2.rst`) | CI trial, a4a6950; route-2 |
-| scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift` on the hold database) passes every chain, 0 bits wrong | route-2, f2fb72b RTL |
+| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on the routed netlist, once for each power-up value of the ring's request | route-7, 11ea7be |
+| scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift`) passes every chain of the routed netlist, 0 bits wrong | route-7, 11ea7be |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS; 327 PDN-0110 warnings at two macro edges where an M5 strap overlaps the macros' M4 pins by 0.04 um (`runs/route_5.rst`) | route-5 and route-6, fafb2c0 |
-| static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | not run (needs the routed design) | |
-| routing, DRC, LVS, GDS, ECO | | global routing: 15 gcell overflows after eight overflow iterations (route-3 on the old grid: 848); detailed routing: 24,274 router violations after the first stage's two iterations; route-3's single router run reached 2 violations in 36 iterations and was stopped; the ECO stage, GDS and LVS not run | route-6, fafb2c0; route-3 |
+| static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | sign-off `ir` on the first detailed-routing stage's database: VDD 3.20%, VSS 3.78%, both worst over the window unit's macros; `make ir-rows` on its maps: even bank row 1.10%, odd bank row 1.40%, window macros 3.78% (fails) | route-7 (`--only ir`), adba967 |
+| routing, DRC, LVS, GDS, ECO | | detailed routing: 2 router violations (M5 spacing) after 40 iterations, 1 h 13 min at fourteen threads from the first stage's wires; GDS written; sign-off `routing`, `drc` and `lvs` as the sign-off lines say; the ECO stage not run | route-7, 11ea7be |
 
 ## Tools
 
@@ -86,9 +88,9 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 
 ## Status
 
-Work has reached detailed routing on the frozen RTL, which has not finished in any run yet. RTL freeze is declared at
-commit 0ccfc7b: from there on an RTL change needs a reason from a report, a review or a failing test. What is closed
-and what is open:
+The frozen RTL is routed in detail (two router violations left) and has had its first full sign-off run on the routed
+GDS, without the ECO stage (run route-7, `runs/route_7.rst`). RTL freeze is declared at commit 0ccfc7b: from there on
+an RTL change needs a reason from a report, a review or a failing test. What is closed and what is open:
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the full RTL at `LANES` = 8, the
   testbench with twelve runs, coverage and mutants above their bars, constraints for `func` and `shift`, the flow's own
@@ -115,19 +117,28 @@ and what is open:
   stacks left 15 overflows, against 848 for route-3 on the old grid. On the global routes the worst slack is -171.3 ps
   (TNS -57.39 ns), through a fan-out tree of weak buffers in the window unit that was built at placement, and hold is
   +5.5 ps. The stage took 83 minutes, 50 of them in one hold repair on global-routing parasitics.
-- Changed for the coming runs: detailed routing is two stages, the router's first two iterations (`route_wires`) and the
-  rest from their wires (`detail_route`), so that a session that ends in the later iterations keeps the routed wires in
-  the build cache. The ECO stage now puts a buffer in front of each hold endpoint that the repair leaves (route-5's last
-  miss went from -18.4 to +1.6 ps with one BUFx2 in a probe), and the final stage reads the SPEF at both corners.
-- Run through the first detailed-routing stage (route-6): the router's first two iterations left 24,274 violations,
-  nearly all on M2 to M4 where the cells' pins are, in 68 minutes for the stage at fourteen threads (route-4g: 24,344
-  after two iterations of 88 minutes at ten threads). Its database is in the build cache, and the detailed-routing stage
-  starts from it. Started at the session's end, that stage took the stored wires and reached 23,265 violations in its
-  first iteration (11.5 minutes) before it was stopped.
-- Open: the ECO stage, the final views, GDS, the full `make signoff`, the IR drop of each bank row and routed hold have
-  not run. From an empty cache the flow needs 3 h 45 min to global routing, some four hours of detailed routing, and the
-  ECO, final and sign-off stages after that, which is more than one working session. The stages keep their databases in
-  the build cache, and make restarts from the first stage whose inputs changed.
+- Run through detailed routing (route-7): from the first stage's wires the router reached 2 violations (M5 spacing
+  next to obstructions) in 1 h 13 min at fourteen threads, once the nets on macro pins were routed again from their
+  guides (a resumed router had stopped on their pins with DRT-1231) and the fill took fillers of all three flavors (it
+  had stopped with DPL-0050 and lost a finished routing). Two runs gave the same count in every iteration.
+- Run: the final views, GDS, Liberty for SS, TT and FF, and `make signoff` on the routed database without the ECO
+  stage (`make signoff FINAL_SOURCE=build/flow/detail_route/detail_route.odb FINAL_DIR=build/flow/final_routed
+  SIGNOFF_DIR=build/signoff/routed`, commit 11ea7be). The scan shift simulation passes all eight chains of the routed
+  netlist, the four-state check passes on it, and the own checks pass (SLVT 13.7%, port registers within 24.1 ps of
+  their mean). Sign-off's verdict and its failing items are listed below and in `signoff/pending`.
+- Open: setup timing. On extracted parasitics the routed design misses by 334 ps (TNS -209 ns, about 3,060 endpoints);
+  at global routing it had read -171 ps. Extracted wire capacitance is 1.20 times the flow's own estimate (a sample of
+  4,175 nets), so every repair before routing worked against nets 20% too light, and 1,080 pins exceed the slew limit
+  after routing. The next run scales the flow's layer capacitance to the extraction from placement on, and runs the
+  ECO stage.
+- Open: hold. -27.0 ps at the fast corner after routing, and -58 ps at SS in shift mode on `scan_in[0]`, whose paths the
+  func SDC drops so that no stage had repaired them; the ECO stage now times them as the shift mode does (not run yet).
+- Open: static IR drop. Sign-off's `ir` on the first routing stage's database gives VDD 3.20% and VSS 3.78% against
+  3%, both over the window unit's macros in the middle of the die; the bank rows meet DR-11's 2.5% (1.10% and 1.40%,
+  `make ir-rows`, the first run of that check on real maps). The grid needs more metal over the window macros, which
+  reruns the grid stage and everything after it.
+- Open: the ECO stage has not run. It now routes the macro-pin nets again before its router run, fills with all three
+  flavors, and repairs the scan inputs' hold.
 - Open: the spread between the gated branches and the ungated register tree. The tree builder balances each clock gate's
   subtree on its own and puts 14 delay buffers at the root of the ungated tree, so the worst setup paths run from the
   ungated tree (600 ps) into flops behind early gates (488 ps). A probe that evened out the branches (route-3's record)
@@ -140,8 +151,9 @@ and what is open:
   not by timing; the four-state check depends on the net name `u_core_regs.u_request_sync.d` (a netlist without it fails
   to build) and on the power-up rule of the integration notes (both resets held until both clocks run).
 
-Figures in this file come from runs route-6 (commit fafb2c0: RTL of 0ccfc7b, flow of 27d513d through global routing
-and of 8341795 for detailed routing), route-5, route-3 and route-2 as the table names them, from sign-off's function
-checks on 0ccfc7b and sign-off 1.6d's logic checks, and from `make model` and `make model-broken` on commit 59bf460.
-`.ci/run` passed from a clean clone with an empty HOME on commit 59bf460 in 40 minutes at eight threads, beside
-other runs; the later commits change only the documents and the run records.
+Figures in this file come from runs route-7 (commit 11ea7be: the databases of route-6 through the first detailed-routing
+stage, detailed routing on commit 5fb18ce, the final views and sign-off on 11ea7be), route-6 (commit fafb2c0: RTL of
+0ccfc7b, flow of 27d513d through global routing), route-5, route-3 and route-2 as the table names them, from sign-off
+1.6d, and from `make model` and `make model-broken` on commit 59bf460. `.ci/run` passed from a clean clone with an empty
+HOME on commit adba967 in 45 minutes at eight threads, beside the detailed-routing stage; the later commits change the
+views rule's folder, the documents and the run records.
