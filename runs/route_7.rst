@@ -123,3 +123,39 @@ and the project's own check of the drop over each bank row (DR-11) ran on its ma
 The bank rows meet DR-11's 2.5%; the drop peaks over the window unit's macros in the middle of the die, the farthest
 point from the M9 pins, and exceeds the specification's 3% on both rails. The grid over the window macros needs more
 metal; that changes the grid stage and every stage after it.
+
+Sign-off on the routed layout
+-----------------------------
+
+``make -j 4 signoff THREADS=10 FINAL_SOURCE=build/flow/detail_route/detail_route.odb FINAL_DIR=build/flow/final_routed
+SIGNOFF_DIR=build/signoff/routed SIGNOFF_ARGS=--record`` (commit 11ea7be) wrote the final views from the detailed-routing
+stage's database, without the ECO stage, in about 15 minutes, and started sign-off at 23:15. The final stage's report
+on extracted parasitics::
+
+    wns max -334.1
+    tns max -209245.4
+    worst slack min -27.0
+
+with 1,143 pins over the slew limit and 16 over the capacitance limit at SS. Sign-off's lines as far as they had come
+when this record was written (seconds from the start of the run)::
+
+    PASS  lock, size (71 s), design (82 s), structure (108 s), bench (138 s), coverage (362 s), equiv (387 s),
+          gatesim 24 of 24 (843 s), grid (847 s), mutants (1131 s), rtl 7 of 7 (2965 s), drc 3 of 3 (3141 s),
+          lvs 7 of 7 (4175 s)
+    N/A   antenna (the kit has no antenna rules), frozen, rebuilt
+
+The drc check ran the kit's deck on 232 of the die's 1,156 windows, as sign-off draws them, and does not judge 119,276
+markers in 16 rules that stock blocks break too. The lvs check traces metal and vias to the cells' pins, since the kit
+has no LVS deck. The rtl check rests 48 of 73,872 compare points on 20,000 random cycles and proves the rest. The
+timing, routing, power and IR checks were still running; the session's time ran out before the verdict.
+
+The project's own checks ran on the same database, beside sign-off::
+
+    SCAN SHIFT PASS   eight chains (3,302 to 3,303 flops, and 273 on clk_ring), 0 bits wrong
+    XCHECK PASS       rtl and the routed netlist: 6 control outputs known in all 800 core cycles after both resets
+    OWN-CHECKS PASS   SLVT 13.7% (21,466 of 157,109 standard cells), utilization 51.86%, port registers in 6 of 6
+                      groups (core: 593.5 to 637.0 ps about a mean of 612.9 ps; ring: 209.3 to 227.2 ps)
+
+What the next run changes: the flow's layer capacitance scaled to the extraction from placement on, so that repair
+before routing sees the routed loads; more grid metal over the window macros; and the ECO stage, which now routes the
+macro-pin nets again, fills with all three flavors and repairs the scan inputs' hold.

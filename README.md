@@ -30,9 +30,9 @@ RTL).
 | hold at the fast corner | 8 ps uncertainty | -18.4 ps after the hold stage, +5.5 ps at global routing (route-6); -27.0 ps after detailed routing on extracted parasitics without the ECO stage, and -58.0 ps at SS in shift mode from `scan_in[0]`, which no stage had repaired | route-7, 11ea7be |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, a4a6950 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, a4a6950 |
-| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean | own check on the routed database's SPEF: the 522 core port registers at -19.4/+24.1 ps about their mean of 612.9 ps (per group at most 31.9 ps of skew), the 124 ring port registers within 17.9 ps; see the sign-off line for `clocks` | route-7, 11ea7be |
-| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `structure`, `size` and `equiv` pass on the routed database; `crossings` as the sign-off line says | route-7, 11ea7be |
-| netlist against the RTL | sign-off `rtl` | passes on the hold database against the frozen RTL | route-6, fafb2c0 |
+| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean | own check on the routed database's SPEF: the 522 core port registers at -19.4/+24.1 ps about their mean of 612.9 ps (per group at most 31.9 ps of skew), the 124 ring port registers within 17.9 ps; sign-off's `clocks` had not finished | route-7, 11ea7be |
+| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `structure`, `size` and `equiv` pass on the routed database; `crossings` passed on the first routing stage's database and had not finished on the routed one | route-7, 11ea7be |
+| netlist against the RTL | sign-off `rtl` | passes on the routed netlist against the frozen RTL (48 of 73,872 compare points on 20,000 random cycles, the rest by proof) | route-7, 11ea7be |
 | gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on the routed netlist | route-7, 11ea7be |
 | starting utilization | 52% | 51.86% (S = 337.50 um, bounding square 113,906 um2, L-shaped die 85,429.7 um2) | route-6, fafb2c0 |
 | SLVT share of cells | at most 35% | 13.7% of the routed design (21,466 of 157,109 standard cells; `make own-checks`) | route-7, 11ea7be |
@@ -45,7 +45,7 @@ RTL).
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift`) passes every chain of the routed netlist, 0 bits wrong | route-7, 11ea7be |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS; 327 PDN-0110 warnings at two macro edges where an M5 strap overlaps the macros' M4 pins by 0.04 um (`runs/route_5.rst`) | route-5 and route-6, fafb2c0 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | sign-off `ir` on the first detailed-routing stage's database: VDD 3.20%, VSS 3.78%, both worst over the window unit's macros; `make ir-rows` on its maps: even bank row 1.10%, odd bank row 1.40%, window macros 3.78% (fails) | route-7 (`--only ir`), adba967 |
-| routing, DRC, LVS, GDS, ECO | | detailed routing: 2 router violations (M5 spacing) after 40 iterations, 1 h 13 min at fourteen threads from the first stage's wires; GDS written; sign-off `routing`, `drc` and `lvs` as the sign-off lines say; the ECO stage not run | route-7, 11ea7be |
+| routing, DRC, LVS, GDS, ECO | | detailed routing: 2 router violations (M5 spacing) after 40 iterations, 1 h 13 min at fourteen threads from the first stage's wires; GDS written; sign-off `drc` (on its 232 drawn windows) and `lvs` pass on the routed GDS; `routing` had not finished; the ECO stage not run | route-7, 11ea7be |
 
 ## Tools
 
@@ -125,7 +125,13 @@ an RTL change needs a reason from a report, a review or a failing test. What is 
   stage (`make signoff FINAL_SOURCE=build/flow/detail_route/detail_route.odb FINAL_DIR=build/flow/final_routed
   SIGNOFF_DIR=build/signoff/routed`, commit 11ea7be). The scan shift simulation passes all eight chains of the routed
   netlist, the four-state check passes on it, and the own checks pass (SLVT 13.7%, port registers within 24.1 ps of
-  their mean). Sign-off's verdict and its failing items are listed below and in `signoff/pending`.
+  their mean). Of sign-off's checks on the routed GDS, these had passed when this file was written: lock, size, design,
+  structure, bench, coverage, equiv, gatesim (24 of 24 on the routed netlist), grid, mutants, rtl, drc (the kit's deck
+  on 232 of the die's 1,156 windows, as sign-off draws them; 119,276 markers in 16 rules that stock blocks break too
+  are not judged by it) and lvs (7 of 7; the kit has no LVS deck, so sign-off traces metal and vias to the cells'
+  pins); antenna, frozen and rebuilt have nothing to judge. The timing, routing, power and IR checks were still
+  running, so the verdict is not known; `signoff/pending` lists the items that the final stage's report and the IR
+  check on the first stage's database show failing (setup, hold, slew and capacitance, IR drop).
 - Open: setup timing. On extracted parasitics the routed design misses by 334 ps (TNS -209 ns, about 3,060 endpoints);
   at global routing it had read -171 ps. Extracted wire capacitance is 1.20 times the flow's own estimate (a sample of
   4,175 nets), so every repair before routing worked against nets 20% too light, and 1,080 pins exceed the slew limit
