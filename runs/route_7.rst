@@ -141,13 +141,14 @@ when this record was written (seconds from the start of the run)::
 
     PASS  lock, size (71 s), design (82 s), structure (108 s), bench (138 s), coverage (362 s), equiv (387 s),
           gatesim 24 of 24 (843 s), grid (847 s), mutants (1131 s), rtl 7 of 7 (2965 s), drc 3 of 3 (3141 s),
-          lvs 7 of 7 (4175 s)
+          lvs 7 of 7 (4175 s), power 4 of 4 (4532 s)
     N/A   antenna (the kit has no antenna rules), frozen, rebuilt
 
 The drc check ran the kit's deck on 232 of the die's 1,156 windows, as sign-off draws them, and does not judge 119,276
 markers in 16 rules that stock blocks break too. The lvs check traces metal and vias to the cells' pins, since the kit
 has no LVS deck. The rtl check rests 48 of 73,872 compare points on 20,000 random cycles and proves the rest. The
-timing, routing, power and IR checks were still running; the session's time ran out before the verdict.
+timing, routing and IR checks were still running at 00:36, 81 minutes into the run; the session's time ran out
+before the verdict.
 
 The project's own checks ran on the same database, beside sign-off::
 

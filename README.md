@@ -129,8 +129,8 @@ an RTL change needs a reason from a report, a review or a failing test. What is 
   structure, bench, coverage, equiv, gatesim (24 of 24 on the routed netlist), grid, mutants, rtl, drc (the kit's deck
   on 232 of the die's 1,156 windows, as sign-off draws them; 119,276 markers in 16 rules that stock blocks break too
   are not judged by it) and lvs (7 of 7; the kit has no LVS deck, so sign-off traces metal and vias to the cells'
-  pins); antenna, frozen and rebuilt have nothing to judge. The timing, routing, power and IR checks were still
-  running, so the verdict is not known; `signoff/pending` lists the items that the final stage's report and the IR
+  pins), and power (4 of 4); antenna, frozen and rebuilt have nothing to judge. The timing, routing and IR checks were
+  still running, so the verdict is not known; `signoff/pending` lists the items that the final stage's report and the IR
   check on the first stage's database show failing (setup, hold, slew and capacitance, IR drop).
 - Open: setup timing. On extracted parasitics the routed design misses by 334 ps (TNS -209 ns, about 3,060 endpoints);
   at global routing it had read -171 ps. Extracted wire capacitance is 1.20 times the flow's own estimate (a sample of
