@@ -140,9 +140,10 @@ proc measure {pins} {
     global platform_dir
     set found [dict create]
     foreach estimate {stock flow} {
-        source $platform_dir/setRC.tcl
         if {$estimate eq "flow"} {
-            set_wire_rc -clock -layer M5
+            set_wire_model
+        } else {
+            source $platform_dir/setRC.tcl
         }
         estimate_parasitics -placement
         foreach corner {slow fast} {

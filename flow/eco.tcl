@@ -62,25 +62,6 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[0] scan
     scan_in[5] scan_in[6]}]
 set_input_delay {*}[at_mean_arrival clk_ring] -min 0 [get_ports {scan_in[7]}]
 
-# WIRE MODEL
-# Route-7's probe of 4,175 sampled nets found the extracted wire capacitance 1.20 times the flow's estimate from the
-# kit's layer values (runs/route_7.rst). Nets that the repair below touches are estimated from global routing, so the
-# ECO scales the capacitance of every routing layer in the kit's RC file by that factor; nets that it does not touch
-# keep their extracted values.
-set cap_scale 1.20
-set rc_file [open $platform_dir/setRC.tcl]
-set scaled 0
-foreach line [split [read $rc_file] \n] {
-    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
-        set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $cap_scale}]
-        incr scaled
-    }
-}
-close $rc_file
-if {$scaled != 6} {
-    error "expected six routing layers M2 to M7 in $platform_dir/setRC.tcl, found $scaled"
-}
-
 # REPAIR
 # Slew and capacitance first: route-3's worst setup path at global routing (-178.7 ps) ran through a net with 437 ps
 # of slew at its load, after the global-routing stage's own repair. Then setup on the worst fifth of the failing endpoints, and hold with the margin of the
