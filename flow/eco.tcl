@@ -45,10 +45,10 @@ proc net_keys {block} {
     return $keys
 }
 set before [net_keys $block]
-set placed {}
+set placed [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
+        dict set placed [$inst getName] [[$inst getMaster] getName]
     }
 }
 
@@ -61,25 +61,6 @@ unset_path_exceptions -from [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
     scan_in[5] scan_in[6]}]
 set_input_delay {*}[at_mean_arrival clk_ring] -min 0 [get_ports {scan_in[7]}]
-
-# WIRE MODEL
-# Route-7's probe of 4,175 sampled nets found the extracted wire capacitance 1.20 times the flow's estimate from the
-# kit's layer values (runs/route_7.rst). Nets that the repair below touches are estimated from global routing, so the
-# ECO scales the capacitance of every routing layer in the kit's RC file by that factor; nets that it does not touch
-# keep their extracted values.
-set cap_scale 1.20
-set rc_file [open $platform_dir/setRC.tcl]
-set scaled 0
-foreach line [split [read $rc_file] \n] {
-    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
-        set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $cap_scale}]
-        incr scaled
-    }
-}
-close $rc_file
-if {$scaled != 6} {
-    error "expected six routing layers M2 to M7 in $platform_dir/setRC.tcl, found $scaled"
-}
 
 # REPAIR
 # Slew and capacitance first: route-3's worst setup path at global routing (-178.7 ps) ran through a net with 437 ps
@@ -97,11 +78,19 @@ source flow/repair.tcl
 source flow/mend.tcl
 repair_hold_passes 10 80
 lassign [mend_hold_endpoints BUFx2_ASAP7_75t_R 8 10 eco_hold] mended_endpoints mended_buffers
-foreach inst $placed {
-    $inst setPlacementStatus LOCKED
+write_db $::env(STAGE_DIR)/repaired.odb
+
+# A resized cell can overlap its neighbours, so only cells that kept their master are locked.
+set locked {}
+dict for {name master} $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 detailed_placement
-foreach inst $placed {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
