@@ -45,10 +45,10 @@ proc net_keys {block} {
     return $keys
 }
 set before [net_keys $block]
-set placed {}
+set placed [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
+        dict set placed [$inst getName] [[$inst getMaster] getName]
     }
 }
 
@@ -78,11 +78,19 @@ source flow/repair.tcl
 source flow/mend.tcl
 repair_hold_passes 10 80
 lassign [mend_hold_endpoints BUFx2_ASAP7_75t_R 8 10 eco_hold] mended_endpoints mended_buffers
-foreach inst $placed {
-    $inst setPlacementStatus LOCKED
+write_db $::env(STAGE_DIR)/repaired.odb
+
+# A resized cell can overlap its neighbours, so only cells that kept their master are locked.
+set locked {}
+dict for {name master} $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 detailed_placement
-foreach inst $placed {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
