@@ -51,6 +51,12 @@ foreach {layer band origin} [list M8 $odd_y $core_y M8 $even_y $core_y M9 $even_
         -offset $offset -number_of_straps $count
 }
 
+# The band's VSS straps pass 0.8 um below u_window.u_start and 4.2 um above it, so one more runs along its top
+# edge. pdngen dropped such a strap without a message at 2.0 um from the VDD strap below; at 2.6 um it is kept.
+set start_top [expr {[[[$block findInst u_window.u_start.u_macro] getBBox] yMax] / double($dbu)}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $base_pitch -offset [expr {$start_top - $core_y + 0.2}] \
+    -number_of_straps 1 -nets VSS
+
 # Cut pitches keep the stacked V6 and the V8 arrays within the kit's spacing rules. Each M5 strap meets each M8
 # strap in a via stack through M6 and M7; filling the whole 1.6 um of the M8 strap, the stacks cut every M6 track
 # under it every 5.4 um, and M6 is the only horizontal signal layer over the macros. On route-4's hold database,
@@ -62,9 +68,19 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram7_64x28} \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} \
     -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# WINDOW STATE GRID
+# A 64x28 macro draws as much as a 64x256 from a seventeenth of its area. With two rows of cuts the stacks over
+# them left 3.2 % of drop on VDD and 3.8 % on VSS, so here they fill the M8 strap, which costs M6 tracks only
+# across these macros. pdngen removes the core grid's stacks anywhere in this grid's area but builds its own only
+# where a strap crosses a macro, so the halo stops short of the VSS strap 0.8 um below u_window.u_start.
+define_pdn_grid -name window_state -voltage_domains CORE -macro -cells {fakeram7_64x28} -orient {R0 MY} \
+    -halo {1.0 0.7 1.0 0.8}
+add_pdn_connect -grid window_state -layers {M4 M5}
+add_pdn_connect -grid window_state -layers {M5 M8} -cut_pitch {0.34 0.08}
 
 pdngen
 
