@@ -19,11 +19,12 @@ pin_access
 global_route -congestion_iterations 8 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -allow_congestion -verbose
 
 # REPAIR ON ROUTED PARASITICS
-# Slew, capacitance and hold are repaired on the global routes, since the detailed routes follow them closely.
-# Setup was repaired after the tree, on placement parasitics. A pass of setup repair here takes 20 to 25 minutes at
-# this size and is left out; what is left of setup shows in the routed database's figures.
+# Slew, capacitance, setup and hold are repaired on the global routes, since the detailed routes follow them closely.
+# Route-6 left setup to the tree stage's repair on placement parasitics and read -171 ps here and -334 ps once
+# extracted, so a setup pass on the worst tenth of the failing endpoints now runs here (20 to 25 minutes).
 estimate_parasitics -global_routing
 repair_design
+repair_timing -setup -repair_tns 10 -max_utilization 75
 source flow/repair.tcl
 repair_hold_passes 10 75
 global_route -start_incremental
