@@ -184,3 +184,35 @@ through the clock trees and hold repair.
      - router: 2 (M5 spacing) after 40 iterations
      - 157,109 standard cells and 1,067,837 fillers
      - ``route_7.rst``
+   * - route-8
+     - cb0a6a1, c1a2c36
+     - route-7's databases: sign-off on the routed layout (stopped by the memory watchdog before a verdict), the wire
+       model against the extraction, and the ECO stage's repair (its detailed router was stopped)
+     - -334.1 in sign-off; about -90 after the ECO stage's repair, before rerouting
+     - -209.2 in sign-off; about -3.5 after the ECO stage's repair
+     - -10.9 ps (FF), -55.1 ps at SS in shift mode; +10.0 after the ECO stage's repair
+     -
+     - ECO router: 3,282,619 at 30% of its first iteration
+     - 157,109 standard cells
+     - ``route_8.rst``
+   * - grid-window
+     - 0ef36f5
+     - route-7's databases with the grid rebuilt: IR drop over the window macros and global-routing overflow
+     -
+     -
+     -
+     - 30 with the old grid, 21 with the new (no pin access)
+     -
+     -
+     - ``grid_window.rst``
+   * - route-9
+     - 829b3c3
+     - from the grid stage with the measured wire model, the window macros' grid and a setup pass at global routing;
+       stopped in the global-routing stage's hold repair
+     - -25.9 after placement; -127.3 at global routing, -5.9 after its setup pass
+     - -36.5 after placement; -38.42 at global routing, -0.01 after its setup pass
+     - +7.5 ps after the hold stage
+     - 32
+     -
+     - 143,401 standard cells after placement
+     - ``route_9.rst``

@@ -26,12 +26,12 @@ RTL).
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -12.5 ps (TNS -1.03 ns) after placement (route-6); -171.3 ps at global routing (route-6); after detailed routing, on extracted parasitics without the ECO stage, -334.1 ps (TNS -209.2 ns, 3,060 endpoints at the first stage's wires), through a fan-out tree of BUFx2 stages in the window unit; extracted wire capacitance is 1.20 times the flow's estimate | route-7, 11ea7be |
-| hold at the fast corner | 8 ps uncertainty | -18.4 ps after the hold stage, +5.5 ps at global routing (route-6); -27.0 ps after detailed routing on extracted parasitics without the ECO stage, and -58.0 ps at SS in shift mode from `scan_in[0]`, which no stage had repaired | route-7, 11ea7be |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -12.5 ps (TNS -1.03 ns) after placement (route-6); -171.3 ps at global routing (route-6); sign-off `slack` on the routed layout without the ECO stage: -334.1 ps at SS (2,994 endpoints, TNS -209.2 ns), -18.9 ps at TT, through a fan-out tree of BUFx2 stages in the window unit; extracted wire capacitance is 1.20 times the placement estimate and 1.06 times the global-routing estimate | route-8, cb0a6a1 |
+| hold at the fast corner | 8 ps uncertainty | -18.4 ps after the hold stage, +5.5 ps at global routing (route-6); sign-off `slack` on the routed layout without the ECO stage: func -10.9 ps at FF (55 endpoints), -27.0 ps at SS; shift -32.5 ps at FF and -55.1 ps at SS from `scan_in[0]`, which no stage had repaired | route-8, cb0a6a1 |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, a4a6950 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, a4a6950 |
-| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean | own check on the routed database's SPEF: the 522 core port registers at -19.4/+24.1 ps about their mean of 612.9 ps (per group at most 31.9 ps of skew), the 124 ring port registers within 17.9 ps; sign-off's `clocks` had not finished | route-7, 11ea7be |
-| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `structure`, `size` and `equiv` pass on the routed database; `crossings` passed on the first routing stage's database and had not finished on the routed one | route-7, 11ea7be |
+| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean, clock slew at most 60 ps at TT | own check on the routed database's SPEF: the 522 core port registers at -19.4/+24.1 ps about their mean of 612.9 ps (per group at most 31.9 ps of skew), the 124 ring port registers within 17.9 ps (route-7); sign-off `clocks` fails only on clock slew at TT, 59 pins over, worst 159.3 ps at `u_record_store.walk_word[28]` (route-8) | route-7, 11ea7be; route-8, cb0a6a1 |
+| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on the routed database | route-8, cb0a6a1 |
 | netlist against the RTL | sign-off `rtl` | passes on the routed netlist against the frozen RTL (48 of 73,872 compare points on 20,000 random cycles, the rest by proof) | route-7, 11ea7be |
 | gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on the routed netlist | route-7, 11ea7be |
 | starting utilization | 52% | 51.86% (S = 337.50 um, bounding square 113,906 um2, L-shaped die 85,429.7 um2) | route-6, fafb2c0 |
@@ -44,8 +44,8 @@ RTL).
 | control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on the routed netlist, once for each power-up value of the ring's request | route-7, 11ea7be |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift`) passes every chain of the routed netlist, 0 bits wrong | route-7, 11ea7be |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS; 327 PDN-0110 warnings at two macro edges where an M5 strap overlaps the macros' M4 pins by 0.04 um (`runs/route_5.rst`) | route-5 and route-6, fafb2c0 |
-| static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | sign-off `ir` on the first detailed-routing stage's database: VDD 3.20%, VSS 3.78%, both worst over the window unit's macros; `make ir-rows` on its maps: even bank row 1.10%, odd bank row 1.40%, window macros 3.78% (fails) | route-7 (`--only ir`), adba967 |
-| routing, DRC, LVS, GDS, ECO | | detailed routing: 2 router violations (M5 spacing) after 40 iterations, 1 h 13 min at fourteen threads from the first stage's wires; GDS written; sign-off `drc` (on its 232 drawn windows) and `lvs` pass on the routed GDS; `routing` had not finished; the ECO stage not run | route-7, 11ea7be |
+| static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | sign-off `ir` on the first detailed-routing stage's database: VDD 3.20%, VSS 3.78%, both worst over the two 64x28 window macros; `make ir-rows` on its maps: even bank row 1.10%, odd bank row 1.40%, window macros 3.78% (fails) (route-7). The same database with the next run's grid: VDD 1.64%, VSS 1.56%, bank rows 1.08% and 1.40% (grid-window, `--only ir`) | route-7, adba967; grid-window, 0ef36f5 |
+| routing, DRC, LVS, GDS, ECO | | detailed routing: 2 router violations (M5 spacing) after 40 iterations, 1 h 13 min at fourteen threads from the first stage's wires; GDS written (route-7); sign-off `drc` (on its 232 drawn windows) and `lvs` pass on the routed GDS, `routing` has not finished (route-8); the ECO stage repairs (WNS about -90 ps before rerouting) but its detailed router routed the whole design again and was stopped (route-8) | route-7, 11ea7be; route-8, c1a2c36 |
 
 ## Tools
 
@@ -88,8 +88,8 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 
 ## Status
 
-The frozen RTL is routed in detail (two router violations left) and has had its first full sign-off run on the routed
-GDS, without the ECO stage (run route-7, `runs/route_7.rst`). RTL freeze is declared at commit 0ccfc7b: from there on
+The frozen RTL is routed in detail (two router violations left, run route-7) and sign-off has run on the routed GDS
+without the ECO stage (run route-8, `runs/route_8.rst`); that run has not yet reached a verdict. RTL freeze is declared at commit 0ccfc7b: from there on
 an RTL change needs a reason from a report, a review or a failing test. What is closed and what is open:
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the full RTL at `LANES` = 8, the
@@ -123,28 +123,35 @@ an RTL change needs a reason from a report, a review or a failing test. What is 
   had stopped with DPL-0050 and lost a finished routing). Two runs gave the same count in every iteration.
 - Run: the final views, GDS, Liberty for SS, TT and FF, and `make signoff` on the routed database without the ECO
   stage (`make signoff FINAL_SOURCE=build/flow/detail_route/detail_route.odb FINAL_DIR=build/flow/final_routed
-  SIGNOFF_DIR=build/signoff/routed`, commit 11ea7be). The scan shift simulation passes all eight chains of the routed
-  netlist, the four-state check passes on it, and the own checks pass (SLVT 13.7%, port registers within 24.1 ps of
-  their mean). Of sign-off's checks on the routed GDS, these had passed when this file was written: lock, size, design,
-  structure, bench, coverage, equiv, gatesim (24 of 24 on the routed netlist), grid, mutants, rtl, drc (the kit's deck
-  on 232 of the die's 1,156 windows, as sign-off draws them; 119,276 markers in 16 rules that stock blocks break too
-  are not judged by it) and lvs (7 of 7; the kit has no LVS deck, so sign-off traces metal and vias to the cells'
-  pins), and power (4 of 4); antenna, frozen and rebuilt have nothing to judge. The timing, routing and IR checks were
-  still running, so the verdict is not known; `signoff/pending` lists the items that the final stage's report and the IR
-  check on the first stage's database show failing (setup, hold, slew and capacitance, IR drop).
-- Open: setup timing. On extracted parasitics the routed design misses by 334 ps (TNS -209 ns, about 3,060 endpoints);
-  at global routing it had read -171 ps. Extracted wire capacitance is 1.20 times the flow's own estimate (a sample of
-  4,175 nets), so every repair before routing worked against nets 20% too light, and 1,080 pins exceed the slew limit
-  after routing. The next run scales the flow's layer capacitance to the extraction from placement on, and runs the
-  ECO stage.
-- Open: hold. -27.0 ps at the fast corner after routing, and -58 ps at SS in shift mode on `scan_in[0]`, whose paths the
-  func SDC drops so that no stage had repaired them; the ECO stage now times them as the shift mode does (not run yet).
-- Open: static IR drop. Sign-off's `ir` on the first routing stage's database gives VDD 3.20% and VSS 3.78% against
-  3%, both over the window unit's macros in the middle of the die; the bank rows meet DR-11's 2.5% (1.10% and 1.40%,
-  `make ir-rows`, the first run of that check on real maps). The grid needs more metal over the window macros, which
-  reruns the grid stage and everything after it.
-- Open: the ECO stage has not run. It now routes the macro-pin nets again before its router run, fills with all three
-  flavors, and repairs the scan inputs' hold.
+  SIGNOFF_DIR=...`). The scan shift simulation passes all eight chains of the routed netlist, the four-state check
+  passes on it, and the own checks pass (SLVT 13.7%, port registers within 24.1 ps of their mean) (route-7). Route-8's
+  run on commit cb0a6a1 ended 25 checks before the memory watchdog stopped it, when the ECO stage's router took 36.6 GB:
+  lock, size, structure, design, bench, coverage, equiv, gatesim, lvs, rtl, placement, grid, mutants, crossings, drc,
+  parasitics, corners, power, exceptions, constrained and sdc pass; frozen, rebuilt and antenna have nothing to judge;
+  slack and electrical fail only on rows of `signoff/pending`; clocks fails on clock slew at TT (59 pins), now listed
+  there too. The routing, IR, macros, levels, goals and faults checks had not ended, so sign-off has not yet given a
+  verdict on a routed layout. A second run on the same layout passed 17 of those checks
+  and was stopped at the session's end before the rest had ended.
+- Measured: the flow's wire model against the extraction (route-8). The placement estimate is 20% light and the
+  global-routing estimate 6% light (4,324 sampled nets).
+- Found: the IR drop over the window unit comes from two 64x28 macros that draw as much as the large ones from a
+  seventeenth of the area, through M5-M8 stacks of two rows of cuts. A grid that fills those stacks and adds one VSS
+  strap gives 1.64% and 1.56% on route-7's routed database, with less global-routing overflow (`runs/grid_window.rst`).
+- In the flow from commit 829b3c3, not yet routed: the wire model scaled by the measured factors in every stage, the
+  window macros' grid, and a setup pass at global routing. Run route-9 builds them from the grid stage; at landing it
+  had reached the repairs of the global-routing stage: WNS -127.3 ps before its setup pass and -5.9 ps (2 endpoints)
+  after it, where route-6 read -171.3 ps, with 32 overflows (`runs/route_9.rst`).
+- Open: setup timing. Sign-off reads -334.1 ps at SS on the routed layout (2,994 endpoints), worst through a fan-out
+  tree of BUFx2 stages from `u_window.w0_hit_write`. The ECO stage's repair reaches about -90 ps before rerouting; the
+  new wire model should leave less to it.
+- Open: hold. Sign-off reads -10.9 ps at FF and -55.1 ps at SS in shift mode from `scan_in[0]`. The ECO stage repairs
+  both (+10.0 ps before rerouting).
+- Open: the ECO stage. Its repair and legalization work (route-8), but its incremental global route took an hour with
+  the default 50 congestion iterations, and its detailed router assigned tracks to every net and reported 3,282,619
+  violations a third into its first iteration at 36.6 GB, so it was stopped. Why the stored wires did not hold the
+  router is not known yet.
+- Open: static IR drop on the routed layout (3.20% and 3.78%) until a run routes the new grid, and clock slew at TT on
+  branch nets of gated trees that drive flops beside leaf buffers.
 - Open: the spread between the gated branches and the ungated register tree. The tree builder balances each clock gate's
   subtree on its own and puts 14 delay buffers at the root of the ungated tree, so the worst setup paths run from the
   ungated tree (600 ps) into flops behind early gates (488 ps). A probe that evened out the branches (route-3's record)
@@ -155,11 +162,15 @@ an RTL change needs a reason from a report, a review or a failing test. What is 
   loads because it finds no layout for its dummy cell (CTS-0118); the hold stage's setup repair covers a twentieth of
   the failing endpoints and takes most of the stage's hour; the macros' clock chains are placed by a fitted estimate,
   not by timing; the four-state check depends on the net name `u_core_regs.u_request_sync.d` (a netlist without it fails
-  to build) and on the power-up rule of the integration notes (both resets held until both clocks run).
+  to build) and on the power-up rule of the integration notes (both resets held until both clocks run); the window
+  macros' grid is tied to their present placement (`runs/grid_window.rst`).
 
-Figures in this file come from runs route-7 (commit 11ea7be: the databases of route-6 through the first detailed-routing
-stage, detailed routing on commit 5fb18ce, the final views and sign-off on 11ea7be), route-6 (commit fafb2c0: RTL of
-0ccfc7b, flow of 27d513d through global routing), route-5, route-3 and route-2 as the table names them, from sign-off
-1.6d, and from `make model` and `make model-broken` on commit 59bf460. `.ci/run` passed from a clean clone with an empty
-HOME on commit adba967 in 45 minutes at eight threads, beside the detailed-routing stage; the later commits change the
-views rule's folder, the documents and the run records.
+Figures in this file come from runs route-8 (commit cb0a6a1 for sign-off on route-7's routed layout, c1a2c36 for the
+ECO stage), grid-window (commit 0ef36f5, sign-off's `ir` on rebuilt grids), route-7 (commit 11ea7be: the databases of
+route-6 through the first detailed-routing stage, detailed routing on commit 5fb18ce, the final views on 11ea7be),
+route-6 (commit fafb2c0: RTL of 0ccfc7b, flow of 27d513d through global routing), route-5, route-3 and route-2 as the
+table names them, from sign-off 1.6d, and from `make model` and `make model-broken` on commit 59bf460. The flow at the
+head of main (from 829b3c3) differs from the one that made the routed layout in the wire model, the grid and the
+global-routing stage, so `make signoff` there builds route-9's layout, not route-7's.
+`.ci/run` passed from a clean clone with an empty HOME on commit 8246d84 (the flow of route-9) in 50 minutes at
+eight threads, beside other runs; the later commits change the documents, the run records and `signoff/pending`.
