@@ -52,16 +52,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# SCAN INPUT HOLD
-# The func SDC drops the paths from scan_in, since scan_en is low there, so no earlier stage repaired their hold. The
-# shift mode times them from the registers' mean arrival with no hold budget: sign-off on route-7's first-stage
-# routed database found scan_in[0] to u_pointer_table.g_entry[38].window_size_q[2] (SI) at -58.0 ps at SS in shift
-# mode. From here on the ECO times the scan inputs' hold as the shift mode does, so that its hold repair covers them.
-unset_path_exceptions -from [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
-    scan_in[5] scan_in[6]}]
-set_input_delay {*}[at_mean_arrival clk_ring] -min 0 [get_ports {scan_in[7]}]
-
 # REPAIR
 # Slew and capacitance first: route-3's worst setup path at global routing (-178.7 ps) ran through a net with 437 ps
 # of slew at its load, after the global-routing stage's own repair. Then setup on the worst fifth of the failing endpoints, and hold with the margin of the
@@ -106,11 +96,33 @@ dict for {name pins} $after {
     }
     incr rerouted
 }
-global_route -end_incremental -allow_congestion
+# Route-8's incremental route ran the default 50 overflow iterations for about an hour, after which the detailed
+# router reported 3,282,619 violations a third into its first iteration. Each iteration can rip up nets that keep
+# their wires, so only two are run and the rest of the overflow is left to the detailed router.
+global_route -end_incremental -allow_congestion -congestion_iterations 2
+
+# The detailed router leaves a net that has neither wires nor guides unrouted, and says nothing.
+proc nets_without_route {block with_guides} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] ne "NULL" || ($with_guides && [llength [$net getGuides]] > 0)} continue
+        lappend names [$net getName]
+    }
+    return $names
+}
+set missing [nets_without_route $block 1]
+if {[llength $missing]} {
+    error "[llength $missing] nets have neither wires nor guides, such as [lrange $missing 0 4]"
+}
 source flow/macro_nets.tcl
 set macro_nets [clear_macro_net_wires $block]
 set retried [route_clearing_blocked_pins $block $::env(STAGE_DIR)/log.txt -output_drc $::env(STAGE_DIR)/drc.rpt \
     -droute_end_iter 40 -verbose 1]
+set missing [nets_without_route $block 0]
+if {[llength $missing]} {
+    error "[llength $missing] nets are left without wires, such as [lrange $missing 0 4]"
+}
 
 write_db $::env(STAGE_DIR)/routed.odb
 source flow/fill.tcl

@@ -23,6 +23,16 @@ proc read_constraints {} {
     # bypasses the reset synchronizers, and freeing it puts the reset ports on the valid outputs under the reset's
     # 1250 ps bound.
     unset_case_analysis [get_ports scan_en]
+
+    # The func SDC drops the paths from scan_in, so no stage would repair their hold, and sign-off's shift mode, which
+    # times them from the registers' mean arrival with no hold budget, found scan_in[0] at -58.0 ps at SS on
+    # route-7's routed layout. Once the tree is built their hold is timed as in the shift mode.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        unset_path_exceptions -from [get_ports {scan_in[*]}]
+        set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
+            scan_in[4] scan_in[5] scan_in[6]}]
+        set_input_delay {*}[at_mean_arrival clk_ring] -min 0 [get_ports {scan_in[7]}]
+    }
 }
 
 # WIRE MODEL
