@@ -40,18 +40,7 @@ set other_pins [dict filter $register_pins script {name pin} {
 }]
 
 # CLOCK TREE
-proc driver {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
-        }
-    }
-    return ""
-}
-
-proc is_buffer {inst} {
-    return [expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}]
-}
+source flow/clock_leaves.tcl
 
 # The net above a tree net through the tree's buffers: a clock gate's output or the clock port's net.
 proc tree_root {net} {
@@ -293,12 +282,10 @@ dict for {gate_name count} $stages {
 
 # REGISTERS OFF THE TARGET
 # A port register more than 10 ps off the target under either estimate moves to the tree net of its own branch
-# (the same clock gate, or the ungated tree) whose nearest sink arrives closest to the target. Only nets whose every
-# sink is a register qualify: a branch net, which drives tree buffers, is sized for their inputs, and sign-off's
-# clock check found 59 register clock pins over its 60 ps slew limit at the typical corner on route-7's routed
-# layout, the worst (159.3 ps) a walk-word register that hung on such a net. On the ungated tree the reach is 25 um.
-# Under a gate it is 15 um, because moves of 20 um and more stretched the ingest gate's leaf nets to 80 ps of slew. A
-# net takes at most four moved registers, so that its other sinks move by 5 ps at most.
+# (the same clock gate, or the ungated tree) whose nearest sink arrives closest to the target. Only leaf nets, whose
+# every sink is a register, qualify, since a branch net's slew is sized for buffer inputs. On the ungated tree the
+# reach is 25 um. Under a gate it is 15 um, because moves of 20 um and more stretched the ingest gate's leaf nets to
+# 80 ps of slew. A net takes at most four moved registers, so that its other sinks move by 5 ps at most.
 set net_sinks [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![is_buffer [driver $net]]} continue
@@ -382,135 +369,6 @@ foreach entry [lsort -real -decreasing -index 1 $movers] {
     incr moved
 }
 
-# REGISTERS ON BRANCH NETS
-# A register whose clock net also drives tree buffers, as the tree builder or a move above can leave it, arrives a
-# buffer ahead of the leaves and sees the branch net's slew. The registers of each such net get a tree buffer of their
-# own at their centre, which puts them at the depth of the leaves. Moving them to nearby leaf nets instead piled up to
-# a hundred registers on a few nets and delayed the release gate's 256 port registers by 225 ps.
-proc branch_registers {block} {
-    set found [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || ![is_buffer [driver $net]]} continue
-        set registers {}
-        set buffers 0
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} continue
-            set inst [$term getInst]
-            if {[is_buffer $inst]} {
-                incr buffers
-            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-                lappend registers $term
-            }
-        }
-        if {$buffers > 0 && [llength $registers] > 0} {
-            dict set found [$net getName] $registers
-        }
-    }
-    return $found
-}
-
-set branch_nets [branch_registers $block]
-set branch_count 0
-set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set index 0
-dict for {name terms} $branch_nets {
-    set sum_x 0
-    set sum_y 0
-    foreach term $terms {
-        lassign [$term getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-        $term disconnect
-    }
-    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_leaf_$index"]
-    set net [odb::dbNet_create $block "clkbuf_leaf_${index}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $name]
-    [$buffer findITerm Y] connect $net
-    foreach term $terms {
-        $term connect $net
-    }
-    $buffer setLocation [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]
-    $buffer setPlacementStatus PLACED
-    incr branch_count [llength $terms]
-    incr index
-}
-set branch_left [dict size [branch_registers $block]]
-
-# LEAF BUFFERS
-# Under the small gated trees the builder leaves leaf buffers at the tree's branch points, up to 105 um from their
-# registers (u_ingest's skid gate: seven registers within 13 um, their buffer 100 um away, 122 ps of clock slew at
-# the slow corner, where sign-off allows 60 ps at the typical one). A leaf buffer more than 20 um from its registers'
-# centre moves to that centre. A leaf net whose registers spread over more than 50 um is split along its longer side,
-# and the far half gets a second buffer fed from the same net as the first, in up to three rounds.
-proc leaf_sinks {net} {
-    set sinks {}
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
-        set master [[$term getInst] getMaster]
-        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-            return {}
-        }
-        lassign [$term getAvgXY] found x y
-        lappend sinks [list $term $x $y]
-    }
-    return $sinks
-}
-
-proc centre {sinks} {
-    set sum_x 0
-    set sum_y 0
-    foreach sink $sinks {
-        incr sum_x [lindex $sink 1]
-        incr sum_y [lindex $sink 2]
-    }
-    return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-}
-
-set leaf_moved 0
-set leaf_split 0
-for {set round 0} {$round < 3} {incr round} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || ![is_buffer [set buffer [driver $net]]]} continue
-        set sinks [leaf_sinks $net]
-        if {[llength $sinks] == 0} continue
-        set xs [lmap sink $sinks {lindex $sink 1}]
-        set ys [lmap sink $sinks {lindex $sink 2}]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set split 0
-        if {$width + $height > 50 * $dbu && [llength $sinks] > 1} {
-            set split 1
-            set axis [expr {$width >= $height ? 1 : 2}]
-            set sorted [lsort -integer -index $axis $sinks]
-            set half [expr {[llength $sorted] / 2}]
-            set near [lrange $sorted 0 [expr {$half - 1}]]
-            set far [lrange $sorted $half end]
-            set twin [odb::dbInst_create $block [$buffer getMaster] "clkbuf_split_$leaf_split"]
-            set twin_net [odb::dbNet_create $block "clkbuf_split_${leaf_split}_net"]
-            $twin_net setSigType CLOCK
-            [$twin findITerm A] connect [[$buffer findITerm A] getNet]
-            [$twin findITerm Y] connect $twin_net
-            foreach sink $far {
-                set term [lindex $sink 0]
-                $term disconnect
-                $term connect $twin_net
-            }
-            lassign [centre $far] x y
-            $twin setLocation $x $y
-            $twin setPlacementStatus PLACED
-            set sinks $near
-            incr leaf_split
-        }
-        lassign [centre $sinks] x y
-        lassign [[$buffer findITerm Y] getAvgXY] found bx by
-        if {$split || abs($bx - $x) + abs($by - $y) > 20 * $dbu} {
-            $buffer setLocation $x $y
-            incr leaf_moved
-        }
-    }
-}
-
 # PLACEMENT
 detailed_placement
 check_placement -verbose
@@ -554,8 +412,6 @@ dict for {gate_name count} $stages {
         [llength [dict get $gates $gate_name]] $count [expr {$count == 1 ? "" : "s"}]]
 }
 puts $report "port registers moved to another tree net: $moved; tree buffers removed: $removed"
-puts $report "leaf buffers moved to their registers' centre: $leaf_moved; leaf nets split: $leaf_split"
-puts $report "registers on tree nets that also drive tree buffers: $branch_count on [dict size $branch_nets] nets, each net's given a leaf buffer; nets left: $branch_left"
 set changes [lmap name [dict keys $other_pins] {expr {abs([dict get $other_after $name] - [dict get $other_before $name])}}]
 puts $report [format "other clk_core registers (%d), slow corner, flow: mean %.1f ps before and %.1f after, largest change %.1f ps" \
     [dict size $other_pins] [mean [dict values $other_before]] [mean [dict values $other_after]] [tcl::mathfunc::max {*}$changes]]

@@ -30,6 +30,12 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -sink_clustering_enable \
     -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
+# LEAVES
+# Done before the chains are reordered by leaf and before the macros' feeds are chosen from the tree's arrivals.
+source flow/clock_leaves.tcl
+lassign [buffer_branch_registers $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]] branch_registers branch_nets
+lassign [repair_leaves $block] leaves_moved leaves_split
+
 # The tree's root net above a tree net, through the tree's buffers.
 proc root_net {net} {
     while {1} {
@@ -186,6 +192,8 @@ lassign [gated_mean $block] gated_count gated_mean
 set report [open $::env(STAGE_DIR)/report.txt w]
 puts $report [format "clk_core flops outside the ungated register tree: %d, mean earliest (fast corner) clock arrival %.1f ps" \
     $gated_count $gated_mean]
+puts $report "registers on branch nets given a leaf buffer: $branch_registers on $branch_nets nets"
+puts $report "leaf buffers moved to their registers' centre: $leaves_moved; leaf nets split: $leaves_split"
 puts $report "macro clock pins, each on a chain of its own, with the earliest arrival in ps (estimated and found),"
 puts $report "the lead on that mean and the slow corner's slew at the pin:"
 foreach entry $joined {

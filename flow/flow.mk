@@ -105,9 +105,9 @@ FINAL_SOURCE ?= $(ECO_DB)
 FINAL_DIR ?= $(FLOW_DIR)/final
 FINAL_DB := $(FINAL_DIR)/baqm.odb
 
-$(eval $(call physical_stage,cts,$(PLACE_DB),flow/cts.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/cts.tcl))
+$(eval $(call physical_stage,cts,$(PLACE_DB),flow/cts.tcl flow/clock_leaves.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/cts.tcl))
 $(eval $(call physical_stage,restitch,$(CTS_DB),flow/restitch.py $(FLOW_DIR)/stitch/scan_chains.csv,,SCAN_CHAINS=$(FLOW_DIR)/stitch/scan_chains.csv $(OPENROAD_PYTHON) flow/restitch.py))
-$(eval $(call physical_stage,balance,$(RESTITCH_DB),flow/balance.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/balance.tcl))
+$(eval $(call physical_stage,balance,$(RESTITCH_DB),flow/balance.tcl flow/clock_leaves.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/balance.tcl))
 $(eval $(call physical_stage,hold,$(BALANCE_DB),flow/hold.tcl flow/repair.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/hold.tcl))
 $(eval $(call physical_stage,global_route,$(HOLD_DB),flow/global_route.tcl flow/repair.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/global_route.tcl))
 # Detailed routing is two stages: the router's first two iterations, which route every net, and the rest from
