@@ -216,3 +216,15 @@ through the clock trees and hold repair.
      -
      - 143,401 standard cells after placement
      - ``route_9.rst``
+   * - route-10
+     - 2461449, 164bd3a
+     - make from an empty build cache: placement repeated route-9's figures; clock leaves repaired in the balance
+       stage (hold stage run, then dropped) and then in the tree stage; hold and global routing running at the
+       session's end
+     - -25.9 after placement; -86.3 after the hold stage with the balance-stage repair
+     - -36.5 after placement; -85.20 after that hold stage
+     - +7.8 ps after that hold stage (7,981 buffers)
+     -
+     -
+     - 143,401 standard cells after placement
+     - ``route_10.rst``

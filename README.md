@@ -30,7 +30,7 @@ RTL).
 | hold at the fast corner | 8 ps uncertainty | -18.4 ps after the hold stage, +5.5 ps at global routing (route-6); sign-off `slack` on the routed layout without the ECO stage: func -10.9 ps at FF (55 endpoints), -27.0 ps at SS; shift -32.5 ps at FF and -55.1 ps at SS from `scan_in[0]`, which no stage had repaired | route-8, cb0a6a1 |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, a4a6950 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, a4a6950 |
-| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean, clock slew at most 60 ps at TT | own check on the routed database's SPEF: the 522 core port registers at -19.4/+24.1 ps about their mean of 612.9 ps (per group at most 31.9 ps of skew), the 124 ring port registers within 17.9 ps (route-7); sign-off `clocks` fails only on clock slew at TT, 59 pins over, worst 159.3 ps at `u_record_store.walk_word[28]` (route-8) | route-7, 11ea7be; route-8, cb0a6a1 |
+| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean, clock slew at most 60 ps at TT | own check on the routed database's SPEF: the 522 core port registers at -19.4/+24.1 ps about their mean of 612.9 ps (per group at most 31.9 ps of skew), the 124 ring port registers within 17.9 ps (route-7); sign-off `clocks` fails only on clock slew at TT, 59 pins over, worst 159.3 ps at `u_record_store.walk_word[28]` (route-8); the repaired leaves of the next layout give at most 43.5 ps at SS on the placement estimate (route-10, not routed) | route-7, 11ea7be; route-8, cb0a6a1; route-10, 164bd3a |
 | crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on the routed database | route-8, cb0a6a1 |
 | netlist against the RTL | sign-off `rtl` | passes on the routed netlist against the frozen RTL (48 of 73,872 compare points on 20,000 random cycles, the rest by proof) | route-7, 11ea7be |
 | gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on the routed netlist | route-7, 11ea7be |
@@ -89,7 +89,8 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 ## Status
 
 The frozen RTL is routed in detail (two router violations left, run route-7) and sign-off has run on the routed GDS
-without the ECO stage (run route-8, `runs/route_8.rst`); that run has not yet reached a verdict. RTL freeze is declared at commit 0ccfc7b: from there on
+without the ECO stage (run route-8, `runs/route_8.rst`); that run has not yet reached a verdict. The flow at the head of
+main has not been routed yet (run route-10 reached its hold stage). RTL freeze is declared at commit 0ccfc7b: from there on
 an RTL change needs a reason from a report, a review or a failing test. What is closed and what is open:
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the full RTL at `LANES` = 8, the
@@ -141,17 +142,27 @@ an RTL change needs a reason from a report, a review or a failing test. What is 
   window macros' grid, and a setup pass at global routing. Run route-9 builds them from the grid stage; at landing it
   had reached the repairs of the global-routing stage: WNS -127.3 ps before its setup pass and -5.9 ps (2 endpoints)
   after it, where route-6 read -171.3 ps, with 32 overflows (`runs/route_9.rst`).
+- Run route-10 (`runs/route_10.rst`): the machine was replaced and its build cache lost, so make rebuilt from nothing
+  at eight threads. Synthesis to placement took 33 minutes and repeated route-9's figures exactly, though route-9 ran
+  at four threads. The tree stage now repairs the clock leaves before the chains are reordered (commit 164bd3a): far
+  leaf buffers move to their registers and spread leaves split, which takes the worst register clock slew at SS on
+  the placement estimate from 122.5 ps (78 registers over 60 ps) to 43.5 ps. The first try of that repair, in the
+  balance stage, left hold repair 7,981 buffers and was dropped. The hold and global-routing stages of the new tree
+  were running when the session ended.
 - Open: setup timing. Sign-off reads -334.1 ps at SS on the routed layout (2,994 endpoints), worst through a fan-out
   tree of BUFx2 stages from `u_window.w0_hit_write`. The ECO stage's repair reaches about -90 ps before rerouting; the
   new wire model should leave less to it.
-- Open: hold. Sign-off reads -10.9 ps at FF and -55.1 ps at SS in shift mode from `scan_in[0]`. The ECO stage repairs
-  both (+10.0 ps before rerouting).
+- Open: hold. Sign-off reads -10.9 ps at FF and -55.1 ps at SS in shift mode from `scan_in[0]`. The ECO stage repaired
+  both (+10.0 ps before rerouting), and from commit 2461449 the flow's own hold repair times the scan inputs as the
+  shift mode does, from the hold stage on.
 - Open: the ECO stage. Its repair and legalization work (route-8), but its incremental global route took an hour with
   the default 50 congestion iterations, and its detailed router assigned tracks to every net and reported 3,282,619
   violations a third into its first iteration at 36.6 GB, so it was stopped. Why the stored wires did not hold the
-  router is not known yet.
-- Open: static IR drop on the routed layout (3.20% and 3.78%) until a run routes the new grid, and clock slew at TT on
-  branch nets of gated trees that drive flops beside leaf buffers.
+  router is not known yet. A probe on two small routed designs (route-10) found the stage's sequence keeps untouched
+  wires there, and that the router leaves a net with neither wires nor guides unrouted without a warning. The stage now
+  runs two overflow iterations and stops on such nets; it has not run on this design since.
+- Open: static IR drop on the routed layout (3.20% and 3.78%) until a run routes the new grid, and clock slew at TT
+  until a run routes the repaired leaves.
 - Open: the spread between the gated branches and the ungated register tree. The tree builder balances each clock gate's
   subtree on its own and puts 14 delay buffers at the root of the ungated tree, so the worst setup paths run from the
   ungated tree (600 ps) into flops behind early gates (488 ps). A probe that evened out the branches (route-3's record)
@@ -165,12 +176,12 @@ an RTL change needs a reason from a report, a review or a failing test. What is 
   to build) and on the power-up rule of the integration notes (both resets held until both clocks run); the window
   macros' grid is tied to their present placement (`runs/grid_window.rst`).
 
-Figures in this file come from runs route-8 (commit cb0a6a1 for sign-off on route-7's routed layout, c1a2c36 for the
+Figures in this file come from runs route-10 (commits 2461449 and 164bd3a), route-8 (commit cb0a6a1 for sign-off on route-7's routed layout, c1a2c36 for the
 ECO stage), grid-window (commit 0ef36f5, sign-off's `ir` on rebuilt grids), route-7 (commit 11ea7be: the databases of
 route-6 through the first detailed-routing stage, detailed routing on commit 5fb18ce, the final views on 11ea7be),
 route-6 (commit fafb2c0: RTL of 0ccfc7b, flow of 27d513d through global routing), route-5, route-3 and route-2 as the
 table names them, from sign-off 1.6d, and from `make model` and `make model-broken` on commit 59bf460. The flow at the
 head of main (from 829b3c3) differs from the one that made the routed layout in the wire model, the grid and the
 global-routing stage, so `make signoff` there builds route-9's layout, not route-7's.
-`.ci/run` passed from a clean clone with an empty HOME on commit 8246d84 (the flow of route-9) in 50 minutes at
-eight threads, beside other runs; the later commits change the documents, the run records and `signoff/pending`.
+Route-10's figures come from commits 2461449 and 164bd3a as its record names them. `.ci/run` passed from a clean
+clone with an empty HOME on commit 2461449 in 32 minutes at eight threads, beside other runs.
