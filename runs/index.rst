@@ -219,11 +219,10 @@ through the clock trees and hold repair.
    * - route-10
      - 2461449, 164bd3a
      - make from an empty build cache: placement repeated route-9's figures; clock leaves repaired in the balance
-       stage (hold stage run, then dropped) and then in the tree stage; hold and global routing running at the
-       session's end
-     - -25.9 after placement; -86.3 after the hold stage with the balance-stage repair
-     - -36.5 after placement; -85.20 after that hold stage
-     - +7.8 ps after that hold stage (7,981 buffers)
+       stage (hold stage run, then dropped) and then in the tree stage; global routing running at the session's end
+     - -25.9 after placement; -82.6 after the hold stage
+     - -36.5 after placement; -85.49 after the hold stage
+     - +5.1 ps after the hold stage (7,300 buffers)
      -
      -
      - 143,401 standard cells after placement

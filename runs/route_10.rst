@@ -77,11 +77,11 @@ buffers in one pass::
     final |       0 |    7981 |            0 |    +1.2% |  10.004 |   0.000 | u_walk.g_ctx[1].g_word[0].outcome_q[3]$_SDFF_PN0_/SI
 
 Its worst hold paths ended on scan inputs, and the launch and capture clocks of the worst one each passed a new
-``clkbuf_leaf`` buffer in front of a clock gate. Two faults of the variant explain that. The branch pass counted
-clock gates as registers and buffered them after the balance stage had set the gates' delays, and the splits and moves
-came after the restitch stage had ordered the chains by leaf, so chain neighbours could end on leaves up to 65 ps
-apart. Route-9's own hold repair count was not recorded, so how much of the 7,981 these faults caused is not known.
-The run was stopped in the global-routing stage.
+``clkbuf_leaf`` buffer in front of a clock gate. The branch pass had counted clock gates as registers and buffered
+them after the balance stage had set the gates' delays, and the splits and moves came after the restitch stage had
+ordered the chains by leaf. Those faults were taken out (below), but the hold stage on the corrected tree still
+needed 7,300 buffers, so they do not explain the count. Route-9's own hold repair count was not recorded, so whether
+the leaf repair, the scan inputs' hold or neither raised it is not known yet.
 
 The repair now runs in the tree stage, right after ``clock_tree_synthesis`` and before the chains are reordered and
 the macros' feeds chosen, and leaves clock gates alone (commit 164bd3a). That tree stage reports::
@@ -107,6 +107,12 @@ own moves, which now go to leaf nets only. The balance stage then reads:
      - 43.5 (port registers 38.1)
    * - setup and hold slack after the stage (ps)
      - -187.0 and -122.5
+
+The hold stage on this tree ended at WNS -82.6 ps (TNS -85.49 ns) and hold +5.1 ps. Its hold repair started from
+-122.5 ps on 4,572 endpoints and inserted 7,300 buffers in one pass, the worst endpoints again on scan inputs::
+
+    [INFO RSZ-0046] Found 4572 endpoints with hold violations.
+    final |       0 |    7300 |            0 |    +1.1% |  10.004 |   0.000 | u_walk.g_ctx[0].g_word[31].outcome_q[7]$_SDFF_PN0_/SI
 
 Eleven macro clock pins still read 60.5 to 66.7 ps at SS, at the end of their feed chains. Sign-off's limit applies
 at TT, where these pins were not among route-7's failures.
@@ -157,7 +163,7 @@ that check stops with 150,720 nets.
 Not done
 --------
 
-The hold and global-routing stages of the new tree were running at the end of the session. Detailed routing, the ECO
+The global-routing stage of the new tree was running at the end of the session. Detailed routing, the ECO
 stage, extraction and sign-off with the new clock leaves, the new grid and the wire model have not run. The clock
 slew at TT after routing is therefore still unmeasured, and the ECO stage's two overflow iterations are untested on
 this design.

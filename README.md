@@ -147,8 +147,9 @@ an RTL change needs a reason from a report, a review or a failing test. What is 
   at four threads. The tree stage now repairs the clock leaves before the chains are reordered (commit 164bd3a): far
   leaf buffers move to their registers and spread leaves split, which takes the worst register clock slew at SS on
   the placement estimate from 122.5 ps (78 registers over 60 ps) to 43.5 ps. The first try of that repair, in the
-  balance stage, left hold repair 7,981 buffers and was dropped. The hold and global-routing stages of the new tree
-  were running when the session ended.
+  balance stage, was dropped for faults of its own. The hold stage on the new tree ended at WNS -82.6 ps and hold
+  +5.1 ps, but its hold repair needed 7,300 buffers from -122.5 ps, worst on scan inputs, for a cause not yet found.
+  The global-routing stage was running when the session ended.
 - Open: setup timing. Sign-off reads -334.1 ps at SS on the routed layout (2,994 endpoints), worst through a fan-out
   tree of BUFx2 stages from `u_window.w0_hit_write`. The ECO stage's repair reaches about -90 ps before rerouting; the
   new wire model should leave less to it.
@@ -184,4 +185,5 @@ table names them, from sign-off 1.6d, and from `make model` and `make model-brok
 head of main (from 829b3c3) differs from the one that made the routed layout in the wire model, the grid and the
 global-routing stage, so `make signoff` there builds route-9's layout, not route-7's.
 Route-10's figures come from commits 2461449 and 164bd3a as its record names them. `.ci/run` passed from a clean
-clone with an empty HOME on commit 2461449 in 32 minutes at eight threads, beside other runs.
+clone with an empty HOME on commit 164bd3a, the last change to code, in 24 minutes at eight threads, beside other
+runs.
