@@ -25,6 +25,10 @@ global_route -congestion_iterations 8 -congestion_report_file $::env(STAGE_DIR)/
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 10 -max_utilization 75
+# A second pass takes every endpoint that the first left failing. On route-11's database the first pass left 95
+# (WNS -53.3 ps, TNS -0.77 ns, behind the gated window tree); a pass on all of them, run on the stage's finished
+# database, left one endpoint at -1.9 ps in nine minutes at one thread.
+repair_timing -setup -repair_tns 100 -max_utilization 75
 source flow/repair.tcl
 repair_hold_passes 10 75
 global_route -start_incremental
