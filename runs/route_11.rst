@@ -45,13 +45,18 @@ Times are from the stage databases' file times; every figure before global routi
    * - detailed routing, first two iterations
      - 36
      - 24,853 router violations
-   * - detailed routing, the rest
-     - (running)
-     -
+   * - detailed routing, the rest, with fill
+     - 41
+     - 0 router violations, 0 antenna violations
+   * - final database, SPEF, GDS, Liberty (``make views``, the routing stage's database, no ECO stage)
+     - 9
+     - WNS -192.3 ps, TNS -36.65 ns, hold -20.7 ps on the extracted SPEF (the stage's own report)
 
 By the stage log's progress, sampled each minute, the global-routing stage spent about 10 minutes in pin access, 5
 in the router (8 overflow iterations), 4 in ``repair_design``, 9 in the setup pass and 36 in one hold repair call on
-the global routes' parasitics (957 endpoints from -41.5 ps, 613 buffers) with the incremental route after it. The first two detailed-routing iterations took 36 minutes, against 68 for route-7's.
+the global routes' parasitics (957 endpoints from -41.5 ps, 613 buffers) with the incremental route after it. Both detailed-routing stages took 77 minutes in all at fourteen threads (12.3 hours of CPU, peak about 25 GB), against 2 h 21 min for route-7's,
+which ended at two violations. The router's counts by iteration after the first two were 26,676, 3,137, 1,298, 643,
+391, 120, 87, 58, 21, 16, 16 and 0. From an empty cache to the final views took 3 h 50 min of wall time.
 
 Setup at global routing
 -----------------------
@@ -123,3 +128,47 @@ Probes
 ------
 
 Both probes stop with an error on a database without a clock tree (tried on the placement database).
+
+Sign-off on the routed layout
+-----------------------------
+
+The final views were made from the detailed-routing stage's database in a work tree at commit 2fc2ce2, whose
+global-routing script the routed layout was built with (``make views FINAL_SOURCE=build/flow/detail_route/detail_route.odb
+FINAL_DIR=build/flow/final_routed``). Sign-off ran two groups on them, at eight and three cores side by side:
+``--only timing`` and ``--only ir``. The other checks were not run on this layout, so there is no verdict.
+
+``ir`` (16 minutes)::
+
+    drop/VDD   1.6393 % (at most 3), 11.5 mV at u_window.u_param.u_macro
+    drop/VSS   1.5609 % (at most 3), 10.9 mV at u_window.u_start.u_macro
+    pending/*  nothing fails under the pending row baqm:ir:*: remove the row
+
+The window macros' grid, first measured on route-7's database (grid-window), holds on its own routed layout, and the
+row was removed. ``make ir-rows`` on these maps passes: even bank row 1.08%, odd bank row 1.00%, window macros 1.64%.
+
+``timing``::
+
+    OPEN  electrical   2 of 13 items passed
+          slew/func/SS: 664 pins over; worst _163743_/A2 0.4429 ns (at most 0.32); slew/func/TT: 10 pins over
+          capacitance/func/SS, TT, FF: 11 to 12 pins over; worst _167742_/Y 26.66 fF (at most 23.04)
+          port_buffers: 81 ports meet logic with no buffer or pad between: scan_out[0] ... and 76 more
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        31 of 36 items passed
+          setup/func/SS: -0.19229 ns, u_window.w0_hit_write$_DFF_P_/QN to u_window.w1_any_code$_SDFF_PN0_/D;
+                         1324 of 50419 endpoints miss, by 36.65 ns in all
+          hold/func/SS:  -0.001254 ns, 1 of 50371 endpoints; hold/func/FF: -0.006162 ns, 54 endpoints
+          hold/shift/SS and FF: the same paths
+    PASS  corners      11 of 11 items passed
+
+Against route-7's layout (route-8): setup at SS -334.1 to -192.3 ps (2,994 to 1,324 endpoints), setup at TT now
+passes, hold at FF -10.9 to -6.2 ps, and the shift mode's ``scan_in[0]`` miss (-55.1 ps at SS) is gone; slew pins at
+SS 1,143 to 664.
+
+The worst setup path is route-7's again: ``u_window.w0_hit_write`` fans out through a tree of BUFx4f, BUFx10 and
+BUFx12f stages with ten loads each. On the extracted SPEF four of those stages take 90 to 162 ps each (for example
+``_161474_`` BUFx12f, 37.4 fF, 162.2 ps), where the same kind of stage took about 40 ps on the global routes'
+estimate. The wire model scales capacitance only, so the resistance of the tree's long wires is the next suspect.
+
+The 81 ports of ``port_buffers`` are ``scan_out[0:7]`` (on AND2 gates), ``agg_data[0:40]`` (on inverters),
+``agg_data[41:63]`` (on the tie net, with flops and a macro pin) and ``agg_credit``. The flow runs no
+``buffer_ports``.
