@@ -227,3 +227,14 @@ through the clock trees and hold repair.
      -
      - 143,401 standard cells after placement
      - ``route_10.rst``
+   * - route-11
+     - 2fc2ce2 (flow of 164bd3a); probe commit 9706aff
+     - make from an empty build cache through detailed routing and the final views (no ECO stage); sign-off's
+       ``timing`` and ``ir`` groups on the routed layout; hold misses traced to the tree's arrival spread
+     - -53.3 at global routing; -192.3 signed off at SS on the routed layout
+     - -0.77 at global routing; -36.65 signed off at SS
+     - +3.3 ps at global routing; -6.2 ps signed off at FF (54 endpoints)
+     - 50
+     - 0
+     - 143,401 standard cells after placement
+     - ``route_11.rst``

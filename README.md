@@ -7,30 +7,30 @@ to each agreement's window, and releases every buffer handle back to the buffer 
 on ASAP7 at 800 MHz (`clk_core`, 1250 ps) with a 100 MHz register ring (`clk_ring`), about 136,000 cells and 20 SRAM
 macros, in an L-shaped outline around the radio's MAC engine.
 
-![layout after detailed routing](runs/route_6.png)
+![layout after detailed routing](runs/route_11.png)
 
-The picture is run route-6's database after global routing (macros grey, flops blue, clock gates orange, other logic
-green, M8 and M9 straps drawn over them), drawn by `flow/picture.py` as the flow's picture rule does for that stage.
-Route-7's routed final database draws to the same file byte for byte, since detailed routing moves no cell and the
-picture leaves out fillers and wires.
+The picture is run route-11's routed final database (macros grey, flops blue, clock gates orange, other logic green,
+M8 and M9 straps drawn over them), drawn by `flow/picture.py` through the flow's picture rule for the final folder
+(`make build/flow/final_routed/picture.png FINAL_SOURCE=build/flow/detail_route/detail_route.odb
+FINAL_DIR=build/flow/final_routed`); fillers and wires are left out.
 The retry bitmap stands at the east edge of the south arm, and the even and odd record banks fill the west arm and
 the south edge.
 
 ## Targets and results
 
 Slow corner is SS, 0.63 V, 100 C with 5% OCV derates; "run" names the record in `runs/` and the commit it ran on.
-Layout figures come from run route-6, the frozen RTL of commit 0ccfc7b through make from an empty build cache on commit
-fafb2c0 (`runs/route_6.rst`), which repeated route-5's figures exactly up to the hold stage; where route-6 has not
-measured a figure, from route-3 or route-2 (RTL of f2fb72b, which sign-off's `rtl` check proved equal to the frozen
-RTL).
+Layout figures come from run route-11, the frozen RTL of commit 0ccfc7b through make from an empty build cache on
+commit 2fc2ce2 (`runs/route_11.rst`), which repeated route-10's figures through the hold stage; where route-11 has not
+measured a figure, from route-6 to route-8 or route-3 and route-2 (RTL of f2fb72b, which sign-off's `rtl` check proved
+equal to the frozen RTL), as the row names.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -12.5 ps (TNS -1.03 ns) after placement (route-6); -171.3 ps at global routing (route-6); sign-off `slack` on the routed layout without the ECO stage: -334.1 ps at SS (2,994 endpoints, TNS -209.2 ns), -18.9 ps at TT, through a fan-out tree of BUFx2 stages in the window unit; extracted wire capacitance is 1.20 times the placement estimate and 1.06 times the global-routing estimate | route-8, cb0a6a1 |
-| hold at the fast corner | 8 ps uncertainty | -18.4 ps after the hold stage, +5.5 ps at global routing (route-6); sign-off `slack` on the routed layout without the ECO stage: func -10.9 ps at FF (55 endpoints), -27.0 ps at SS; shift -32.5 ps at FF and -55.1 ps at SS from `scan_in[0]`, which no stage had repaired | route-8, cb0a6a1 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -25.9 ps (TNS -36.5 ns) after placement; -53.3 ps (TNS -0.77 ns) at global routing; sign-off `slack` on the routed layout without the ECO stage: -192.3 ps at SS (1,324 endpoints, TNS -36.65 ns), TT passes, worst through the fan-out tree of `u_window.w0_hit_write` (route-11). Route-7's layout read -334.1 ps at SS and -18.9 ps at TT (route-8) | route-11, 2fc2ce2 |
+| hold at the fast corner | 8 ps uncertainty | +5.1 ps after the hold stage (7,300 buffers), +3.3 ps at global routing; sign-off `slack` on the routed layout without the ECO stage: -6.2 ps at FF (54 endpoints), -1.3 ps at SS (one), the same in shift mode, no longer on `scan_in` (route-11) | route-11, 2fc2ce2 |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, a4a6950 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, a4a6950 |
-| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean, clock slew at most 60 ps at TT | own check on the routed database's SPEF: the 522 core port registers at -19.4/+24.1 ps about their mean of 612.9 ps (per group at most 31.9 ps of skew), the 124 ring port registers within 17.9 ps (route-7); sign-off `clocks` fails only on clock slew at TT, 59 pins over, worst 159.3 ps at `u_record_store.walk_word[28]` (route-8); the repaired leaves of the next layout give at most 43.5 ps at SS on the placement estimate (route-10, not routed) | route-7, 11ea7be; route-8, cb0a6a1; route-10, 164bd3a |
+| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean, clock slew at most 60 ps at TT | sign-off `clocks` passes on the routed layout, all 17 items in both modes, with the clock leaves repaired in the tree stage (route-11); route-7's layout had failed on clock slew at TT, 59 pins, worst 159.3 ps (route-8) | route-11, 2fc2ce2 |
 | crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on the routed database | route-8, cb0a6a1 |
 | netlist against the RTL | sign-off `rtl` | passes on the routed netlist against the frozen RTL (48 of 73,872 compare points on 20,000 random cycles, the rest by proof) | route-7, 11ea7be |
 | gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on the routed netlist | route-7, 11ea7be |
@@ -44,8 +44,8 @@ RTL).
 | control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on the routed netlist, once for each power-up value of the ring's request | route-7, 11ea7be |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift`) passes every chain of the routed netlist, 0 bits wrong | route-7, 11ea7be |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS; 327 PDN-0110 warnings at two macro edges where an M5 strap overlaps the macros' M4 pins by 0.04 um (`runs/route_5.rst`) | route-5 and route-6, fafb2c0 |
-| static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | sign-off `ir` on the first detailed-routing stage's database: VDD 3.20%, VSS 3.78%, both worst over the two 64x28 window macros; `make ir-rows` on its maps: even bank row 1.10%, odd bank row 1.40%, window macros 3.78% (fails) (route-7). The same database with the next run's grid: VDD 1.64%, VSS 1.56%, bank rows 1.08% and 1.40% (grid-window, `--only ir`) | route-7, adba967; grid-window, 0ef36f5 |
-| routing, DRC, LVS, GDS, ECO | | detailed routing: 2 router violations (M5 spacing) after 40 iterations, 1 h 13 min at fourteen threads from the first stage's wires; GDS written (route-7); sign-off `drc` (on its 232 drawn windows) and `lvs` pass on the routed GDS, `routing` has not finished (route-8); the ECO stage repairs (WNS about -90 ps before rerouting) but its detailed router routed the whole design again and was stopped (route-8) | route-7, 11ea7be; route-8, c1a2c36 |
+| static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | sign-off `ir` on the routed layout: VDD 1.64%, VSS 1.56%, both worst at the window macros; `make ir-rows` on its maps: even bank row 1.08%, odd bank row 1.00%, window macros 1.64% (route-11) | route-11, 2fc2ce2 |
+| routing, DRC, LVS, GDS, ECO | | detailed routing: 0 router violations and 0 antenna violations in 77 minutes at fourteen threads over both stages; GDS and views written (route-11). Sign-off `drc` (on its 232 drawn windows) and `lvs` passed on route-7's routed GDS (route-8) and have not run on route-11's; the ECO stage has not run on this design since route-8, where its detailed router routed the whole design again and was stopped | route-11, 2fc2ce2; route-8, c1a2c36 |
 
 ## Tools
 
@@ -88,10 +88,10 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 
 ## Status
 
-The frozen RTL is routed in detail (two router violations left, run route-7) and sign-off has run on the routed GDS
-without the ECO stage (run route-8, `runs/route_8.rst`); that run has not yet reached a verdict. The flow at the head of
-main has not been routed yet (run route-10 reached its hold stage). RTL freeze is declared at commit 0ccfc7b: from there on
-an RTL change needs a reason from a report, a review or a failing test. What is closed and what is open:
+The frozen RTL is routed in detail with no router violation on the flow of commit 2fc2ce2 (run route-11,
+`runs/route_11.rst`), from an empty build cache in 3 h 50 min, and sign-off's `timing` and `ir` groups have run on
+that layout; no complete sign-off run has reached a verdict on a routed layout yet. RTL freeze is declared at commit
+0ccfc7b: from there on an RTL change needs a reason from a report, a review or a failing test. What is closed and what is open:
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the full RTL at `LANES` = 8, the
   testbench with twelve runs, coverage and mutants above their bars, constraints for `func` and `shift`, the flow's own
@@ -149,25 +149,45 @@ an RTL change needs a reason from a report, a review or a failing test. What is 
   the placement estimate from 122.5 ps (78 registers over 60 ps) to 43.5 ps. The first try of that repair, in the
   balance stage, was dropped for faults of its own. The hold stage on the new tree ended at WNS -82.6 ps and hold
   +5.1 ps, but its hold repair needed 7,300 buffers from -122.5 ps, worst on scan inputs, for a cause not yet found.
-  The global-routing stage was running when the session ended.
-- Open: setup timing. Sign-off reads -334.1 ps at SS on the routed layout (2,994 endpoints), worst through a fan-out
-  tree of BUFx2 stages from `u_window.w0_hit_write`. The ECO stage's repair reaches about -90 ps before rerouting; the
-  new wire model should leave less to it.
-- Open: hold. Sign-off reads -10.9 ps at FF and -55.1 ps at SS in shift mode from `scan_in[0]`. The ECO stage repaired
-  both (+10.0 ps before rerouting), and from commit 2461449 the flow's own hold repair times the scan inputs as the
-  shift mode does, from the hold stage on.
+  Run route-11 found the cause (below).
+- Run route-11 (`runs/route_11.rst`): the machine was replaced again, so make rebuilt from nothing on commit 2fc2ce2
+  and repeated route-10's figures through the hold stage. Global routing (66 minutes) left 50 overflows, WNS -53.3 ps
+  and hold +3.3 ps; both detailed-routing stages took 77 minutes at fourteen threads and ended at 0 violations; the
+  final views took 9 minutes. The hold misses that the hold stage repairs come from the spread of the tree's arrivals
+  at SS (477 to 641 ps) with the 5% derates: 2,829 data inputs, 1,460 scan steps into a later clock leaf (none within
+  a leaf) and 262 port inputs (`flow/probes/hold_kinds.tcl`, `flow/probes/clock_groups.tcl`). A second setup pass at
+  global routing took the stage's database from -53.3 ps (95 endpoints) to -1.9 ps (one) in nine minutes, and the
+  stage now runs it (commit 9706aff, not yet routed).
+- Sign-off on route-11's routed layout, `timing` and `ir` groups only: `ir` passes (VDD 1.64%, VSS 1.56%; `make
+  ir-rows` passes with the bank rows at 1.08% and 1.00%); `parasitics` and `corners` pass; `slack` is open with setup
+  -192.3 ps at SS (1,324 endpoints; TT passes) and hold -6.2 ps at FF (54 endpoints) and -1.3 ps at SS (one), no
+  longer on `scan_in`; `electrical` is open with 664 slew pins at SS, 11 to 12 capacitance pins a corner and 81 ports
+  without a port buffer.
+  `clocks`, `sdc`, `constrained` and `exceptions` pass: the repaired clock leaves meet the 60 ps clock slew at TT
+  that route-7's layout failed on 59 pins, so its pending row was removed. The `timing` group took 71 minutes at
+  eight cores.
+- Open: setup timing. The worst path on route-11's layout still runs through the fan-out tree of
+  `u_window.w0_hit_write`, whose long-wire stages take 90 to 162 ps on the extracted SPEF against about 40 on the
+  global routes' estimate; the wire model scales capacitance only. The ECO stage has not run on this design since
+  route-8.
+- Open: hold, -6.2 ps at FF on 54 scan and data inputs after routing; the ECO stage would repair it on extracted
+  parasitics.
+- Open: port buffers. The flow never runs `buffer_ports`, and sign-off finds 81 ports on logic (scan outputs on AND2
+  gates, `agg_data` on inverters and on the tie net, `agg_credit`).
 - Open: the ECO stage. Its repair and legalization work (route-8), but its incremental global route took an hour with
   the default 50 congestion iterations, and its detailed router assigned tracks to every net and reported 3,282,619
   violations a third into its first iteration at 36.6 GB, so it was stopped. Why the stored wires did not hold the
   router is not known yet. A probe on two small routed designs (route-10) found the stage's sequence keeps untouched
   wires there, and that the router leaves a net with neither wires nor guides unrouted without a warning. The stage now
   runs two overflow iterations and stops on such nets; it has not run on this design since.
-- Open: static IR drop on the routed layout (3.20% and 3.78%) until a run routes the new grid, and clock slew at TT
-  until a run routes the repaired leaves.
-- Open: the spread between the gated branches and the ungated register tree. The tree builder balances each clock gate's
-  subtree on its own and puts 14 delay buffers at the root of the ungated tree, so the worst setup paths run from the
-  ungated tree (600 ps) into flops behind early gates (488 ps). A probe that evened out the branches (route-3's record)
-  did not give a better repaired result yet.
+- Open: the spread of the clock tree's arrivals. Each clock gate's subtree is balanced on its own, and the ungated
+  tree has 14 delay buffers at its root: at SS the registers behind gates arrive at 477 to 641 ps (mean 554.8) and
+  the ungated ones at 551 to 641 ps (mean 578.7) on route-11's hold database. The worst setup path at global routing
+  runs from the ungated tree (626 ps) into a register behind the W1 gate (513 ps), and the same spread causes most
+  hold buffers. A probe that evened out the branches (route-3's record) did not give a better repaired result yet.
+- Open: run time. From an empty cache the flow reached the final views in 3 h 50 min (route-11); the function and
+  logic checks of sign-off took 21 minutes at six cores on their own, `timing` 71 minutes at eight and `ir` 16 at three. The rest of
+  a full sign-off run (routing, drc, lvs, power, the function checks together) has not been timed on this layout.
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the models' simplifications
   (`model/findings.rst`), and the testbench does not drive a late report across a new set-up; the size is about 2.7
   times the requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy
@@ -177,13 +197,13 @@ an RTL change needs a reason from a report, a review or a failing test. What is 
   to build) and on the power-up rule of the integration notes (both resets held until both clocks run); the window
   macros' grid is tied to their present placement (`runs/grid_window.rst`).
 
-Figures in this file come from runs route-10 (commits 2461449 and 164bd3a), route-8 (commit cb0a6a1 for sign-off on route-7's routed layout, c1a2c36 for the
+Figures in this file come from runs route-11 (commit 2fc2ce2 for the routed layout and its sign-off groups, run in a
+work tree at that commit; 9706aff for the global-routing probe and the probes of the hold misses), route-10 (commits 2461449 and 164bd3a), route-8 (commit cb0a6a1 for sign-off on route-7's routed layout, c1a2c36 for the
 ECO stage), grid-window (commit 0ef36f5, sign-off's `ir` on rebuilt grids), route-7 (commit 11ea7be: the databases of
 route-6 through the first detailed-routing stage, detailed routing on commit 5fb18ce, the final views on 11ea7be),
 route-6 (commit fafb2c0: RTL of 0ccfc7b, flow of 27d513d through global routing), route-5, route-3 and route-2 as the
 table names them, from sign-off 1.6d, and from `make model` and `make model-broken` on commit 59bf460. The flow at the
-head of main (from 829b3c3) differs from the one that made the routed layout in the wire model, the grid and the
-global-routing stage, so `make signoff` there builds route-9's layout, not route-7's.
-Route-10's figures come from commits 2461449 and 164bd3a as its record names them. `.ci/run` passed from a clean
-clone with an empty HOME on commit 164bd3a, the last change to code, in 24 minutes at eight threads, beside other
-runs.
+head of main differs from the one that made route-11's routed layout only in the global-routing stage's second setup
+pass (commit 9706aff), so `make signoff` there builds a layout that has not been routed yet. `.ci/run` passed from a
+clean clone with an empty HOME on this machine on commit 3ca1c31, the last change to code or configuration, in
+29 minutes at eight threads, beside other runs.
