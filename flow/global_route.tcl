@@ -1,6 +1,42 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 
+# PORT BUFFERS
+# Sign-off wants a buffer at every port that switches. Route-11's routed layout had 81 ports on logic: the flow never
+# buffered its ports, and only those that repair happened to buffer had one. buffer_ports buffers each input with loads
+# and each output with a driver (on route-11's hold database, 71 inputs and 375 outputs); it skips the 23 outputs that
+# share one constant net (agg_data[41:63], which the RTL ties low), so each of those gets a buffer of its own here.
+# The buffers go in before global routing, so that repair and routing see them.
+buffer_ports -inputs -outputs -max_utilization 75
+proc buffer_shared_outputs {cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set shared {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$bterm getIoType] eq "OUTPUT" && [llength [$net getBTerms]] > 1} {
+            lappend shared $bterm
+        }
+    }
+    set count 0
+    foreach bterm $shared {
+        set net [$bterm getNet]
+        set inst [odb::dbInst_create $block $master "port_buffer_$count"]
+        set out [odb::dbNet_create $block "port_buffer_net_$count"]
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $out
+        $bterm disconnect
+        $bterm connect $out
+        set box [$bterm getBBox]
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        incr count
+    }
+    return $count
+}
+puts "buffers on outputs that share a net: [buffer_shared_outputs BUFx2_ASAP7_75t_L]"
+detailed_placement
+
 # GLOBAL ROUTE
 # Tracks are kept back for the detailed router's vias and pin access where cell pins are: a quarter on M2, a fifth
 # on M3 and less above, where no cell pin lies. With a quarter kept back on every layer, the route-1 database left
@@ -30,7 +66,9 @@ repair_timing -setup -repair_tns 10 -max_utilization 75
 # database, left one endpoint at -1.9 ps in nine minutes at one thread.
 repair_timing -setup -repair_tns 100 -max_utilization 75
 source flow/repair.tcl
-repair_hold_passes 10 75
+# Route-11 read hold +3.3 ps here and -6.2 ps at FF on the extracted routes: a 9.5 ps shift on the same paths, so
+# the margin is 20 ps here, against 10 at the hold stage on placement parasitics.
+repair_hold_passes 20 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_DIR)/congestion_after_repair.rpt
