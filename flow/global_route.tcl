@@ -66,9 +66,10 @@ repair_timing -setup -repair_tns 10 -max_utilization 75
 # database, left one endpoint at -1.9 ps in nine minutes at one thread.
 repair_timing -setup -repair_tns 100 -max_utilization 75
 source flow/repair.tcl
-# Route-11 read hold +3.3 ps here and -6.2 ps at FF on the extracted routes: a 9.5 ps shift on the same paths, so
-# the margin is 20 ps here, against 10 at the hold stage on placement parasitics.
-repair_hold_passes 20 75
+# Route-11 read hold +3.3 ps here and -6.2 ps at FF on the extracted routes. A 20 ps margin (route-12) put 15,493
+# endpoints under it, against 957 at 10 ps, and its first call had not ended after 110 minutes, so the margin stays at
+# the hold stage's 10 ps and the last few picoseconds are left to the ECO stage on extracted parasitics.
+repair_hold_passes 10 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_DIR)/congestion_after_repair.rpt

@@ -77,10 +77,13 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # them left 3.2 % of drop on VDD and 3.8 % on VSS, so here they fill the M8 strap, which costs M6 tracks only
 # across these macros. pdngen removes the core grid's stacks anywhere in this grid's area but builds its own only
 # where a strap crosses a macro, so the halo stops short of the VSS strap 0.8 um below u_window.u_start.
+# A stack's M6 landing is as tall as its rows of cuts, and M6 may be at most 640 nm wide across its direction
+# (sign-off drc, M6.W.2): a full stack of 20 rows drew 1.574 um on route-11's routed GDS (12 landings, two of them in
+# the deck's sampled windows). Eight rows at 0.08 um draw 0.614 um.
 define_pdn_grid -name window_state -voltage_domains CORE -macro -cells {fakeram7_64x28} -orient {R0 MY} \
     -halo {1.0 0.7 1.0 0.8}
 add_pdn_connect -grid window_state -layers {M4 M5}
-add_pdn_connect -grid window_state -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid window_state -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 
 pdngen
 
