@@ -238,3 +238,26 @@ through the clock trees and hold repair.
      - 0
      - 143,401 standard cells after placement
      - ``route_11.rst``
+   * - route-12
+     - 4c1ba33 (route-11's layout), 4415096
+     - complete ``make signoff`` on route-11's routed layout (SIGNOFF FAIL: drc M6.W.2 and the new record check;
+       slack and electrical open); the global-routing stage with port buffers and a 20 ps hold margin, stopped in its
+       hold repair after 110 minutes
+     - -192.3 signed off at SS; -49.3 at global routing after both setup passes (one endpoint)
+     - -36.65 signed off at SS
+     - -6.2 ps signed off at FF; -154.8 ps at global routing before hold repair, 15,493 endpoints under 20 ps
+     -
+     - 2 drc markers (M6.W.2)
+     -
+     - ``route_12.rst``
+   * - route-13
+     - b537f43
+     - from the grid stage with the window grid's stacks at eight rows, the synthesis buffers removed before
+       placement and port buffers at global routing; in the tree and hold stages at the session's end
+     - -24.7 after placement
+     - -6.19 after placement
+     -
+     -
+     -
+     - 136,491 standard cells after placement
+     - ``route_13.rst``
