@@ -26,26 +26,26 @@ equal to the frozen RTL), as the row names.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -25.9 ps (TNS -36.5 ns) after placement; -53.3 ps (TNS -0.77 ns) at global routing; sign-off `slack` on the routed layout without the ECO stage: -192.3 ps at SS (1,324 endpoints, TNS -36.65 ns), TT passes, worst through the fan-out tree of `u_window.w0_hit_write` (route-11). Route-7's layout read -334.1 ps at SS and -18.9 ps at TT (route-8) | route-11, 2fc2ce2 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -25.9 ps (TNS -36.5 ns) after placement; -53.3 ps (TNS -0.77 ns) at global routing; sign-off `slack` on the routed layout without the ECO stage: -192.3 ps at SS (1,324 endpoints, TNS -36.65 ns), TT passes, worst through the fan-out tree of `u_window.w0_hit_write` (route-11). Route-7's layout read -334.1 ps at SS and -18.9 ps at TT (route-8). Route-13 (synthesis buffers removed before placement, not yet routed): WNS -24.7 ps, TNS -6.19 ns after placement | route-11, 2fc2ce2; route-13, b537f43 |
 | hold at the fast corner | 8 ps uncertainty | +5.1 ps after the hold stage (7,300 buffers), +3.3 ps at global routing; sign-off `slack` on the routed layout without the ECO stage: -6.2 ps at FF (54 endpoints), -1.3 ps at SS (one), the same in shift mode, no longer on `scan_in` (route-11) | route-11, 2fc2ce2 |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, a4a6950 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, a4a6950 |
 | clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean, clock slew at most 60 ps at TT | sign-off `clocks` passes on the routed layout, all 17 items in both modes, with the clock leaves repaired in the tree stage (route-11); route-7's layout had failed on clock slew at TT, 59 pins, worst 159.3 ps (route-8) | route-11, 2fc2ce2 |
-| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on the routed database | route-8, cb0a6a1 |
-| netlist against the RTL | sign-off `rtl` | passes on the routed netlist against the frozen RTL (48 of 73,872 compare points on 20,000 random cycles, the rest by proof) | route-7, 11ea7be |
-| gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on the routed netlist | route-7, 11ea7be |
+| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on route-11's routed layout | route-12, 4c1ba33 |
+| netlist against the RTL | sign-off `rtl` | passes on route-11's routed netlist against the frozen RTL (48 of 73,872 compare points on 20,000 random cycles, the rest by proof) | route-12, 4c1ba33 |
+| gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on route-11's routed netlist | route-12, 4c1ba33 |
 | starting utilization | 52% | 51.86% (S = 337.50 um, bounding square 113,906 um2, L-shaped die 85,429.7 um2) | route-6, fafb2c0 |
-| SLVT share of cells | at most 35% | 13.7% of the routed design (21,466 of 157,109 standard cells; `make own-checks`) | route-7, 11ea7be |
+| SLVT share of cells | at most 35% | 14.3% of route-11's routed design (22,481 of 157,032 standard cells; `make own-checks`); 11.1% of route-13's placement | route-12, 4c1ba33; route-13, b537f43 |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,872 cells, 17,786.7 um2; sign-off `size` passes | route-6, fafb2c0 |
 | full-window throughput (`bench_window_cycles`) | at most 32.5 cycles | 32.21 | sign-off bench, 0ccfc7b |
 | window update to first allowed offer | 16 cycles (12 to the selector) | 16 | sign-off bench, 0ccfc7b |
 | coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off coverage, 0ccfc7b |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (two survive, and the inverted address bit at the parameter macro is set aside as equivalent), 95% of 20 in control (one survives) | sign-off mutants, 0ccfc7b |
-| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on the routed netlist, once for each power-up value of the ring's request | route-7, 11ea7be |
-| scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift`) passes every chain of the routed netlist, 0 bits wrong | route-7, 11ea7be |
+| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-11's routed netlist, once for each power-up value of the ring's request | route-12, 4c1ba33 |
+| scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift`) passes every chain of route-11's routed netlist, 0 bits wrong | route-12, 4c1ba33 |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS; 327 PDN-0110 warnings at two macro edges where an M5 strap overlaps the macros' M4 pins by 0.04 um (`runs/route_5.rst`) | route-5 and route-6, fafb2c0 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | sign-off `ir` on the routed layout: VDD 1.64%, VSS 1.56%, both worst at the window macros; `make ir-rows` on its maps: even bank row 1.08%, odd bank row 1.00%, window macros 1.64% (route-11) | route-11, 2fc2ce2 |
-| routing, DRC, LVS, GDS, ECO | | detailed routing: 0 router violations and 0 antenna violations in 77 minutes at fourteen threads over both stages; GDS and views written (route-11). Sign-off `drc` (on its 232 drawn windows) and `lvs` passed on route-7's routed GDS (route-8) and have not run on route-11's; the ECO stage has not run on this design since route-8, where its detailed router routed the whole design again and was stopped | route-11, 2fc2ce2; route-8, c1a2c36 |
+| routing, DRC, LVS, GDS, ECO | | detailed routing: 0 router violations and 0 antenna violations in 77 minutes at fourteen threads over both stages; GDS and views written (route-11). Sign-off on route-11's GDS: `lvs` and `routing` pass; `drc` fails on M6.W.2, 2 markers in its 232 sampled windows, on the window grid's 1.574 um M6 via landings, which the flow now draws at 0.614 um (route-12). The ECO stage has not run on this design since route-8, where its detailed router routed the whole design again and was stopped | route-11, 2fc2ce2; route-12, 4c1ba33; route-8, c1a2c36 |
 
 ## Tools
 
@@ -64,7 +64,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, stitching and placement, each stage saved under `build/flow` and rerun only when the content of its inputs changes |
 | `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), the port registers' clocks brought to their mean (`balance`), and setup then hold repair (`hold`) |
 | `make views` | then global routing with repair, detailed routing in two stages (`route_wires`, `detail_route`) and fill, setup and hold repair on extracted parasitics with the touched nets rerouted (`eco`), the final database, DEF, netlist, SDC, abstract LEF and SPEF, the GDS, and Liberty for SS, TT and FF in one session each |
-| `make signoff` | `make views`, then `signoff run signoff/baqm.toml` with every check in both modes, the scan shift simulation of the final chains, `xcheck` on the final netlist, `own-checks` and `ir-rows` |
+| `make signoff` | `make views`, then `signoff run signoff/baqm.toml` with every check in both modes, the scan shift simulation of the final chains, `xcheck` on the final netlist, `own-checks` and `ir-rows`; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's `record` check compares later runs with |
 | `python3 model/test_baqm_ref.py` | the reference model's own tests |
 | `make xcheck` | four-state Icarus simulation: no valid, ready or flush output is X or Z in 800 core cycles after both resets with idle inputs and X on the data buses, on the RTL and, with `NETLIST=path`, on a netlist; `make test-xcheck` shows it fail on a lost reset |
 | `make ir-rows` | worst static drop over the even and odd bank rows (target 2.5%) and the window macros (limit 3%) from sign-off's IR maps (`IR_DIR`) and `FINAL_DB`; `make test-ir-rows` runs it on hand-made maps |
@@ -89,8 +89,11 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 ## Status
 
 The frozen RTL is routed in detail with no router violation on the flow of commit 2fc2ce2 (run route-11,
-`runs/route_11.rst`), from an empty build cache in 3 h 50 min, and sign-off's `timing` and `ir` groups have run on
-that layout; no complete sign-off run has reached a verdict on a routed layout yet. RTL freeze is declared at commit
+`runs/route_11.rst`), from an empty build cache in 3 h 50 min. The first complete `make signoff` on a routed layout
+ran on it (run route-12, `runs/route_12.rst`, 2 h 25 min at six cores) and ended `SIGNOFF FAIL`: `drc` fails on one
+rule of M6 width at the window macros' grid and the new `record` check has no recorded row; `slack` and `electrical`
+are open on pending rows; the other 25 checks pass, as do the project's own steps. The flow has since been fixed for
+the drc rule, the ports and the synthesis buffers (route-13), and that flow is not routed yet. RTL freeze is declared at commit
 0ccfc7b: from there on an RTL change needs a reason from a report, a review or a failing test. What is closed and what is open:
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the full RTL at `LANES` = 8, the
@@ -166,14 +169,36 @@ that layout; no complete sign-off run has reached a verdict on a routed layout y
   `clocks`, `sdc`, `constrained` and `exceptions` pass: the repaired clock leaves meet the 60 ps clock slew at TT
   that route-7's layout failed on 59 pins, so its pending row was removed. The `timing` group took 71 minutes at
   eight cores.
-- Open: setup timing. The worst path on route-11's layout still runs through the fan-out tree of
-  `u_window.w0_hit_write`, whose long-wire stages take 90 to 162 ps on the extracted SPEF against about 40 on the
-  global routes' estimate; the wire model scales capacitance only. The ECO stage has not run on this design since
-  route-8.
+- Run route-12 (`runs/route_12.rst`): the complete `make signoff` on route-11's layout, in a clean work tree of
+  commit 4c1ba33 with the routed database held old on make's command line (`-o`), since the flow had changed only in
+  the global-routing stage. Verdict: `SIGNOFF FAIL baqm (not signed off): 25 passed; failed: drc, record; open:
+  slack, electrical`. `drc` found 2 markers of M6.W.2 (M6 at most 640 nm across) on the window-state grid's via
+  landings, 1.574 um tall; `record` wants `runs/signoff.csv`, which only a run with `--record` writes. `lvs`, `ir`,
+  `routing`, `macros`, `clocks` and the function checks pass. The own steps, run after it with the same `-o` since
+  make's sub-makes do not inherit it: scan shift, four-state check, own checks (SLVT 14.3%) and IR rows pass.
+- Found (route-12): the worst setup path runs through ten buffers in series that ABC's buffering (`buffer -c` in
+  the kit's speed script) built at synthesis, with about 200 um of wire between them. Their extracted resistance
+  matches the flow's layer values for the same wires, so the wire model is not at fault; the topology is. Route-11's
+  hold database held 11,589 synthesis buffers in chains up to 18 deep.
+- In the flow, not yet routed: every port buffered at global routing (commit 4415096; a probe on route-11's hold
+  database left only the 36 unloaded inputs without one), the window grid's stacks held to eight rows, which draws
+  0.614 um landings (commit ead1282), and `remove_buffers` ahead of global placement (commit b537f43). Route-13
+  (`runs/route_13.rst`) runs that flow: placement ended at WNS -24.7 ps and TNS -6.19 ns with 136,491 cells and 11.1%
+  SLVT, against -25.9 ps, -36.5 ns, 143,401 and 15.2% for route-11, but the placement stage took 94 minutes instead
+  of 23. It was in the tree and hold stages at the session's end.
+- Tried and dropped (route-12): a 20 ps hold margin at global routing put 15,493 endpoints under it, against 957 at
+  10 ps, and its first repair call had not ended after 110 minutes. The worst of them, -154.8 ps at a scan input,
+  comes through a clock gate of drive x1 whose stage takes 96 ps on the global routes' estimate against 46 ps on the
+  placement estimate; why route-11's run of the same stage did not show it is not known.
+- Open: setup timing, -192.3 ps at SS on route-11's layout through the synthesis buffer chain above. The fix is in
+  the flow and not routed; the ECO stage has not run on this design since route-8.
 - Open: hold, -6.2 ps at FF on 54 scan and data inputs after routing; the ECO stage would repair it on extracted
   parasitics.
-- Open: port buffers. The flow never runs `buffer_ports`, and sign-off finds 81 ports on logic (scan outputs on AND2
-  gates, `agg_data` on inverters and on the tie net, `agg_credit`).
+- Open: `drc` M6.W.2 and `electrical` port buffers on route-11's layout, fixed in the flow and not routed. The drop
+  over the window macros with eight rows of cuts is not measured: sign-off's `ir` needs routed nets, and with two rows
+  it was 3.20% and 3.78% against the 3% limit.
+- Open: `record`. No complete run has written `runs/signoff.csv` yet; the next complete run on a new layout is to
+  run with `make signoff SIGNOFF_ARGS=--record` and commit the file.
 - Open: the ECO stage. Its repair and legalization work (route-8), but its incremental global route took an hour with
   the default 50 congestion iterations, and its detailed router assigned tracks to every net and reported 3,282,619
   violations a third into its first iteration at 36.6 GB, so it was stopped. Why the stored wires did not hold the
@@ -185,9 +210,9 @@ that layout; no complete sign-off run has reached a verdict on a routed layout y
   the ungated ones at 551 to 641 ps (mean 578.7) on route-11's hold database. The worst setup path at global routing
   runs from the ungated tree (626 ps) into a register behind the W1 gate (513 ps), and the same spread causes most
   hold buffers. A probe that evened out the branches (route-3's record) did not give a better repaired result yet.
-- Open: run time. From an empty cache the flow reached the final views in 3 h 50 min (route-11); the function and
-  logic checks of sign-off took 21 minutes at six cores on their own, `timing` 71 minutes at eight and `ir` 16 at three. The rest of
-  a full sign-off run (routing, drc, lvs, power, the function checks together) has not been timed on this layout.
+- Open: run time. From an empty cache the flow reached the final views in 3 h 50 min (route-11), and with the
+  synthesis buffers removed placement takes about an hour more (route-13). A complete sign-off run took 2 h 25 min at
+  six cores beside other runs (route-12); its constraint audits run one mode and corner at a time.
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the models' simplifications
   (`model/findings.rst`), and the testbench does not drive a late report across a new set-up; the size is about 2.7
   times the requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy
@@ -197,13 +222,15 @@ that layout; no complete sign-off run has reached a verdict on a routed layout y
   to build) and on the power-up rule of the integration notes (both resets held until both clocks run); the window
   macros' grid is tied to their present placement (`runs/grid_window.rst`).
 
-Figures in this file come from runs route-11 (commit 2fc2ce2 for the routed layout and its sign-off groups, run in a
-work tree at that commit; 9706aff for the global-routing probe and the probes of the hold misses), route-10 (commits 2461449 and 164bd3a), route-8 (commit cb0a6a1 for sign-off on route-7's routed layout, c1a2c36 for the
+Figures in this file come from runs route-13 (commit b537f43, placement), route-12 (commit 4c1ba33 for the complete
+sign-off on route-11's layout, 4415096 for the global-routing trial), route-11 (commit 2fc2ce2 for the routed layout
+and its sign-off groups, run in a work tree at that commit; 9706aff for the global-routing probe and the probes of the
+hold misses), route-10 (commits 2461449 and 164bd3a), route-8 (commit cb0a6a1 for sign-off on route-7's routed layout, c1a2c36 for the
 ECO stage), grid-window (commit 0ef36f5, sign-off's `ir` on rebuilt grids), route-7 (commit 11ea7be: the databases of
 route-6 through the first detailed-routing stage, detailed routing on commit 5fb18ce, the final views on 11ea7be),
 route-6 (commit fafb2c0: RTL of 0ccfc7b, flow of 27d513d through global routing), route-5, route-3 and route-2 as the
 table names them, from sign-off 1.6d, and from `make model` and `make model-broken` on commit 59bf460. The flow at the
-head of main differs from the one that made route-11's routed layout only in the global-routing stage's second setup
-pass (commit 9706aff), so `make signoff` there builds a layout that has not been routed yet. `.ci/run` passed from a
-clean clone with an empty HOME on this machine on commit 3ca1c31, the last change to code or configuration, in
-29 minutes at eight threads, beside other runs.
+head of main differs from the one that made route-11's routed layout in the grid, global-placement and
+global-routing stages (commits 9706aff, 4415096, ead1282 and b537f43), so `make signoff` there builds a layout that
+has not been routed yet. `.ci/run` passed from a clean clone with an empty HOME on this machine on commit b537f43,
+the last change to code or configuration, in 28 minutes at eight threads, beside other runs.
