@@ -253,10 +253,10 @@ through the clock trees and hold repair.
    * - route-13
      - b537f43
      - from the grid stage with the window grid's stacks at eight rows, the synthesis buffers removed before
-       placement and port buffers at global routing; in the tree and hold stages at the session's end
-     - -24.7 after placement
-     - -6.19 after placement
-     -
+       placement and port buffers at global routing; through the hold stage
+     - -24.7 after placement; -149.0 after the hold stage (a clock gate's enable)
+     - -6.19 after placement; -125.76 after the hold stage
+     - +8.9 ps after the hold stage (7,466 buffers)
      -
      -
      - 136,491 standard cells after placement

@@ -67,5 +67,41 @@ So placement ends with about a sixth of the total negative slack, 6,910 fewer ce
 ``repair_design`` on the unbuffered nets took about 65 of the stage's 94 minutes. From an empty cache the flow now
 needs about an hour more to the end of placement.
 
-Whether the chains' long wires are gone can only be judged on the extracted routes. At the session's end route-13
-was in its tree and hold stages; global routing, detailed routing and sign-off have not run on it.
+Tree and hold stages
+--------------------
+
+At eight threads, 01:32 to 02:26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-11
+     - route-13
+   * - after the tree, restitch and balance (setup, hold)
+     - -187.0 ps, -122.5 ps
+     - -261.3 ps, -101.0 ps
+   * - setup pass of the hold stage
+     - to -81.1 ps, 1,718 endpoints left
+     - to -148.8 ps, 2,006 endpoints left
+   * - hold repair
+     - 7,300 buffers, +5.1 ps
+     - 7,466 buffers from -107.3 ps, +8.9 ps
+   * - stage report
+     - WNS -82.6 ps, TNS -85.49 ns
+     - WNS -149.0 ps, TNS -125.76 ns
+
+The worst path after the tree is no longer the window's fan-out. It runs from ``u_walk.act_position[2]``, on the
+ungated register tree behind 13 delay buffers (clock at 588.1 ps), through the walk's next-position logic to the
+enable of the walk's own clock gate ``u_walk.u_act_gate`` (ICGx1), whose clock pin the tree reaches 205 ps
+earlier::
+
+    588.1 ^ u_walk.act_position[2]$_DFFE_PP_/CLK     after delaybuf_208 to delaybuf_220 and clkbuf_regs_0
+   1721.9 v u_walk.u_act_gate.u_cell/ENA
+   1633.0 ^ u_walk.u_act_gate.u_cell/CLK             (383.0 ps after the edge)
+   -149.0   slack (VIOLATED)
+
+So the spread between the ungated tree and the clock gates' own pins, which the README lists as open, now binds
+setup directly at a gate's enable, on top of causing the hold buffers. The placement gain did not survive the tree.
+Whether the chains' long wires are gone can only be judged on the extracted routes; global routing, detailed routing
+and sign-off have not run on route-13.

@@ -185,7 +185,9 @@ the drc rule, the ports and the synthesis buffers (route-13), and that flow is n
   0.614 um landings (commit ead1282), and `remove_buffers` ahead of global placement (commit b537f43). Route-13
   (`runs/route_13.rst`) runs that flow: placement ended at WNS -24.7 ps and TNS -6.19 ns with 136,491 cells and 11.1%
   SLVT, against -25.9 ps, -36.5 ns, 143,401 and 15.2% for route-11, but the placement stage took 94 minutes instead
-  of 23. It was in the tree and hold stages at the session's end.
+  of 23. After the tree the gain is gone: the hold stage ended at WNS -149.0 ps (TNS -125.76 ns) and hold +8.9 ps with
+  7,466 hold buffers, against -82.6 ps for route-11, worst from the ungated register tree (588 ps) into the enable of
+  the walk's clock gate, whose clock pin the tree reaches 205 ps earlier. Route-13 has not been routed.
 - Tried and dropped (route-12): a 20 ps hold margin at global routing put 15,493 endpoints under it, against 957 at
   10 ps, and its first repair call had not ended after 110 minutes. The worst of them, -154.8 ps at a scan input,
   comes through a clock gate of drive x1 whose stage takes 96 ps on the global routes' estimate against 46 ps on the
