@@ -157,10 +157,26 @@ The global-placement stage now runs ``remove_buffers`` first, so that the placem
 from the cells' places. On route-13's swap database it removed 11,611 buffers. Route-13's record gives the placement
 figures.
 
+The ECO stage on route-11's routed database
+------------------------------------------
+
+The ECO stage (``flow/eco.tcl``, unchanged since route-10) ran on route-11's detailed-routing database at six
+threads, in the same work tree with the database held old (``make eco -o build/flow/detail_route/detail_route.odb``),
+from 02:03. Its repair on the extracted parasitics works:
+
+- ``repair_design`` inserted 235 buffers in 171 nets;
+- the setup pass took the worst slack from -192.3 ps to -59.5 ps, with 6 of the 1,295 failing endpoints left (1,057
+  cells resized, 13 cloned), worst still at ``u_window.w1_any_code``;
+- the hold repair took -20.7 ps to +10.0 ps with 503 buffers;
+- legalization with the untouched cells locked moved 2,117 cells, by 21.0 um at most.
+
+Its detailed router did not keep the stored wires. At 20% of its first iteration it reported 2,743,121 violations,
+with 36 GB resident, as route-8's run had (3,282,619 a third in, 36.6 GB). It was stopped there. Route-10's probe
+on two small designs had found that the same sequence keeps untouched wires. Why the router does not keep them on this
+design is still not known.
+
 Not done here
 -------------
 
-- The ECO stage did not run. A try on route-11's routed database was stopped after a few minutes to free cores for
-  route-13. It has not run on this design since route-8.
 - The drop of the eight-row window grid is not measured.
 - ``runs/signoff.csv`` is not written.

@@ -201,12 +201,12 @@ the drc rule, the ports and the synthesis buffers (route-13), and that flow is n
   it was 3.20% and 3.78% against the 3% limit.
 - Open: `record`. No complete run has written `runs/signoff.csv` yet; the next complete run on a new layout is to
   run with `make signoff SIGNOFF_ARGS=--record` and commit the file.
-- Open: the ECO stage. Its repair and legalization work (route-8), but its incremental global route took an hour with
-  the default 50 congestion iterations, and its detailed router assigned tracks to every net and reported 3,282,619
-  violations a third into its first iteration at 36.6 GB, so it was stopped. Why the stored wires did not hold the
-  router is not known yet. A probe on two small routed designs (route-10) found the stage's sequence keeps untouched
-  wires there, and that the router leaves a net with neither wires nor guides unrouted without a warning. The stage now
-  runs two overflow iterations and stops on such nets; it has not run on this design since.
+- Open: the ECO stage. Its repair works on the extracted parasitics: on route-11's routed database (route-12) it
+  took setup from -192.3 ps to -59.5 ps (6 endpoints left) and hold from -20.7 ps to +10.0 ps with 503 buffers. But
+  its detailed router does not keep the stored wires on this design. It reported 2,743,121 violations at 20% of its
+  first iteration with 36 GB resident, as in route-8 (3,282,619, 36.6 GB), and was stopped. A probe on two small
+  routed designs (route-10) found that the stage's sequence keeps untouched wires there. Why it does not here is
+  not known yet.
 - Open: the spread of the clock tree's arrivals. Each clock gate's subtree is balanced on its own, and the ungated
   tree has 14 delay buffers at its root: at SS the registers behind gates arrive at 477 to 641 ps (mean 554.8) and
   the ungated ones at 551 to 641 ps (mean 578.7) on route-11's hold database. The worst setup path at global routing
