@@ -3,17 +3,17 @@ source flow/load.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $::env(STAGE_DIR)/$name.spef
+# The kit has one set of extraction rules, so both corners read the same SPEF. The routed database is extracted in a
+# session of its own (flow/extract.tcl gives the reason), and the result after the repair is extracted here only once
+# the stage's database is written.
+proc read_parasitics {spef} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $::env(STAGE_DIR)/$name.spef
+        read_spef -corner $corner $spef
     }
 }
-extract before
+set ::env(SPEF_OUT) $::env(STAGE_DIR)/before.spef
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl >& $::env(STAGE_DIR)/extract.log
+read_parasitics $::env(SPEF_OUT)
 set report $::env(STAGE_DIR)/report.txt
 close [open $report w]
 proc slack_summary {report lines} {
@@ -130,8 +130,14 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# The stage's database is written before the extraction; it takes the stage's name once the report is written.
+write_db $::env(STAGE_DIR)/filled.odb
+
 # REPORT
-extract after
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/after.spef
+read_parasitics $::env(STAGE_DIR)/after.spef
 set violations [regexp -all {violation type} [read [open $::env(STAGE_DIR)/drc.rpt]]]
 slack_summary $report [list AFTER "hold endpoints mended by hand $mended_endpoints, with $mended_buffers buffers" \
     "rerouted nets $rerouted, macro nets routed again $macro_nets, nets cleared after a stop $retried" \
@@ -142,4 +148,4 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
     -group_path_count 5 > $::env(STAGE_DIR)/worst_paths.txt
 report_checks -path_delay min -format full_clock_expanded -digits 1 -group_path_count 5 \
     > $::env(STAGE_DIR)/worst_hold.txt
-write_db $::env(STAGE_DIR)/eco.odb
+file rename -force $::env(STAGE_DIR)/filled.odb $::env(STAGE_DIR)/eco.odb
