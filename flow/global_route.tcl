@@ -35,6 +35,25 @@ proc buffer_shared_outputs {cell} {
     return $count
 }
 puts "buffers on outputs that share a net: [buffer_shared_outputs BUFx2_ASAP7_75t_L]"
+
+# TIE CELLS
+# One tie-low cell drove 28 loads across the die on route-13's global routes (the 23 port buffers of agg_data[41:63],
+# three flops' data inputs and two macro data pins), and its net's slew reached 599 ps at the slow corner, against the
+# 320 ps limit. Each load gets a tie cell of its own beside it.
+set tie_ports {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match TIEHI* $name]} {
+        lappend tie_ports $name/H
+    } elseif {[string match TIELO* $name]} {
+        lappend tie_ports $name/L
+    }
+}
+foreach port [lsort -unique $tie_ports] {
+    lassign [split $port /] cell pin
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1.0 $library/$cell/$pin
+}
 detailed_placement
 
 # GLOBAL ROUTE
