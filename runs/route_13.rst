@@ -103,5 +103,59 @@ earlier::
 
 So the spread between the ungated tree and the clock gates' own pins, which the README lists as open, now binds
 setup directly at a gate's enable, on top of causing the hold buffers. The placement gain did not survive the tree.
-Whether the chains' long wires are gone can only be judged on the extracted routes; global routing, detailed routing
-and sign-off have not run on route-13.
+Whether the chains' long wires are gone can only be judged on the extracted routes.
+
+Global routing, detailed routing and the final views
+----------------------------------------------------
+
+The run went on in a clean work tree of commit 2a46620 with the same cache. That commit changes only make's default
+source of the final views, from the ECO stage to the detailed-routing stage. The stage scripts and their content stamps
+were those of b537f43, so make started at global routing. It ran ``make views THREADS=12`` and then ``make signoff
+THREADS=12 SIGNOFF_ARGS=--record``. Times are the stage folders' file times (UTC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures (the stage's own report)
+   * - global routing with repair
+     - 03:45 to 05:21, 96 min
+     - 0 gcell overflows (route-11: 50); WNS -47.2 ps, TNS -2.72 ns, hold +4.8 ps; three slew misses of 599 ps
+   * - detailed routing, first two iterations
+     - 05:21 to 06:04, 43 min
+     - 13,731 router violations (route-11: 24,853)
+   * - detailed routing, the rest, with fill
+     - 06:04 to 07:02, 58 min
+     - 0 router violations after 20 iterations, 0 antenna violations, 4,511 macro nets routed again
+   * - final database, SPEF, GDS, Liberty
+     - 07:02 to 07:17
+     - WNS -79.0 ps, TNS -7.48 ns, hold -18.6 ps on the extracted SPEF (route-11: -192.3 ps, -36.65 ns, -20.7 ps)
+
+In the global-routing stage, ``buffer_ports`` added 59 input and 375 output buffers, and the stage added 23 more on
+the tied outputs. The first setup pass took the worst tenth of 2,303 failing endpoints from -149.3 ps to -51.1 ps,
+with 212 buffers, 1,095 resized cells and 44 clones. That left 491 endpoints. The second pass, on all of them,
+reached -37.5 ps with 135 endpoints left. Hold repair then added 722 buffers to 675 endpoints, from -26.9 ps to
++10.0 ps. After the incremental route, the report reads -47.2 ps.
+
+The three slew misses are the data inputs of ``u_walk.g_ctx[0..2].air_q[9]``. A probe on the stage's database showed
+why: one ``TIELOx1`` drives a net across the die with 28 loads. Those are the 23 port buffers of ``agg_data[41:63]``,
+the three flops and two data pins of the window's parameter macro. ``repair_tie_fanout`` on the same database gave
+each load a tie cell of its own, and legalization moved none more than 2.7 um. The stage now does this (commit
+eca528d), but that fix is not routed.
+
+The router's counts by iteration in the second stage were 15,414, 12,800, 12,734, 1,255, 584, 338, 215, 201, 149, 117,
+55, 17, 12, 6, 6, 6, 1, 1, 1 and 0. Both stages took 101 minutes at twelve threads, with a peak of 23.9 GB.
+
+The worst path on the extracted SPEF runs between two clock gates' subtrees in the window unit. The W0 gate's flop
+is clocked at 561.4 ps and the W1 gate's flop at 454.1 ps, a difference of 107 ps::
+
+    561.4 ^ u_window.w0_hit_result$_DFF_P_/CLK        behind u_window.u_w0_gate (ICGx1)
+   1738.2   data arrival at u_window.w1_any_code$_SDFF_PN0_/D
+   1704.1 ^ u_window.w1_any_code$_SDFF_PN0_/CLK       behind u_window.u_w1_gate (ICGx1), 454.1 ps after the edge
+    -79.0   slack (VIOLATED)
+
+At global routing, the worst path had also ended behind the W1 gate. It started from the ungated register tree,
+clocked at 620.4 ps. So the spread between the gated subtrees, and between them and the ungated tree, now sets the
+worst setup paths. Two fixes have not been tried: bring each gate's subtree to a common arrival with delay on the gate's clock input, and
+give the gates' enables that time.

@@ -7,12 +7,11 @@ to each agreement's window, and releases every buffer handle back to the buffer 
 on ASAP7 at 800 MHz (`clk_core`, 1250 ps) with a 100 MHz register ring (`clk_ring`), about 136,000 cells and 20 SRAM
 macros, in an L-shaped outline around the radio's MAC engine.
 
-![layout after detailed routing](runs/route_11.png)
+![layout after detailed routing](runs/route_13.png)
 
-The picture is run route-11's routed final database (macros grey, flops blue, clock gates orange, other logic green,
-M8 and M9 straps drawn over them), drawn by `flow/picture.py` through the flow's picture rule for the final folder
-(`make build/flow/final_routed/picture.png FINAL_SOURCE=build/flow/detail_route/detail_route.odb
-FINAL_DIR=build/flow/final_routed`); fillers and wires are left out.
+The picture is run route-13's final database, from the detailed-routing stage (macros grey, flops blue, clock gates
+orange, other logic green, M8 and M9 straps drawn over them), drawn by `flow/picture.py` through the flow's picture
+rule for the final folder (`make build/flow/final/picture.png`); fillers and wires are left out.
 The retry bitmap stands at the east edge of the south arm, and the even and odd record banks fill the west arm and
 the south edge.
 
@@ -63,7 +62,8 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 | `make model` | both Murphi models; `make model-broken` shows each broken rule caught |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, stitching and placement, each stage saved under `build/flow` and rerun only when the content of its inputs changes |
 | `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), the port registers' clocks brought to their mean (`balance`), and setup then hold repair (`hold`) |
-| `make views` | then global routing with repair, detailed routing in two stages (`route_wires`, `detail_route`) and fill, setup and hold repair on extracted parasitics with the touched nets rerouted (`eco`), the final database, DEF, netlist, SDC, abstract LEF and SPEF, the GDS, and Liberty for SS, TT and FF in one session each |
+| `make views` | then global routing with repair, detailed routing in two stages (`route_wires`, `detail_route`) and fill, the final database, DEF, netlist, SDC, abstract LEF and SPEF from the detailed-routing stage's database, the GDS, and Liberty for SS, TT and FF in one session each |
+| `make eco` | after detailed routing: setup and hold repair on extracted parasitics with the touched nets rerouted; not on the path of `make views` (see Status); `make views FINAL_SOURCE=build/flow/eco/eco.odb FINAL_DIR=build/flow/final_eco` takes the views from it |
 | `make signoff` | `make views`, then `signoff run signoff/baqm.toml` with every check in both modes, the scan shift simulation of the final chains, `xcheck` on the final netlist, `own-checks` and `ir-rows`; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's `record` check compares later runs with |
 | `python3 model/test_baqm_ref.py` | the reference model's own tests |
 | `make xcheck` | four-state Icarus simulation: no valid, ready or flush output is X or Z in 800 core cycles after both resets with idle inputs and X on the data buses, on the RTL and, with `NETLIST=path`, on a netlist; `make test-xcheck` shows it fail on a lost reset |
