@@ -159,3 +159,40 @@ At global routing, the worst path had also ended behind the W1 gate. It started 
 clocked at 620.4 ps. So the spread between the gated subtrees, and between them and the ungated tree, now sets the
 worst setup paths. Two fixes have not been tried: bring each gate's subtree to a common arrival with delay on the gate's clock input, and
 give the gates' enables that time.
+
+The ECO stage's router on route-11's routed database
+----------------------------------------------------
+
+Beside the run, three probes on route-11's routed database (``/var/cache/baqm-build`` on this machine) looked for why
+the ECO stage's router does not keep the stored wires. In route-8 and in route-12's ECO trial, that router reported
+millions of violations early in its first iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - what it ran
+     - result
+   * - ``flow/probes/incremental_guides.tcl``
+     - removed the fillers, ran the ECO stage's incremental global route with no change, then the router's first
+       iteration, at three threads
+     - no net's guides changed (159,930 nets with guides, 38 without, as before); the router had 0 violations at half
+       of its first iteration (28 GB) and was stopped there
+   * - ``flow/probes/extract_wires.tcl``
+     - a signature of every routed net's wire data before and after ``extract_parasitics``
+     - all 159,930 wires changed: the extractor rewrites each wire in its own order
+   * - the ECO stage of commit b089091, which extracts in a session of its own (``flow/extract.tcl``), at four
+       threads
+     - repair as in route-12: ``repair_design`` 235 buffers, setup from -192.3 ps (1,295 endpoints), hold from -20.7
+       ps to +10.0 ps with 503 buffers, legalization moving at most 21.0 um; then the incremental route and the router
+     - the router had 0 violations at a tenth of its first iteration (24.4 GB), where route-12's trial had 2,743,121 at
+       a fifth
+
+The ECO stage used to extract the routed database in its own session before the repair. The extractor had rewritten
+every wire, and the router kept none of them. The stage now reads a SPEF written by a separate session on the untouched
+database, and it writes its own database before extracting again for its report.
+
+The third probe was held (SIGSTOP) while this run's global and detailed routing ran. It resumed when they ended, and
+was stopped at 07:28 by its memory watchdog when sign-off and its router together left 4 GB free. So the fix is shown
+for the first tenth of the router's first iteration only. The stage has not run to its end on any layout, and
+``make views`` does not take its database.
