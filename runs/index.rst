@@ -251,13 +251,17 @@ through the clock trees and hold repair.
      -
      - ``route_12.rst``
    * - route-13
-     - b537f43
+     - b537f43; 2a46620 from global routing on (final views from the detailed-routing stage); probes b089091 and
+       eca528d
      - from the grid stage with the window grid's stacks at eight rows, the synthesis buffers removed before
-       placement and port buffers at global routing; through the hold stage
-     - -24.7 after placement; -149.0 after the hold stage (a clock gate's enable)
-     - -6.19 after placement; -125.76 after the hold stage
-     - +8.9 ps after the hold stage (7,466 buffers)
-     -
-     -
+       placement and port buffers at global routing; through detailed routing, the final views and the complete
+       ``make signoff SIGNOFF_ARGS=--record``; the ECO stage's router keeping the wires once extraction has a
+       session of its own
+     - -24.7 after placement; -149.0 after the hold stage; -47.2 at global routing; -79.0 signed off at SS
+     - -6.19 after placement; -2.72 at global routing; -7.48 signed off at SS
+     - +8.9 ps after the hold stage (7,466 buffers); +4.8 ps at global routing; -16.0 ps signed off at FF (9
+       endpoints), -18.6 ps at SS (3)
+     - 0
+     - 0; sign-off ``drc`` nothing under M6.W.2
      - 136,491 standard cells after placement
      - ``route_13.rst``

@@ -196,3 +196,33 @@ The third probe was held (SIGSTOP) while this run's global and detailed routing 
 was stopped at 07:28 by its memory watchdog when sign-off and its router together left 4 GB free. So the fix is shown
 for the first tenth of the router's first iteration only. The stage has not run to its end on any layout, and
 ``make views`` does not take its database.
+
+Sign-off
+--------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` started at 07:17 in the work tree of 2a46620. At landing it had
+not ended. After 88 minutes, 23 checks had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on route-13's layout
+   * - ``lock``, ``size``, ``structure``, ``design``, ``bench``, ``coverage``, ``equiv``, ``gatesim``, ``mutants``,
+       ``rtl``, ``grid``, ``placement``, ``crossings``, ``parasitics``, ``corners``, ``power``, ``lvs``
+     - pass
+   * - ``frozen``, ``rebuilt``, ``antenna``
+     - nothing to judge
+   * - ``drc``
+     - fails only on ``pending/rule/M6.W.2``: "nothing fails under the pending row baqm:drc:rule/M6.W.2: remove the
+       row". The eight rows of cuts fixed the window grid's M6 landings in the deck's 232 sampled windows, and the
+       row is removed
+   * - ``slack``
+     - open: setup -79.0 ps at SS in func (456 of 50,418 endpoints, TNS -7.481 ns), TT and shift pass; hold -18.6 ps
+       at SS (3 endpoints), -7.7 ps at TT (2), -16.0 ps at FF (9), the same in shift, all on scan inputs
+   * - ``electrical``
+     - open on slew only: 1,237 pins over 320 ps at SS, 9 at TT, 32 at FF, worst 448 to 459 ps on the tie net;
+       capacitance and port buffers pass, where route-12 failed 11 to 12 capacitance pins a corner and 81 ports
+
+``routing``, ``ir``, ``clocks``, ``macros``, the timing audits and ``record`` had not ended, nor had the project's
+own steps (scan shift, four-state check, own checks, IR rows), which the recipe runs after sign-off.

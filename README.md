@@ -25,14 +25,14 @@ equal to the frozen RTL), as the row names.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -25.9 ps (TNS -36.5 ns) after placement; -53.3 ps (TNS -0.77 ns) at global routing; sign-off `slack` on the routed layout without the ECO stage: -192.3 ps at SS (1,324 endpoints, TNS -36.65 ns), TT passes, worst through the fan-out tree of `u_window.w0_hit_write` (route-11). Route-7's layout read -334.1 ps at SS and -18.9 ps at TT (route-8). Route-13 (synthesis buffers removed before placement, not yet routed): WNS -24.7 ps, TNS -6.19 ns after placement | route-11, 2fc2ce2; route-13, b537f43 |
-| hold at the fast corner | 8 ps uncertainty | +5.1 ps after the hold stage (7,300 buffers), +3.3 ps at global routing; sign-off `slack` on the routed layout without the ECO stage: -6.2 ps at FF (54 endpoints), -1.3 ps at SS (one), the same in shift mode, no longer on `scan_in` (route-11) | route-11, 2fc2ce2 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | WNS -24.7 ps (TNS -6.19 ns) after placement; -47.2 ps (TNS -2.72 ns) at global routing; sign-off `slack` on the routed layout: -79.0 ps at SS in func (456 endpoints, TNS -7.48 ns), TT and shift pass, worst between the window's W0 and W1 clock-gate subtrees (route-13). Route-11's layout read -192.3 ps at SS (route-12) | route-13, b537f43 and 2a46620 |
+| hold at the fast corner | 8 ps uncertainty | +8.9 ps after the hold stage (7,466 buffers), +4.8 ps at global routing (722 more); sign-off `slack` on the routed layout: -16.0 ps at FF (9 endpoints), -7.7 ps at TT (2), -18.6 ps at SS (3), the same in shift mode, all on scan inputs (route-13) | route-13, b537f43 and 2a46620 |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, a4a6950 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, a4a6950 |
 | clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean, clock slew at most 60 ps at TT | sign-off `clocks` passes on the routed layout, all 17 items in both modes, with the clock leaves repaired in the tree stage (route-11); route-7's layout had failed on clock slew at TT, 59 pins, worst 159.3 ps (route-8) | route-11, 2fc2ce2 |
-| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on route-11's routed layout | route-12, 4c1ba33 |
-| netlist against the RTL | sign-off `rtl` | passes on route-11's routed netlist against the frozen RTL (48 of 73,872 compare points on 20,000 random cycles, the rest by proof) | route-12, 4c1ba33 |
-| gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on route-11's routed netlist | route-12, 4c1ba33 |
+| crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on route-13's routed layout | route-13, 2a46620 |
+| netlist against the RTL | sign-off `rtl` | passes on route-13's routed netlist against the frozen RTL | route-13, 2a46620 |
+| gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on route-13's routed netlist | route-13, 2a46620 |
 | starting utilization | 52% | 51.86% (S = 337.50 um, bounding square 113,906 um2, L-shaped die 85,429.7 um2) | route-6, fafb2c0 |
 | SLVT share of cells | at most 35% | 14.3% of route-11's routed design (22,481 of 157,032 standard cells; `make own-checks`); 11.1% of route-13's placement | route-12, 4c1ba33; route-13, b537f43 |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,872 cells, 17,786.7 um2; sign-off `size` passes | route-6, fafb2c0 |
@@ -44,7 +44,7 @@ equal to the frozen RTL), as the row names.
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift`) passes every chain of route-11's routed netlist, 0 bits wrong | route-12, 4c1ba33 |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS; 327 PDN-0110 warnings at two macro edges where an M5 strap overlaps the macros' M4 pins by 0.04 um (`runs/route_5.rst`) | route-5 and route-6, fafb2c0 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | sign-off `ir` on the routed layout: VDD 1.64%, VSS 1.56%, both worst at the window macros; `make ir-rows` on its maps: even bank row 1.08%, odd bank row 1.00%, window macros 1.64% (route-11) | route-11, 2fc2ce2 |
-| routing, DRC, LVS, GDS, ECO | | detailed routing: 0 router violations and 0 antenna violations in 77 minutes at fourteen threads over both stages; GDS and views written (route-11). Sign-off on route-11's GDS: `lvs` and `routing` pass; `drc` fails on M6.W.2, 2 markers in its 232 sampled windows, on the window grid's 1.574 um M6 via landings, which the flow now draws at 0.614 um (route-12). The ECO stage has not run on this design since route-8, where its detailed router routed the whole design again and was stopped | route-11, 2fc2ce2; route-12, 4c1ba33; route-8, c1a2c36 |
+| routing, DRC, LVS, GDS, ECO | | detailed routing: 0 router violations and 0 antenna violations in 101 minutes at twelve threads over both stages, 0 global-routing overflows; GDS and views written. Sign-off on route-13's GDS: `lvs` passes, and `drc` finds nothing under M6.W.2 in its 232 sampled windows, so that row left the pending list; `routing` had not ended at landing. The ECO stage's router keeps the stored wires since the stage extracts in a session of its own (0 violations at a tenth of its first iteration on route-11's database); the stage has not run to its end (route-13) | route-13, b537f43, 2a46620 and b089091 |
 
 ## Tools
 
@@ -88,13 +88,17 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 
 ## Status
 
-The frozen RTL is routed in detail with no router violation on the flow of commit 2fc2ce2 (run route-11,
-`runs/route_11.rst`), from an empty build cache in 3 h 50 min. The first complete `make signoff` on a routed layout
-ran on it (run route-12, `runs/route_12.rst`, 2 h 25 min at six cores) and ended `SIGNOFF FAIL`: `drc` fails on one
-rule of M6 width at the window macros' grid and the new `record` check has no recorded row; `slack` and `electrical`
-are open on pending rows; the other 25 checks pass, as do the project's own steps. The flow has since been fixed for
-the drc rule, the ports and the synthesis buffers (route-13), and that flow is not routed yet. RTL freeze is declared at commit
-0ccfc7b: from there on an RTL change needs a reason from a report, a review or a failing test. What is closed and what is open:
+The frozen RTL is routed in detail with no router violation on the flow of commit b537f43 (run route-13,
+`runs/route_13.rst`). That flow has the fixes for route-12's sign-off: the window grid's via rows, port buffers, and
+no synthesis buffer chains. `make signoff SIGNOFF_ARGS=--record` then ran on that layout in a clean work tree of
+commit 2a46620, at twelve cores. That commit differs from b537f43 only in make's default source of the final views.
+At landing that run had not ended. After 88 minutes, 23 checks had ended. `lock`, `size`, `structure`, `design`,
+`bench`, `coverage`, `equiv`, `gatesim`, `mutants`, `rtl`, `grid`, `placement`, `crossings`, `parasitics`,
+`corners`, `power` and `lvs` pass. `frozen`, `rebuilt` and `antenna` have nothing to judge. `slack` and `electrical`
+are open on their pending rows. `drc` fails only because nothing fails under the M6.W.2 row any more, so that row is
+removed. `routing`, `ir`, `clocks`, `macros`, the timing audits, `record` and the project's own steps had not ended.
+RTL freeze is declared at commit 0ccfc7b: from there on an RTL change needs a reason from a report, a review or a
+failing test. What is closed and what is open:
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the full RTL at `LANES` = 8, the
   testbench with twelve runs, coverage and mutants above their bars, constraints for `func` and `shift`, the flow's own
@@ -180,41 +184,37 @@ the drc rule, the ports and the synthesis buffers (route-13), and that flow is n
   the kit's speed script) built at synthesis, with about 200 um of wire between them. Their extracted resistance
   matches the flow's layer values for the same wires, so the wire model is not at fault; the topology is. Route-11's
   hold database held 11,589 synthesis buffers in chains up to 18 deep.
-- In the flow, not yet routed: every port buffered at global routing (commit 4415096; a probe on route-11's hold
-  database left only the 36 unloaded inputs without one), the window grid's stacks held to eight rows, which draws
-  0.614 um landings (commit ead1282), and `remove_buffers` ahead of global placement (commit b537f43). Route-13
-  (`runs/route_13.rst`) runs that flow: placement ended at WNS -24.7 ps and TNS -6.19 ns with 136,491 cells and 11.1%
-  SLVT, against -25.9 ps, -36.5 ns, 143,401 and 15.2% for route-11, but the placement stage took 94 minutes instead
-  of 23. After the tree the gain is gone: the hold stage ended at WNS -149.0 ps (TNS -125.76 ns) and hold +8.9 ps with
-  7,466 hold buffers, against -82.6 ps for route-11, worst from the ungated register tree (588 ps) into the enable of
-  the walk's clock gate, whose clock pin the tree reaches 205 ps earlier. Route-13 has not been routed.
+- Run route-13 (`runs/route_13.rst`) runs that flow. Placement ended at WNS -24.7 ps and TNS -6.19 ns, with 136,491
+  cells and 11.1% SLVT. Route-11 had -25.9 ps, -36.5 ns, 143,401 cells and 15.2%. The placement stage took 94
+  minutes instead of 23. The hold stage ended at -149.0 ps, at a clock gate's enable. Global routing (96 minutes at
+  twelve threads) left no overflow, WNS -47.2 ps, TNS -2.72 ns and hold +4.8 ps. Both detailed-routing stages ended
+  at 0 violations in 101 minutes, with 0 antenna violations. On the extracted SPEF the final stage reads -79.0 ps, TNS
+  -7.48 ns and hold -18.6 ps. Route-11 read -192.3 ps, -36.65 ns and -20.7 ps.
+- Found (route-13): the ECO stage's router did not keep the stored wires because the stage extracted the routed
+  database in the same session. `extract_parasitics` rewrites every wire: all 159,930 changed on route-11's database
+  (`flow/probes/extract_wires.tcl`). An unchanged incremental global route keeps every guide, and the router then kept
+  the wires (`flow/probes/incremental_guides.tcl`). The stage now extracts in a session of its own (commit b089091).
+  On route-11's database, its router had 0 violations at a tenth of its first iteration, against 2,743,121 at a fifth
+  before. Its memory watchdog then stopped it beside sign-off, so the stage has not yet run to its end.
+- Found (route-13): one tie-low cell drove 28 loads across the die (the tied outputs' port buffers, three flops and
+  two macro pins), and its net's slew was 448 ps at SS. The global-routing stage now gives each load a tie cell of
+  its own (commit eca528d, not yet routed).
 - Tried and dropped (route-12): a 20 ps hold margin at global routing put 15,493 endpoints under it, against 957 at
-  10 ps, and its first repair call had not ended after 110 minutes. The worst of them, -154.8 ps at a scan input,
-  comes through a clock gate of drive x1 whose stage takes 96 ps on the global routes' estimate against 46 ps on the
-  placement estimate; why route-11's run of the same stage did not show it is not known.
-- Open: setup timing, -192.3 ps at SS on route-11's layout through the synthesis buffer chain above. The fix is in
-  the flow and not routed; the ECO stage has not run on this design since route-8.
-- Open: hold, -6.2 ps at FF on 54 scan and data inputs after routing; the ECO stage would repair it on extracted
-  parasitics.
-- Open: `drc` M6.W.2 and `electrical` port buffers on route-11's layout, fixed in the flow and not routed. The drop
-  over the window macros with eight rows of cuts is not measured: sign-off's `ir` needs routed nets, and with two rows
-  it was 3.20% and 3.78% against the 3% limit.
-- Open: `record`. No complete run has written `runs/signoff.csv` yet; the next complete run on a new layout is to
-  run with `make signoff SIGNOFF_ARGS=--record` and commit the file.
-- Open: the ECO stage. Its repair works on the extracted parasitics: on route-11's routed database (route-12) it
-  took setup from -192.3 ps to -59.5 ps (6 endpoints left) and hold from -20.7 ps to +10.0 ps with 503 buffers. But
-  its detailed router does not keep the stored wires on this design. It reported 2,743,121 violations at 20% of its
-  first iteration with 36 GB resident, as in route-8 (3,282,619, 36.6 GB), and was stopped. A probe on two small
-  routed designs (route-10) found that the stage's sequence keeps untouched wires there. Why it does not here is
-  not known yet.
-- Open: the spread of the clock tree's arrivals. Each clock gate's subtree is balanced on its own, and the ungated
-  tree has 14 delay buffers at its root: at SS the registers behind gates arrive at 477 to 641 ps (mean 554.8) and
-  the ungated ones at 551 to 641 ps (mean 578.7) on route-11's hold database. The worst setup path at global routing
-  runs from the ungated tree (626 ps) into a register behind the W1 gate (513 ps), and the same spread causes most
-  hold buffers. A probe that evened out the branches (route-3's record) did not give a better repaired result yet.
-- Open: run time. From an empty cache the flow reached the final views in 3 h 50 min (route-11), and with the
-  synthesis buffers removed placement takes about an hour more (route-13). A complete sign-off run took 2 h 25 min at
-  six cores beside other runs (route-12); its constraint audits run one mode and corner at a time.
+  10 ps, and its first repair call had not ended after 110 minutes.
+- Open: setup timing. On route-13's layout it is -79.0 ps at SS in func mode: 456 endpoints, TNS -7.48 ns. TT and
+  the shift mode pass. The worst path runs between two clock gates' subtrees in the window unit, whose flops the
+  tree clocks about 107 ps apart.
+- Open: hold. On route-13's layout it is -18.6 ps at SS (3 endpoints), -7.7 ps at TT (2) and -16.0 ps at FF (9), all
+  on scan inputs. The ECO stage, which repairs on extracted parasitics, would take these; it has not run to its end.
+- Open: `electrical`. Slew exceeds 320 ps on 1,237 pins at SS, worst on the tie net above. Capacitance and port
+  buffers now pass. The ECO stage's `repair_design` is the next step.
+- Open: the spread of the clock tree's arrivals (`flow/probes/gate_arrivals.tcl` on route-13's final database). The
+  829 clock gates' subtrees reach their flops at means from 464 to 625 ps at SS, and the ungated tree its 1,891 flops
+  at 556 to 640 ps. The tree builder balances each gate's subtree on its own. This spread sets the worst setup paths
+  and causes most of the roughly 8,000 hold buffers. Not yet tried: delay on the early gates' clock inputs, to bring
+  every subtree to a common arrival.
+- Open: run time. From an empty cache the flow reaches the final views in about 4 h 50 min: placement alone now takes
+  94 minutes, global routing 96 and detailed routing 101. The complete sign-off had not ended after 88 minutes at twelve cores; route-12's took 2 h 25 min at six.
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the models' simplifications
   (`model/findings.rst`), and the testbench does not drive a late report across a new set-up; the size is about 2.7
   times the requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy
@@ -224,15 +224,18 @@ the drc rule, the ports and the synthesis buffers (route-13), and that flow is n
   to build) and on the power-up rule of the integration notes (both resets held until both clocks run); the window
   macros' grid is tied to their present placement (`runs/grid_window.rst`).
 
-Figures in this file come from runs route-13 (commit b537f43, placement), route-12 (commit 4c1ba33 for the complete
-sign-off on route-11's layout, 4415096 for the global-routing trial), route-11 (commit 2fc2ce2 for the routed layout
-and its sign-off groups, run in a work tree at that commit; 9706aff for the global-routing probe and the probes of the
-hold misses), route-10 (commits 2461449 and 164bd3a), route-8 (commit cb0a6a1 for sign-off on route-7's routed layout, c1a2c36 for the
-ECO stage), grid-window (commit 0ef36f5, sign-off's `ir` on rebuilt grids), route-7 (commit 11ea7be: the databases of
-route-6 through the first detailed-routing stage, detailed routing on commit 5fb18ce, the final views on 11ea7be),
-route-6 (commit fafb2c0: RTL of 0ccfc7b, flow of 27d513d through global routing), route-5, route-3 and route-2 as the
-table names them, from sign-off 1.6d, and from `make model` and `make model-broken` on commit 59bf460. The flow at the
-head of main differs from the one that made route-11's routed layout in the grid, global-placement and
-global-routing stages (commits 9706aff, 4415096, ead1282 and b537f43), so `make signoff` there builds a layout that
-has not been routed yet. `.ci/run` passed from a clean clone with an empty HOME on this machine on commit b537f43,
-the last change to code or configuration, in 28 minutes at eight threads, beside other runs.
+Figures in this file come from runs route-13 (commits b537f43 and 2a46620 for the layout, its final views and its
+complete sign-off; b089091 for the ECO stage's probes on route-11's database; eca528d for the tie-cell probe),
+route-12 (commit 4c1ba33 for the complete sign-off on route-11's layout, 4415096 for the global-routing trial),
+route-11 (commit 2fc2ce2 for the routed layout and its sign-off groups, run in a work tree at that commit; 9706aff
+for the global-routing probe and the probes of the hold misses), route-10 (commits 2461449 and 164bd3a), route-8
+(commit cb0a6a1 for sign-off on route-7's routed layout, c1a2c36 for the ECO stage), grid-window (commit 0ef36f5,
+sign-off's `ir` on rebuilt grids), route-7 (commit 11ea7be: the databases of route-6 through the first
+detailed-routing stage, detailed routing on commit 5fb18ce, the final views on 11ea7be), route-6 (commit fafb2c0: RTL
+of 0ccfc7b, flow of 27d513d through global routing), route-5, route-3 and route-2 as the table names them, from
+sign-off 1.6d, and from `make model` and `make model-broken` on commit 59bf460. The flow at the head of main differs
+from the one that made route-13's layout in two stages. The global-routing stage now gives each tied load a tie cell
+(eca528d), and the ECO stage, which `make views` does not take, extracts in a session of its own (b089091). So
+`make signoff` there builds a layout that has not been routed yet. `.ci/run` passed from a clean clone with an empty
+HOME on this machine on commit bcdc4a8, the last change to code or configuration, in 41 minutes. It ran niced beside
+route-13's sign-off.
