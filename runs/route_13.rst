@@ -201,7 +201,7 @@ Sign-off
 --------
 
 ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` started at 07:17 in the work tree of 2a46620. At landing it had
-not ended. After 88 minutes, 23 checks had ended:
+not ended, and it was stopped. After 2 h 3 min, 28 checks had ended:
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +209,12 @@ not ended. After 88 minutes, 23 checks had ended:
    * - check
      - result on route-13's layout
    * - ``lock``, ``size``, ``structure``, ``design``, ``bench``, ``coverage``, ``equiv``, ``gatesim``, ``mutants``,
-       ``rtl``, ``grid``, ``placement``, ``crossings``, ``parasitics``, ``corners``, ``power``, ``lvs``
+       ``rtl``, ``grid``, ``placement``, ``crossings``, ``parasitics``, ``corners``, ``power``, ``lvs``,
+       ``exceptions``, ``constrained``, ``clocks``, ``sdc``
      - pass
+   * - ``ir``
+     - passes: VDD 2.15%, VSS 1.95% (the run's IR logs), worst at the window macros, whose grid stacks now have eight
+       rows of cuts; route-11's layout, with twenty, read 1.64% and 1.56%
    * - ``frozen``, ``rebuilt``, ``antenna``
      - nothing to judge
    * - ``drc``
@@ -224,5 +228,7 @@ not ended. After 88 minutes, 23 checks had ended:
      - open on slew only: 1,237 pins over 320 ps at SS, 9 at TT, 32 at FF, worst 448 to 459 ps on the tie net;
        capacitance and port buffers pass, where route-12 failed 11 to 12 capacitance pins a corner and 81 ports
 
-``routing``, ``ir``, ``clocks``, ``macros``, the timing audits and ``record`` had not ended, nor had the project's
-own steps (scan shift, four-state check, own checks, IR rows), which the recipe runs after sign-off.
+``routing`` was checking the sub-tiles of its tiles 17 and 21 (as in route-12, where it ended last, at 8,711 s).
+``macros``, the remaining checks and ``record`` had not ended. Neither had the project's own steps, which the recipe
+runs after sign-off. ``make ir-rows IR_DIR=build/signoff/full/ir`` was run by hand on the run's IR maps, and passes:
+even bank row 1.08%, odd bank row 1.16% (target 2.5%), window macros 2.15% (limit 3%).

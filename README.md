@@ -29,7 +29,7 @@ equal to the frozen RTL), as the row names.
 | hold at the fast corner | 8 ps uncertainty | +8.9 ps after the hold stage (7,466 buffers), +4.8 ps at global routing (722 more); sign-off `slack` on the routed layout: -16.0 ps at FF (9 endpoints), -7.7 ps at TT (2), -18.6 ps at SS (3), the same in shift mode, all on scan inputs (route-13) | route-13, b537f43 and 2a46620 |
 | ring and shift clocks | 10 ns, asynchronous to the core | constrained; early sign-off `sdc` and `constrained` pass | CI trial, a4a6950 |
 | uncertainty, derates, port budgets, drivers and loads | setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | early sign-off `sdc` passes | CI trial, a4a6950 |
-| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean, clock slew at most 60 ps at TT | sign-off `clocks` passes on the routed layout, all 17 items in both modes, with the clock leaves repaired in the tree stage (route-11); route-7's layout had failed on clock slew at TT, 59 pins, worst 159.3 ps (route-8) | route-11, 2fc2ce2 |
+| clock arrival at the port registers | sign-off `clocks`: within 5% of the period (62.5 ps) of the mean, clock slew at most 60 ps at TT | sign-off `clocks` passes on route-13's routed layout, all 16 items in both modes (route-13); route-7's layout had failed on clock slew at TT, 59 pins, worst 159.3 ps (route-8) | route-13, 2a46620 |
 | crossings, structure, size, equivalence | every crossing and asynchronous input listed with its scheme | sign-off `crossings`, `structure`, `size` and `equiv` pass on route-13's routed layout | route-13, 2a46620 |
 | netlist against the RTL | sign-off `rtl` | passes on route-13's routed netlist against the frozen RTL | route-13, 2a46620 |
 | gate-level simulation | sign-off `gatesim` | 24 of 24 items pass on route-13's routed netlist | route-13, 2a46620 |
@@ -43,7 +43,7 @@ equal to the frozen RTL), as the row names.
 | control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-11's routed netlist, once for each power-up value of the ring's request | route-12, 4c1ba33 |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift`) passes every chain of route-11's routed netlist, 0 bits wrong | route-12, 4c1ba33 |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS; 327 PDN-0110 warnings at two macro edges where an M5 strap overlaps the macros' M4 pins by 0.04 um (`runs/route_5.rst`) | route-5 and route-6, fafb2c0 |
-| static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | sign-off `ir` on the routed layout: VDD 1.64%, VSS 1.56%, both worst at the window macros; `make ir-rows` on its maps: even bank row 1.08%, odd bank row 1.00%, window macros 1.64% (route-11) | route-11, 2fc2ce2 |
+| static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | sign-off `ir` on route-13's routed layout: VDD 2.15%, VSS 1.95%, both worst at the window macros, whose grid now has eight rows of cuts in its stacks (route-11, twenty rows: 1.64% and 1.56%); `make ir-rows` on its maps: even bank row 1.08%, odd bank row 1.16%, window macros 2.15% | route-13, 2a46620 |
 | routing, DRC, LVS, GDS, ECO | | detailed routing: 0 router violations and 0 antenna violations in 101 minutes at twelve threads over both stages, 0 global-routing overflows; GDS and views written. Sign-off on route-13's GDS: `lvs` passes, and `drc` finds nothing under M6.W.2 in its 232 sampled windows, so that row left the pending list; `routing` had not ended at landing. The ECO stage's router keeps the stored wires since the stage extracts in a session of its own (0 violations at a tenth of its first iteration on route-11's database); the stage has not run to its end (route-13) | route-13, b537f43, 2a46620 and b089091 |
 
 ## Tools
@@ -92,11 +92,13 @@ The frozen RTL is routed in detail with no router violation on the flow of commi
 `runs/route_13.rst`). That flow has the fixes for route-12's sign-off: the window grid's via rows, port buffers, and
 no synthesis buffer chains. `make signoff SIGNOFF_ARGS=--record` then ran on that layout in a clean work tree of
 commit 2a46620, at twelve cores. That commit differs from b537f43 only in make's default source of the final views.
-At landing that run had not ended. After 88 minutes, 23 checks had ended. `lock`, `size`, `structure`, `design`,
+At landing that run had not ended. After 2 h 3 min, 28 checks had ended. `lock`, `size`, `structure`, `design`,
 `bench`, `coverage`, `equiv`, `gatesim`, `mutants`, `rtl`, `grid`, `placement`, `crossings`, `parasitics`,
-`corners`, `power` and `lvs` pass. `frozen`, `rebuilt` and `antenna` have nothing to judge. `slack` and `electrical`
-are open on their pending rows. `drc` fails only because nothing fails under the M6.W.2 row any more, so that row is
-removed. `routing`, `ir`, `clocks`, `macros`, the timing audits, `record` and the project's own steps had not ended.
+`corners`, `power`, `lvs`, `exceptions`, `constrained`, `clocks`, `sdc` and `ir` pass. `frozen`, `rebuilt` and
+`antenna` have nothing to judge. `slack` and `electrical` are open on their pending rows. `drc` fails only because
+nothing fails under the M6.W.2 row any more, so that row is removed. `routing` (on its split tiles 17 and 21),
+`macros`, the remaining checks, `record` and the project's own steps had not ended. `make ir-rows` on the run's IR
+maps passes.
 RTL freeze is declared at commit 0ccfc7b: from there on an RTL change needs a reason from a report, a review or a
 failing test. What is closed and what is open:
 
@@ -145,7 +147,7 @@ failing test. What is closed and what is open:
 - Found: the IR drop over the window unit comes from two 64x28 macros that draw as much as the large ones from a
   seventeenth of the area, through M5-M8 stacks of two rows of cuts. A grid that fills those stacks and adds one VSS
   strap gives 1.64% and 1.56% on route-7's routed database, with less global-routing overflow (`runs/grid_window.rst`).
-- In the flow from commit 829b3c3, not yet routed: the wire model scaled by the measured factors in every stage, the
+- In the flow from commit 829b3c3 (routed from route-11 on): the wire model scaled by the measured factors in every stage, the
   window macros' grid, and a setup pass at global routing. Run route-9 builds them from the grid stage; at landing it
   had reached the repairs of the global-routing stage: WNS -127.3 ps before its setup pass and -5.9 ps (2 endpoints)
   after it, where route-6 read -171.3 ps, with 32 overflows (`runs/route_9.rst`).
@@ -164,7 +166,7 @@ failing test. What is closed and what is open:
   at SS (477 to 641 ps) with the 5% derates: 2,829 data inputs, 1,460 scan steps into a later clock leaf (none within
   a leaf) and 262 port inputs (`flow/probes/hold_kinds.tcl`, `flow/probes/clock_groups.tcl`). A second setup pass at
   global routing took the stage's database from -53.3 ps (95 endpoints) to -1.9 ps (one) in nine minutes, and the
-  stage now runs it (commit 9706aff, not yet routed).
+  stage now runs it (commit 9706aff, routed in route-13).
 - Sign-off on route-11's routed layout, `timing` and `ir` groups only: `ir` passes (VDD 1.64%, VSS 1.56%; `make
   ir-rows` passes with the bank rows at 1.08% and 1.00%); `parasitics` and `corners` pass; `slack` is open with setup
   -192.3 ps at SS (1,324 endpoints; TT passes) and hold -6.2 ps at FF (54 endpoints) and -1.3 ps at SS (one), no
@@ -208,13 +210,16 @@ failing test. What is closed and what is open:
   on scan inputs. The ECO stage, which repairs on extracted parasitics, would take these; it has not run to its end.
 - Open: `electrical`. Slew exceeds 320 ps on 1,237 pins at SS, worst on the tie net above. Capacitance and port
   buffers now pass. The ECO stage's `repair_design` is the next step.
+- Open: `record` and the verdict. No complete run has yet ended with `--record`. Route-13's was stopped at landing
+  after 2 h 3 min, with `routing` and `macros` still running. The next one on this layout runs in a work tree of
+  2a46620, whose stages' content equals route-13's, so that only sign-off runs.
 - Open: the spread of the clock tree's arrivals (`flow/probes/gate_arrivals.tcl` on route-13's final database). The
   829 clock gates' subtrees reach their flops at means from 464 to 625 ps at SS, and the ungated tree its 1,891 flops
   at 556 to 640 ps. The tree builder balances each gate's subtree on its own. This spread sets the worst setup paths
   and causes most of the roughly 8,000 hold buffers. Not yet tried: delay on the early gates' clock inputs, to bring
   every subtree to a common arrival.
 - Open: run time. From an empty cache the flow reaches the final views in about 4 h 50 min: placement alone now takes
-  94 minutes, global routing 96 and detailed routing 101. The complete sign-off had not ended after 88 minutes at twelve cores; route-12's took 2 h 25 min at six.
+  94 minutes, global routing 96 and detailed routing 101. The complete sign-off had not ended after 2 h 3 min at twelve cores; route-12's took 2 h 25 min at six.
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the models' simplifications
   (`model/findings.rst`), and the testbench does not drive a late report across a new set-up; the size is about 2.7
   times the requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy
