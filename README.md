@@ -186,7 +186,8 @@ failing test. What is closed and what is open:
   the kit's speed script) built at synthesis, with about 200 um of wire between them. Their extracted resistance
   matches the flow's layer values for the same wires, so the wire model is not at fault; the topology is. Route-11's
   hold database held 11,589 synthesis buffers in chains up to 18 deep.
-- Run route-13 (`runs/route_13.rst`) runs that flow. Placement ended at WNS -24.7 ps and TNS -6.19 ns, with 136,491
+- Run route-13 (`runs/route_13.rst`) runs the flow with the port buffers (commit 4415096), the window grid's eight
+  rows of cuts (ead1282) and `remove_buffers` ahead of global placement (b537f43). Placement ended at WNS -24.7 ps and TNS -6.19 ns, with 136,491
   cells and 11.1% SLVT. Route-11 had -25.9 ps, -36.5 ns, 143,401 cells and 15.2%. The placement stage took 94
   minutes instead of 23. The hold stage ended at -149.0 ps, at a clock gate's enable. Global routing (96 minutes at
   twelve threads) left no overflow, WNS -47.2 ps, TNS -2.72 ns and hold +4.8 ps. Both detailed-routing stages ended
