@@ -44,7 +44,7 @@ equal to the frozen RTL), as the row names.
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains of 3,302 to 3,303 and 273 flops, reordered by clock leaf after the tree; the shift simulation (`make scan-shift`) passes every chain of route-11's routed netlist, 0 bits wrong | route-12, 4c1ba33 |
 | power grid | signals M1 to M7, power on M8 and M9 | `check_power_grid` passes on VDD and VSS; 327 PDN-0110 warnings at two macro edges where an M5 strap overlaps the macros' M4 pins by 0.04 um (`runs/route_5.rst`) | route-5 and route-6, fafb2c0 |
 | static IR drop, and over each bank row | 3% per rail; 2.5% over a bank row (DR-11) | sign-off `ir` on route-13's routed layout: VDD 2.15%, VSS 1.95%, both worst at the window macros, whose grid now has eight rows of cuts in its stacks (route-11, twenty rows: 1.64% and 1.56%); `make ir-rows` on its maps: even bank row 1.08%, odd bank row 1.16%, window macros 2.15% | route-13, 2a46620 |
-| routing, DRC, LVS, GDS, ECO | | detailed routing: 0 router violations and 0 antenna violations in 101 minutes at twelve threads over both stages, 0 global-routing overflows; GDS and views written. Sign-off on route-13's GDS: `lvs` passes, and `drc` finds nothing under M6.W.2 in its 232 sampled windows, so that row left the pending list; `routing` had not ended at landing. The ECO stage's router keeps the stored wires since the stage extracts in a session of its own (0 violations at a tenth of its first iteration on route-11's database); the stage has not run to its end (route-13) | route-13, b537f43, 2a46620 and b089091 |
+| routing, DRC, LVS, GDS, ECO | | detailed routing: 0 router violations and 0 antenna violations in 101 minutes at twelve threads over both stages, 0 global-routing overflows; GDS and views written. Sign-off on route-13's GDS: `lvs` passes, and `drc` finds nothing under M6.W.2 in its 232 sampled windows, so that row left the pending list; `routing` and `macros` pass. The ECO stage's router keeps the stored wires since the stage extracts in a session of its own (0 violations at a tenth of its first iteration on route-11's database); the stage has not run to its end (route-13) | route-13, b537f43, 2a46620 and b089091 |
 
 ## Tools
 
@@ -92,13 +92,13 @@ The frozen RTL is routed in detail with no router violation on the flow of commi
 `runs/route_13.rst`). That flow has the fixes for route-12's sign-off: the window grid's via rows, port buffers, and
 no synthesis buffer chains. `make signoff SIGNOFF_ARGS=--record` then ran on that layout in a clean work tree of
 commit 2a46620, at twelve cores. That commit differs from b537f43 only in make's default source of the final views.
-At landing that run had not ended. After 2 h 3 min, 28 checks had ended. `lock`, `size`, `structure`, `design`,
-`bench`, `coverage`, `equiv`, `gatesim`, `mutants`, `rtl`, `grid`, `placement`, `crossings`, `parasitics`,
-`corners`, `power`, `lvs`, `exceptions`, `constrained`, `clocks`, `sdc` and `ir` pass. `frozen`, `rebuilt` and
-`antenna` have nothing to judge. `slack` and `electrical` are open on their pending rows. `drc` fails only because
-nothing fails under the M6.W.2 row any more, so that row is removed. `routing` (on its split tiles 17 and 21),
-`macros`, the remaining checks, `record` and the project's own steps had not ended. `make ir-rows` on the run's IR
-maps passes.
+It took 2 h 15 min, from 07:17 to 09:32, own steps included, and gave sign-off's verdict on the routed GDS:
+`SIGNOFF FAIL baqm (not signed off): 25 passed; failed: drc, record; open: slack, electrical`. `drc` and `record`
+failed only because nothing failed under their pending rows any more: `drc` finds nothing under M6.W.2, and the run
+wrote `runs/signoff.csv`. Both rows are removed. `lvs`, `routing`, `macros`, `ir`, `clocks`, `rtl`, `equiv`, `gatesim`
+and the rest pass. `slack` (setup -79.0 ps at SS, hold -18.6 ps) and `electrical` (slew) are open on their rows.
+The own steps pass: scan shift on all eight chains, the four-state check on the routed netlist, own checks (SLVT
+11.2%), and IR rows.
 RTL freeze is declared at commit 0ccfc7b: from there on an RTL change needs a reason from a report, a review or a
 failing test. What is closed and what is open:
 
@@ -211,16 +211,15 @@ failing test. What is closed and what is open:
   on scan inputs. The ECO stage, which repairs on extracted parasitics, would take these; it has not run to its end.
 - Open: `electrical`. Slew exceeds 320 ps on 1,237 pins at SS, worst on the tie net above. Capacitance and port
   buffers now pass. The ECO stage's `repair_design` is the next step.
-- Open: `record` and the verdict. No complete run has yet ended with `--record`. Route-13's was stopped at landing
-  after 2 h 3 min, with `routing` and `macros` still running. The next one on this layout runs in a work tree of
-  2a46620, whose stages' content equals route-13's, so that only sign-off runs.
+- Closed: `record`. Route-13's complete run wrote `runs/signoff.csv` (17 figures, generated by `make signoff
+  SIGNOFF_ARGS=--record`), which later runs are compared with.
 - Open: the spread of the clock tree's arrivals (`flow/probes/gate_arrivals.tcl` on route-13's final database). The
   829 clock gates' subtrees reach their flops at means from 464 to 625 ps at SS, and the ungated tree its 1,891 flops
   at 556 to 640 ps. The tree builder balances each gate's subtree on its own. This spread sets the worst setup paths
   and causes most of the roughly 8,000 hold buffers. Not yet tried: delay on the early gates' clock inputs, to bring
   every subtree to a common arrival.
 - Open: run time. From an empty cache the flow reaches the final views in about 4 h 50 min: placement alone now takes
-  94 minutes, global routing 96 and detailed routing 101. The complete sign-off had not ended after 2 h 3 min at twelve cores; route-12's took 2 h 25 min at six.
+  94 minutes, global routing 96 and detailed routing 101. The complete sign-off took 2 h 15 min at twelve cores, `routing` last at 7,493 s.
 - Listed weaknesses: four surviving mutants with their analysis (`tb/README.rst`); the models' simplifications
   (`model/findings.rst`), and the testbench does not drive a late report across a new set-up; the size is about 2.7
   times the requirements' estimate of 50,000 cells (`runs/synth_lanes.rst`); the clock tree builder runs without dummy
