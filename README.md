@@ -242,5 +242,5 @@ sign-off 1.6d, and from `make model` and `make model-broken` on commit 59bf460. 
 from the one that made route-13's layout in two stages. The global-routing stage now gives each tied load a tie cell
 (eca528d), and the ECO stage, which `make views` does not take, extracts in a session of its own (b089091). So
 `make signoff` there builds a layout that has not been routed yet. `.ci/run` passed from a clean clone with an empty
-HOME on this machine on commit bcdc4a8, the last change to code or configuration, in 41 minutes. It ran niced beside
-route-13's sign-off.
+HOME on this machine on commit bcdc4a8 in 41 minutes, niced beside route-13's sign-off. Later commits change
+docs, run records, `signoff/pending`, `runs/signoff.csv` and a probe script that no target runs.
