@@ -37,7 +37,8 @@ module baqm_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
-  baqm dut (
+  // BAQM_LANES builds the bench at another lane count
+  baqm `ifdef BAQM_LANES #(.LANES(`BAQM_LANES)) `endif dut (
     .clk_core(clk_core),
     .clk_ring(clk_ring),
     .rst_core_n(rst_core_n),

@@ -7,10 +7,13 @@ TESTS=${*:-"workload bitmaps same_agreement retries agreements refusals backpres
 
 # models of the kit cells that the RTL names: clock gates and the reset synchronizer's flop (sign-off takes them
 # from Liberty)
-mkdir -p build/tb
-: > build/tb/cells.sv
+# LANES builds the design at another lane count, in a folder of its own
+OUT=build/tb${LANES:+/lanes$LANES}
+DEFINES=${LANES:++define+BAQM_LANES=$LANES}
+mkdir -p $OUT
+: > $OUT/cells.sv
 for cell in $(grep -oh 'ICGx[0-9p]*_ASAP7_75t_[A-Z]*' rtl/*.sv | sort -u); do
-  cat >> build/tb/cells.sv <<MODEL
+  cat >> $OUT/cells.sv <<MODEL
 module $cell (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic enable;
   always_latch if (!CLK) enable = ENA | SE;
@@ -18,25 +21,25 @@ module $cell (output logic GCLK, input logic ENA, input logic SE, input logic CL
 endmodule
 MODEL
 done
-cat >> build/tb/cells.sv <<'MODEL'
+cat >> $OUT/cells.sv <<'MODEL'
 module DFFHQNx1_ASAP7_75t_R (output logic QN, input logic CLK, input logic D);
   always_ff @(posedge CLK) QN <= ~D;
 endmodule
 MODEL
 
 verilator --binary --timing -j ${JOBS:-4} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-  --top-module baqm_tb -Itb -Mdir build/tb/obj -o baqm_tb \
-  build/tb/cells.sv $SOURCES tb/baqm_tb.sv > build/tb/build.log 2>&1 || { tail -40 build/tb/build.log; exit 1; }
+  --top-module baqm_tb -Itb -Mdir $OUT/obj -o baqm_tb $DEFINES \
+  $OUT/cells.sv $SOURCES tb/baqm_tb.sv > $OUT/build.log 2>&1 || { tail -40 $OUT/build.log; exit 1; }
 
 status=0
 for test in $TESTS; do
   start=$(date +%s.%N)
-  build/tb/obj/baqm_tb +test=$test +seed=1 +period_ns=1.25 > build/tb/$test.log 2>&1 || true
+  $OUT/obj/baqm_tb +test=$test +seed=1 +period_ns=1.25 > $OUT/$test.log 2>&1 || true
   end=$(date +%s.%N)
-  verdict=$(grep -v '^- \|^FIGURE' build/tb/$test.log | grep -v '^$' | tail -1)
+  verdict=$(grep -v '^- \|^FIGURE' $OUT/$test.log | grep -v '^$' | tail -1)
   printf '%-16s %6.2f s  %s\n' "$test" "$(echo "$end - $start" | bc)" "$verdict"
-  grep '^FIGURE' build/tb/$test.log || true
-  if [ "$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' build/tb/$test.log; then
+  grep '^FIGURE' $OUT/$test.log || true
+  if [ "$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $OUT/$test.log; then
     status=1
   fi
 done
