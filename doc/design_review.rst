@@ -107,7 +107,7 @@ The plan was reviewed before any design work, by working concrete cases through 
      - The ASAP7 technology LEF carries no capacitance, so raising it there changes nothing.
      - minor
      - The ECO raises M1 to M7 capacitance in the extraction rules and in the flow's wire model.
-     - ECO configuration and its sign-off run
+     - not done: the late kit update has not been applied, and no ECO configuration or sign-off run exists for it
    * - DR-16
      - Found while writing the window unit. With busy masks and late-acknowledge vectors, block-ack 1 queues a
        lifetime check of slot 30. Block-ack 2 covers slot 30 without acknowledging it, finds it busy, and its

@@ -131,13 +131,13 @@ quarter. Signals use M1 to M7. M8 and M9 carry power only.
 interface                              edge                                                          pins
 =====================================  ============================================================  ====
 block-ack ingest (``ba_*``)            horizontal notch edge, east half (top of the south arm)       131
-credit link (``agg_*``)                vertical notch edge, north half (east side of the west arm)   67
+credit link (``agg_*``)                vertical notch edge, north half (east side of the west arm)   100
 enqueue and release                    west edge, below the record banks                             324
 time base, ring, clocks, resets, scan  south edge, west of the record banks                          162
 =====================================  ============================================================  ====
 
-The order of the pins that face the MAC engine is written by the flow's pin placement script into the generated file
-``doc/generated/mac_pin_order.csv``. The MAC engine must match that order on its own south and west edges.
+The order of the pins that face the MAC engine is written from the final database with the other views, and copied into
+the generated file ``doc/generated/mac_pin_order.csv``. The MAC engine must match that order on its own south and west edges.
 
 We take the block as fed from the SoC's bumps on M9, 50 um apart per rail and interleaved. The block's own static drop
 is held within 3 percent from those bumps. The SoC's drop above the bumps adds to it and is the SoC's own share.
@@ -145,7 +145,8 @@ is held within 3 percent from those bumps. The SoC's drop above the bumps adds t
 Hand-off views
 --------------
 
-The Makefile builds these views for the baseline database and again for the database after the late kit update.
+The Makefile builds these views for the routed database. The late kit update is not done: no view, ECO script or
+configuration exists for it.
 
 ==============  ===========================================================================================
 view            contents
@@ -155,7 +156,7 @@ LEF             abstract with the L outline, pins, and obstructions
 Liberty         one per corner, SS (0.63 V, 100 C), TT (0.70 V) and FF (0.77 V)
 netlist         Verilog after routing, with the scan chains stitched
 SPEF            extracted parasitics of the routed block
-SDC             one per mode, ``func`` and ``shift``
+SDC             one per mode, ``func`` and ``shift``, each standing alone
 ==============  ===========================================================================================
 
 The ring register map and the MAC engine pin order go with them. The macros have only a typical timing view, which

@@ -53,7 +53,7 @@ block that it still holds. The ring keeps running and answers an access to a cor
 reset).
 
 The ring is in reset over the same edges of ``clk_ring`` with respect to ``rst_ring_n``. While it is, ``ring_out_valid``
-is low and frames on ``ring_in_*`` are dropped. Traffic on the core ports continues. A command that was crossing to the
+is low and frames on ``ring_in_*`` are dropped. A frame sampled on the edge at which the ring leaves reset is dropped. Traffic on the core ports continues. A command that was crossing to the
 core when the ring reset came is either executed whole or dropped whole; no register is half written. Its response is
 lost.
 
@@ -88,9 +88,11 @@ A 64-bit bitmap uses bits 63:0 of its one beat. A bitmap *covers* the SNs from S
 
 A block-ack is discarded whole, and counted in ``BA_ERRORS``, when ``ba_last`` is high on its header beat or on any beat
 before the one that its size code makes last, or low on that beat. After a missing ``ba_last`` the block discards
-beats up to and including the next beat with ``ba_last`` high. A block-ack whose station and TID match no active
+beats up to and including the next beat with ``ba_last`` high, and counts them once, with it, in ``BA_ERRORS``. A block-ack whose station and TID match no active
 agreement is discarded and counted in ``BA_MISSES``. Every other block-ack is counted in ``BA_ACCEPTED`` and applied to
-its agreement as below.
+its agreement as below. A block-ack cut by a core reset is not resumed: after the reset the block takes the next beat
+as a header, so the rest is discarded and counted once in ``BA_ERRORS``, or in ``BA_MISSES`` if its first beat frames
+as a header of the right length.
 
 Applying a block-ack
 ~~~~~~~~~~~~~~~~~~~~
@@ -149,7 +151,9 @@ round of lifetime checks takes up to 11,000 cycles, and the limit is then ``1022
 Enqueue
 -------
 
-Valid/ready stream from the buffer manager, registered at the port, at most one beat a cycle.
+Valid/ready stream from the buffer manager, registered at the port, at most one beat a cycle. Sustained, the block takes
+about one enqueue every 5.3 to 5.5 cycles: 16,384 enqueues took 85,600 to 90,000 cycles, with the agreements in turn
+or one after another.
 
 .. list-table:: Enqueue beat (``enq_data``)
    :header-rows: 1
@@ -168,8 +172,8 @@ Valid/ready stream from the buffer manager, registered at the port, at most one 
 An enqueue for an active agreement that holds fewer than 256 MPDUs is accepted: the MPDU gets SN ``nseq``, its retry
 count is 0, its enqueue time is ``time_base`` as sampled between the cycle of the beat and four cycles later, and
 ``nseq`` advances by one. Enqueues of one agreement get consecutive SNs in the order of their beats. Room counts from
-the agreement's reclaim pointer, which is the window start as of the last finished check of that agreement, so a slot is
-reused only after its record has been read. An enqueue whose station and TID match no active agreement, or whose
+the agreement's reclaim pointer, which is the window start, or while a check of the agreement runs, the window start
+at which that check began, so a slot is reused only after its record has been read. An enqueue whose station and TID match no active agreement, or whose
 agreement is full, is *refused*: its handle is released with reason *refused*, agreement field 0 and retry count 0, and
 it is counted in ``ENQ_REFUSED_MISS`` or ``ENQ_REFUSED_FULL``. Accepted enqueues are counted in ``ENQ_ACCEPTED``.
 
@@ -267,13 +271,14 @@ by two cycles, which at one report per agreement and PPDU is too little to measu
 Selection
 ~~~~~~~~~
 
-An agreement is eligible when it is active and either has a retry-pending MPDU and no retry offer in flight, or has an
+An agreement is eligible when it is active and either has a retry-pending MPDU and no retry offer that has not yet taken effect, or has an
 MPDU waiting for its first offer (``ntx`` below ``nseq``) that lies within the window size of the window start. Retries
 go first within an agreement: the retry offered is the retry-pending MPDU with the lowest SN. Agreements are served
 round robin. A retry offer clears the MPDU's retry-pending state and makes it a taken retry; the next retry offer of
 the same agreement waits until that has taken effect, so one MPDU is never offered twice at once. New MPDUs of an agreement are offered in SN order,
 each once. A new MPDU that is already past its lifetime when its turn comes is not offered: ``ntx`` moves past it, and
-the next check of the agreement releases it with reason *lifetime*. Offers are counted in ``OFFERS`` and retry offers in
+the next check of the agreement releases it with reason *lifetime* if it is still past the lifetime that the check
+uses; otherwise it is treated as any other MPDU of the sent range. Offers are counted in ``OFFERS`` and retry offers in
 ``RETRY_OFFERS``. The block makes at most one offer a cycle.
 
 Release
@@ -335,7 +340,7 @@ on one ``clk_ring`` cycle later on ``ring_out_*``.
 
 A request with a hop count of zero is taken by this node: its slot leaves empty (``ring_out_valid`` low). A request with
 a larger hop count leaves with the hop count less one. A response leaves unchanged. The node answers a taken request in
-the first empty slot once the access is done, with the request's write, address and tag and the response bit set. A
+the first empty slot once the access is done, with the request's write, address and tag, hop count 0 and the response bit set. A
 request taken while an earlier one is still being answered is answered at once in its own slot with status 3 (busy).
 Registers of the ring domain answer within four cycles. Registers of the core domain cross to ``clk_core`` and back by a
 four-phase handshake and answer within 20 ``clk_ring`` cycles. Read data of a write response, and of a response with a
@@ -366,7 +371,8 @@ from ``CMD``.
        have finished and all its credits have returned, every MPDU it still holds is released with reason *flushed*,
        and the index becomes idle.
 
-A refused command changes nothing and leaves its reason in ``CMD``. A set-up of an index whose tear-down has not
+A refused command changes nothing and leaves its reason in ``CMD``. When several apply, ``CMD`` gives the first of:
+index state (1 or 4), station and TID in use (2), window size (3). A set-up of an index whose tear-down has not
 finished is refused.
 
 Where requests meet
