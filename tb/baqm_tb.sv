@@ -155,6 +155,9 @@ module baqm_tb;
           "update": scenario::test_update();
           "random": scenario::test_random();
           "hazards": scenario::test_hazards();
+          "stalled_release": scenario::test_stalled_release();
+          "held_age": scenario::test_held_age(64, 60000, 90000);
+          "held_age_fast": scenario::test_held_age(16, 26000, 60000);
           "tail_loss", "taken_retry", "busy_failure", "retry_race", "age_wrap", "report_window":
             scenario::test_hazards(names[i]);
           default: fail($sformatf("unknown test %s", names[i]));

@@ -194,25 +194,46 @@ int window_check_id[$];
 // UNWRAPPED TIME
 longint time_total = 0;              // time base ticks since time zero
 longint step_cycle[$];
-int step_ticks[$];
+longint step_sum[$];                 // ticks up to and including each step
+int step_low[$];                     // first step less than AGE_WINDOW cycles before each step
+int rate_upto [int];                 // by first step counted: last step looked at
+int rate_worst [int];
 
 function automatic void time_moved(int ticks);
+  int low = step_low.size() > 0 ? step_low[$] : 0;
   time_total += ticks;
   step_cycle.push_back(cycle);
-  step_ticks.push_back(ticks);
+  step_sum.push_back(time_total);
+  while (step_cycle[low] <= cycle - AGE_WINDOW)
+    low++;
+  step_low.push_back(low);
 endfunction
 
-// largest advance of the time base within AGE_WINDOW cycles, over the steps since the given cycle
+// Largest advance of the time base within AGE_WINDOW cycles, over the steps since the given cycle. The time base
+// steps every few cycles in the long ageing runs, so the result for each first step is kept and extended rather
+// than summed again for every MPDU.
 function automatic int time_rate_since(longint from);
-  int worst = 0;
-  for (int k = step_cycle.size() - 1; k >= 0 && step_cycle[k] >= from; k--) begin
-    int sum = 0;
-    for (int j = k; j >= 0 && step_cycle[j] > step_cycle[k] - AGE_WINDOW && step_cycle[j] >= from; j--)
-      sum += step_ticks[j];
-    if (sum > worst)
-      worst = sum;
+  int first = 0;
+  int last = step_cycle.size();
+  while (first < last) begin
+    int middle = (first + last) / 2;
+    if (step_cycle[middle] >= from)
+      last = middle;
+    else
+      first = middle + 1;
   end
-  return worst;
+  if (!rate_upto.exists(first)) begin
+    rate_upto[first] = first - 1;
+    rate_worst[first] = 0;
+  end
+  for (int k = rate_upto[first] + 1; k < step_cycle.size(); k++) begin
+    int low = step_low[k] > first ? step_low[k] : first;
+    longint sum = step_sum[k] - (low > 0 ? step_sum[low - 1] : 0);
+    if (sum > rate_worst[first])
+      rate_worst[first] = int'(sum);
+  end
+  rate_upto[first] = step_cycle.size() - 1;
+  return rate_worst[first];
 endfunction
 
 // Past its lifetime by the unwrapped age, while the time base moved slowly enough for every check to see it. The
@@ -662,9 +683,8 @@ function automatic void take_offer(logic [63:0] data, int now, int earlier, long
     if (count != 0)
       fail($sformatf("new offer of agreement %0d SN %0d with retry count %0d", a, sn, count));
     // expired already eight cycles ago, before the selector chose it
-    if (age_of(earlier, m_time[a][s]) > a_life[a] && age_of(earlier, m_time[a][s]) <= age_of(now, m_time[a][s]))
-      fail($sformatf("new offer of agreement %0d SN %0d past its lifetime", a, sn));
-    else if (stale(a, s, total_earlier))
+    if ((age_of(earlier, m_time[a][s]) > a_life[a] && age_of(earlier, m_time[a][s]) <= age_of(now, m_time[a][s]))
+        || stale(a, s, total_earlier))
       fail($sformatf("new offer of agreement %0d SN %0d past its lifetime: aged %0d, %0d by the 10-bit time base", a,
                      sn, time_total - m_time_total[a][s], age_of(now, m_time[a][s])));
     upper = ws_upper(a, sn, now);

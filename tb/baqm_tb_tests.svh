@@ -2144,4 +2144,142 @@ class scenario;
     $display("reset edges: core and ring resets at four points of the clock cycle, in mid-traffic");
   endtask
 
+  // 15. OFFERS WHILE A CHECK WAITS ON A HELD RELEASE PORT
+  // Agreement 1 has 40 MPDUs on the air and 16 in flight, and four more of agreement 1 and four of agreement 2 wait
+  // for credits. A block-ack of the 40 is checked while rel_ready is low, so its releases stall. The builder then
+  // returns its 16 credits one a cycle, and the eight waiting MPDUs must be offered although rel_ready stays low.
+  static task automatic test_stalled_release();
+    int delays [6] = '{300, 500, 380, 460, 340, 420};
+    int limit = 1500;
+    watchdog_cycles = 80000;
+    bench_start();
+    agr_setup(1, 1501, 3, 256, 7, 1023, 4000);
+    agr_setup(2, 1502, 3, 256, 7, 1023, 100);
+    foreach (delays[round]) begin
+      int first;
+      int ntx_before [3];
+      int offered [3];
+      bit stalled;
+      longint start;
+
+      // 40 on the air, 16 in flight, 8 waiting
+      enqueue(1, 40);
+      wait_quiet();
+      first = a_ws[1];
+      credit_hold = 1;
+      enqueue(1, 16);
+      wait_flight(credits_granted);
+      enqueue(1, 4);
+      enqueue(2, 4);
+      wait_drivers();
+      ntx_before[1] = a_ntx[1];
+      ntx_before[2] = a_ntx[2];
+
+      // block-ack of the 40 against the held port
+      rel_mode = 2;
+      ack(1, first, 0, bits_from_to(0, 40));
+      while (ba_q.size() > 0)
+        @(negedge clk_core);
+      stalled = 0;
+      for (int k = 0; k < delays[round]; k++) begin
+        @(negedge clk_core);
+        for (int slot = 0; slot < 8; slot++)
+          if (rel_valid && rel_data[32 * slot + 31] && rel_data[32 * slot + 22 +: 6] == 1)
+            stalled = 1;
+      end
+      if (!stalled)
+        fail($sformatf("stalled_release round %0d: no release beat of agreement 1 waited at the held port", round));
+
+      // credits back one a cycle
+      credit_release = credits_granted;
+      start = cycle;
+      while (credit_release > 0 && cycle - start < 200)
+        @(negedge clk_core);
+      if (credit_release > 0)
+        fail($sformatf("stalled_release round %0d: %0d held credits not returned", round, credit_release));
+      start = cycle;
+      do begin
+        @(negedge clk_core);
+        offered[1] = sn_offset(a_ntx[1], ntx_before[1]);
+        offered[2] = sn_offset(a_ntx[2], ntx_before[2]);
+      end while (offered[1] + offered[2] < 8 && cycle - start < limit);
+      if (offered[1] + offered[2] < 8)
+        fail($sformatf("stalled_release round %0d: %0d of 8 waiting MPDUs offered (agreement 1 %0d of 4, agreement 2 %0d of 4) within %0d cycles of the last credit, rel_ready low since %0d cycles before it",
+                       round, offered[1] + offered[2], offered[1], offered[2], limit, delays[round]));
+      else
+        $display("stalled_release round %0d: credits back %0d cycles after the block-ack, 8 MPDUs offered within %0d cycles with rel_ready low",
+                 round, delays[round], cycle - start);
+
+      // port open, everything acknowledged
+      rel_mode = 0;
+      credit_release = 0;
+      credit_hold = 0;
+      wait_quiet();
+      for (int a = 1; a < 3; a++)
+        ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+      wait_quiet();
+    end
+  endtask
+
+  // 16. AGE HOLD WITH EVERY AGREEMENT FULL
+  // All 64 agreements hold 256 MPDUs with a lifetime of 300 while the builder keeps its 16 credits. The time base
+  // then steps once every tick_cycles cycles, within the 722 ticks in 11,000 cycles that a round of checks with held
+  // ages allows, first with the credits held and then with them returned. The scoreboard fails every new offer past
+  // its lifetime by the unwrapped age, and every MPDU must leave with reason lifetime.
+  static task automatic test_held_age(int tick_cycles, int hold_cycles, int release_cycles);
+    int total = AGREEMENTS * 256;
+    int first_handle;
+    int left;
+    int other = 0;
+    longint offers_before;
+    longint start;
+    watchdog_cycles = 180000 + hold_cycles + release_cycles;
+    bench_start();
+    for (int a = 0; a < AGREEMENTS; a++)
+      agr_setup(a, 1600 + a, a & 15, 256, 7, 300, $urandom_range(4095, 0));
+
+    // every agreement full, time base still
+    credit_hold = 1;
+    first_handle = next_handle;
+    for (int a = 0; a < AGREEMENTS; a++) begin
+      enqueue(a, 256);
+      wait_drivers();
+    end
+    wait_flight(credits_granted);
+    $display("age hold: %0d MPDUs held by cycle %0d, %0d offers in flight", total, cycle, flight_q.size());
+
+    // ticks with the credits held
+    start = cycle;
+    while (cycle - start < hold_cycles) begin
+      wait_cycles(tick_cycles);
+      time_base = time_base + 1;
+    end
+    left = 0;
+    for (int a = 0; a < AGREEMENTS; a++)
+      left += a_held[a];
+    $display("age hold: one tick every %0d cycles for %0d cycles, %0d MPDUs still held", tick_cycles, hold_cycles, left);
+
+    // ticks with the credits returned, until every MPDU has left
+    offers_before = offers_seen;
+    credit_hold = 0;
+    start = cycle;
+    do begin
+      wait_cycles(tick_cycles);
+      time_base = time_base + 1;
+      left = 0;
+      for (int a = 0; a < AGREEMENTS; a++)
+        left += a_held[a];
+    end while (left != 0 && cycle - start < release_cycles);
+    if (left != 0)
+      fail($sformatf("%0d of %0d MPDUs still held %0d cycles after the credits returned", left, total,
+                     release_cycles));
+    for (int h = first_handle; h < first_handle + total; h++)
+      if (h_reason[h] != 0 && h_reason[h] != LIFETIME)
+        other++;
+    if (other != 0)
+      fail($sformatf("%0d MPDUs released with a reason other than lifetime", other));
+    $display("age hold: %0d MPDUs held %0d cycles after the credits returned, %0d offers in that time", left,
+             cycle - start, offers_seen - offers_before);
+  endtask
+
 endclass
