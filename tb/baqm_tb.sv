@@ -158,6 +158,8 @@ module baqm_tb;
           "stalled_release": scenario::test_stalled_release();
           "held_age": scenario::test_held_age(64, 60000, 90000);
           "held_age_fast": scenario::test_held_age(16, 26000, 60000);
+          "reset_crossing": scenario::test_reset_crossing();
+          "lane_rate": scenario::test_lane_rate();
           "tail_loss", "taken_retry", "busy_failure", "retry_race", "age_wrap", "report_window":
             scenario::test_hazards(names[i]);
           default: fail($sformatf("unknown test %s", names[i]));

@@ -365,6 +365,11 @@ always @(posedge clk_core) begin
   cycle++;
   if (time_base != time_history[0])
     time_moved((time_base - time_history[0]) & 1023);
+  // Edges since rst_core_n rose count from the pin, because a short pulse may end before the outputs show it.
+  if (!rst_core_n)
+    core_rise_edges = 0;
+  else if (core_rise_edges < 4)
+    core_rise_edges++;
   // The block runs on for up to three cycles after rst_core_n falls, and its transfers count until the outputs
   // show the reset.
   if (core_grace) begin
@@ -374,15 +379,10 @@ always @(posedge clk_core) begin
         fail("core outputs not in their reset state three cycles after rst_core_n fell");
       core_grace = 0;
       core_window = 1;
-      core_rise_edges = 0;
       core_reset_model();
     end
-  end else if (!rst_core_n) begin
+  end else if (core_rise_edges <= 3) begin
     core_window = 1;
-    core_rise_edges = 0;
-  end else if (core_rise_edges < 3) begin
-    core_window = 1;
-    core_rise_edges++;
   end else begin
     core_window = 0;
     core_ran = 1;

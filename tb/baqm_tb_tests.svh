@@ -6,6 +6,11 @@ bit traffic_running = 0;
 int traffic_mode [AGREEMENTS];       // 0 none, 1 random acknowledgements, 2 acknowledgements of everything sent
 int traffic_gap_max = 60;
 int traffic_ack_percent = 70;
+`ifdef BAQM_LANES
+localparam int LANES = `BAQM_LANES;
+`else
+localparam int LANES = 8;
+`endif
 
 // SCENARIOS
 // Static tasks of a class are compiled once each instead of inlined at every call.
@@ -2280,6 +2285,180 @@ class scenario;
       fail($sformatf("%0d MPDUs released with a reason other than lifetime", other));
     $display("age hold: %0d MPDUs held %0d cycles after the credits returned, %0d offers in that time", left,
              cycle - start, offers_seen - offers_before);
+  endtask
+
+  // 17. RING ACCESS CROSSING A SHORT CORE RESET
+  // A core register write or a set-up is taken by the node, and a core reset of 2 to 8 cycles falls 0 to 11 core
+  // cycles after the taking edge. The access must be refused with status 1 or done before the reset, and the CMD
+  // registers read their reset values afterwards. Wrong cases are printed one by one and failed once per reset
+  // length, so that the whole sweep runs within the bench's error limit.
+  static task automatic test_reset_crossing();
+    int lengths [4] = '{2, 3, 5, 8};
+    int done [2] = '{0, 0};
+    int index = 0;
+    watchdog_cycles = 150000;
+    bench_start();
+    foreach (lengths[l]) begin
+      int wrong [2] = '{0, 0};
+      for (int offset = 0; offset < 12; offset++)
+        for (int setup = 0; setup < 2; setup++) begin
+          int tag;
+          int status;
+          int waited = 0;
+          int address = setup ? R_CMD : R_CMD_SSN;
+          logic [31:0] data = setup ? 32'((index << 8) | 1) : 32'h0000_0123;
+          logic [31:0] value;
+          logic [31:0] window;
+          logic [31:0] queue_word;
+          longint start;
+          string name;
+          if (setup) begin
+            name = $sformatf("set-up, reset of %0d cycles %0d cycles after the take", lengths[l], offset);
+            set_registers(1600 + index, index & 15, 256, 3, 1023, 77);
+          end else
+            name = $sformatf("CMD_SSN write, reset of %0d cycles %0d cycles after the take", lengths[l], offset);
+
+          // the ring edge that takes the request
+          tag = ring_send(1, address, data);
+          do begin
+            @(posedge clk_ring);
+            waited++;
+          end while (!(ring_in_valid && ring_in_data == ring_frame(0, 1, 0, 0, tag, address, data)) && waited < 8);
+          if (waited >= 8)
+            fail($sformatf("%s: request not put on the ring", name));
+
+          repeat (offset) @(posedge clk_core);
+          #(core_period_ns * 0.4);
+          rst_core_n = 0;
+          flush_drivers();
+          #(core_period_ns * lengths[l]);
+          rst_core_n = 1;
+          ring_wait(tag, status, value);
+          start = cycle;
+          while (burst_state != 2 && cycle - start < 200)
+            @(negedge clk_core);
+          if (burst_state != 2)
+            fail($sformatf("%s: no credit burst after the core reset", name));
+          wait_cycles(100);
+
+          if (setup) begin
+            reg_read(R_CMD, value);
+            agr_read(index, window, queue_word);
+            index++;
+          end else begin
+            reg_read(R_CMD_SSN, value);
+            window = 0;
+          end
+          if (status == ST_DONE || status == ST_RESET)
+            done[status]++;
+          if ((status != ST_DONE && status != ST_RESET) || value != 0 || window[25:24] != 0) begin
+            $display("reset crossing: %s answered with status %0d, then %s reads %h%s", name, status,
+                     reg_name(address), value, setup ? $sformatf(", agreement state %0d", window[25:24]) : "");
+            wrong[setup]++;
+          end
+        end
+      if (wrong[0] + wrong[1] != 0)
+        fail($sformatf("core reset of %0d cycles: %0d of 12 CMD_SSN writes and %0d of 12 set-ups %s",
+                       lengths[l], wrong[0], wrong[1], "neither refused nor done before it"));
+    end
+    $display("reset crossing: 96 accesses met a core reset, %0d answered done and %0d refused", done[ST_DONE],
+             done[ST_RESET]);
+  endtask
+
+  // 18. RELEASE RATE OF THE RECORD LANES
+  // Every expired MPDU of 64 silent agreements must leave within the lifetime check bound, and back-to-back full
+  // windows must leave at the rate of the release port, or of the lanes when there are fewer than eight.
+  static task automatic test_lane_rate();
+    int windows = 23;
+    real bound = 32.5 * 8 / (LANES < 8 ? LANES : 8);
+    longint start;
+    longint done[$];
+    int left;
+    watchdog_cycles = 300000;
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    bench_start();
+
+    // 64 full agreements expire at once
+    for (int a = 0; a < AGREEMENTS; a++)
+      agr_setup(a, 1700 + a, a & 15, 256, 7, 20, 4000);
+    fill_windows(AGREEMENTS);
+    wait_cycles(1100);
+    set_time(time_base + 21);
+    start = step_cycle[step_cycle.size() - 1];
+    do begin
+      @(negedge clk_core);
+      left = 0;
+      for (int a = 0; a < AGREEMENTS; a++)
+        left += a_held[a];
+    end while (left != 0 && cycle - start < 2 * SILENT_WINDOW);
+    $display("FIGURE expiry_cycles %0d", cycle - start);
+    if (left != 0 || cycle - start > SILENT_WINDOW)
+      fail($sformatf("%0d of %0d expired MPDUs still held %0d cycles after the time step, expected none after %0d",
+                     left, AGREEMENTS * 256, cycle - start, SILENT_WINDOW));
+    wait_quiet();
+
+    // Back-to-back full windows, with no lifetime checks alongside. An empty block-ack first gives each agreement a
+    // finished check, so that the scoreboard knows its room again after the lifetime releases. These go at once,
+    // because the progress monitor counts an open check from the last release.
+    for (int a = 0; a < windows; a++)
+      ack(a, a_ws[a], 0, '0);
+    wait_quiet();
+    for (int a = 0; a < windows; a++)
+      agr_params(a, 256, 7, 1023);
+    fill_windows(windows);
+    start = cycle;
+    window_check_id.delete();
+    track_windows = 1;
+    for (int a = 0; a < windows; a++) begin
+      logic [1023:0] bitmap = '0;
+      bitmap[255:0] = '1;
+      ack(a, a_ws[a], 1, bitmap);
+    end
+    forever begin
+      bit complete = window_check_id.size() == windows;
+      if (complete)
+        foreach (window_check_id[i])
+          if (checks[window_check_id[i]].released != 256)
+            complete = 0;
+      if (complete)
+        break;
+      @(negedge clk_core);
+      if (cycle - start > 20000) begin
+        fail("full windows not released");
+        break;
+      end
+    end
+    track_windows = 0;
+    foreach (window_check_id[i])
+      done.push_back(checks[window_check_id[i]].last_release);
+    done.sort();
+    if (done.size() == windows) begin
+      real rate = real'(done[windows - 1] - done[0]) / (windows - 1);
+      $display("FIGURE lane_window_cycles %0.2f", rate);
+      if (rate > bound)
+        fail($sformatf("%0d full windows left at %0.2f cycles a window, expected at most %0.1f at %0d lanes", windows,
+                       rate, bound, LANES));
+    end
+    $display("lane rate: 16384 expired MPDUs of 64 agreements, %0d back-to-back full windows at %0d lanes", windows,
+             LANES);
+  endtask
+
+  // 256 MPDUs for each of the first count agreements, all offered and reported sent. The enqueues go in with the
+  // credits held, since offers running alongside slow them down. The block takes one every five or six cycles here,
+  // so the wait is longer than wait_drivers allows.
+  static task automatic fill_windows(int count);
+    longint start = cycle;
+    credit_hold = 1;
+    for (int a = 0; a < count; a++)
+      enqueue(a, 256);
+    while (enq_q.size() > 0 && cycle - start < 8 * 256 * count)
+      @(negedge clk_core);
+    if (enq_q.size() > 0)
+      fail($sformatf("%0d enqueues not taken in %0d cycles", enq_q.size(), cycle - start));
+    credit_hold = 0;
+    wait_sent(0, count);
+    wait_quiet();
   endtask
 
 endclass
