@@ -365,7 +365,6 @@ module baqm #(
   logic [15:0][7:0]  fifo_slot;
   logic [15:0]       flag_set;
   logic [15:0]       entry_present;
-  logic [15:0]       flight_pinned;
   logic [15:0]       create_flight;
   logic [15:0]       create_flight_flag;
   logic [15:0]       fifo_flag;
@@ -523,6 +522,8 @@ module baqm #(
 
   // WALK, LANES AND RECORD STORE
   logic                      walk_go;
+  logic                      walk_room;
+  logic                      words_ready;
   logic                      q_valid;
   logic [LANES/4-1:0][3:0]   q_bank;
   logic [LANES/4-1:0][7:0]   q_addr;
@@ -568,7 +569,6 @@ module baqm #(
     .create_flight     (create_flight),
     .create_flight_flag (create_flight_flag),
     .create_flight_slot (create_flight_slot),
-    .flight_pinned     (flight_pinned),
     .entry_present     (entry_present),
     .flag_set          (flag_set),
     .lr_valid          (lr_valid),
@@ -584,6 +584,8 @@ module baqm #(
     .free_valid        (free_valid),
     .free_ctx          (free_ctx),
     .walk_go           (walk_go),
+    .walk_room         (walk_room),
+    .words_ready       (words_ready),
     .q_valid           (q_valid),
     .q_bank            (q_bank),
     .q_addr            (q_addr),
@@ -621,6 +623,8 @@ module baqm #(
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .walk_go            (walk_go),
+    .walk_room          (walk_room),
+    .words_ready        (words_ready),
     .q_valid            (q_valid),
     .q_bank             (q_bank),
     .q_addr             (q_addr),
@@ -690,7 +694,6 @@ module baqm #(
     .fifo_flag         (fifo_flag),
     .flag_set          (flag_set),
     .entry_present     (entry_present),
-    .flight_pinned     (flight_pinned),
     .rd_valid          (rd_valid),
     .rd_ready          (rd_ready),
     .rd_agreement      (rd_agreement),

@@ -7,6 +7,8 @@ module baqm_record_store #(
   input  logic                  scan_en,
 
   input  logic                  walk_go,
+  input  logic                  walk_room,
+  output logic                  words_ready,
   input  logic                  q_valid,
   input  logic [LANES/4-1:0][3:0]   q_bank,
   input  logic [LANES/4-1:0][7:0]   q_addr,
@@ -73,8 +75,8 @@ module baqm_record_store #(
 
   // WALK CLAIMS
   // The walk's requests are registered here (stage R) before they claim a bank, so that every bank control is
-  // decided from flops. A walk read holds its bank idle until the lanes take the word, so the macro output stays
-  // valid through a stall. Claims are worked out for both values of walk_go, which arrives late, and selected last.
+  // decided from flops. A walk read keeps its bank until the lanes take the word, so the macro output stays valid
+  // through a stall. Claims are worked out for both values of walk_go, which arrives late, and selected last.
   logic               r_valid;
   logic [W-1:0][3:0]  r_bank;
   logic [W-1:0][7:0]  r_addr;
@@ -83,6 +85,7 @@ module baqm_record_store #(
   logic [W-1:0][7:0]  i_addr;
   logic               m_valid;
   logic [W-1:0][3:0]  m_bank;
+  logic [W-1:0][7:0]  m_addr;
   logic [W-1:0][15:0] m_select;                 // m_bank, one-hot per word group
   logic [1:0][15:0]   claim_read;
   logic [1:0][15:0]   claim_hold;
@@ -116,6 +119,7 @@ module baqm_record_store #(
     i_bank <= r_bank;
     i_addr <= r_addr;
     m_bank <= i_bank;
+    m_addr <= i_addr;
     for (int j = 0; j < W; j++) begin
       for (int b = 0; b < 16; b++) begin
         if (LANES == 8) begin
@@ -127,8 +131,39 @@ module baqm_record_store #(
     end
   end
 
-  // Index 1 holds the claims when the walk advances, index 0 when it stalls. At eight lanes word group j only
-  // reaches the banks of arm j.
+  // PARKED WALK
+  // A walk stalled by the release port for eight cycles gives up its banks, so that selector reads and record writes
+  // do not queue behind it. Once the port takes beats again, its words are read again, and the walk waits two
+  // cycles until they are at the macro outputs.
+  logic [2:0] stall_count;
+  logic       parked;
+  logic [1:0] refetch_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_count <= 3'd0;
+      parked <= 1'b0;
+      refetch_wait <= 2'd0;
+    end else begin
+      if (walk_room) begin
+        stall_count <= 3'd0;
+      end else if (stall_count != 3'd7) begin
+        stall_count <= stall_count + 3'd1;
+      end
+      parked <= parked ? ~walk_room : (~walk_room & (stall_count == 3'd7) & (i_valid | m_valid));
+      if (parked & walk_room) begin
+        refetch_wait <= 2'd2;
+      end else if (refetch_wait != 2'd0) begin
+        refetch_wait <= refetch_wait - 2'd1;
+      end
+    end
+  end
+
+  assign words_ready = ~parked & (refetch_wait == 2'd0);
+
+  // Index 1 holds the claims when the walk advances, index 0 when it stalls. A stalled walk reads its words again
+  // on every cycle, which leaves the macro outputs as they are. At eight lanes word group j only reaches the banks
+  // of arm j.
   always_comb begin
     for (int b = 0; b < 16; b++) begin
       for (int g = 0; g < 2; g++) begin
@@ -144,11 +179,14 @@ module baqm_record_store #(
           end
           if (i_valid & (i_bank[j] == 4'(b))) begin
             claim_hold[1][b] = 1'b1;
+          end
+          if (i_valid & ~parked & (i_bank[j] == 4'(b))) begin
             claim_read[0][b] = 1'b1;
             claim_addr[0][b] = i_addr[j];
           end
-          if (m_valid & (m_bank[j] == 4'(b))) begin
-            claim_hold[0][b] = 1'b1;
+          if (m_valid & ~parked & (m_bank[j] == 4'(b))) begin
+            claim_read[0][b] = 1'b1;
+            claim_addr[0][b] = m_addr[j];
           end
         end
       end

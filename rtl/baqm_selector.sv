@@ -31,7 +31,6 @@ module baqm_selector (
   output logic [15:0]      fifo_flag,
   input  logic [15:0]      flag_set,
   output logic [15:0]      entry_present,
-  input  logic [15:0]      flight_pinned,
 
   output logic             rd_valid,
   input  logic             rd_ready,
@@ -516,10 +515,10 @@ module baqm_selector (
 
   // Retries go first within an agreement, so a new MPDU waits while the agreement has a retry pending.
   assign eligible = ((offer_ready & ~retry_pending) | retry_ok) & ~recent;
-  // An entry that a walk still refers to is not reused until the walk ends. The counter takes a pick one edge
-  // late, off the eligibility's path, so the pick of the cycle before still counts against it here.
+  // The counter takes a pick one edge late, off the eligibility's path, so the pick of the cycle before still counts
+  // against it here.
   assign pick_room = (credit_state == CREDIT_RUN) & (credit_count != 5'(p1_valid))
-                   & ((entry_count + 5'(p1_valid)) < 5'd16) & ~flight_pinned[tail + 4'(p1_valid)];
+                   & ((entry_count + 5'(p1_valid)) < 5'd16);
   assign pick = pick_room & (|eligible) & ~pick_hold;
   assign pick_agreement = first_64(eligible, rr_pointer);
 

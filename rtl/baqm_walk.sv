@@ -31,7 +31,6 @@ module baqm_walk #(
   input  logic [15:0]               create_flight,
   input  logic [15:0]               create_flight_flag,
   input  logic [15:0][7:0]          create_flight_slot,
-  output logic [15:0]               flight_pinned,
   input  logic [15:0]               entry_present,
   output logic [15:0]               flag_set,
 
@@ -49,6 +48,8 @@ module baqm_walk #(
   input  logic [1:0]                free_ctx,
 
   output logic                      walk_go,
+  output logic                      walk_room,
+  input  logic                      words_ready,
   output logic                      q_valid,
   output logic [LANES/4-1:0][3:0]   q_bank,
   output logic [LANES/4-1:0][7:0]   q_addr,
@@ -100,6 +101,7 @@ module baqm_walk #(
   logic [15:0]  ctx_flight [CONTEXTS];
   logic [15:0]  ctx_flight_flag [CONTEXTS];
   logic [15:0][7:0] ctx_flight_slot [CONTEXTS];
+  logic [15:0]  ctx_gone [CONTEXTS];
 
   logic [CONTEXTS-1:0] ctx_free;
   logic [CONTEXTS-1:0] ctx_drained;
@@ -135,15 +137,6 @@ module baqm_walk #(
       if ((ctx_state[c] != CTX_FREE) & (ctx_state[c] != CTX_RESERVED) & (ctx_agreement[c] == start_query)) begin
         start_found = 1'b1;
         start_value = ctx_start[c];
-      end
-    end
-  end
-
-  always_comb begin
-    flight_pinned = 16'd0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (ctx_state[c] != CTX_FREE) begin
-        flight_pinned = flight_pinned | ctx_flight[c];
       end
     end
   end
@@ -465,6 +458,16 @@ module baqm_walk #(
   end
 
   // LANES
+  // A FIFO entry may be reused by a new offer once it has left, so an entry that left after the check read the FIFO
+  // counts as absent for the rest of the walk.
+  logic [LANES-1:0]       l_present;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      l_present[l] = entry_present[l_meta.entry[l]] & ~ctx_gone[l_meta.ctx][l_meta.entry[l]];
+    end
+  end
+
   logic [LANES-1:0][31:0] out_slot;
   logic [LANES-1:0][1:0]  out_outcome;
   logic [LANES-1:0]       out_retry;
@@ -484,7 +487,7 @@ module baqm_walk #(
       .in_record   (walk_word[l / 4][32 * (l % 4) +: 32]),
       .in_flight   (l_meta.flight[l]),
       .in_flagged  (l_meta.flagged[l]),
-      .in_present  (entry_present[l_meta.entry[l]]),
+      .in_present  (l_present[l]),
       .agreement   (l_meta.agreement),
       .retry_limit (l_meta.limit),
       .lifetime    (l_meta.lifetime),
@@ -661,7 +664,9 @@ module baqm_walk #(
     end
   end
 
-  assign x_load = ~x_valid | walk_ready;
+  // The record store holds the walk while it fetches again the words of a walk that gave up its banks.
+  assign walk_room = ~x_valid | walk_ready;
+  assign x_load = walk_room & words_ready;
   assign walk_go = x_load & ~o_hold;
 
   always_ff @(posedge clk) begin
@@ -669,6 +674,8 @@ module baqm_walk #(
       x_valid <= 1'b0;
     end else if (x_load) begin
       x_valid <= beat_valid & beat_any;
+    end else if (walk_ready) begin
+      x_valid <= 1'b0;
     end
   end
 
@@ -806,6 +813,19 @@ module baqm_walk #(
     assign ctx_flight[c] = flight_q;
     assign ctx_flight_flag[c] = flight_flag_q;
     assign ctx_flight_slot[c] = flight_slot_q;
+
+    // Entries gone since the snapshot
+    logic [15:0] gone_q;
+
+    always_ff @(posedge clk) begin
+      if (create_hit) begin
+        gone_q <= ~entry_present;
+      end else begin
+        gone_q <= gone_q | ~entry_present;
+      end
+    end
+
+    assign ctx_gone[c] = gone_q;
 
     baqm_clock_gate u_codes_gate (
       .clk       (clk),

@@ -920,8 +920,8 @@ module baqm_window (
   assign create_lifetime = w1_param[22:13];
   assign create_flush = w1_flush_walk;
 
-  // The walk keeps the slots that were in flight when the op read the FIFO; their entries cannot be reused before
-  // the walk ends, so the slots are read here.
+  // The walk keeps the slots that were in flight when the op read the FIFO. An entry of the snapshot that leaves
+  // takes at least three cycles to be picked again, so the slots can still be read here.
   assign create_flight = w1_match;
   assign create_flight_flag = w1_flagged;
   assign create_flight_slot = fifo_slot;
