@@ -13,6 +13,7 @@
     "rtl/baqm_record_store.sv",
     "rtl/baqm_regs.sv",
     "rtl/baqm_release.sv",
+    "rtl/baqm_reset_stretch.sv",
     "rtl/baqm_reset_sync.sv",
     "rtl/baqm_ring_node.sv",
     "rtl/baqm_selector.sv",

@@ -41,6 +41,12 @@ if [ -z "$netlist" ]; then
 module DFFHQNx1_ASAP7_75t_R (output logic QN, input logic CLK, input logic D);
   always_ff @(posedge CLK) QN <= ~D;
 endmodule
+module DFFASRHQNx1_ASAP7_75t_R (output logic QN, input logic CLK, input logic D, input logic RESETN, input logic SETN);
+  always_ff @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!SETN) QN <= 1'b0;
+    else if (!RESETN) QN <= 1'b1;
+    else QN <= ~D;
+endmodule
 MODEL
     boxes=$(grep -oh '^module [A-Za-z0-9_]*' "$models" tb/macros/*.sv | sed 's/^module /--blackboxed-module /' | tr '\n' ' ')
     yosys -q -l "$work/convert.log" -p "read_slang --top baqm $boxes $models tb/macros/*.sv ${sources[*]}; proc; write_verilog -noattr $work/baqm_rtl.v" \

@@ -63,7 +63,8 @@ for inst in block.getInsts():
 
 # SYNCHRONIZER FIRST STAGES
 # A flop whose D cone reaches a register of the other clock or an asynchronous reset port may be the first stage
-# of a synchronizer, so no chain ends on it.
+# of a synchronizer, so no chain ends on it. A register with an asynchronous preset or clear also passes on what
+# drives those pins.
 asynchronous = {"rst_core_n", "rst_ring_n"}
 origins = {}
 
@@ -80,6 +81,10 @@ def origin(net):
         found = set()
     elif source.getInst().getName() in clock:
         found = {clock[source.getInst().getName()]}
+        for pin in ("RESETN", "SETN"):
+            term = source.getInst().findITerm(pin)
+            if term is not None and term.getNet() is not None:
+                found |= origin(term.getNet())
     else:
         found = set().union(*[origin(term.getNet()) for term in inputs(source.getInst())] or [set()])
     origins[key] = found

@@ -807,6 +807,7 @@ module baqm #(
   logic        xfer_ack;
   logic [31:0] xfer_rdata;
   logic [1:0]  xfer_status;
+  logic        core_reset_seen;
   logic        access_valid;
   logic        access_write;
   logic [15:0] access_address;
@@ -826,6 +827,7 @@ module baqm #(
     .xfer_ack            (xfer_ack),
     .xfer_rdata          (xfer_rdata),
     .xfer_status         (xfer_status),
+    .core_reset_seen     (core_reset_seen),
     .cmd_valid           (cmd_valid),
     .cmd_ready           (cmd_ready),
     .cmd_opcode          (cmd_opcode),
@@ -878,24 +880,26 @@ module baqm #(
   );
 
   baqm_regs u_regs (
-    .clk            (clk_ring),
-    .rst_n          (ring_rst_n),
-    .scan_en        (scan_en),
-    .access_valid   (access_valid),
-    .access_write   (access_write),
-    .access_address (access_address),
-    .access_wdata   (access_wdata),
-    .answer_valid   (answer_valid),
-    .answer_rdata   (answer_rdata),
-    .answer_status  (answer_status),
-    .core_in_reset  (~core_rst_n),
-    .xfer_req       (xfer_req),
-    .xfer_write     (xfer_write),
-    .xfer_address   (xfer_address),
-    .xfer_wdata     (xfer_wdata),
-    .xfer_ack       (xfer_ack),
-    .xfer_rdata     (xfer_rdata),
-    .xfer_status    (xfer_status)
+    .clk             (clk_ring),
+    .rst_n           (ring_rst_n),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .access_valid    (access_valid),
+    .access_write    (access_write),
+    .access_address  (access_address),
+    .access_wdata    (access_wdata),
+    .answer_valid    (answer_valid),
+    .answer_rdata    (answer_rdata),
+    .answer_status   (answer_status),
+    .core_rst_n      (core_rst_n),
+    .core_reset_seen (core_reset_seen),
+    .xfer_req        (xfer_req),
+    .xfer_write      (xfer_write),
+    .xfer_address    (xfer_address),
+    .xfer_wdata      (xfer_wdata),
+    .xfer_ack        (xfer_ack),
+    .xfer_rdata      (xfer_rdata),
+    .xfer_status     (xfer_status)
   );
 
 endmodule

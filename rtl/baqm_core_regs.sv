@@ -11,6 +11,7 @@ module baqm_core_regs (
   output logic        xfer_ack,
   output logic [31:0] xfer_rdata,
   output logic [1:0]  xfer_status,
+  input  logic        core_reset_seen,    // from clk_ring, synchronized here
 
   output logic        cmd_valid,
   input  logic        cmd_ready,
@@ -65,8 +66,9 @@ module baqm_core_regs (
   localparam logic [5:0] REG_CREDITS = 6'd7;
   localparam logic [5:0] REG_FIRST_COUNTER = 6'd8;
 
-  // REQUEST SYNCHRONIZER
+  // SYNCHRONIZERS
   logic request_seen;
+  logic ring_reset_seen;
 
   baqm_sync u_request_sync (
     .clk   (clk),
@@ -75,10 +77,20 @@ module baqm_core_regs (
     .q     (request_seen)
   );
 
+  baqm_sync u_ring_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_reset_seen),
+    .q     (ring_reset_seen)
+  );
+
   // HANDSHAKE
   // The acknowledge side is left out of the core reset and answers status 1 while the reset lasts, so the ring side can
-  // wait for every answer and the status always tells whether the access was done. After the reset a request is taken
-  // only once it has been seen low, and one that is already high gets status 1. The flops clear while the request is low.
+  // wait for every answer and the status always tells whether the access was done. The flops clear while the request
+  // is low. The ring side learns of a core reset some ring cycles late and may raise a request for an access that it
+  // took before the reset until then. After the reset a request is therefore taken only once the ring side has shown
+  // the reset and its end, and the request has been seen low after that. One that comes earlier gets status 1.
+  logic        reset_shown;
   logic        armed;
   logic        pending;
   logic        access_step;
@@ -95,9 +107,15 @@ module baqm_core_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reset_shown <= 1'b0;
       armed <= 1'b0;
-    end else if (!request_seen) begin
-      armed <= 1'b1;
+    end else begin
+      if (ring_reset_seen) begin
+        reset_shown <= 1'b1;
+      end
+      if (reset_shown && !ring_reset_seen && !request_seen) begin
+        armed <= 1'b1;
+      end
     end
   end
 

@@ -3,6 +3,7 @@ module baqm_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        scan_mode,
 
   // from and to baqm_ring_node, same names
   input  logic        access_valid,
@@ -14,7 +15,8 @@ module baqm_regs (
   output logic [1:0]  answer_status,
 
   // crossing to baqm_core_regs, same names
-  input  logic        core_in_reset,   // inverted rst_n of the clk_core reset synchronizer
+  input  logic        core_rst_n,      // from the clk_core reset synchronizer, low for two core cycles or more
+  output logic        core_reset_seen, // to clk_core, synchronized there
   output logic        xfer_req,
   output logic        xfer_write,
   output logic [15:0] xfer_address,
@@ -35,14 +37,23 @@ module baqm_regs (
   localparam logic [1:0] CROSS_RELEASE = 2'd3;
 
   // SYNCHRONIZERS
-  // They have no reset, so they show the other domain's state as soon as a ring reset ends.
-  logic core_reset_seen;
+  // They have no ring reset, so they show the other domain's state as soon as a ring reset ends. A core reset can be
+  // shorter than a ring period, so u_core_reset holds it until the second ring edge after its end, and
+  // u_core_reset_sync then takes its assertion, which comes at any time, into the ring's logic.
+  logic core_reset_held_n;
   logic ack_seen;
+
+  baqm_reset_stretch u_core_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (core_reset_held_n)
+  );
 
   baqm_sync u_core_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (core_in_reset),
+    .d     (~core_reset_held_n),
     .q     (core_reset_seen)
   );
 

@@ -70,16 +70,22 @@ from = ["u_core_regs.xfer_ack", "u_regs.xfer_req"]
 reason = "request and acknowledge of the four-phase handshake between the ring and the core registers, two flops each"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["u_core_reset.u_stage2"]
-to = ["u_regs.u_core_reset_sync.first_stage"]
-reason = "the core's reset state, a level that the ring reads through two flops to answer status 1"
+to = ["u_regs.u_core_reset.u_stage*"]
+reason = "the core's synchronized reset presets and clears the two ring flops at once, and they leave it on the second ring edge after it ends, so at least two ring edges see even a reset of two core cycles; only u_regs.u_core_reset_sync reads their output, which brings its assertion into the ring logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core_reset_sync.second_stage"]
+to = ["u_core_regs.u_ring_reset_sync.first_stage"]
+reason = "the ring side's view of the core reset, a level that rises within three ring edges of a core reset's start and falls four or five ring edges after its end; the core takes a request only after seeing it rise and fall"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.u_stage*"]
-reason = "outside reset pin, asserted at any time, synchronized in the core domain"
+to = ["u_core_reset.u_stage*", "u_regs.u_core_reset.u_stage*"]
+reason = "outside reset pin, asserted at any time, synchronized in the core domain; in scan_mode the bypass also takes it to the preset and clear of the ring's copy of the core reset"
 
 [[crossing]]
 scheme = "reset"

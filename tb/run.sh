@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 SOURCES=${SOURCES:-"tb/macros/*.sv rtl/*.sv"}
 TESTS=${*:-"workload bitmaps same_agreement retries agreements refusals backpressure ring core_reset,ring_reset,reset_edges update hazards random stalled_release held_age held_age_fast reset_crossing lane_rate"}
 
-# models of the kit cells that the RTL names: clock gates and the reset synchronizer's flop (sign-off takes them
+# models of the kit cells that the RTL names: clock gates and the reset synchronizers' flops (sign-off takes them
 # from Liberty)
 # LANES builds the design at another lane count, in a folder of its own
 OUT=build/tb${LANES:+/lanes$LANES}
@@ -24,6 +24,12 @@ done
 cat >> $OUT/cells.sv <<'MODEL'
 module DFFHQNx1_ASAP7_75t_R (output logic QN, input logic CLK, input logic D);
   always_ff @(posedge CLK) QN <= ~D;
+endmodule
+module DFFASRHQNx1_ASAP7_75t_R (output logic QN, input logic CLK, input logic D, input logic RESETN, input logic SETN);
+  always_ff @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!SETN) QN <= 1'b0;
+    else if (!RESETN) QN <= 1'b1;
+    else QN <= ~D;
 endmodule
 MODEL
 
