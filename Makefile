@@ -40,6 +40,7 @@ signoff: views
 	$(MAKE) xcheck NETLIST=$(FINAL_DIR)/baqm.v || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) ir-rows IR_DIR=$(SIGNOFF_DIR)/ir || status=1; \
+	$(MAKE) check-handoff || status=1; \
 	exit $$status
 
 clean:

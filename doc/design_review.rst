@@ -124,7 +124,8 @@ The plan was reviewed before any design work, by working concrete cases through 
        counted, or a block-ack beat lost on one side. Port timing never sees the edge.
      - serious
      - Both edges of each reset are synchronized by plain kit flops without asynchronous set or clear. The internal
-       reset, the port gates and ``agg_flush`` change only on clock edges, three cycles after the pin.
+       reset, the port gates and ``agg_flush`` change only on clock edges, three cycles after the pin. The ring's copy
+       of the core reset, which reaches no port, is the one pair of flops with an asynchronous preset and clear.
      - ``+test=core_reset,ring_reset,reset_edges``, sign-off timing of the port outputs
    * - DR-18
      - From the same review, against the first plan's busy masks. A lifetime walk holds slots 0 to 63 busy when a

@@ -254,7 +254,10 @@ the logic enters reset, and no port accepts a transfer while the logic behind it
 ignored and ``agg_flush`` is high over the same time. Every change of these outputs is launched by a clock edge and
 meets its port budget. An asynchronous assertion would reach the MAC engine and the buffer manager at any time, inside
 their setup window, where one of their registers could go metastable or two of them could disagree on whether a
-transfer took place. ``scan_mode`` bypasses both synchronizers.
+transfer took place. The ring keeps a copy of the core reset in ``baqm_reset_stretch``, two kit flops
+(``DFFASRHQNx1``) that the core's synchronized reset presets and clears at once and that release on the second ring
+edge after it. A core reset shorter than a ring period therefore still reaches the ring, and only a synchronizer reads
+the copy. ``scan_mode`` bypasses the synchronizers and the copy.
 
 A core reset alone clears the CAM, the pointers, the credit counter and the counters. The ring keeps running and
 answers an access to a core register with status 1. A ring reset alone leaves traffic running.
@@ -265,7 +268,8 @@ crossing                              direction        scheme
 ``rst_core_n``, ``rst_ring_n``        pin to domain    ``baqm_reset_sync``
 command (address, data, write)        ring to core     four-phase handshake, request through ``baqm_sync``, data held until acknowledge
 response (read data, status)          core to ring     acknowledge through ``baqm_sync``, data held until the request falls
-core in reset                         core to ring     ``baqm_sync``, read as ``RING_STATUS`` bit 0 and as status 1
+core in reset                         core to ring     ``baqm_reset_stretch``, then ``baqm_sync``, read as ``RING_STATUS`` bit 0 and as status 1
+ring's view of the core reset         ring to core     ``baqm_sync``, which arms the core side after a core reset
 ====================================  ===============  ===============================================================
 
 The data of the handshake are stable for at least two receiving cycles before the synchronized request or acknowledge
@@ -275,9 +279,10 @@ Two cases need care at the crossing:
 
 - The ring side's command register has no reset. A ring reset then drops only the request, and the core executes the
   whole command or none of it.
-- The core side takes a request only after it has seen the request low since its own reset. A request that is already
-  high when the core leaves reset is acknowledged with status 1 and not executed, because a core reset shorter than
-  the ring's synchronizer delay would otherwise let a command run after the reset.
+- After its own reset the core side takes a request only once the ring's view of the core reset has risen and fallen
+  again, and the request has been seen low after that. An earlier request is acknowledged with status 1 and not
+  executed. The ring learns of a short core reset some ring cycles late and can raise a request for an access that it
+  took before the reset, which would otherwise run after the reset on the cleared registers.
 
 The clock tree is built from the south edge. Clock gates (``ICGx*`` behind ``baqm_clock_gate``, test enable on
 ``scan_en``) cover every register group of 16 bits or more with one enable. The macros hang on the register tree, so
@@ -399,11 +404,16 @@ words alternate between the arms, and a cross-arm word path with its own registe
 Power grid
 ----------
 
-The cells' M1 and M2 rails run horizontally. Thin vertical M5 straps (0.12 um at 2.16 um per rail, as the kit's grid)
-collect them and cross the macros' horizontal M4 supply pins. Horizontal M8 and vertical M9 straps, 1.6 um wide, carry
-the current and join M5 by via stacks at their crossings. The stacks use the cut pitches from the sign-off tool's
-ASAP7 notes (0.078 um between M6 and M7, 0.114 um between M8 and M9). The M8 and M9 straps stand 20 um apart per rail,
-and 10 um apart over the two bank groups.
+The cells' M1 and M2 rails run horizontally. Thin vertical M5 straps (0.12 um at 5.4 um per rail) collect them and
+cross the macros' horizontal M4 supply pins. Horizontal M8 straps at 25.2 um per rail, 12.6 um over the two bank
+groups, and vertical M9 straps at 8.4 um per rail carry the current. All are 1.6 um wide. M8 joins M5 by via stacks
+at their crossings, with the cut pitches from the sign-off tool's ASAP7 notes (0.078 um between M6 and M7, 0.114 um
+between M8 and M9).
+
+- Each M5 strap meets each M8 strap in a stack that cuts the M6 tracks under it, and M6 is the only horizontal signal
+  layer over the macros. The stacks therefore hold two rows of cuts (eight over the window-state macros), and M5 stands
+  at 2.5 times the kit's 2.16 um.
+- M9 carries no signals, so it is three times denser than M8. Two M9 straps of a rail then lie under most bumps.
 
 We take the block as fed from the SoC's bumps on M9, 50 um apart per rail and interleaved, given to sign-off as
 ``power.sources`` with points on every strap under a 16 um bump. The block is one level, so the whole 3 percent is its
@@ -419,33 +429,31 @@ logic (estimate)                               30
 total                                          83
 =========================  =====  ===========  =========
 
-Currents are taken at 0.63 V, which is 11 percent above the current at 0.7 V for the same power. Drops are quoted
+Sign-off's power check read 117 mW on route-13's routed layout, so the logic draws about 64 mW. Drops are quoted
 against the ir check's typical supply of 0.7 V, where 3 percent is 21 mV and our sizing target of 2.5 percent is
-17.5 mV.
+17.5 mV. Currents are taken at 0.63 V, 11 percent above the current at 0.7 V for the same power.
 
-- The whole block draws 83 mW over 63,773 um2, which is 1.30 W/mm2, or 132 mA per rail and 2.07 uA/um2 at 0.63 V.
-- A bank draws 3.0 mW over 1,404 um2, which is 2.14 W/mm2, or 3.39 uA/um2.
-- Each bump feeds about 2,500 um2, which is 5.2 mA on average and 8.5 mA over a bank group (about 25 bumps a rail).
-- Near a bump over the banks the current splits over about two straps and two directions, about 2.1 mA a strap or
-  1.3 mA per um of width. The ASAP7 technology LEF gives no current limit, so this is a record only.
+- The block draws 117 mW over the die's 85,430 um2, which is 186 mA per rail and 2.18 uA/um2 at 0.63 V.
+- A bank draws 3.0 mW over 1,404 um2, which is 3.39 uA/um2.
 
-For the mesh we take a disc of the bump's area (R = 50/sqrt(pi) = 28.2 um) fed over radius a, with uniform load J and
-sheet resistance Rs. The drop is Rs J / 2 x (R\ :sup:`2` ln(R/a) - (R\ :sup:`2` - a\ :sup:`2`)/2). M8 and M9 have
-0.4 ohm a square in sign-off, so a mesh of 1.6 um straps at pitch p acts as 0.4 p / 1.6 ohm a square (5.0 at 20 um, 2.5 at
-10 um). The local drop adds the M5 straps between M8 straps (3.86 ohm/um, i L\ :sup:`2` / 8) and a via stack of about
-7 ohm (the flow's via resistances, four cuts a level).
+Fed over every strap, sign-off's ir check read 15 mV (2.15 percent) at the window macros, 8.1 mV over the odd bank row
+and 7.6 mV over the even one on route-13's layout. Feeding from the bumps adds the spread over the M8 and M9 mesh.
+We take a disc of a bump's area (R = 50/sqrt(pi) = 28.2 um) fed over radius a, with uniform load J and sheet
+resistance Rs. The drop is Rs J / 2 x (R\ :sup:`2` ln(R/a) - (R\ :sup:`2` - a\ :sup:`2`)/2). M8 and M9 have
+0.4 ohm a square in sign-off, so 1.6 um straps at pitch p act as 0.4 p / 1.6 ohm a square in their own direction, and
+the mesh as the geometric mean of its two directions. Three points on each of two straps under a bump act as a disc
+of about 6 um.
 
-=============================  ==========  ================  ==================  ================
-region and mesh pitch          local (mV)  spread, a = 8 um  one point, a = 0.8  worst, of 0.7 V
-=============================  ==========  ================  ==================  ================
-logic area, 20 um              1.5         3.3 mV            12.6 mV             2.0 percent
-bank group, 20 um (not used)   2.4         5.4 mV            20.7 mV             3.3 percent
-bank group, 10 um              0.9         2.7 mV            10.3 mV             1.6 percent
-=============================  ==========  ================  ==================  ================
+==========================================  ===========  ===========  ============  ===============
+region and mesh                             Rs (ohm/sq)  every strap  bump spread   worst, of 0.7 V
+==========================================  ===========  ===========  ============  ===============
+window macros, M8 25.2 um, M9 8.4 um        3.6          15.0 mV      3.4 mV        2.6 percent
+bank rows, M8 12.6 um, M9 8.4 um            2.6          8.1 mV       3.7 mV        1.7 percent
+window macros, M8 and M9 25.2 um, a = 3.5   6.3          15.0 mV      8.7 mV        3.4 percent
+==========================================  ===========  ===========  ============  ===============
 
-With the general mesh a bank group fed by one point a bump would exceed the limit, which is why the straps are denser
-there. The sign-off tool's ASAP7 notes report 2.7 percent for one point a bump at 1.6 W/mm2, which scales to
-2.2 percent at our average, in line with the logic area row. The ir check decides, and we report the drop over each bank group from its maps.
+With M9 at the M8 pitch, one strap lies under a bump and the drop at the window macros would exceed the limit, which is
+why M9 is denser. The ir check decides, and we report the drop over each bank group from its maps.
 
 Timing plan
 -----------
@@ -499,7 +507,9 @@ S and notch                             336.96 um, 168.48 um  51.98 percent afte
 shared bank channel                     12 um                 7.3 um of wires, 2 x 2 um halo
 even bank group                         90.88 x 168 um        54.9 um left for the selector
 odd bank row                            181.76 x 84 um        61.8 um left above it in the south arm
-M8 and M9 pitch per rail                20 um, 10 over banks  worst estimate 2.0 against 3 percent
+M8 pitch per rail                       25.2 um, 12.6 over    two rows of cuts in the M5 to M8 stacks
+                                        banks
+M9 pitch per rail                       8.4 um                worst estimate 2.6 against 3 percent
 update to selector                      9 cycles              3 cycles inside the 12 allowed
 full window at 8 lanes                  32 cycles             32.5 allowed on average
 macro clock-to-output, derated          240 ps                10 percent on 218 ps

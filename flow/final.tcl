@@ -2,13 +2,12 @@ set ::clock_tree_built 1
 source flow/load.tcl
 set out $::env(STAGE_DIR)
 
-# DATABASE, DEF, NETLIST AND SDC
+# DATABASE, DEF AND NETLIST
 global_connect
 write_db $out/baqm.odb
 write_def $out/baqm.def
 source flow/fill.tcl
 write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_L] $out/baqm.v
-write_sdc -no_timestamp $out/baqm.sdc
 write_abstract_lef -bloat_occupied_layers $out/baqm.lef
 
 # PARASITICS

@@ -168,7 +168,22 @@ $(FINAL_DIR)/baqm_%.lib: $(FINAL_DB) $(FINAL_DIR)/views.sdc flow/views.tcl | $(U
 		SPEF=$(FINAL_DIR)/baqm.spef $(OPENROAD) flow/views.tcl > $(FINAL_DIR)/views_$*.log 2>&1 \
 		|| (tail -20 $(FINAL_DIR)/views_$*.log; exit 1)
 
-views: $(GDS) $(VIEW_LIBS)
+# SDC
+# One for each mode, the mode's own constraints with the port budgets resolved against the layout's registers.
+HANDOFF_SDCS := $(FINAL_DIR)/baqm_func.sdc $(FINAL_DIR)/baqm_shift.sdc
+
+$(FINAL_DIR)/baqm_%.sdc: $(FINAL_DB) constraints/%.sdc flow/mode_sdc.tcl | $(UNPACKED_LIBS)
+	INPUT_DB=$(FINAL_DB) MODE_SDC=constraints/$*.sdc SPEF=$(FINAL_DIR)/baqm.spef OUT=$@.new \
+		$(OPENROAD) flow/mode_sdc.tcl > $(FINAL_DIR)/sdc_$*.log 2>&1 || (tail -20 $(FINAL_DIR)/sdc_$*.log; exit 1)
+	if grep -n '^source' $@.new; then echo "$@ sources another file"; exit 1; fi
+	mv $@.new $@
+
+# MAC ENGINE PIN ORDER
+$(FINAL_DIR)/mac_pin_order.csv: $(FINAL_DB) flow/pin_order.py
+	INPUT_DB=$(FINAL_DB) OUT=$@ $(OPENROAD_PYTHON) flow/pin_order.py > $(FINAL_DIR)/pin_order.log 2>&1 \
+		|| (tail -20 $(FINAL_DIR)/pin_order.log; exit 1)
+
+views: $(GDS) $(VIEW_LIBS) $(HANDOFF_SDCS) $(FINAL_DIR)/mac_pin_order.csv
 
 # CHECKS
 # The floorplan check runs on the stitched placement by default, which is as far as CI takes the flow.
@@ -205,9 +220,21 @@ early: $(PLACE_DB)
 	signoff run signoff/baqm.toml --early $(PLACE_DB) --out $(FLOW_DIR)/early -j $(THREADS)
 
 # PIN ORDER AND PICTURE
-doc/generated/mac_pin_order.csv: $(PINS_DB)
+doc/generated/mac_pin_order.csv: $(FINAL_DIR)/mac_pin_order.csv
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/pins/mac_pin_order.csv $@
+	cp $< $@
+
+# FEED POINTS
+# Sign-off feeds the grid at the bumps' points, which flow/bumps.py finds on the grid's M9 straps. The committed list
+# is written from the grid stage and compared with the final database's at sign-off.
+signoff/power_sources.toml: $(PDN_DB) flow/bumps.py
+	INPUT_DB=$(PDN_DB) OUT=$@ $(OPENROAD_PYTHON) flow/bumps.py
+
+.PHONY: check-handoff
+check-handoff: $(FINAL_DB) $(FINAL_DIR)/mac_pin_order.csv
+	INPUT_DB=$(FINAL_DB) OUT=$(FINAL_DIR)/power_sources.toml $(OPENROAD_PYTHON) flow/bumps.py
+	cmp signoff/power_sources.toml $(FINAL_DIR)/power_sources.toml
+	cmp doc/generated/mac_pin_order.csv $(FINAL_DIR)/mac_pin_order.csv
 
 # A pattern rule replaces only the first % of a prerequisite, so each stage gets a rule of its own.
 define stage_picture

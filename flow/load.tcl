@@ -1,15 +1,6 @@
 source flow/platform.tcl
 read_db $::env(INPUT_DB)
-
-# CORNERS
-# The macros have only a typical view, which stands in at both corners.
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $fast_libs $macro_libs] {
-    read_liberty -corner fast $lib
-}
+read_corners
 
 # CONSTRAINTS
 # Stages after the clock tree set ::clock_tree_built first, so that the SDC propagates clocks and counts the port

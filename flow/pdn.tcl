@@ -39,11 +39,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $base_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $base_pitch -offset 2.0
 
-# A row of banks draws about 2.1 W/mm2 against 1.4 on average, so extra M8 and M9 straps halve the pitch over
-# the bank bands.
-foreach {layer band origin} [list M8 $odd_y $core_y M8 $even_y $core_y M9 $even_x $core_x M9 $odd_x $core_x] {
+# The SoC's bumps are 16 um across and stand 50 um apart per rail. At a third of the M8 pitch, two M9 straps of the
+# bump's rail lie under most bumps and one under every other, and M9 carries no signals.
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch [expr {$base_pitch / 3}] \
+    -offset 2.0
+
+# A row of banks draws about 2.1 W/mm2 against 1.4 on average, so extra M8 straps halve the pitch over the bank
+# bands.
+foreach {layer band origin} [list M8 $odd_y $core_y M8 $even_y $core_y] {
     lassign $band low high
     set offset [expr {2.0 + $base_pitch / 2 + $base_pitch * ceil(($low - $origin - 2.0 - $base_pitch / 2) / $base_pitch)}]
     set count [expr {int(floor(($high - $origin - $offset - 2 * $strap_width - $strap_spacing) / $base_pitch)) + 1}]

@@ -61,7 +61,6 @@ for edge, names in order.items():
 # PLACE
 # Pins sit on the tracks of their layer (pitch 0.048 um, offset 0.012 um), 0.024 um wide and 0.2 um deep.
 pitch, offset, width, depth = 0.048, 0.012, 0.024, 0.2
-rows = []
 for edge, names in order.items():
     layer, fixed, (low, high), inward = edges[edge]
     step = (high - low) / len(names)
@@ -84,17 +83,10 @@ for edge, names in order.items():
         pin = odb.dbBPin.create(term)
         odb.dbBox.create(pin, layers[layer], *[round(value * dbu) for value in box])
         pin.setPlacementStatus("FIRM")
-        rows.append((name, edge, layer, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
 
 # WRITE
 out_dir = os.environ["STAGE_DIR"]
 design.writeDb(f"{out_dir}/pins.odb")
-with open(f"{out_dir}/mac_pin_order.csv", "w") as table:
-    table.write("# Written by flow/pins.py from the placed pins: the MAC engine side of the notch, in order from its inner corner\n")
-    table.write("port,edge,layer,x_um,y_um\n")
-    for name, edge, layer, x, y in rows:
-        if edge.startswith("notch"):
-            table.write(f"{name},{edge},{layer},{x:.3f},{y:.3f}\n")
 with open(f"{out_dir}/report.txt", "w") as report:
     for edge, names in order.items():
         layer, fixed, (low, high), _ = edges[edge]

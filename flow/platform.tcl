@@ -35,6 +35,18 @@ set slow_libs [corner_libs SS]
 set fast_libs [corner_libs FF]
 set typical_libs [corner_libs TT]
 
+# The macros have only a typical view, which stands in at both corners.
+proc read_corners {} {
+    global slow_libs fast_libs macro_libs
+    define_corners slow fast
+    foreach lib [concat $slow_libs $macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $fast_libs $macro_libs] {
+        read_liberty -corner fast $lib
+    }
+}
+
 # CELLS
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -1,4 +1,4 @@
-include = "signoff/baqm.limits.toml"
+include = ["signoff/baqm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
