@@ -416,8 +416,6 @@ module baqm #(
   logic              create_flush;
   logic              free_valid;
   logic [1:0]        free_ctx;
-  logic              expired_valid;
-  logic [5:0]        expired_agreement;
 
   baqm_window u_window (
     .clk             (clk_core),
@@ -515,9 +513,7 @@ module baqm #(
     .upd_lifetime    (upd_lifetime),
     .upd_state_en    (upd_state_en),
     .upd_state       (upd_state),
-    .held_any        (held_any),
-    .expired_valid   (expired_valid),
-    .expired_agreement (expired_agreement)
+    .held_any        (held_any)
   );
 
   // WALK, LANES AND RECORD STORE
@@ -720,9 +716,7 @@ module baqm #(
     .credits_in_flight (credits_in_flight),
     .ev_offer          (ev_offer),
     .ev_retry_offer    (ev_retry_offer),
-    .ev_credit_error   (ev_credit_error),
-    .expired_valid     (expired_valid),
-    .expired_agreement (expired_agreement)
+    .ev_credit_error   (ev_credit_error)
   );
 
   // The offer outputs are gated by the reset synchronizer's port copy, which changes only on a clock edge.

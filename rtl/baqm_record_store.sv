@@ -405,10 +405,15 @@ module baqm_record_store #(
     logic [2:0]   pick;
     logic [127:0] read_word;
     logic         wdata_clock;
+    logic         finishing;
+
+    // The next write-back starts in the write cycle of the one before, which leaves four cycles a word. The slot
+    // being written is still valid in that cycle, so it is masked from the pick.
+    assign finishing = (rmw_state[r] == RMW_WRITE) & rmw_write_back[r];
 
     always_comb begin
       for (int k = 0; k < 8; k++) begin
-        pending[k] = wb_valid[2 * k + r];
+        pending[k] = wb_valid[2 * k + r] & ~(finishing & (rmw_bank[r][3:1] == 3'(k)));
       end
       pick = 3'd0;
       for (int k = 7; k >= 0; k--) begin
@@ -418,7 +423,8 @@ module baqm_record_store #(
       end
     end
 
-    assign rmw_start[r] = (rmw_state[r] == RMW_IDLE) & ((|pending) | (enq_valid[r] & ~enq_done[r]));
+    assign rmw_start[r] = ((rmw_state[r] == RMW_IDLE) & ((|pending) | (enq_valid[r] & ~enq_done[r])))
+                        | (finishing & (|pending));
     assign rmw_start_write_back[r] = |pending;
     assign rmw_start_bank[r] = (|pending) ? {pick, 1'(r)} : enq_bank[r];
     assign rmw_write_wait[r] = (rmw_state[r] == RMW_MERGE) | (rmw_state[r] == RMW_WRITE_WAIT);
@@ -459,7 +465,7 @@ module baqm_record_store #(
             end
           end
           default: begin
-            rmw_state[r] <= RMW_IDLE;
+            rmw_state[r] <= rmw_start[r] ? RMW_READ_WAIT : RMW_IDLE;
           end
         endcase
       end

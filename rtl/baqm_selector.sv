@@ -62,9 +62,7 @@ module baqm_selector (
   output logic [4:0]       credits_in_flight,
   output logic             ev_offer,
   output logic             ev_retry_offer,
-  output logic             ev_credit_error,
-  output logic             expired_valid,
-  output logic [5:0]       expired_agreement
+  output logic             ev_credit_error
 );
 
   localparam logic [1:0] CREDIT_WAIT = 2'd0;
@@ -597,22 +595,6 @@ module baqm_selector (
 
   assign agg_valid = offer_valid_q;
   assign agg_data = offer_data_q;
-
-  // A skipped MPDU is now in the sent range, and a lifetime check of its agreement releases it. The request is
-  // registered before it goes to the window unit.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      expired_valid <= 1'b0;
-    end else begin
-      expired_valid <= offer_void;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (offer_void) begin
-      expired_agreement <= entry_agreement[offer_pointer];
-    end
-  end
 
   // TEAR-DOWN QUERY
   always_comb begin

@@ -102,9 +102,7 @@ module baqm_window (
   output logic [9:0]        upd_lifetime,
   output logic              upd_state_en,
   output logic [1:0]        upd_state,
-  input  logic [63:0]       held_any,
-  input  logic              expired_valid,
-  input  logic [5:0]        expired_agreement
+  input  logic [63:0]       held_any
 );
 
   localparam logic [2:0] KIND_RESULT = 3'd1;
@@ -324,16 +322,12 @@ module baqm_window (
 
   // LIFETIME OPS
   // With no walk waiting, agreements that hold MPDUs but had no block-ack in the last 1024 cycles are aged
-  // in turn, once each in that time, so that a lifetime walk seldom holds up a block-ack. An agreement whose new
-  // MPDU the selector skipped as expired is checked at once, so that the MPDU leaves without waiting for a turn.
+  // in turn, once each in that time, so that a lifetime walk seldom holds up a block-ack. A new MPDU that the
+  // selector skipped as expired leaves with the next check of its agreement. Skips get no check of their own,
+  // because a stream of them would keep the round from advancing.
   logic [63:0] life_candidates;
   logic [63:0] quiet;
   logic [9:0]  quiet_epoch;
-  logic [63:0] expired_pending;
-  logic [63:0] expired_ready;
-  logic        expired_any;
-  logic [5:0]  expired_pick;
-  logic [5:0]  turn_agreement;
 
   // An agreement with a block-ack waiting at ingest is not aged, so that the block-ack does not queue behind it.
   logic [63:0] waiting_block_ack;
@@ -344,34 +338,16 @@ module baqm_window (
   end
 
   assign life_candidates = held_any & ~agr_busy & quiet & ~waiting_block_ack;
-  assign expired_ready = expired_pending & ~agr_busy;
-  assign expired_any = |expired_ready;
 
   always_comb begin
     logic [63:0] after;
     for (int a = 0; a < 64; a++) begin
       after[a] = life_candidates[a] & (6'(a) > life_pointer);
     end
-    turn_agreement = (|after) ? lowest_64(after) : lowest_64(life_candidates);
-    expired_pick = lowest_64(expired_ready);
+    life_agreement = (|after) ? lowest_64(after) : lowest_64(life_candidates);
   end
 
-  assign life_agreement = expired_any ? expired_pick : turn_agreement;
-  assign life_pending = expired_any | ((life_timer == 5'd0) & walks_idle & ~life_in_flight & (|life_candidates));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      expired_pending <= 64'd0;
-    end else begin
-      for (int a = 0; a < 64; a++) begin
-        if (expired_valid & (expired_agreement == 6'(a))) begin
-          expired_pending[a] <= 1'b1;
-        end else if (grant_life & (life_agreement == 6'(a))) begin
-          expired_pending[a] <= 1'b0;
-        end
-      end
-    end
-  end
+  assign life_pending = (life_timer == 5'd0) & walks_idle & ~life_in_flight & (|life_candidates);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,9 +372,7 @@ module baqm_window (
       life_in_flight <= 1'b0;
     end else begin
       if (grant_life) begin
-        if (~expired_any) begin
-          life_pointer <= life_agreement;
-        end
+        life_pointer <= life_agreement;
         life_timer <= 5'd15;
         life_in_flight <= 1'b1;
       end else begin
