@@ -71,7 +71,6 @@ module baqm_walk #(
 );
 
   localparam int W = LANES / 4;
-  localparam int BEATS = (LANES + 7) / 8;
   localparam bit WRAP = LANES == 8;
 
   localparam int CONTEXTS = 3;
@@ -630,31 +629,138 @@ module baqm_walk #(
     always_ff @(posedge first_clock) begin
       first_group <= o_slots;
     end
-  end else begin : g_split
-    // Twelve lanes give one and a half beats a group, so the group holds in the lanes for a second cycle.
-    logic beat_part;
+  end else if (LANES > 8) begin : g_split
+    // Releasing slots are packed in lane order behind those carried from earlier groups, and a beat takes the first
+    // eight. Up to a group's worth is carried, so the lanes hold a group for a second cycle only when the carry
+    // cannot take the rest of it. A cycle that brings no new slot sends what is carried as a part beat.
+    localparam int CARRY = LANES;
+    localparam int JOINED = 8 + CARRY;
+
+    logic [CARRY-1:0][31:0]  carry;
+    logic [4:0]              carry_count;
+    logic [LANES-1:0]        sent;                   // lanes of the held group already packed
+    logic [LANES-1:0]        waiting;
+    logic [LANES-1:0][4:0]   rank;
+    logic [4:0]              total;
+    logic [LANES-1:0][31:0]  packed_slots;
+    logic [32*JOINED-1:0]    shifted;
+    logic [JOINED-1:0][31:0] joined;
+    logic                    full;
+    logic                    carry_load;
+    logic                    carry_clock;
+    logic [CARRY-1:0][31:0]  carry_next;
 
     always_comb begin
-      beat_slots = 256'd0;
-      for (int k = 0; k < 8; k++) begin
-        if (!beat_part && k < LANES) begin
-          beat_slots[32 * k +: 32] = out_slot[k];
-        end else if (beat_part && (k + 8) < LANES) begin
-          beat_slots[32 * k +: 32] = out_slot[(k + 8) % LANES];
+      logic [4:0] count;
+      count = carry_count;
+      for (int l = 0; l < LANES; l++) begin
+        waiting[l] = o_valid & out_slot[l][31] & ~sent[l];
+        rank[l] = count;
+        count = count + 5'(waiting[l]);
+      end
+      total = count;
+    end
+
+    // Each waiting slot moves down by the number of idle lanes below it, one bit of that count a step from the
+    // lowest, which never sends two slots to one lane.
+    always_comb begin
+      logic [LANES-1:0][31:0] step_slot;
+      logic [LANES-1:0][3:0]  step_shift;
+      logic [LANES-1:0]       step_valid;
+      logic [LANES-1:0][31:0] next_slot;
+      logic [LANES-1:0][3:0]  next_shift;
+      logic [LANES-1:0]       next_valid;
+      logic [3:0]             gaps;
+      gaps = 4'd0;
+      for (int l = 0; l < LANES; l++) begin
+        step_slot[l] = waiting[l] ? out_slot[l] : 32'd0;
+        step_valid[l] = waiting[l];
+        step_shift[l] = gaps;
+        gaps = gaps + (waiting[l] ? 4'd0 : 4'd1);
+      end
+      for (int b = 0; b < 4; b++) begin
+        for (int l = 0; l < LANES; l++) begin
+          next_slot[l] = 32'd0;
+          next_shift[l] = 4'd0;
+          next_valid[l] = 1'b0;
+          if (step_valid[l] && !step_shift[l][b]) begin
+            next_slot[l] = step_slot[l];
+            next_shift[l] = step_shift[l];
+            next_valid[l] = 1'b1;
+          end else if (l + (1 << b) < LANES) begin
+            if (step_valid[(l + (1 << b)) % LANES] && step_shift[(l + (1 << b)) % LANES][b]) begin
+              next_slot[l] = step_slot[(l + (1 << b)) % LANES];
+              next_shift[l] = step_shift[(l + (1 << b)) % LANES];
+              next_valid[l] = 1'b1;
+            end
+          end
+        end
+        step_slot = next_slot;
+        step_shift = next_shift;
+        step_valid = next_valid;
+      end
+      packed_slots = step_slot;
+    end
+
+    // The packed slots go in behind the carried ones.
+    assign shifted = (32 * JOINED)'(packed_slots) << (32 * carry_count);
+
+    always_comb begin
+      for (int p = 0; p < JOINED; p++) begin
+        joined[p] = shifted[32 * p +: 32];
+        if (p < CARRY && 5'(p) < carry_count) begin
+          joined[p] = joined[p] | carry[p % CARRY];
         end
       end
     end
 
-    assign beat_valid = o_valid;
-    assign o_hold = (BEATS > 1) & o_valid & ~beat_part;
+    assign full = total >= 5'd8;
+    assign o_hold = total > 5'(JOINED);
+    assign beat_valid = full | ((carry_count != 5'd0) & (total == carry_count));
+    assign beat_slots = joined[7:0];
+
+    always_comb begin
+      for (int p = 0; p < CARRY; p++) begin
+        carry_next[p] = full ? joined[p + 8] : joined[p];
+      end
+    end
+
+    assign carry_load = x_load & (full | (total != carry_count));
+
+    baqm_clock_gate u_carry_gate (
+      .clk       (clk),
+      .enable    (carry_load),
+      .scan_en   (scan_en),
+      .gated_clk (carry_clock)
+    );
+
+    always_ff @(posedge carry_clock) begin
+      carry <= carry_next;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        beat_part <= 1'b0;
+        carry_count <= 5'd0;
+        sent <= '0;
       end else if (x_load) begin
-        beat_part <= o_hold;
+        if (o_hold) begin
+          carry_count <= 5'(CARRY);
+        end else if (full) begin
+          carry_count <= total - 5'd8;
+        end else if (beat_valid) begin
+          carry_count <= 5'd0;
+        end else begin
+          carry_count <= total;
+        end
+        for (int l = 0; l < LANES; l++) begin
+          sent[l] <= o_hold & (sent[l] | (waiting[l] & (rank[l] < 5'(JOINED))));
+        end
       end
     end
+  end else begin : g_direct
+    assign beat_slots = o_slots;
+    assign beat_valid = o_valid;
+    assign o_hold = 1'b0;
   end
 
   always_comb begin
