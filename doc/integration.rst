@@ -124,8 +124,8 @@ the stitched netlist.
 Outline and pins
 ----------------
 
-The bounding square is 291.6 um, an estimate until the first synthesis fixes it, and the notch is its north-east
-quarter. Signals use M1 to M7. M8 and M9 carry power only.
+The bounding square is 337.50 um, and the notch is its north-east quarter. Signals use M1 to M7. M8 and M9 carry
+power only.
 
 =====================================  ============================================================  ====
 interface                              edge                                                          pins

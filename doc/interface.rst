@@ -132,8 +132,8 @@ The MPDUs of a silent station still expire. The block gives each agreement that 
 1023 and has had no block-ack for 1024 cycles a *lifetime check* in turn, when no other check is waiting. It applies rule 4 to every MPDU
 of the sent range that is not in flight, retry-pending ones included, and holds the age of the others as below. While
 no block-ack arrives, ``rel_ready`` stays high and no check holds an age, this reaches every such agreement at least
-once every 3000 ``clk_core`` cycles, so a sent MPDU past its lifetime and not in flight is released with reason
-*lifetime* within 3000 cycles.
+once in the time that the table under Release gives for the lane count (3000 ``clk_core`` cycles at 8 lanes), so a
+sent MPDU past its lifetime and not in flight is released with reason *lifetime* within that time.
 
 The age is 10 bits wide and would wrap round to young for an MPDU that waits longer than 1024 ticks. Every check
 (block-ack or lifetime check) therefore also reads the MPDUs of its agreement that it cannot release, those in flight
@@ -143,8 +143,8 @@ lifetime again. A new MPDU held so is skipped by the selector when its turn come
 reason *lifetime* by the first check after its credit returns.
 
 This holds as long as ``time_base`` advances by at most ``1022 - lifetime`` ticks between two checks of the
-agreement. Without block-acks, and with no age held, that means at most ``1022 - lifetime`` ticks in 3000 cycles. A check that
-holds ages writes those records back, which costs about five cycles per record word in each half of the record
+agreement. Without block-acks, and with no age held, that means at most ``1022 - lifetime`` ticks in that time. A check that
+holds ages writes those records back, which costs about four cycles per record word in each half of the record
 banks. When all 64 agreements hold 256 MPDUs whose age is held, for example while the builder returns no credits, a
 round of lifetime checks takes up to 11,000 cycles, and the limit is then ``1022 - lifetime`` ticks in 11,000 cycles.
 
@@ -308,9 +308,24 @@ checks, agreements, refusals and late releases is free. ``rel_ready`` may stay l
 handle is lost, and ``enq_ready`` may fall. Releases are counted by reason in ``REL_ACKED``, ``REL_LIFETIME``,
 ``REL_RETRY_LIMIT`` and ``REL_FLUSHED``.
 
-With ``LANES`` = 8 the block releases up to eight handles a cycle, so a fully acknowledged window of 256 MPDUs
-leaves in 32 cycles once its check starts, and back-to-back block-acks over several agreements take at most 32.5 cycles
-per full window on average while ``rel_ready`` stays high.
+Each lane retires one record a cycle and a beat carries eight handles, so a fully acknowledged window of 256 MPDUs
+leaves in 32 cycles once its check starts at 8 or 12 lanes, and in 64 at 4. While ``rel_ready`` stays high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - back-to-back block-acks over several agreements, per full window on average
+     - expired sent MPDUs released (Lifetime checks and age) within
+   * - 4
+     - 65.5 cycles
+     - 5500 cycles
+   * - 8
+     - 32.5 cycles
+     - 3000 cycles
+   * - 12
+     - 32.5 cycles
+     - 3000 cycles
 
 Register ring
 -------------

@@ -137,7 +137,7 @@ has returned before the lane reaches the slot, the lane releases it itself.
 Lifetime ops age, in turn, the agreements with a lifetime below 1023 that hold MPDUs and have had no block-ack in
 the last 1024 cycles, and never one with a block-ack waiting at ingest. They give every outstanding slot a lifetime
 code, retry-pending ones included, as the specification's rule 4 asks. A new MPDU that the selector skips as expired
-brings a lifetime op for its agreement at once.
+stays in the sent range until the agreement's next check, which releases it.
 
 The selector keeps per agreement the first retry-pending slot, the pointers and a retry-in-flight bit. Every offer
 enters the in-flight FIFO (agreement and slot, as deep as the credit count, at most 16), and ``agg_credit`` pops it in
@@ -520,7 +520,9 @@ First synthesis
 ---------------
 
 Until the first synthesis we hold the following estimate. S is fixed from its area and enters the limits as a die
-area goal at RTL freeze. Each group of four lanes moves the count by about 3,500 cells.
+area goal at RTL freeze. Each group of four lanes moves the count by about 3,500 cells. At 12 lanes the walk also
+packs the releasing slots of its three word groups into beats of eight, which took the walk from about 33,200 to
+41,000 cells in a generic, unmapped count.
 
 ==============================================  ====================
 unit                                            cells (estimate)
