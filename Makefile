@@ -14,14 +14,17 @@ all: place
 # FUNCTION
 bench:
 	tb/run.sh
+	LANES=4 tb/run.sh
+	LANES=12 tb/run.sh
 
 function:
 	signoff run signoff/baqm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
-# The flow runs through global placement and scan stitching; the early sign-off and the floorplan check judge that
-# database.
+# The testbench runs at each lane count, and the flow runs through global placement and scan stitching; the early
+# sign-off and the floorplan check judge that database.
 ci: function
+	$(MAKE) bench
 	$(MAKE) xcheck test-xcheck
 	$(MAKE) stitch
 	$(MAKE) check-floorplan test-check-floorplan
