@@ -70,7 +70,7 @@
       "+test=retries",
       "+test=agreements",
       "+test=refusals",
-      "+test=backpressure",
+      "+test=backpressure,stalled_release",
       "+test=ring",
       "+test=core_reset,ring_reset,reset_edges",
       "+test=update",
