@@ -265,3 +265,13 @@ through the clock trees and hold repair.
      - 0; sign-off ``drc`` nothing under M6.W.2
      - 136,491 standard cells after placement
      - ``route_13.rst``
+   * - route-14
+     - fd80fb2 (RTL with the four mends), flow of 055c2c4
+     - from an empty cache: synthesis to stitching; placement running at landing
+     - -45,182.9 after global placement, before repair
+     -
+     - not run
+     - not run
+     - not run
+     - 136,787 after synthesis
+     - ``route_14.rst``

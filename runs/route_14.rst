@@ -1,0 +1,50 @@
+Route-14: the mended RTL with the hand-off views and the bumps' feed
+====================================================================
+
+Route-14 lays out the RTL of commit fd80fb2, which carries the four mends of the interface specification's rules
+(commits 33e1180, fafab6c, b31d44e and fd80fb2), with the flow of commit 055c2c4: M9 straps at 8.4 um per rail, an
+SDC for each mode and the MAC engine pin order written from the final database, and each tied load given its own tie
+cell at global routing (commit eca528d, routed here for the first time). The machine had been replaced and the build
+cache was empty, so ``make views THREADS=12`` started from synthesis at 23:25 in a clean work tree of fd80fb2 linked
+to the cache. Times are the stage databases' file times (UTC).
+
+Synthesis to stitching
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - end
+     - figures
+   * - synthesis
+     - 23:31
+     - 136,787 standard cells, 17,780.5 um2, 23,394 flops, 833 clock gates; LVT 18.8%, RVT 67.8%, SLVT 13.4%
+   * - floorplan, macros, pins
+     - 23:31
+     - S = 337.500 um, die 85,429.7 um2, utilization 51.85%; 131 pins on the horizontal notch edge and 100 on the
+       vertical one
+   * - power grid
+     - 23:34
+     - both nets pass ``check_power_grid``; 40 M9 straps a rail. ``flow/bumps.py`` on this database writes the
+       committed ``signoff/power_sources.toml`` unchanged (201 VDD and 162 VSS feed points)
+   * - scan swap
+     - 23:34
+     - 23,384 flops swapped, none without a scan twin; the ring's copy of the core reset stays plain
+   * - global placement
+     - 23:38
+     - WNS -45,182.9 ps on the unbuffered nets, before any repair
+   * - stitching
+     - 23:39
+     - eight chains of 3,301 to 3,302 and 273 flops; 1,867 flops may be synchronizer first stages and end no chain
+
+Sign-off's ``crossings`` and ``structure`` checks on the stitched database pass (9 of 9 and 7 of 7 items,
+``signoff run --only crossings,structure -D layout=build/flow/stitch/stitch.odb``), so the entries for the ring's copy
+of the core reset and for its view in the core domain hold on the netlist.
+
+Placement
+---------
+
+The placement stage started at 23:39. Its ``repair_design`` took about 41 minutes at twelve threads (route-13's
+about 65 at six), and its first setup repair started from -808.4 ps (TNS -1,820.2 ns, 6,314 endpoints), against
+-733.6 ps and 5,908 endpoints for route-13. The stages after placement had not run when this record was written.
