@@ -152,7 +152,7 @@ Enqueue
 -------
 
 Valid/ready stream from the buffer manager, registered at the port, at most one beat a cycle. Sustained, the block takes
-about one enqueue every 5.3 to 5.5 cycles: 16,384 enqueues took 85,600 to 90,000 cycles, with the agreements in turn
+about one enqueue every 5.3 to 6.0 cycles: 16,384 enqueues took 85,600 to 98,200 cycles, with the agreements in turn
 or one after another.
 
 .. list-table:: Enqueue beat (``enq_data``)
