@@ -521,8 +521,8 @@ First synthesis
 
 Until the first synthesis we hold the following estimate. S is fixed from its area and enters the limits as a die
 area goal at RTL freeze. Each group of four lanes moves the count by about 3,500 cells. At 12 lanes the walk also
-packs the releasing slots of its three word groups into beats of eight, which took the walk from about 33,200 to
-41,000 cells in a generic, unmapped count.
+packs the releasing slots of its three word groups into beats of eight, and synthesis gives 155,532 cells and
+19,936.6 um2 against 136,787 and 17,780.5 um2 at 8 lanes (RTL of commit fd80fb2).
 
 ==============================================  ====================
 unit                                            cells (estimate)

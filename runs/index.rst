@@ -267,11 +267,11 @@ through the clock trees and hold repair.
      - ``route_13.rst``
    * - route-14
      - fd80fb2 (RTL with the four mends), flow of 055c2c4
-     - from an empty cache: synthesis to stitching; placement running at landing
-     - -45,182.9 after global placement, before repair
-     -
+     - from an empty cache: synthesis, placement, tree and balance; the hold stage running when recorded
+     - -22.0 after placement; -218.1 after balance
+     - -0.18 after placement
      - not run
      - not run
      - not run
-     - 136,787 after synthesis
+     - 136,882 standard cells after placement
      - ``route_14.rst``

@@ -42,9 +42,27 @@ Sign-off's ``crossings`` and ``structure`` checks on the stitched database pass 
 ``signoff run --only crossings,structure -D layout=build/flow/stitch/stitch.odb``), so the entries for the ring's copy
 of the core reset and for its view in the core domain hold on the netlist.
 
-Placement
----------
+Placement, tree and balance
+---------------------------
 
-The placement stage started at 23:39. Its ``repair_design`` took about 41 minutes at twelve threads (route-13's
-about 65 at six), and its first setup repair started from -808.4 ps (TNS -1,820.2 ns, 6,314 endpoints), against
--733.6 ps and 5,908 endpoints for route-13. The stages after placement had not run when this record was written.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - end
+     - figures (slow corner, flow estimate)
+   * - placement with repair
+     - 00:47
+     - WNS -22.0 ps, TNS -0.18 ns; 136,882 standard cells; LVT 20.9%, RVT 69.1%, SLVT 9.9%
+   * - tree, restitch
+     - 00:49
+     - 349 leaf buffers moved to their registers, 179 leaf nets split; chains reordered by clock leaf
+   * - balance
+     - 00:54
+     - setup -218.1 ps, hold -200.6 ps after the port registers' clocks are brought to their mean
+
+Placement took 68 minutes at twelve threads (route-13: 94 at six). Its ``repair_design`` took about 41 minutes, and
+its first setup repair started from -808.4 ps (TNS -1,820.2 ns, 6,314 endpoints), against -733.6 ps and 5,908
+endpoints for route-13. It ended at -22.0 ps and TNS -0.18 ns, against -24.7 ps and -6.19 ns for route-13 with the
+RTL before the mends. The hold stage started at 00:54; the stages after it had not run when this record was
+written.

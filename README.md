@@ -26,12 +26,12 @@ Function figures are of the present RTL.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-13: -24.7 ps after placement, -47.2 ps at global routing, sign-off `slack` -79.0 ps at SS in func (456 endpoints, TNS -7.48 ns); TT and shift pass | route-13, b537f43 and 2a46620 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns). Route-13: -24.7 ps after placement, -47.2 ps at global routing, sign-off `slack` -79.0 ps at SS in func (456 endpoints, TNS -7.48 ns); TT and shift pass | route-14, fd80fb2; route-13, b537f43 and 2a46620 |
 | hold at the fast corner | 8 ps uncertainty | route-13, sign-off `slack`: -16.0 ps at FF (9 endpoints), -7.7 ps at TT, -18.6 ps at SS, the same in shift, all on scan inputs | route-13, 2a46620 |
 | ring and shift clocks, uncertainty, derates, port budgets, drivers and loads | 10 ns; setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on route-13's layout | route-13, 2a46620 |
 | crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | pass on route-13's layout; the crossing entries of the ring's copy of the core reset (commit fafab6c) have not been judged on a layout yet | route-13, 2a46620 |
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
-| SLVT share of cells | at most 35% | 11.2% of route-13's routed design (`make own-checks`); 13.4% after route-14's synthesis | route-13; route-14 |
+| SLVT share of cells | at most 35% | 9.9% after route-14's placement; 11.2% of route-13's routed design (`make own-checks`) | route-14; route-13 |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,787 cells, 2.7 times the estimate (`runs/synth_lanes.rst`) | route-14, fd80fb2 |
 | full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (limit 65.5) | bench, fd80fb2 |
 | window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, fd80fb2 |
@@ -106,8 +106,9 @@ replaced from route-14's final database when that run reaches its views; `make s
 (`check-handoff`).
 
 Route-14 lays out this RTL and flow from an empty cache at twelve threads, started at 23:25 on commit fd80fb2 in a
-clean work tree. When this file was written it had finished stitching (23:39) and was in its placement stage's setup
-repair (`runs/route_14.rst`). Its complete sign-off has not run, so the block is not signed off, and the pending rows
+clean work tree. Placement ended at 00:47 with WNS -22.0 ps and TNS -0.18 ns on the flow's estimate (route-13: -24.7
+ps, -6.19 ns), and the tree and balance stages at 00:54. When this file was written the hold stage was running
+(`runs/route_14.rst`). Its complete sign-off has not run, so the block is not signed off, and the pending rows
 in `signoff/pending` still describe route-13's layout.
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the RTL at `LANES` = 8 with 4 and
@@ -131,19 +132,20 @@ in `signoff/pending` still describe route-13's layout.
   sign-off 2 h 15 min at twelve cores, `routing` last at 7,493 s.
 - Listed weaknesses: with `rel_ready` held low, acknowledged MPDUs whose late release waits for the port keep their
   in-flight FIFO entries, so once the FIFO holds them all, offers stop for every agreement until the port takes beats
-  (seen with 16 such MPDUs: 3 of 16 waiting MPDUs of another agreement offered in 1500 cycles); the specification
-  lets checks stall but not offers, and a fix needs storage for the waiting handles, so it is not mended. At 12
-  lanes up to twelve slots of a finished walk can leave a few cycles after its context is marked drained, which the
-  hazard runs pass but no run aims at. The 12-lane and 4-lane designs have not been synthesized in ASAP7 cells. The
-  surviving mutants and their analysis are in `tb/README.rst`; the models' simplifications in `model/findings.rst`;
-  the testbench does not drive a late report across a new set-up; the clock tree builder runs without dummy loads
-  (CTS-0118); the macros' clock chains are placed by a fitted estimate, not by timing; the four-state check depends
-  on the net name `u_core_regs.u_request_sync.d` and on the power-up rule of the integration notes; the window
-  macros' grid is tied to their present placement (`runs/grid_window.rst`); the scan swap keeps the reset
-  synchronizers' flops, the ring's copy of the core reset among them, plain and out of the chains only by their
-  instance names (`_reset.u_stageN`).
+  (seen with 16 such MPDUs: 3 of 16 waiting MPDUs of another agreement offered in 1500 cycles); the specification lets
+  checks stall but not offers, and a fix needs storage for the waiting handles, so it is not mended. At 12 lanes up to
+  twelve slots of a finished walk can leave a few cycles after its context is marked drained, which the hazard runs
+  pass but no run aims at. The 12-lane design synthesizes to 155,532 cells (8 lanes: 136,787) and has not been placed;
+  the 4-lane design has not been synthesized. The surviving mutants and their analysis are in `tb/README.rst`; the
+  models' simplifications in `model/findings.rst`; the testbench does not drive a late report across a new set-up; the
+  clock tree builder runs without dummy loads (CTS-0118); the macros' clock chains are placed by a fitted estimate,
+  not by timing; the four-state check depends on the net name `u_core_regs.u_request_sync.d` and on the power-up rule
+  of the integration notes; the window macros' grid is tied to their present placement (`runs/grid_window.rst`); the
+  scan swap keeps the reset synchronizers' flops, the ring's copy of the core reset among them, plain and out of the
+  chains only by their instance names (`_reset.u_stageN`).
 
 Figures in this file come from route-14 (commit fd80fb2, synthesis and floorplan), the testbench and sign-off's
-function checks on the commits that the table names, and route-13 (commits b537f43 and 2a46620: the layout, its
-final views and its complete sign-off), with sign-off 1.6d. `.ci/run` passed from a clean clone with an empty HOME on this machine on commit 68c722d in 38 minutes, niced
-beside route-14's placement; later commits change only docs and run records.
+function checks on the commits that the table names, and route-13 (commits b537f43 and 2a46620: the layout, its final
+views and its complete sign-off), with sign-off 1.6d. `.ci/run` passed from a clean clone with an empty HOME on this
+machine on commit 68c722d in 38 minutes, niced beside route-14's placement; later commits change only docs and run
+records.
