@@ -64,5 +64,18 @@ Placement, tree and balance
 Placement took 68 minutes at twelve threads (route-13: 94 at six). Its ``repair_design`` took about 41 minutes, and
 its first setup repair started from -808.4 ps (TNS -1,820.2 ns, 6,314 endpoints), against -733.6 ps and 5,908
 endpoints for route-13. It ended at -22.0 ps and TNS -0.18 ns, against -24.7 ps and -6.19 ns for route-13 with the
-RTL before the mends. The hold stage started at 00:54; the stages after it had not run when this record was
-written.
+RTL before the mends.
+
+The hold stage ran from 00:54 to 01:17 and ended at WNS -114.2 ps (TNS -50.72 ns) and hold +2.6 ps, with 8,576
+hold buffers from 4,848 endpoints (route-13: -149.0 ps, -125.76 ns and +8.9 ps with 7,466). Its worst setup path runs
+from ``u_record_store.bank_ce[13]`` to the clock pin of bank 13, which the tree clocks 405 ps before the flop:
+
+::
+
+     755.0 source latency u_record_store.bank_ce[13]$_SDFF_PN0_/CLK ^
+    -349.8 target latency u_record_store.g_bank[13].u_bank.u_macro/clk ^
+      40.0 clock uncertainty
+     -13.3 CRPR
+     431.8 setup skew
+
+Global routing started at 01:17; the stages after it had not run when this record was written.

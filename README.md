@@ -107,8 +107,8 @@ replaced from route-14's final database when that run reaches its views; `make s
 
 Route-14 lays out this RTL and flow from an empty cache at twelve threads, started at 23:25 on commit fd80fb2 in a
 clean work tree. Placement ended at 00:47 with WNS -22.0 ps and TNS -0.18 ns on the flow's estimate (route-13: -24.7
-ps, -6.19 ns), and the tree and balance stages at 00:54. When this file was written the hold stage was running
-(`runs/route_14.rst`). Its complete sign-off has not run, so the block is not signed off, and the pending rows
+ps, -6.19 ns), and the tree and balance stages at 00:54. The hold stage ended at 01:17 with WNS -114.2 ps, TNS -50.72 ns and hold
++2.6 ps after 8,576 hold buffers. When this file was written global routing was running (`runs/route_14.rst`). Its complete sign-off has not run, so the block is not signed off, and the pending rows
 in `signoff/pending` still describe route-13's layout.
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the RTL at `LANES` = 8 with 4 and
