@@ -78,4 +78,22 @@ from ``u_record_store.bank_ce[13]`` to the clock pin of bank 13, which the tree 
      -13.3 CRPR
      431.8 setup skew
 
-Global routing started at 01:17; the stages after it had not run when this record was written.
+Global routing and detailed routing
+-----------------------------------
+
+Global routing ran from 01:17 to 02:00, 43 minutes at twelve threads (route-13: 96). It left no gcell overflow, WNS
+-39.4 ps, TNS -0.49 ns and hold +9.6 ps, after 835 hold buffers from -65.6 ps on 871 endpoints. Its repair gave each
+tied load a tie cell of its own (28 TIELO and 3 TIEHI), the first run to route that.
+
+Its report keeps two slew misses at SS, both on split leaf buffers of the register tree::
+
+    clkbuf_split_174/A                    320.00  342.40  -22.40 (VIOLATED)
+    clkbuf_split_3/A                      320.00  340.09  -20.09 (VIOLATED)
+
+A probe on the stage's database (``report_net`` on the global routes' parasitics) shows both on one branch net,
+``clknet_4_7_0_clk_core_regs``, which a ``BUFx12f`` at (148, 80) um drives to eight leaf buffers and four split
+buffers from x = 121 to 299 um, 59 fF of wire in all. The tree stage moves a split leaf's buffer to the centre of its
+registers but leaves it on the branch net, so the branch reaches across the die. These are not register clock pins,
+so they fall under sign-off's ``electrical`` slew rather than ``clocks``.
+
+The first detailed-routing stage started at 02:00; the stages after it had not run when this record was written.

@@ -26,7 +26,7 @@ Function figures are of the present RTL.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns). Route-13: -24.7 ps after placement, -47.2 ps at global routing, sign-off `slack` -79.0 ps at SS in func (456 endpoints, TNS -7.48 ns); TT and shift pass | route-14, fd80fb2; route-13, b537f43 and 2a46620 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns), -39.4 ps at global routing (TNS -0.49 ns). Route-13: -24.7 ps after placement, -47.2 ps at global routing, sign-off `slack` -79.0 ps at SS in func (456 endpoints, TNS -7.48 ns); TT and shift pass | route-14, fd80fb2; route-13, b537f43 and 2a46620 |
 | hold at the fast corner | 8 ps uncertainty | route-13, sign-off `slack`: -16.0 ps at FF (9 endpoints), -7.7 ps at TT, -18.6 ps at SS, the same in shift, all on scan inputs | route-13, 2a46620 |
 | ring and shift clocks, uncertainty, derates, port budgets, drivers and loads | 10 ns; setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on route-13's layout | route-13, 2a46620 |
 | crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | pass on route-13's layout; the crossing entries of the ring's copy of the core reset (commit fafab6c) have not been judged on a layout yet | route-13, 2a46620 |
@@ -108,7 +108,9 @@ replaced from route-14's final database when that run reaches its views; `make s
 Route-14 lays out this RTL and flow from an empty cache at twelve threads, started at 23:25 on commit fd80fb2 in a
 clean work tree. Placement ended at 00:47 with WNS -22.0 ps and TNS -0.18 ns on the flow's estimate (route-13: -24.7
 ps, -6.19 ns), and the tree and balance stages at 00:54. The hold stage ended at 01:17 with WNS -114.2 ps, TNS -50.72 ns and hold
-+2.6 ps after 8,576 hold buffers. When this file was written global routing was running (`runs/route_14.rst`). Its complete sign-off has not run, so the block is not signed off, and the pending rows
++2.6 ps after 8,576 hold buffers. Global routing ended at 02:00 with no overflow, WNS -39.4 ps, TNS -0.49 ns and
+hold +9.6 ps (route-13: -47.2 ps, -2.72 ns, +4.8 ps). When this file was written detailed routing was running
+(`runs/route_14.rst`). Its complete sign-off has not run, so the block is not signed off, and the pending rows
 in `signoff/pending` still describe route-13's layout.
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the RTL at `LANES` = 8 with 4 and
