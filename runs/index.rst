@@ -267,11 +267,11 @@ through the clock trees and hold repair.
      - ``route_13.rst``
    * - route-14
      - fd80fb2 (RTL with the four mends), flow of 055c2c4
-     - from an empty cache through global routing; detailed routing running when recorded
-     - -22.0 after placement; -114.2 after the hold stage; -39.4 at global routing
-     - -0.18 after placement; -50.72 after the hold stage; -0.49 at global routing
-     - +2.6 ps after the hold stage (8,576 buffers); +9.6 ps at global routing (835 more)
+     - from an empty cache through detailed routing and the final views in 4 h 2 min; sign-off not run
+     - -22.0 after placement; -114.2 after the hold stage; -39.4 at global routing; -123.0 on the SPEF
+     - -0.18 after placement; -50.72 after the hold stage; -0.49 at global routing; -24.87 on the SPEF
+     - +2.6 ps after the hold stage (8,576 buffers); +9.6 ps at global routing (835 more); -24.8 ps on the SPEF
      - 0
-     - not run
+     - 0
      - 136,882 standard cells after placement
      - ``route_14.rst``

@@ -96,4 +96,40 @@ buffers from x = 121 to 299 um, 59 fF of wire in all. The tree stage moves a spl
 registers but leaves it on the branch net, so the branch reaches across the die. These are not register clock pins,
 so they fall under sign-off's ``electrical`` slew rather than ``clocks``.
 
-The first detailed-routing stage started at 02:00; the stages after it had not run when this record was written.
+The first detailed-routing stage ran from 02:00 to 02:31 and left 13,869 router violations after its two
+iterations (route-13: 13,731). The second ran from 02:31 to 03:10 and ended at 0 router violations and 0 antenna
+violations, with 4,509 macro nets routed again. Its counts by iteration ran 15,425, 12,812, 1,080, 407, 234, 95, 54,
+50, 45, 35, 35, 11, 11, 1, 1 and 0. Both stages took 70 minutes at twelve threads (route-13: 101), with a peak of
+24.8 GB.
+
+Final views
+-----------
+
+The final database, DEF, netlist, abstract LEF and SPEF were written at 03:12, the GDS at 03:16, and the Liberty
+views, the two mode SDCs and the MAC engine pin order by 03:27. From an empty cache to the views took 4 h 2 min.
+``make check-handoff`` passes: ``signoff/power_sources.toml`` equals the feed points found on the final database, and
+the pin order copied into ``doc/generated/mac_pin_order.csv`` by its make rule equals the final folder's. Neither SDC
+has a ``source`` line, and the port budgets refer to a register's clock pin (``u_release.late_held_slot[19]`` for
+``clk_core`` in func).
+
+The final stage's own report on the extracted SPEF, against route-13's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-13
+     - route-14
+   * - WNS at SS
+     - -79.0 ps
+     - -123.0 ps
+   * - TNS at SS
+     - -7.48 ns
+     - -24.87 ns
+   * - worst hold
+     - -18.6 ps
+     - -24.8 ps
+
+The worst setup path is the one that bound route-13, from ``u_window.w0_hit_result`` behind the W0 clock gate to
+``u_window.w1_any_code`` behind the W1 gate. The worst slew is 429.8 ps at ``clone10966/A`` against 320. The
+complete sign-off of this layout has not run.

@@ -7,29 +7,29 @@ to each agreement's window, and releases every buffer handle back to the buffer 
 on ASAP7 at 800 MHz (`clk_core`, 1250 ps) with a 100 MHz register ring (`clk_ring`), about 136,000 cells and 20 SRAM
 macros, in an L-shaped outline around the radio's MAC engine.
 
-![layout after detailed routing](runs/route_13.png)
+![layout after detailed routing](runs/route_14.png)
 
-The picture is run route-13's final database, the layout of the RTL before the present mends, from the
-detailed-routing stage (macros grey, flops blue, clock gates orange, other logic green, M8 and M9 straps drawn over
-them), drawn by `flow/picture.py` through the flow's picture rule for the final folder (`make
-build/flow/final/picture.png`); fillers and wires are left out.
+The picture is run route-14's final database, the layout of the present RTL from the detailed-routing stage (macros
+grey, flops blue, clock gates orange, other logic green, M8 and M9 straps drawn over them), drawn by `flow/picture.py`
+through the flow's picture rule for the final folder (`make build/flow/final/picture.png`); fillers and wires are
+left out.
 The retry bitmap stands at the east edge of the south arm, and the even and odd record banks fill the west arm and
 the south edge.
 
 ## Targets and results
 
 Slow corner is SS, 0.63 V, 100 C with 5% OCV derates; "run" names the record in `runs/` and the commit it ran on.
-The RTL and flow at the head of main are being laid out as run route-14 (`runs/route_14.rst`), which has no layout
-figure yet. Every layout figure below is therefore route-13's: the RTL of commit 0ccfc7b, before the four mends of
-commits 33e1180, fafab6c, b31d44e and fd80fb2, with the flow of b537f43 and its complete sign-off on 2a46620.
-Function figures are of the present RTL.
+Run route-14 (`runs/route_14.rst`) routed the RTL and flow at the head of main and wrote its views, but its sign-off
+has not run: its figures below are the flow's own. Sign-off figures are route-13's, on the RTL of commit 0ccfc7b
+before the four mends of commits 33e1180, fafab6c, b31d44e and fd80fb2, with the flow of b537f43 and its complete
+sign-off on 2a46620. Function figures are of the present RTL.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns), -39.4 ps at global routing (TNS -0.49 ns). Route-13: -24.7 ps after placement, -47.2 ps at global routing, sign-off `slack` -79.0 ps at SS in func (456 endpoints, TNS -7.48 ns); TT and shift pass | route-14, fd80fb2; route-13, b537f43 and 2a46620 |
-| hold at the fast corner | 8 ps uncertainty | route-13, sign-off `slack`: -16.0 ps at FF (9 endpoints), -7.7 ps at TT, -18.6 ps at SS, the same in shift, all on scan inputs | route-13, 2a46620 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns), -39.4 ps at global routing (TNS -0.49 ns), -123.0 ps on its extracted SPEF (TNS -24.87 ns, the final stage's own report). Route-13: -24.7 ps after placement, -47.2 ps at global routing, sign-off `slack` -79.0 ps at SS in func (456 endpoints, TNS -7.48 ns); TT and shift pass | route-14, fd80fb2; route-13, b537f43 and 2a46620 |
+| hold at the fast corner | 8 ps uncertainty | route-14: +9.6 ps at global routing, -24.8 ps on its extracted SPEF (the final stage's report). Route-13, sign-off `slack`: -16.0 ps at FF (9 endpoints), -7.7 ps at TT, -18.6 ps at SS, the same in shift, all on scan inputs | route-13, 2a46620 |
 | ring and shift clocks, uncertainty, derates, port budgets, drivers and loads | 10 ns; setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on route-13's layout | route-13, 2a46620 |
-| crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | pass on route-13's layout; the crossing entries of the ring's copy of the core reset (commit fafab6c) have not been judged on a layout yet | route-13, 2a46620 |
+| crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | pass on route-13's layout; `crossings` and `structure` also pass on route-14's stitched database, with the entries for the ring's copy of the core reset (commit fafab6c) | route-13, 2a46620; route-14, fd80fb2 |
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
 | SLVT share of cells | at most 35% | 9.9% after route-14's placement; 11.2% of route-13's routed design (`make own-checks`) | route-14; route-13 |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,787 cells, 2.7 times the estimate (`runs/synth_lanes.rst`) | route-14, fd80fb2 |
@@ -42,7 +42,7 @@ Function figures are of the present RTL.
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-13's routed netlist | route-13, 2a46620 |
 | static IR drop | 3% per rail from the SoC's bumps | not measured from the bumps yet. Sign-off now feeds each rail at the bump points (`signoff/power_sources.toml`, commit 055c2c4); route-13's 2.15% (VDD) and 1.95% (VSS) were fed over every M9 strap, which is not what the limit means. The plan estimates 2.6% at the window macros with M9 at 8.4 um | route-13; plan, Power grid |
 | drop over each bank row | 2.5% (DR-11) | `make ir-rows` on route-13's maps, fed over every strap: 1.08% and 1.16% | route-13 |
-| routing, DRC, LVS, GDS | no violation | route-13: 0 router and 0 antenna violations; sign-off `routing`, `drc`, `lvs` and `macros` pass | route-13, 2a46620 |
+| routing, DRC, LVS, GDS | no violation | route-14: 0 global-routing overflows, 0 router and 0 antenna violations, GDS written. Route-13: sign-off `routing`, `drc`, `lvs` and `macros` pass | route-14, fd80fb2; route-13, 2a46620 |
 | late kit update by ECO | | not done: no ECO script, configuration or view exists for it | |
 
 ## Tools
@@ -101,17 +101,16 @@ testbench run that failed before it and passes after it at 8 and 12 lanes:
 
 The flow now hands off one SDC per mode that stands alone, and the MAC engine pin order, both written from the final
 database by `make views`; sign-off's `ir` is fed from the SoC's bumps; and the M9 straps stand at 8.4 um per rail
-(commit 055c2c4). `doc/generated/mac_pin_order.csv` is still the one written at an older commit's pin stage, and is
-replaced from route-14's final database when that run reaches its views; `make signoff` fails while it differs
-(`check-handoff`).
+(commit 055c2c4). `doc/generated/mac_pin_order.csv` is route-14's, copied from its final folder by its make rule, and
+`make check-handoff` passes on that layout; `make signoff` fails while either file differs from the final database's.
 
-Route-14 lays out this RTL and flow from an empty cache at twelve threads, started at 23:25 on commit fd80fb2 in a
-clean work tree. Placement ended at 00:47 with WNS -22.0 ps and TNS -0.18 ns on the flow's estimate (route-13: -24.7
-ps, -6.19 ns), and the tree and balance stages at 00:54. The hold stage ended at 01:17 with WNS -114.2 ps, TNS -50.72 ns and hold
-+2.6 ps after 8,576 hold buffers. Global routing ended at 02:00 with no overflow, WNS -39.4 ps, TNS -0.49 ns and
-hold +9.6 ps (route-13: -47.2 ps, -2.72 ns, +4.8 ps). When this file was written detailed routing was running
-(`runs/route_14.rst`). Its complete sign-off has not run, so the block is not signed off, and the pending rows
-in `signoff/pending` still describe route-13's layout.
+Route-14 laid out this RTL and flow from an empty cache at twelve threads, on commit fd80fb2 in a clean work tree,
+from 23:25 to 03:27 (4 h 2 min to the views). Placement ended at WNS -22.0 ps and TNS -0.18 ns on the flow's
+estimate, global routing with no overflow at -39.4 ps and hold +9.6 ps, and detailed routing at 0 router and 0
+antenna violations. On the extracted SPEF the final stage reads WNS -123.0 ps, TNS -24.87 ns and hold -24.8 ps
+(route-13: -79.0 ps, -7.48 ns, -18.6 ps), worst again between the window's W0 and W1 clock-gate subtrees. Its complete
+sign-off has not run, so the block is not signed off, and the pending rows in `signoff/pending` still describe
+route-13's layout.
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the RTL at `LANES` = 8 with 4 and
   12 tested, the testbench's seventeen runs at each lane count, coverage and mutants above their bars, constraints
@@ -119,8 +118,8 @@ in `signoff/pending` still describe route-13's layout.
 - Closed: route-13, the last layout with a complete sign-off (`runs/route_13.rst`): `SIGNOFF FAIL baqm (not signed
   off): 25 passed; failed: drc, record; open: slack, electrical`, where `drc` and `record` failed only on pending
   rows that were then removed. Its figures stand in the table above.
-- Open: the layout of the present RTL (route-14) and its complete sign-off. The next steps are `make views` to its
-  end and `make signoff SIGNOFF_ARGS=--record`, then the pending rows, the pin order and this file from that run.
+- Open: the complete sign-off of route-14's layout. The next step is `make signoff SIGNOFF_ARGS=--record` on it
+  (about 2 h 15 min at twelve cores), then the pending rows and this file from that run.
 - Open on route-13's layout: setup at SS in func (-79.0 ps), hold at every corner on scan inputs (-18.6 ps at SS),
   and slew (1,237 pins at SS), each in `signoff/pending` with its cause. The spread of the clock gates' subtrees
   (means from 464 to 625 ps at SS, `flow/probes/gate_arrivals.tcl`) sets the worst setup paths and causes most of
@@ -130,8 +129,8 @@ in `signoff/pending` still describe route-13's layout.
 - Not done: the late kit update by ECO. The ECO stage (`make eco`, `flow/eco.tcl`) is a timing repair on extracted
   parasitics, outside `make views`, `make signoff` and CI. It last ran at commit b089091, on route-11's routed
   database, and was stopped by its memory watchdog before its end.
-- Open: run time. From an empty cache route-13's flow needed about 4 h 50 min to the views, and its complete
-  sign-off 2 h 15 min at twelve cores, `routing` last at 7,493 s.
+- Open: run time. From an empty cache route-14's flow needed 4 h 2 min to the views, and route-13's complete sign-off
+  took 2 h 15 min at twelve cores, `routing` last at 7,493 s.
 - Listed weaknesses: with `rel_ready` held low, acknowledged MPDUs whose late release waits for the port keep their
   in-flight FIFO entries, so once the FIFO holds them all, offers stop for every agreement until the port takes beats
   (seen with 16 such MPDUs: 3 of 16 waiting MPDUs of another agreement offered in 1500 cycles); the specification lets
@@ -146,8 +145,8 @@ in `signoff/pending` still describe route-13's layout.
   scan swap keeps the reset synchronizers' flops, the ring's copy of the core reset among them, plain and out of the
   chains only by their instance names (`_reset.u_stageN`).
 
-Figures in this file come from route-14 (commit fd80fb2, synthesis and floorplan), the testbench and sign-off's
-function checks on the commits that the table names, and route-13 (commits b537f43 and 2a46620: the layout, its final
-views and its complete sign-off), with sign-off 1.6d. `.ci/run` passed from a clean clone with an empty HOME on this
-machine on commit 68c722d in 38 minutes, niced beside route-14's placement; later commits change only docs and run
-records.
+Figures in this file come from route-14 (commit fd80fb2, the flow's stage reports through the final views), the
+testbench and sign-off's function checks on the commits that the table names, and route-13 (commits b537f43 and
+2a46620: the layout, its final views and its complete sign-off), with sign-off 1.6d. `.ci/run` passed from a clean
+clone with an empty HOME on this machine on commit 68c722d in 38 minutes, niced beside route-14's placement; later
+commits change only docs, run records, the pending file's header and the generated pin order.
