@@ -40,7 +40,7 @@ sign-off on 2a46620. Function figures are of the present RTL.
 | mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 95% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 68c722d |
 | control outputs known after reset | no X or Z | `make xcheck` passes on the present RTL and on route-11's routed netlist | xcheck, fafab6c; route-12 |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-13's routed netlist | route-13, 2a46620 |
-| static IR drop | 3% per rail from the SoC's bumps | not measured from the bumps yet. Sign-off now feeds each rail at the bump points (`signoff/power_sources.toml`, commit 055c2c4); route-13's 2.15% (VDD) and 1.95% (VSS) were fed over every M9 strap, which is not what the limit means. The plan estimates 2.6% at the window macros with M9 at 8.4 um | route-13; plan, Power grid |
+| static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at the 201 VDD and 162 VSS bump points of `signoff/power_sources.toml`: VDD 1.99% (13.9 mV at `u_window.u_retry`), VSS 2.60% (18.2 mV at `u_window.u_start`); the plan estimated 2.6% at the window macros. Route-13's 2.15% and 1.95% were fed over every M9 strap | route-14, fd80fb2 (`signoff run --only ir`) |
 | drop over each bank row | 2.5% (DR-11) | `make ir-rows` on route-13's maps, fed over every strap: 1.08% and 1.16% | route-13 |
 | routing, DRC, LVS, GDS | no violation | route-14: 0 global-routing overflows, 0 router and 0 antenna violations, GDS written. Route-13: sign-off `routing`, `drc`, `lvs` and `macros` pass | route-14, fd80fb2; route-13, 2a46620 |
 | late kit update by ECO | | not done: no ECO script, configuration or view exists for it | |
@@ -125,7 +125,8 @@ route-13's layout.
   (means from 464 to 625 ps at SS, `flow/probes/gate_arrivals.tcl`) sets the worst setup paths and causes most of
   the roughly 8,000 hold buffers. The global-routing stage gives each tied load its own tie cell since commit
   eca528d, which route-14 is the first run to route.
-- Open: the static drop from the bumps, which only a routed layout can give.
+- Closed: the static drop from the bumps. Sign-off's `ir` alone (`--only ir`, 1,060 s) on route-14's routed layout passes
+  at VDD 1.99% and VSS 2.60%, worst at the window macros; `make ir-rows` has not run on its maps.
 - Not done: the late kit update by ECO. The ECO stage (`make eco`, `flow/eco.tcl`) is a timing repair on extracted
   parasitics, outside `make views`, `make signoff` and CI. It last ran at commit b089091, on route-11's routed
   database, and was stopped by its memory watchdog before its end.
