@@ -133,3 +133,44 @@ The final stage's own report on the extracted SPEF, against route-13's:
 The worst setup path is the one that bound route-13, from ``u_window.w0_hit_result`` behind the W0 clock gate to
 ``u_window.w1_any_code`` behind the W1 gate. The worst slew is 429.8 ps at ``clone10966/A`` against 320. The
 complete sign-off of this layout has not run.
+
+Rebuild on a replaced machine
+-----------------------------
+
+The machine was replaced again before the sign-off could run, and the build cache was empty. ``make views
+THREADS=12`` started from synthesis at 05:55 on 24 December in a clean work tree of commit c136203, whose RTL, flow,
+constraints and settings are those of this run (later commits change only docs, records, the pending file and the
+testbench's own files), linked to a new cache. Each stage's figures so far equal route-14's to the printed digit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - end
+     - figures
+   * - synthesis
+     - 06:06
+     - 136,787 standard cells, 17,780.5 um2, 23,394 flops, 833 clock gates; utilization 51.85%
+   * - stitching
+     - 06:21
+     - 1,867 flops may be synchronizer first stages and end no chain
+   * - placement with repair
+     - 08:12
+     - WNS -22.0 ps, TNS -0.18 ns, 136,882 standard cells, SLVT 9.9%
+   * - tree, restitch, balance
+     - 08:23
+     -
+   * - hold stage
+     - 09:01
+     - WNS -114.2 ps, TNS -50.72 ns, hold +2.6 ps
+   * - global routing
+     - 10:23
+     - WNS -39.4 ps, TNS -0.49 ns, hold +9.6 ps; the same two slew misses on ``clkbuf_split_174/A`` and
+       ``clkbuf_split_3/A``
+
+This machine is slower: placement took 111 minutes (68 before), the hold stage 38 (23) and global routing 82 (43),
+the last two alone on the machine. Placement shared it with ``make function`` at three threads and, from 06:39 to
+07:43, with a niced ``.ci/run`` from a clean clone of c136203 with an empty HOME, which passed in 64 minutes. Both
+repair steps run mostly on one thread, so those runs lengthened placement. Detailed routing was running when this
+section was written; the sign-off follows the views in the same work tree (``make signoff THREADS=14
+SIGNOFF_ARGS=--record``).

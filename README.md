@@ -119,7 +119,10 @@ route-13's layout.
   off): 25 passed; failed: drc, record; open: slack, electrical`, where `drc` and `record` failed only on pending
   rows that were then removed. Its figures stand in the table above.
 - Open: the complete sign-off of route-14's layout. The next step is `make signoff SIGNOFF_ARGS=--record` on it
-  (about 2 h 15 min at twelve cores), then the pending rows and this file from that run.
+  (about 2 h 15 min at twelve cores on the earlier machine), then the pending rows and this file from that run. The
+  machine was replaced before it could run, and route-14 is being rebuilt from an empty cache at the head of main:
+  through global routing every stage's figures equal route-14's (`runs/route_14.rst`, Rebuild on a replaced
+  machine).
 - Open on route-13's layout: setup at SS in func (-79.0 ps), hold at every corner on scan inputs (-18.6 ps at SS),
   and slew (1,237 pins at SS), each in `signoff/pending` with its cause. The spread of the clock gates' subtrees
   (means from 464 to 625 ps at SS, `flow/probes/gate_arrivals.tcl`) sets the worst setup paths and causes most of
@@ -131,7 +134,9 @@ route-13's layout.
   parasitics, outside `make views`, `make signoff` and CI. It last ran at commit b089091, on route-11's routed
   database, and was stopped by its memory watchdog before its end.
 - Open: run time. From an empty cache route-14's flow needed 4 h 2 min to the views, and route-13's complete sign-off
-  took 2 h 15 min at twelve cores, `routing` last at 7,493 s.
+  took 2 h 15 min at twelve cores, `routing` last at 7,493 s. On the present machine the rebuild took 4 h 28 min to
+  the end of global routing (placement 111 minutes, global routing 82), so the flow and the sign-off together do not
+  fit in one working day from an empty cache.
 - Listed weaknesses: with `rel_ready` held low, acknowledged MPDUs whose late release waits for the port keep their
   in-flight FIFO entries, so once the FIFO holds them all, offers stop for every agreement until the port takes beats
   (seen with 16 such MPDUs: 3 of 16 waiting MPDUs of another agreement offered in 1500 cycles); the specification lets
@@ -149,5 +154,5 @@ route-13's layout.
 Figures in this file come from route-14 (commit fd80fb2, the flow's stage reports through the final views), the
 testbench and sign-off's function checks on the commits that the table names, and route-13 (commits b537f43 and
 2a46620: the layout, its final views and its complete sign-off), with sign-off 1.6d. `.ci/run` passed from a clean
-clone with an empty HOME on this machine on commit 68c722d in 38 minutes, niced beside route-14's placement; later
-commits change only docs, run records, the pending file's header and the generated pin order.
+clone with an empty HOME on the present machine on commit c136203 in 64 minutes, niced beside the rebuild's
+placement (on the earlier machine: 68c722d, 38 minutes); later commits change only docs and run records.
