@@ -309,7 +309,8 @@ handle is lost, and ``enq_ready`` may fall. Releases are counted by reason in ``
 ``REL_RETRY_LIMIT`` and ``REL_FLUSHED``.
 
 Each lane retires one record a cycle and a beat carries eight handles, so a fully acknowledged window of 256 MPDUs
-leaves in 32 cycles once its check starts at 8 or 12 lanes, and in 64 at 4. While ``rel_ready`` stays high:
+leaves in 32 cycles once its check starts at 8 or 12 lanes, and in 65 at 4, where the first and last record words of
+a window that starts off a multiple of four are partial. While ``rel_ready`` stays high:
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +319,7 @@ leaves in 32 cycles once its check starts at 8 or 12 lanes, and in 64 at 4. Whil
      - back-to-back block-acks over several agreements, per full window on average
      - expired sent MPDUs released (Lifetime checks and age) within
    * - 4
-     - 65.5 cycles
+     - 66 cycles
      - 5500 cycles
    * - 8
      - 32.5 cycles

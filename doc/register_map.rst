@@ -3,8 +3,9 @@ Ring register map
 
 Every register is 32 bits wide at a byte address that is a multiple of four. Bits that a table does not name read as
 zero and ignore writes. A write to a read-only register, or an access to an address not listed, is answered with status
-2 and changes nothing. Registers from 0x100 up are in the core domain: while the core is in reset an access to one of
-them is answered with status 1, and a core reset returns them to their reset values.
+2 and changes nothing. Registers from 0x100 up are in the core domain. While the core is in reset, and until four
+``clk_ring`` cycles after it leaves reset (``RING_STATUS`` bit 0 shows it), an access to one of them is answered with
+status 1 and changes nothing. A core reset returns them to their reset values.
 
 Ring domain
 -----------

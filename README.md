@@ -33,7 +33,7 @@ sign-off on 2a46620. Function figures are of the present RTL.
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
 | SLVT share of cells | at most 35% | 9.9% after route-14's placement; 11.2% of route-13's routed design (`make own-checks`) | route-14; route-13 |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,787 cells, 2.7 times the estimate (`runs/synth_lanes.rst`) | route-14, fd80fb2 |
-| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (limit 65.5) | bench, fd80fb2 |
+| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, fd80fb2 |
 | window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, fd80fb2 |
 | expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 190edd1 |
 | coverage | 90% lines and branches | 99.9% lines, 99.6% branches | sign-off function checks, 68c722d |
