@@ -70,7 +70,7 @@
       "+test=retries",
       "+test=agreements",
       "+test=refusals",
-      "+test=backpressure,stalled_release",
+      "+test=backpressure,stalled_release,late_release_stall",
       "+test=ring",
       "+test=core_reset,ring_reset,reset_edges",
       "+test=update",

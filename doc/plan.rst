@@ -23,7 +23,7 @@ module                                         job
 ``baqm_window``                                op arbiter, the four window macros, two-cycle update with bypass, walk descriptors
 ``baqm_walk``, ``baqm_lane``                   walk sequencing and ``LANES`` lanes, release, retry and drop decisions
 ``baqm_record_store``                          sixteen record banks, bank arbitration, word locks, enqueue write merge, read crossbar
-``baqm_release``                               eight slots a beat, skid buffer on ``rel_*``
+``baqm_release``                               eight slots a beat, late-release queue of 16, skid buffer on ``rel_*``
 ``baqm_selector``                              eligibility, round robin with retries first, credit counter, in-flight FIFO, offer register
 ``baqm_sent``                                  waiting sent report per agreement, merged with later ones, applied by a window op
 ``baqm_enqueue``                               lookup, sequence number, capacity check, record write
@@ -132,7 +132,9 @@ agreements keep the lanes full.
 
 An MPDU acknowledged while its offer is in flight stays outstanding, so the window start waits for it. The lane flags
 its in-flight entry, and when the credit returns a late-release op releases it and completes its slot. If the credit
-has returned before the lane reaches the slot, the lane releases it itself.
+has returned before the lane reaches the slot, the lane releases it itself. A late release waits for the port in a
+queue of 16 in ``baqm_release``, as deep as the in-flight FIFO, so that a held port does not keep acknowledged
+entries in the FIFO and stop the offers of every agreement.
 
 Lifetime ops age, in turn, the agreements with a lifetime below 1023 that hold MPDUs and have had no block-ack in
 the last 1024 cycles, and never one with a block-ack waiting at ingest. They give every outstanding slot a lifetime

@@ -38,11 +38,17 @@ module baqm_release (
   logic         skid_valid;
   logic [255:0] skid_data;
 
-  // HELD LATE RELEASE AND REFUSAL
-  // Both wait in a register, so their ready comes from a flop and not from the walk beat.
+  // LATE RELEASE QUEUE AND HELD REFUSAL
+  // Late releases wait in a queue as deep as the in-flight FIFO, so the selector can pop acknowledged entries while
+  // the port is held. Both readies come from flops and not from the walk beat.
   logic        late_held;
   logic [31:0] late_held_slot;
-  logic        late_clock;
+  logic [3:0]  late_write;
+  logic [3:0]  late_read;
+  logic [4:0]  late_count;
+  logic        late_full;
+  logic        late_push;
+  logic [27:0] late_entry [16];
   logic        refuse_held;
   logic [17:0] refuse_held_handle;
   logic        refuse_clock;
@@ -50,31 +56,50 @@ module baqm_release (
   logic        refuse_place;
   logic        waited;
 
-  assign late_ready = ~late_held;
+  assign late_ready = ~late_full;
+  assign late_push = late_valid & ~late_full;
   assign refuse_ready = ~refuse_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late_held <= 1'b0;
+      late_full <= 1'b0;
+      late_count <= 5'd0;
+      late_write <= 4'd0;
+      late_read <= 4'd0;
       refuse_held <= 1'b0;
       waited <= 1'b0;
     end else begin
-      late_held <= late_held ? ~late_place : late_valid;
+      late_count <= late_count + 5'(late_push) - 5'(late_place);
+      late_held <= (late_count + 5'(late_push) - 5'(late_place)) != 5'd0;
+      late_full <= (late_count + 5'(late_push) - 5'(late_place)) == 5'd16;
+      if (late_push) begin
+        late_write <= late_write + 4'd1;
+      end
+      if (late_place) begin
+        late_read <= late_read + 4'd1;
+      end
       refuse_held <= refuse_held ? ~refuse_place : refuse_valid;
       waited <= (late_held & ~late_place) | (refuse_held & ~refuse_place);
     end
   end
 
-  baqm_clock_gate u_late_gate (
-    .clk       (clk),
-    .enable    (late_valid & ~late_held),
-    .scan_en   (scan_en),
-    .gated_clk (late_clock)
-  );
+  for (genvar e = 0; e < 16; e++) begin : g_late
+    logic late_clock;
 
-  always_ff @(posedge late_clock) begin
-    late_held_slot <= late_slot;
+    baqm_clock_gate u_late_gate (
+      .clk       (clk),
+      .enable    (late_push & (late_write == 4'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (late_clock)
+    );
+
+    always_ff @(posedge late_clock) begin
+      late_entry[e] <= late_slot[27:0];
+    end
   end
+
+  assign late_held_slot = {1'b1, REASON_ACKED, late_entry[late_read]};
 
   baqm_clock_gate u_refuse_gate (
     .clk       (clk),

@@ -134,5 +134,5 @@ reason = "the sent report's bits 31 to 27 are zero by the interface specificatio
 
 # SYNTHESIS
 [[retimed]]
-registers = ["u_release.late_held_slot", "u_walk.g_rotate.first_group"]
-reason = "synthesis removes the bits of these registers that are constant (the valid and reason bits of a late release slot) or never read (the top lane of the first group, which no rotation by one to seven lanes selects)"
+registers = ["u_walk.g_rotate.first_group"]
+reason = "synthesis removes the bits of this register that are never read (the top lane of the first group, which no rotation by one to seven lanes selects)"

@@ -2463,4 +2463,93 @@ class scenario;
     wait_quiet();
   endtask
 
+  // 19. OFFERS BEHIND LATE RELEASES ON A HELD RELEASE PORT
+  // All 16 credits are out on agreement 1 when a block-ack acknowledges the lowest of them with rel_ready low. 200 to
+  // 300 cycles later four MPDUs of agreement 1 and four of agreement 2 are enqueued, and the builder then returns its
+  // credits one a cycle. The acknowledged MPDUs cannot leave while the port is held, but the eight new ones must still
+  // be offered. Every round prints its figures, and a failure is raised once per acknowledged count, so that all twelve
+  // rounds run within the bench's error limit.
+  static task automatic test_late_release_stall();
+    int acknowledged [4] = '{1, 4, 8, 16};
+    int delays [3] = '{200, 250, 300};
+    int limit = 1500;
+    watchdog_cycles = 100000;
+    bench_start();
+    agr_setup(1, 1511, 5, 256, 7, 1023, 4090);
+    agr_setup(2, 1512, 5, 256, 7, 1023, 200);
+    foreach (acknowledged[n]) begin
+      string figures = "";
+      int short_rounds = 0;
+      foreach (delays[round]) begin
+        int first;
+        int ntx_before [3];
+        int offered [3];
+        int total;
+        int last_offer;
+        longint start;
+
+        // 16 offers of agreement 1 in flight
+        credit_hold = 1;
+        enqueue(1, 16);
+        wait_flight(credits_granted);
+        wait_drivers();
+        first = a_ws[1];
+        ntx_before[1] = a_ntx[1];
+        ntx_before[2] = a_ntx[2];
+
+        // lowest ones acknowledged against the held port
+        rel_mode = 2;
+        ack(1, first, 1, bits_from_to(0, acknowledged[n]));
+        while (ba_q.size() > 0)
+          @(negedge clk_core);
+        wait_cycles(delays[round]);
+
+        // Eight new MPDUs wait for credits. An accepted enqueue takes about 20 cycles to make its agreement
+        // eligible, so the credits wait 50 cycles to find both agreements competing.
+        enqueue(1, 4);
+        enqueue(2, 4);
+        wait_drivers();
+        wait_cycles(50);
+
+        // credits back one a cycle
+        credit_release = credits_granted;
+        start = cycle;
+        while (credit_release > 0 && cycle - start < 200)
+          @(negedge clk_core);
+        if (credit_release > 0)
+          fail($sformatf("late_release_stall: %0d held credits not returned", credit_release));
+
+        start = cycle;
+        last_offer = 0;
+        total = 0;
+        do begin
+          @(negedge clk_core);
+          offered[1] = sn_offset(a_ntx[1], ntx_before[1]);
+          offered[2] = sn_offset(a_ntx[2], ntx_before[2]);
+          if (offered[1] + offered[2] != total) begin
+            total = offered[1] + offered[2];
+            last_offer = cycle - start;
+          end
+        end while (total < 8 && cycle - start < limit);
+        $display("late release stall: %2d acknowledged, enqueues %0d cycles after the block-ack, offered %0d of 4 of agreement 1 and %0d of 4 of agreement 2, the last %0d cycles after the last credit",
+                 acknowledged[n], delays[round], offered[1], offered[2], last_offer);
+        if (total < 8)
+          short_rounds++;
+        figures = {figures, $sformatf(" %0d+%0d", offered[1], offered[2])};
+
+        // port open, everything acknowledged
+        rel_mode = 0;
+        credit_release = 0;
+        credit_hold = 0;
+        wait_quiet();
+        for (int a = 1; a < 3; a++)
+          ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+        wait_quiet();
+      end
+      if (short_rounds != 0)
+        fail($sformatf("late_release_stall: with %0d of 16 in flight acknowledged, %0d of %0d rounds offered fewer than 8 waiting MPDUs within %0d cycles of the last credit with rel_ready low (agreement 1 + agreement 2, enqueues %0d, %0d and %0d cycles after the block-ack:%s)",
+                       acknowledged[n], short_rounds, $size(delays), limit, delays[0], delays[1], delays[2], figures));
+    end
+  endtask
+
 endclass
