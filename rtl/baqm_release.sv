@@ -85,7 +85,8 @@ module baqm_release (
   end
 
   for (genvar e = 0; e < 16; e++) begin : g_late
-    logic late_clock;
+    logic        late_clock;
+    logic [27:0] late_q;
 
     baqm_clock_gate u_late_gate (
       .clk       (clk),
@@ -95,8 +96,10 @@ module baqm_release (
     );
 
     always_ff @(posedge late_clock) begin
-      late_entry[e] <= late_slot[27:0];
+      late_q <= late_slot[27:0];
     end
+
+    assign late_entry[e] = late_q;
   end
 
   assign late_held_slot = {1'b1, REASON_ACKED, late_entry[late_read]};
