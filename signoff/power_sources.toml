@@ -158,6 +158,7 @@ sources.VDD = [
     ["M9", 199.880, 118.000],
     ["M9", 199.880, 125.000],
     ["M9", 199.880, 132.000],
+    ["M9", 199.880, 168.000],
     ["M9", 208.280, 18.000],
     ["M9", 208.280, 25.000],
     ["M9", 208.280, 32.000],
@@ -167,6 +168,7 @@ sources.VDD = [
     ["M9", 208.280, 118.000],
     ["M9", 208.280, 125.000],
     ["M9", 208.280, 132.000],
+    ["M9", 208.280, 168.000],
     ["M9", 250.280, 18.000],
     ["M9", 250.280, 25.000],
     ["M9", 250.280, 32.000],
@@ -176,6 +178,7 @@ sources.VDD = [
     ["M9", 250.280, 118.000],
     ["M9", 250.280, 125.000],
     ["M9", 250.280, 132.000],
+    ["M9", 250.280, 168.000],
     ["M9", 258.680, 18.000],
     ["M9", 258.680, 25.000],
     ["M9", 258.680, 32.000],
@@ -185,6 +188,7 @@ sources.VDD = [
     ["M9", 258.680, 118.000],
     ["M9", 258.680, 125.000],
     ["M9", 258.680, 132.000],
+    ["M9", 258.680, 168.000],
     ["M9", 300.680, 18.000],
     ["M9", 300.680, 25.000],
     ["M9", 300.680, 32.000],
@@ -194,6 +198,7 @@ sources.VDD = [
     ["M9", 300.680, 118.000],
     ["M9", 300.680, 125.000],
     ["M9", 300.680, 132.000],
+    ["M9", 300.680, 168.000],
     ["M9", 309.080, 18.000],
     ["M9", 309.080, 25.000],
     ["M9", 309.080, 32.000],
@@ -203,6 +208,7 @@ sources.VDD = [
     ["M9", 309.080, 118.000],
     ["M9", 309.080, 125.000],
     ["M9", 309.080, 132.000],
+    ["M9", 309.080, 168.000],
 ]
 sources.VSS = [
     ["M9", 28.280, 43.000],
