@@ -1,0 +1,47 @@
+Route-15: the five mends in one layout
+======================================
+
+Route-15 lays out the RTL of commit 8fe6656, which adds the release port's late-release queue (commit 9546460) to
+the four mends that route-14 laid out, with route-14's flow and settings unchanged. The synthesis stamp follows the
+RTL, so every stage runs again. ``make views THREADS=12`` started from an empty cache (``/var/cache/baqm-build15``)
+at 17:08 on 24 December in a clean work tree of 8fe6656. Times are the stage databases' file times (UTC).
+
+A first start at 16:33 on commit 9546460 was stopped in global placement. That commit wrote the queue into an
+unpacked array, which synthesis and sign-off's mutant prover read as a memory (``$mem_v2``), and the prover could not
+model it. Commit 8fe6656 holds each entry in its own register, with the same function.
+
+Synthesis to stitching
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - end
+     - figures
+   * - synthesis
+     - 17:06
+     - 138,916 standard cells, 18,058.1 um2, 23,828 flops, 848 clock gates; LVT 19.1%, RVT 67.1%, SLVT 13.8%
+       (route-14: 136,787 cells, 17,780.5 um2, 23,394 flops, 833 clock gates)
+   * - floorplan, macros, pins
+     - 17:07
+     - S = 338.580 um, die 85,977.3 um2, utilization 51.84% (route-14: 337.500 um, 51.85%)
+   * - power grid
+     - 17:12
+     - both nets pass ``check_power_grid``. ``flow/bumps.py`` on this database writes 207 VDD and 162 VSS feed
+       points, six VDD points more than route-14's at y = 168 um, committed as ``signoff/power_sources.toml``
+       (commit 8b74b9a)
+   * - scan swap
+     - 17:13
+     - 23,818 flops swapped, none without a scan twin
+   * - global placement
+     - 17:19
+     - WNS -66,538.1 ps on the unbuffered nets, before any repair (route-14: -45,182.9 ps)
+   * - stitching
+     - 17:22
+     - eight chains of 3,363 to 3,364 and 273 flops; 1,881 flops may be synchronizer first stages and end no chain
+
+The queue adds 448 flops and 16 clock gates, and its cells widen the outline by 1.08 um, since the floorplan holds
+the starting utilization at 52%.
+
+Sign-off of route-14 ran beside this run, niced, in its own work tree and cache.

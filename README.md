@@ -9,7 +9,7 @@ macros, in an L-shaped outline around the radio's MAC engine.
 
 ![layout after detailed routing](runs/route_14.png)
 
-The picture is run route-14's final database, the layout of the present RTL from the detailed-routing stage (macros
+The picture is run route-14's final database, the layout of the RTL of commit fd80fb2 from the detailed-routing stage (macros
 grey, flops blue, clock gates orange, other logic green, M8 and M9 straps drawn over them), drawn by `flow/picture.py`
 through the flow's picture rule for the final folder (`make build/flow/final/picture.png`); fillers and wires are
 left out.
@@ -19,10 +19,11 @@ the south edge.
 ## Targets and results
 
 Slow corner is SS, 0.63 V, 100 C with 5% OCV derates; "run" names the record in `runs/` and the commit it ran on.
-Run route-14 (`runs/route_14.rst`) routed the RTL and flow at the head of main and wrote its views, but its sign-off
-has not run: its figures below are the flow's own. Sign-off figures are route-13's, on the RTL of commit 0ccfc7b
-before the four mends of commits 33e1180, fafab6c, b31d44e and fd80fb2, with the flow of b537f43 and its complete
-sign-off on 2a46620. Function figures are of the present RTL.
+Run route-14 (`runs/route_14.rst`) routed the RTL of commit fd80fb2, with four of the five mends below, and the flow
+at the head of main; its figures below are the flow's own. Run route-15 (`runs/route_15.rst`) lays out the present
+RTL with the same flow and has not reached routing. Sign-off figures are route-13's, on the RTL of commit 0ccfc7b
+before the mends, with the flow of b537f43 and its complete sign-off on 2a46620. Function figures are of the present
+RTL unless the table names another commit.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
@@ -36,8 +37,8 @@ sign-off on 2a46620. Function figures are of the present RTL.
 | full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, fd80fb2 |
 | window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, fd80fb2 |
 | expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 190edd1 |
-| coverage | 90% lines and branches | 99.9% lines, 99.6% branches | sign-off function checks, 68c722d |
-| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 95% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 68c722d |
+| coverage | 90% lines and branches | 99.9% lines, 99.6% branches | sign-off function checks, 8fe6656 |
+| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 95% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 8fe6656 |
 | control outputs known after reset | no X or Z | `make xcheck` passes on the present RTL and on route-11's routed netlist | xcheck, fafab6c; route-12 |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-13's routed netlist | route-13, 2a46620 |
 | static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at the 201 VDD and 162 VSS bump points of `signoff/power_sources.toml`: VDD 1.99% (13.9 mV at `u_window.u_retry`), VSS 2.60% (18.2 mV at `u_window.u_start`); the plan estimated 2.6% at the window macros. Route-13's 2.15% and 1.95% were fed over every M9 strap | route-14, fd80fb2 (`signoff run --only ir`) |
@@ -57,7 +58,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 |---|---|
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, `make bench`, the four-state check and its failing case, the flow through global placement and scan stitching, the own floorplan check and its failing case, and `signoff run --early` on the stitched database |
-| `make bench` | the seventeen testbench runs with Verilator (`tb/run.sh`) at 8 lanes, then at 4 and 12 (`LANES=N tb/run.sh`) |
+| `make bench` | the eighteen testbench runs with Verilator (`tb/run.sh`) at 8 lanes, then at 4 and 12 (`LANES=N tb/run.sh`) |
 | `make model` | both Murphi models; `make model-broken` shows each broken rule caught |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, stitching and placement, each stage saved under `build/flow` and rerun only when the content of its inputs changes |
 | `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), the port registers' clocks brought to their mean (`balance`), and setup then hold repair (`hold`) |
@@ -89,8 +90,8 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 
 ## Status
 
-The RTL at the head of main carries four mends of rules that the interface specification states, each with a
-testbench run that failed before it and passes after it at 8 and 12 lanes:
+The RTL at the head of main carries five mends of rules that the interface specification states, each with a
+testbench run that failed before it and passes after it at 8 and 12 lanes (the last also at 4):
 
 | mend | commit | run |
 |---|---|---|
@@ -98,31 +99,37 @@ testbench run that failed before it and passes after it at 8 and 12 lanes:
 | lifetime checks keep their round while the selector skips expired MPDUs, and a written-back word takes four cycles | b31d44e | `held_age`, `held_age_fast` |
 | a ring access that meets a short core reset is refused or done before it (the ring's own copy of the core reset) | fafab6c | `reset_crossing` |
 | at 12 lanes each lane retires a record a cycle (beat packing) | fd80fb2 | `lane_rate` at 12 lanes |
+| offers go on while acknowledged MPDUs' late releases wait for a held port (a late-release queue of 16 in the release port) | 9546460 | `late_release_stall` |
 
 The flow now hands off one SDC per mode that stands alone, and the MAC engine pin order, both written from the final
 database by `make views`; sign-off's `ir` is fed from the SoC's bumps; and the M9 straps stand at 8.4 um per rail
-(commit 055c2c4). `doc/generated/mac_pin_order.csv` is route-14's, copied from its final folder by its make rule, and
-`make check-handoff` passes on that layout; `make signoff` fails while either file differs from the final database's.
+(commit 055c2c4). `doc/generated/mac_pin_order.csv` is route-14's, copied from its final folder by its make rule.
+`signoff/power_sources.toml` is route-15's, written by `flow/bumps.py` from its grid stage (commit 8b74b9a), since the
+queue's cells widen the outline from S = 337.50 to 338.58 um. `make check-handoff`, and with it `make signoff`, fails
+while either file differs from the final database's, so at the head of main it fails on both layouts until route-15's
+pin order is copied in.
 
-Route-14 laid out this RTL and flow from an empty cache at twelve threads, on commit fd80fb2 in a clean work tree,
+Route-14 laid out the RTL of commit fd80fb2 from an empty cache at twelve threads, in a clean work tree,
 from 23:25 to 03:27 (4 h 2 min to the views). Placement ended at WNS -22.0 ps and TNS -0.18 ns on the flow's
 estimate, global routing with no overflow at -39.4 ps and hold +9.6 ps, and detailed routing at 0 router and 0
 antenna violations. On the extracted SPEF the final stage reads WNS -123.0 ps, TNS -24.87 ns and hold -24.8 ps
 (route-13: -79.0 ps, -7.48 ns, -18.6 ps), worst again between the window's W0 and W1 clock-gate subtrees. Its complete
-sign-off has not run, so the block is not signed off, and the pending rows in `signoff/pending` still describe
-route-13's layout.
+sign-off was running on this machine when this file was written, and the pending rows in `signoff/pending` still
+describe route-13's layout.
+
+Route-15 lays out the present RTL (commit 8fe6656) with the same flow from an empty cache at twelve threads, from
+16:54 on 24 December. Synthesis gives 138,916 cells (route-14: 136,787) and the floorplan S = 338.58 um at 51.84%.
+The block is not signed off.
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the RTL at `LANES` = 8 with 4 and
-  12 tested, the testbench's seventeen runs at each lane count, coverage and mutants above their bars, constraints
+  12 tested, the testbench's eighteen runs at each lane count, coverage and mutants above their bars, constraints
   for `func` and `shift`, the flow's stages from synthesis to the final views, the floorplan check, and CI.
 - Closed: route-13, the last layout with a complete sign-off (`runs/route_13.rst`): `SIGNOFF FAIL baqm (not signed
   off): 25 passed; failed: drc, record; open: slack, electrical`, where `drc` and `record` failed only on pending
   rows that were then removed. Its figures stand in the table above.
-- Open: the complete sign-off of route-14's layout. The next step is `make signoff SIGNOFF_ARGS=--record` on it
-  (about 2 h 15 min at twelve cores on the earlier machine), then the pending rows and this file from that run. The
-  machine was replaced before it could run, and route-14 is being rebuilt from an empty cache at the head of main:
-  through global routing every stage's figures equal route-14's (`runs/route_14.rst`, Rebuild on a replaced
-  machine).
+- Open: one layout with the five mends and its complete sign-off. Route-15 runs to its views, then `make signoff
+  SIGNOFF_ARGS=--record` on it, its pin order into `doc/generated/mac_pin_order.csv`, and the pending rows and this
+  file from that run.
 - Open on route-13's layout: setup at SS in func (-79.0 ps), hold at every corner on scan inputs (-18.6 ps at SS),
   and slew (1,237 pins at SS), each in `signoff/pending` with its cause. The spread of the clock gates' subtrees
   (means from 464 to 625 ps at SS, `flow/probes/gate_arrivals.tcl`) sets the worst setup paths and causes most of
@@ -137,10 +144,9 @@ route-13's layout.
   took 2 h 15 min at twelve cores, `routing` last at 7,493 s. On the present machine the rebuild took 4 h 28 min to
   the end of global routing (placement 111 minutes, global routing 82), so the flow and the sign-off together do not
   fit in one working day from an empty cache.
-- Listed weaknesses: with `rel_ready` held low, acknowledged MPDUs whose late release waits for the port keep their
-  in-flight FIFO entries, so once the FIFO holds them all, offers stop for every agreement until the port takes beats
-  (seen with 16 such MPDUs: 3 of 16 waiting MPDUs of another agreement offered in 1500 cycles); the specification lets
-  checks stall but not offers, and a fix needs storage for the waiting handles, so it is not mended. At 12 lanes up to
+- Listed weaknesses: the late-release queue is bounded, so with `rel_ready` held low offers stop again once 16 late
+  releases wait in it and a further acknowledged entry reaches the head of a full in-flight FIFO; no run acknowledges
+  more than 16 MPDUs in flight against a held port. At 12 lanes up to
   twelve slots of a finished walk can leave a few cycles after its context is marked drained, which the hazard runs
   pass but no run aims at. The 12-lane design synthesizes to 155,532 cells (8 lanes: 136,787) and has not been placed;
   the 4-lane design has not been synthesized. The surviving mutants and their analysis are in `tb/README.rst`; the
