@@ -267,11 +267,24 @@ through the clock trees and hold repair.
      - ``route_13.rst``
    * - route-14
      - fd80fb2 (RTL with the four mends), flow of 055c2c4
-     - from an empty cache through detailed routing and the final views in 4 h 2 min; sign-off not run
-     - -22.0 after placement; -114.2 after the hold stage; -39.4 at global routing; -123.0 on the SPEF
-     - -0.18 after placement; -50.72 after the hold stage; -0.49 at global routing; -24.87 on the SPEF
-     - +2.6 ps after the hold stage (8,576 buffers); +9.6 ps at global routing (835 more); -24.8 ps on the SPEF
+     - from an empty cache through detailed routing and the final views in 4 h 2 min; rebuilt on a replaced
+       machine at c136203 with equal figures, then the complete ``make signoff SIGNOFF_ARGS=--record`` on db41ec9
+       (SIGNOFF OPEN: slack and electrical open, 26 passed)
+     - -22.0 after placement; -114.2 after the hold stage; -39.4 at global routing; -123.0 signed off at SS
+     - -0.18 after placement; -50.72 after the hold stage; -0.49 at global routing; -24.87 signed off at SS
+     - +2.6 ps after the hold stage (8,576 buffers); +9.6 ps at global routing (835 more); -24.8 ps signed off at
+       FF (40 endpoints)
      - 0
-     - 0
+     - 0; sign-off ``drc`` passes
      - 136,882 standard cells after placement
      - ``route_14.rst``
+   * - route-15
+     - 8fe6656 (RTL with the five mends), flow of 055c2c4
+     - from an empty cache; through the hold stage when this row was written, global routing running
+     - -32.9 after placement; -52.4 after the hold stage
+     - -0.17 after placement; -1.03 after the hold stage
+     - -1.1 ps after the hold stage (7,770 buffers)
+     -
+     -
+     - 138,660 standard cells after placement
+     - ``route_15.rst``

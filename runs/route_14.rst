@@ -171,6 +171,50 @@ testbench's own files), linked to a new cache. Each stage's figures so far equal
 This machine is slower: placement took 111 minutes (68 before), the hold stage 38 (23) and global routing 82 (43),
 the last two alone on the machine. Placement shared it with ``make function`` at three threads and, from 06:39 to
 07:43, with a niced ``.ci/run`` from a clean clone of c136203 with an empty HOME, which passed in 64 minutes. Both
-repair steps run mostly on one thread, so those runs lengthened placement. Detailed routing was running when this
-section was written; the sign-off follows the views in the same work tree (``make signoff THREADS=14
-SIGNOFF_ARGS=--record``).
+repair steps run mostly on one thread, so those runs lengthened placement. Detailed routing ended at 12:53 with 0 router violations (4,509 macro nets routed again), and the final views were
+written by 13:20, each figure again equal to route-14's: on the SPEF WNS -123.0 ps, TNS -24.87 ns and hold -24.8 ps.
+
+Sign-off
+--------
+
+The complete sign-off ran on this machine in a work tree of commit db41ec9 linked to the rebuilt cache (``make
+signoff THREADS=14 SIGNOFF_ARGS=--record``), from 16:00 to 20:41, niced after 16:33 beside route-15's flow. The views
+were written again first, since the work tree's files were new, and ``signoff run`` took 14,174 s; ``routing`` came
+last. Its verdict::
+
+    SIGNOFF OPEN baqm (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+``record`` wrote its 17 figures to ``runs/signoff.csv`` and compared none. The open items, each now a row of
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-13
+     - route-14
+   * - setup, func SS
+     - -79.0 ps, 456 endpoints, TNS -7.48 ns
+     - -123.0 ps, 825 of 50,408 endpoints, TNS -24.87 ns
+   * - hold, SS / TT / FF (both modes)
+     - -18.6 / -7.7 / -16.0 ps, on scan inputs
+     - -14.0 / -15.7 / -24.8 ps (6, 7 and 40 endpoints), on functional inputs
+   * - slew pins over 320 ps, SS / TT / FF
+     - 1,237 / 9 / 32
+     - 912 / 37 / 57, worst ``clone10966/A`` (401 ps at SS, 430 ps at FF)
+
+TT and FF setup pass in func (+108.6 and +213.1 ps), and shift passes setup at every corner (+85.2 ps at SS). The
+worst setup path starts at ``u_window.w0_hit_result`` at 587 ps of clock and ends at ``u_window.w1_any_code``, whose
+clock arrives at 480 ps, so 107 ps of the 123 ps come from the two gates' subtrees. The worst hold path at FF runs
+from ``u_record_store.walk_word[139]``, clocked at 289 ps behind the walk word gate, to
+``u_walk.g_lane[4].u_lane.out_slot[11]``, clocked at 396 ps behind lane 4's slot gate. The tie-low net of route-13's
+worst slews is gone: the worst slew pins are now clones and window inputs (``u_window.write_retry``, ``w1_codes``)
+that the design repair met on the global routes' estimate.
+
+The other checks pass, among them ``drc`` (0 violations, 97,709 stock markers not judged), ``lvs``, ``routing``,
+``macros``, ``crossings``, ``equiv``, ``gatesim``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``; ``ir``
+reads 2.60% (18.2 mV) at the 201 VDD and 162 VSS bump points, and ``power`` 117.4 mW, of which 98.7 mW is the macros'
+estimate. The project's own steps of ``make signoff`` pass: the scan shift simulation of all eight chains, ``xcheck``
+on the RTL and on the final netlist, ``own-checks`` (SLVT 10.6%, port-register skew at most 38.4 ps in a group),
+``ir-rows`` (even bank row 1.61%, odd 2.27%, window macros 2.60%) and ``check-handoff``.

@@ -44,4 +44,30 @@ Synthesis to stitching
 The queue adds 448 flops and 16 clock gates, and its cells widen the outline by 1.08 um, since the floorplan holds
 the starting utilization at 52%.
 
+Placement
+---------
+
+Placement with repair ended at 19:15, 113 minutes, at WNS -32.9 ps and TNS -0.17 ns on the flow's estimate
+(route-14: -22.0 ps, -0.18 ns), with 138,660 standard cells and LVT 20.9%, RVT 68.4%, SLVT 10.7%. Its
+``repair_design`` inserted 11,000 buffers in 2,332 nets. The first setup repair started from -895.4 ps on 6,663
+endpoints (route-14: -808.4 ps, 6,314) and ended at -54.5 ps; the second ended at -29.2 ps on
+``u_window.w1_any_code``, the endpoint that bounds route-14's routed layout.
+
+Tree, balance and hold
+----------------------
+
+The tree and restitch stages ended at 19:20 (305 leaf buffers moved to their registers, 169 leaf nets split), the
+balance stage at 19:32 and the hold stage at 20:16, 44 minutes, with 7,770 hold buffers from 4,588 endpoints
+(route-14: 8,576 from 4,848). The hold stage ends at WNS -52.4 ps, TNS -1.03 ns and hold -1.1 ps (route-14: -114.2
+ps, -50.72 ns, +2.6 ps). Its worst setup skew is again a record bank's enable against its macro's early clock::
+
+     621.9 source latency u_record_store.bank_ce[10]$_SDFF_PN0_/CLK ^
+    -303.2 target latency u_record_store.g_bank[10].u_bank.u_macro/clk ^
+      40.0 clock uncertainty
+      -8.8 CRPR
+     349.9 setup skew
+
+Global routing started at 20:16. The run goes on through detailed routing and the views, and its complete sign-off
+follows in the same work tree.
+
 Sign-off of route-14 ran beside this run, niced, in its own work tree and cache.

@@ -20,30 +20,31 @@ the south edge.
 
 Slow corner is SS, 0.63 V, 100 C with 5% OCV derates; "run" names the record in `runs/` and the commit it ran on.
 Run route-14 (`runs/route_14.rst`) routed the RTL of commit fd80fb2, with four of the five mends below, and the flow
-at the head of main; its figures below are the flow's own. Run route-15 (`runs/route_15.rst`) lays out the present
-RTL with the same flow and has not reached routing. Sign-off figures are route-13's, on the RTL of commit 0ccfc7b
-before the mends, with the flow of b537f43 and its complete sign-off on 2a46620. Function figures are of the present
-RTL unless the table names another commit.
+at the head of main, and its complete sign-off ran on commit db41ec9: `SIGNOFF OPEN baqm (not signed off): 26
+passed; open: slack, electrical`. The layout figures below are route-14's sign-off unless a row says otherwise. Run
+route-15 (`runs/route_15.rst`) lays out the present RTL with the same flow and has not finished. Function figures are
+of the present RTL unless the table names another commit.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns), -39.4 ps at global routing (TNS -0.49 ns), -123.0 ps on its extracted SPEF (TNS -24.87 ns, the final stage's own report). Route-13: -24.7 ps after placement, -47.2 ps at global routing, sign-off `slack` -79.0 ps at SS in func (456 endpoints, TNS -7.48 ns); TT and shift pass | route-14, fd80fb2; route-13, b537f43 and 2a46620 |
-| hold at the fast corner | 8 ps uncertainty | route-14: +9.6 ps at global routing, -24.8 ps on its extracted SPEF (the final stage's report). Route-13, sign-off `slack`: -16.0 ps at FF (9 endpoints), -7.7 ps at TT, -18.6 ps at SS, the same in shift, all on scan inputs | route-13, 2a46620 |
-| ring and shift clocks, uncertainty, derates, port budgets, drivers and loads | 10 ns; setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on route-13's layout | route-13, 2a46620 |
-| crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | pass on route-13's layout; `crossings` and `structure` also pass on route-14's stitched database, with the entries for the ring's copy of the core reset (commit fafab6c) | route-13, 2a46620; route-14, fd80fb2 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns), -39.4 ps at global routing (TNS -0.49 ns), sign-off `slack` -123.0 ps at SS in func (825 of 50,408 endpoints, TNS -24.87 ns); TT and FF pass in func, and every corner in shift. Route-15: -32.9 ps after placement (TNS -0.17 ns) | route-14, fd80fb2 and db41ec9; route-15, 8fe6656 |
+| hold at the fast corner | 8 ps uncertainty | route-14, sign-off `slack`: -24.8 ps at FF (40 endpoints, TNS -0.24 ns), -15.7 ps at TT, -14.0 ps at SS, the same in shift, on functional inputs behind the clock gates | route-14, db41ec9 |
+| slew and capacitance | 320 ps slew | route-14, sign-off `electrical`: 912 pins over at SS, 37 at TT and 57 at FF in both modes, worst `clone10966/A` at 401 ps (SS) and 430 ps (FF); capacitance passes | route-14, db41ec9 |
+| ring and shift clocks, uncertainty, derates, port budgets, drivers and loads | 10 ns; setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on route-14's layout; `make own-checks` finds port-register skew of at most 38.4 ps in a group | route-14, db41ec9 |
+| crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | sign-off `crossings`, `structure`, `size`, `equiv`, `rtl` and `gatesim` pass on route-14's layout | route-14, db41ec9 |
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
-| SLVT share of cells | at most 35% | 9.9% after route-14's placement; 11.2% of route-13's routed design (`make own-checks`) | route-14; route-13 |
+| SLVT share of cells | at most 35% | 10.6% of route-14's routed design (`make own-checks`); 10.7% after route-15's placement | route-14; route-15 |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,787 cells, 2.7 times the estimate (`runs/synth_lanes.rst`) | route-14, fd80fb2 |
 | full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, fd80fb2 |
 | window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, fd80fb2 |
 | expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 190edd1 |
 | coverage | 90% lines and branches | 99.9% lines, 99.6% branches | sign-off function checks, 8fe6656 |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 95% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 8fe6656 |
-| control outputs known after reset | no X or Z | `make xcheck` passes on the present RTL and on route-11's routed netlist | xcheck, fafab6c; route-12 |
-| scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-13's routed netlist | route-13, 2a46620 |
-| static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at the 201 VDD and 162 VSS bump points of `signoff/power_sources.toml`: VDD 1.99% (13.9 mV at `u_window.u_retry`), VSS 2.60% (18.2 mV at `u_window.u_start`); the plan estimated 2.6% at the window macros. Route-13's 2.15% and 1.95% were fed over every M9 strap | route-14, fd80fb2 (`signoff run --only ir`) |
-| drop over each bank row | 2.5% (DR-11) | `make ir-rows` on route-13's maps, fed over every strap: 1.08% and 1.16% | route-13 |
-| routing, DRC, LVS, GDS | no violation | route-14: 0 global-routing overflows, 0 router and 0 antenna violations, GDS written. Route-13: sign-off `routing`, `drc`, `lvs` and `macros` pass | route-14, fd80fb2; route-13, 2a46620 |
+| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL of db41ec9 and on route-14's routed netlist | route-14, db41ec9 |
+| scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-14's routed netlist | route-14, db41ec9 |
+| static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at its 201 VDD and 162 VSS bump points: 2.60% (18.2 mV, VSS at the window macros); VDD 1.99% in the earlier `--only ir` run; the plan estimated 2.6% at the window macros | route-14, db41ec9 |
+| drop over each bank row | 2.5% (DR-11) | `make ir-rows` on route-14's maps: even bank row 1.61%, odd 2.27%, window macros 2.60% | route-14, db41ec9 |
+| routing, DRC, LVS, GDS | no violation | route-14: 0 global-routing overflows, 0 router and 0 antenna violations; sign-off `routing`, `drc`, `lvs` and `macros` pass | route-14, db41ec9 |
 | late kit update by ECO | | not done: no ECO script, configuration or view exists for it | |
 
 ## Tools
@@ -109,41 +110,39 @@ queue's cells widen the outline from S = 337.50 to 338.58 um. `make check-handof
 while either file differs from the final database's, so at the head of main it fails on both layouts until route-15's
 pin order is copied in.
 
-Route-14 laid out the RTL of commit fd80fb2 from an empty cache at twelve threads, in a clean work tree,
-from 23:25 to 03:27 (4 h 2 min to the views). Placement ended at WNS -22.0 ps and TNS -0.18 ns on the flow's
-estimate, global routing with no overflow at -39.4 ps and hold +9.6 ps, and detailed routing at 0 router and 0
-antenna violations. On the extracted SPEF the final stage reads WNS -123.0 ps, TNS -24.87 ns and hold -24.8 ps
-(route-13: -79.0 ps, -7.48 ns, -18.6 ps), worst again between the window's W0 and W1 clock-gate subtrees. Its complete
-sign-off was running on this machine when this file was written, and the pending rows in `signoff/pending` still
-describe route-13's layout.
+Route-14 laid out the RTL of commit fd80fb2 from an empty cache at twelve threads, in a clean work tree, in 4 h 2 min
+to the views, and was rebuilt on the present machine with equal figures. Its complete sign-off (`make signoff
+SIGNOFF_ARGS=--record` on commit db41ec9, 4 h 41 min with the views written again) ends `SIGNOFF OPEN`: 26 checks
+pass, and `slack` and `electrical` are open on the rows of `signoff/pending`. The project's own steps pass: the scan
+shift simulation of every chain, `xcheck` on the final netlist, `own-checks`, `ir-rows` and `check-handoff` (with the
+feed points and pin order of that commit). `runs/signoff.csv` holds its figures for sign-off's `record` check.
 
 Route-15 lays out the present RTL (commit 8fe6656) with the same flow from an empty cache at twelve threads, from
 16:54 on 24 December. Synthesis gives 138,916 cells (route-14: 136,787) and the floorplan S = 338.58 um at 51.84%.
-The block is not signed off.
+Placement ended at WNS -32.9 ps and TNS -0.17 ns, and the hold stage at -52.4 ps and hold -1.1 ps; global routing
+was running when this file was written. The block is not signed off.
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the RTL at `LANES` = 8 with 4 and
   12 tested, the testbench's eighteen runs at each lane count, coverage and mutants above their bars, constraints
   for `func` and `shift`, the flow's stages from synthesis to the final views, the floorplan check, and CI.
-- Closed: route-13, the last layout with a complete sign-off (`runs/route_13.rst`): `SIGNOFF FAIL baqm (not signed
-  off): 25 passed; failed: drc, record; open: slack, electrical`, where `drc` and `record` failed only on pending
-  rows that were then removed. Its figures stand in the table above.
+- Closed: route-14's complete sign-off (`runs/route_14.rst`), the last layout with one; its figures stand in the
+  table above.
 - Open: one layout with the five mends and its complete sign-off. Route-15 runs to its views, then `make signoff
   SIGNOFF_ARGS=--record` on it, its pin order into `doc/generated/mac_pin_order.csv`, and the pending rows and this
   file from that run.
-- Open on route-13's layout: setup at SS in func (-79.0 ps), hold at every corner on scan inputs (-18.6 ps at SS),
-  and slew (1,237 pins at SS), each in `signoff/pending` with its cause. The spread of the clock gates' subtrees
-  (means from 464 to 625 ps at SS, `flow/probes/gate_arrivals.tcl`) sets the worst setup paths and causes most of
-  the roughly 8,000 hold buffers. The global-routing stage gives each tied load its own tie cell since commit
-  eca528d, which route-14 is the first run to route.
-- Closed: the static drop from the bumps. Sign-off's `ir` alone (`--only ir`, 1,060 s) on route-14's routed layout passes
-  at VDD 1.99% and VSS 2.60%, worst at the window macros; `make ir-rows` has not run on its maps.
+- Open on route-14's layout: setup at SS in func (-123.0 ps), hold at every corner (-24.8 ps at FF) and slew (912
+  pins at SS), each in `signoff/pending` with its cause. The spread of the clock gates' subtrees sets the worst setup
+  path (the W1 gate's flops are clocked 107 ps before the W0 gate's) and the worst hold path, and causes most of the
+  roughly 8,000 hold buffers (`flow/probes/gate_arrivals.tcl` measured means from 464 to 625 ps at SS on route-13).
+  The flow's repairs work on the global routes' estimate, and the ECO stage, which repairs on extracted parasitics,
+  has not run on this layout.
 - Not done: the late kit update by ECO. The ECO stage (`make eco`, `flow/eco.tcl`) is a timing repair on extracted
   parasitics, outside `make views`, `make signoff` and CI. It last ran at commit b089091, on route-11's routed
   database, and was stopped by its memory watchdog before its end.
-- Open: run time. From an empty cache route-14's flow needed 4 h 2 min to the views, and route-13's complete sign-off
-  took 2 h 15 min at twelve cores, `routing` last at 7,493 s. On the present machine the rebuild took 4 h 28 min to
-  the end of global routing (placement 111 minutes, global routing 82), so the flow and the sign-off together do not
-  fit in one working day from an empty cache.
+- Open: run time. From an empty cache route-14's flow needed 4 h 2 min to the views on the earlier machine, and about
+  7 h 25 min on the present one (placement 111 minutes, global routing 82); its complete sign-off took 4 h 41 min here
+  with the views written again, `routing` last at 14,174 s, niced beside another flow. The flow and the sign-off
+  together do not fit in one working day from an empty cache.
 - Listed weaknesses: the late-release queue is bounded, so with `rel_ready` held low offers stop again once 16 late
   releases wait in it and a further acknowledged entry reaches the head of a full in-flight FIFO; no run acknowledges
   more than 16 MPDUs in flight against a held port. At 12 lanes up to
@@ -157,8 +156,8 @@ The block is not signed off.
   scan swap keeps the reset synchronizers' flops, the ring's copy of the core reset among them, plain and out of the
   chains only by their instance names (`_reset.u_stageN`).
 
-Figures in this file come from route-14 (commit fd80fb2, the flow's stage reports through the final views), the
-testbench and sign-off's function checks on the commits that the table names, and route-13 (commits b537f43 and
-2a46620: the layout, its final views and its complete sign-off), with sign-off 1.6d. `.ci/run` passed from a clean
-clone with an empty HOME on the present machine on commit c136203 in 64 minutes, niced beside the rebuild's
-placement (on the earlier machine: 68c722d, 38 minutes); later commits change only docs and run records.
+Figures in this file come from route-14 (commit fd80fb2 and its rebuild at c136203: the flow's stage reports and the
+final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656, the flow's stage reports so far), and
+the testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d. `.ci/run`
+passed from a clean clone with an empty HOME on the present machine on commit c136203 in 64 minutes, niced beside
+the rebuild's placement (on the earlier machine: 68c722d, 38 minutes).
