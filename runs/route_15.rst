@@ -67,7 +67,15 @@ ps, -50.72 ns, +2.6 ps). Its worst setup skew is again a record bank's enable ag
       -8.8 CRPR
      349.9 setup skew
 
-Global routing started at 20:16. The run goes on through detailed routing and the views, and its complete sign-off
-follows in the same work tree.
+Global routing
+--------------
+
+Global routing ran from 20:16 to 21:06, 50 minutes at twelve threads beside route-14's sign-off and a CI trial. It
+left no gcell overflow (M2 36.8%, M3 38.5% used), 1,822,897 um of wire, WNS -2.6 ps, TNS -0.01 ns and hold +9.7 ps
+after 280 hold buffers from 660 endpoints (route-14: -39.4 ps, -0.49 ns, +9.6 ps after 835). Its design repair
+found 33 slew violations before repair, and each tied load got a tie cell of its own (28 TIELO, 3 TIEHI).
+
+Detailed routing started at 21:06. The run goes on through the views, and its complete sign-off follows in the same
+work tree.
 
 Sign-off of route-14 ran beside this run, niced, in its own work tree and cache.

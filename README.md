@@ -27,7 +27,7 @@ of the present RTL unless the table names another commit.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns), -39.4 ps at global routing (TNS -0.49 ns), sign-off `slack` -123.0 ps at SS in func (825 of 50,408 endpoints, TNS -24.87 ns); TT and FF pass in func, and every corner in shift. Route-15: -32.9 ps after placement (TNS -0.17 ns) | route-14, fd80fb2 and db41ec9; route-15, 8fe6656 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns), -39.4 ps at global routing (TNS -0.49 ns), sign-off `slack` -123.0 ps at SS in func (825 of 50,408 endpoints, TNS -24.87 ns); TT and FF pass in func, and every corner in shift. Route-15: -32.9 ps after placement (TNS -0.17 ns), -2.6 ps at global routing | route-14, fd80fb2 and db41ec9; route-15, 8fe6656 |
 | hold at the fast corner | 8 ps uncertainty | route-14, sign-off `slack`: -24.8 ps at FF (40 endpoints, TNS -0.24 ns), -15.7 ps at TT, -14.0 ps at SS, the same in shift, on functional inputs behind the clock gates | route-14, db41ec9 |
 | slew and capacitance | 320 ps slew | route-14, sign-off `electrical`: 912 pins over at SS, 37 at TT and 57 at FF in both modes, worst `clone10966/A` at 401 ps (SS) and 430 ps (FF); capacitance passes | route-14, db41ec9 |
 | ring and shift clocks, uncertainty, derates, port budgets, drivers and loads | 10 ns; setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on route-14's layout; `make own-checks` finds port-register skew of at most 38.4 ps in a group | route-14, db41ec9 |
@@ -119,8 +119,9 @@ feed points and pin order of that commit). `runs/signoff.csv` holds its figures 
 
 Route-15 lays out the present RTL (commit 8fe6656) with the same flow from an empty cache at twelve threads, from
 16:54 on 24 December. Synthesis gives 138,916 cells (route-14: 136,787) and the floorplan S = 338.58 um at 51.84%.
-Placement ended at WNS -32.9 ps and TNS -0.17 ns, and the hold stage at -52.4 ps and hold -1.1 ps; global routing
-was running when this file was written. The block is not signed off.
+Placement ended at WNS -32.9 ps and TNS -0.17 ns, the hold stage at -52.4 ps and hold -1.1 ps, and global routing
+at 21:06 with no overflow, WNS -2.6 ps and hold +9.7 ps (route-14: -39.4 ps, +9.6 ps); detailed routing was running
+when this file was written. The block is not signed off.
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the RTL at `LANES` = 8 with 4 and
   12 tested, the testbench's eighteen runs at each lane count, coverage and mutants above their bars, constraints
@@ -160,4 +161,6 @@ Figures in this file come from route-14 (commit fd80fb2 and its rebuild at c1362
 final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656, the flow's stage reports so far), and
 the testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d. `.ci/run`
 passed from a clean clone with an empty HOME on the present machine on commit c136203 in 64 minutes, niced beside
-the rebuild's placement (on the earlier machine: 68c722d, 38 minutes).
+the rebuild's placement (on the earlier machine: 68c722d, 38 minutes). A trial on commit ecc1cf2, which carries the
+late-release queue and its run, passed its function checks and the bench at every lane count and was in the flow
+when this file was written.
