@@ -75,7 +75,56 @@ left no gcell overflow (M2 36.8%, M3 38.5% used), 1,822,897 um of wire, WNS -2.6
 after 280 hold buffers from 660 endpoints (route-14: -39.4 ps, -0.49 ns, +9.6 ps after 835). Its design repair
 found 33 slew violations before repair, and each tied load got a tie cell of its own (28 TIELO, 3 TIEHI).
 
-Detailed routing started at 21:06. The run goes on through the views, and its complete sign-off follows in the same
-work tree.
+Detailed routing and final views
+--------------------------------
 
-Sign-off of route-14 ran beside this run, niced, in its own work tree and cache.
+The first detailed-routing stage started at 21:06 and was ended with the working session at about 21:56, in the
+second iteration. The next session started ``make views THREADS=14`` at 23:13 on 24 December in the same work tree, moved to commit
+33c1ba5 (documents only since 8fe6656; the stamps of every stage up to global routing held, so global routing was not
+run again). The thread count changes only detailed routing and the views; the router's counts after the first
+iteration equalled the stopped run's at twelve threads (51,042 and, at 30% of the second, 49,971).
+
+The first stage ended at 00:22 with 14,683 router violations after its two iterations (route-14: 13,869). The second
+ran from 00:22 to 01:25 and ended at 0 router violations and 0 antenna violations, with 4,511 macro nets routed again.
+Its counts by iteration ran 13,526, 815, 194, 67, 13, 6, 6 and 0. Both stages took 132 minutes at fourteen threads
+(route-14: 70 at twelve on the earlier machine), with a peak of 24.9 GB.
+
+The final database, DEF, netlist, abstract LEF and SPEF were written at 01:34, the GDS at 01:42, the Liberty views
+for SS, TT and FF by 01:56, the two mode SDCs by 02:09 and the MAC engine pin order at 02:10. ``make
+doc/generated/mac_pin_order.csv`` copied the pin order into the hand-off (commit 68b707c).
+
+The final stage's own report on the extracted SPEF, against route-14's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-15
+     - route-14
+   * - worst setup slack, slow corner
+     - -82.9 ps
+     - -123.0 ps
+   * - total negative slack
+     - -5.58 ns
+     - -24.87 ns
+   * - worst hold slack
+     - -5.8 ps
+     - -24.8 ps
+   * - pins over the 320 ps slew limit in the report
+     - 977, worst ``_229071_/A`` at 431.4 ps
+     - 912 at SS in sign-off
+
+The worst setup path is again ``u_window.w0_hit_result`` to ``u_window.w1_any_code`` (-82.9 ps), and the next ones
+run from ``u_window.result_start[2]`` into the W1 stage's registers (``w1_blocking[129]`` -77.2 ps,
+``w1_completed[129]`` -72.6 ps). The worst hold path runs from a lane's ``out_outcome`` register to
+``u_window.w0_state[0]``. The setup skew that the report names is again a record bank's enable against its macro's
+early clock (605.3 ps source, 289.0 ps target latency).
+
+The picture ``runs/route_15.png`` is this final database, drawn by ``make build/flow/final/picture.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/baqm.toml -D layout=build/flow/final/baqm.odb -D gds=build/flow/final/baqm.gds --record -j 13
+--out build/signoff/full``, the first step of ``make signoff``, started at 01:50 on 25 December in the work tree, while the last
+views were written; the views are not among its inputs. The project's own steps of ``make signoff`` follow it.

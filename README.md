@@ -7,9 +7,9 @@ to each agreement's window, and releases every buffer handle back to the buffer 
 on ASAP7 at 800 MHz (`clk_core`, 1250 ps) with a 100 MHz register ring (`clk_ring`), about 136,000 cells and 20 SRAM
 macros, in an L-shaped outline around the radio's MAC engine.
 
-![layout after detailed routing](runs/route_14.png)
+![layout after detailed routing](runs/route_15.png)
 
-The picture is run route-14's final database, the layout of the RTL of commit fd80fb2 from the detailed-routing stage (macros
+The picture is run route-15's final database, the layout of the RTL of commit 8fe6656 from the detailed-routing stage (macros
 grey, flops blue, clock gates orange, other logic green, M8 and M9 straps drawn over them), drawn by `flow/picture.py`
 through the flow's picture rule for the final folder (`make build/flow/final/picture.png`); fillers and wires are
 left out.
@@ -22,14 +22,15 @@ Slow corner is SS, 0.63 V, 100 C with 5% OCV derates; "run" names the record in 
 Run route-14 (`runs/route_14.rst`) routed the RTL of commit fd80fb2, with four of the five mends below, and the flow
 at the head of main, and its complete sign-off ran on commit db41ec9: `SIGNOFF OPEN baqm (not signed off): 26
 passed; open: slack, electrical`. The layout figures below are route-14's sign-off unless a row says otherwise. Run
-route-15 (`runs/route_15.rst`) lays out the present RTL with the same flow and has not finished. Function figures are
+route-15 (`runs/route_15.rst`) laid out the present RTL with the same flow to its final views; its complete sign-off
+was running when this file was written, so its rows give the final stage's own report on the extracted SPEF. Function figures are
 of the present RTL unless the table names another commit.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns), -39.4 ps at global routing (TNS -0.49 ns), sign-off `slack` -123.0 ps at SS in func (825 of 50,408 endpoints, TNS -24.87 ns); TT and FF pass in func, and every corner in shift. Route-15: -32.9 ps after placement (TNS -0.17 ns), -2.6 ps at global routing | route-14, fd80fb2 and db41ec9; route-15, 8fe6656 |
-| hold at the fast corner | 8 ps uncertainty | route-14, sign-off `slack`: -24.8 ps at FF (40 endpoints, TNS -0.24 ns), -15.7 ps at TT, -14.0 ps at SS, the same in shift, on functional inputs behind the clock gates | route-14, db41ec9 |
-| slew and capacitance | 320 ps slew | route-14, sign-off `electrical`: 912 pins over at SS, 37 at TT and 57 at FF in both modes, worst `clone10966/A` at 401 ps (SS) and 430 ps (FF); capacitance passes | route-14, db41ec9 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns), -39.4 ps at global routing (TNS -0.49 ns), sign-off `slack` -123.0 ps at SS in func (825 of 50,408 endpoints, TNS -24.87 ns); TT and FF pass in func, and every corner in shift. Route-15: -32.9 ps after placement (TNS -0.17 ns), -2.6 ps at global routing, -82.9 ps on the final SPEF (TNS -5.58 ns), the same W0 to W1 path | route-14, fd80fb2 and db41ec9; route-15, 8fe6656 |
+| hold at the fast corner | 8 ps uncertainty | route-14, sign-off `slack`: -24.8 ps at FF (40 endpoints, TNS -0.24 ns), -15.7 ps at TT, -14.0 ps at SS, the same in shift, on functional inputs behind the clock gates. Route-15: -5.8 ps on the final SPEF | route-14, db41ec9; route-15, 8fe6656 |
+| slew and capacitance | 320 ps slew | route-14, sign-off `electrical`: 912 pins over at SS, 37 at TT and 57 at FF in both modes, worst `clone10966/A` at 401 ps (SS) and 430 ps (FF); capacitance passes. Route-15: 977 pins over in the final stage's report, worst 431.4 ps | route-14, db41ec9; route-15, 8fe6656 |
 | ring and shift clocks, uncertainty, derates, port budgets, drivers and loads | 10 ns; setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on route-14's layout; `make own-checks` finds port-register skew of at most 38.4 ps in a group | route-14, db41ec9 |
 | crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | sign-off `crossings`, `structure`, `size`, `equiv`, `rtl` and `gatesim` pass on route-14's layout | route-14, db41ec9 |
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
@@ -44,7 +45,7 @@ of the present RTL unless the table names another commit.
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-14's routed netlist | route-14, db41ec9 |
 | static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at its 201 VDD and 162 VSS bump points: 2.60% (18.2 mV, VSS at the window macros); VDD 1.99% in the earlier `--only ir` run; the plan estimated 2.6% at the window macros | route-14, db41ec9 |
 | drop over each bank row | 2.5% (DR-11) | `make ir-rows` on route-14's maps: even bank row 1.61%, odd 2.27%, window macros 2.60% | route-14, db41ec9 |
-| routing, DRC, LVS, GDS | no violation | route-14: 0 global-routing overflows, 0 router and 0 antenna violations; sign-off `routing`, `drc`, `lvs` and `macros` pass | route-14, db41ec9 |
+| routing, DRC, LVS, GDS | no violation | route-14: 0 global-routing overflows, 0 router and 0 antenna violations; sign-off `routing`, `drc`, `lvs` and `macros` pass. Route-15: 0 overflows, 0 router and 0 antenna violations | route-14, db41ec9; route-15, 8fe6656 |
 | late kit update by ECO | | not done: no ECO script, configuration or view exists for it | |
 
 ## Tools
@@ -104,11 +105,10 @@ testbench run that failed before it and passes after it at 8 and 12 lanes (the l
 
 The flow now hands off one SDC per mode that stands alone, and the MAC engine pin order, both written from the final
 database by `make views`; sign-off's `ir` is fed from the SoC's bumps; and the M9 straps stand at 8.4 um per rail
-(commit 055c2c4). `doc/generated/mac_pin_order.csv` is route-14's, copied from its final folder by its make rule.
-`signoff/power_sources.toml` is route-15's, written by `flow/bumps.py` from its grid stage (commit 8b74b9a), since the
-queue's cells widen the outline from S = 337.50 to 338.58 um. `make check-handoff`, and with it `make signoff`, fails
-while either file differs from the final database's, so at the head of main it fails on both layouts until route-15's
-pin order is copied in.
+(commit 055c2c4). `doc/generated/mac_pin_order.csv` is route-15's, copied from its final folder by its make rule
+(commit 68b707c), and `signoff/power_sources.toml` is route-15's, written by `flow/bumps.py` from its grid stage
+(commit 8b74b9a), since the queue's cells widen the outline from S = 337.50 to 338.58 um. `make check-handoff`, and
+with it `make signoff`, fails while either file differs from the final database's.
 
 Route-14 laid out the RTL of commit fd80fb2 from an empty cache at twelve threads, in a clean work tree, in 4 h 2 min
 to the views, and was rebuilt on the present machine with equal figures. Its complete sign-off (`make signoff
@@ -117,20 +117,22 @@ pass, and `slack` and `electrical` are open on the rows of `signoff/pending`. Th
 shift simulation of every chain, `xcheck` on the final netlist, `own-checks`, `ir-rows` and `check-handoff` (with the
 feed points and pin order of that commit). `runs/signoff.csv` holds its figures for sign-off's `record` check.
 
-Route-15 lays out the present RTL (commit 8fe6656) with the same flow from an empty cache at twelve threads, from
-16:54 on 24 December. Synthesis gives 138,916 cells (route-14: 136,787) and the floorplan S = 338.58 um at 51.84%.
-Placement ended at WNS -32.9 ps and TNS -0.17 ns, the hold stage at -52.4 ps and hold -1.1 ps, and global routing
-at 21:06 with no overflow, WNS -2.6 ps and hold +9.7 ps (route-14: -39.4 ps, +9.6 ps); detailed routing was running
-when this file was written. The block is not signed off.
+Route-15 laid out the present RTL (commit 8fe6656) with the same flow from an empty cache, at twelve threads to
+global routing and at fourteen from detailed routing on (the first start of detailed routing was ended with a working
+session). Synthesis gives 138,916 cells (route-14: 136,787) and the floorplan S = 338.58 um at 51.84%. Placement
+ended at WNS -32.9 ps, global routing with no overflow at -2.6 ps and hold +9.7 ps, and detailed routing at 0 router
+and 0 antenna violations. The final stage's report on the extracted SPEF reads WNS -82.9 ps, TNS -5.58 ns and hold
+-5.8 ps (route-14: -123.0 ps, -24.87 ns, -24.8 ps). Its views, the pin order among them, were written by 02:10 on 25
+December, and its complete sign-off (`signoff run ... --record`, the first step of `make signoff`) started at 01:50
+and was running when this file was written. The block is not signed off.
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the RTL at `LANES` = 8 with 4 and
   12 tested, the testbench's eighteen runs at each lane count, coverage and mutants above their bars, constraints
   for `func` and `shift`, the flow's stages from synthesis to the final views, the floorplan check, and CI.
 - Closed: route-14's complete sign-off (`runs/route_14.rst`), the last layout with one; its figures stand in the
   table above.
-- Open: one layout with the five mends and its complete sign-off. Route-15 runs to its views, then `make signoff
-  SIGNOFF_ARGS=--record` on it, its pin order into `doc/generated/mac_pin_order.csv`, and the pending rows and this
-  file from that run.
+- Open: the complete sign-off of route-15, the layout with the five mends, and the pending rows and this file from
+  that run. Its sign-off takes about four hours here; the project's own steps of `make signoff` follow it.
 - Open on route-14's layout: setup at SS in func (-123.0 ps), hold at every corner (-24.8 ps at FF) and slew (912
   pins at SS), each in `signoff/pending` with its cause. The spread of the clock gates' subtrees sets the worst setup
   path (the W1 gate's flops are clocked 107 ps before the W0 gate's) and the worst hold path, and causes most of the
@@ -158,9 +160,8 @@ when this file was written. The block is not signed off.
   chains only by their instance names (`_reset.u_stageN`).
 
 Figures in this file come from route-14 (commit fd80fb2 and its rebuild at c136203: the flow's stage reports and the
-final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656, the flow's stage reports so far), and
+final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656, the flow's stage reports and the final stage's report on the extracted SPEF), and
 the testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d. `.ci/run`
 passed from a clean clone with an empty HOME on the present machine on commit c136203 in 64 minutes, niced beside
-the rebuild's placement (on the earlier machine: 68c722d, 38 minutes). A trial on commit ecc1cf2, which carries the
-late-release queue and its run, passed its function checks and the bench at every lane count and was in the flow
-when this file was written.
+the rebuild's placement (on the earlier machine: 68c722d, 38 minutes). The CI run on commit 33c1ba5, which carries the
+late-release queue and its run, passed in 73 minutes (4,369 s).
