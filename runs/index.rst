@@ -280,11 +280,12 @@ through the clock trees and hold repair.
      - ``route_14.rst``
    * - route-15
      - 8fe6656 (RTL with the five mends), flow of 055c2c4
-     - from an empty cache to the final views; complete sign-off running when this row was written
+     - from an empty cache to the final views; its sign-off run ended with the working session before its verdict,
+       with ``slack`` and ``electrical`` open (setup -82.9 ps at SS, hold -5.8 ps at FF, 977 slew pins at SS)
      - -32.9 after placement; -52.4 after the hold stage; -2.6 at global routing; -82.9 on the final SPEF
      - -0.17 after placement; -1.03 after the hold stage; -0.01 at global routing; -5.58 on the final SPEF
      - -1.1 ps after the hold stage (7,770 buffers); +9.7 ps at global routing (280 more); -5.8 ps on the final SPEF
      - 0
-     - 0 router and 0 antenna violations
+     - 0 router and 0 antenna violations; sign-off ``drc`` passes
      - 138,660 standard cells after placement
      - ``route_15.rst``

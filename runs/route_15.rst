@@ -126,5 +126,63 @@ Sign-off
 --------
 
 ``signoff run signoff/baqm.toml -D layout=build/flow/final/baqm.odb -D gds=build/flow/final/baqm.gds --record -j 13
---out build/signoff/full``, the first step of ``make signoff``, started at 01:50 on 25 December in the work tree, while the last
-views were written; the views are not among its inputs. The project's own steps of ``make signoff`` follow it.
+--out build/signoff/full``, the first step of ``make signoff``, started at 01:50 on 25 December in the work tree,
+while the last views were written; the views are not among its inputs. The work tree then moved to commit 68b707c,
+which changes only the pin order in ``doc/generated``. From about 03:40 the run started one tool at a time (a load of
+1 on fifteen cores): the audit of shift SS took from 03:53 to 04:28 and that of func SS followed, with routing tiles,
+a macro and the VSS drop waiting. It had not reached its verdict when the working session had to end, and it ends
+with the session, so it gives no verdict. At 04:38 it had judged these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result at 04:38
+   * - lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl, crossings, placement, grid,
+       lvs, drc, power, parasitics, corners
+     - pass (18 checks); ``drc`` on 232 of 1,156 windows with 101,518 stock markers not judged; the bench's runs took
+       77 s
+   * - frozen, rebuilt, antenna
+     - not applicable
+   * - slack
+     - open, 35 of 42 items
+   * - electrical
+     - open, 11 of 13 items
+   * - exceptions, clocks, constrained, sdc, routing, macros, ir, levels, goals, faults, record
+     - not yet judged
+
+The open items, against route-14's complete sign-off, are the rows of ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-14
+     - route-15
+   * - setup, func SS
+     - -123.0 ps, 825 of 50,408 endpoints, TNS -24.87 ns
+     - -82.9 ps, 253 of 51,291 endpoints, TNS -5.58 ns
+   * - hold, SS / TT / FF (both modes)
+     - -14.0 / -15.7 / -24.8 ps (6, 7 and 40 endpoints)
+     - -5.1 / -0.9 / -5.8 ps (1, 1 and 17 endpoints, TNS -0.03 ns at FF)
+   * - slew pins over 320 ps, SS / TT / FF
+     - 912 / 37 / 57
+     - 977 / 0 / 0, worst ``_229071_/A`` at 431 ps
+
+The worst setup path again starts at ``u_window.w0_hit_result``, clocked at 575 ps behind the W0 gate, and ends at
+``u_window.w1_any_code``, clocked at 482 ps behind the W1 gate, so the two gates'
+subtrees take 93 ps, more than the whole miss. At SS and TT the worst hold path runs from ``u_selector.retry_sn_q[8]`` to
+``u_selector.g_retry[43].retry_q[8]``; at FF it is the scan link from ``u_walk.g_lane[7].u_lane.out_outcome[1]``
+(clocked at 297 ps behind lane 7's slot gate) to ``u_window.w0_state[0]/SI`` (371 ps behind the W0 gate).
+
+The project's own steps of ``make signoff`` that need no sign-off report ran by hand with the same make targets,
+niced, from 02:12 to 02:42 (the scan shift into ``build/signoff/own17/scan``), and pass: ``check-handoff`` (207 VDD
+and 162 VSS feed points equal to ``signoff/power_sources.toml``; the pin order equal to the final folder's),
+``own-checks`` (SLVT 10.6% of 152,392 standard cells, utilization 51.84%, port-register skew at most 37.2 ps in a
+group of ``clk_core`` and 13.8 ps on ``clk_ring``), ``xcheck`` on the RTL and on the final netlist, and the scan shift
+simulation of all eight chains (3,363 to 3,364 flops and 273 on ``clk_ring``, 0 bits wrong). ``ir-rows`` needs
+sign-off's drop maps of both rails and has not run.
+
+The complete sign-off of this layout is still to run: ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in a work
+tree of the head of main linked to this cache. A new work tree's files are newer than the views, so they are written
+again first (about 25 minutes), and the run then takes about four hours here.

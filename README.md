@@ -22,30 +22,31 @@ Slow corner is SS, 0.63 V, 100 C with 5% OCV derates; "run" names the record in 
 Run route-14 (`runs/route_14.rst`) routed the RTL of commit fd80fb2, with four of the five mends below, and the flow
 at the head of main, and its complete sign-off ran on commit db41ec9: `SIGNOFF OPEN baqm (not signed off): 26
 passed; open: slack, electrical`. The layout figures below are route-14's sign-off unless a row says otherwise. Run
-route-15 (`runs/route_15.rst`) laid out the present RTL with the same flow to its final views; its complete sign-off
-was running when this file was written, so its rows give the final stage's own report on the extracted SPEF. Function figures are
+route-15 (`runs/route_15.rst`) laid out the present RTL with the same flow to its final views. Its sign-off run on commit 68b707c
+had judged 20 checks, `slack` and `electrical` among them, when it ended with the working session, and gave no
+verdict; rows that name route-15's sign-off take their figures from those checks. Function figures are
 of the present RTL unless the table names another commit.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns), -39.4 ps at global routing (TNS -0.49 ns), sign-off `slack` -123.0 ps at SS in func (825 of 50,408 endpoints, TNS -24.87 ns); TT and FF pass in func, and every corner in shift. Route-15: -32.9 ps after placement (TNS -0.17 ns), -2.6 ps at global routing, -82.9 ps on the final SPEF (TNS -5.58 ns), the same W0 to W1 path | route-14, fd80fb2 and db41ec9; route-15, 8fe6656 |
-| hold at the fast corner | 8 ps uncertainty | route-14, sign-off `slack`: -24.8 ps at FF (40 endpoints, TNS -0.24 ns), -15.7 ps at TT, -14.0 ps at SS, the same in shift, on functional inputs behind the clock gates. Route-15: -5.8 ps on the final SPEF | route-14, db41ec9; route-15, 8fe6656 |
-| slew and capacitance | 320 ps slew | route-14, sign-off `electrical`: 912 pins over at SS, 37 at TT and 57 at FF in both modes, worst `clone10966/A` at 401 ps (SS) and 430 ps (FF); capacitance passes. Route-15: 977 pins over in the final stage's report, worst 431.4 ps | route-14, db41ec9; route-15, 8fe6656 |
+| core clock `clk_core` | 1250 ps; placed WNS no worse than -62 ps before routing | route-14: -22.0 ps after placement (TNS -0.18 ns), -39.4 ps at global routing (TNS -0.49 ns), sign-off `slack` -123.0 ps at SS in func (825 of 50,408 endpoints, TNS -24.87 ns); TT and FF pass in func, and every corner in shift. Route-15: -32.9 ps after placement (TNS -0.17 ns), -2.6 ps at global routing, sign-off `slack` -82.9 ps at SS in func (253 of 51,291 endpoints, TNS -5.58 ns), the same W0 to W1 path | route-14, fd80fb2 and db41ec9; route-15, 8fe6656 |
+| hold at the fast corner | 8 ps uncertainty | route-14, sign-off `slack`: -24.8 ps at FF (40 endpoints, TNS -0.24 ns), -15.7 ps at TT, -14.0 ps at SS, the same in shift, on functional inputs behind the clock gates. Route-15, sign-off `slack`: -5.8 ps at FF (17 endpoints), -0.9 ps at TT, -5.1 ps at SS, the same in shift | route-14, db41ec9; route-15, 8fe6656 |
+| slew and capacitance | 320 ps slew | route-14, sign-off `electrical`: 912 pins over at SS, 37 at TT and 57 at FF in both modes, worst `clone10966/A` at 401 ps (SS) and 430 ps (FF); capacitance passes. Route-15, sign-off `electrical`: 977 pins over at SS in both modes, none at TT and FF, worst `_229071_/A` at 431 ps | route-14, db41ec9; route-15, 8fe6656 |
 | ring and shift clocks, uncertainty, derates, port budgets, drivers and loads | 10 ns; setup 40/300 ps, hold 8 ps, 5% (10% on macros), 450/650/600 ps and 4.5 ns | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on route-14's layout; `make own-checks` finds port-register skew of at most 38.4 ps in a group | route-14, db41ec9 |
-| crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | sign-off `crossings`, `structure`, `size`, `equiv`, `rtl` and `gatesim` pass on route-14's layout | route-14, db41ec9 |
+| crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | sign-off `crossings`, `structure`, `size`, `equiv`, `rtl` and `gatesim` pass on route-14's layout and on route-15's | route-14, db41ec9; route-15, 68b707c |
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
-| SLVT share of cells | at most 35% | 10.6% of route-14's routed design (`make own-checks`); 10.7% after route-15's placement | route-14; route-15 |
+| SLVT share of cells | at most 35% | 10.6% of route-14's routed design and of route-15's (`make own-checks`) | route-14; route-15, 68b707c |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,787 cells, 2.7 times the estimate (`runs/synth_lanes.rst`) | route-14, fd80fb2 |
 | full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, fd80fb2 |
 | window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, fd80fb2 |
 | expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 190edd1 |
 | coverage | 90% lines and branches | 99.9% lines, 99.6% branches | sign-off function checks, 8fe6656 |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 95% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 8fe6656 |
-| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL of db41ec9 and on route-14's routed netlist | route-14, db41ec9 |
-| scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-14's routed netlist | route-14, db41ec9 |
+| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-14's and route-15's routed netlists | route-14, db41ec9; route-15, 68b707c |
+| scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-14's routed netlist and of route-15's | route-14, db41ec9; route-15, 68b707c |
 | static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at its 201 VDD and 162 VSS bump points: 2.60% (18.2 mV, VSS at the window macros); VDD 1.99% in the earlier `--only ir` run; the plan estimated 2.6% at the window macros | route-14, db41ec9 |
 | drop over each bank row | 2.5% (DR-11) | `make ir-rows` on route-14's maps: even bank row 1.61%, odd 2.27%, window macros 2.60% | route-14, db41ec9 |
-| routing, DRC, LVS, GDS | no violation | route-14: 0 global-routing overflows, 0 router and 0 antenna violations; sign-off `routing`, `drc`, `lvs` and `macros` pass. Route-15: 0 overflows, 0 router and 0 antenna violations | route-14, db41ec9; route-15, 8fe6656 |
+| routing, DRC, LVS, GDS | no violation | route-14: 0 global-routing overflows, 0 router and 0 antenna violations; sign-off `routing`, `drc`, `lvs` and `macros` pass. Route-15: 0 overflows, 0 router and 0 antenna violations; sign-off `drc` and `lvs` pass, `routing` and `macros` not yet judged | route-14, db41ec9; route-15, 8fe6656 |
 | late kit update by ECO | | not done: no ECO script, configuration or view exists for it | |
 
 ## Tools
@@ -123,19 +124,26 @@ session). Synthesis gives 138,916 cells (route-14: 136,787) and the floorplan S 
 ended at WNS -32.9 ps, global routing with no overflow at -2.6 ps and hold +9.7 ps, and detailed routing at 0 router
 and 0 antenna violations. The final stage's report on the extracted SPEF reads WNS -82.9 ps, TNS -5.58 ns and hold
 -5.8 ps (route-14: -123.0 ps, -24.87 ns, -24.8 ps). Its views, the pin order among them, were written by 02:10 on 25
-December, and its complete sign-off (`signoff run ... --record`, the first step of `make signoff`) started at 01:50
-and was running when this file was written. The block is not signed off.
+December. Its sign-off run (`signoff run ... --record`, the first step of `make signoff`, on commit 68b707c) started at
+01:50; from about 03:40 it started one tool at a time, and it ended with the working session before its verdict. By
+04:38 it had passed 18 checks and found `slack` (setup -82.9 ps at SS in func; hold -5.8 ps at FF) and `electrical`
+(977 slew pins at SS) open, and `exceptions`, `clocks`, `constrained`, `sdc`, `routing`, `macros` and `ir` were not
+yet judged. The project's own steps that need no sign-off report pass on it: `check-handoff`, `own-checks`, `xcheck`
+on the final netlist and the scan shift simulation; `ir-rows` waits for sign-off's drop maps. `signoff/pending` holds
+route-15's open rows. The block is not signed off.
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the RTL at `LANES` = 8 with 4 and
   12 tested, the testbench's eighteen runs at each lane count, coverage and mutants above their bars, constraints
   for `func` and `shift`, the flow's stages from synthesis to the final views, the floorplan check, and CI.
 - Closed: route-14's complete sign-off (`runs/route_14.rst`), the last layout with one; its figures stand in the
-  table above.
-- Open: the complete sign-off of route-15, the layout with the five mends, and the pending rows and this file from
-  that run. Its sign-off takes about four hours here; the project's own steps of `make signoff` follow it.
-- Open on route-14's layout: setup at SS in func (-123.0 ps), hold at every corner (-24.8 ps at FF) and slew (912
+  table above where route-15's sign-off run has none.
+- Open: the complete sign-off of route-15, the layout with the five mends: `make signoff THREADS=14
+  SIGNOFF_ARGS=--record` in a work tree of the head of main on route-15's cache (about 25 minutes of views, then about
+  four hours), then `runs/signoff.csv`, the pending rows and this file from that run. `runs/signoff.csv` still holds
+  route-14's figures.
+- Open on route-15's layout: setup at SS in func (-82.9 ps), hold at every corner (-5.8 ps at FF) and slew (977
   pins at SS), each in `signoff/pending` with its cause. The spread of the clock gates' subtrees sets the worst setup
-  path (the W1 gate's flops are clocked 107 ps before the W0 gate's) and the worst hold path, and causes most of the
+  path (the W1 gate's flops are clocked 93 ps before the W0 gate's) and the worst hold path at FF, and causes most of the
   roughly 8,000 hold buffers (`flow/probes/gate_arrivals.tcl` measured means from 464 to 625 ps at SS on route-13).
   The flow's repairs work on the global routes' estimate, and the ECO stage, which repairs on extracted parasitics,
   has not run on this layout.
@@ -145,7 +153,8 @@ and was running when this file was written. The block is not signed off.
 - Open: run time. From an empty cache route-14's flow needed 4 h 2 min to the views on the earlier machine, and about
   7 h 25 min on the present one (placement 111 minutes, global routing 82); its complete sign-off took 4 h 41 min here
   with the views written again, `routing` last at 14,174 s, niced beside another flow. The flow and the sign-off
-  together do not fit in one working day from an empty cache.
+  together do not fit in one working day from an empty cache. Route-15's detailed routing took 132 minutes at
+  fourteen threads, and its sign-off run had not ended 2 h 48 min after its start.
 - Listed weaknesses: the late-release queue is bounded, so with `rel_ready` held low offers stop again once 16 late
   releases wait in it and a further acknowledged entry reaches the head of a full in-flight FIFO; no run acknowledges
   more than 16 MPDUs in flight against a held port. At 12 lanes up to
@@ -160,7 +169,8 @@ and was running when this file was written. The block is not signed off.
   chains only by their instance names (`_reset.u_stageN`).
 
 Figures in this file come from route-14 (commit fd80fb2 and its rebuild at c136203: the flow's stage reports and the
-final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656, the flow's stage reports and the final stage's report on the extracted SPEF), and
+final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656, the flow's stage reports and the final stage's report on the extracted SPEF; commit 68b707c:
+the checks that its sign-off run had judged by 04:38 on 25 December, and the own steps), and
 the testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d. `.ci/run`
 passed from a clean clone with an empty HOME on the present machine on commit c136203 in 64 minutes, niced beside
 the rebuild's placement (on the earlier machine: 68c722d, 38 minutes). The CI run on commit 33c1ba5, which carries the
