@@ -107,7 +107,8 @@ MPDU in the sent range that is not yet acknowledged is then treated by the first
    Otherwise, if its retry count has reached the retry limit, it is released with reason *retry limit* and that count.
    Otherwise its retry count rises by one and it becomes *retry-pending*. A retry limit of 0 therefore drops an MPDU
    at its first failure, and the count never exceeds 15.
-4. Not in flight: a *lifetime check*. If its age is past the lifetime it is released with reason *lifetime*.
+4. Not in flight: a *lifetime check*. If its age is past the lifetime, or it is skipped (see Selection), it is
+   released with reason *lifetime*.
 5. Otherwise (in flight and not acknowledged) it is not released, and its age is held as below.
 
 "Past the lifetime" means age greater than the agreement's lifetime, so a lifetime of 1023 never expires. A failure
@@ -129,7 +130,8 @@ Lifetime checks and age
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The MPDUs of a silent station still expire. The block gives each agreement that holds an MPDU, has a lifetime below
-1023 and has had no block-ack for 1024 cycles a *lifetime check* in turn, when no other check is waiting. It applies rule 4 to every MPDU
+1023 or holds a skipped MPDU, and has had no block-ack for 1024 cycles a *lifetime check* in turn, when no other check
+is waiting. It applies rule 4 to every MPDU
 of the sent range that is not in flight, retry-pending ones included, and holds the age of the others as below. While
 no block-ack arrives, ``rel_ready`` stays high and no check holds an age, this reaches every such agreement at least
 once in the time that the table under Release gives for the lane count (3000 ``clk_core`` cycles at 8 lanes), so a
@@ -276,9 +278,10 @@ MPDU waiting for its first offer (``ntx`` below ``nseq``) that lies within the w
 go first within an agreement: the retry offered is the retry-pending MPDU with the lowest SN. Agreements are served
 round robin. A retry offer clears the MPDU's retry-pending state and makes it a taken retry; the next retry offer of
 the same agreement waits until that has taken effect, so one MPDU is never offered twice at once. New MPDUs of an agreement are offered in SN order,
-each once. A new MPDU that is already past its lifetime when its turn comes is not offered: ``ntx`` moves past it, and
-the next check of the agreement releases it with reason *lifetime* if it is still past the lifetime that the check
-uses; otherwise it is treated as any other MPDU of the sent range. Offers are counted in ``OFFERS`` and retry offers in
+each once. A new MPDU that is already past its lifetime when its turn comes is not offered: ``ntx`` moves past it and
+it is *skipped*. The next check of the agreement releases every skipped MPDU with reason *lifetime* and retry count 0,
+whatever lifetime that check uses. A sent report whose highest SN reaches a skipped MPDU before that check puts it on
+the air, and it is then treated as any other MPDU on the air. Offers are counted in ``OFFERS`` and retry offers in
 ``RETRY_OFFERS``. The block makes at most one offer a cycle.
 
 Release
@@ -305,7 +308,7 @@ Valid/ready stream to the buffer manager. ``rel_data`` holds eight 32-bit slots;
 A beat has at least one valid slot, and an invalid slot is all zero. ``rel_valid`` and ``rel_data`` hold until the beat
 is taken. The handles released by one check leave in ascending SN order, slot 0 first within a beat. The order between
 checks, agreements, refusals and late releases is free. ``rel_ready`` may stay low for any time: the checks stall, no
-handle is lost, and ``enq_ready`` may fall. Releases are counted by reason in ``REL_ACKED``, ``REL_LIFETIME``,
+handle is lost, and ``enq_ready`` may fall, while the offers go on. Releases are counted by reason in ``REL_ACKED``, ``REL_LIFETIME``,
 ``REL_RETRY_LIMIT`` and ``REL_FLUSHED``.
 
 Each lane retires one record a cycle and a beat carries eight handles, so a fully acknowledged window of 256 MPDUs

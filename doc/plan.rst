@@ -55,7 +55,8 @@ The bitmap of outstanding MPDUs is stored inverted, as completed slots of the se
 start to next transmit). A sent slot is outstanding while its completed bit is clear, so offering a new MPDU needs no
 bitmap write. The code with both bits set, which the first plan left unused, marks a taken retry: offered again and
 not yet reported on the air. It counts as outstanding, the window start does not pass it, and the selector's search
-for the first retry skips it. The window unit clears the completed bits that the window start passes, which leaves a slot clean when
+for the first retry skips it. Above the highest SN on the air no slot is retry-pending or a taken retry, so there the
+same code marks a skipped MPDU (see below). The window unit clears the completed bits that the window start passes, which leaves a slot clean when
 the sequence space comes round to it again. No word is read as valid before it is written after reset, because setting
 up an agreement writes both of its state words and clears both of its bitmap rows.
 
@@ -89,7 +90,7 @@ applied twice. The table costs about 1,400 flops, and a synthesis of ``baqm_sent
 against 900 for the queue.
 
 The window unit runs one op every two cycles. Op kinds in order of priority are retry taken, sent report, lane result,
-late release, block-ack, configuration (set-up, tear-down, flush and parameters from the ring) and lifetime. Retry-taken
+late release, block-ack, configuration (set-up, tear-down, flush and parameters from the ring), lifetime and skip. Retry-taken
 ops go first because a report counts the retry that they record, and reports go next so that a block-ack is applied
 after every report that came before it; both are rare next to the ops of a walk. Macro reads are taken on even edges and
 writes on odd edges.
@@ -133,13 +134,23 @@ agreements keep the lanes full.
 An MPDU acknowledged while its offer is in flight stays outstanding, so the window start waits for it. The lane flags
 its in-flight entry, and when the credit returns a late-release op releases it and completes its slot. If the credit
 has returned before the lane reaches the slot, the lane releases it itself. A late release waits for the port in a
-queue of 16 in ``baqm_release``, as deep as the in-flight FIFO, so that a held port does not keep acknowledged
-entries in the FIFO and stop the offers of every agreement.
+queue of 16 in ``baqm_release``. Each flag keeps an entry of that queue, and a group of lanes flags only while
+``LANES`` entries are free. Otherwise the walk waits, as it does for the port, until the queue drains or the entry
+leaves, when the lane releases the MPDU itself. An acknowledged entry at the head of the in-flight FIFO therefore
+always finds room, and a held port stalls the checks but never the offers, however many late releases wait.
 
 Lifetime ops age, in turn, the agreements with a lifetime below 1023 that hold MPDUs and have had no block-ack in
 the last 1024 cycles, and never one with a block-ack waiting at ingest. They give every outstanding slot a lifetime
 code, retry-pending ones included, as the specification's rule 4 asks. A new MPDU that the selector skips as expired
-stays in the sent range until the agreement's next check, which releases it.
+stays in the sent range until the agreement's next check, which releases it with reason *lifetime* whatever its age.
+Before its void entry leaves the FIFO, the selector sends a skip op, granted last of all ops, which marks the slot
+with both bits. The op carries the SN's upper bits and marks nothing once the slot holds another MPDU, has been
+released, or lies at or below the highest SN on the air. Beyond the highest SN on the air the lanes treat a failure
+code as a lifetime check, so W2 gives the failure code there to the marked slots and the lifetime code to every other
+slot with either code, and a lane releases a slot with the failure code beyond the highest SN on the air. An
+agreement that holds a mark is aged in turn whatever its lifetime. A report that raises the highest SN on the air
+past a mark clears it in W2, so the MPDU is then one on the air like any other, and the report that brings the retry
+count to zero clears the taken retries up to its highest SN.
 
 The selector keeps per agreement the first retry-pending slot, the pointers and a retry-in-flight bit. Every offer
 enters the in-flight FIFO (agreement and slot, as deep as the credit count, at most 16), and ``agg_credit`` pops it in

@@ -15,6 +15,11 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --no-implicit-memor
 setattr -unset init
 hierarchy -check -top $top
 
+# KEPT COPIES
+# Registers named *_copy duplicate another register to split its fan-out, and would otherwise be merged back.
+proc
+setattr -set keep 1 w:*_copy %ci1 t:\$dff %i
+
 # GENERIC SYNTHESIS
 # No abc pass here and no adder map: the final ABC run maps adders from gates for delay, which kept the
 # placed paths of large ASAP7 blocks within the core period where FAx1/HAxp5 chains did not.

@@ -47,6 +47,7 @@ class Mpdu:
         self.in_flight = False
         self.acknowledged = False     # acknowledged while in flight, released when its credit returns
         self.taken = False            # retry offered and not yet known to be on the air
+        self.skipped = False          # passed over as expired at its first offer, not yet on the air
 
 
 class Agreement:
@@ -204,6 +205,7 @@ class Baqm:
             mpdu = agreement.held[agreement.next_transmit]
             if not agreement.expired(mpdu, now):
                 return mpdu
+            mpdu.skipped = True
             agreement.next_transmit = (agreement.next_transmit + 1) % SN_MOD
         return None
 
@@ -222,6 +224,9 @@ class Baqm:
         ahead = distance(agreement.window_start, high)
         if ahead < WINDOW_SLOTS and (reach >= WINDOW_SLOTS or ahead > reach):
             agreement.air_high = high
+        for mpdu in agreement.held.values():
+            if mpdu.skipped and agreement.on_air(mpdu.sn):
+                mpdu.skipped = False
 
     def offer(self, now):
         if self.granting or self.credits_free == 0:
@@ -312,7 +317,7 @@ class Baqm:
                 else:
                     mpdu.retry_count += 1
                     mpdu.retry_pending = True
-            elif agreement.expired(mpdu, now):
+            elif agreement.expired(mpdu, now) or mpdu.skipped:
                 self.release(agreement, mpdu, LIFETIME)
         agreement.slide()
         agreement.reclaim = agreement.window_start

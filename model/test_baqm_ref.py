@@ -320,6 +320,19 @@ def test_dr20_unsent_mpdu_keeps_its_age():
     expect(block.take_releases(), [Release(501, 0, 7, LIFETIME)], "released once skipped")
 
 
+def test_skipped_mpdu_leaves_after_a_lifetime_raise():
+    block = started(credits=1, lifetime=10)
+    expect(block.command(SET_UP, 8, 0x222, 1, 256, 3, 1023, 0), DONE, "set-up of the agreement holding the credit")
+    block.enqueue(0x222, 1, 500, 0)
+    expect(block.offer(0).index, 8, "the only credit goes to agreement 8")
+    enqueue(block, [503], now=0)
+    returned(block)
+    expect(block.offer(12), None, "past its lifetime, not offered")
+    expect(block.command(SET_PARAMETERS, 7, window_size=256, retry_limit=7, lifetime=1023), DONE, "lifetime raised")
+    block.lifetime_check(7, now=13)
+    expect(block.take_releases(), [Release(503, 0, 7, LIFETIME)], "a skipped MPDU leaves at the next check")
+
+
 def test_dr20_in_flight_mpdu_keeps_its_age():
     block = started(credits=1, lifetime=600)
     enqueue(block, [502], now=0)

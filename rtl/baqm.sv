@@ -133,6 +133,8 @@ module baqm #(
   logic         late_valid;
   logic         late_ready;
   logic [31:0]  late_slot;
+  logic [3:0]   late_reserve;
+  logic         late_room;
 
   logic         ev_enq_accepted;
   logic         ev_enq_refused_miss;
@@ -355,6 +357,7 @@ module baqm #(
   logic [5:0]        complete_agreement;
   logic [7:0]        complete_slot;
   logic [3:0]        complete_entry;
+  logic              complete_skip;
   logic              complete_done;
   logic              rt_valid;
   logic              rt_ready;
@@ -438,6 +441,7 @@ module baqm #(
     .complete_agreement (complete_agreement),
     .complete_slot   (complete_slot),
     .complete_entry  (complete_entry),
+    .complete_skip   (complete_skip),
     .complete_done   (complete_done),
     .rt_valid        (rt_valid),
     .rt_ready        (rt_ready),
@@ -567,6 +571,8 @@ module baqm #(
     .create_flight_slot (create_flight_slot),
     .entry_present     (entry_present),
     .flag_set          (flag_set),
+    .late_room         (late_room),
+    .late_reserve      (late_reserve),
     .lr_valid          (lr_valid),
     .lr_ready          (lr_ready),
     .lr_ctx            (lr_ctx),
@@ -709,6 +715,7 @@ module baqm #(
     .complete_agreement (complete_agreement),
     .complete_slot     (complete_slot),
     .complete_entry    (complete_entry),
+    .complete_skip     (complete_skip),
     .complete_done     (complete_done),
     .query_index       (flush_query),
     .query_busy        (query_busy),
@@ -725,7 +732,9 @@ module baqm #(
   assign agg_flush = ~core_port_rst_n;
 
   // RELEASE
-  baqm_release u_release (
+  baqm_release #(
+    .LANES (LANES)
+  ) u_release (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .port_rst_n        (core_port_rst_n),
@@ -736,6 +745,8 @@ module baqm #(
     .late_valid        (late_valid),
     .late_ready        (late_ready),
     .late_slot         (late_slot),
+    .late_reserve      (late_reserve),
+    .late_room         (late_room),
     .refuse_valid      (refuse_valid),
     .refuse_ready      (refuse_ready),
     .refuse_handle     (refuse_handle),

@@ -67,8 +67,8 @@ module baqm_lane (
   // of it is flagged in its FIFO entry, or released here when that entry has already left; the lane result then
   // completes the slot, which the block-ack could not do while the MPDU was in flight. An entry flagged before the
   // check is already on its way out. An MPDU past its lifetime that is in flight, or not yet offered, cannot be
-  // released, so its age is set back to one past the lifetime instead. A failure code for a slot beyond the highest
-  // SN on the air is only a lifetime check, because that MPDU has not been sent.
+  // released, so its age is set back to one past the lifetime instead. Beyond the highest SN on the air the window
+  // gives the failure code only to MPDUs that the selector skipped, which leave here whatever their age.
   always_comb begin
     release_slot = 1'b0;
     reason = REASON_ACKED;
@@ -94,12 +94,10 @@ module baqm_lane (
       CODE_FAILURE: begin
         if (in_flight) begin
           reset_age = expired;
-        end else if (expired) begin
+        end else if (expired | in_off_air) begin
           release_slot = 1'b1;
           reason = REASON_LIFETIME;
           outcome = OUTCOME_DROPPED;
-        end else if (in_off_air) begin
-          outcome = OUTCOME_NONE;
         end else if (over_limit) begin
           release_slot = 1'b1;
           reason = REASON_RETRY_LIMIT;

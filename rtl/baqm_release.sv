@@ -1,5 +1,7 @@
 // Release port: merges walk beats, late releases and refusals into beats of eight slots.
-module baqm_release (
+module baqm_release #(
+  parameter int LANES = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
@@ -12,6 +14,8 @@ module baqm_release (
   input  logic         late_valid,
   output logic         late_ready,
   input  logic [31:0]  late_slot,
+  input  logic [3:0]   late_reserve,
+  output logic         late_room,
 
   input  logic         refuse_valid,
   output logic         refuse_ready,
@@ -39,8 +43,9 @@ module baqm_release (
   logic [255:0] skid_data;
 
   // LATE RELEASE QUEUE AND HELD REFUSAL
-  // Late releases wait in a queue as deep as the in-flight FIFO, so the selector can pop acknowledged entries while
-  // the port is held. Both readies come from flops and not from the walk beat.
+  // Late releases wait in a queue as deep as the in-flight FIFO. Every flag that the lanes set keeps an entry for its
+  // late release, and the lanes flag only while a group's worth of entries is free, so an acknowledged entry at the
+  // head of the in-flight FIFO never waits for the port. Both readies come from flops and not from the walk beat.
   logic        late_held;
   logic [31:0] late_held_slot;
   logic [3:0]  late_write;
@@ -56,7 +61,11 @@ module baqm_release (
   logic        refuse_place;
   logic        waited;
 
+  logic [4:0]  late_reserved;
+  logic [4:0]  reserved_next;
+
   assign late_ready = ~late_full;
+  assign reserved_next = late_reserved + 5'(late_reserve) - 5'(late_place);
   assign late_push = late_valid & ~late_full;
   assign refuse_ready = ~refuse_held;
 
@@ -67,12 +76,16 @@ module baqm_release (
       late_count <= 5'd0;
       late_write <= 4'd0;
       late_read <= 4'd0;
+      late_reserved <= 5'd0;
+      late_room <= 1'b1;
       refuse_held <= 1'b0;
       waited <= 1'b0;
     end else begin
       late_count <= late_count + 5'(late_push) - 5'(late_place);
       late_held <= (late_count + 5'(late_push) - 5'(late_place)) != 5'd0;
       late_full <= (late_count + 5'(late_push) - 5'(late_place)) == 5'd16;
+      late_reserved <= reserved_next;
+      late_room <= reserved_next <= 5'(16 - LANES);
       if (late_push) begin
         late_write <= late_write + 4'd1;
       end

@@ -53,6 +53,7 @@ module baqm_selector (
   output logic [5:0]       complete_agreement,
   output logic [7:0]       complete_slot,
   output logic [3:0]       complete_entry,
+  output logic             complete_skip,
   input  logic             complete_done,
 
   input  logic [5:0]       query_index,
@@ -302,7 +303,9 @@ module baqm_selector (
   assign credit_skip = entry_valid[credit_pointer] & entry_void[credit_pointer];
 
   // An acknowledged entry at the head is released, and a window op completes its slot; the entry counts as in
-  // flight until that op lands, so no check meets the MPDU in between.
+  // flight until that op lands, so no check meets the MPDU in between. A void entry leaves once a window op has
+  // been granted that marks its slot as skipped, which the op ignores for an agreement no longer active. That op
+  // carries the upper SN bits in place of the entry, so that it never marks a later MPDU in the same slot.
   logic head_done;
   logic late_sent;
   logic complete_asked;
@@ -311,11 +314,13 @@ module baqm_selector (
   assign head_done = entry_valid[head] & (entry_credited[head] | (entry_void[head] & (head != credit_pointer)));
   assign late_valid = head_done & entry_flag[head] & ~late_sent;
   assign late_slot = {1'b1, 3'd1, entry_agreement[head], entry_record[head][31:28], entry_record[head][17:0]};
-  assign complete_valid = head_done & entry_flag[head] & ~complete_asked;
+  assign complete_valid = head_done & (entry_flag[head] | entry_void[head]) & ~complete_asked;
   assign complete_agreement = entry_agreement[head];
   assign complete_slot = entry_sn[head][7:0];
-  assign complete_entry = head;
-  assign pop = head_done & (~entry_flag[head] | ((late_sent | late_ready) & (complete_landed | complete_done)));
+  assign complete_entry = entry_void[head] ? entry_sn[head][11:8] : head;
+  assign complete_skip = entry_void[head];
+  assign pop = head_done & (entry_flag[head] ? ((late_sent | late_ready) & (complete_landed | complete_done))
+                                             : (~entry_void[head] | complete_asked));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -33,6 +33,8 @@ module baqm_walk #(
   input  logic [15:0][7:0]          create_flight_slot,
   input  logic [15:0]               entry_present,
   output logic [15:0]               flag_set,
+  input  logic                      late_room,
+  output logic [3:0]                late_reserve,
 
   output logic                      lr_valid,
   input  logic                      lr_ready,
@@ -501,15 +503,24 @@ module baqm_walk #(
     );
   end
 
-  // An acknowledged MPDU still at the aggregation builder is flagged in its FIFO entry on the edge the lane decides.
+  // An acknowledged MPDU still at the aggregation builder is flagged in its FIFO entry on the edge the lane decides,
+  // and each flag keeps an entry of the late-release queue.
   always_comb begin
     flag_set = 16'd0;
+    late_reserve = 4'd0;
     for (int l = 0; l < LANES; l++) begin
       if (walk_go & lane_flag[l]) begin
         flag_set[l_meta.entry[l]] = 1'b1;
+        late_reserve = late_reserve + 4'd1;
       end
     end
   end
+
+  // A group that would flag waits, as for the port, while the late-release queue lacks a group's worth of free
+  // entries. It goes on once the queue drains, or once the entry leaves and the lane releases the MPDU itself.
+  logic flag_wait;
+
+  assign flag_wait = (|lane_flag) & ~late_room;
 
   // WRITE-BACKS
   // A record past its lifetime that a check cannot release is given the enqueue time at which its age is one past
@@ -771,7 +782,7 @@ module baqm_walk #(
   end
 
   // The record store holds the walk while it fetches again the words of a walk that gave up its banks.
-  assign walk_room = ~x_valid | walk_ready;
+  assign walk_room = (~x_valid | walk_ready) & ~flag_wait;
   assign x_load = walk_room & words_ready;
   assign walk_go = x_load & ~o_hold;
 

@@ -23,6 +23,7 @@ module baqm_window (
   input  logic [5:0]        complete_agreement,
   input  logic [7:0]        complete_slot,
   input  logic [3:0]        complete_entry,
+  input  logic              complete_skip,
   output logic              complete_done,
 
   input  logic              rt_valid,
@@ -105,6 +106,7 @@ module baqm_window (
   input  logic [63:0]       held_any
 );
 
+  localparam logic [2:0] KIND_SKIP = 3'd0;
   localparam logic [2:0] KIND_RESULT = 3'd1;
   localparam logic [2:0] KIND_BLOCK_ACK = 3'd2;
   localparam logic [2:0] KIND_RETRY_TAKEN = 3'd3;
@@ -130,7 +132,7 @@ module baqm_window (
     logic [5:0] agreement;
     logic [1:0] ctx;
     logic [7:0] slot;
-    logic [3:0] entry;
+    logic [3:0] entry;  // FIFO entry of a late release, upper SN bits of a skip
   } header_t;
 
   // Lowest set bit of four, sixteen and 64, as trees of four.
@@ -206,7 +208,7 @@ module baqm_window (
   end
 
   // ARBITER
-  // Priority is retry taken, sent report, lane result, late release, block-ack, configuration, lifetime. A
+  // Priority is retry taken, sent report, lane result, late release, block-ack, configuration, lifetime, skip. A
   // configuration command that has waited four turns goes first, because its result is due within sixteen cycles.
   // Retry taken goes ahead of block-acks: a block-ack granted first could read the retry-pending bit of an MPDU whose
   // retry has already come back from the builder, and would then skip its failure charge. It also goes ahead of sent
@@ -223,6 +225,7 @@ module baqm_window (
   logic       grant_sent;
   logic       grant_config;
   logic       grant_life;
+  logic       grant_skip;
   logic [2:0] config_wait;
   logic       config_urgent;
   logic       life_pending;
@@ -246,6 +249,7 @@ module baqm_window (
     grant_sent = 1'b0;
     grant_config = 1'b0;
     grant_life = 1'b0;
+    grant_skip = 1'b0;
     if (arbitrate) begin
       if (config_urgent & config_request) begin
         grant_config = 1'b1;
@@ -255,7 +259,7 @@ module baqm_window (
         grant_sent = 1'b1;
       end else if (lr_valid) begin
         grant_result = 1'b1;
-      end else if (complete_valid) begin
+      end else if (complete_valid & ~complete_skip) begin
         grant_late = 1'b1;
       end else if (ba_request) begin
         grant_block_ack = 1'b1;
@@ -263,14 +267,16 @@ module baqm_window (
         grant_config = 1'b1;
       end else if (life_request) begin
         grant_life = 1'b1;
+      end else if (complete_valid) begin
+        grant_skip = 1'b1;
       end
     end
   end
 
   assign grant_valid = grant_result | grant_late | grant_block_ack | grant_retry | grant_sent | grant_config
-                     | grant_life;
+                     | grant_life | grant_skip;
   assign lr_ready = grant_result;
-  assign complete_ready = grant_late;
+  assign complete_ready = grant_late | grant_skip;
   assign rt_ready = grant_retry;
   assign sent_ready = grant_sent;
   assign cfg_ready = grant_config;
@@ -287,8 +293,8 @@ module baqm_window (
       grant_header.kind = KIND_RESULT;
       grant_header.agreement = lr_agreement;
       grant_header.ctx = lr_ctx;
-    end else if (grant_late) begin
-      grant_header.kind = KIND_LATE;
+    end else if (grant_late | grant_skip) begin
+      grant_header.kind = grant_skip ? KIND_SKIP : KIND_LATE;
       grant_header.agreement = complete_agreement;
       grant_header.slot = complete_slot;
     end else if (grant_retry) begin
@@ -337,7 +343,10 @@ module baqm_window (
     waiting_block_ack[op_agreement] = op_valid;
   end
 
-  assign life_candidates = held_any & ~agr_busy & quiet & ~waiting_block_ack;
+  // An agreement that holds a skipped MPDU is aged whatever its lifetime, because its next check releases it.
+  logic [63:0] skipped;
+
+  assign life_candidates = (held_any | skipped) & ~agr_busy & quiet & ~waiting_block_ack;
 
   always_comb begin
     logic [63:0] after;
@@ -452,8 +461,8 @@ module baqm_window (
   logic [1:0]   w0_state;
   logic [15:0]  w0_match;
   logic [15:0]  w0_flagged;
-  logic         w0_hit_result;
-  logic         w0_hit_write;
+  logic [16:0]  hit_result;
+  logic [16:0]  hit_write;
   logic [15:0]  match;
   logic         w0_clock;
 
@@ -484,8 +493,21 @@ module baqm_window (
     w0_state <= snap_state;
     w0_match <= match;
     w0_flagged <= match & fifo_flag;
-    w0_hit_result <= stage_valid[3] & (stage_header[3].agreement == h0.agreement);
-    w0_hit_write <= stage_valid[5] & (stage_header[5].agreement == h0.agreement);
+  end
+
+  // The bypass selects reach over a thousand loads, so each group of sixteen slots and the state words get their
+  // own copies of them. The synthesis script keeps registers named *_copy apart.
+  for (genvar g = 0; g < 17; g++) begin : g_hit
+    logic result_copy;
+    logic write_copy;
+
+    always_ff @(posedge w0_clock) begin
+      result_copy <= stage_valid[3] & (stage_header[3].agreement == h0.agreement);
+      write_copy <= stage_valid[5] & (stage_header[5].agreement == h0.agreement);
+    end
+
+    assign hit_result[g] = result_copy;
+    assign hit_write[g] = write_copy;
   end
 
   // W1: BYPASS AND CLASSIFICATION
@@ -493,6 +515,7 @@ module baqm_window (
   logic [255:0] result_completed;
   logic [255:0] result_retry;
   logic [11:0]  result_start;
+  logic [11:0]  result_start_copy;  // for the bypass of the next op
   logic [27:0]  result_param;
   logic [18:0]  result_extra;
   logic [255:0] current_completed;
@@ -510,21 +533,27 @@ module baqm_window (
 
   // An op two cycles ahead is still in the W2 result register, and one four cycles ahead in the write register.
   always_comb begin
-    if (w0_hit_result) begin
-      current_completed = result_completed;
-      current_retry = result_retry;
-      current_ws = result_start;
+    for (int s = 0; s < 256; s++) begin
+      if (hit_result[s / 16]) begin
+        current_completed[s] = result_completed[s];
+        current_retry[s] = result_retry[s];
+      end else if (hit_write[s / 16]) begin
+        current_completed[s] = write_completed[s];
+        current_retry[s] = write_retry[s];
+      end else begin
+        current_completed[s] = w0_completed[s];
+        current_retry[s] = w0_retry[s];
+      end
+    end
+    if (hit_result[16]) begin
+      current_ws = result_start_copy;
       current_param = result_param;
       current_extra = result_extra;
-    end else if (w0_hit_write) begin
-      current_completed = write_completed;
-      current_retry = write_retry;
+    end else if (hit_write[16]) begin
       current_ws = write_start[11:0];
       current_param = write_param;
       current_extra = {write_param[25:23], write_start[27:12]};
     end else begin
-      current_completed = w0_completed;
-      current_retry = w0_retry;
       current_ws = w0_start[11:0];
       current_param = w0_param;
       current_extra = {w0_param[25:23], w0_start[27:12]};
@@ -542,7 +571,7 @@ module baqm_window (
   logic [2:0][255:0] sent_choice;
   logic [2:0][255:0] stale_choice;
 
-  assign start_choice[0] = result_start;
+  assign start_choice[0] = result_start_copy;
   assign start_choice[1] = write_start[11:0];
   assign start_choice[2] = w0_start[11:0];
 
@@ -570,8 +599,44 @@ module baqm_window (
     );
   end
 
-  assign sent_range = w0_hit_result ? sent_choice[0] : (w0_hit_write ? sent_choice[1] : sent_choice[2]);
-  assign stale_range = w0_hit_result ? stale_choice[0] : (w0_hit_write ? stale_choice[1] : stale_choice[2]);
+  always_comb begin
+    for (int s = 0; s < 256; s++) begin
+      sent_range[s] = hit_result[s / 16] ? sent_choice[0][s] : (hit_write[s / 16] ? sent_choice[1][s] : sent_choice[2][s]);
+      stale_range[s] = hit_result[s / 16] ? stale_choice[0][s] : (hit_write[s / 16] ? stale_choice[1][s] : stale_choice[2][s]);
+    end
+  end
+
+  // A skip marks its slot with both bits, which on the air only a taken retry has, while the slot is plain
+  // outstanding, still holds the skipped SN and lies above the highest SN on the air. A report that has passed it
+  // first has put it on the air, where it is treated as any other MPDU.
+  logic [3:0] skip_high;
+  logic [9:0] skip_reach;
+  logic       skip_off_air;
+  logic       skip_fresh;
+
+  assign skip_high = (h1.slot < current_ws[7:0]) ? current_ws[11:8] + 4'd1 : current_ws[11:8];
+  assign skip_reach = current_extra[9:0] + 10'd1 - current_ws[9:0];
+  assign skip_off_air = (skip_reach > 10'd256) | ({2'd0, h1.slot - current_ws[7:0]} >= skip_reach);
+  assign skip_fresh = (h1.kind == KIND_SKIP) & active_1 & sent_range[h1.slot] & ~current_completed[h1.slot]
+                    & ~current_retry[h1.slot] & (skip_high == h1.entry) & skip_off_air;
+
+  // SKIPPED AGREEMENTS
+  logic        skip_cleared;
+
+  assign skip_cleared = (h1.kind == KIND_BLOCK_ACK) | (h1.kind == KIND_LIFETIME)
+                      | ((h1.kind == KIND_CONFIG) & (h1.config_kind != CONFIG_PARAMS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skipped <= 64'd0;
+    end else if (stage_valid[2]) begin
+      if (skip_fresh) begin
+        skipped[h1.agreement] <= 1'b1;
+      end else if (skip_cleared) begin
+        skipped[h1.agreement] <= 1'b0;
+      end
+    end
+  end
 
   logic [255:0] in_completed;
   logic [255:0] in_retry;
@@ -718,6 +783,12 @@ module baqm_window (
       KIND_RETRY_TAKEN: begin
         next_completed[h1.slot] = 1'b1;
       end
+      KIND_SKIP: begin
+        if (skip_fresh) begin
+          next_completed[h1.slot] = 1'b1;
+          next_retry[h1.slot] = 1'b1;
+        end
+      end
       KIND_SENT: begin
       end
       KIND_CONFIG: begin
@@ -802,6 +873,8 @@ module baqm_window (
   logic [27:0]  w1_param;
   logic [18:0]  w1_extra;
   logic         w1_all_on_air;
+  logic         w1_sent_applied;
+  logic [9:0]   w1_old_air;
   logic [1:0]   w1_state;
   logic         w1_creates;
   logic         w1_flush_walk;
@@ -832,6 +905,8 @@ module baqm_window (
     w1_param <= next_param;
     w1_extra <= {next_count, next_air};
     w1_all_on_air <= all_on_air;
+    w1_sent_applied <= sent_op & sent_ok;
+    w1_old_air <= air_pulled;
     w1_state <= w0_state;
     w1_creates <= creates;
     w1_flush_walk <= flush_walk;
@@ -873,9 +948,28 @@ module baqm_window (
   end
 
   // The codes are registered at the end of W1 and reach the reserved walk context with the rest of the descriptor.
+  // Beyond the highest SN on the air a failure is only a lifetime check, so there a skipped slot gets the failure
+  // code, which the lanes release whatever its age, and every other slot with either code gets the lifetime code.
+  logic [255:0] on_air;
+  logic [511:0] air_codes;
+
+  baqm_slot_range u_air_range (
+    .low  (w1_ws[7:0]),
+    .high (w1_ws[7:0] + create_air[7:0]),
+    .full (create_air[8]),
+    .mask (on_air)
+  );
+
+  always_comb begin
+    for (int s = 0; s < 256; s++) begin
+      air_codes[2 * s + 1] = w1_codes[2 * s + 1];
+      air_codes[2 * s] = (~on_air[s] & w1_codes[2 * s + 1]) ? ~(w1_completed[s] & w1_retry[s]) : w1_codes[2 * s];
+    end
+  end
+
   assign codes_valid = stage_valid[3] & w1_creates;
   assign codes_ctx = h2.ctx;
-  assign codes = w1_codes;
+  assign codes = air_codes;
   assign create_valid = stage_valid[3] & w1_creates;
   assign create_ctx = h2.ctx;
   assign create_empty = empty;
@@ -915,11 +1009,33 @@ module baqm_window (
     .gated_clk (result_clock)
   );
 
-  // A taken slot becomes plain outstanding here rather than in W1, which keeps the count off the path of the masks.
+  // A slot with both bits becomes plain outstanding here rather than in W1, which keeps the count off the path of
+  // the masks. A report clears the skipped slots that its highest SN passes, which are now on the air, and the
+  // report that leaves no retry untold also clears the taken retries below them.
+  logic [9:0]   clear_low;
+  logic [9:0]   clear_high;
+  logic [9:0]   clear_span;
+  logic [255:0] clear_range;
+  logic [255:0] cleared;
+
+  assign clear_low = w1_all_on_air ? w1_ws[9:0] : w1_old_air + 10'd1;
+  assign clear_high = w1_extra[9:0] + 10'd1;
+  assign clear_span = clear_high - clear_low;
+
+  baqm_slot_range u_clear_range (
+    .low  (clear_low[7:0]),
+    .high (clear_high[7:0]),
+    .full (clear_span == 10'd256),
+    .mask (clear_range)
+  );
+
+  assign cleared = {256{w1_sent_applied & (clear_span <= 10'd256)}} & clear_range & w1_completed & w1_retry;
+
   always_ff @(posedge result_clock) begin
-    result_completed <= w1_completed & ~({256{w1_all_on_air}} & w1_retry);
-    result_retry <= w1_retry & ~({256{w1_all_on_air}} & w1_completed);
+    result_completed <= w1_completed & ~cleared;
+    result_retry <= w1_retry & ~cleared;
     result_start <= slide_ws;
+    result_start_copy <= slide_ws;
     result_param <= w1_param;
     result_extra <= w1_extra;
     result_ntx <= ((h2.kind == KIND_CONFIG) & (h2.config_kind == CONFIG_SETUP)) ? w1_start : w1_ntx;

@@ -1243,6 +1243,12 @@ class scenario;
     // acknowledged again while the credits of an acknowledged flight return
     begin
       int ws;
+
+      // The random traffic can leave an MPDU at agreement 0's window start that no block-ack covered, with the
+      // window spanning 256 SNs, and the enqueues below would then wait for room for good.
+      ack(0, a_ws[0], 1, sent_bitmap(0, a_ws[0], 1, 100));
+      wait_quiet();
+
       credit_hold = 1;
       enqueue(0, 16);
       wait_flight(credits_granted);
