@@ -16,8 +16,9 @@ setattr -unset init
 hierarchy -check -top $top
 
 # KEPT COPIES
-# Registers named *_copy duplicate another register to split its fan-out, and would otherwise be merged back.
-proc
+# Registers named *_copy duplicate another register to split its fan-out, and would otherwise be merged back. The
+# pass is called through yosys, since proc is also a Tcl command.
+yosys proc
 setattr -set keep 1 w:*_copy %ci1 t:\$dff %i
 
 # GENERIC SYNTHESIS
