@@ -70,7 +70,8 @@
       "+test=retries",
       "+test=agreements",
       "+test=refusals",
-      "+test=backpressure,stalled_release,late_release_stall",
+      "+test=backpressure,stalled_release,late_release_stall,late_release_rounds",
+      "+test=skip_raise",
       "+test=ring",
       "+test=core_reset,ring_reset,reset_edges",
       "+test=update",

@@ -157,6 +157,8 @@ module baqm_tb;
           "hazards": scenario::test_hazards();
           "stalled_release": scenario::test_stalled_release();
           "late_release_stall": scenario::test_late_release_stall();
+          "late_release_rounds": scenario::test_late_release_rounds();
+          "skip_raise": scenario::test_skip_raise();
           "held_age": scenario::test_held_age(64, 60000, 90000);
           "held_age_fast": scenario::test_held_age(16, 26000, 60000);
           "reset_crossing": scenario::test_reset_crossing();

@@ -436,8 +436,9 @@ always @(posedge clk_core) begin
       last_long_stall = cycle;
     settle_checks();
 
-    // nothing moves although releases are due or credits are out
-    if (agg_valid || (rel_valid && rel_ready) || agg_credit || rel_mode == 2 || credit_hold)
+    // nothing moves although releases are due or credits are out, counted from when something became due
+    if (agg_valid || (rel_valid && rel_ready) || agg_credit || rel_mode == 2 || credit_hold
+        || (flight_q.size() == 0 && first_unsettled == checks.size()))
       last_progress = cycle;
     if (cycle - last_progress > 4000 && (flight_q.size() > 0 || first_unsettled < checks.size())) begin
       fail($sformatf("no progress for 4000 cycles: %0d in flight (first agreement %0d SN %0d, held back %0b), check %0d of %0d open with %0d releases due",

@@ -123,6 +123,8 @@ longint m_enq_cycle [AGREEMENTS][SLOTS];
 int m_retry_offers [AGREEMENTS][SLOTS];
 int m_offer_count [AGREEMENTS][SLOTS];     // retry count of the last offer
 bit m_taken [AGREEMENTS][SLOTS];     // retry offered, not yet reported on the air
+bit m_skipped [AGREEMENTS][SLOTS];   // passed by the selector unsent, not yet reported on the air
+bit m_skippable [AGREEMENTS][SLOTS]; // unsent and past a lifetime that has since been changed
 
 // HANDLE TABLE
 byte h_state [HANDLES];
@@ -249,6 +251,18 @@ function automatic bit expired(int a, int s, int now);
   return age_of(now, m_time[a][s]) > a_life[a] || stale(a, s);
 endfunction
 
+// The selector may have passed an unsent MPDU under the lifetime that applied before the last set parameters.
+function automatic bit skippable(int a, int s, int now);
+  return expired(a, s, now) || m_skippable[a][s];
+endfunction
+
+// Called ahead of set parameters, while the model still holds the old lifetime.
+function automatic void mark_skippable(int a, int now);
+  for (int s = 0; s < SLOTS; s++)
+    if (m_held[a][s] && !m_sent[a][s] && expired(a, s, now))
+      m_skippable[a][s] = 1;
+endfunction
+
 function automatic int find_agreement(int station, int tid);
   for (int a = 0; a < AGREEMENTS; a++)
     if ((a_state[a] == 1 || a_race[a]) && a_station[a] == station && a_tid[a] == tid)
@@ -269,6 +283,8 @@ function automatic void clear_agreement(int a);
     m_sensitive[a][s] = 0;
     m_counted[a][s] = 0;
     m_taken[a][s] = 0;
+    m_skipped[a][s] = 0;
+    m_skippable[a][s] = 0;
   end
   a_held[a] = 0;
   a_flight[a] = 0;
@@ -313,7 +329,7 @@ function automatic int ws_upper(int a, int limit_sn, int now);
   while (ws != limit_sn) begin
     int s = ws & 255;
     if (m_held[a][s] && m_sn[a][s] == ws && m_reason[a][s] == 0
-        && !(m_sent[a][s] && !m_flight[a][s] && !m_late[a][s] && expired(a, s, now)))
+        && !(m_sent[a][s] && !m_flight[a][s] && !m_late[a][s] && (expired(a, s, now) || m_skipped[a][s])))
       break;
     ws = (ws + 1) & 4095;
   end
@@ -370,6 +386,7 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
     bit acknowledged;
     bit sent;
     bit old;
+    bit skipped;
     if (!(m_held[a][s] && m_sent[a][s] && !m_acked[a][s] && m_reason[a][s] == 0))
       continue;
     sn = m_sn[a][s];
@@ -378,6 +395,7 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
     acknowledged = covered && bitmap[o];
     sent = aired(a, s) && !m_taken[a][s];
     old = expired(a, s, now);
+    skipped = m_skipped[a][s];
     if (race)
       m_alt_flush[a][s] = 1;
     // in flight while the block-ack may not yet have taken effect, and dropped had it not been
@@ -392,7 +410,7 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
       m_ack_expired[a][s] = 0;
     end else if (acknowledged) begin
       m_acked[a][s] = 1;
-      m_ack_expired[a][s] = old;
+      m_ack_expired[a][s] = old || skipped;
       decide(a, s, ACKED, id);
     end else if (covered && !m_pending[a][s] && !m_flight[a][s] && sent) begin
       if (old)
@@ -405,7 +423,7 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
         m_pending_check[a][s] = id;
         if (a == trace_agreement) trace(a, $sformatf("failure SN %0d, count %0d", sn, m_retries[a][s]));
       end
-    end else if (!m_flight[a][s] && old)
+    end else if (!m_flight[a][s] && (old || skipped))
       decide(a, s, LIFETIME, id);
   end
   slide(a);
@@ -533,6 +551,8 @@ function automatic void take_enqueue(int station, int tid, int handle, int now);
       m_alt_flush[a][s] = 0;
       m_sensitive[a][s] = 0;
       m_counted[a][s] = 0;
+      m_skipped[a][s] = 0;
+      m_skippable[a][s] = 0;
       h_state[handle] = H_HELD;
       h_reason[handle] = 0;
       h_agreement[handle] = a;
@@ -675,10 +695,11 @@ function automatic void take_offer(logic [63:0] data, int now, int earlier, long
       int skipped = (a_ntx[a] + k) & 255;
       if (!m_held[a][skipped])
         continue;
-      if (!expired(a, skipped, now))
+      if (!skippable(a, skipped, now))
         fail($sformatf("agreement %0d SN %0d skipped by the offer of SN %0d but not past its lifetime", a,
                        m_sn[a][skipped], sn));
       m_sent[a][skipped] = 1;
+      m_skipped[a][skipped] = 1;
     end
     if (count != 0)
       fail($sformatf("new offer of agreement %0d SN %0d with retry count %0d", a, sn, count));
@@ -729,6 +750,10 @@ function automatic void take_sent(logic [31:0] data);
       && (sn_offset(a_air[a], a_ws[a]) >= 256 || sn_offset(high, a_ws[a]) > sn_offset(a_air[a], a_ws[a])))
     a_air[a] = high;
   a_taken[a] -= retries;
+  // a skipped MPDU at or below the reported SN counts as on the air from now on
+  for (int s = 0; s < SLOTS; s++)
+    if (m_skipped[a][s] && m_held[a][s] && aired(a, s))
+      m_skipped[a][s] = 0;
   // every retry counted: the taken ones are plain outstanding MPDUs again
   if (a_taken[a] == 0)
     for (int s = 0; s < SLOTS; s++)
@@ -806,15 +831,22 @@ function automatic void take_release(logic [31:0] slot, int now);
     end else begin
       case (reason)
         LIFETIME: begin
-          allowed = expired(a, s, now) && !m_late[a][s];
+          // A skipped MPDU leaves with the next check whatever lifetime that check uses, and the model may learn
+          // of the skip only from this release.
+          if (m_sent[a][s])
+            allowed = expired(a, s, now) || m_skipped[a][s];
+          else
+            allowed = skippable(a, s, now);
+          allowed = allowed && !m_late[a][s];
           if (allowed && !m_sent[a][s]) begin
             // the selector skipped it, so every lower unsent MPDU was skipped before it
             for (int k = 0; k < sn_offset(m_sn[a][s], a_ntx[a]); k++) begin
               int lower = (a_ntx[a] + k) & 255;
-              if (m_held[a][lower] && !expired(a, lower, now))
+              if (m_held[a][lower] && !skippable(a, lower, now))
                 fail($sformatf("agreement %0d SN %0d released unsent while the lower SN %0d still waits", a,
                                m_sn[a][s], m_sn[a][lower]));
               m_sent[a][lower] = 1;
+              m_skipped[a][lower] = 1;
             end
             m_sent[a][s] = 1;
             a_ntx[a] = (m_sn[a][s] + 1) & 4095;

@@ -93,6 +93,8 @@ class scenario;
     op.limit = limit;
     op.life = life;
     op.expected = expected;
+    if (life != a_life[index])
+      mark_skippable(index, time_base);
     ring_call(op);
     if (op.status == 0)
       fork
@@ -2556,6 +2558,243 @@ class scenario;
         fail($sformatf("late_release_stall: with %0d of 16 in flight acknowledged, %0d of %0d rounds offered fewer than 8 waiting MPDUs within %0d cycles of the last credit with rel_ready low (agreement 1 + agreement 2, enqueues %0d, %0d and %0d cycles after the block-ack:%s)",
                        acknowledged[n], short_rounds, $size(delays), limit, delays[0], delays[1], delays[2], figures));
     end
+  endtask
+
+  // 20. LATE RELEASES OF SEVERAL ROUNDS ON A HELD RELEASE PORT
+  // rel_ready stays low for the whole run. In every round all 16 credits are out on agreement 1 when a block-ack
+  // acknowledges the 16, and 200 to 300 cycles later four MPDUs of agreement 1 and four of agreement 2 wait while the
+  // builder returns its credits one a cycle. Each round leaves 16 more late releases at the port, and the eight must
+  // still be offered. The rounds build on each other, so the first short round ends them.
+  static task automatic test_late_release_rounds();
+    int delays [4] = '{200, 300, 250, 280};
+    int limit = 1500;
+    int acknowledged[$];
+    int wrong = 0;
+    int rounds = 0;
+    watchdog_cycles = 60000;
+    bench_start();
+    agr_setup(1, 1521, 6, 256, 7, 1023, 4085);
+    agr_setup(2, 1522, 6, 256, 7, 1023, 700);
+    rel_mode = 2;
+    credit_hold = 1;
+    foreach (delays[round]) begin
+      int first;
+      int ntx_before [3];
+      int offered [3];
+      int total;
+      int last_offer;
+      longint start;
+
+      // 16 offers of agreement 1 in flight
+      first = a_nseq[1];
+      enqueue(1, 16);
+      wait_flight(credits_granted);
+      wait_drivers();
+      for (int k = 0; k < 16; k++)
+        acknowledged.push_back(m_handle[1][(first + k) & 255]);
+      ntx_before[1] = a_ntx[1];
+      ntx_before[2] = a_ntx[2];
+
+      // all 16 acknowledged in flight
+      ack(1, first, 1, bits_from_to(0, 16));
+      while (ba_q.size() > 0)
+        @(negedge clk_core);
+      wait_cycles(delays[round]);
+
+      // Eight new MPDUs wait for credits. An accepted enqueue takes about 20 cycles to make its agreement
+      // eligible, so the credits wait 50 cycles to find both agreements competing.
+      enqueue(1, 4);
+      enqueue(2, 4);
+      wait_drivers();
+      wait_cycles(50);
+
+      // credits back one a cycle
+      credit_release = credits_granted;
+      start = cycle;
+      while (credit_release > 0 && cycle - start < 200)
+        @(negedge clk_core);
+      if (credit_release > 0)
+        fail($sformatf("late_release_rounds round %0d: %0d held credits not returned", round + 1, credit_release));
+
+      start = cycle;
+      last_offer = 0;
+      total = 0;
+      do begin
+        @(negedge clk_core);
+        offered[1] = sn_offset(a_ntx[1], ntx_before[1]);
+        offered[2] = sn_offset(a_ntx[2], ntx_before[2]);
+        if (offered[1] + offered[2] != total) begin
+          total = offered[1] + offered[2];
+          last_offer = cycle - start;
+        end
+      end while (total < 8 && cycle - start < limit);
+      rounds++;
+      if (total < 8) begin
+        fail($sformatf("late_release_rounds round %0d at %0d lanes: %0d of 8 waiting MPDUs offered within %0d cycles of the last credit (agreement 1 %0d of 4, agreement 2 %0d of 4), rel_ready low with %0d late releases from earlier rounds waiting",
+                       round + 1, LANES, total, limit, offered[1], offered[2], 16 * round));
+        break;
+      end
+      $display("late release rounds: round %0d, enqueues %0d cycles after the block-ack, 8 offered, the last %0d cycles after the last credit, %0d late releases waiting",
+               round + 1, delays[round], last_offer, 16 * (round + 1));
+
+      // the eight credits back as well
+      credit_release = flight_q.size();
+      start = cycle;
+      while (flight_q.size() > 0 && cycle - start < 200)
+        @(negedge clk_core);
+      if (flight_q.size() > 0)
+        fail($sformatf("late_release_rounds round %0d: %0d credits of the new offers not returned", round + 1,
+                       flight_q.size()));
+      credit_release = 0;
+    end
+
+    // port open: every acknowledged handle leaves once, as acknowledged
+    rel_mode = 0;
+    credit_release = 0;
+    credit_hold = 0;
+    wait_quiet();
+    foreach (acknowledged[i])
+      if (h_state[acknowledged[i]] != H_RELEASED || h_reason[acknowledged[i]] != ACKED)
+        wrong++;
+    if (wrong != 0)
+      fail($sformatf("late_release_rounds: %0d of %0d handles acknowledged in flight not released as acknowledged once the port opened",
+                     wrong, acknowledged.size()));
+    $display("late release rounds: %0d rounds at %0d lanes, %0d handles acknowledged in flight, %0d left as acknowledged after the port opened",
+             rounds, LANES, acknowledged.size(), acknowledged.size() - wrong);
+    for (int a = 1; a < 3; a++)
+      ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+    wait_quiet();
+  endtask
+
+  // 21. SKIPPED MPDUS AFTER THE LIFETIME IS RAISED
+  // Four new MPDUs of agreement 1 (window 4, lifetime 10) expire while agreement 10 holds every credit, an empty
+  // block-ack checks agreement 1, and the selector skips the four once the credits are back. Set parameters then
+  // raises the lifetime to 1023. The next check must still release the four as lifetime, and four more MPDUs must
+  // then be offered. With no block-ack after the empty one, that check is a lifetime check, due within 1024 cycles
+  // plus one round of lifetime checks.
+  static task automatic test_skip_raise();
+    int ssns [6] = '{4094, 1200, 2600, 3700, 500, 1900};
+    int params_delays [6] = '{0, 100, 50, 150, 25, 180};
+    int bound = 1024 + (LANES == 4 ? 5500 : SILENT_WINDOW) + 500;
+    int grace = 2000;
+    int exercised = 0;
+    int attempts = 0;
+    watchdog_cycles = 3 * (bound + grace + 3000) + 20000;
+    bench_start();
+    agr_setup(10, 1530, 2, 256, 7, 1023, 3000);
+    foreach (ssns[round]) begin
+      int s;
+      int handles [4];
+      int released;
+      int other;
+      int offered;
+      int ntx_offset;
+      int early;
+      logic [31:0] window;
+      logic [31:0] queue_word;
+      longint acked_at;
+      longint params_done;
+      longint done_at;
+      longint offers_before;
+      string name;
+      if (exercised == 3)
+        break;
+      attempts++;
+      s = ssns[round];
+      name = $sformatf("skip_raise round %0d at %0d lanes", round + 1, LANES);
+      agr_setup(1, 1531, 2, 4, 7, 10, s);
+
+      // every credit out on agreement 10
+      credit_hold = 1;
+      enqueue(10, 16);
+      wait_flight(credits_granted);
+      wait_drivers();
+
+      // four of agreement 1 wait and expire, one tick a cycle
+      enqueue(1, 4);
+      wait_drivers();
+      for (int k = 0; k < 4; k++)
+        handles[k] = m_handle[1][(s + k) & 255];
+      wait_cycles(8);
+      repeat (12) begin
+        time_base = time_base + 1;
+        @(negedge clk_core);
+      end
+
+      // empty block-ack, then the credits come back and the selector passes the four
+      ack(1, s, 0, '0);
+      while (ba_q.size() > 0)
+        @(negedge clk_core);
+      acked_at = ba_last_cycle[1];
+      wait_cycles(60);
+      offers_before = offers_seen;
+      credit_hold = 0;
+      while (flight_q.size() > 0 && cycle - acked_at < 400)
+        @(negedge clk_core);
+      wait_cycles(40 + params_delays[round]);
+
+      // lifetime raised, then the window read back
+      agr_params(1, 4, 7, 1023);
+      params_done = cycle;
+      early = 0;
+      for (int k = 0; k < 4; k++)
+        if (h_state[handles[k]] == H_RELEASED)
+          early++;
+      agr_read(1, window, queue_word);
+      if (offers_seen != offers_before || window[23:12] != ((s + 4) & 4095))
+        fail($sformatf("%s: with the credits back AGR_WINDOW reads next transmit %0d, expected %0d, and %0d of the four expired MPDUs were offered",
+                       name, window[23:12], (s + 4) & 4095, offers_seen - offers_before));
+
+      // The block may give agreement 1 a lifetime check before the raise, sooner than 1024 cycles after the
+      // block-ack, and that check releases the four under the old lifetime. Such a round is not counted.
+      if (early != 0) begin
+        $display("skip raise: round %0d, %0d of the four released before set parameters finished %0d cycles after the block-ack, round not counted",
+                 round + 1, early, params_done - acked_at);
+      end else begin
+        exercised++;
+        if (window[11:0] != s && sn_offset(window[11:0], s) != 4)
+          fail($sformatf("%s: after set parameters AGR_WINDOW reads window start %0d, expected %0d", name,
+                         window[11:0], s));
+
+        // four more, with every credit free
+        enqueue(1, 4);
+        wait_drivers();
+        do begin
+          @(negedge clk_core);
+          released = 0;
+          other = 0;
+          for (int k = 0; k < 4; k++)
+            if (h_state[handles[k]] == H_RELEASED) begin
+              if (h_reason[handles[k]] == LIFETIME)
+                released++;
+              else
+                other++;
+            end
+          ntx_offset = sn_offset(a_ntx[1], s);
+          offered = ntx_offset > 4 && ntx_offset <= 8 ? ntx_offset - 4 : 0;
+        end while ((released + other < 4 || offered < 4) && cycle - acked_at < bound + grace);
+        done_at = cycle;
+        agr_read(1, window, queue_word);
+        if (released != 4 || offered != 4 || done_at - acked_at > bound || sn_offset(window[11:0], s) < 4
+            || sn_offset(window[11:0], s) > 8)
+          fail($sformatf("%s: %0d cycles after the block-ack (bound %0d, set parameters done after %0d) agreement 1 released %0d of the 4 skipped MPDUs (SN %0d to %0d) as lifetime and %0d for another reason, offered %0d of 4 new MPDUs, and AGR_WINDOW reads start %0d next %0d",
+                         name, done_at - acked_at, bound, params_done - acked_at, released, s, (s + 3) & 4095,
+                         other, offered, window[11:0], window[23:12]));
+        else
+          $display("skip raise: round %0d, set parameters done %0d cycles after the block-ack, skipped MPDUs released and new ones offered %0d cycles after it",
+                   round + 1, params_done - acked_at, done_at - acked_at);
+      end
+
+      // agreement 10 acknowledged, agreement 1 flushed
+      ack(10, a_ws[10], 1, sent_bitmap(10, a_ws[10], 1, 100));
+      agr_teardown(1);
+      agr_wait_idle(1);
+      wait_quiet();
+    end
+    if (exercised == 0)
+      fail($sformatf("skip_raise at %0d lanes: in none of %0d rounds were the skipped MPDUs still held when set parameters finished",
+                     LANES, attempts));
+    $display("skip raise: %0d of %0d rounds had the skipped MPDUs held past the raise", exercised, attempts);
   endtask
 
 endclass
