@@ -119,7 +119,7 @@ $(eval $(call physical_stage,route_wires,$(GLOBAL_ROUTE_DB),flow/route_wires.tcl
 $(eval $(call physical_stage,detail_route,$(ROUTE_WIRES_DB),flow/detail_route.tcl flow/macro_nets.tcl flow/fill.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/detail_route.tcl))
 
 # The ECO stage repairs the last setup and hold misses on extracted parasitics and reroutes the nets it touched.
-$(eval $(call physical_stage,eco,$(DETAIL_ROUTE_DB),flow/eco.tcl flow/extract.tcl flow/repair.tcl flow/mend.tcl flow/macro_nets.tcl flow/fill.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/eco.tcl))
+$(eval $(call physical_stage,eco,$(DETAIL_ROUTE_DB),flow/eco.tcl flow/eco_repair.tcl flow/eco_summary.tcl flow/extract.tcl flow/repair.tcl flow/mend.tcl flow/macro_nets.tcl flow/fill.tcl $(TIMING_INPUTS),,$(OPENROAD) flow/eco.tcl))
 
 # FINAL VIEWS
 # The final stage writes the database, DEF, netlist, SDC, abstract LEF and SPEF; its database has the design's name,

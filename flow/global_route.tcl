@@ -78,7 +78,10 @@ global_route -congestion_iterations 8 -congestion_report_file $::env(STAGE_DIR)/
 # Route-6 left setup to the tree stage's repair on placement parasitics and read -171 ps here and -334 ps once
 # extracted, so a setup pass on the worst tenth of the failing endpoints now runs here (20 to 25 minutes).
 estimate_parasitics -global_routing
-repair_design
+# Extraction raised the slew of route-15's window mask lines (fan-out 16 to 48 from one-finger gates) by a median
+# of 14.5% over this estimate, so the 977 pins that read 296 ps here (at most 319.4 ps) failed the 320 ps limit at
+# SS once routed. A 20% margin takes 946 of them; on route-15's database it added 570 buffers and 0.2% of area.
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 10 -max_utilization 75
 # A second pass takes every endpoint that the first left failing. On route-11's database the first pass left 95
 # (WNS -53.3 ps, TNS -0.77 ns, behind the gated window tree); a pass on all of them, run on the stage's finished
