@@ -509,7 +509,7 @@ module baqm_walk #(
     flag_set = 16'd0;
     late_reserve = 4'd0;
     for (int l = 0; l < LANES; l++) begin
-      if (walk_go & lane_flag[l]) begin
+      if (walk_go & l_valid & lane_flag[l]) begin
         flag_set[l_meta.entry[l]] = 1'b1;
         late_reserve = late_reserve + 4'd1;
       end
@@ -520,7 +520,7 @@ module baqm_walk #(
   // entries. It goes on once the queue drains, or once the entry leaves and the lane releases the MPDU itself.
   logic flag_wait;
 
-  assign flag_wait = (|lane_flag) & ~late_room;
+  assign flag_wait = l_valid & (|lane_flag) & ~late_room;
 
   // WRITE-BACKS
   // A record past its lifetime that a check cannot release is given the enqueue time at which its age is one past
