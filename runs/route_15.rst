@@ -183,6 +183,59 @@ group of ``clk_core`` and 13.8 ps on ``clk_ring``), ``xcheck`` on the RTL and on
 simulation of all eight chains (3,363 to 3,364 flops and 273 on ``clk_ring``, 0 bits wrong). ``ir-rows`` needs
 sign-off's drop maps of both rails and has not run.
 
-The complete sign-off of this layout is still to run: ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in a work
-tree of the head of main linked to this cache. A new work tree's files are newer than the views, so they are written
-again first (about 25 minutes), and the run then takes about four hours here.
+The complete sign-off of this layout did not run. Route-16 lays out two further mends, so its layout, not this one,
+is the one to sign off.
+
+ECO trial
+---------
+
+``make eco THREADS=8`` ran on a copy of this cache (the copy's file times restored from the original, so that make
+ran only the ECO stage). The first run, with ``flow/eco.tcl`` as it stood, held 9.3 GB before routing, against 3.5 GB
+in the detailed-routing stage at the same point (the SPEF of both corners took it from 3.0 to 7.3 GB, the resizer
+and the incremental global route 1.8 GB more), and its router passed 29 GB in the first iteration, where it was
+stopped. With the repair in a session of its own that writes the repaired database with its guides (commit
+7123e98), the second run peaked at 8.1 GB in the repair session and 24.6 GB in the router. It ran from 08:04 to
+09:40 on 25 December, beside route-16's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final stage
+     - ECO, after repair and before the reroute
+     - ECO, after the reroute (extracted)
+   * - worst setup slack, SS
+     - -82.9 ps
+     - -36.4 ps (the resizer's own figure)
+     - -71.6 ps
+   * - total negative slack
+     - -5.58 ns
+     - -0.16 ns
+     - -0.69 ns
+   * - worst hold slack
+     - -5.8 ps
+     - +10.0 ps after 477 hold buffers
+     - +8.6 ps
+   * - slew pins over 320 ps in the stage's report
+     - 977 at SS
+     - 191 buffers in the 104 nets, 7 cells resized
+     - 2, at most 321.2 ps (``_189566_/B``)
+   * - router violations
+     - 0
+     -
+     - 0, with 1,887 nets and 4,493 macro nets routed again
+
+The repair changed or added 878 of 163,491 instances (0.54%) and moved no other cell. The worst setup path is still
+``u_window.w0_hit_result`` to ``u_window.w1_any_code``, whose 93 ps of clock skew between the W0 and W1 gates' subtrees
+exceeds the miss, and the next one runs from ``u_window.result_start[7]`` to ``u_window.retry_sn_q[0]`` (-48.6 ps).
+The resizer times the nets it creates without wire (EST-0027), which is why its figure before the reroute is better
+than the extracted one.
+
+The 977 slew pins of the final stage are 104 nets, 93% of their pins on the window's mask lines into ``w1_blocking``,
+``w1_retry``, ``w1_completed``, ``write_completed``, ``write_retry`` and ``w1_codes``, each driven by a one-finger gate
+(AND3x1, AND2x2, NOR2x1, AO21x1, INVx1) into 16 to 48 mux inputs over at most 150 um. On the global routes' estimate
+all of them read under 320 ps (median 296 ps, at most 319.4 ps), and extraction raised them by a median of 14.5%.
+The global-routing stage's ``repair_design`` therefore runs with a 20% slew margin from commit 7123e98: on this
+design's global-routing database it buffered 284 nets with 570 buffers (+0.2% of area), after which none of the 977
+pins read above 256 ps on the estimate. That test did not run the stage's setup and hold passes after it (WNS -34.2
+ps and hold -20.1 ps on the estimate before them).

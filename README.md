@@ -4,7 +4,7 @@
 block-ack agreements with up to 256 MPDUs outstanding each, assigns sequence numbers to new MPDUs from the buffer
 manager, offers them to the aggregation builder against credits, applies the compressed block-acks of the receive MAC
 to each agreement's window, and releases every buffer handle back to the buffer manager exactly once. It is built flat
-on ASAP7 at 800 MHz (`clk_core`, 1250 ps) with a 100 MHz register ring (`clk_ring`), about 136,000 cells and 20 SRAM
+on ASAP7 at 800 MHz (`clk_core`, 1250 ps) with a 100 MHz register ring (`clk_ring`), about 145,000 cells and 20 SRAM
 macros, in an L-shaped outline around the radio's MAC engine.
 
 ![layout after detailed routing](runs/route_15.png)
@@ -37,11 +37,11 @@ of the present RTL unless the table names another commit.
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
 | SLVT share of cells | at most 35% | 10.6% of route-14's routed design and of route-15's (`make own-checks`) | route-14; route-15, 68b707c |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,787 cells, 2.7 times the estimate (`runs/synth_lanes.rst`) | route-14, fd80fb2 |
-| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, fd80fb2 |
-| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, fd80fb2 |
-| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 190edd1 |
-| coverage | 90% lines and branches | 99.9% lines, 99.6% branches | sign-off function checks, 8fe6656 |
-| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 95% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 8fe6656 |
+| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, 0422692 |
+| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, 0422692 |
+| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 0422692 |
+| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off function checks, 3400fb0 |
+| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 90% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 3400fb0 |
 | control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-14's and route-15's routed netlists | route-14, db41ec9; route-15, 68b707c |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-14's routed netlist and of route-15's | route-14, db41ec9; route-15, 68b707c |
 | static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at its 201 VDD and 162 VSS bump points: 2.60% (18.2 mV, VSS at the window macros); VDD 1.99% in the earlier `--only ir` run; the plan estimated 2.6% at the window macros | route-14, db41ec9 |
@@ -61,12 +61,12 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 |---|---|
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, `make bench`, the four-state check and its failing case, the flow through global placement and scan stitching, the own floorplan check and its failing case, and `signoff run --early` on the stitched database |
-| `make bench` | the eighteen testbench runs with Verilator (`tb/run.sh`) at 8 lanes, then at 4 and 12 (`LANES=N tb/run.sh`) |
+| `make bench` | the twenty testbench runs with Verilator (`tb/run.sh`) at 8 lanes, then at 4 and 12 (`LANES=N tb/run.sh`) |
 | `make model` | both Murphi models; `make model-broken` shows each broken rule caught |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, stitching and placement, each stage saved under `build/flow` and rerun only when the content of its inputs changes |
 | `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), the port registers' clocks brought to their mean (`balance`), and setup then hold repair (`hold`) |
 | `make views` | then global routing with repair, detailed routing in two stages (`route_wires`, `detail_route`) and fill, the final database, DEF, netlist, abstract LEF and SPEF from the detailed-routing stage's database, the GDS, Liberty for SS, TT and FF and an SDC for each mode in one session each (`baqm_func.sdc`, `baqm_shift.sdc`, standing alone with the port budgets resolved against the routed registers), and the MAC engine pin order (`mac_pin_order.csv`) |
-| `make eco` | after detailed routing: setup and hold repair on extracted parasitics with the touched nets rerouted; not on the path of `make views`, `make signoff` or CI, last run at commit b089091 (see Status); `make views FINAL_SOURCE=build/flow/eco/eco.odb FINAL_DIR=build/flow/final_eco` takes the views from it |
+| `make eco` | after detailed routing: slew, setup and hold repair on extracted parasitics in a session of its own, then the touched nets rerouted; not on the path of `make views`, `make signoff` or CI, last run on route-15's database with the scripts of commit 7123e98 (see Status); `make views FINAL_SOURCE=build/flow/eco/eco.odb FINAL_DIR=build/flow/final_eco` takes the views from it |
 | `make signoff` | `make views`, then `signoff run signoff/baqm.toml` with every check in both modes, the scan shift simulation of the final chains, `xcheck` on the final netlist, `own-checks`, `ir-rows`, and `check-handoff`, which compares `signoff/power_sources.toml` and `doc/generated/mac_pin_order.csv` with the final database's; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's `record` check compares later runs with |
 | `python3 model/test_baqm_ref.py` | the reference model's own tests |
 | `make xcheck` | four-state Icarus simulation: no valid, ready or flush output is X or Z in 800 core cycles after both resets with idle inputs and X on the data buses, on the RTL and, with `NETLIST=path`, on a netlist; `make test-xcheck` shows it fail on a lost reset |
@@ -93,8 +93,8 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 
 ## Status
 
-The RTL at the head of main carries five mends of rules that the interface specification states, each with a
-testbench run that failed before it and passes after it at 8 and 12 lanes (the last also at 4):
+The RTL at the head of main carries seven mends of rules that the interface specification states, each with a
+testbench run that failed before it and passes after it (the first five at 8 and 12 lanes, the last three also at 4):
 
 | mend | commit | run |
 |---|---|---|
@@ -103,75 +103,76 @@ testbench run that failed before it and passes after it at 8 and 12 lanes (the l
 | a ring access that meets a short core reset is refused or done before it (the ring's own copy of the core reset) | fafab6c | `reset_crossing` |
 | at 12 lanes each lane retires a record a cycle (beat packing) | fd80fb2 | `lane_rate` at 12 lanes |
 | offers go on while acknowledged MPDUs' late releases wait for a held port (a late-release queue of 16 in the release port) | 9546460 | `late_release_stall` |
+| offers go on however many late releases wait: each flag keeps a queue entry, and a check that finds no room waits | 99af50a | `late_release_rounds` |
+| a skipped MPDU leaves with reason lifetime at its agreement's next check, whatever lifetime that check uses | 99af50a | `skip_raise` |
 
-The flow now hands off one SDC per mode that stands alone, and the MAC engine pin order, both written from the final
+Commit 99af50a also splits the fan-out of the window's W0 bypass selects into kept copies (route-15's worst setup
+path ran 480 ps through their buffer tree), and commit 0422692 mends the synthesis script's call of the pass that
+keeps them. Every one of the twenty runs passes at 4, 8 and 12 lanes on commit 0422692, and sign-off's function
+checks pass on it (`lock`, `design`, `bench`, `coverage`, `mutants`).
+
+The flow hands off one SDC per mode that stands alone, and the MAC engine pin order, both written from the final
 database by `make views`; sign-off's `ir` is fed from the SoC's bumps; and the M9 straps stand at 8.4 um per rail
-(commit 055c2c4). `doc/generated/mac_pin_order.csv` is route-15's, copied from its final folder by its make rule
-(commit 68b707c), and `signoff/power_sources.toml` is route-15's, written by `flow/bumps.py` from its grid stage
-(commit 8b74b9a), since the queue's cells widen the outline from S = 337.50 to 338.58 um. `make check-handoff`, and
-with it `make signoff`, fails while either file differs from the final database's.
+(commit 055c2c4). `signoff/power_sources.toml` was written by `flow/bumps.py` from route-15's grid stage (commit
+8b74b9a), and route-16's grid stage gives the same points. `doc/generated/mac_pin_order.csv` is route-15's (commit
+68b707c); route-16's outline is wider (S = 340.74 um against 338.58), so the file must be copied again from
+route-16's final folder. `make check-handoff`, and with it `make signoff`, fails while either file differs from the
+final database's.
 
-Route-14 laid out the RTL of commit fd80fb2 from an empty cache at twelve threads, in a clean work tree, in 4 h 2 min
-to the views, and was rebuilt on the present machine with equal figures. Its complete sign-off (`make signoff
-SIGNOFF_ARGS=--record` on commit db41ec9, 4 h 41 min with the views written again) ends `SIGNOFF OPEN`: 26 checks
-pass, and `slack` and `electrical` are open on the rows of `signoff/pending`. The project's own steps pass: the scan
-shift simulation of every chain, `xcheck` on the final netlist, `own-checks`, `ir-rows` and `check-handoff` (with the
-feed points and pin order of that commit). `runs/signoff.csv` holds its figures for sign-off's `record` check.
+Route-14 (RTL of fd80fb2, four of the mends) has the last complete sign-off (`make signoff SIGNOFF_ARGS=--record` on
+commit db41ec9): `SIGNOFF OPEN`, 26 checks pass, `slack` and `electrical` open, and the project's own steps pass.
+`runs/signoff.csv` holds its figures for sign-off's `record` check. Route-15 (RTL of 8fe6656, five mends) was laid
+out to the final views; its sign-off run had judged 20 checks, `slack` and `electrical` open, when it ended with a
+working session, and it gave no verdict. `signoff/pending` holds route-15's open rows.
 
-Route-15 laid out the present RTL (commit 8fe6656) with the same flow from an empty cache, at twelve threads to
-global routing and at fourteen from detailed routing on (the first start of detailed routing was ended with a working
-session). Synthesis gives 138,916 cells (route-14: 136,787) and the floorplan S = 338.58 um at 51.84%. Placement
-ended at WNS -32.9 ps, global routing with no overflow at -2.6 ps and hold +9.7 ps, and detailed routing at 0 router
-and 0 antenna violations. The final stage's report on the extracted SPEF reads WNS -82.9 ps, TNS -5.58 ns and hold
--5.8 ps (route-14: -123.0 ps, -24.87 ns, -24.8 ps). Its views, the pin order among them, were written by 02:10 on 25
-December. Its sign-off run (`signoff run ... --record`, the first step of `make signoff`, on commit 68b707c) started at
-01:50; from about 03:40 it started one tool at a time, and it ended with the working session before its verdict. By
-04:38 it had passed 18 checks and found `slack` (setup -82.9 ps at SS in func; hold -5.8 ps at FF) and `electrical`
-(977 slew pins at SS) open, and `exceptions`, `clocks`, `constrained`, `sdc`, `routing`, `macros` and `ir` were not
-yet judged. The project's own steps that need no sign-off report pass on it: `check-handoff`, `own-checks`, `xcheck`
-on the final netlist and the scan shift simulation; `ir-rows` waits for sign-off's drop maps. `signoff/pending` holds
-route-15's open rows. The block is not signed off.
+Route-16 (`runs/route_16.rst`) lays out the present RTL (commit 3400fb0) with the flow of commit 7123e98, which
+adds a 20% slew margin to global routing's design repair. `make views THREADS=8` started at 09:27 on 25 December
+from an empty cache in a clean work tree. Synthesis gives 143,977 cells (route-15: 138,916) and the floorplan S =
+340.74 um at 51.84%; the stages through scan stitching ended at 10:02, and placement was running when this file was
+written. Its stage databases stay in the cache for the next working session. The block is not signed off.
 
 - Closed: the specification (`doc/`), both Murphi models and the reference model, the RTL at `LANES` = 8 with 4 and
-  12 tested, the testbench's eighteen runs at each lane count, coverage and mutants above their bars, constraints
+  12 tested, the testbench's twenty runs at each lane count, coverage and mutants above their bars, constraints
   for `func` and `shift`, the flow's stages from synthesis to the final views, the floorplan check, and CI.
 - Closed: route-14's complete sign-off (`runs/route_14.rst`), the last layout with one; its figures stand in the
   table above where route-15's sign-off run has none.
-- Open: the complete sign-off of route-15, the layout with the five mends: `make signoff THREADS=14
-  SIGNOFF_ARGS=--record` in a work tree of the head of main on route-15's cache (about 25 minutes of views, then about
-  four hours), then `runs/signoff.csv`, the pending rows and this file from that run. `runs/signoff.csv` still holds
-  route-14's figures.
+- Open: route-16, the layout of the seven mends, from global routing on (see above), then its complete sign-off:
+  `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a work tree of the head of main on route-16's cache, the pin
+  order copied by `make doc/generated/mac_pin_order.csv`, then `runs/signoff.csv`, the pending rows and this file
+  from that run. Route-15's open rows stand until then.
 - Open on route-15's layout: setup at SS in func (-82.9 ps), hold at every corner (-5.8 ps at FF) and slew (977
-  pins at SS), each in `signoff/pending` with its cause. The spread of the clock gates' subtrees sets the worst setup
-  path (the W1 gate's flops are clocked 93 ps before the W0 gate's) and the worst hold path at FF, and causes most of the
-  roughly 8,000 hold buffers (`flow/probes/gate_arrivals.tcl` measured means from 464 to 625 ps at SS on route-13).
-  The flow's repairs work on the global routes' estimate, and the ECO stage, which repairs on extracted parasitics,
-  has not run on this layout.
-- Not done: the late kit update by ECO. The ECO stage (`make eco`, `flow/eco.tcl`) is a timing repair on extracted
-  parasitics, outside `make views`, `make signoff` and CI. It last ran at commit b089091, on route-11's routed
-  database, and was stopped by its memory watchdog before its end.
-- Open: run time. From an empty cache route-14's flow needed 4 h 2 min to the views on the earlier machine, and about
-  7 h 25 min on the present one (placement 111 minutes, global routing 82); its complete sign-off took 4 h 41 min here
-  with the views written again, `routing` last at 14,174 s, niced beside another flow. The flow and the sign-off
-  together do not fit in one working day from an empty cache. Route-15's detailed routing took 132 minutes at
-  fourteen threads, and its sign-off run had not ended 2 h 48 min after its start.
-- Listed weaknesses: the late-release queue is bounded, so with `rel_ready` held low offers stop again once 16 late
-  releases wait in it and a further acknowledged entry reaches the head of a full in-flight FIFO; no run acknowledges
-  more than 16 MPDUs in flight against a held port. At 12 lanes up to
-  twelve slots of a finished walk can leave a few cycles after its context is marked drained, which the hazard runs
-  pass but no run aims at. The 12-lane design synthesizes to 155,532 cells (8 lanes: 136,787) and has not been placed;
-  the 4-lane design has not been synthesized. The surviving mutants and their analysis are in `tb/README.rst`; the
-  models' simplifications in `model/findings.rst`; the testbench does not drive a late report across a new set-up; the
-  clock tree builder runs without dummy loads (CTS-0118); the macros' clock chains are placed by a fitted estimate,
-  not by timing; the four-state check depends on the net name `u_core_regs.u_request_sync.d` and on the power-up rule
-  of the integration notes; the window macros' grid is tied to their present placement (`runs/grid_window.rst`); the
-  scan swap keeps the reset synchronizers' flops, the ring's copy of the core reset among them, plain and out of the
-  chains only by their instance names (`_reset.u_stageN`).
+  pins at SS), each in `signoff/pending` with its cause. The flow's repairs work on the global routes' estimate.
+  The ECO stage, split into three sessions and run on a copy of route-15's routed database (commit 7123e98), took it
+  to -71.6 ps (TNS -0.69 ns), hold +8.6 ps, 2 slew pins at most 321.2 ps and 0 router violations
+  (`runs/route_15.rst`, ECO trial); that database has not been signed off. Its worst path is still the W0 to W1 one,
+  with 93 ps of skew between the two gates' subtrees.
+- Not done: the late kit update by ECO. No script, configuration or view exists for it.
+- Open: run time. From an empty cache route-14's flow needed about 7 h 25 min to the views on the present machine,
+  and its complete sign-off 4 h 41 min with the views written again (`routing` last at 14,174 s). The flow and the
+  sign-off together do not fit in one working day from an empty cache, and route-16 needs two more working sessions
+  at the present pace.
+- Listed weaknesses: a lifetime check can come sooner than 1024 cycles after a block-ack of its agreement, because
+  `quiet` in `rtl/baqm_window.sv` is set for every agreement at the wrap of a free-running 1024-cycle epoch, while
+  the interface specification gives the check to an agreement that has had no block-ack for 1024 cycles (seen 263
+  cycles after a block-ack in a trial of `skip_raise` on df7bade; the bench does not fail it). Since the
+  reservations, the selector's `complete_landed` can no longer be set, because a late release always finds room,
+  and the register stays (coverage finds its set branch unreached). The message model (`model/messages.m`) still
+  lets a skipped MPDU leave only by its age. A check that meets more acknowledged MPDUs in flight than the late-release
+  queue has free entries waits for their credits or for the port, which no throughput run measures. At 12 lanes up
+  to twelve slots of a finished walk can leave a few cycles after its context is marked drained, which the hazard
+  runs pass but no run aims at. The 12-lane design synthesized to 155,532 cells before these mends and has not been
+  placed; the 4-lane design has not been synthesized. The surviving mutants and their analysis are in
+  `tb/README.rst`; the models' simplifications in `model/findings.rst`; the testbench does not drive a late report
+  across a new set-up; the clock tree builder runs without dummy loads (CTS-0118); the macros' clock chains are placed
+  by a fitted estimate, not by timing; the four-state check depends on the net name `u_core_regs.u_request_sync.d`
+  and on the power-up rule of the integration notes; the window macros' grid is tied to their present placement
+  (`runs/grid_window.rst`); the scan swap keeps the reset synchronizers' flops, the ring's copy of the core reset
+  among them, plain and out of the chains only by their instance names (`_reset.u_stageN`).
 
 Figures in this file come from route-14 (commit fd80fb2 and its rebuild at c136203: the flow's stage reports and the
-final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656, the flow's stage reports and the final stage's report on the extracted SPEF; commit 68b707c:
-the checks that its sign-off run had judged by 04:38 on 25 December, and the own steps), and
-the testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d. `.ci/run`
-passed from a clean clone with an empty HOME on the present machine on commit c136203 in 64 minutes, niced beside
-the rebuild's placement (on the earlier machine: 68c722d, 38 minutes). The CI run on commit 33c1ba5, which carries the
-late-release queue and its run, passed in 73 minutes (4,369 s).
+final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656: the flow's stage reports and the final
+stage's report on the extracted SPEF; commit 68b707c: the checks that its sign-off run had judged; commit 7123e98:
+the ECO trial on a copy of its routed database), route-16 (commit 3400fb0, the flow's stage reports), and the
+testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d. The CI run on commit 33c1ba5
+passed in 73 minutes (4,369 s). A trial of `.ci/run` from a clean clone on commit 0d28bda failed at `make xcheck`,
+which commit 3400fb0 mends, and the trial on 3400fb0 was running when this file was written.
