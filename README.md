@@ -22,10 +22,11 @@ Slow corner is SS, 0.63 V, 100 C with 5% OCV derates; "run" names the record in 
 Run route-14 (`runs/route_14.rst`) routed the RTL of commit fd80fb2, with four of the five mends below, and the flow
 at the head of main, and its complete sign-off ran on commit db41ec9: `SIGNOFF OPEN baqm (not signed off): 26
 passed; open: slack, electrical`. The layout figures below are route-14's sign-off unless a row says otherwise. Run
-route-15 (`runs/route_15.rst`) laid out the present RTL with the same flow to its final views. Its sign-off run on commit 68b707c
-had judged 20 checks, `slack` and `electrical` among them, when it ended with the working session, and gave no
-verdict; rows that name route-15's sign-off take their figures from those checks. Function figures are
-of the present RTL unless the table names another commit.
+route-15 (`runs/route_15.rst`) laid out the RTL of commit 8fe6656, with the five mends, to its final views. Its
+sign-off run on commit 68b707c had judged 20 checks, `slack` and `electrical` among them, when it ended with a working
+session, and gave no verdict; rows that name route-15's sign-off take their figures from those checks. Run route-16
+(`runs/route_16.rst`), the layout of the present RTL with all seven mends, had reached placement when this file was
+written. Function figures are of the present RTL unless the table names another commit.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
@@ -36,18 +37,18 @@ of the present RTL unless the table names another commit.
 | crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | sign-off `crossings`, `structure`, `size`, `equiv`, `rtl` and `gatesim` pass on route-14's layout and on route-15's | route-14, db41ec9; route-15, 68b707c |
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
 | SLVT share of cells | at most 35% | 10.6% of route-14's routed design and of route-15's (`make own-checks`) | route-14; route-15, 68b707c |
-| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 136,787 cells, 2.7 times the estimate (`runs/synth_lanes.rst`) | route-14, fd80fb2 |
-| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, 0422692 |
-| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, 0422692 |
-| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 0422692 |
+| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 143,977 cells, 2.9 times the estimate (route-14: 136,787, `runs/synth_lanes.rst`) | route-16, 3400fb0 |
+| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, 3400fb0 |
+| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, 3400fb0 |
+| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 3400fb0 |
 | coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off function checks, 3400fb0 |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 90% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 3400fb0 |
-| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-14's and route-15's routed netlists | route-14, db41ec9; route-15, 68b707c |
+| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-14's and route-15's routed netlists | RTL, 3400fb0; route-14, db41ec9; route-15, 68b707c |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-14's routed netlist and of route-15's | route-14, db41ec9; route-15, 68b707c |
 | static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at its 201 VDD and 162 VSS bump points: 2.60% (18.2 mV, VSS at the window macros); VDD 1.99% in the earlier `--only ir` run; the plan estimated 2.6% at the window macros | route-14, db41ec9 |
 | drop over each bank row | 2.5% (DR-11) | `make ir-rows` on route-14's maps: even bank row 1.61%, odd 2.27%, window macros 2.60% | route-14, db41ec9 |
 | routing, DRC, LVS, GDS | no violation | route-14: 0 global-routing overflows, 0 router and 0 antenna violations; sign-off `routing`, `drc`, `lvs` and `macros` pass. Route-15: 0 overflows, 0 router and 0 antenna violations; sign-off `drc` and `lvs` pass, `routing` and `macros` not yet judged | route-14, db41ec9; route-15, 8fe6656 |
-| late kit update by ECO | | not done: no ECO script, configuration or view exists for it | |
+| late kit update by ECO | | not done: no ECO script, configuration or view exists for it; the timing ECO stage ran on a copy of route-15's routed database (see Status) | route-15, 7123e98 |
 
 ## Tools
 
@@ -108,8 +109,9 @@ testbench run that failed before it and passes after it (the first five at 8 and
 
 Commit 99af50a also splits the fan-out of the window's W0 bypass selects into kept copies (route-15's worst setup
 path ran 480 ps through their buffer tree), and commit 0422692 mends the synthesis script's call of the pass that
-keeps them. Every one of the twenty runs passes at 4, 8 and 12 lanes on commit 0422692, and sign-off's function
-checks pass on it (`lock`, `design`, `bench`, `coverage`, `mutants`).
+keeps them. Commit 3400fb0 gates the reservation count with the lane stage's valid, which the four-state check
+needs. Every one of the twenty runs passes at 4, 8 and 12 lanes on commit 3400fb0, and sign-off's function checks
+(`design`, `bench`, `coverage`, `mutants`) pass on it in a CI trial, as `lock` does on 0422692.
 
 The flow hands off one SDC per mode that stands alone, and the MAC engine pin order, both written from the final
 database by `make views`; sign-off's `ir` is fed from the SoC's bumps; and the M9 straps stand at 8.4 um per rail
