@@ -170,8 +170,8 @@ The open items, against route-14's complete sign-off, are the rows of ``signoff/
      - 977 / 0 / 0, worst ``_229071_/A`` at 431 ps
 
 The worst setup path again starts at ``u_window.w0_hit_result``, clocked at 575 ps behind the W0 gate, and ends at
-``u_window.w1_any_code``, clocked at 482 ps behind the W1 gate, so the two gates'
-subtrees take 93 ps, more than the whole miss. At SS and TT the worst hold path runs from ``u_selector.retry_sn_q[8]`` to
+``u_window.w1_any_code``, whose early (derated) capture clock arrives at 482 ps behind the W1 gate (see Clock-gate
+subtrees below for what the 93 ps between them is made of). At SS and TT the worst hold path runs from ``u_selector.retry_sn_q[8]`` to
 ``u_selector.g_retry[43].retry_q[8]``; at FF it is the scan link from ``u_walk.g_lane[7].u_lane.out_outcome[1]``
 (clocked at 297 ps behind lane 7's slot gate) to ``u_window.w0_state[0]/SI`` (371 ps behind the W0 gate).
 
@@ -226,8 +226,7 @@ stopped. With the repair in a session of its own that writes the repaired databa
      - 0, with 1,887 nets and 4,493 macro nets routed again
 
 The repair changed or added 878 of 163,491 instances (0.54%) and moved no other cell. The worst setup path is still
-``u_window.w0_hit_result`` to ``u_window.w1_any_code``, whose 93 ps of clock skew between the W0 and W1 gates' subtrees
-exceeds the miss, and the next one runs from ``u_window.result_start[7]`` to ``u_window.retry_sn_q[0]`` (-48.6 ps).
+``u_window.w0_hit_result`` to ``u_window.w1_any_code``, and the next one runs from ``u_window.result_start[7]`` to ``u_window.retry_sn_q[0]`` (-48.6 ps).
 The resizer times the nets it creates without wire (EST-0027), which is why its figure before the reroute is better
 than the extracted one.
 
@@ -239,3 +238,25 @@ The global-routing stage's ``repair_design`` therefore runs with a 20% slew marg
 design's global-routing database it buffered 284 nets with 570 buffers (+0.2% of area), after which none of the 977
 pins read above 256 ps on the estimate. That test did not run the stage's setup and hold passes after it (WNS -34.2
 ps and hold -20.1 ps on the estimate before them).
+
+Clock-gate subtrees
+-------------------
+
+``flow/probes/gate_trees.tcl`` measured every ``clk_core`` clock gate's flops on this layout. The 93 ps between the
+launch at 575.2 ps and the capture at 482 ps on the worst path is not a skew between the W0 and W1 subtrees: late at
+SS the capture flop is clocked at 564.9 ps, so the two differ by 10 ps, and W1's subtree is on average 19 ps later
+than W0's (561.8 against 542.8 ps on the SPEF). The rest is the 5% derate on two long clock paths that part at the
+root buffer (``clkbuf_0_clk_core``, 147 ps), although the three window gates stand 16 to 23 um apart: the capture
+path's late and early arrivals differ by 82.8 ps, and the shared part returns only 20.4 ps of pessimism. The launch
+flop also sits 32 ps above W0's mean, behind a branch buffer that drives 15 loads (75 ps slew) and a 78 ps leaf.
+
+Across the 842 gates the late means at the tree stage run from 532.0 to 653.9 ps (sigma 20.3 ps) against 607.9 ps for
+the ungated tree. The builder's own balancing pads the clock pins of the gates with two buffer levels below them
+(816 gates, mean 581 ps) but leaves the deep subtrees early (four levels, W0 and W1 among them, 546 ps). A trial on
+this design's placement that put a chain of tree buffers at each early gate's clock pin narrowed the spread to
+588.9 to 647.7 ps (sigma 9.9 ps, 540 buffers on 359 gates), but took the W0 to W1 path from -75.3 to -97.7 ps and the
+FF hold endpoints from 7,272 to 7,637, so it was not taken into the flow. Of the endpoints under the hold margin
+before restitching, 11,226 of 14,333 are scan links between leaves, and the 4,638 left after restitching match the
+hold stage's count, so the gates' spread is not what drives most hold buffers. Splitting the loaded W0 branch and a
+longer shared clock path for the window's gates were not tried. ``flow/probes/tree_timing.tcl`` prints the timing
+figures of a tree stage database.

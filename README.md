@@ -147,7 +147,8 @@ written. Its stage databases stay in the cache for the next working session. The
   The ECO stage, split into three sessions and run on a copy of route-15's routed database (commit 7123e98), took it
   to -71.6 ps (TNS -0.69 ns), hold +8.6 ps, 2 slew pins at most 321.2 ps and 0 router violations
   (`runs/route_15.rst`, ECO trial); that database has not been signed off. Its worst path is still the W0 to W1 one,
-  with 93 ps of skew between the two gates' subtrees.
+  whose launch and capture clocks part at the tree's root buffer, so the 5% derates cost 62 ps net of pessimism
+  credit (`runs/route_15.rst`, Clock-gate subtrees).
 - Not done: the late kit update by ECO. No script, configuration or view exists for it.
 - Open: run time. From an empty cache route-14's flow needed about 7 h 25 min to the views on the present machine,
   and its complete sign-off 4 h 41 min with the views written again (`routing` last at 14,174 s). The flow and the
