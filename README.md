@@ -178,4 +178,4 @@ stage's report on the extracted SPEF; commit 68b707c: the checks that its sign-o
 the ECO trial on a copy of its routed database), route-16 (commit 3400fb0, the flow's stage reports), and the
 testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d. The CI run on commit 33c1ba5
 passed in 73 minutes (4,369 s). A trial of `.ci/run` from a clean clone on commit 0d28bda failed at `make xcheck`,
-which commit 3400fb0 mends, and the trial on 3400fb0 was running when this file was written.
+which commit 3400fb0 mends, and the trial on 3400fb0 passed in 84 minutes, niced beside route-16's placement.
