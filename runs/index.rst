@@ -289,3 +289,13 @@ through the clock trees and hold repair.
      - 0 router and 0 antenna violations; sign-off ``drc`` passes
      - 138,660 standard cells after placement
      - ``route_15.rst``
+   * - route-16
+     - 3400fb0 (RTL with the seven mends), flow of 7123e98
+     - from an empty cache through stitching; placement running when the working session had to land
+     - -1,147.5 at the start of placement's first setup repair
+     -
+     -
+     -
+     -
+     - 143,977 after synthesis
+     - ``route_16.rst``

@@ -51,3 +51,12 @@ Synthesis gives 117 flops and 5,061 cells more than route-15. The new registers 
 selects, 12 bits of the result register's window start, 64 bits that mark the agreements holding a skipped MPDU,
 the reservation counter and two W1 registers for the report's clear; the added cells have not been broken down by
 unit.
+
+Placement
+---------
+
+Placement with repair started at 10:02. Its ``repair_design`` inserted 11,927 buffers in 2,673 nets (route-15:
+11,000 in 2,332) and ended at about 11:40, running on one thread beside a CI trial and two flow trials. The first
+setup repair then started from -1,147.5 ps on 7,491 endpoints (route-15: -895.4 ps on 6,663), and was running when
+the working session had to land. The stage databases up to stitching stay in the cache, and the placement stage
+will run again from the stitched database in the next session.

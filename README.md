@@ -138,7 +138,7 @@ written. Its stage databases stay in the cache for the next working session. The
   for `func` and `shift`, the flow's stages from synthesis to the final views, the floorplan check, and CI.
 - Closed: route-14's complete sign-off (`runs/route_14.rst`), the last layout with one; its figures stand in the
   table above where route-15's sign-off run has none.
-- Open: route-16, the layout of the seven mends, from global routing on (see above), then its complete sign-off:
+- Open: route-16, the layout of the seven mends, from placement on (see above), then its complete sign-off:
   `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a work tree of the head of main on route-16's cache, the pin
   order copied by `make doc/generated/mac_pin_order.csv`, then `runs/signoff.csv`, the pending rows and this file
   from that run. Route-15's open rows stand until then.
