@@ -95,7 +95,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 ## Status
 
 The RTL at the head of main carries seven mends of rules that the interface specification states, each with a
-testbench run that failed before it and passes after it (the first five at 8 and 12 lanes, the last three also at 4):
+testbench run that failed before it and passes after it, each at 8 and 12 lanes and the last three also at 4:
 
 | mend | commit | run |
 |---|---|---|
@@ -133,7 +133,8 @@ from an empty cache in a clean work tree. Synthesis gives 143,977 cells (route-1
 340.74 um at 51.84%; the stages through scan stitching ended at 10:02, and placement was running when this file was
 written. Its stage databases stay in the cache for the next working session. The block is not signed off.
 
-- Closed: the specification (`doc/`), both Murphi models and the reference model, the RTL at `LANES` = 8 with 4 and
+- Closed: the specification (`doc/`), both Murphi models (the message model predates the rule for skipped MPDUs, see
+  the weaknesses) and the reference model, the RTL at `LANES` = 8 with 4 and
   12 tested, the testbench's twenty runs at each lane count, coverage and mutants above their bars, constraints
   for `func` and `shift`, the flow's stages from synthesis to the final views, the floorplan check, and CI.
 - Closed: route-14's complete sign-off (`runs/route_14.rst`), the last layout with one; its figures stand in the
