@@ -57,6 +57,9 @@ Placement
 
 Placement with repair started at 10:02. Its ``repair_design`` inserted 11,927 buffers in 2,673 nets (route-15:
 11,000 in 2,332) and ended at about 11:40, running on one thread beside a CI trial and two flow trials. The first
-setup repair then started from -1,147.5 ps on 7,491 endpoints (route-15: -895.4 ps on 6,663), and was running when
-the working session had to land. The stage databases up to stitching stay in the cache, and the placement stage
+setup repair then started from -1,147.5 ps on 7,491 endpoints (route-15: -895.4 ps on 6,663), with its worst
+endpoint at ``u_walk.ready_head[1]``, and was running when the working session had to land. That register loads on
+the walk's advance, which the reservation's wait now gates through the lanes' flag decisions (``flag_wait`` into
+``walk_room``), so that path is the first to read once the stage ends: should it stay critical, the wait can be
+decided a cycle earlier from the lane stage's registers. The stage databases up to stitching stay in the cache, and the placement stage
 will run again from the stitched database in the next session.
