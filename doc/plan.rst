@@ -134,10 +134,16 @@ agreements keep the lanes full.
 An MPDU acknowledged while its offer is in flight stays outstanding, so the window start waits for it. The lane flags
 its in-flight entry, and when the credit returns a late-release op releases it and completes its slot. If the credit
 has returned before the lane reaches the slot, the lane releases it itself. A late release waits for the port in a
-queue of 16 in ``baqm_release``. Each flag keeps an entry of that queue, and a group of lanes flags only while
-``LANES`` entries are free. Otherwise the walk waits, as it does for the port, until the queue drains or the entry
-leaves, when the lane releases the MPDU itself. An acknowledged entry at the head of the in-flight FIFO therefore
-always finds room, and a held port stalls the checks but never the offers, however many late releases wait.
+queue of 16 in ``baqm_release``. Each flag keeps an entry of that queue. A group of lanes waits, as it does for the
+port, while it may flag more entries than are free. Flagged entries and queued releases together never exceed the
+FIFO's 16, so the group waits only while the port holds queued releases. An acknowledged entry at the head of the
+in-flight FIFO therefore always finds room, and a held port stalls the checks but never the offers, however many
+late releases wait.
+
+A flag wins over a void entry. When a check flags an entry that the selector has voided as expired, the MPDU leaves
+by the late release with reason *acknowledged*, and the slot is completed by the late-release op. If the flag lands
+on the edge that grants the entry's skip op, the selector asks the late-release op as well and pops the entry once
+that op lands.
 
 Lifetime ops age, in turn, the agreements with a lifetime below 1023 that hold MPDUs and have had no block-ack in
 the last 1024 cycles, and never one with a block-ack waiting at ingest. They give every outstanding slot a lifetime

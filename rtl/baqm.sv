@@ -134,7 +134,7 @@ module baqm #(
   logic         late_ready;
   logic [31:0]  late_slot;
   logic [3:0]   late_reserve;
-  logic         late_room;
+  logic [4:0]   late_free;
 
   logic         ev_enq_accepted;
   logic         ev_enq_refused_miss;
@@ -571,7 +571,7 @@ module baqm #(
     .create_flight_slot (create_flight_slot),
     .entry_present     (entry_present),
     .flag_set          (flag_set),
-    .late_room         (late_room),
+    .late_free         (late_free),
     .late_reserve      (late_reserve),
     .lr_valid          (lr_valid),
     .lr_ready          (lr_ready),
@@ -732,9 +732,7 @@ module baqm #(
   assign agg_flush = ~core_port_rst_n;
 
   // RELEASE
-  baqm_release #(
-    .LANES (LANES)
-  ) u_release (
+  baqm_release u_release (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .port_rst_n        (core_port_rst_n),
@@ -746,7 +744,7 @@ module baqm #(
     .late_ready        (late_ready),
     .late_slot         (late_slot),
     .late_reserve      (late_reserve),
-    .late_room         (late_room),
+    .late_free         (late_free),
     .refuse_valid      (refuse_valid),
     .refuse_ready      (refuse_ready),
     .refuse_handle     (refuse_handle),

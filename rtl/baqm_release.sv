@@ -1,7 +1,5 @@
 // Release port: merges walk beats, late releases and refusals into beats of eight slots.
-module baqm_release #(
-  parameter int LANES = 8
-) (
+module baqm_release (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
@@ -15,7 +13,7 @@ module baqm_release #(
   output logic         late_ready,
   input  logic [31:0]  late_slot,
   input  logic [3:0]   late_reserve,
-  output logic         late_room,
+  output logic [4:0]   late_free,
 
   input  logic         refuse_valid,
   output logic         refuse_ready,
@@ -44,8 +42,8 @@ module baqm_release #(
 
   // LATE RELEASE QUEUE AND HELD REFUSAL
   // Late releases wait in a queue as deep as the in-flight FIFO. Every flag that the lanes set keeps an entry for its
-  // late release, and the lanes flag only while a group's worth of entries is free, so an acknowledged entry at the
-  // head of the in-flight FIFO never waits for the port. Both readies come from flops and not from the walk beat.
+  // late release, and a group flags only as many entries as are free, so an acknowledged entry at the head of the
+  // in-flight FIFO never waits for the port. Both readies come from flops and not from the walk beat.
   logic        late_held;
   logic [31:0] late_held_slot;
   logic [3:0]  late_write;
@@ -77,7 +75,7 @@ module baqm_release #(
       late_write <= 4'd0;
       late_read <= 4'd0;
       late_reserved <= 5'd0;
-      late_room <= 1'b1;
+      late_free <= 5'd16;
       refuse_held <= 1'b0;
       waited <= 1'b0;
     end else begin
@@ -85,7 +83,7 @@ module baqm_release #(
       late_held <= (late_count + 5'(late_push) - 5'(late_place)) != 5'd0;
       late_full <= (late_count + 5'(late_push) - 5'(late_place)) == 5'd16;
       late_reserved <= reserved_next;
-      late_room <= reserved_next <= 5'(16 - LANES);
+      late_free <= 5'd16 - reserved_next;
       if (late_push) begin
         late_write <= late_write + 4'd1;
       end

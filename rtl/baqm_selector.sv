@@ -306,30 +306,40 @@ module baqm_selector (
   // flight until that op lands, so no check meets the MPDU in between. A void entry leaves once a window op has
   // been granted that marks its slot as skipped, which the op ignores for an agreement no longer active. That op
   // carries the upper SN bits in place of the entry, so that it never marks a later MPDU in the same slot.
+  // A flag wins over the void, since the check that set it has left the MPDU to the late release. A flag can land
+  // on the edge that grants the skip op, so each kind of op is asked once, and the pop waits for the late-release
+  // op whenever the entry is flagged.
   logic head_done;
+  logic head_late;
+  logic head_skip;
   logic late_sent;
-  logic complete_asked;
+  logic late_asked;
+  logic skip_asked;
   logic complete_landed;
 
   assign head_done = entry_valid[head] & (entry_credited[head] | (entry_void[head] & (head != credit_pointer)));
-  assign late_valid = head_done & entry_flag[head] & ~late_sent;
+  assign head_late = entry_flag[head];
+  assign head_skip = entry_void[head] & ~entry_flag[head];
+  assign late_valid = head_done & head_late & ~late_sent;
   assign late_slot = {1'b1, 3'd1, entry_agreement[head], entry_record[head][31:28], entry_record[head][17:0]};
-  assign complete_valid = head_done & (entry_flag[head] | entry_void[head]) & ~complete_asked;
+  assign complete_valid = head_done & ((head_late & ~late_asked) | (head_skip & ~skip_asked));
   assign complete_agreement = entry_agreement[head];
   assign complete_slot = entry_sn[head][7:0];
-  assign complete_entry = entry_void[head] ? entry_sn[head][11:8] : head;
-  assign complete_skip = entry_void[head];
-  assign pop = head_done & (entry_flag[head] ? ((late_sent | late_ready) & (complete_landed | complete_done))
-                                             : (~entry_void[head] | complete_asked));
+  assign complete_entry = head_skip ? entry_sn[head][11:8] : head;
+  assign complete_skip = head_skip;
+  assign pop = head_done & (head_late ? ((late_sent | late_ready) & (complete_landed | complete_done))
+                                      : (~entry_void[head] | skip_asked));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late_sent <= 1'b0;
-      complete_asked <= 1'b0;
+      late_asked <= 1'b0;
+      skip_asked <= 1'b0;
       complete_landed <= 1'b0;
     end else if (pop) begin
       late_sent <= 1'b0;
-      complete_asked <= 1'b0;
+      late_asked <= 1'b0;
+      skip_asked <= 1'b0;
       complete_landed <= 1'b0;
     end else begin
       if (complete_done) begin
@@ -338,8 +348,11 @@ module baqm_selector (
       if (late_valid & late_ready) begin
         late_sent <= 1'b1;
       end
-      if (complete_valid & complete_ready) begin
-        complete_asked <= 1'b1;
+      if (complete_valid & complete_ready & head_late) begin
+        late_asked <= 1'b1;
+      end
+      if (complete_valid & complete_ready & head_skip) begin
+        skip_asked <= 1'b1;
       end
     end
   end

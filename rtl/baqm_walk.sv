@@ -33,7 +33,7 @@ module baqm_walk #(
   input  logic [15:0][7:0]          create_flight_slot,
   input  logic [15:0]               entry_present,
   output logic [15:0]               flag_set,
-  input  logic                      late_room,
+  input  logic [4:0]                late_free,
   output logic [3:0]                late_reserve,
 
   output logic                      lr_valid,
@@ -516,11 +516,23 @@ module baqm_walk #(
     end
   end
 
-  // A group that would flag waits, as for the port, while the late-release queue lacks a group's worth of free
-  // entries. It goes on once the queue drains, or once the entry leaves and the lane releases the MPDU itself.
-  logic flag_wait;
+  // A group waits while it may flag more entries than the late-release queue has free. The count is taken from
+  // flops, off the selector's pop, so an entry leaving on this edge still counts for one cycle. Entries free up as
+  // the port drains, so the wait never outlasts a held port.
+  logic [LANES-1:0] flag_may;
+  logic [4:0]       flag_count;
+  logic             flag_wait;
 
-  assign flag_wait = l_valid & (|lane_flag) & ~late_room;
+  always_comb begin
+    flag_count = 5'd0;
+    for (int l = 0; l < LANES; l++) begin
+      flag_may[l] = l_meta.enable[l] & (l_meta.code[l] == 2'd1) & l_meta.flight[l] & ~l_meta.flagged[l]
+                  & ~ctx_gone[l_meta.ctx][l_meta.entry[l]];
+      flag_count = flag_count + 5'(flag_may[l]);
+    end
+  end
+
+  assign flag_wait = l_valid & (flag_count > late_free);
 
   // WRITE-BACKS
   // A record past its lifetime that a check cannot release is given the enqueue time at which its age is one past
