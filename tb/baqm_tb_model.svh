@@ -125,6 +125,8 @@ int m_offer_count [AGREEMENTS][SLOTS];     // retry count of the last offer
 bit m_taken [AGREEMENTS][SLOTS];     // retry offered, not yet reported on the air
 bit m_skipped [AGREEMENTS][SLOTS];   // passed by the selector unsent, not yet reported on the air
 bit m_skippable [AGREEMENTS][SLOTS]; // unsent and past a lifetime that has since been changed
+bit m_ack_early [AGREEMENTS][SLOTS]; // acknowledged while unsent, by a check that may find it passed
+int m_ack_early_check [AGREEMENTS][SLOTS];
 
 // HANDLE TABLE
 byte h_state [HANDLES];
@@ -285,6 +287,7 @@ function automatic void clear_agreement(int a);
     m_taken[a][s] = 0;
     m_skipped[a][s] = 0;
     m_skippable[a][s] = 0;
+    m_ack_early[a][s] = 0;
   end
   a_held[a] = 0;
   a_flight[a] = 0;
@@ -387,6 +390,15 @@ function automatic int apply_ba(int a, int ssn, int bits, logic [1023:0] bitmap,
     bit sent;
     bit old;
     bit skipped;
+    // The check reads the window some cycles after the last beat, by when the selector may have passed an MPDU
+    // that is still unsent here.
+    if (m_held[a][s] && !m_sent[a][s] && m_reason[a][s] == 0) begin
+      o = sn_offset(m_sn[a][s], ssn);
+      if (o < bits && bitmap[o] && sn_offset(m_sn[a][s], a_ws[a]) < 256) begin
+        m_ack_early[a][s] = 1;
+        m_ack_early_check[a][s] = id;
+      end
+    end
     if (!(m_held[a][s] && m_sent[a][s] && !m_acked[a][s] && m_reason[a][s] == 0))
       continue;
     sn = m_sn[a][s];
@@ -445,6 +457,7 @@ function automatic void settle_checks();
     checks[first_unapplied].applied = 1;
     if (checks[first_unapplied].agreement == trace_agreement)
       trace(trace_agreement, $sformatf("check %0d applied", first_unapplied));
+    unsent_applied(first_unapplied);
     first_unapplied++;
   end
   while (first_unsettled < first_unapplied) begin
@@ -469,6 +482,17 @@ function automatic void settle_checks();
     end
     first_unsettled++;
   end
+endfunction
+
+// An MPDU that still waits and has not expired by the time the check takes effect was not passed before it.
+function automatic void unsent_applied(int id);
+  int a = checks[id].agreement;
+  if (checks[id].epoch != a_epoch[a])
+    return;
+  for (int s = 0; s < SLOTS; s++)
+    if (m_ack_early[a][s] && m_ack_early_check[a][s] == id && m_held[a][s] && !m_sent[a][s]
+        && !skippable(a, s, time_base))
+      m_ack_early[a][s] = 0;
 endfunction
 
 function automatic bit check_applied(int id);
@@ -553,6 +577,7 @@ function automatic void take_enqueue(int station, int tid, int handle, int now);
       m_counted[a][s] = 0;
       m_skipped[a][s] = 0;
       m_skippable[a][s] = 0;
+      m_ack_early[a][s] = 0;
       h_state[handle] = H_HELD;
       h_reason[handle] = 0;
       h_agreement[handle] = a;
@@ -760,6 +785,20 @@ function automatic void take_sent(logic [31:0] data);
       m_taken[a][s] = 0;
 endfunction
 
+// An unsent MPDU left as skipped, so every lower unsent MPDU was skipped before it.
+function automatic void skip_seen(int a, int s, int now);
+  for (int k = 0; k < sn_offset(m_sn[a][s], a_ntx[a]); k++) begin
+    int lower = (a_ntx[a] + k) & 255;
+    if (m_held[a][lower] && !skippable(a, lower, now))
+      fail($sformatf("agreement %0d SN %0d released unsent while the lower SN %0d still waits", a, m_sn[a][s],
+                     m_sn[a][lower]));
+    m_sent[a][lower] = 1;
+    m_skipped[a][lower] = 1;
+  end
+  m_sent[a][s] = 1;
+  a_ntx[a] = (m_sn[a][s] + 1) & 4095;
+endfunction
+
 // RELEASE SLOT
 function automatic void take_release(logic [31:0] slot, int now);
   int handle = slot[17:0];
@@ -838,19 +877,14 @@ function automatic void take_release(logic [31:0] slot, int now);
           else
             allowed = skippable(a, s, now);
           allowed = allowed && !m_late[a][s];
-          if (allowed && !m_sent[a][s]) begin
-            // the selector skipped it, so every lower unsent MPDU was skipped before it
-            for (int k = 0; k < sn_offset(m_sn[a][s], a_ntx[a]); k++) begin
-              int lower = (a_ntx[a] + k) & 255;
-              if (m_held[a][lower] && !skippable(a, lower, now))
-                fail($sformatf("agreement %0d SN %0d released unsent while the lower SN %0d still waits", a,
-                               m_sn[a][s], m_sn[a][lower]));
-              m_sent[a][lower] = 1;
-              m_skipped[a][lower] = 1;
-            end
-            m_sent[a][s] = 1;
-            a_ntx[a] = (m_sn[a][s] + 1) & 4095;
-          end
+          if (allowed && !m_sent[a][s])
+            skip_seen(a, s, now);
+        end
+        ACKED: begin
+          // acknowledged while unsent here, and skipped before the block-ack's check met it
+          allowed = m_ack_early[a][s] && !m_late[a][s] && (m_sent[a][s] || skippable(a, s, now));
+          if (allowed && !m_sent[a][s])
+            skip_seen(a, s, now);
         end
         FLUSHED: begin
           allowed = (a_state[a] == 2 || a_race[a]) && !m_late[a][s];

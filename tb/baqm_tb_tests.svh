@@ -2797,4 +2797,341 @@ class scenario;
     $display("skip raise: %0d of %0d rounds had the skipped MPDUs held past the raise", exercised, attempts);
   endtask
 
+  // 22. ACKNOWLEDGEMENT OF A NEW MPDU THAT THE SELECTOR SKIPS
+  // Agreement 1 has a lifetime of 0, and agreement 2 holds 15 of the 16 credits. One new MPDU of agreement 1 is
+  // enqueued, a 64-bit block-ack acknowledging it alone follows 0 to 24 cycles later, and one tick of the time base
+  // makes it expire before its turn. It must leave once, as acknowledged whenever the block-ack comes after its turn.
+  // A block-ack that may have met it still waiting lets it leave as lifetime at a later check instead. Then 16 new
+  // MPDUs of agreement 2 must be offered with every credit free. A round that stops offering is printed, the core is
+  // reset and the sweep goes on, so that every offset is seen.
+  static task automatic test_acked_skip();
+    int headers = 25;
+    int turn;
+    int latest;
+    int rounds = 0;
+    int stalled = 0;
+    int wrong = 0;
+    int acknowledged = 0;
+    string stalled_at = "";
+    string wrong_at = "";
+    string outcomes = "";
+    watchdog_cycles = 150000;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    bench_start();
+    acked_skip_setup();
+
+    // Enqueue to offer with the time base still gives the turn of a new MPDU. The tick comes nine cycles before the
+    // offer at the latest, because the scoreboard takes a choice to be made up to eight cycles before its offer.
+    acked_skip_turn(turn);
+    latest = turn - 9;
+    $display("acked skip: a new MPDU of agreement 1 is offered %0d cycles after its enqueue beat at %0d lanes", turn,
+             LANES);
+    if (latest < 5) begin
+      fail($sformatf("acked_skip at %0d lanes: enqueue to offer takes %0d cycles, too few to tick between the enqueue time and the turn",
+                     LANES, turn));
+      return;
+    end
+
+    for (int header = 0; header < headers; header++) begin
+      int ticks[$];
+      int tick = header + 1;
+      if (tick < 5)
+        tick = 5;
+      if (tick > latest)
+        tick = latest;
+      ticks.push_back(tick);
+      if (tick != 5)
+        ticks.push_back(5);
+      if (tick != latest)
+        ticks.push_back(latest);
+      foreach (ticks[k]) begin
+        int outcome;
+        string offsets;
+        string message;
+        acked_skip_round(header, ticks[k], turn, outcome, offsets, message);
+        rounds++;
+        outcomes = {outcomes, " ", offsets, outcome == 0 ? " L" : outcome == 1 ? " stop"
+                    : outcome == 2 ? " wrong" : " A"};
+
+        // the first round of each kind fails in full, the others are printed and summed up below
+        if ((outcome == 1 && stalled == 0) || (outcome == 2 && wrong == 0))
+          fail(message);
+        else if (outcome == 1 || outcome == 2)
+          $display("%s", message);
+        if (outcome == 1) begin
+          stalled++;
+          stalled_at = {stalled_at, " ", offsets};
+        end else if (outcome == 2) begin
+          wrong++;
+          wrong_at = {wrong_at, " ", offsets};
+        end else if (outcome == 3)
+          acknowledged++;
+      end
+    end
+    if (stalled != 0)
+      fail($sformatf("acked_skip at %0d lanes: offers stopped in %0d of %0d rounds (header/tick cycles after the enqueue:%s)",
+                     LANES, stalled, rounds, stalled_at));
+    if (wrong != 0)
+      fail($sformatf("acked_skip at %0d lanes: the acknowledged MPDU or agreement 2 left wrongly in %0d of %0d rounds (header/tick:%s)",
+                     LANES, wrong, rounds, wrong_at));
+    $display("acked skip: header/tick and outcome (A acknowledged, L lifetime):%s", outcomes);
+    $display("acked skip: %0d rounds at %0d lanes, %0d stopped offering, %0d released wrongly, %0d released the MPDU as acknowledged",
+             rounds, LANES, stalled, wrong, acknowledged);
+  endtask
+
+  static task automatic acked_skip_setup();
+    agr_setup(1, 1541, 7, 256, 7, 0, 4080);
+    agr_setup(2, 1542, 7, 256, 7, 1023, 900);
+
+    // a block-ack keeps lifetime checks of agreement 1 away from the first round
+    ack(1, a_ws[1], 0, '0);
+    wait_quiet();
+  endtask
+
+  // 15 offers of agreement 2 in flight and one credit free
+  static task automatic acked_skip_fill();
+    credit_hold = 1;
+    credit_release = 0;
+    enqueue(2, 15);
+    wait_flight(15);
+    wait_drivers();
+    wait_cycles(20);
+  endtask
+
+  static task automatic acked_skip_turn(output int turn);
+    int s = a_nseq[1];
+    longint start;
+    acked_skip_fill();
+    enqueue(1, 1);
+    wait_drivers();
+    start = cycle;
+    while (a_ntx[1] == s && cycle - start < 500)
+      @(negedge clk_core);
+    turn = int'(cycle - enq_last_cycle);
+    if (a_ntx[1] == s) begin
+      fail($sformatf("acked_skip at %0d lanes: a new MPDU of agreement 1 not offered with a credit free", LANES));
+      turn = 0;
+    end
+    credit_hold = 0;
+    wait_quiet();
+    for (int a = 1; a < 3; a++)
+      ack(a, a_ws[a], 1, sent_bitmap(a, a_ws[a], 1, 100));
+    wait_quiet();
+  endtask
+
+  // Outcome 0: passed with a lifetime release, 3: passed as acknowledged, 1: offers stopped, 2: wrong release.
+  static task automatic acked_skip_round(int header, int tick, int turn, output int outcome, output string offsets,
+                                         output string message);
+    int s;
+    int handle;
+    int ntx_before;
+    int offered;
+    int header_at;
+    int tick_at;
+    int unreleased = 0;
+    int handles[$];
+    bit must_ack;
+    longint enqueued;
+    longint start;
+    string name;
+    outcome = 0;
+    message = "";
+    for (int k = 0; k < 15; k++)
+      handles.push_back(next_handle + k);
+    acked_skip_fill();
+
+    // The enqueue beat, the header beat and the tick are placed by cycle from the middle of a cycle, clear of the
+    // drivers' own edge.
+    s = a_nseq[1];
+    handle = next_handle;
+    @(negedge clk_core);
+    #(core_period_ns * 0.25);
+    enqueue(1, 1);
+    ack(1, s, 0, bits_from_to(0, 1), header);
+    repeat (tick + 1) @(negedge clk_core);
+    #(core_period_ns * 0.25);
+    time_base = time_base + 1;
+    wait_drivers();
+    wait_cycles(4);
+    enqueued = enq_last_cycle;
+    header_at = int'(ba_last_cycle[1] - 1 - enqueued);
+    tick_at = int'(step_cycle[step_cycle.size() - 1] - enqueued);
+    offsets = $sformatf("%0d/%0d", header_at, tick_at);
+    name = $sformatf("acked_skip at %0d lanes, header %0d and tick %0d cycles after the enqueue", LANES, header_at,
+                     tick_at);
+    if (header_at != header || tick_at != tick)
+      $display("acked skip: header %0d and tick %0d cycles after the enqueue, meant %0d and %0d", header_at, tick_at,
+               header, tick);
+    must_ack = header_at >= turn;
+
+    // the builder returns its 15 credits one a cycle from cycle 80
+    while (cycle - enqueued < 80)
+      @(negedge clk_core);
+    credit_release = flight_q.size();
+    start = cycle;
+    while (flight_q.size() > 0 && cycle - start < 200)
+      @(negedge clk_core);
+    credit_hold = 0;
+    credit_release = 0;
+
+    // 16 new MPDUs of agreement 2 with every credit free
+    ntx_before = a_ntx[2];
+    for (int k = 0; k < 16; k++)
+      handles.push_back(next_handle + k);
+    enqueue(2, 16);
+    start = cycle;
+    do begin
+      @(negedge clk_core);
+      offered = sn_offset(a_ntx[2], ntx_before);
+    end while (offered < 16 && cycle - start < 1000);
+    if (offered < 16) begin
+      message = $sformatf("%s: %0d of 16 new MPDUs of agreement 2 offered within 1000 cycles with every credit free, and SN %0d of agreement 1 %s",
+                          name, offered, s, h_state[handle] == H_RELEASED
+                          ? $sformatf("released with reason %0d", h_reason[handle]) : "still held");
+      outcome = 1;
+      acked_skip_recover();
+      return;
+    end
+
+    // The MPDU leaves with the block-ack's check, or, where that check may have met it still waiting, with the
+    // empty block-ack below. That one also keeps lifetime checks of agreement 1 away from the next round.
+    start = cycle;
+    while (h_state[handle] != H_RELEASED && cycle - start < 300)
+      @(negedge clk_core);
+    ack(1, s, 0, '0);
+    ack(2, a_ws[2], 1, sent_bitmap(2, a_ws[2], 1, 100));
+    wait_quiet();
+    if (h_state[handle] != H_RELEASED || (h_reason[handle] != ACKED && (must_ack || h_reason[handle] != LIFETIME))) begin
+      message = $sformatf("%s: SN %0d of agreement 1, acknowledged %s its turn at %0d cycles, %s", name, s,
+                          must_ack ? "after" : "around", turn, h_state[handle] != H_RELEASED ? "not released"
+                          : $sformatf("released with reason %0d", h_reason[handle]));
+      outcome = 2;
+    end else if (h_reason[handle] == ACKED)
+      outcome = 3;
+
+    // every handle of agreement 2 gone once, as acknowledged
+    foreach (handles[i])
+      if (h_state[handles[i]] != H_RELEASED || h_reason[handles[i]] != ACKED)
+        unreleased++;
+    if (unreleased != 0) begin
+      message = {message == "" ? name : message,
+                 $sformatf(", and %0d of 31 MPDUs of agreement 2 not released once as acknowledged", unreleased)};
+      outcome = 2;
+    end
+  endtask
+
+  // A core reset clears a selector that stopped, and both agreements start again. The ring learns of the core
+  // leaving reset some cycles after the credit burst, so the set-ups wait.
+  static task automatic acked_skip_recover();
+    credit_hold = 0;
+    credit_release = 0;
+    core_reset_assert();
+    wait_cycles(20);
+    core_release();
+    wait_quiet();
+    wait_cycles(100);
+    acked_skip_setup();
+  endtask
+
+  // 23. LIFETIME CHECKS WHILE THE BUILDER HOLDS ITS CREDITS
+  // Four sent MPDUs of agreement 3 expire while the builder holds all 16 credits on agreement 1, whose MPDUs two
+  // block-acks acknowledge in flight. No block-ack follows, so the lifetime checks must release the four within
+  // 1024 cycles and one round of checks after the last block-ack, although no credit comes back.
+  static task automatic test_held_credits();
+    int bound = 1024 + (LANES == 4 ? 5500 : SILENT_WINDOW);
+    int hold = bound + 3000;
+    int s;
+    int expiring[$];
+    int acknowledged[$];
+    int released = 0;
+    int by_bound = 0;
+    int held_released;
+    int wrong = 0;
+    longint last_ba;
+    longint done_at = 0;
+    longint returned_at;
+    watchdog_cycles = 2 * hold + 20000;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    bench_start();
+    agr_setup(3, 1553, 9, 64, 7, 20, 2040);
+    agr_setup(1, 1551, 9, 256, 7, 1023, 4088);
+
+    // four of agreement 3 sent, their credits back
+    for (int k = 0; k < 4; k++)
+      expiring.push_back(next_handle + k);
+    enqueue(3, 4);
+    wait_sent(3, 1);
+    wait_cycles(20);
+
+    // every credit out on agreement 1
+    credit_hold = 1;
+    s = a_nseq[1];
+    for (int k = 0; k < 16; k++)
+      acknowledged.push_back(next_handle + k);
+    enqueue(1, 16);
+    wait_flight(credits_granted);
+    wait_drivers();
+
+    // 15 acknowledged, then 100 cycles later all 16
+    ack(1, s, 1, bits_from_to(0, 15));
+    while (ba_q.size() > 0)
+      @(negedge clk_core);
+    wait_cycles(100);
+    ack(1, s, 1, bits_from_to(0, 16));
+    while (ba_q.size() > 0)
+      @(negedge clk_core);
+    last_ba = ba_last_cycle[1];
+
+    // 30 ticks in 100 cycles put agreement 3 past its lifetime
+    for (int k = 0; k < 30; k++) begin
+      time_base = time_base + 1;
+      wait_cycles(3);
+    end
+    wait_cycles(10);
+
+    // lifetime releases with the credits still held
+    do begin
+      @(negedge clk_core);
+      released = 0;
+      foreach (expiring[i])
+        if (h_state[expiring[i]] == H_RELEASED)
+          released++;
+      if (cycle - last_ba <= bound)
+        by_bound = released;
+    end while (cycle - last_ba < hold && released < 4);
+    done_at = cycle;
+    held_released = released;
+    if (by_bound < 4)
+      fail($sformatf("held_credits at %0d lanes: %0d of 4 expired MPDUs of agreement 3 released within %0d cycles of the last block-ack and %0d within %0d, with the builder holding %0d credits",
+                     LANES, by_bound, bound, released, done_at - last_ba, flight_q.size()));
+    else
+      $display("held credits: the four expired MPDUs released %0d cycles after the last block-ack with %0d credits held",
+               done_at - last_ba, flight_q.size());
+
+    // credits back: every handle leaves once with its reason
+    credit_hold = 0;
+    returned_at = cycle;
+    wait_quiet();
+    while (released < 4 && cycle - returned_at < bound) begin
+      @(negedge clk_core);
+      released = 0;
+      foreach (expiring[i])
+        if (h_state[expiring[i]] == H_RELEASED)
+          released++;
+    end
+    foreach (expiring[i])
+      if (h_state[expiring[i]] != H_RELEASED || h_reason[expiring[i]] != LIFETIME)
+        wrong++;
+    foreach (acknowledged[i])
+      if (h_state[acknowledged[i]] != H_RELEASED || h_reason[acknowledged[i]] != ACKED)
+        wrong++;
+    if (wrong != 0)
+      fail($sformatf("held_credits at %0d lanes: %0d of 20 handles not released once with their reason after the credits returned",
+                     LANES, wrong));
+    $display("held credits: %0d of 4 expired MPDUs released while the credits were held, %0d of 20 handles wrong %0d cycles after they returned",
+             held_released, wrong, cycle - returned_at);
+  endtask
+
 endclass
