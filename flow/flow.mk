@@ -99,12 +99,11 @@ GLOBAL_ROUTE_DB := $(FLOW_DIR)/global_route/global_route.odb
 ROUTE_WIRES_DB := $(FLOW_DIR)/route_wires/route_wires.odb
 DETAIL_ROUTE_DB := $(FLOW_DIR)/detail_route/detail_route.odb
 ECO_DB := $(FLOW_DIR)/eco/eco.odb
-# The final views come from the detailed-routing stage's database into build/flow/final. The ECO stage is not on this
-# path: on route-8's and route-11's routed databases its detailed router did not keep the stored wires (2,743,121
-# violations at a fifth of its first iteration and 36 GB, against 31,011 after the whole first iteration of the
-# detailed-routing stage), so make signoff would not reach a verdict through it. A run of its own takes the views from
-# the ECO stage into another folder: make views FINAL_SOURCE=build/flow/eco/eco.odb FINAL_DIR=build/flow/final_eco
-FINAL_SOURCE ?= $(DETAIL_ROUTE_DB)
+# The final views come from the ECO stage's database into build/flow/final, since the flow's own repairs work on the
+# global routes' estimate and the ECO stage repairs on extracted parasitics. FINAL_SOURCE and FINAL_DIR take them
+# from another database, such as the detailed-routing stage's:
+#   make views FINAL_SOURCE=build/flow/detail_route/detail_route.odb FINAL_DIR=build/flow/final_routed
+FINAL_SOURCE ?= $(ECO_DB)
 FINAL_DIR ?= $(FLOW_DIR)/final
 FINAL_DB := $(FINAL_DIR)/baqm.odb
 

@@ -66,8 +66,8 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 | `make model` | both Murphi models; `make model-broken` shows each broken rule caught |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, stitching and placement, each stage saved under `build/flow` and rerun only when the content of its inputs changes |
 | `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), the port registers' clocks brought to their mean (`balance`), and setup then hold repair (`hold`) |
-| `make views` | then global routing with repair, detailed routing in two stages (`route_wires`, `detail_route`) and fill, the final database, DEF, netlist, abstract LEF and SPEF from the detailed-routing stage's database, the GDS, Liberty for SS, TT and FF and an SDC for each mode in one session each (`baqm_func.sdc`, `baqm_shift.sdc`, standing alone with the port budgets resolved against the routed registers), and the MAC engine pin order (`mac_pin_order.csv`) |
-| `make eco` | after detailed routing: slew, setup and hold repair on extracted parasitics in a session of its own, then the touched nets rerouted; not on the path of `make views`, `make signoff` or CI, last run on route-15's database with the scripts of commit 7123e98 (see Status); `make views FINAL_SOURCE=build/flow/eco/eco.odb FINAL_DIR=build/flow/final_eco` takes the views from it |
+| `make views` | then global routing with repair, detailed routing in two stages (`route_wires`, `detail_route`) and fill, the ECO stage (`make eco`), the final database, DEF, netlist, abstract LEF and SPEF from the ECO stage's database, the GDS, Liberty for SS, TT and FF and an SDC for each mode in one session each (`baqm_func.sdc`, `baqm_shift.sdc`, standing alone with the port budgets resolved against the routed registers), and the MAC engine pin order (`mac_pin_order.csv`) |
+| `make eco` | after detailed routing: slew, setup and hold repair on extracted parasitics in a session of its own, then the touched nets rerouted and filled; `make views` takes the final database from it |
 | `make signoff` | `make views`, then `signoff run signoff/baqm.toml` with every check in both modes, the scan shift simulation of the final chains, `xcheck` on the final netlist, `own-checks`, `ir-rows`, and `check-handoff`, which compares `signoff/power_sources.toml` and `doc/generated/mac_pin_order.csv` with the final database's; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's `record` check compares later runs with |
 | `python3 model/test_baqm_ref.py` | the reference model's own tests |
 | `make xcheck` | four-state Icarus simulation: no valid, ready or flush output is X or Z in 800 core cycles after both resets with idle inputs and X on the data buses, on the RTL and, with `NETLIST=path`, on a netlist; `make test-xcheck` shows it fail on a lost reset |
