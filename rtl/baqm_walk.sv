@@ -516,23 +516,34 @@ module baqm_walk #(
     end
   end
 
-  // A group waits while it may flag more entries than the late-release queue has free. The count is taken from
-  // flops, off the selector's pop, so an entry leaving on this edge still counts for one cycle. Entries free up as
-  // the port drains, so the wait never outlasts a held port.
-  logic [LANES-1:0] flag_may;
-  logic [4:0]       flag_count;
-  logic             flag_wait;
+  // A group waits while it may flag more entries than the late-release queue has free. The wait is decided a cycle
+  // ahead from flops, for the group that will stand in the lane stage, so that the walk's advance reads a register.
+  // An entry that leaves still counts for a cycle, as do all possible flags of a group that moves on, so the wait can
+  // only last a cycle longer than needed. Entries free up as the port drains, so it never outlasts a held port.
+  logic [4:0] lane_flags;
+  logic [4:0] next_flags;
+  logic       flag_wait;
 
   always_comb begin
-    flag_count = 5'd0;
+    lane_flags = 5'd0;
+    next_flags = 5'd0;
     for (int l = 0; l < LANES; l++) begin
-      flag_may[l] = l_meta.enable[l] & (l_meta.code[l] == 2'd1) & l_meta.flight[l] & ~l_meta.flagged[l]
-                  & ~ctx_gone[l_meta.ctx][l_meta.entry[l]];
-      flag_count = flag_count + 5'(flag_may[l]);
+      lane_flags = lane_flags + 5'(l_meta.enable[l] & (l_meta.code[l] == 2'd1) & l_meta.flight[l]
+                                   & ~l_meta.flagged[l] & ~ctx_gone[l_meta.ctx][l_meta.entry[l]]);
+      next_flags = next_flags + 5'(m_meta.enable[l] & (m_meta.code[l] == 2'd1) & m_meta.flight[l]
+                                   & ~m_meta.flagged[l] & ~ctx_gone[m_meta.ctx][m_meta.entry[l]]);
     end
   end
 
-  assign flag_wait = l_valid & (flag_count > late_free);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_wait <= 1'b0;
+    end else if (walk_go) begin
+      flag_wait <= m_valid & ({1'b0, next_flags} + (l_valid ? {1'b0, lane_flags} : 6'd0) > {1'b0, late_free});
+    end else begin
+      flag_wait <= l_valid & (lane_flags > late_free);
+    end
+  end
 
   // WRITE-BACKS
   // A record past its lifetime that a check cannot release is given the enqueue time at which its age is one past
