@@ -135,10 +135,11 @@ An MPDU acknowledged while its offer is in flight stays outstanding, so the wind
 its in-flight entry, and when the credit returns a late-release op releases it and completes its slot. If the credit
 has returned before the lane reaches the slot, the lane releases it itself. A late release waits for the port in a
 queue of 16 in ``baqm_release``. Each flag keeps an entry of that queue. A group of lanes waits, as it does for the
-port, while it may flag more entries than are free. Flagged entries and queued releases together never exceed the
-FIFO's 16, so the group waits only while the port holds queued releases. An acknowledged entry at the head of the
-in-flight FIFO therefore always finds room, and a held port stalls the checks but never the offers, however many
-late releases wait.
+port, while it may flag more entries than are free. The wait is decided a cycle ahead into a flop, so the walk's
+advance does not pass through the count. Flagged entries and queued releases together never exceed the FIFO's 16, so
+the group waits only while the port holds queued releases, and at most a cycle longer. An acknowledged entry at the
+head of the in-flight FIFO therefore always finds room, and a held port stalls the checks but never the offers,
+however many late releases wait.
 
 A flag wins over a void entry. When a check flags an entry that the selector has voided as expired, the MPDU leaves
 by the late release with reason *acknowledged*, and the slot is completed by the late-release op. If the flag lands
