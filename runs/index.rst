@@ -291,7 +291,7 @@ through the clock trees and hold repair.
      - ``route_15.rst``
    * - route-16
      - 3400fb0 (RTL with the seven mends), flow of 7123e98
-     - from an empty cache through stitching; placement running when the working session had to land
+     - from an empty cache through stitching; stopped in placement's first setup repair and not resumed
      - -1,147.5 at the start of placement's first setup repair
      -
      -
@@ -299,3 +299,13 @@ through the clock trees and hold repair.
      -
      - 143,977 after synthesis
      - ``route_16.rst``
+   * - route-17
+     - ceede11 (RTL with the nine mends), flow of adc9742
+     - from an empty cache through stitching; placement running
+     -
+     -
+     -
+     -
+     -
+     - 144,572 after synthesis
+     - ``route_17.rst``

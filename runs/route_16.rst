@@ -61,5 +61,9 @@ setup repair then started from -1,147.5 ps on 7,491 endpoints (route-15: -895.4 
 endpoint at ``u_walk.ready_head[1]``, and was running when the working session had to land. That register loads on
 the walk's advance, which the reservation's wait now gates through the lanes' flag decisions (``flag_wait`` into
 ``walk_room``), so that path is the first to read once the stage ends: should it stay critical, the wait can be
-decided a cycle earlier from the lane stage's registers. The stage databases up to stitching stay in the cache, and the placement stage
-will run again from the stitched database in the next session.
+decided a cycle earlier from the lane stage's registers. The stage databases up to stitching were left in the cache
+for the next session.
+
+The run did not go on. The next session found a new machine with an empty cache, and two faults in the RTL of
+3400fb0 that its runs ``acked_skip`` and ``held_credits`` fail, so route-17 lays out the mended RTL from synthesis
+(``route_17.rst``).

@@ -24,8 +24,8 @@ at the head of main, and its complete sign-off ran on commit db41ec9: `SIGNOFF O
 passed; open: slack, electrical`. The layout figures below are route-14's sign-off unless a row says otherwise. Run
 route-15 (`runs/route_15.rst`) laid out the RTL of commit 8fe6656, with the five mends, to its final views. Its
 sign-off run on commit 68b707c had judged 20 checks, `slack` and `electrical` among them, when it ended with a working
-session, and gave no verdict; rows that name route-15's sign-off take their figures from those checks. Run route-16
-(`runs/route_16.rst`), the layout of the present RTL with all seven mends, had reached placement when this file was
+session, and gave no verdict; rows that name route-15's sign-off take their figures from those checks. Run route-17
+(`runs/route_17.rst`), the layout of the present RTL with all nine mends, was in progress when this file was
 written. Function figures are of the present RTL unless the table names another commit.
 
 | target (the specification's) | limit | measured | run, commit |
@@ -37,13 +37,13 @@ written. Function figures are of the present RTL unless the table names another 
 | crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | sign-off `crossings`, `structure`, `size`, `equiv`, `rtl` and `gatesim` pass on route-14's layout and on route-15's | route-14, db41ec9; route-15, 68b707c |
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
 | SLVT share of cells | at most 35% | 10.6% of route-14's routed design and of route-15's (`make own-checks`) | route-14; route-15, 68b707c |
-| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 143,977 cells, 2.9 times the estimate (route-14: 136,787, `runs/synth_lanes.rst`) | route-16, 3400fb0 |
-| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, 3400fb0 |
-| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, 3400fb0 |
-| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 3400fb0 |
-| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off function checks, 3400fb0 |
-| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 90% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 3400fb0 |
-| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-14's and route-15's routed netlists | RTL, 3400fb0; route-14, db41ec9; route-15, 68b707c |
+| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 144,572 cells, 2.9 times the estimate (route-14: 136,787, `runs/synth_lanes.rst`) | route-17, ceede11 |
+| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, ceede11 |
+| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, ceede11 |
+| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, ceede11 |
+| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off function checks, ceede11 |
+| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 90% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, ceede11 |
+| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-14's and route-15's routed netlists | RTL, ceede11; route-14, db41ec9; route-15, 68b707c |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-14's routed netlist and of route-15's | route-14, db41ec9; route-15, 68b707c |
 | static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at its 201 VDD and 162 VSS bump points: 2.60% (18.2 mV, VSS at the window macros); VDD 1.99% in the earlier `--only ir` run; the plan estimated 2.6% at the window macros | route-14, db41ec9 |
 | drop over each bank row | 2.5% (DR-11) | `make ir-rows` on route-14's maps: even bank row 1.61%, odd 2.27%, window macros 2.60% | route-14, db41ec9 |
@@ -62,7 +62,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 |---|---|
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, `make bench`, the four-state check and its failing case, the flow through global placement and scan stitching, the own floorplan check and its failing case, and `signoff run --early` on the stitched database |
-| `make bench` | the twenty testbench runs with Verilator (`tb/run.sh`) at 8 lanes, then at 4 and 12 (`LANES=N tb/run.sh`) |
+| `make bench` | the twenty-two testbench runs with Verilator (`tb/run.sh`) at 8 lanes, then at 4 and 12 (`LANES=N tb/run.sh`) |
 | `make model` | both Murphi models; `make model-broken` shows each broken rule caught |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, stitching and placement, each stage saved under `build/flow` and rerun only when the content of its inputs changes |
 | `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), the port registers' clocks brought to their mean (`balance`), and setup then hold repair (`hold`) |
@@ -94,8 +94,8 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 
 ## Status
 
-The RTL at the head of main carries seven mends of rules that the interface specification states, each with a
-testbench run that failed before it and passes after it, each at 8 and 12 lanes and the last three also at 4:
+The RTL at the head of main carries nine mends of rules that the interface specification states, each with a
+testbench run that failed before it and passes after it, each at 8 and 12 lanes and the last five also at 4:
 
 | mend | commit | run |
 |---|---|---|
@@ -104,45 +104,51 @@ testbench run that failed before it and passes after it, each at 8 and 12 lanes 
 | a ring access that meets a short core reset is refused or done before it (the ring's own copy of the core reset) | fafab6c | `reset_crossing` |
 | at 12 lanes each lane retires a record a cycle (beat packing) | fd80fb2 | `lane_rate` at 12 lanes |
 | offers go on while acknowledged MPDUs' late releases wait for a held port (a late-release queue of 16 in the release port) | 9546460 | `late_release_stall` |
-| offers go on however many late releases wait: each flag keeps a queue entry, and a check that finds no room waits | 99af50a | `late_release_rounds` |
+| offers go on however many late releases wait: each flag keeps a queue entry | 99af50a | `late_release_rounds` |
 | a skipped MPDU leaves with reason lifetime at its agreement's next check, whatever lifetime that check uses | 99af50a | `skip_raise` |
+| a block-ack that acknowledges a new MPDU as the selector skips it releases it once as acknowledged, and the offers go on: a flag wins over a void entry, and the pop waits only for the window op that the selector asked | 1d8f139 | `acked_skip` |
+| checks go on while the builder holds its credits: a group waits only while its possible flags outnumber the free late-release entries, decided a cycle ahead into a flop | 1d8f139, ceede11 | `held_credits` |
 
 Commit 99af50a also splits the fan-out of the window's W0 bypass selects into kept copies (route-15's worst setup
 path ran 480 ps through their buffer tree), and commit 0422692 mends the synthesis script's call of the pass that
-keeps them. Commit 3400fb0 gates the reservation count with the lane stage's valid, which the four-state check
-needs. Every one of the twenty runs passes at 4, 8 and 12 lanes on commit 3400fb0, and sign-off's function checks
-(`design`, `bench`, `coverage`, `mutants`) pass on it in a CI trial, as `lock` does on 0422692.
+keeps them. Commit ceede11 takes the count of possible flags off the walk's advance, which was the first setup
+endpoint of placement on 1d8f139. All twenty-two runs pass at 4, 8 and 12 lanes on commit ceede11 with the figures
+of the table above, and `make xcheck` passes on its RTL.
 
 The flow hands off one SDC per mode that stands alone, and the MAC engine pin order, both written from the final
 database by `make views`; sign-off's `ir` is fed from the SoC's bumps; and the M9 straps stand at 8.4 um per rail
-(commit 055c2c4). `signoff/power_sources.toml` was written by `flow/bumps.py` from route-15's grid stage (commit
-8b74b9a), and route-16's grid stage gives the same points. `doc/generated/mac_pin_order.csv` is route-15's (commit
-68b707c); route-16's outline is wider (S = 340.74 um against 338.58), so the file must be copied again from
-route-16's final folder. `make check-handoff`, and with it `make signoff`, fails while either file differs from the
-final database's.
+(commit 055c2c4). Since commit adc9742 the final views come from the ECO stage, which repairs slew, setup and hold
+on extracted parasitics after detailed routing. `signoff/power_sources.toml` was written by `flow/bumps.py` from
+route-15's grid stage (commit 8b74b9a), and route-17's grid stage gives the same points.
+`doc/generated/mac_pin_order.csv` is route-15's (commit 68b707c); route-17's outline is wider (S = 340.74 um
+against 338.58), so the file must be copied again from route-17's final folder. `make check-handoff`, and with it
+`make signoff`, fails while either file differs from the final database's.
 
 Route-14 (RTL of fd80fb2, four of the mends) has the last complete sign-off (`make signoff SIGNOFF_ARGS=--record` on
 commit db41ec9): `SIGNOFF OPEN`, 26 checks pass, `slack` and `electrical` open, and the project's own steps pass.
 `runs/signoff.csv` holds its figures for sign-off's `record` check. Route-15 (RTL of 8fe6656, five mends) was laid
 out to the final views; its sign-off run had judged 20 checks, `slack` and `electrical` open, when it ended with a
-working session, and it gave no verdict. `signoff/pending` holds route-15's open rows.
+working session, and it gave no verdict. `signoff/pending` holds route-15's open rows. Route-16 (RTL of 3400fb0,
+seven mends) was stopped in placement and its databases are gone with the machine that held them
+(`runs/route_16.rst`).
 
-Route-16 (`runs/route_16.rst`) lays out the present RTL (commit 3400fb0) with the flow of commit 7123e98, which
-adds a 20% slew margin to global routing's design repair. `make views THREADS=8` started at 09:27 on 25 December
-from an empty cache in a clean work tree. Synthesis gives 143,977 cells (route-15: 138,916) and the floorplan S =
-340.74 um at 51.84%; the stages through scan stitching ended at 10:02, and placement was running when this file was
-written. Its stage databases stay in the cache for the next working session. The block is not signed off.
+Route-17 (`runs/route_17.rst`) lays out the present RTL (commit ceede11) with the flow of commit adc9742. `make views
+THREADS=12` started at 19:39 on 25 December from an empty cache in a clean work tree. Synthesis gives 144,572
+cells and the floorplan S = 340.74 um at 51.86%; the stages through scan stitching ended at 19:50, and placement was
+running when this file was written. The block is not signed off.
 
 - Closed: the specification (`doc/`), both Murphi models (the message model predates the rule for skipped MPDUs, see
-  the weaknesses) and the reference model, the RTL at `LANES` = 8 with 4 and
-  12 tested, the testbench's twenty runs at each lane count, coverage and mutants above their bars, constraints
-  for `func` and `shift`, the flow's stages from synthesis to the final views, the floorplan check, and CI.
+  the weaknesses) and the reference model, the RTL at `LANES` = 8 with 4 and 12 tested, the testbench's twenty-two
+  runs at each lane count, coverage and mutants above their bars, constraints for `func` and `shift`, the flow's
+  stages from synthesis to the final views, the floorplan check, and CI.
 - Closed: route-14's complete sign-off (`runs/route_14.rst`), the last layout with one; its figures stand in the
   table above where route-15's sign-off run has none.
-- Open: route-16, the layout of the seven mends, from placement on (see above), then its complete sign-off:
-  `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a work tree of the head of main on route-16's cache, the pin
-  order copied by `make doc/generated/mac_pin_order.csv`, then `runs/signoff.csv`, the pending rows and this file
-  from that run. Route-15's open rows stand until then.
+- Open: route-17, the layout of the nine mends, from where it stands (see above) through the ECO stage and the views,
+  then its complete sign-off: `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a work tree of the head of main on
+  route-17's cache, the pin order copied by `make doc/generated/mac_pin_order.csv`, then `runs/signoff.csv`, the
+  pending rows and this file from that run. Route-15's open rows stand until then. The last finished layout,
+  route-15, carries the RTL of commit 8fe6656 and lacks four of the mends: the late-release reservations and the
+  skip marks (99af50a), the flag's win over a void entry (1d8f139) and the room count (1d8f139, ceede11).
 - Open on route-15's layout: setup at SS in func (-82.9 ps), hold at every corner (-5.8 ps at FF) and slew (977
   pins at SS), each in `signoff/pending` with its cause. The flow's repairs work on the global routes' estimate.
   The ECO stage, split into three sessions and run on a copy of route-15's routed database (commit 7123e98), took it
@@ -152,31 +158,34 @@ written. Its stage databases stay in the cache for the next working session. The
   credit (`runs/route_15.rst`, Clock-gate subtrees).
 - Not done: the late kit update by ECO. No script, configuration or view exists for it.
 - Open: run time. From an empty cache route-14's flow needed about 7 h 25 min to the views on the present machine,
-  and its complete sign-off 4 h 41 min with the views written again (`routing` last at 14,174 s). The flow and the
-  sign-off together do not fit in one working day from an empty cache, and route-16 needs two more working sessions
-  at the present pace.
+  and its complete sign-off 4 h 41 min with the views written again (`routing` last at 14,174 s). The ECO stage adds
+  about 1.6 h. The flow and the sign-off together do not fit in one working day from an empty cache.
+- Probes outside the build and CI stay in `flow/probes/`, each run by hand on the database its record names:
+  `clock_groups.tcl` and `hold_kinds.tcl` at commit 9706aff (`runs/route_11.rst`), `incremental_guides.tcl` and
+  `extract_wires.tcl` at b089091 (`runs/route_13.rst`), `gate_arrivals.tcl` at 98b4244 (`runs/route_13.rst`), and
+  `gate_trees.tcl` and `tree_timing.tcl` at 4084458 (`runs/route_15.rst`).
 - Listed weaknesses: a lifetime check can come sooner than 1024 cycles after a block-ack of its agreement, because
   `quiet` in `rtl/baqm_window.sv` is set for every agreement at the wrap of a free-running 1024-cycle epoch, while
   the interface specification gives the check to an agreement that has had no block-ack for 1024 cycles (seen 263
-  cycles after a block-ack in a trial of `skip_raise` on df7bade; the bench does not fail it). Since the
-  reservations, the selector's `complete_landed` can no longer be set, because a late release always finds room,
-  and the register stays (coverage finds its set branch unreached). The message model (`model/messages.m`) still
-  lets a skipped MPDU leave only by its age. A check that meets more acknowledged MPDUs in flight than the late-release
-  queue has free entries waits for their credits or for the port, which no throughput run measures. At 12 lanes up
-  to twelve slots of a finished walk can leave a few cycles after its context is marked drained, which the hazard
-  runs pass but no run aims at. The 12-lane design synthesized to 155,532 cells before these mends and has not been
-  placed; the 4-lane design has not been synthesized. The surviving mutants and their analysis are in
-  `tb/README.rst`; the models' simplifications in `model/findings.rst`; the testbench does not drive a late report
-  across a new set-up; the clock tree builder runs without dummy loads (CTS-0118); the macros' clock chains are placed
-  by a fitted estimate, not by timing; the four-state check depends on the net name `u_core_regs.u_request_sync.d`
-  and on the power-up rule of the integration notes; the window macros' grid is tied to their present placement
-  (`runs/grid_window.rst`); the scan swap keeps the reset synchronizers' flops, the ring's copy of the core reset
-  among them, plain and out of the chains only by their instance names (`_reset.u_stageN`).
+  cycles after a block-ack in a trial of `skip_raise` on df7bade; the bench does not fail it, and `acked_skip` runs
+  a round again once when such a check releases the skipped MPDU as lifetime). Since the reservations, the
+  selector's `complete_landed` can no longer be set, because a late release always finds room, and the register
+  stays (coverage finds its set branch unreached). The message model (`model/messages.m`) still lets a skipped MPDU
+  leave only by its age. At 12 lanes up to twelve slots of a finished walk can leave a few cycles after its context
+  is marked drained, which the hazard runs pass but no run aims at. The 12-lane design synthesized to 155,532 cells
+  before the last four mends and has not been placed; the 4-lane design has not been synthesized. The surviving
+  mutants and their analysis are in `tb/README.rst`; the models' simplifications in `model/findings.rst`; the
+  testbench does not drive a late report across a new set-up; the clock tree builder runs without dummy loads
+  (CTS-0118); the macros' clock chains are placed by a fitted estimate, not by timing; the four-state check depends
+  on the net name `u_core_regs.u_request_sync.d` and on the power-up rule of the integration notes; the window
+  macros' grid is tied to their present placement (`runs/grid_window.rst`); the scan swap keeps the reset
+  synchronizers' flops, the ring's copy of the core reset among them, plain and out of the chains only by their
+  instance names (`_reset.u_stageN`).
 
 Figures in this file come from route-14 (commit fd80fb2 and its rebuild at c136203: the flow's stage reports and the
 final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656: the flow's stage reports and the final
 stage's report on the extracted SPEF; commit 68b707c: the checks that its sign-off run had judged; commit 7123e98:
-the ECO trial on a copy of its routed database), route-16 (commit 3400fb0, the flow's stage reports), and the
-testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d. The CI run on commit 33c1ba5
-passed in 73 minutes (4,369 s). A trial of `.ci/run` from a clean clone on commit 0d28bda failed at `make xcheck`,
-which commit 3400fb0 mends, and the trial on 3400fb0 passed in 84 minutes, niced beside route-16's placement.
+the ECO trial on a copy of its routed database), route-17 (commit ceede11, the flow's stage reports), and the
+testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d. The CI run on
+commit 3162cdb passed in 74 minutes (4,444 s). A trial of `.ci/run` from a clean clone on commit ceede11 passed the
+function checks (`rtl_simulation_s` 30.0 s) and was running the rest when this file was written.
