@@ -187,5 +187,5 @@ final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656: t
 stage's report on the extracted SPEF; commit 68b707c: the checks that its sign-off run had judged; commit 7123e98:
 the ECO trial on a copy of its routed database), route-17 (commit ceede11, the flow's stage reports), and the
 testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d. The CI run on
-commit 3162cdb passed in 74 minutes (4,444 s). A trial of `.ci/run` from a clean clone on commit ceede11 passed in 33
+commit 3162cdb passed in 74 minutes (4,444 s). A trial of `.ci/run` from a clean clone on commit ceede11 passed in 29
 minutes beside route-17's synthesis and placement, with `rtl_simulation_s` at 30.0 s.
