@@ -608,19 +608,29 @@ module baqm_window (
 
   // A skip marks its slot with both bits, which on the air only a taken retry has, while the slot is plain
   // outstanding, still holds the skipped SN and lies above the highest SN on the air. A report that has passed it
-  // first has put it on the air, where it is treated as any other MPDU.
-  logic [3:0] skip_high;
-  logic [9:0] skip_reach;
-  logic       skip_off_air;
-  logic       skip_fresh;
+  // first has put it on the air, where it is treated as any other MPDU. The mark is decided slot by slot, so that no
+  // select of the op's slot fans back out to the 256 slots.
+  logic [3:0]   skip_high;
+  logic [9:0]   skip_reach;
+  logic         skip_off_air;
+  logic         skip_ok;
+  logic [255:0] skip_mark;
+  logic         skip_marked;  // the op in W2 marked a slot
 
   assign skip_high = (h1.slot < current_ws[7:0]) ? current_ws[11:8] + 4'd1 : current_ws[11:8];
   assign skip_reach = current_extra[9:0] + 10'd1 - current_ws[9:0];
   assign skip_off_air = (skip_reach > 10'd256) | ({2'd0, h1.slot - current_ws[7:0]} >= skip_reach);
-  assign skip_fresh = (h1.kind == KIND_SKIP) & active_1 & sent_range[h1.slot] & ~current_completed[h1.slot]
-                    & ~current_retry[h1.slot] & (skip_high == h1.entry) & skip_off_air;
+  assign skip_ok = (h1.kind == KIND_SKIP) & active_1 & (skip_high == h1.entry) & skip_off_air;
+
+  always_comb begin
+    for (int s = 0; s < 256; s++) begin
+      skip_mark[s] = skip_ok & (h1.slot == 8'(s)) & sent_range[s] & ~current_completed[s] & ~current_retry[s];
+    end
+  end
 
   // SKIPPED AGREEMENTS
+  // The mark is recorded from W2, a cycle after the op decided it. A block-ack, lifetime or flush op of the same
+  // agreement in W1 then clears it on the same edge, as it would have a cycle later.
   logic        skip_cleared;
 
   assign skip_cleared = (h1.kind == KIND_BLOCK_ACK) | (h1.kind == KIND_LIFETIME)
@@ -628,11 +638,14 @@ module baqm_window (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      skip_marked <= 1'b0;
       skipped <= 64'd0;
-    end else if (stage_valid[2]) begin
-      if (skip_fresh) begin
-        skipped[h1.agreement] <= 1'b1;
-      end else if (skip_cleared) begin
+    end else begin
+      skip_marked <= stage_valid[2] & (|skip_mark);
+      if (skip_marked) begin
+        skipped[stage_header[3].agreement] <= 1'b1;
+      end
+      if (stage_valid[2] & skip_cleared) begin
         skipped[h1.agreement] <= 1'b0;
       end
     end
@@ -784,10 +797,8 @@ module baqm_window (
         next_completed[h1.slot] = 1'b1;
       end
       KIND_SKIP: begin
-        if (skip_fresh) begin
-          next_completed[h1.slot] = 1'b1;
-          next_retry[h1.slot] = 1'b1;
-        end
+        next_completed = in_completed | skip_mark;
+        next_retry = in_retry | skip_mark;
       end
       KIND_SENT: begin
       end
