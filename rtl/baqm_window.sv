@@ -568,12 +568,17 @@ module baqm_window (
   // Each of the three window starts the bypass can choose gets its own range decode, so that the select comes
   // after the decode rather than before it.
   logic [2:0][11:0]  start_choice;
+  logic [2:0][9:0]   air_choice;
   logic [2:0][255:0] sent_choice;
   logic [2:0][255:0] stale_choice;
+  logic [2:0]        skip_choice;
 
   assign start_choice[0] = result_start_copy;
   assign start_choice[1] = write_start[11:0];
   assign start_choice[2] = w0_start[11:0];
+  assign air_choice[0] = result_extra[9:0];
+  assign air_choice[1] = write_start[21:12];
+  assign air_choice[2] = w0_start[21:12];
 
   for (genvar c = 0; c < 3; c++) begin : g_choice
     logic [11:0] sent_distance;
@@ -597,6 +602,16 @@ module baqm_window (
       .full (|start_distance[11:8]),
       .mask (stale_choice[c])
     );
+
+    // Skip conditions for this start
+    logic [3:0] skip_high;
+    logic [9:0] skip_reach;
+    logic       skip_off_air;
+
+    assign skip_high = (h1.slot < start_choice[c][7:0]) ? start_choice[c][11:8] + 4'd1 : start_choice[c][11:8];
+    assign skip_reach = air_choice[c] + 10'd1 - start_choice[c][9:0];
+    assign skip_off_air = (skip_reach > 10'd256) | ({2'd0, h1.slot - start_choice[c][7:0]} >= skip_reach);
+    assign skip_choice[c] = (skip_high == h1.entry) & skip_off_air;
   end
 
   always_comb begin
@@ -608,23 +623,18 @@ module baqm_window (
 
   // A skip marks its slot with both bits, which on the air only a taken retry has, while the slot is plain
   // outstanding, still holds the skipped SN and lies above the highest SN on the air. A report that has passed it
-  // first has put it on the air, where it is treated as any other MPDU. The mark is decided slot by slot, so that no
-  // select of the op's slot fans back out to the 256 slots.
-  logic [3:0]   skip_high;
-  logic [9:0]   skip_reach;
-  logic         skip_off_air;
-  logic         skip_ok;
+  // first has put it on the air, where it is treated as any other MPDU. The mark is decided slot by slot, with the
+  // bypass select of each group of sixteen slots, so that no select of the op's slot fans back out to the 256 slots.
+  logic         skip_kind;
   logic [255:0] skip_mark;
   logic         skip_marked;  // the op in W2 marked a slot
 
-  assign skip_high = (h1.slot < current_ws[7:0]) ? current_ws[11:8] + 4'd1 : current_ws[11:8];
-  assign skip_reach = current_extra[9:0] + 10'd1 - current_ws[9:0];
-  assign skip_off_air = (skip_reach > 10'd256) | ({2'd0, h1.slot - current_ws[7:0]} >= skip_reach);
-  assign skip_ok = (h1.kind == KIND_SKIP) & active_1 & (skip_high == h1.entry) & skip_off_air;
+  assign skip_kind = (h1.kind == KIND_SKIP) & active_1;
 
   always_comb begin
     for (int s = 0; s < 256; s++) begin
-      skip_mark[s] = skip_ok & (h1.slot == 8'(s)) & sent_range[s] & ~current_completed[s] & ~current_retry[s];
+      skip_mark[s] = skip_kind & (h1.slot == 8'(s)) & sent_range[s] & ~current_completed[s] & ~current_retry[s]
+                   & (hit_result[s / 16] ? skip_choice[0] : (hit_write[s / 16] ? skip_choice[1] : skip_choice[2]));
     end
   end
 
