@@ -300,12 +300,12 @@ through the clock trees and hold repair.
      - 143,977 after synthesis
      - ``route_16.rst``
    * - route-17
-     - ceede11 (RTL with the nine mends), flow of adc9742
-     - from an empty cache through stitching; placement running
+     - 73372e3 (RTL with the nine mends), flow of adc9742
+     - through the tree and balance stages; the hold stage running
+     - -64.2 after placement; -214.4 after the tree
+     - -7.29 after placement
+     - -134.3 ps after the tree, before hold repair
      -
      -
-     -
-     -
-     -
-     - 144,572 after synthesis
+     - 144,141 after placement
      - ``route_17.rst``

@@ -131,7 +131,8 @@ int m_ack_early_check [AGREEMENTS][SLOTS];
 // HANDLE TABLE
 byte h_state [HANDLES];
 byte h_agreement [HANDLES];
-byte h_reason [HANDLES];             // reason of its last release, 0 for none
+byte h_reason [HANDLES];             // reason of its first release, 0 for none
+bit h_repeated [HANDLES];            // released again after its release
 int h_slot [HANDLES];
 int next_handle = 1;
 
@@ -541,6 +542,7 @@ function automatic void take_enqueue(int station, int tid, int handle, int now);
     fail($sformatf("bench reused handle %0d", handle));
     return;
   end
+  h_repeated[handle] = 0;
   if (a < 0) begin
     h_state[handle] = H_REFUSED;
     expect_count[ENQ_REFUSED_MISS]++;
@@ -806,7 +808,8 @@ function automatic void take_release(logic [31:0] slot, int now);
   int agreement = slot[27:22];
   int reason = slot[30:28];
   releases_seen++;
-  h_reason[handle] = reason;
+  if (h_state[handle] != H_RELEASED)
+    h_reason[handle] = reason;
   case (reason)
     ACKED: expect_count[REL_ACKED]++;
     LIFETIME: expect_count[REL_LIFETIME]++;
@@ -821,6 +824,7 @@ function automatic void take_release(logic [31:0] slot, int now);
       return;
     end
     H_RELEASED: begin
+      h_repeated[handle] = 1;
       fail($sformatf("handle %0d released twice (reason %0d, agreement %0d)", handle, reason, agreement));
       return;
     end

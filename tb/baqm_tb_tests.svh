@@ -2806,7 +2806,9 @@ class scenario;
   // cycles after the enqueue. The others hold no credit, so nothing is ahead of it. The block-ack comes 0 to 40
   // cycles after the enqueue, and then 0 to 24 with a burst of sent reports that keeps the window busy around the
   // turn. A round that stops offering is printed, the core is reset and the sweep goes on, so that every offset is
-  // seen.
+  // seen. In the last sweep an older MPDU of agreement 1 in flight holds the window start and the in-flight FIFO,
+  // while blocks of up to 15 skipped MPDUs behind it are acknowledged. The blocks move on round by round until
+  // they have covered every slot, and no acknowledged MPDU may leave again once its skip reaches the window.
   static task automatic test_acked_skip();
     int rounds = 0;
     int failed = 0;
@@ -2820,6 +2822,7 @@ class scenario;
     acked_skip_sweep(0, 41, -1, rounds, failed);
     acked_skip_sweep(0, 25, 10, rounds, failed);
     acked_skip_sweep(0, 25, 12, rounds, failed);
+    acked_skip_blocks(rounds, failed);
     $display("acked skip: %0d rounds at %0d lanes, %0d failed", rounds, LANES, failed);
   endtask
 
@@ -3038,7 +3041,12 @@ class scenario;
     ack(1, s, 0, '0);
     ack(2, a_ws[2], 1, sent_bitmap(2, a_ws[2], 1, 100));
     wait_quiet();
-    if (h_state[handle] != H_RELEASED || (h_reason[handle] != ACKED && (must_ack || h_reason[handle] != LIFETIME))) begin
+    if (h_repeated[handle]) begin
+      message = $sformatf("%s: SN %0d of agreement 1 released twice, first with reason %0d", name, s,
+                          h_reason[handle]);
+      outcome = 2;
+    end else if (h_state[handle] != H_RELEASED
+                 || (h_reason[handle] != ACKED && (must_ack || h_reason[handle] != LIFETIME))) begin
       message = $sformatf("%s: SN %0d of agreement 1, acknowledged %s its turn at %0d cycles, %s", name, s,
                           must_ack ? string'("after") : string'("around"), turn,
                           h_state[handle] != H_RELEASED ? "not released"
@@ -3049,12 +3057,183 @@ class scenario;
 
     // every handle of agreement 2 gone once, as acknowledged
     foreach (handles[i])
-      if (h_state[handles[i]] != H_RELEASED || h_reason[handles[i]] != ACKED)
+      if (h_state[handles[i]] != H_RELEASED || h_reason[handles[i]] != ACKED || h_repeated[handles[i]])
         unreleased++;
     if (unreleased != 0) begin
       message = {message == "" ? name : message,
                  $sformatf(", and %0d of %0d MPDUs of agreement 2 not released once as acknowledged", unreleased,
                            handles.size())};
+      outcome = 2;
+    end
+  endtask
+
+  // The last sweep. Each block starts one past the older MPDU that follows the block before. Every older MPDU
+  // takes a slot that its own round leaves out, so the blocks go round the window twice, and a block ends early
+  // where that puts the next older MPDU on a slot already covered.
+  static task automatic acked_skip_blocks(inout int rounds, inout int failed);
+    bit covered[SLOTS];
+    int uncovered = SLOTS;
+    int count = 0;
+    int wrong = 0;
+    int again = 0;
+    string wrong_at = "";
+    string blocks = "";
+
+    while (uncovered > 0 && count < 40) begin
+      int older = a_nseq[1];
+      int size = 15;
+      int header = 30 + count % 4;
+      int outcome;
+      string message;
+      for (int k = 15; k > 0; k--)
+        if (covered[(older + k + 1) % SLOTS]) begin
+          size = k;
+          break;
+        end
+      acked_skip_block(size, header, outcome, message);
+
+      // a lifetime check between the skips and the block-ack's check, as in the other sweeps
+      if (outcome == 4) begin
+        $display("%s; run again", message);
+        again++;
+        older = a_nseq[1];
+        acked_skip_block(size, header, outcome, message);
+        if (outcome == 4)
+          outcome = 2;
+      end
+      for (int k = 1; k <= size; k++)
+        if (!covered[(older + k) % SLOTS]) begin
+          covered[(older + k) % SLOTS] = 1;
+          uncovered--;
+        end
+      count++;
+      blocks = {blocks, $sformatf(" %0d+%0d", (older + 1) & 4095, size)};
+      if (outcome == 2) begin
+        if (wrong == 0)
+          fail(message);
+        else
+          $display("%s", message);
+        wrong++;
+        wrong_at = {wrong_at, $sformatf(" %0d", (older + 1) & 4095)};
+      end
+    end
+
+    if (uncovered > 0)
+      fail($sformatf("acked_skip at %0d lanes with an older MPDU in flight: %0d slots not covered in %0d rounds",
+                     LANES, uncovered, count));
+    if (wrong != 0)
+      fail($sformatf("acked_skip at %0d lanes with an older MPDU in flight: wrong releases in %0d of %0d rounds (first skipped SN:%s)",
+                     LANES, wrong, count, wrong_at));
+    $display("acked skip with an older MPDU in flight: first skipped SN and block size:%s", blocks);
+    $display("acked skip: %0d rounds at %0d lanes with an older MPDU in flight, %0d run again, %0d released wrongly",
+             count, LANES, again, wrong);
+    rounds += count;
+    failed += wrong;
+  endtask
+
+  // Outcome 3: passed, 2: wrong release, 4: a block MPDU released as lifetime and nothing else wrong.
+  static task automatic acked_skip_block(int size, int header, output int outcome, output string message);
+    int older;
+    int older_handle;
+    int s;
+    int block[$];
+    int others[$];
+    int missing = 0;
+    int lifetime = 0;
+    int other = 0;
+    int repeated = -1;
+    int unreleased = 0;
+    longint start;
+    string name;
+    outcome = 3;
+    message = "";
+
+    // 15 offers of agreement 2 ahead of the older MPDU, every credit held
+    credit_hold = 1;
+    credit_release = 0;
+    for (int k = 0; k < 15; k++)
+      others.push_back(next_handle + k);
+    enqueue(2, 15);
+    wait_flight(15);
+    older = a_nseq[1];
+    older_handle = next_handle;
+    enqueue(1, 1);
+    wait_flight(16);
+    wait_drivers();
+
+    // the block expires before any credit lets the selector reach it
+    s = a_nseq[1];
+    for (int k = 0; k < size; k++)
+      block.push_back(next_handle + k);
+    enqueue(1, size);
+    wait_drivers();
+    wait_cycles(6);
+    #(core_period_ns * 0.25);
+    time_base = time_base + 1;
+    wait_cycles(2);
+
+    // The credits of agreement 2 return, and the selector skips the block. The void entries wait behind the older
+    // MPDU's entry, so its skip ops reach the window only after the block-ack's check.
+    credit_release = 15;
+    start = cycle;
+    while (flight_q.size() > 1 && cycle - start < 200)
+      @(negedge clk_core);
+    ack(1, s, 0, bits_from_to(0, size), header);
+    start = cycle;
+    while (ba_q.size() > 0 && cycle - start < 200)
+      @(negedge clk_core);
+    wait_settled();
+
+    // older credit back, then an empty block-ack once the skip ops have landed
+    credit_release = 1;
+    start = cycle;
+    while (flight_q.size() > 0 && cycle - start < 200)
+      @(negedge clk_core);
+    credit_hold = 0;
+    credit_release = 0;
+    wait_cycles(40);
+    ack(1, s, 0, '0);
+    ack(2, a_ws[2], 1, sent_bitmap(2, a_ws[2], 1, 100));
+    wait_quiet();
+
+    name = $sformatf("acked_skip at %0d lanes with an older MPDU in flight, SN %0d held, SN %0d to %0d skipped and acknowledged %0d cycles after the credits",
+                     LANES, older, s, (s + size - 1) & 4095, header);
+    foreach (block[i])
+      if (h_state[block[i]] != H_RELEASED)
+        missing++;
+      else if (h_repeated[block[i]]) begin
+        if (repeated < 0)
+          repeated = i;
+      end else if (h_reason[block[i]] == LIFETIME)
+        lifetime++;
+      else if (h_reason[block[i]] != ACKED)
+        other++;
+    foreach (others[i])
+      if (h_state[others[i]] != H_RELEASED || h_reason[others[i]] != ACKED || h_repeated[others[i]])
+        unreleased++;
+
+    if (repeated >= 0) begin
+      message = $sformatf("%s: SN %0d of agreement 1 released twice, first with reason %0d", name,
+                          (s + repeated) & 4095, h_reason[block[repeated]]);
+      outcome = 2;
+    end else if (missing != 0 || lifetime != 0 || other != 0) begin
+      message = $sformatf("%s: %0d of %0d not released, %0d released as lifetime and %0d with another reason", name,
+                          missing, size, lifetime, other);
+      outcome = missing == 0 && other == 0 ? 4 : 2;
+    end
+
+    // the older MPDU expired in flight and leaves as lifetime at the empty block-ack
+    if (h_state[older_handle] != H_RELEASED || h_repeated[older_handle] || h_reason[older_handle] != LIFETIME) begin
+      message = {message == "" ? name : message,
+                 $sformatf(", and the older SN %0d %s", older,
+                           h_state[older_handle] != H_RELEASED ? "not released"
+                           : h_repeated[older_handle] ? "released twice"
+                           : $sformatf("released with reason %0d", h_reason[older_handle]))};
+      outcome = 2;
+    end
+    if (unreleased != 0) begin
+      message = {message == "" ? name : message,
+                 $sformatf(", and %0d of 15 MPDUs of agreement 2 not released once as acknowledged", unreleased)};
       outcome = 2;
     end
   endtask

@@ -37,13 +37,13 @@ written. Function figures are of the present RTL unless the table names another 
 | crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | sign-off `crossings`, `structure`, `size`, `equiv`, `rtl` and `gatesim` pass on route-14's layout and on route-15's | route-14, db41ec9; route-15, 68b707c |
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
 | SLVT share of cells | at most 35% | 10.6% of route-14's routed design and of route-15's (`make own-checks`) | route-14; route-15, 68b707c |
-| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 144,572 cells, 2.9 times the estimate (route-14: 136,787, `runs/synth_lanes.rst`) | route-17, ceede11 |
-| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, ceede11 |
-| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, ceede11 |
-| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, ceede11 |
-| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off function checks, ceede11 |
-| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 90% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, ceede11 |
-| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-14's and route-15's routed netlists | RTL, ceede11; route-14, db41ec9; route-15, 68b707c |
+| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 144,364 cells, 2.9 times the estimate (route-14: 136,787, `runs/synth_lanes.rst`) | route-17, 73372e3 |
+| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, 73372e3 |
+| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, 73372e3 |
+| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 73372e3 |
+| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off function checks, 73372e3 |
+| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 90% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 73372e3 |
+| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-14's and route-15's routed netlists | RTL, 73372e3; route-14, db41ec9; route-15, 68b707c |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-14's routed netlist and of route-15's | route-14, db41ec9; route-15, 68b707c |
 | static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at its 201 VDD and 162 VSS bump points: 2.60% (18.2 mV, VSS at the window macros); VDD 1.99% in the earlier `--only ir` run; the plan estimated 2.6% at the window macros | route-14, db41ec9 |
 | drop over each bank row | 2.5% (DR-11) | `make ir-rows` on route-14's maps: even bank row 1.61%, odd 2.27%, window macros 2.60% | route-14, db41ec9 |
@@ -112,15 +112,17 @@ testbench run that failed before it and passes after it, each at 8 and 12 lanes 
 Commit 99af50a also splits the fan-out of the window's W0 bypass selects into kept copies (route-15's worst setup
 path ran 480 ps through their buffer tree), and commit 0422692 mends the synthesis script's call of the pass that
 keeps them. Commit ceede11 takes the count of possible flags off the walk's advance, which was the first setup
-endpoint of placement on 1d8f139. All twenty-two runs pass at 4, 8 and 12 lanes on commit ceede11 with the figures
-of the table above, and `make xcheck` passes on its RTL.
+endpoint of placement on 1d8f139. Commits 06dd17c and 73372e3 decide the skip mark of 99af50a slot by slot, with the
+window-start compares on each bypass start, where the mark had selected the op's slot out of 256 and fanned the
+result back out to every slot (the worst 770 endpoints of placement on ceede11, at -345.2 ps). All twenty-two runs
+pass at 4, 8 and 12 lanes on commit 73372e3 with the figures of the table above, and `make xcheck` passes on its RTL.
 
 The flow hands off one SDC per mode that stands alone, and the MAC engine pin order, both written from the final
 database by `make views`; sign-off's `ir` is fed from the SoC's bumps; and the M9 straps stand at 8.4 um per rail
 (commit 055c2c4). Since commit adc9742 the final views come from the ECO stage, which repairs slew, setup and hold
 on extracted parasitics after detailed routing. `signoff/power_sources.toml` was written by `flow/bumps.py` from
 route-15's grid stage (commit 8b74b9a), and route-17's grid stage gives the same points.
-`doc/generated/mac_pin_order.csv` is route-15's (commit 68b707c); route-17's outline is wider (S = 340.74 um
+`doc/generated/mac_pin_order.csv` is route-15's (commit 68b707c); route-17's outline is wider (S = 340.20 um
 against 338.58), so the file must be copied again from route-17's final folder. `make check-handoff`, and with it
 `make signoff`, fails while either file differs from the final database's.
 
@@ -132,10 +134,12 @@ working session, and it gave no verdict. `signoff/pending` holds route-15's open
 seven mends) was stopped in placement and its databases are gone with the machine that held them
 (`runs/route_16.rst`).
 
-Route-17 (`runs/route_17.rst`) lays out the present RTL (commit ceede11) with the flow of commit adc9742. `make views
-THREADS=12` started at 19:39 on 25 December from an empty cache in a clean work tree. Synthesis gives 144,572
-cells and the floorplan S = 340.74 um at 51.86%; the stages through scan stitching ended at 19:50, and placement was
-running when this file was written. The block is not signed off.
+Route-17 (`runs/route_17.rst`) lays out the present RTL (commit 73372e3) with the flow of commit adc9742. `make views
+THREADS=12` started at 21:21 on 25 December in a clean work tree, after three earlier starts on 1d8f139, ceede11 and
+06dd17c that the record describes. Synthesis gives 144,364 cells and the floorplan S = 340.20 um at 51.99%. Placement
+ended at 22:56 at WNS -64.2 ps and TNS -7.29 ns on the flow's estimate (route-15: -32.9 ps, -0.17 ns), worst on the
+register that records a skip mark, and the tree stages at 23:02. The hold stage was running when this file was
+written. The block is not signed off.
 
 - Closed: the specification (`doc/`), both Murphi models (the message model predates the rule for skipped MPDUs, see
   the weaknesses) and the reference model, the RTL at `LANES` = 8 with 4 and 12 tested, the testbench's twenty-two
@@ -185,7 +189,7 @@ running when this file was written. The block is not signed off.
 Figures in this file come from route-14 (commit fd80fb2 and its rebuild at c136203: the flow's stage reports and the
 final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656: the flow's stage reports and the final
 stage's report on the extracted SPEF; commit 68b707c: the checks that its sign-off run had judged; commit 7123e98:
-the ECO trial on a copy of its routed database), route-17 (commit ceede11, the flow's stage reports), and the
+the ECO trial on a copy of its routed database), route-17 (commit 73372e3 and the earlier starts, the flow's stage reports), and the
 testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d. The CI run on
-commit 3162cdb passed in 74 minutes (4,444 s). A trial of `.ci/run` from a clean clone on commit ceede11 passed in 29
-minutes beside route-17's synthesis and placement, with `rtl_simulation_s` at 30.0 s.
+commit 3162cdb passed in 74 minutes (4,444 s). Trials of `.ci/run` from a clean clone passed on commit ceede11 in 29
+minutes and on 73372e3 in 31 minutes, beside route-17's synthesis and placement.
