@@ -301,10 +301,10 @@ through the clock trees and hold repair.
      - ``route_16.rst``
    * - route-17
      - 73372e3 (RTL with the nine mends), flow of adc9742
-     - through the tree and balance stages; the hold stage running
-     - -64.2 after placement; -214.4 after the tree
-     - -7.29 after placement
-     - -134.3 ps after the tree, before hold repair
+     - through the hold stage; global routing stopped when the working session landed
+     - -64.2 after placement; -214.4 after the tree; -160.9 after the hold stage
+     - -7.29 after placement; -194.2 after the hold stage
+     - +6.8 ps after the hold stage (6,305 buffers)
      -
      -
      - 144,141 after placement

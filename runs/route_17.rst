@@ -102,4 +102,26 @@ Tree, balance and hold
 ----------------------
 
 The tree and restitch stages ended at 22:57 (377 leaf buffers moved to their registers, 186 leaf nets split) and the
-balance stage at 23:02, at setup -214.4 ps and hold -134.3 ps before the hold stage's repairs. The hold stage was running when this record was written.
+balance stage at 23:02, at setup -214.4 ps and hold -134.3 ps before the hold stage's repairs. The hold stage ended at 23:22, 20 minutes. Its setup repair, which works on the
+worst twentieth, took the 3,655 failing endpoints from -214.4 ps to -160.3 ps, and its hold repair inserted 6,305
+buffers at 3,053 endpoints (route-15: 7,770 at 4,588). The stage ends at WNS -160.9 ps, TNS -194.2 ns and hold
++6.8 ps (route-15: -52.4 ps, -1.03 ns, -1.1 ps).
+
+The worst path is the walk's own clock-gate enable, from ``u_walk.act_position[1]`` to ``u_walk.u_act_gate``. The
+launch register sits on the ungated register tree, which starts behind a chain of twelve delay buffers and clocks
+it at 587.7 ps, while the gate is clocked at 350.0 ps, so 1,112 ps of data path meets 237.7 ps less than a cycle::
+
+     587.7  u_walk.act_position[1]/CLK   (register tree, after delaybuf_201 to delaybuf_212)
+    1700.0  u_walk.u_act_gate.u_cell/ENA
+    1600.0  u_walk.u_act_gate.u_cell/CLK (capture, 350.0 ps after the edge)
+    -160.9  slack
+
+An OpenSTA run on the hold database (propagated clocks, placement estimate) counts 3,036 failing endpoints, most of
+them wide register groups: the sent-report entries (``high_q`` 768 at -131.9 ps, ``retries_q`` 562 at -126.3 ps),
+the pointer table's window starts (290 at -132.5 ps), and the window's W1 and result registers (``w1_retry`` 153,
+``w1_blocking`` 149, ``result_retry`` 125, ``result_completed`` 121, ``w1_completed`` 110, from -129.3 ps to -94.6
+ps). Route-15's placement ended with far less negative slack (TNS -0.17 ns against -7.29 ns), which is the likely
+reason that fewer of its paths failed once the tree's skew was added. That has not been checked path by path.
+
+Global routing started at 23:22 and was stopped at 23:34 so that the working session could land. The stage databases
+through the hold stage stay in the cache for the next session, which starts with global routing.
