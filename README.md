@@ -109,13 +109,13 @@ testbench run that failed before it and passes after it, each at 8 and 12 lanes 
 | a block-ack that acknowledges a new MPDU as the selector skips it releases it once as acknowledged, and the offers go on: a flag wins over a void entry, and the pop waits only for the window op that the selector asked | 1d8f139 | `acked_skip` |
 | checks go on while the builder holds its credits: a group waits only while its possible flags outnumber the free late-release entries, decided a cycle ahead into a flop | 1d8f139, ceede11 | `held_credits` |
 
-Commit 99af50a also splits the fan-out of the window's W0 bypass selects into kept copies (route-15's worst setup
-path ran 480 ps through their buffer tree), and commit 0422692 mends the synthesis script's call of the pass that
-keeps them. Commit ceede11 takes the count of possible flags off the walk's advance, which was the first setup
-endpoint of placement on 1d8f139. Commits 06dd17c and 73372e3 decide the skip mark of 99af50a slot by slot, with the
-window-start compares on each bypass start, where the mark had selected the op's slot out of 256 and fanned the
-result back out to every slot (the worst 770 endpoints of placement on ceede11, at -345.2 ps). All twenty-two runs
-pass at 4, 8 and 12 lanes on commit f4c7d4b (RTL of 73372e3) with the figures of the table above, and `make xcheck` passes on its RTL.
+Commit 99af50a also splits the fan-out of the window's W0 bypass selects into kept copies (route-15's worst setup path
+ran 480 ps through their buffer tree), and commit 0422692 mends the synthesis script's call of the pass that keeps
+them. Commit ceede11 takes the count of possible flags off the walk's advance, which was the first setup endpoint of
+placement on 1d8f139. Commits 06dd17c and 73372e3 decide the skip mark of 99af50a slot by slot, with the window-start
+compares on each bypass start, where the mark had selected the op's slot out of 256 and fanned the result back out to
+every slot (the worst 770 endpoints of placement on ceede11, at -345.2 ps). All twenty-two runs pass at 4, 8 and 12
+lanes on commit f4c7d4b (RTL of 73372e3) with the figures of the table above, and `make xcheck` passes on its RTL.
 
 The flow hands off one SDC per mode that stands alone, and the MAC engine pin order, both written from the final
 database by `make views`; sign-off's `ir` is fed from the SoC's bumps; and the M9 straps stand at 8.4 um per rail
