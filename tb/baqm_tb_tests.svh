@@ -1442,6 +1442,22 @@ class scenario;
     for (int h = 1; h < HANDLES; h++)
       if (h_state[h] == H_HELD)
         lost++;
+    // Every writable core register holds a value other than its reset value when the reset comes; CMD holds the
+    // index and result of the last command. The register map has a core reset return them to their reset values.
+    reg_write(R_CMD_STATION, 32'h0000_5A5A);
+    reg_write(R_CMD_PARAMS, 32'h0055_AA55);
+    reg_write(R_CMD_SSN, 32'h0000_0A5A);
+    reg_write(R_AGR_SELECT, 32'h0000_002A);
+    reg_expect(R_CMD_STATION, 32'h0000_5A5A);
+    reg_expect(R_CMD_PARAMS, 32'h0055_AA55);
+    reg_expect(R_CMD_SSN, 32'h0000_0A5A);
+    reg_expect(R_AGR_SELECT, 32'h0000_002A);
+    begin
+      logic [31:0] command_word;
+      reg_read(R_CMD, command_word);
+      if (command_word == 0)
+        fail("CMD reads 0 after the set-ups, so its reset value is not tested");
+    end
     core_reset_assert();
     credit_hold = 0;
     flush_pulses = 1;
@@ -1458,11 +1474,17 @@ class scenario;
     wait_quiet();
     credits_compare();
     counters_compare();
+    reg_expect(R_CMD_STATION, 0);
+    reg_expect(R_CMD_PARAMS, 0);
+    reg_expect(R_CMD_SSN, 0);
+    reg_expect(R_AGR_SELECT, 0);
+    reg_expect(R_CMD, 0);
     for (int a = 0; a < 4; a++) begin
       agr_read(a, window, queue_word);
       if (window[25:24] != 0)
         fail($sformatf("agreement %0d in state %0d after a core reset", a, window[25:24]));
     end
+    $display("core reset: command registers and AGR_SELECT read their reset values");
     $display("core reset: %0d held MPDUs lost, outputs quiet at once, credits granted again, first beats taken", lost);
 
     for (int a = 0; a < 4; a++) begin
