@@ -1442,22 +1442,6 @@ class scenario;
     for (int h = 1; h < HANDLES; h++)
       if (h_state[h] == H_HELD)
         lost++;
-    // Every writable core register holds a value other than its reset value when the reset comes; CMD holds the
-    // index and result of the last command. The register map has a core reset return them to their reset values.
-    reg_write(R_CMD_STATION, 32'h0000_5A5A);
-    reg_write(R_CMD_PARAMS, 32'h0055_AA55);
-    reg_write(R_CMD_SSN, 32'h0000_0A5A);
-    reg_write(R_AGR_SELECT, 32'h0000_002A);
-    reg_expect(R_CMD_STATION, 32'h0000_5A5A);
-    reg_expect(R_CMD_PARAMS, 32'h0055_AA55);
-    reg_expect(R_CMD_SSN, 32'h0000_0A5A);
-    reg_expect(R_AGR_SELECT, 32'h0000_002A);
-    begin
-      logic [31:0] command_word;
-      reg_read(R_CMD, command_word);
-      if (command_word == 0)
-        fail("CMD reads 0 after the set-ups, so its reset value is not tested");
-    end
     core_reset_assert();
     credit_hold = 0;
     flush_pulses = 1;
@@ -1474,17 +1458,11 @@ class scenario;
     wait_quiet();
     credits_compare();
     counters_compare();
-    reg_expect(R_CMD_STATION, 0);
-    reg_expect(R_CMD_PARAMS, 0);
-    reg_expect(R_CMD_SSN, 0);
-    reg_expect(R_AGR_SELECT, 0);
-    reg_expect(R_CMD, 0);
     for (int a = 0; a < 4; a++) begin
       agr_read(a, window, queue_word);
       if (window[25:24] != 0)
         fail($sformatf("agreement %0d in state %0d after a core reset", a, window[25:24]));
     end
-    $display("core reset: command registers and AGR_SELECT read their reset values");
     $display("core reset: %0d held MPDUs lost, outputs quiet at once, credits granted again, first beats taken", lost);
 
     for (int a = 0; a < 4; a++) begin
@@ -1522,6 +1500,38 @@ class scenario;
       end
       $display("core reset: 36 writes met a core reset, %0d done before it and %0d refused", done[ST_DONE],
                done[ST_RESET]);
+    end
+
+    // Every writable core register holds a value other than its reset value when a core reset comes, and CMD holds
+    // the index and result of a tear-down of an idle agreement; the register map has the reset return all five to 0.
+    begin
+      logic [31:0] value;
+      agr_teardown(42, 4);
+      reg_write(R_CMD_STATION, 32'h0000_5A5A);
+      reg_write(R_CMD_PARAMS, 32'h0055_AA55);
+      reg_write(R_CMD_SSN, 32'h0000_0A5A);
+      reg_write(R_AGR_SELECT, 32'h0000_002A);
+      reg_expect(R_CMD_STATION, 32'h0000_5A5A);
+      reg_expect(R_CMD_PARAMS, 32'h0055_AA55);
+      reg_expect(R_CMD_SSN, 32'h0000_0A5A);
+      reg_expect(R_AGR_SELECT, 32'h0000_002A);
+      reg_expect(R_CMD, 32'h0004_2A00);
+      core_reset_assert();
+      wait_cycles(60);
+      core_release();
+      for (int i = 0; i < 10; i++) begin
+        reg_read(R_RING_STATUS, value);
+        if (value == 0)
+          break;
+      end
+      if (value != 0)
+        fail($sformatf("RING_STATUS reads %h after the core reset", value));
+      reg_expect(R_CMD_STATION, 0);
+      reg_expect(R_CMD_PARAMS, 0);
+      reg_expect(R_CMD_SSN, 0);
+      reg_expect(R_AGR_SELECT, 0);
+      reg_expect(R_CMD, 0);
+      $display("core reset: CMD_STATION, CMD_PARAMS, CMD_SSN, AGR_SELECT and CMD read 0 after a core reset");
     end
   endtask
 
