@@ -124,4 +124,5 @@ ps). Route-15's placement ended with far less negative slack (TNS -0.17 ns again
 reason that fewer of its paths failed once the tree's skew was added. That has not been checked path by path.
 
 Global routing started at 23:22 and was stopped at 23:34 so that the working session could land. The stage databases
-through the hold stage stay in the cache for the next session, which starts with global routing.
+through the hold stage were left in the cache, and they were gone with the machine that held them when the next
+session began on 27 December; the layout of this RTL restarts from synthesis.

@@ -38,11 +38,11 @@ written. Function figures are of the present RTL unless the table names another 
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
 | SLVT share of cells | at most 35% | 10.6% of route-14's routed design and of route-15's (`make own-checks`) | route-14; route-15, 68b707c |
 | synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 144,364 cells, 2.9 times the estimate (route-14: 136,787, `runs/synth_lanes.rst`) | route-17, 73372e3 |
-| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, f4c7d4b |
-| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, f4c7d4b |
-| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, f4c7d4b |
-| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off function checks, f4c7d4b |
-| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 90% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, f4c7d4b |
+| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, 72d1d74 |
+| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, 72d1d74 |
+| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 72d1d74 |
+| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off function checks, 72d1d74 |
+| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 90% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 72d1d74 |
 | control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-14's and route-15's routed netlists | RTL, 73372e3; route-14, db41ec9; route-15, 68b707c |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-14's routed netlist and of route-15's | route-14, db41ec9; route-15, 68b707c |
 | static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at its 201 VDD and 162 VSS bump points: 2.60% (18.2 mV, VSS at the window macros); VDD 1.99% in the earlier `--only ir` run; the plan estimated 2.6% at the window macros | route-14, db41ec9 |
@@ -115,7 +115,10 @@ them. Commit ceede11 takes the count of possible flags off the walk's advance, w
 placement on 1d8f139. Commits 06dd17c and 73372e3 decide the skip mark of 99af50a slot by slot, with the window-start
 compares on each bypass start, where the mark had selected the op's slot out of 256 and fanned the result back out to
 every slot (the worst 770 endpoints of placement on ceede11, at -345.2 ps). All twenty-two runs pass at 4, 8 and 12
-lanes on commit f4c7d4b (RTL of 73372e3) with the figures of the table above, and `make xcheck` passes on its RTL.
+lanes on commit 72d1d74 (RTL of 73372e3) with the figures of the table above, and `make xcheck` passes on its RTL.
+Run `core_reset` writes the four RW command registers and leaves `CMD` holding a refused tear-down, then reads all
+five back as 0 after a core reset, as the register map's core-domain text requires (commit 72d1d74); a lost reset of
+any of `CMD_STATION`, `CMD_PARAMS` or `AGR_SELECT` fails it.
 
 The flow hands off one SDC per mode that stands alone, and the MAC engine pin order, both written from the final
 database by `make views`; sign-off's `ir` is fed from the SoC's bumps; and the M9 straps stand at 8.4 um per rail
@@ -142,7 +145,8 @@ register that records a skip mark, and the tree stages at 23:02. The hold stage 
 -194.2 ns and hold +6.8 ps (route-15: -52.4 ps, -1.03 ns, -1.1 ps). Its worst path is the walk's own clock-gate
 enable, launched from the ungated register tree 237.7 ps after the gate's clock, and 3,036 endpoints fail, most in the
 sent-report entries, the pointer table's window starts and the window's W1 and result registers. Global routing was
-stopped when this session landed; the stage databases through the hold stage are in the cache for the next session.
+stopped when that session landed, and the stage databases through the hold stage are gone with the machine that held
+them, so the layout restarts from synthesis.
 The block is not signed off. At this stage setup is well short of route-13's sign-off figure of -79.0 ps at SS in
 func, below which the layout must not fall.
 
@@ -153,8 +157,8 @@ func, below which the layout must not fall.
 - Closed: route-14's complete sign-off (`runs/route_14.rst`), the last layout with one; its figures stand in the
   table above where route-15's sign-off run has none.
 - Open: route-17, the layout of the nine mends, from global routing (see above) through the ECO stage and the views,
-  then its complete sign-off: `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a work tree of the head of main on
-  route-17's cache, the pin order copied by `make doc/generated/mac_pin_order.csv`, then `runs/signoff.csv`, the
+  then its complete sign-off: `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a work tree of the head of main
+  (from synthesis, since route-17's databases are gone), the pin order copied by `make doc/generated/mac_pin_order.csv`, then `runs/signoff.csv`, the
   pending rows and this file from that run. Route-15's open rows stand until then. The last finished layout, route-15,
   carries the RTL of commit 8fe6656 and lacks four of the mends: the late-release reservations and the skip marks
   (99af50a), the flag's win over a void entry (1d8f139) and the room count (1d8f139, ceede11). After the hold stage
@@ -198,5 +202,6 @@ final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656: t
 stage's report on the extracted SPEF; commit 68b707c: the checks that its sign-off run had judged; commit 7123e98: the
 ECO trial on a copy of its routed database), route-17 (commit 73372e3 and the earlier starts, the flow's stage
 reports), and the testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d.
-The CI run on commit 3162cdb passed in 74 minutes (4,444 s). Trials of `.ci/run` from a clean clone passed on commit
-ceede11 in 29 minutes, on 73372e3 in 31 minutes and on f4c7d4b in 32 minutes, beside route-17's flow.
+The CI run on commit 093b7bd passed in 30 minutes (1,793 s). Trials of `.ci/run` from a clean clone passed on commit
+ceede11 in 29 minutes, on 73372e3 in 31 minutes and on f4c7d4b in 32 minutes, beside route-17's flow, and on 72d1d74
+in 45 minutes with nothing else running.
