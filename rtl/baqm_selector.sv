@@ -249,6 +249,10 @@ module baqm_selector (
   logic [3:0]        offer_pointer;
   logic [3:0]        credit_pointer;
   logic [4:0]        entry_count;
+  // The 4-bit pointers cannot tell a full FIFO that the credit pointer has passed from one that it has not started,
+  // so two counts say where it stands: the entries it has still to pass, and those it has passed that have not left.
+  logic [4:0]        credit_ahead;
+  logic [4:0]        credit_behind;
   logic              push;
   logic              pop;
   logic [11:0]       push_sn;
@@ -298,9 +302,10 @@ module baqm_selector (
   assign credit_apply = entry_valid[credit_pointer] & entry_offered[credit_pointer] & ~entry_credited[credit_pointer]
                       & (credits_owed != 5'd0);
 
+  // An entry that the credit pointer has passed is credited or void, so only a skip could pass it a second time.
   logic credit_skip;
 
-  assign credit_skip = entry_valid[credit_pointer] & entry_void[credit_pointer];
+  assign credit_skip = entry_valid[credit_pointer] & entry_void[credit_pointer] & (credit_ahead != 5'd0);
 
   // An acknowledged entry at the head is released, and a window op completes its slot; the entry counts as in
   // flight until that op lands, so no check meets the MPDU in between. A void entry leaves once a window op has
@@ -317,7 +322,7 @@ module baqm_selector (
   logic skip_asked;
   logic complete_landed;
 
-  assign head_done = entry_valid[head] & (entry_credited[head] | (entry_void[head] & (head != credit_pointer)));
+  assign head_done = entry_valid[head] & (entry_credited[head] | (entry_void[head] & (credit_behind != 5'd0)));
   assign head_late = entry_flag[head];
   assign head_skip = entry_void[head] & ~entry_flag[head];
   assign late_valid = head_done & head_late & ~late_sent;
@@ -366,6 +371,8 @@ module baqm_selector (
       offer_pointer <= 4'd0;
       credit_pointer <= 4'd0;
       entry_count <= 5'd0;
+      credit_ahead <= 5'd0;
+      credit_behind <= 5'd0;
     end else begin
       if (push) begin
         entry_valid[tail] <= 1'b1;
@@ -385,6 +392,8 @@ module baqm_selector (
         credit_pointer <= credit_pointer + 4'd1;
       end
       entry_count <= entry_count + 5'(push) - 5'(pop);
+      credit_ahead <= credit_ahead + 5'(push) - 5'(credit_apply | credit_skip);
+      credit_behind <= credit_behind + 5'(credit_apply | credit_skip) - 5'(pop);
     end
   end
 

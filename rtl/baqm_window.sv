@@ -623,13 +623,14 @@ module baqm_window (
 
   // A skip marks its slot with both bits, which on the air only a taken retry has, while the slot is plain
   // outstanding, still holds the skipped SN and lies above the highest SN on the air. A report that has passed it
-  // first has put it on the air, where it is treated as any other MPDU. The mark is decided slot by slot, with the
-  // bypass select of each group of sixteen slots, so that no select of the op's slot fans back out to the 256 slots.
+  // first has put it on the air, where it is treated as any other MPDU. An agreement tearing down marks nothing, since
+  // every MPDU that it still holds leaves flushed. The mark is decided slot by slot, with the bypass select of each
+  // group of sixteen slots, so that no select of the op's slot fans back out to the 256 slots.
   logic         skip_kind;
   logic [255:0] skip_mark;
   logic         skip_marked;  // the op in W2 marked a slot
 
-  assign skip_kind = (h1.kind == KIND_SKIP) & active_1;
+  assign skip_kind = (h1.kind == KIND_SKIP) & (w0_state == STATE_ACTIVE);
 
   always_comb begin
     for (int s = 0; s < 256; s++) begin
