@@ -299,26 +299,22 @@ module baqm_walk #(
     end
   end
 
-  logic act_clock;
-
-  baqm_clock_gate u_act_gate (
-    .clk       (clk),
-    .enable    (act_load),
-    .scan_en   (scan_en),
-    .gated_clk (act_clock)
-  );
-
-  always_ff @(posedge act_clock) begin
-    act_ctx <= ready_index[ready_head];
-    act_agreement <= ctx_agreement[ready_index[ready_head]];
-    act_offset <= ctx_offset[ready_index[ready_head]];
-    act_end <= ctx_end[ready_index[ready_head]];
-    act_unsent <= ctx_unsent[ready_index[ready_head]];
-    act_air <= ctx_air[ready_index[ready_head]];
-    act_rewrites <= ctx_rewrites[ready_index[ready_head]];
-    act_limit <= ctx_limit[ready_index[ready_head]];
-    act_lifetime <= ctx_lifetime[ready_index[ready_head]];
-    act_flush <= ctx_flush[ready_index[ready_head]];
+  // The walk's context registers take the load as a data enable, not through a clock gate: the load is decided late
+  // in the cycle, from the bank conflict and the walk's go, and a gate, clocked a tree level ahead of its registers,
+  // would give that decision less than a cycle.
+  always_ff @(posedge clk) begin
+    if (act_load) begin
+      act_ctx <= ready_index[ready_head];
+      act_agreement <= ctx_agreement[ready_index[ready_head]];
+      act_offset <= ctx_offset[ready_index[ready_head]];
+      act_end <= ctx_end[ready_index[ready_head]];
+      act_unsent <= ctx_unsent[ready_index[ready_head]];
+      act_air <= ctx_air[ready_index[ready_head]];
+      act_rewrites <= ctx_rewrites[ready_index[ready_head]];
+      act_limit <= ctx_limit[ready_index[ready_head]];
+      act_lifetime <= ctx_lifetime[ready_index[ready_head]];
+      act_flush <= ctx_flush[ready_index[ready_head]];
+    end
   end
 
   // The first word of the next group is kept in its own register, off the bank decode's path.

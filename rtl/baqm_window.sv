@@ -628,7 +628,7 @@ module baqm_window (
   // group of sixteen slots, so that no select of the op's slot fans back out to the 256 slots.
   logic         skip_kind;
   logic [255:0] skip_mark;
-  logic         skip_marked;  // the op in W2 marked a slot
+  logic [15:0]  skip_marked;  // the op in W2 marked a slot of the group
 
   assign skip_kind = (h1.kind == KIND_SKIP) & (w0_state == STATE_ACTIVE);
 
@@ -641,7 +641,8 @@ module baqm_window (
 
   // SKIPPED AGREEMENTS
   // The mark is recorded from W2, a cycle after the op decided it. A block-ack, lifetime or flush op of the same
-  // agreement in W1 then clears it on the same edge, as it would have a cycle later.
+  // agreement in W1 then clears it on the same edge, as it would have a cycle later. The marks are gathered by group
+  // of sixteen slots into the W2 register and joined there, off the path of the mark's decision.
   logic        skip_cleared;
 
   assign skip_cleared = (h1.kind == KIND_BLOCK_ACK) | (h1.kind == KIND_LIFETIME)
@@ -649,11 +650,13 @@ module baqm_window (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skip_marked <= 1'b0;
+      skip_marked <= 16'd0;
       skipped <= 64'd0;
     end else begin
-      skip_marked <= stage_valid[2] & (|skip_mark);
-      if (skip_marked) begin
+      for (int g = 0; g < 16; g++) begin
+        skip_marked[g] <= stage_valid[2] & (|skip_mark[16 * g +: 16]);
+      end
+      if (|skip_marked) begin
         skipped[stage_header[3].agreement] <= 1'b1;
       end
       if (stage_valid[2] & skip_cleared) begin
