@@ -70,7 +70,7 @@
       "+test=retries",
       "+test=agreements",
       "+test=refusals",
-      "+test=backpressure,stalled_release,late_release_stall,late_release_rounds,skip_raise,acked_skip,held_credits",
+      "+test=backpressure,stalled_release,late_release_stall,late_release_rounds,skip_raise,acked_skip,held_credits,credit_lap,teardown_skip",
       "+test=ring",
       "+test=core_reset,ring_reset,reset_edges",
       "+test=update",

@@ -161,6 +161,8 @@ module baqm_tb;
           "skip_raise": scenario::test_skip_raise();
           "acked_skip": scenario::test_acked_skip();
           "held_credits": scenario::test_held_credits();
+          "credit_lap": scenario::test_credit_lap();
+          "teardown_skip": scenario::test_teardown_skip();
           "held_age": scenario::test_held_age(64, 60000, 90000);
           "held_age_fast": scenario::test_held_age(16, 26000, 60000);
           "reset_crossing": scenario::test_reset_crossing();

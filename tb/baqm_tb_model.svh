@@ -181,6 +181,11 @@ endfunction
 longint expect_count [COUNTERS];
 int race_ba = 0;                     // block-acks that are accepted or missed
 int race_enq = 0;                    // enqueues that are accepted or refused
+int race_q [AGREEMENTS][$];          // handles of those enqueues, oldest first
+int race_time [int];                 // their enqueue time, unwrapped time and cycle
+longint race_total [int];
+longint race_cycle [int];
+int flight_releases = 0;             // releases of an MPDU whose credit has not returned
 int retry_overlap = 0;               // retry offers made while a retry of the agreement was in flight
 longint retry_wait = 0;              // longest time a retry-pending MPDU saw new offers of its agreement pass
 longint offers_seen = 0;
@@ -534,6 +539,44 @@ function automatic int room_state(int a, int extra);
   return 2;
 endfunction
 
+// ACCEPTED ENQUEUE
+function automatic void hold_mpdu(int a, int handle, int now, longint total, longint enqueued);
+  int s = a_nseq[a] & 255;
+  if (m_held[a][s])
+    fail($sformatf("model: slot %0d of agreement %0d still held", s, a));
+  m_held[a][s] = 1;
+  m_sn[a][s] = a_nseq[a];
+  m_handle[a][s] = handle;
+  m_time[a][s] = now;
+  m_time_total[a][s] = total;
+  m_enq_cycle[a][s] = enqueued;
+  m_retry_offers[a][s] = 0;
+  m_offer_count[a][s] = 0;
+  m_retries[a][s] = 0;
+  m_sent[a][s] = 0;
+  m_flight[a][s] = 0;
+  m_pending[a][s] = 0;
+  m_acked[a][s] = 0;
+  m_late[a][s] = 0;
+  m_reason[a][s] = 0;
+  m_alt_flush[a][s] = 0;
+  m_sensitive[a][s] = 0;
+  m_counted[a][s] = 0;
+  m_skipped[a][s] = 0;
+  m_skippable[a][s] = 0;
+  m_ack_early[a][s] = 0;
+  h_state[handle] = H_HELD;
+  h_reason[handle] = 0;
+  h_agreement[handle] = a;
+  h_slot[handle] = s;
+  if (a == trace_agreement)
+    trace(a, $sformatf("enqueue SN %0d handle %0d, %0d held, room from %0d", a_nseq[a], handle, a_held[a] + 1,
+                       a_reclaim[a]));
+  a_nseq[a] = (a_nseq[a] + 1) & 4095;
+  a_held[a]++;
+  expect_count[ENQ_ACCEPTED]++;
+endfunction
+
 // ENQUEUE BEAT TAKEN
 function automatic void take_enqueue(int station, int tid, int handle, int now);
   int a = find_agreement(station, tid);
@@ -552,51 +595,33 @@ function automatic void take_enqueue(int station, int tid, int handle, int now);
     h_state[handle] = H_RACING;
     h_agreement[handle] = a;
     race_enq++;
+    race_q[a].push_back(handle);
+    race_time[handle] = now;
+    race_total[handle] = time_total;
+    race_cycle[handle] = cycle;
     return;
   end
   case (room_state(a, 0))
-    0: begin
-      int s = a_nseq[a] & 255;
-      if (m_held[a][s])
-        fail($sformatf("model: slot %0d of agreement %0d still held", s, a));
-      m_held[a][s] = 1;
-      m_sn[a][s] = a_nseq[a];
-      m_handle[a][s] = handle;
-      m_time[a][s] = now;
-      m_time_total[a][s] = time_total;
-      m_enq_cycle[a][s] = cycle;
-      m_retry_offers[a][s] = 0;
-      m_offer_count[a][s] = 0;
-      m_retries[a][s] = 0;
-      m_sent[a][s] = 0;
-      m_flight[a][s] = 0;
-      m_pending[a][s] = 0;
-      m_acked[a][s] = 0;
-      m_late[a][s] = 0;
-      m_reason[a][s] = 0;
-      m_alt_flush[a][s] = 0;
-      m_sensitive[a][s] = 0;
-      m_counted[a][s] = 0;
-      m_skipped[a][s] = 0;
-      m_skippable[a][s] = 0;
-      m_ack_early[a][s] = 0;
-      h_state[handle] = H_HELD;
-      h_reason[handle] = 0;
-      h_agreement[handle] = a;
-      h_slot[handle] = s;
-      if (a == trace_agreement)
-        trace(a, $sformatf("enqueue SN %0d handle %0d, %0d held, room from %0d", a_nseq[a], handle, a_held[a] + 1,
-                           a_reclaim[a]));
-      a_nseq[a] = (a_nseq[a] + 1) & 4095;
-      a_held[a]++;
-      expect_count[ENQ_ACCEPTED]++;
-    end
+    0:
+      hold_mpdu(a, handle, now, time_total, cycle);
     1: begin
       h_state[handle] = H_REFUSED;
       expect_count[ENQ_REFUSED_FULL]++;
     end
     default: fail($sformatf("bench enqueued into agreement %0d while its room was undecided", a));
   endcase
+endfunction
+
+// An enqueue that met a tear-down shows that it was accepted when the block offers it. Only the oldest such
+// enqueue of the agreement can be offered first.
+function automatic bit race_offered(int a, int sn, int handle);
+  if (!a_race[a] || race_q[a].size() == 0 || race_q[a][0] != handle || h_state[handle] != H_RACING
+      || sn != a_nseq[a] || m_held[a][sn & 255])
+    return 0;
+  void'(race_q[a].pop_front());
+  race_enq--;
+  hold_mpdu(a, handle, race_time[handle], race_total[handle], race_cycle[handle]);
+  return 1;
 endfunction
 
 // CREDIT PULSE
@@ -658,6 +683,8 @@ function automatic void take_offer(logic [63:0] data, int now, int earlier, long
     fail($sformatf("offer of agreement %0d in state %0d", a, a_state[a]));
     return;
   end
+  if (!retry && race_offered(a, sn, handle) && a == trace_agreement)
+    trace(a, $sformatf("enqueue of handle %0d met the tear-down and was accepted", handle));
   if (!m_held[a][s] || m_sn[a][s] != sn) begin
     fail($sformatf("offer of agreement %0d SN %0d, which is not held", a, sn));
     return;
@@ -845,9 +872,14 @@ function automatic void take_release(logic [31:0] slot, int now);
       else if (reason == FLUSHED && agreement == h_agreement[handle] && count == 0)
         expect_count[ENQ_ACCEPTED]++;
       else
-        fail($sformatf("handle %0d enqueued during a tear-down released as reason %0d, agreement %0d", handle,
-                       reason, agreement));
+        fail($sformatf("handle %0d, enqueued for agreement %0d as it was torn down, released as reason %0d with agreement %0d and retry count %0d; it must be flushed or refused",
+                       handle, h_agreement[handle], reason, agreement, count));
       race_enq--;
+      for (int i = 0; i < race_q[h_agreement[handle]].size(); i++)
+        if (race_q[h_agreement[handle]][i] == handle) begin
+          race_q[h_agreement[handle]].delete(i);
+          break;
+        end
       h_state[handle] = H_RELEASED;
       return;
     end
@@ -863,8 +895,12 @@ function automatic void take_release(logic [31:0] slot, int now);
     if (agreement != a)
       fail($sformatf("handle %0d released with agreement %0d, expected %0d", handle, agreement, a));
     if (m_flight[a][s]) begin
-      fail($sformatf("handle %0d (agreement %0d SN %0d) released while its offer is in flight", handle, a,
-                     m_sn[a][s]));
+      int position = 0;
+      while (position < flight_q.size() && !(flight_q[position].agreement == a && flight_q[position].slot == s))
+        position++;
+      flight_releases++;
+      fail($sformatf("handle %0d (agreement %0d SN %0d) released as reason %0d while its offer is in flight: its credit is number %0d of the %0d not yet returned, in offer order",
+                     handle, a, m_sn[a][s], reason, position + 1, flight_q.size()));
       return;
     end
     if (m_reason[a][s] != 0) begin
@@ -956,4 +992,6 @@ function automatic void model_core_reset();
     expect_count[c] = 0;
   race_ba = 0;
   race_enq = 0;
+  for (int a = 0; a < AGREEMENTS; a++)
+    race_q[a].delete();
 endfunction

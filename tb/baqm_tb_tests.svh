@@ -3392,4 +3392,277 @@ class scenario;
              held_released, wrong, cycle - returned_at);
   endtask
 
+  // 24. CREDIT POINTER AROUND A FULL IN-FLIGHT FIFO
+  // Agreement 1 (lifetime 10) has 60 expired new MPDUs, and agreements 2 and 4 have 40 each, when the builder returns
+  // the 16 credits it held on agreement 3. The selector voids every turn of agreement 1 between offers of 2 and 4,
+  // and its last 20 turns in a row, while a PPDU report for each of agreements 10 to 29 keeps the window busy. Void
+  // entries then wait at the head of a full in-flight FIFO. The builder holds its credits again, and block-acks
+  // acknowledge every offer of 2 and 4. No MPDU may leave before its own credit returns, and once the credits return
+  // all 80 must be offered.
+  static task automatic test_credit_lap();
+    int rounds = 8;
+    int limit = 2000;
+    int first_handle;
+    int report_part [8];
+    int hold_part [8];
+    int early_rounds = 0;
+    int short_rounds = 0;
+    int unreleased = 0;
+    int repeated = 0;
+    int reasons [6];
+    string early_at = "";
+    string short_at = "";
+    watchdog_cycles = 300000;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    bench_start();
+    first_handle = next_handle;
+    agr_setup(1, 1561, 10, 256, 7, 10, 4000);
+    agr_setup(2, 1562, 10, 256, 7, 1023, 100);
+    agr_setup(3, 1563, 10, 256, 7, 1023, 2100);
+    agr_setup(4, 1564, 10, 256, 7, 1023, 3050);
+    for (int a = 10; a < 30; a++)
+      agr_setup(a, 1570 + a, 11, 64, 7, 1023, (150 * a) & 4095);
+    sent_manual++;
+
+    // Each round draws its two delays from a different eighth of their ranges, in an order drawn from the seed, so
+    // that every run reaches the ends of both ranges.
+    shuffle(report_part);
+    shuffle(hold_part);
+
+    for (int round = 1; round <= rounds; round++) begin
+      int report_delay = part_of_range(20, 62, report_part[round - 1], rounds);
+      int hold_delay = part_of_range(0, 20, hold_part[round - 1], rounds);
+      int early_before = flight_releases;
+      int ntx_before [5];
+      int offered [5];
+      int in_flight;
+      longint start;
+
+      // one MPDU of each of agreements 10 to 29 offered, its credit back and not yet on the air
+      for (int a = 10; a < 30; a++)
+        enqueue(a, 1);
+      wait_sent(10, 20);
+
+      // every credit out on agreement 3
+      credit_hold = 1;
+      credit_release = 0;
+      enqueue(3, 16);
+      wait_flight(credits_granted);
+      wait_drivers();
+
+      // 60 of agreement 1 and 40 each of agreements 2 and 4 wait, and those of agreement 1 expire
+      ntx_before[2] = a_ntx[2];
+      ntx_before[4] = a_ntx[4];
+      enqueue(1, 60);
+      enqueue(2, 40);
+      enqueue(4, 40);
+      wait_drivers();
+      set_time(time_base + 20);
+
+      // credits back, and from now on one cycle after each offer
+      credit_hold = 0;
+      wait_cycles(report_delay);
+
+      // one PPDU carries the MPDUs of agreements 10 to 29, a report beat every other cycle
+      for (int a = 10; a < 30; a++)
+        ppdu_send(a);
+      start = cycle;
+      while (sent_q.size() > 0 && cycle - start < 200)
+        @(negedge clk_core);
+      wait_cycles(hold_delay);
+
+      // credits held, and 30 cycles later every offer of agreements 2 and 4 acknowledged
+      credit_hold = 1;
+      wait_cycles(30);
+      offered[2] = sn_offset(a_ntx[2], ntx_before[2]);
+      offered[4] = sn_offset(a_ntx[4], ntx_before[4]);
+      in_flight = flight_q.size();
+      ack(2, a_ws[2], 1, sent_bitmap(2, a_ws[2], 1, 100));
+      ack(4, a_ws[4], 1, sent_bitmap(4, a_ws[4], 1, 100));
+      start = cycle;
+      while (ba_q.size() > 0 && cycle - start < 200)
+        @(negedge clk_core);
+      wait_settled();
+      wait_cycles(100);
+
+      // credits back: the acknowledged offers leave and the rest of agreements 2 and 4 follows
+      credit_hold = 0;
+      start = cycle;
+      while ((a_ntx[2] != a_nseq[2] || a_ntx[4] != a_nseq[4] || a_queued[2] != 0 || a_queued[4] != 0)
+             && cycle - start < limit)
+        @(negedge clk_core);
+      offered[2] = sn_offset(a_ntx[2], ntx_before[2]);
+      offered[4] = sn_offset(a_ntx[4], ntx_before[4]);
+      if (offered[2] != 40 || offered[4] != 40) begin
+        short_rounds++;
+        short_at = {short_at, $sformatf(" %0d (%0d+%0d)", round, offered[2], offered[4])};
+        if (short_rounds == 1)
+          fail($sformatf("credit_lap round %0d at %0d lanes: offers stopped, %0d of 40 MPDUs of agreement 2 and %0d of 40 of agreement 4 offered within %0d cycles of the credits' return",
+                         round, LANES, offered[2], offered[4], limit));
+      end
+      wait_quiet();
+
+      // the skipped MPDUs of agreement 1 leave with the next check
+      ack(1, a_ws[1], 0, '0);
+      wait_quiet();
+
+      if (flight_releases != early_before) begin
+        early_rounds++;
+        early_at = {early_at, $sformatf(" %0d", round)};
+      end
+      $display("credit lap: round %0d at %0d lanes, reports %0d cycles after the credits returned, credits held %0d cycles after the last report, %0d in flight and %0d and %0d of agreements 2 and 4 offered at the block-acks, %0d released before their credit returned",
+               round, LANES, report_delay, hold_delay, in_flight, offered[2], offered[4],
+               flight_releases - early_before);
+    end
+
+    // credits all back, every agreement torn down: each handle leaves once
+    credit_hold = 0;
+    wait_quiet();
+    teardown_all();
+    wait_quiet();
+    built_q.delete();
+    sent_manual--;
+    for (int r = 0; r < 6; r++)
+      reasons[r] = 0;
+    for (int h = first_handle; h != next_handle; h = h + 1 == HANDLES ? 1 : h + 1)
+      if (h_state[h] != H_RELEASED)
+        unreleased++;
+      else if (h_repeated[h])
+        repeated++;
+      else if (h_reason[h] < 6)
+        reasons[h_reason[h]]++;
+    $display("credit lap: %0d rounds at %0d lanes, %0d handles released: %0d acknowledged, %0d lifetime, %0d flushed, %0d with another reason",
+             rounds, LANES, next_handle - first_handle, reasons[ACKED], reasons[LIFETIME], reasons[FLUSHED],
+             reasons[RETRY_LIMIT] + reasons[REFUSED]);
+    if (early_rounds != 0)
+      fail($sformatf("credit_lap at %0d lanes: in %0d of %0d rounds (%s) an MPDU was released while its own credit, counted in offer order, had not returned",
+                     LANES, early_rounds, rounds, early_at.substr(1, early_at.len() - 1)));
+    if (short_rounds != 0)
+      fail($sformatf("credit_lap at %0d lanes: offers stopped in %0d of %0d rounds (round and offers of agreements 2 and 4:%s)",
+                     LANES, short_rounds, rounds, short_at));
+    if (unreleased != 0 || repeated != 0)
+      fail($sformatf("credit_lap at %0d lanes: after the tear-downs %0d handles not released and %0d released more than once",
+                     LANES, unreleased, repeated));
+  endtask
+
+  // the numbers 0 to 7 in an order drawn from the seed
+  static function automatic void shuffle(output int order [8]);
+    foreach (order[k])
+      order[k] = k;
+    for (int k = 7; k > 0; k--) begin
+      int other = $urandom_range(k, 0);
+      int value = order[k];
+      order[k] = order[other];
+      order[other] = value;
+    end
+  endfunction
+
+  // a random value from the given part of parts equal parts of low to high
+  static function automatic int part_of_range(int low, int high, int part, int parts);
+    int size = high - low + 1;
+    return $urandom_range(low + size * (part + 1) / parts - 1, low + size * part / parts);
+  endfunction
+
+  // 25. ENQUEUE MEETING THE TEAR-DOWN OF ITS AGREEMENT
+  // Agreement 2 has eight MPDUs sent and reported when its tear-down is written, and one more MPDU is enqueued g
+  // cycles after the ring node takes the write, for g from 0 to 59. The MPDU must leave flushed, whether or not it
+  // was offered first, or its enqueue must be refused. None may leave as lifetime.
+  static task automatic test_teardown_skip();
+    int sweep = 60;
+    int refused = 0;
+    int offered_flushed = 0;
+    int flushed = 0;
+    int lifetime = 0;
+    int wrong = 0;
+    string outcomes = "";
+    string lifetime_at = "";
+    string wrong_at = "";
+    logic [31:0] lifetime_before;
+    logic [31:0] lifetime_count;
+    watchdog_cycles = 400000;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    bench_start();
+    reg_read(R_COUNTERS + 4 * REL_LIFETIME, lifetime_before);
+
+    for (int g = 0; g < sweep; g++) begin
+      int handle;
+      int edges;
+      int after;
+      longint offers_before;
+      longint take_cycle;
+      realtime take_time;
+      string outcome;
+
+      // eight MPDUs offered, credits back and on the air
+      agr_setup(2, 1572, 3, 256, 7, 1023, (300 + 67 * g) & 4095);
+      enqueue(2, 8);
+      wait_sent(2, 1);
+      wait_quiet();
+      offers_before = offers_seen;
+
+      // The node takes the write on the rising ring edge half a ring cycle after its frame appears on ring_in, so
+      // the enqueue beat is placed by counting the core edges up to that ring edge.
+      fork
+        agr_teardown(2);
+      join_none
+      do
+        @(negedge clk_core);
+      while (!(ring_in_valid && ring_in_data[63:62] == 2'b01 && ring_in_data[47:32] == R_CMD
+               && ring_in_data[7:0] == 3));
+      take_time = ring_edge_time + ring_period_ns;
+      edges = int'($floor((take_time - core_period_ns / 2.0) / core_period_ns))
+              - int'($floor(($realtime - core_period_ns / 2.0) / core_period_ns));
+      take_cycle = cycle + edges;
+      #(core_period_ns * 0.25);
+      handle = next_handle;
+      enqueue(2, 1, edges + g - 1);
+      wait_drivers();
+      after = int'(enq_last_cycle - take_cycle - 1);
+      if (after != g)
+        $display("teardown skip: enqueue %0d cycles after the node took the tear-down, meant %0d", after, g);
+      while (ring_completed < ring_issued)
+        @(negedge clk_core);
+      agr_wait_idle(2);
+      wait_quiet();
+
+      if (h_state[handle] == H_RELEASED && !h_repeated[handle] && h_reason[handle] == REFUSED) begin
+        refused++;
+        outcome = "R";
+      end else if (h_state[handle] == H_RELEASED && !h_repeated[handle] && h_reason[handle] == FLUSHED) begin
+        if (offers_seen != offers_before) begin
+          offered_flushed++;
+          outcome = "OF";
+        end else begin
+          flushed++;
+          outcome = "F";
+        end
+      end else if (h_reason[handle] == LIFETIME) begin
+        lifetime++;
+        lifetime_at = {lifetime_at, $sformatf(" %0d", after)};
+        outcome = "L";
+      end else begin
+        wrong++;
+        wrong_at = {wrong_at, $sformatf(" %0d", after)};
+        outcome = h_state[handle] != H_RELEASED ? "held" : h_repeated[handle] ? "twice"
+                  : $sformatf("reason %0d", h_reason[handle]);
+      end
+      outcomes = {outcomes, $sformatf(" %0d:%s", after, outcome)};
+    end
+
+    reg_read(R_COUNTERS + 4 * REL_LIFETIME, lifetime_count);
+    lifetime_count -= lifetime_before;
+    $display("teardown skip: enqueue cycles after the node took the tear-down and outcome (R refused, OF offered and flushed, F flushed unoffered, L lifetime):%s",
+             outcomes);
+    $display("teardown skip: %0d enqueues at %0d lanes, %0d refused, %0d offered and flushed, %0d accepted and flushed unoffered, %0d released as lifetime, %0d otherwise",
+             sweep, LANES, refused, offered_flushed, flushed, lifetime, wrong);
+    if (lifetime != 0 || lifetime_count != 0)
+      fail($sformatf("teardown_skip at %0d lanes: %0d of %0d MPDUs enqueued as agreement 2 was torn down released with reason lifetime (enqueue cycles after the node took the tear-down:%s) and REL_LIFETIME rose by %0d, where each must be flushed or refused",
+                     LANES, lifetime, sweep, lifetime_at, lifetime_count));
+    if (wrong != 0)
+      fail($sformatf("teardown_skip at %0d lanes: %0d of %0d MPDUs enqueued as agreement 2 was torn down not released once as flushed or refused (enqueue cycles after the node took the tear-down:%s)",
+                     LANES, wrong, sweep, wrong_at));
+  endtask
+
 endclass

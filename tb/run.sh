@@ -3,7 +3,7 @@ set -e
 cd "$(dirname "$0")/.."
 # design files; a netlist with its cell models may stand in for the RTL
 SOURCES=${SOURCES:-"tb/macros/*.sv rtl/*.sv"}
-TESTS=${*:-"workload bitmaps same_agreement retries agreements refusals backpressure ring core_reset,ring_reset,reset_edges update hazards random stalled_release late_release_stall late_release_rounds skip_raise acked_skip held_credits held_age held_age_fast reset_crossing lane_rate"}
+TESTS=${*:-"workload bitmaps same_agreement retries agreements refusals backpressure ring core_reset,ring_reset,reset_edges update hazards random stalled_release late_release_stall late_release_rounds skip_raise acked_skip held_credits credit_lap teardown_skip held_age held_age_fast reset_crossing lane_rate"}
 
 # models of the kit cells that the RTL names: clock gates and the reset synchronizers' flops (sign-off takes them
 # from Liberty)
