@@ -184,11 +184,7 @@ module baqm_walk #(
   logic [LANES-1:0][1:0]  q_code;
   logic [LANES-1:0]       q_unsent;
   logic [LANES-1:0]       q_off_air;
-  logic [511:0]    act_codes;
-  logic [15:0]     act_flight;
-  logic [15:0]     act_flight_flag;
   logic [LANES-1:0]       q_flagged;
-  logic [15:0][7:0] act_flight_slot;
   logic [LANES-1:0]       q_flight;
   logic [LANES-1:0][3:0]  q_entry;
   logic            q_failure;
@@ -225,17 +221,55 @@ module baqm_walk #(
 
   assign q_fire = act_valid & ~q_conflict;
   assign q_valid = q_fire;
-  assign act_codes = ctx_codes[act_ctx];
-  assign act_flight = ctx_flight[act_ctx];
-  assign act_flight_flag = ctx_flight_flag[act_ctx];
-  assign act_flight_slot = ctx_flight_slot[act_ctx];
+  // LANE PICK
+  // Each context picks its lanes' codes and in-flight entries by the group's slots, from a copy of the group's
+  // position of its own, and the walk's context then selects one of the three lane sets. The context index so drives
+  // a select a lane rather than the 512-bit code vector, and no position register drives all three contexts.
+  logic [CONTEXTS-1:0][LANES-1:0][1:0] pick_code;
+  logic [CONTEXTS-1:0][LANES-1:0]      pick_flight;
+  logic [CONTEXTS-1:0][LANES-1:0]      pick_flagged;
+  logic [CONTEXTS-1:0][LANES-1:0][3:0] pick_entry;
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_pick
+    logic [5:0] position_copy;
+
+    always_ff @(posedge clk) begin
+      if (act_load) begin
+        position_copy <= ctx_word[ready_index[ready_head]];
+      end else if (walk_go & q_fire) begin
+        position_copy <= position_copy + 6'(W);
+      end
+    end
+
+    always_comb begin
+      for (int l = 0; l < LANES; l++) begin
+        logic [5:0] word;
+        logic [7:0] slot;
+        if (LANES == 8) begin
+          word = {position_copy[5:1], 1'(l / 4)};
+        end else begin
+          word = position_copy + 6'(l / 4);
+        end
+        slot = {word, 2'(l % 4)};
+        pick_code[c][l] = ctx_codes[c][2 * slot +: 2];
+        pick_flight[c][l] = 1'b0;
+        pick_flagged[c][l] = 1'b0;
+        pick_entry[c][l] = 4'd0;
+        for (int e = 0; e < 16; e++) begin
+          if (ctx_flight[c][e] & (ctx_flight_slot[c][e] == slot)) begin
+            pick_flight[c][l] = 1'b1;
+            pick_flagged[c][l] = pick_flagged[c][l] | ctx_flight_flag[c][e];
+            pick_entry[c][l] = pick_entry[c][l] | 4'(e);
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [9:0] position;
-      logic [7:0] slot;
       position = act_base + 10'(l);
-      slot = {q_word[l / 4], 2'(l % 4)};
       if (WRAP) begin
         q_enable[l] = ((position >= 10'(act_offset)) & (position <= 10'(act_end)))
                     | ((position < 10'(act_offset)) & ((position + 10'd256) <= 10'(act_end)));
@@ -247,17 +281,10 @@ module baqm_walk #(
         q_unsent[l] = position >= act_unsent;
         q_off_air[l] = position >= act_air;
       end
-      q_code[l] = act_codes[2 * slot +: 2];
-      q_flight[l] = 1'b0;
-      q_flagged[l] = 1'b0;
-      q_entry[l] = 4'd0;
-      for (int e = 0; e < 16; e++) begin
-        if (act_flight[e] & (act_flight_slot[e] == slot)) begin
-          q_flight[l] = 1'b1;
-          q_flagged[l] = q_flagged[l] | act_flight_flag[e];
-          q_entry[l] = q_entry[l] | 4'(e);
-        end
-      end
+      q_code[l] = pick_code[act_ctx][l];
+      q_flight[l] = pick_flight[act_ctx][l];
+      q_flagged[l] = pick_flagged[act_ctx][l];
+      q_entry[l] = pick_entry[act_ctx][l];
     end
   end
 
