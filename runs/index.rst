@@ -309,3 +309,14 @@ through the clock trees and hold repair.
      -
      - 144,141 after placement
      - ``route_17.rst``
+   * - route-18
+     - e706109 (RTL with the eleven mends), flow of adc9742
+     - from an empty cache through the balance stage; stopped in the hold stage's setup repair when the layout of
+       adf490c started
+     - -167.5 after placement; -346.4 after the tree
+     - -218.26 after placement
+     - -119.8 ps after the tree, before repair
+     -
+     -
+     - 145,916 after placement
+     - ``route_18.rst``
