@@ -320,3 +320,13 @@ through the clock trees and hold repair.
      -
      - 145,916 after placement
      - ``route_18.rst``
+   * - route-19
+     - adf490c (RTL with the eleven mends and the walk's lane pick by context), flow of adc9742
+     - from an empty cache; in progress (``route_19.rst``)
+     - -111.5 after placement
+     - -19.65 after placement
+     -
+     -
+     -
+     - 144,881 after placement
+     - ``route_19.rst``

@@ -24,8 +24,8 @@ at the head of main, and its complete sign-off ran on commit db41ec9: `SIGNOFF O
 passed; open: slack, electrical`. The layout figures below are route-14's sign-off unless a row says otherwise. Run
 route-15 (`runs/route_15.rst`) laid out the RTL of commit 8fe6656, with the five mends, to its final views. Its
 sign-off run on commit 68b707c had judged 20 checks, `slack` and `electrical` among them, when it ended with a working
-session, and gave no verdict; rows that name route-15's sign-off take their figures from those checks. Run route-17
-(`runs/route_17.rst`), the layout of the present RTL with all nine mends, was in progress when this file was
+session, and gave no verdict; rows that name route-15's sign-off take their figures from those checks. Run route-19
+(`runs/route_19.rst`), the layout of the present RTL with all eleven mends, was in progress when this file was
 written. Function figures are of the present RTL unless the table names another commit.
 
 | target (the specification's) | limit | measured | run, commit |
@@ -37,13 +37,13 @@ written. Function figures are of the present RTL unless the table names another 
 | crossings, structure, size, equivalence, netlist against RTL, gate-level simulation | every crossing listed with its scheme | sign-off `crossings`, `structure`, `size`, `equiv`, `rtl` and `gatesim` pass on route-14's layout and on route-15's | route-14, db41ec9; route-15, 68b707c |
 | starting utilization | 52% | 51.85% (S = 337.50 um, die 85,429.7 um2), 136,787 cells and 17,780.5 um2 after synthesis | route-14, fd80fb2 |
 | SLVT share of cells | at most 35% | 10.6% of route-14's routed design and of route-15's (`make own-checks`) | route-14; route-15, 68b707c |
-| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 144,364 cells, 2.9 times the estimate (route-14: 136,787, `runs/synth_lanes.rst`) | route-17, 73372e3 |
-| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, 72d1d74 |
-| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, 72d1d74 |
-| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, 72d1d74 |
-| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off function checks, 72d1d74 |
-| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 90% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, 72d1d74 |
-| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-14's and route-15's routed netlists | RTL, 73372e3; route-14, db41ec9; route-15, 68b707c |
+| synthesized size | 1.5 x 100,000 cells (locked limits); about 50,000 estimated in the requirements | 144,894 cells, 2.9 times the estimate (route-14: 136,787, `runs/synth_lanes.rst`) | route-19, adf490c |
+| full-window throughput | at most 32.5 cycles (`bench_window_cycles`) | 32.21 at 8 lanes; 32.12 at 12 and 65.42 at 4 (specification 66, bench bar 65.5) | bench, adf490c |
+| window update to first allowed offer | 16 cycles (12 to the selector) | 16 | bench, adf490c |
+| expired MPDUs released | 3000 cycles (5500 at 4 lanes) | 2627 at 8 lanes, 2499 at 12, 4675 at 4 (`lane_rate`) | bench, adf490c |
+| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off function checks, adf490c |
+| mutants | 26 of 30, 14 of 20 in control | 93.3% of 30 (one set aside as equivalent), 90% of 20 in control; the survivors' analysis is in `tb/README.rst` | sign-off function checks, adf490c |
+| control outputs known after reset | no X or Z | `make xcheck` passes on the RTL and on route-14's and route-15's routed netlists | RTL, adf490c; route-14, db41ec9; route-15, 68b707c |
 | scan chains | 8, chain 7 on `clk_ring` | 8 chains; the shift simulation passes every chain of route-14's routed netlist and of route-15's | route-14, db41ec9; route-15, 68b707c |
 | static IR drop | 3% per rail from the SoC's bumps | sign-off `ir` on route-14's routed layout, fed at its 201 VDD and 162 VSS bump points: 2.60% (18.2 mV, VSS at the window macros); VDD 1.99% in the earlier `--only ir` run; the plan estimated 2.6% at the window macros | route-14, db41ec9 |
 | drop over each bank row | 2.5% (DR-11) | `make ir-rows` on route-14's maps: even bank row 1.61%, odd 2.27%, window macros 2.60% | route-14, db41ec9 |
@@ -62,7 +62,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 |---|---|
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, `make bench`, the four-state check and its failing case, the flow through global placement and scan stitching, the own floorplan check and its failing case, and `signoff run --early` on the stitched database |
-| `make bench` | the twenty-two testbench runs with Verilator (`tb/run.sh`) at 8 lanes, then at 4 and 12 (`LANES=N tb/run.sh`) |
+| `make bench` | the twenty-four testbench runs with Verilator (`tb/run.sh`) at 8 lanes, then at 4 and 12 (`LANES=N tb/run.sh`) |
 | `make model` | both Murphi models; `make model-broken` shows each broken rule caught |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, stitching and placement, each stage saved under `build/flow` and rerun only when the content of its inputs changes |
 | `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), the port registers' clocks brought to their mean (`balance`), and setup then hold repair (`hold`) |
@@ -94,8 +94,8 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 
 ## Status
 
-The RTL at the head of main carries nine mends of rules that the interface specification states, each with a
-testbench run that failed before it and passes after it, each at 8 and 12 lanes and the last five also at 4:
+The RTL at the head of main carries eleven mends of rules that the interface specification states, each with a
+testbench run that failed before it and passes after it, each at 8 and 12 lanes and the last seven also at 4:
 
 | mend | commit | run |
 |---|---|---|
@@ -108,14 +108,22 @@ testbench run that failed before it and passes after it, each at 8 and 12 lanes 
 | a skipped MPDU leaves with reason lifetime at its agreement's next check, whatever lifetime that check uses | 99af50a | `skip_raise` |
 | a block-ack that acknowledges a new MPDU as the selector skips it releases it once as acknowledged, and the offers go on: a flag wins over a void entry, and the pop waits only for the window op that the selector asked | 1d8f139 | `acked_skip` |
 | checks go on while the builder holds its credits: a group waits only while its possible flags outnumber the free late-release entries, decided a cycle ahead into a flop | 1d8f139, ceede11 | `held_credits` |
+| credits return in offer order with the in-flight FIFO full behind a void head: two counts say which entries the credit pointer has passed | c34963a | `credit_lap` |
+| an MPDU that the selector voids at its agreement's tear-down leaves flushed, not as lifetime: a skip op marks a slot only while the agreement is active | c34963a | `teardown_skip` |
 
 Commit 99af50a also splits the fan-out of the window's W0 bypass selects into kept copies (route-15's worst setup path
 ran 480 ps through their buffer tree), and commit 0422692 mends the synthesis script's call of the pass that keeps
 them. Commit ceede11 takes the count of possible flags off the walk's advance, which was the first setup endpoint of
 placement on 1d8f139. Commits 06dd17c and 73372e3 decide the skip mark of 99af50a slot by slot, with the window-start
 compares on each bypass start, where the mark had selected the op's slot out of 256 and fanned the result back out to
-every slot (the worst 770 endpoints of placement on ceede11, at -345.2 ps). All twenty-two runs pass at 4, 8 and 12
-lanes on commit 72d1d74 (RTL of 73372e3) with the figures of the table above, and `make xcheck` passes on its RTL.
+every slot (the worst 770 endpoints of placement on ceede11, at -345.2 ps). Commit e706109 loads the walk's context
+registers through a data enable instead of their clock gate, whose enable was route-17's worst path after the tree
+(-160.9 ps), and gathers the skip marks into sixteen group registers, where their OR was its worst path after
+placement. Route-18's placement of that RTL was then worst on the walk's load (-167.5 ps), whose path ran through the
+buffer trees of the context index and the group position into the selects of the 512-bit code vector, so commit
+adf490c has each context pick its lanes from a position copy of its own and the context index select among the three
+lane sets. All twenty-four runs pass at 4, 8 and 12 lanes on commit adf490c with the figures of the table above, and
+`make xcheck` passes on its RTL.
 Run `core_reset` writes the four RW command registers and leaves `CMD` holding a refused tear-down, then reads all
 five back as 0 after a core reset, as the register map's core-domain text requires (commit 72d1d74); a lost reset of
 any of `CMD_STATION`, `CMD_PARAMS` or `AGR_SELECT` fails it.
@@ -124,9 +132,9 @@ The flow hands off one SDC per mode that stands alone, and the MAC engine pin or
 database by `make views`; sign-off's `ir` is fed from the SoC's bumps; and the M9 straps stand at 8.4 um per rail
 (commit 055c2c4). Since commit adc9742 the final views come from the ECO stage, which repairs slew, setup and hold
 on extracted parasitics after detailed routing. `signoff/power_sources.toml` was written by `flow/bumps.py` from
-route-15's grid stage (commit 8b74b9a), and route-17's grid stage gives the same points.
-`doc/generated/mac_pin_order.csv` is route-15's (commit 68b707c); route-17's outline is wider (S = 340.20 um
-against 338.58), so the file must be copied again from route-17's final folder. `make check-handoff`, and with it
+route-15's grid stage (commit 8b74b9a), and the grid stages of route-17, route-18 and route-19 give the same points.
+`doc/generated/mac_pin_order.csv` is route-15's (commit 68b707c); route-19's outline is wider (S = 340.74 um
+against 338.58), so the file must be copied again from route-19's final folder. `make check-handoff`, and with it
 `make signoff`, fails while either file differs from the final database's.
 
 Route-14 (RTL of fd80fb2, four of the mends) has the last complete sign-off (`make signoff SIGNOFF_ARGS=--record` on
@@ -137,33 +145,33 @@ working session, and it gave no verdict. `signoff/pending` holds route-15's open
 seven mends) was stopped in placement and its databases are gone with the machine that held them
 (`runs/route_16.rst`).
 
-Route-17 (`runs/route_17.rst`) lays out the present RTL (commit 73372e3) with the flow of commit adc9742. `make views
-THREADS=12` started at 21:21 on 25 December in a clean work tree, after three earlier starts on 1d8f139, ceede11 and
-06dd17c that the record describes. Synthesis gives 144,364 cells and the floorplan S = 340.20 um at 51.99%. Placement
-ended at 22:56 at WNS -64.2 ps and TNS -7.29 ns on the flow's estimate (route-15: -32.9 ps, -0.17 ns), worst on the
-register that records a skip mark, and the tree stages at 23:02. The hold stage ended at 23:22 at WNS -160.9 ps, TNS
--194.2 ns and hold +6.8 ps (route-15: -52.4 ps, -1.03 ns, -1.1 ps). Its worst path is the walk's own clock-gate
-enable, launched from the ungated register tree 237.7 ps after the gate's clock, and 3,036 endpoints fail, most in the
-sent-report entries, the pointer table's window starts and the window's W1 and result registers. Global routing was
-stopped when that session landed, and the stage databases through the hold stage are gone with the machine that held
-them, so the layout restarts from synthesis.
-The block is not signed off. At this stage setup is well short of route-13's sign-off figure of -79.0 ps at SS in
-func, below which the layout must not fall.
+Route-17 (`runs/route_17.rst`, RTL of 73372e3, nine mends) stopped after its hold stage at WNS -160.9 ps, and its
+databases are gone with the machine that held them. Route-18 (`runs/route_18.rst`) laid out the RTL of commit
+e706109, with the eleven mends, from 04:25 on 27 December. Its placement ended at WNS -167.5 ps and TNS -218.26 ns,
+worst on the walk's load into its context registers, and the run was stopped in the hold stage's setup repair, which
+had run 40 minutes from -346.4 ps after the tree. Route-19 (`runs/route_19.rst`) lays out the present RTL (commit
+adf490c, the walk's lane pick by context) with the same flow (commit adc9742): `make views THREADS=12` started at
+06:23 in a clean work tree. Synthesis gives 144,894 cells and the floorplan S = 340.74 um at 51.84%. Placement ended
+at 07:55 at WNS -111.5 ps and TNS -19.65 ns on 1,019 endpoints (route-17: -64.2 ps, -7.29 ns; route-15: -32.9 ps,
+-0.17 ns), still worst on the walk's load, from a context's position copy through its code select, the bank conflict
+and the load (1,298.6 ps against 1,210 ps).
+The block is not signed off. At this stage setup is short of route-13's sign-off figure of -79.0 ps at SS in func,
+below which the layout must not fall.
 
 - Closed: the specification (`doc/`), both Murphi models (the message model predates the rule for skipped MPDUs, see
-  the weaknesses) and the reference model, the RTL at `LANES` = 8 with 4 and 12 tested, the testbench's twenty-two
+  the weaknesses) and the reference model, the RTL at `LANES` = 8 with 4 and 12 tested, the testbench's twenty-four
   runs at each lane count, coverage and mutants above their bars, constraints for `func` and `shift`, the flow's
   stages from synthesis to the final views, the floorplan check, and CI.
 - Closed: route-14's complete sign-off (`runs/route_14.rst`), the last layout with one; its figures stand in the
   table above where route-15's sign-off run has none.
-- Open: route-17, the layout of the nine mends, from global routing (see above) through the ECO stage and the views,
-  then its complete sign-off: `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a work tree of the head of main
-  (from synthesis, since route-17's databases are gone), the pin order copied by `make doc/generated/mac_pin_order.csv`, then `runs/signoff.csv`, the
-  pending rows and this file from that run. Route-15's open rows stand until then. The last finished layout, route-15,
-  carries the RTL of commit 8fe6656 and lacks four of the mends: the late-release reservations and the skip marks
-  (99af50a), the flag's win over a void entry (1d8f139) and the room count (1d8f139, ceede11). After the hold stage
-  setup stands at -160.9 ps with 3,036 endpoints failing; whether the repairs of global routing and the ECO stage
-  close that, or placement's repair needs a wider share of the failing endpoints, has not been tried.
+- Open: route-19, the layout of the eleven mends, from the stage where it stands (`runs/route_19.rst`) through
+  global and detailed routing, the ECO stage and the views, then its complete sign-off: `make signoff THREADS=12
+  SIGNOFF_ARGS=--record` in route-19's work tree (a clean tree of commit adf490c or later with the same RTL and flow,
+  whose stamps then hold), the pin order copied by `make doc/generated/mac_pin_order.csv`, then `runs/signoff.csv`,
+  the pending rows and this file from that run. Route-15's open rows stand until then. The last finished layout,
+  route-15, carries the RTL of commit 8fe6656 and lacks six of the mends: the late-release reservations and the skip
+  marks (99af50a), the flag's win over a void entry (1d8f139), the room count (1d8f139, ceede11), and the credit
+  counts and the skip mark's active-only rule (c34963a).
 - Open on route-15's layout: setup at SS in func (-82.9 ps), hold at every corner (-5.8 ps at FF) and slew (977
   pins at SS), each in `signoff/pending` with its cause. The flow's repairs work on the global routes' estimate.
   The ECO stage, split into three sessions and run on a copy of route-15's routed database (commit 7123e98), took it
@@ -201,7 +209,9 @@ Figures in this file come from route-14 (commit fd80fb2 and its rebuild at c1362
 final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656: the flow's stage reports and the final
 stage's report on the extracted SPEF; commit 68b707c: the checks that its sign-off run had judged; commit 7123e98: the
 ECO trial on a copy of its routed database), route-17 (commit 73372e3 and the earlier starts, the flow's stage
-reports), and the testbench and sign-off's function checks on the commits that the table names, with sign-off 1.6d.
-The CI run on commit 093b7bd passed in 30 minutes (1,793 s). Trials of `.ci/run` from a clean clone passed on commit
+reports), route-18 (commit e706109) and route-19 (commit adf490c), the flow's stage reports and
+`flow/probes/setup_groups.tcl` on their databases, and the testbench and sign-off's function checks on the commits
+that the table names, with sign-off 1.6d. The CI run on commit 9ceae89 passed in 39 minutes (2,354 s), and the one
+on 093b7bd in 30 minutes (1,793 s). Trials of `.ci/run` from a clean clone passed on commit
 ceede11 in 29 minutes, on 73372e3 in 31 minutes and on f4c7d4b in 32 minutes, beside route-17's flow, and on 72d1d74
 in 45 minutes with nothing else running.
