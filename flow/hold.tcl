@@ -5,6 +5,12 @@ source flow/load.tcl
 # The port budgets follow the tree, so the SDC is read with propagated clocks before repair.
 estimate_parasitics -placement
 
+# The tree builder clones a clock gate whose registers lie far apart and moves each copy to its registers, which leaves
+# the enable net unbuffered over the new distance. Route-19's balance database had 33 slew violations, among them the
+# enqueue lookup gate's enable at 737 ps, and its worst setup path (-350.4 ps) ran through it; a design repair first
+# took the worst slack to -281.5 ps.
+repair_design
+
 # Setup is repaired first on the tree's real latencies (in run route-1 the worst slack fell from -171.8 ps before
 # the tree to this stage), on the worst twentieth of the failing endpoints, which sets the worst slack in a fraction
 # of the time of all of them. Hold is repaired here too, so that the router has the hold buffers to route. The misses
