@@ -83,3 +83,46 @@ The walk's worst path now reaches 283.8 ps through the buffer tree of one contex
 selects 16 code bits out of 512, and 583.2 ps after that select. It then takes 715 ps more through the bank conflict
 and the load to ``act_lifetime[6]`` (1,298.6 ps against 1,210 ps), 255 ps of it in wire buffers between the code
 registers and the walk's sequencer.
+
+Tree, balance and hold
+----------------------
+
+The tree and restitch stages ended at 07:57 (393 leaf buffers moved to their registers, 193 leaf nets split) and the
+balance stage at 08:01, at setup -350.4 ps and hold -153.1 ps before the hold stage's repairs, with 4,848 setup
+endpoints failing. The worst path, into the enqueue CAM's ``b_hit_q``, had met timing after placement (+32.5 ps on
+ideal clocks); after the tree it ran through one inverter at 327.5 ps. That inverter drives the enable of
+``u_enqueue.u_lookup_gate``, which the tree builder had cloned, moving the original 36 um west and putting the clone
+90 um away at (116.7, 209.1). The net grew from 14.0 to 47.4 fF, and its slew from 216 to 737 ps::
+
+     606.8  u_enqueue.rec_slot[2]/CLK     (behind u_enqueue.u_record_gate)
+    1292.5  _135621_/Y
+    1620.0  _135622_/Y  INVx1, 15 loads, 47.4 fF, 737 ps slew
+    2067.1  u_cam.b_hit_q/D
+    -313.5  slack at SS (-350.4 ps for the worst endpoint of the CAM)
+
+``repair_design`` on the balance database in a session of its own found 33 slew violations and one capacitance
+violation, inserted 67 buffers in 34 nets and resized 8 cells, and took the worst slack to -281.5 ps (TNS -300.8 to
+-296.9 ns). The worst endpoints are then clock-gate enables launched from the ungated register tree, which the tree
+builder delays to match the gated branches: the selector's offer gate (-281.5 ps), three ring counter gates of the
+core registers (-248.6 to -205.4 ps) and the release port's output gate (-221.9 ps), with ``w1_any_code``
+(-256.4 ps) and the walk's load (-200.8 ps) among them. Commit 6c07565 runs that repair at the start of the hold
+stage. The first hold stage, on the flow of adc9742, started at 08:01 and was stopped at 08:13 in its setup repair.
+``make views`` then went on from the hold stage in the same work tree, moved to commit 6c07565, and the stamps of the
+earlier stages held.
+
+The hold stage on 6c07565 ran from 08:13 to 08:33. Its design repair inserted 67 buffers in 34 nets, as in the trial.
+Its setup repair on the worst twentieth took the 4,831 failing endpoints from -281.5 ps to -233.1 ps on 3,120, and
+its hold repair inserted 7,618 buffers at 3,613 endpoints (route-17: 6,305 at 3,053). The stage ends at WNS -236.0
+ps, TNS -127.39 ns and hold +3.2 ps (route-17: -160.9 ps, -194.2 ns, +6.8 ps). The worst paths are the window's
+``w1_any_code`` from ``u_window.stage_header[97]`` (-236.0 ps), the selector's offer gate enable (-228.0 ps) and the
+pointer table's window starts from ``u_window.w1_ws[6]`` (-155.6 ps).
+
+Of the 4,831 endpoints failing after the design repair, 97 are clock-gate enables. Most of the worst start at the
+core reset synchronizer (``u_core_reset.u_stage2``), whose output reaches the enables of the ring counters' gates
+in ``u_core_regs`` (down to -248.6 ps), and at ``u_window.stage_valid[3]``, into the 64 pointer-table entries'
+``u_nseq_gate`` (down to -92.1 ps).
+
+.. figure:: route_19_hold.png
+
+   Route-19's hold-stage database, drawn by ``flow/picture.py`` (macros grey, flops blue, clock gates orange,
+   other logic green, M8 and M9 straps drawn over them).

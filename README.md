@@ -150,11 +150,17 @@ databases are gone with the machine that held them. Route-18 (`runs/route_18.rst
 e706109, with the eleven mends, from 04:25 on 27 December. Its placement ended at WNS -167.5 ps and TNS -218.26 ns,
 worst on the walk's load into its context registers, and the run was stopped in the hold stage's setup repair, which
 had run 40 minutes from -346.4 ps after the tree. Route-19 (`runs/route_19.rst`) lays out the present RTL (commit
-adf490c, the walk's lane pick by context) with the same flow (commit adc9742): `make views THREADS=12` started at
-06:23 in a clean work tree. Synthesis gives 144,894 cells and the floorplan S = 340.74 um at 51.84%. Placement ended
-at 07:55 at WNS -111.5 ps and TNS -19.65 ns on 1,019 endpoints (route-17: -64.2 ps, -7.29 ns; route-15: -32.9 ps,
--0.17 ns), still worst on the walk's load, from a context's position copy through its code select, the bank conflict
-and the load (1,298.6 ps against 1,210 ps).
+adf490c, the walk's lane pick by context): `make views THREADS=12` started at 06:23 in a clean work tree, with the
+flow of commit adc9742 through the balance stage and of commit 6c07565 from the hold stage on. Synthesis gives 144,894
+cells and the floorplan S = 340.74 um at 51.84%. Placement ended at 07:55 at WNS -111.5 ps and TNS -19.65 ns on 1,019
+endpoints (route-17: -64.2 ps, -7.29 ns; route-15: -32.9 ps, -0.17 ns), still worst on the walk's load, from a
+context's position copy through its code select, the bank conflict and the load (1,298.6 ps against 1,210 ps). After
+the tree the worst path (-350.4 ps) ran through the enable net of a clock gate that the tree builder had cloned and
+moved 90 um away, unbuffered at 737 ps of slew; commit 6c07565 has the hold stage repair slew and capacitance first
+(-281.5 ps). The hold stage ended at 08:33 at WNS -236.0 ps, TNS -127.39 ns and hold +3.2 ps, worst on the window's
+`w1_any_code`, the selector's offer gate enable and the pointer table's window starts. Of the endpoints failing after
+the tree, 97 are clock-gate enables, most of the worst reached from the core reset synchronizer or the window's
+stage valid bits.
 The block is not signed off. At this stage setup is short of route-13's sign-off figure of -79.0 ps at SS in func,
 below which the layout must not fall.
 
@@ -203,7 +209,11 @@ below which the layout must not fall.
   on the net name `u_core_regs.u_request_sync.d` and on the power-up rule of the integration notes; the window
   macros' grid is tied to their present placement (`runs/grid_window.rst`); the scan swap keeps the reset
   synchronizers' flops, the ring's copy of the core reset among them, plain and out of the chains only by their
-  instance names (`_reset.u_stageN`).
+  instance names (`_reset.u_stageN`). A void entry holds no credit, and whether a tear-down can finish while such an entry
+  still waits at the head of the in-flight FIFO for its skip op, the last in the window's priority, was not checked.
+  If it can, and the agreement is set up again before the op and its new window holds the same SN in that slot, the
+  op would mark that MPDU as skipped. This comes from reading the selector and the window, and no run aims at it. The testbench's runs took 54 to 60 s together in
+  sign-off's function checks with the layout's flow beside them, over sign-off's guide of 40 s.
 
 Figures in this file come from route-14 (commit fd80fb2 and its rebuild at c136203: the flow's stage reports and the
 final views; commit db41ec9: its complete sign-off), route-15 (commit 8fe6656: the flow's stage reports and the final
