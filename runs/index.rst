@@ -321,12 +321,13 @@ through the clock trees and hold repair.
      - 145,916 after placement
      - ``route_18.rst``
    * - route-19
-     - adf490c (RTL with the eleven mends and the walk's lane pick by context), flow of adc9742
-     - from an empty cache; in progress (``route_19.rst``)
-     - -111.5 after placement
-     - -19.65 after placement
-     -
-     -
+     - adf490c (RTL with the eleven mends and the walk's lane pick by context), flow of adc9742 through the balance
+       stage and of 6c07565 from the hold stage
+     - from an empty cache through global routing; stopped in detailed routing when the working session landed
+     - -111.5 after placement; -350.4 after the tree; -236.0 after the hold stage; -159.8 at global routing
+     - -19.65 after placement; -127.39 after the hold stage; -1.31 at global routing
+     - +3.2 ps after the hold stage (7,618 buffers); +9.7 ps at global routing (839 more)
+     - 0
      -
      - 144,881 after placement
      - ``route_19.rst``

@@ -126,3 +126,23 @@ in ``u_core_regs`` (down to -248.6 ps), and at ``u_window.stage_valid[3]``, into
 
    Route-19's hold-stage database, drawn by ``flow/picture.py`` (macros grey, flops blue, clock gates orange,
    other logic green, M8 and M9 straps drawn over them).
+
+Global routing
+--------------
+
+Global routing ran from 08:33 to 09:50 on the flow of 6c07565 and left no gcell overflow in its first routing
+(1,946,004 um of wire, M2 37.5% and M3 39.7% used). Its design repair found 494 slew violations and inserted 806
+buffers in 407 nets. The first setup repair took 3,384 failing endpoints from -307.4 ps (the offer gate's enable) to
+-166.3 ps on 967, and the second, on all of them, to -157.6 ps on 27 (TNS -0.69 ns). Hold repair inserted 839
+buffers at 881 endpoints. The stage ends at WNS -159.8 ps, TNS -1.31 ns and hold +9.7 ps (route-15: -2.6 ps, -0.01 ns,
++9.7 ps), worst on ``w1_any_code`` and the W1 blocking mask from ``u_window.stage_header[98]``::
+
+    -159.8  u_window.stage_header[98]  ->  u_window.w1_any_code
+     -57.8  u_window.stage_header[98]  ->  u_window.w1_blocking[169]
+     -44.2  u_window.stage_header[98]  ->  u_window.w1_blocking[159]
+
+The run was stopped at 09:56 in the first detailed-routing stage, so that the working session could land. The stage
+databases through global routing stay in ``/var/cache/baqm-build19`` with the work tree ``/work/wt-r19`` at commit
+6c07565, from which ``make views THREADS=12`` goes on at detailed routing while the RTL and the flow files are
+unchanged. Setup at -159.8 ps before detailed routing is 81 ps short of route-13's sign-off figure of -79.0 ps, and
+route-15 lost 80 ps between global routing and its final SPEF.

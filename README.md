@@ -25,8 +25,8 @@ passed; open: slack, electrical`. The layout figures below are route-14's sign-o
 route-15 (`runs/route_15.rst`) laid out the RTL of commit 8fe6656, with the five mends, to its final views. Its
 sign-off run on commit 68b707c had judged 20 checks, `slack` and `electrical` among them, when it ended with a working
 session, and gave no verdict; rows that name route-15's sign-off take their figures from those checks. Run route-19
-(`runs/route_19.rst`), the layout of the present RTL with all eleven mends, was in progress when this file was
-written. Function figures are of the present RTL unless the table names another commit.
+(`runs/route_19.rst`), the layout of the present RTL with all eleven mends, had been taken through global routing
+when this file was written, and has no sign-off. Function figures are of the present RTL unless the table names another commit.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
@@ -65,7 +65,7 @@ platform under `$FLOW_HOME` for the kit's views. `make model` also needs `rumur`
 | `make bench` | the twenty-four testbench runs with Verilator (`tb/run.sh`) at 8 lanes, then at 4 and 12 (`LANES=N tb/run.sh`) |
 | `make model` | both Murphi models; `make model-broken` shows each broken rule caught |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, stitching and placement, each stage saved under `build/flow` and rerun only when the content of its inputs changes |
-| `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), the port registers' clocks brought to their mean (`balance`), and setup then hold repair (`hold`) |
+| `make hold` | after placement: clock trees with a buffer chain to each macro's clock pin from the tree level that clocks it ahead of the gated flops (`cts`), scan chains reordered by clock leaf (`restitch`), the port registers' clocks brought to their mean (`balance`), and slew, setup and hold repair (`hold`) |
 | `make views` | then global routing with repair, detailed routing in two stages (`route_wires`, `detail_route`) and fill, the ECO stage (`make eco`), the final database, DEF, netlist, abstract LEF and SPEF from the ECO stage's database, the GDS, Liberty for SS, TT and FF and an SDC for each mode in one session each (`baqm_func.sdc`, `baqm_shift.sdc`, standing alone with the port budgets resolved against the routed registers), and the MAC engine pin order (`mac_pin_order.csv`) |
 | `make eco` | after detailed routing: slew, setup and hold repair on extracted parasitics in a session of its own, then the touched nets rerouted and filled; `make views` takes the final database from it |
 | `make signoff` | `make views`, then `signoff run signoff/baqm.toml` with every check in both modes, the scan shift simulation of the final chains, `xcheck` on the final netlist, `own-checks`, `ir-rows`, and `check-handoff`, which compares `signoff/power_sources.toml` and `doc/generated/mac_pin_order.csv` with the final database's; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's `record` check compares later runs with |
@@ -160,7 +160,10 @@ moved 90 um away, unbuffered at 737 ps of slew; commit 6c07565 has the hold stag
 (-281.5 ps). The hold stage ended at 08:33 at WNS -236.0 ps, TNS -127.39 ns and hold +3.2 ps, worst on the window's
 `w1_any_code`, the selector's offer gate enable and the pointer table's window starts. Of the endpoints failing after
 the tree, 97 are clock-gate enables, most of the worst reached from the core reset synchronizer or the window's
-stage valid bits.
+stage valid bits. Global routing ended at 09:50 with no overflow at WNS -159.8 ps, TNS -1.31 ns (27 endpoints) and
+hold +9.7 ps (route-15: -2.6 ps, -0.01 ns), worst on `w1_any_code`, and the run was stopped in detailed routing so
+that the working session could land. Its stage databases through global routing are kept in the cache of its work
+tree, at commit 6c07565.
 The block is not signed off. At this stage setup is short of route-13's sign-off figure of -79.0 ps at SS in func,
 below which the layout must not fall.
 
@@ -170,14 +173,21 @@ below which the layout must not fall.
   stages from synthesis to the final views, the floorplan check, and CI.
 - Closed: route-14's complete sign-off (`runs/route_14.rst`), the last layout with one; its figures stand in the
   table above where route-15's sign-off run has none.
-- Open: route-19, the layout of the eleven mends, from the stage where it stands (`runs/route_19.rst`) through
-  global and detailed routing, the ECO stage and the views, then its complete sign-off: `make signoff THREADS=12
-  SIGNOFF_ARGS=--record` in route-19's work tree (a clean tree of commit adf490c or later with the same RTL and flow,
-  whose stamps then hold), the pin order copied by `make doc/generated/mac_pin_order.csv`, then `runs/signoff.csv`,
+- Open: route-19, the layout of the eleven mends, from detailed routing (`runs/route_19.rst`) through the ECO stage
+  and the views, then its complete sign-off: `make signoff THREADS=12
+  SIGNOFF_ARGS=--record` in route-19's work tree (a clean tree of commit 6c07565 or later with the same RTL and flow
+  files, whose stamps then hold), the pin order copied by `make doc/generated/mac_pin_order.csv`, then `runs/signoff.csv`,
   the pending rows and this file from that run. Route-15's open rows stand until then. The last finished layout,
   route-15, carries the RTL of commit 8fe6656 and lacks six of the mends: the late-release reservations and the skip
   marks (99af50a), the flag's win over a void entry (1d8f139), the room count (1d8f139, ceede11), and the credit
   counts and the skip mark's active-only rule (c34963a).
+- Open: setup after the tree. Route-19's worst paths after the hold stage are late clock-gate enables (the selector's
+  offer gate from the offer decision, the ring counters' gates from the core reset synchronizer), the window's
+  `w1_any_code`, which reduces 256 outstanding bits in W1, and the window-start write into the pointer table; at
+  global routing `w1_any_code` (-159.8 ps) and the W1 blocking mask are left. Paths
+  from the ungated register tree into registers behind a gate lose about 80 ps to the tree (the sent-report entries
+  in route-18). None of these has been changed yet; each is a candidate for the next layout, which would then carry
+  RTL later than adf490c.
 - Open on route-15's layout: setup at SS in func (-82.9 ps), hold at every corner (-5.8 ps at FF) and slew (977
   pins at SS), each in `signoff/pending` with its cause. The flow's repairs work on the global routes' estimate.
   The ECO stage, split into three sessions and run on a copy of route-15's routed database (commit 7123e98), took it
@@ -223,5 +233,5 @@ reports), route-18 (commit e706109) and route-19 (commit adf490c), the flow's st
 `flow/probes/setup_groups.tcl` on their databases, and the testbench and sign-off's function checks on the commits
 that the table names, with sign-off 1.6d. The CI run on commit 9ceae89 passed in 39 minutes (2,354 s), and the one
 on 093b7bd in 30 minutes (1,793 s). Trials of `.ci/run` from a clean clone passed on commit
-ceede11 in 29 minutes, on 73372e3 in 31 minutes and on f4c7d4b in 32 minutes, beside route-17's flow, and on 72d1d74
-in 45 minutes with nothing else running.
+ceede11 in 29 minutes, on 73372e3 in 31 minutes and on f4c7d4b in 32 minutes, beside route-17's flow, on 72d1d74
+in 45 minutes with nothing else running, and on 7e889cd in 38 minutes beside route-19's flow.
